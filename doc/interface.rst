@@ -1,0 +1,294 @@
+rxfp interface
+==============
+
+rxfp sits between the SFI-4 gearbox (west) and the GFP decapsulator (east) of the line chip. It takes the
+recovered OC-192 line as 96-bit words on rx_clk, gives the aligned and descrambled line back to the transmit
+framer for line loopback, and sends the payload of up to eight virtually concatenated groups east on sys_clk.
+An APB3 port on pclk holds the configuration, alarms and counters.
+
+This note gives what is seen at the ports and in the registers. The function behind it is in the design
+specification (doc/plan.rst).
+
+Ports
+-----
+
+Every input is expected from a driver no weaker than ``sg13g2_buf_4`` and every output drives at most 10 fF.
+Budgets count from the mean clock arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 8 10 58
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``rx_clk``
+     - in
+     - 1
+     -
+     - Recovered line clock, 9.645 ns (103.68 MHz). West edge.
+   * - ``rx_rst_n``
+     - in
+     - 1
+     - async
+     - Line-side reset, active low. West edge.
+   * - ``rx_data``
+     - in
+     - 96
+     - rx_clk
+     - Line word, bit 95 first on the line, arbitrary bit alignment. Input delay up to 3.9 ns.
+   * - ``lb_data``
+     - out
+     - 96
+     - rx_clk
+     - Aligned, descrambled line word for line loopback. Output budget 4.3 ns. East edge.
+   * - ``lb_frame``
+     - out
+     - 1
+     - rx_clk
+     - High with the loopback word that holds row 1, word 0 of a frame (the first A1 word), while in frame.
+   * - ``sys_clk``
+     - in
+     - 1
+     -
+     - System clock from the local reference, 9.645 ns, asynchronous to rx_clk. East edge.
+   * - ``sys_rst_n``
+     - in
+     - 1
+     - async
+     - System-side reset, active low. East edge.
+   * - ``gfp_data``
+     - out
+     - 96
+     - sys_clk
+     - Payload word of one group, byte lane 0 (bits 95:88) first. Output budget 4.3 ns.
+   * - ``gfp_group``
+     - out
+     - 3
+     - sys_clk
+     - Group of the word on ``gfp_data``.
+   * - ``gfp_valid``
+     - out
+     - 1
+     - sys_clk
+     - ``gfp_data`` and ``gfp_group`` hold a word.
+   * - ``gfp_ready``
+     - in
+     - 1
+     - sys_clk
+     - The decapsulator takes the word. Input budget 4.3 ns.
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 20 ns, asynchronous to both others. North edge.
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low.
+   * - ``paddr``
+     - in
+     - 12
+     - pclk
+     - Byte address. Budgets 10 ns for every APB port.
+   * - ``psel``, ``penable``, ``pwrite``
+     - in
+     - 1 each
+     - pclk
+     - APB3 control.
+   * - ``pwdata``
+     - in
+     - 32
+     - pclk
+     - Write data.
+   * - ``prdata``
+     - out
+     - 32
+     - pclk
+     - Read data.
+   * - ``pready``
+     - out
+     - 1
+     - pclk
+     - Ends the access. Accesses to the line-side and system-side banks take wait states.
+   * - ``pslverr``
+     - out
+     - 1
+     - pclk
+     - The access reached a bank whose clock domain is in reset.
+   * - ``irq``
+     - out
+     - 1
+     - pclk
+     - Level interrupt, high while any enabled alarm is set.
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - Scan test. Bypasses the reset synchronisers and enables every clock gate. South edge.
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - Scan shift enable.
+   * - ``scan_in``
+     - in
+     - 16
+     - per chain
+     - Scan chain inputs, one clock domain per chain.
+   * - ``scan_out``
+     - out
+     - 16
+     - per chain
+     - Scan chain outputs (low until the chains are stitched in the flow).
+   * - ``mbist_en``
+     - in
+     - 1
+     - async
+     - Starts memory BIST while high. Low in functional operation.
+   * - ``mbist_done``
+     - out
+     - 1
+     - sys_clk
+     - BIST has finished. Stays high until ``mbist_en`` falls.
+   * - ``mbist_fail``
+     - out
+     - 1
+     - sys_clk
+     - A read miscompared. Valid while ``mbist_done`` is high.
+
+East transfers
+--------------
+
+A word moves east in every sys_clk cycle in which ``gfp_valid`` and ``gfp_ready`` are both high. While
+``gfp_valid`` is high and ``gfp_ready`` low, ``gfp_data`` and ``gfp_group`` hold their value. Every word is full:
+it holds 12 bytes of one group. Within a group, bytes leave in row order across the members in sequence (SQ) order,
+so byte ``n`` of member SQ 0 is followed by byte ``n`` of SQ 1 and so on to the last member, then byte ``n + 1`` of
+SQ 0. Words of different groups may interleave in any order, and the group of each word is given on ``gfp_group``.
+The decapsulator may hold ``gfp_ready`` low for up to the stall allowance of the specification without loss. A
+longer stall overruns the deskew ring of some group, which then loses alignment and restarts.
+
+Loopback
+--------
+
+``lb_data`` carries the line word that ``rx_data`` carried, aligned to the frame and descrambled. Its latency is
+fixed. When ``rx_data`` holds a line word in cycle t, the loopback word that contains the earliest bit of that word
+is on ``lb_data`` in cycle t + 6, at every bit offset. Row 1 words 0 to 47 are not scrambled on the line and come out
+as received. ``lb_data`` and ``lb_frame`` are meaningful while the framer is in frame (FRAMER bit 0).
+
+Registers
+---------
+
+Addresses are byte addresses on ``paddr``. Unlisted addresses read 0 and ignore writes without an error.
+The FRAMER, counter, group, member and path registers sit in the line-side bank (rx_clk) and the group reader
+bit in the system-side bank (sys_clk); the others are local to pclk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 8 64
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x52584650.
+   * - 0x004
+     - FRAMER
+     - RO
+     - [0] in frame, [1] out of frame (OOF), [2] loss of frame (LOF), [14:8] locked bit offset 0 to 95.
+   * - 0x008
+     - ALARM
+     - W1C
+     - Sticky: [0] OOF, [1] LOF, [2] LOP on any path, [3] AIS on any path, [4] loss of alignment of any group,
+       [5] B1 error, [6] B2 error, [7] B3 error, [8] MFI mismatch. A bit is set while its cause persists.
+   * - 0x00C
+     - IRQ_ENABLE
+     - RW
+     - Same bits as ALARM. Reset 0.
+   * - 0x010
+     - LOF_FRAMES
+     - RW
+     - [7:0] frames of continuous OOF before LOF is declared, and of continuous alignment before it clears.
+       Reset 24 (3 ms).
+   * - 0x020
+     - B1_COUNT
+     - RO
+     - B1 bit errors, 32-bit, wrapping.
+   * - 0x024
+     - B2_COUNT
+     - RO
+     - B2 bit errors over all 192 STS-1s.
+   * - 0x028
+     - B3_COUNT
+     - RO
+     - B3 bit errors over all paths.
+   * - 0x02C
+     - INC_COUNT
+     - RO
+     - Pointer increments accepted, all paths.
+   * - 0x030
+     - DEC_COUNT
+     - RO
+     - Pointer decrements accepted.
+   * - 0x034
+     - NDF_COUNT
+     - RO
+     - New data flags accepted.
+   * - 0x038
+     - MFI_COUNT
+     - RO
+     - H4 multiframe mismatches.
+   * - 0x040 + 4g
+     - GROUP_STATUS g
+     - RO
+     - g = 0 to 7. [0] aligned, [1] reader active, [15:8] loss-of-alignment count, wrapping.
+   * - 0x100 + 4m
+     - MEMBER m
+     - RW
+     - m = 0 to 63. [0] enable, [6:4] group. Reset 0. Member m is the STS-3c path m.
+   * - 0x200 + 4p
+     - PATH_STATUS p
+     - RO
+     - p = 0 to 63. [0] path valid, [1] AIS, [2] LOP, [3] MFI valid, [4] SQ valid, [15:8] SQ, [25:16] pointer.
+
+Counters count from reset and wrap. Software takes differences between reads. A counter is never cleared by a read.
+
+Where requests meet
+-------------------
+
+- A member change by APB and a loss of alignment of the same group in the same rx_clk cycle both drop the group;
+  the order is free, and the group restarts once the reader has reported idle.
+- A write of ALARM in the pclk cycle in which a cause sets the same bit leaves the bit set, because the cause wins.
+- Two B ports never compete: each deskew macro's B port belongs to the reader alone, and its A port to the writer
+  alone. On an A port, the oldest pending word is written first (see the specification).
+- A group whose reader and writer both see a loss in the same cycle restarts once. The loss is counted once.
+
+Resets
+------
+
+Each reset pin is asserted asynchronously and released through a two-stage synchroniser on its own clock. Each
+must be held low for at least 80 ns (four pclk periods) with all clocks running, so that every other domain sees it.
+Resets may come alone or together, at any time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - reset
+     - what the ports do while it is asserted, and after
+   * - ``rx_rst_n``
+     - ``lb_data`` and ``lb_frame`` are 0. The framer hunts afresh after release. Every aligned group loses alignment;
+       the reader stops sending its words and flushes. APB accesses to the line-side bank end with ``pslverr``.
+   * - ``sys_rst_n``
+     - ``gfp_valid``, ``mbist_done`` and ``mbist_fail`` are 0 and ``gfp_ready`` is ignored. Every aligned group
+       loses alignment; the writer waits for the reader to report idle and then restarts the group with a fresh
+       start word. APB accesses to the system-side bank end with ``pslverr``.
+   * - ``presetn``
+     - ``prdata``, ``pslverr`` and ``irq`` are 0. Configuration held in the line-side bank is kept. An access that
+       starts in the first cycle after release waits until the APB logic is out of reset, then completes.

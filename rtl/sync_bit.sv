@@ -1,0 +1,21 @@
+// Two-stage synchroniser for one level signal.
+module sync_bit (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic d,
+  output logic q
+);
+
+  logic stage1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1 <= 1'b0;
+      q      <= 1'b0;
+    end else begin
+      stage1 <= d;
+      q      <= stage1;
+    end
+  end
+
+endmodule
