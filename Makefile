@@ -1,0 +1,40 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := ci
+
+include flow/flow.mk
+-include flow/backend.mk
+
+SIGNOFF_CONFIG := signoff/rxfp.toml
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+.PHONY: lint model bench mutants early ci
+
+# RTL LINT
+lint:
+	mkdir -p build/lint
+	printf 'module sg13g2_slgcp_1 (input CLK, input GATE, input SCE, output GCLK);\nendmodule\n' > build/lint/cell_stub.v
+	verilator --lint-only -Wno-fatal -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-MULTITOP -DFUNCTIONAL \
+	  $(SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
+	  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	  build/lint/cell_stub.v $(RTL) --top-module rxfp > build/lint/lint.log 2>&1
+	! grep -A3 -E '^%(Warning|Error)[^:]*: rtl/' build/lint/lint.log
+
+# REFERENCE MODEL
+model:
+	python3 -m pytest -q tests
+
+# FUNCTION
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+# CONSTRAINTS ON THE PLACED DESIGN
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.odb --out build/signoff/early
+
+# CONTINUOUS INTEGRATION
+ci: model mutants place early
+	python3 scripts/check_floorplan_bad_input.py

@@ -1,0 +1,106 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and saw only the requirements and the
+plan. They worked concrete cases through it and reported faults that they could show. A second reading of the plan
+added three cases (R2-1 to R2-3). Faults that our own work found are listed last (OWN-n). The table keeps each
+failing case, its severity, what we did about it, and the testbench run or flow run that covers it. Run names are
+the testbench's ``+test=`` names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 32 8 31 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR-1
+     - A round-robin A-port arbiter starves a member: on macro 2 (members 2, 11, 20, 29, 38, 47, 56), with all
+       pointers at 557 and path 56 at 606, seven words complete in slots 10 to 14 and member 56 is granted seventh,
+       after its next byte has overwritten its word register.
+     - serious
+     - Each A port grants the oldest pending word among its members, and each member has one spill byte. The
+       specification proves that every word is written within eight cycles over bursts of consecutive slots.
+       An assertion in the writer fires if a pending word register is overwritten.
+     - ``dr1`` (both pointer phases, payload east compared byte for byte)
+   * - DR-2
+     - A reader that serves one group at a time falls to 8 bytes a cycle with eight VC-4-8v groups in AUG order,
+       and a VC-4-7v on paths 0, 9, ..., 54 sits wholly in macro 0.
+     - serious
+     - Each B port serves the oldest pending half-word of any group among its members, so a port is at most 72%
+       busy for any grouping. The transposition block is indexed by member.
+     - ``dr2`` (eight VC-4-8v in AUG order; VC-4-7v beside a 57-member group; throughput of every group)
+   * - DR-3
+     - A read limit taken from one reference member reads a lagging member's word before it is written, and a
+       limit counted in rows or allowed to jump corrupts the Gray crossing.
+     - serious
+     - The safe limit is the minimum written-word position over the group, taken by a sweep, so it can lag but
+       never lead. A counter that steps at most one word per rx_clk cycle and never back crosses Gray-coded.
+       Backward steps, member changes and rx_rst_n raise loss of alignment.
+     - ``dr3`` (justification on the lag member, NDF on one member, member removed, rx_rst_n mid-traffic)
+   * - DR-4
+     - At lock offset 40 the earliest bits of a loopback word pass seven registers against the six allowed.
+     - serious
+     - The descrambler XOR is folded into the second rotator stage, which gives six registers for the earliest bit
+       at every offset.
+     - every run checks the loopback latency on every word; ``framing`` runs offsets 0, 40 and 95
+   * - DR-5
+     - With every BIST clock on sys_clk, the 1P and A-port read paths are untimed in bist mode and 544 macro outputs
+       reach sys_clk flops unsynchronised.
+     - serious
+     - Each port's BIST_CLK shares the net of its CLK. An rx_clk BIST engine serves the 1P macros and the A ports
+       and a sys_clk engine the B ports, with a synchronised handshake between them.
+     - ``mbist`` run; sign-off slack and crossings in the bist mode (open until the first full pass)
+   * - DR-6
+     - With the ring used to 30 µs, a 45-cycle ``gfp_ready`` stall lets the lead member overwrite unread rows.
+     - serious
+     - The specification derives the accepted maximum differential delay and the ``gfp_ready`` stall allowance from
+       the ring's overheads. The ring stays at 144 words for every member count (see R2-2).
+     - ``dr6`` (maximum delay with the stall allowance, and one word beyond it)
+   * - DR-7
+     - The reader as planned needs 3,236 flops and about 4,000 mux4 cells in a 250 µm zone.
+     - serious
+     - Budget 3,300 flops and 9,000 cells for the reader and about 500 µm for the east zone.
+     - cell count per unit at the first synthesis; placed density of the east zone
+   * - DR-8
+     - Halving ``MEMBERS`` saves at most 7,000 cells, so the nearest-31,000 rule always picks 32 and the throughput
+       figure halves.
+     - serious
+     - The throughput goal is locked per member. ``MEMBERS`` stays at 64 because of R2-2 and R2-3.
+     - sign-off goals ``bench_members`` and ``payload_bytes_per_kcycle_per_member`` on ``workload``
+   * - DR-9
+     - 17,800 scan flops take 1.13 mm² and leave too little of a 7.0 mm² outline for the logic; hold pins were
+       undercounted.
+     - minor
+     - The outline comes from the first synthesis at 54% utilization. Hold repair on the 3,900 macro input pins is
+       budgeted.
+     - floorplan run record; hold repair count at the first routed run
+   * - DR-10
+     - A 350 µm spare-cell grid leaves points 350 µm from any cluster.
+     - minor
+     - Spare clusters on a grid of at most 240 µm, in the channels, placed by query.
+     - the spare-distance script on the placed and final design (first full pass)
+   * - R2-1
+     - After ``sys_rst_n`` alone the reader restarts at read position 0 while the limit stands at 100, and sends
+       stale words east. After an NDF that keeps MFI and SQ, alignment can return within one rx_clk cycle, before
+       the reader has seen the loss.
+     - serious
+     - The reader's idle flag rising while a group is aligned is a cause of loss. Each loss is held until the reader
+       reports idle (blocks and tail flushed); only then does the writer pass a fresh start word and raise
+       alignment again.
+     - ``resets`` (sys_rst_n alone with a group aligned); ``dr3`` (NDF on one member)
+   * - R2-2
+     - With fewer than 64 members and 9,216/``MEMBERS`` words a ring, the ring position from MFI1 breaks (288 words at
+       32 members, 230 at 40).
+     - serious
+     - The ring stays at 144 words (576 bytes, the 16-frame MFI1 cycle) for every member count.
+     - reference model test of ring continuity; ``workload``
+   * - R2-3
+     - With fewer than 64 member entries bound to paths 0 to MEMBERS - 1, a group on the higher paths is never
+       received.
+     - serious
+     - ``MEMBERS`` stays at 64, so every path has its member entry. The size target is met by the planned-size
+       correction in the run records instead.
+     - ``dr2`` (groups on every path)
