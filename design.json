@@ -69,7 +69,33 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "rxfp_tb",
+    "files": [
+      "tb/bench_pkg.sv",
+      "tb/oc192_source.sv",
+      "tb/east_checker.sv",
+      "tb/rxfp_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 600,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=mbist",
+      "+test=framing",
+      "+test=pointers",
+      "+test=errors",
+      "+test=dr1 +pointer=557",
+      "+test=dr1 +pointer=331",
+      "+test=dr2 +groups=aug",
+      "+test=dr2 +groups=split",
+      "+test=dr3",
+      "+test=dr6",
+      "+test=resets +seed=3"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/rxfp_model.py",
   "macros": [

@@ -190,6 +190,8 @@ module apb_bank_rx (
   end
 
   // LOF_FRAMES
+  // The gate also opens in reset, so that the reset value is loaded by a clock edge even when the reset was
+  // low from power-up and never fell.
   logic lof_write;
   logic lof_clock;
 
@@ -197,7 +199,7 @@ module apb_bank_rx (
 
   clk_gate u_lof_gate (
     .clk       (rx_clk),
-    .enable    (lof_write),
+    .enable    (lof_write || !rst_n),
     .test_mode (test_mode),
     .gclk      (lof_clock)
   );
@@ -222,7 +224,7 @@ module apb_bank_rx (
 
     clk_gate u_gate (
       .clk       (rx_clk),
-      .enable    (member_write),
+      .enable    (member_write || !rst_n),
       .test_mode (test_mode),
       .gclk      (member_clock)
     );
