@@ -8,7 +8,7 @@ SIGNOFF_CONFIG := signoff/rxfp.toml
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-.PHONY: lint model bench mutants early ci
+.PHONY: lint reference model bench mutants early ci
 
 # RTL LINT
 lint:
@@ -21,8 +21,12 @@ lint:
 	! grep -A3 -E '^%(Warning|Error)[^:]*: rtl/' build/lint/lint.log
 
 # REFERENCE MODEL
-model:
+reference:
 	python3 -m pytest -q tests
+
+# PROTOCOL MODELS (outside CI)
+model:
+	$(MAKE) -C model/murphi
 
 # FUNCTION
 bench:
@@ -36,5 +40,5 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.odb --out build/signoff/early
 
 # CONTINUOUS INTEGRATION
-ci: model mutants place early
-	python3 scripts/check_floorplan_bad_input.py
+ci: reference bench place early
+	$(MAKE) flow-check-bad

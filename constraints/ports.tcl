@@ -1,0 +1,47 @@
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# WEST, LINE SIDE
+set outside [at_mean_arrival rx_clk]
+set_input_delay {*}$outside -max $delay(west) [get_ports {rx_data[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {rx_data[*]}]
+
+# EAST, DESKEW OUTPUT
+set outside [at_mean_arrival sys_clk]
+set_input_delay {*}$outside -max $delay(east) [get_ports gfp_ready]
+set_input_delay {*}$outside -min 0.0 [get_ports gfp_ready]
+set_output_delay {*}$outside -max $delay(east) [get_ports {gfp_data[*] gfp_group[*] gfp_valid}]
+set_output_delay {*}$outside -min 0.0 [get_ports {gfp_data[*] gfp_group[*] gfp_valid}]
+
+# EAST, LOOPBACK
+set outside [at_mean_arrival rx_clk]
+set_output_delay {*}$outside -max $delay(east) [get_ports {lb_data[*] lb_frame}]
+set_output_delay {*}$outside -min 0.0 [get_ports {lb_data[*] lb_frame}]
+
+# NORTH, APB
+set outside [at_mean_arrival pclk]
+set apb_inputs [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
+set apb_outputs [get_ports {prdata[*] pready pslverr irq}]
+set_input_delay {*}$outside -max $delay(apb) $apb_inputs
+set_input_delay {*}$outside -min 0.0 $apb_inputs
+set_output_delay {*}$outside -max $delay(apb) $apb_outputs
+set_output_delay {*}$outside -min 0.0 $apb_outputs
+
+# SOUTH, TEST
+# A scan chain serves one clock domain, and which one is fixed only by stitching, so the scan ports and the
+# test controls are timed against every clock.
+set add {}
+foreach clock {rx_clk sys_clk pclk} {
+  set outside [at_mean_arrival $clock]
+  set_input_delay {*}$outside -max $delay(test,$clock) {*}$add [get_ports {scan_in[*] scan_en test_mode}]
+  set_input_delay {*}$outside -min 0.0 -add_delay [get_ports {scan_in[*] scan_en test_mode}]
+  set_output_delay {*}$outside -max $delay(test,$clock) {*}$add [get_ports {scan_out[*]}]
+  set_output_delay {*}$outside -min 0.0 -add_delay [get_ports {scan_out[*]}]
+  set add -add_delay
+}
+set outside [at_mean_arrival sys_clk]
+set_output_delay {*}$outside -max $delay(test,sys_clk) [get_ports {mbist_done mbist_fail}]
+set_output_delay {*}$outside -min 0.0 [get_ports {mbist_done mbist_fail}]

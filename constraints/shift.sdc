@@ -1,0 +1,28 @@
+# MODE
+foreach clock {rx_clk sys_clk pclk} {
+  set period($clock) 40.0
+  set setup_uncertainty($clock) 1.2
+  set delay(test,$clock) 16.0
+}
+set delay(west) 16.0
+set delay(east) 16.0
+set delay(apb) 16.0
+set crossing_bound 9.645
+
+source constraints/clocks.tcl
+
+# CASE ANALYSIS
+# Scan shift: resets come straight from the pins and scan_en is left free, so that both the shift and the
+# capture paths are timed at the tester's rate.
+set_case_analysis 1 [get_ports test_mode]
+
+source constraints/ports.tcl
+
+# BIST ENABLE
+# mbist_en is free in shift. It is synchronised on sys_clk like a level flag, so a zero input delay ties it
+# to that clock and the crossing bound limits it.
+set_input_delay {*}[at_mean_arrival sys_clk] 0.0 [get_ports mbist_en]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports mbist_en]
+set_false_path -hold -from [get_ports mbist_en]
+
+source constraints/crossings.tcl

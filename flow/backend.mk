@@ -1,0 +1,82 @@
+# SETTINGS
+BACKEND_DIR := build/backend
+BACKEND_THREADS ?= 8
+BACKEND_CPUS ?= 0-$(shell expr $(BACKEND_THREADS) - 1)
+BACKEND_ENV := FLOW_OUT=$(FLOW_DIR) BACKEND_OUT=$(BACKEND_DIR) BACKEND_THREADS=$(BACKEND_THREADS)
+BACKEND_OPENROAD := $(BACKEND_ENV) taskset -c $(BACKEND_CPUS) openroad -no_init -threads $(BACKEND_THREADS) -exit
+BACKEND_SDC := $(wildcard constraints/*.sdc constraints/*.tcl)
+BACKEND_PDK := $(PDK_ROOT)/ihp-sg13g2
+BACKEND_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+BACKEND_MACROS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist
+
+# A stage reruns when the hash of its inputs changes, as in the front of the flow.
+backend_sum = mkdir -p $(BACKEND_DIR)/reports && sha256sum $(1) > $@.new && \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Wall time, peak memory and threads of each stage go to reports/times.txt.
+backend_run = /usr/bin/time -a -o $(BACKEND_DIR)/reports/times.txt -f "$(1) %e s %M kB $(BACKEND_THREADS) threads" \
+  $(BACKEND_OPENROAD) flow/$(1).tcl > $(BACKEND_DIR)/$(1).log 2>&1 || { tail -20 $(BACKEND_DIR)/$(1).log; exit 1; }
+
+.PHONY: scan cts route finish gds backend-check
+
+scan: $(BACKEND_DIR)/scan.done
+cts: $(BACKEND_DIR)/cts.done
+route: $(BACKEND_DIR)/route.done
+finish: $(BACKEND_DIR)/finish.done
+gds: $(BACKEND_DIR)/gds.done
+
+# SCAN STITCHING
+$(BACKEND_DIR)/scan.sum: $(FLOW_DIR)/place.done flow-always
+	@$(call backend_sum,flow/settings.tcl flow/scan.tcl $(BACKEND_SDC) $(FLOW_DIR)/place.odb)
+
+$(BACKEND_DIR)/scan.done: $(BACKEND_DIR)/scan.sum
+	$(call backend_run,scan)
+	touch $@
+
+# SPARE CELLS AND CLOCK TREES
+$(BACKEND_DIR)/cts.sum: $(BACKEND_DIR)/scan.done flow-always
+	@$(call backend_sum,flow/settings.tcl flow/cts.tcl $(BACKEND_SDC) $(BACKEND_DIR)/scan.odb)
+
+$(BACKEND_DIR)/cts.done: $(BACKEND_DIR)/cts.sum
+	$(call backend_run,cts)
+	touch $@
+
+# ROUTING, DECAP AND FILL CELLS
+$(BACKEND_DIR)/route.sum: $(BACKEND_DIR)/cts.done flow-always
+	@$(call backend_sum,flow/settings.tcl flow/route.tcl $(BACKEND_SDC) $(BACKEND_DIR)/cts.odb)
+
+$(BACKEND_DIR)/route.done: $(BACKEND_DIR)/route.sum
+	$(call backend_run,route)
+	touch $@
+
+# FINAL DATABASE, DEF, NETLIST AND PARASITICS
+$(BACKEND_DIR)/finish.sum: $(BACKEND_DIR)/route.done flow-always
+	@$(call backend_sum,flow/settings.tcl flow/finish.tcl $(BACKEND_SDC) $(BACKEND_DIR)/route.odb)
+
+$(BACKEND_DIR)/finish.done: $(BACKEND_DIR)/finish.sum
+	$(call backend_run,finish)
+	touch $@
+
+# GDS
+BACKEND_LEFS := $(BACKEND_PLATFORM)/lef/sg13g2_tech.lef $(BACKEND_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(BACKEND_MACROS),$(BACKEND_PDK)/libs.ref/sg13g2_sram/lef/$(macro).lef)
+BACKEND_CELL_GDS := $(BACKEND_PLATFORM)/gds/sg13g2_stdcell.gds \
+  $(foreach macro,$(BACKEND_MACROS),$(BACKEND_PDK)/libs.ref/sg13g2_sram/gds/$(macro).gds)
+
+$(BACKEND_DIR)/gds.sum: $(BACKEND_DIR)/finish.done flow-always
+	@$(call backend_sum,flow/gds.py $(BACKEND_DIR)/final.def)
+
+$(BACKEND_DIR)/gds.done: $(BACKEND_DIR)/gds.sum
+	/usr/bin/time -a -o $(BACKEND_DIR)/reports/times.txt -f "gds %e s %M kB 1 thread" \
+	  klayout -zz -r flow/gds.py -rd top=rxfp -rd def_file=$(BACKEND_DIR)/final.def \
+	  -rd gds_file=$(BACKEND_DIR)/final.gds -rd tech_file=$(BACKEND_PLATFORM)/sg13g2.lyt \
+	  -rd layer_map=$(BACKEND_PLATFORM)/sg13g2.map -rd lef_files="$(BACKEND_LEFS)" \
+	  -rd cell_gds="$(BACKEND_CELL_GDS)" > $(BACKEND_DIR)/gds.log 2>&1 || { tail -20 $(BACKEND_DIR)/gds.log; exit 1; }
+	touch $@
+
+# CHECKS
+backend-check: $(BACKEND_DIR)/gds.done
+	$(FLOW_PYTHON) scripts/check_spares.py $(BACKEND_DIR)/final.odb
+	$(FLOW_PYTHON) scripts/check_decap.py $(BACKEND_DIR)/final.odb
+	python3 scripts/scan_shift_sim.py --netlist $(BACKEND_DIR)/final.v --chains $(BACKEND_DIR)/scan_chains.tsv
+	python3 scripts/xcheck_sim.py

@@ -1,0 +1,43 @@
+source flow/settings.tcl
+set_thread_count $::env(BACKEND_THREADS)
+set stage_dir $::env(BACKEND_OUT)
+set reports $stage_dir/reports
+
+read_db $stage_dir/route.odb
+set block [ord::get_db_block]
+
+# METAL FILL
+# The platform's rules fill Metal1 to TopMetal2 in the database, so the fill reaches the DEF and the GDS.
+density_fill -rules $platform/fill.json
+
+# VIEWS
+write_db $stage_dir/final.odb
+write_def $stage_dir/final.def
+write_verilog $stage_dir/final.v
+write_verilog -include_pwr_gnd $stage_dir/final_power.v
+
+# FINAL TIMING
+# Parasitics come from the platform's extraction rules, one corner at a time to keep the views apart.
+set fast_libs [list \
+  $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $sram_dir/lib/${pointer_macro}_fast_1p32V_m55C.lib \
+  $sram_dir/lib/${deskew_macro}_fast_1p32V_m55C.lib]
+define_corners slow fast
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $stage_dir/final.spef
+set handle [open $reports/finish_timing.txt w]
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts $handle [format "%-5s setup worst %.3f ns, total %.3f ns, hold worst %.3f ns" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
+close $handle
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/finish_electrical.txt

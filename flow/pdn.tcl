@@ -1,0 +1,87 @@
+source flow/settings.tcl
+set_thread_count $threads
+
+read_db $out/floorplan.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# GLOBAL CONNECTIONS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing \
+  -core_offsets $ring_offset
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch -offset 13.6 \
+  -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width $top_strap_width -pitch $top_strap_pitch -offset 13.6 \
+  -extend_to_core_ring
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# MACRO GRID
+# Metal5 straps stand only over the macros. Over the core they run parallel to the rails, so they carry no
+# rail current, and pdngen then takes them for the next layer up when it repairs the channel between the
+# pointer column and the deskew array, and fails (PDN-0179).
+# The macros' VDD!, VDDARRAY! and VSS! pins run upright on Metal4. Metal5 straps cross them at a pitch that
+# puts at least two pairs over the shortest pin band (VDD!, 39 um on the pointer macros), whatever the
+# orientation, and TopMetal1 picks the straps up from above.
+define_pdn_grid -name sram -macro -cells [list $pointer_macro $deskew_macro] -halo 2.0 -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width $macro_strap_width -pitch $macro_strap_pitch -offset 4.0 \
+  -spacing 2.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+
+# SUPPLY CHECKS
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    if {[$iterm getNet] eq "NULL"} {
+      error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+    }
+  }
+}
+check_power_grid -net VDD -error_file $out/reports/pdn_VDD.rpt
+check_power_grid -net VSS -error_file $out/reports/pdn_VSS.rpt
+
+# FEED POINTS
+# Five points on each of the north and south TopMetal2 ring segments, spread evenly over the core width.
+# They are the supply sources of the static drop analysis.
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_width [expr {double([$core dx]) / $dbu}]
+set sources [open $out/reports/power_sources.toml w]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set north {}
+  set south {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getWireShapeType] ne "RING" || [[$box getTechLayer] getName] ne "TopMetal2"} continue
+      if {[$box getDX] < [$box getDY]} continue
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      if {$north eq "" || $y > $north} { set north $y }
+      if {$south eq "" || $y < $south} { set south $y }
+    }
+  }
+  set points {}
+  foreach y [list $north $south] {
+    for {set index 0} {$index < $feed_points} {incr index} {
+      set x [expr {$core_x0 + ($index + 0.5) * $core_width / $feed_points}]
+      lappend points [format {["TopMetal2", %.3f, %.3f]} $x $y]
+    }
+  }
+  puts $sources "sources.$net_name = \[[join $points {, }]\]"
+}
+close $sources
+
+write_db $out/pdn.odb

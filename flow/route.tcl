@@ -1,0 +1,86 @@
+source flow/settings.tcl
+set_thread_count $::env(BACKEND_THREADS)
+set stage_dir $::env(BACKEND_OUT)
+set reports $stage_dir/reports
+
+read_db $stage_dir/cts.odb
+set block [ord::get_db_block]
+set fast_libs [list \
+  $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $sram_dir/lib/${pointer_macro}_fast_1p32V_m55C.lib \
+  $sram_dir/lib/${deskew_macro}_fast_1p32V_m55C.lib]
+define_corners slow fast
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl*}
+
+# GLOBAL ROUTING
+# Metal1 carries the rails and the pins, so signals start on Metal2. The adjustments keep Metal2 and Metal3
+# clear enough for detailed routing to finish in reasonable time.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+# A little overflow is left to detailed routing rather than spending an hour of extra iterations on it.
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/route_congestion.rpt \
+  -verbose
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+report_tns > $reports/route_global_timing.txt
+report_wns >> $reports/route_global_timing.txt
+report_worst_slack -min >> $reports/route_global_timing.txt
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_tns >> $reports/route_global_timing.txt
+report_wns >> $reports/route_global_timing.txt
+report_worst_slack -min >> $reports/route_global_timing.txt
+
+# ANTENNAS ON GLOBAL ROUTES
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement -verbose
+
+# DECAP
+# Every gap of four sites or more takes a decap cell now, before detailed routing, so that Metal1 around
+# them is routed clean. Gaps of one to three sites are left for the plain fill cells.
+filler_placement -prefix DECAP_ {sg13g2_decap_8 sg13g2_decap_4}
+global_connect
+check_placement -verbose
+
+# DETAILED ROUTING
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer -verbose 1
+
+# ANTENNAS AFTER ROUTING
+# A violation left by detailed routing is repaired with jumpers, which need no free sites, and the touched
+# nets are routed again.
+set antenna_count [check_antennas -report_file $reports/route_antenna.rpt]
+if {$antenna_count > 0} {
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10 -jumper_only
+  detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -verbose 1
+  set antenna_count [check_antennas -report_file $reports/route_antenna.rpt]
+}
+
+# FILL CELLS
+filler_placement -prefix FILL_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# REPORT
+set handle [open $reports/route_summary.txt w]
+puts $handle "antenna violations $antenna_count"
+close $handle
+estimate_parasitics -placement
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.txt
+
+write_db $stage_dir/route.odb

@@ -1,0 +1,58 @@
+# PLATFORM
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set pointer_macro RM_IHPSG13_1P_64x64_c2_bm_bist
+set deskew_macro RM_IHPSG13_2P_1024x32_c2_bm_bist
+set lef_files [list \
+  $platform/lef/sg13g2_tech.lef \
+  $platform/lef/sg13g2_stdcell.lef \
+  $sram_dir/lef/$pointer_macro.lef \
+  $sram_dir/lef/$deskew_macro.lef]
+set slow_libs [list \
+  $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $sram_dir/lib/${pointer_macro}_slow_1p08V_125C.lib \
+  $sram_dir/lib/${deskew_macro}_slow_1p08V_125C.lib]
+set out $::env(FLOW_OUT)
+set threads 8
+
+# FLOORPLAN
+set utilization 0.54                  ;# (cells + macros) / core
+set aspect 2.0                        ;# core width over height
+set core_margin 17.5                  ;# room for the core ring outside the rows
+set site_width 0.48
+set row_height 3.78
+set pin_channel 150.0                 ;# least channel in front of a macro pin edge
+set macro_spacing 40.0                ;# least gap between macros, or between a macro and the core edge
+set bank_gap 60.0                     ;# between the macros of one deskew bank
+set pointer_channel 150.0             ;# between the two pointer macros at each end of the column
+set framer_width 300.0                ;# least width of the west framer zone
+set east_width 400.0                  ;# least width of the east reader zone
+set north_strip 130.0                 ;# least height of the APB strip
+set macro_halo 10.0
+
+# PINS
+set pin_sides {
+  west  {rx_*}
+  east  {gfp_* lb_* sys_clk sys_rst_n}
+  north {pclk presetn paddr* psel penable pwrite pwdata* prdata* pready pslverr irq}
+  south {test_mode scan_* mbist_*}
+}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# POWER GRID
+set ring_width 5.0
+set ring_spacing 2.0
+set ring_offset 4.5
+set top_strap_width 2.2
+set top_strap_pitch 75.6
+set macro_strap_width 2.0
+set macro_strap_pitch 15.0
+set feed_points 5                     ;# per rail on each of the north and south ring segments
+
+# PLACEMENT AND ROUTING
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set place_density 0.60
+set timing_corner slow_1p08V_125C

@@ -1,0 +1,123 @@
+# SETTINGS
+set top rxfp
+set out $::env(FLOW_OUT)
+set period_ps 9645
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set stdcell_lib $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set sram_libs [list \
+  $sram_dir/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $sram_dir/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib]
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdf* sg13g2_dl*}
+set liberty_args [list -liberty $stdcell_lib]
+foreach lib $sram_libs { lappend liberty_args -liberty $lib }
+set dont_use_args {}
+foreach cell $dont_use { lappend dont_use_args -dont_use $cell }
+
+# READ
+foreach lib [concat [list $stdcell_lib] $sram_libs] {
+  yosys read_liberty -lib $lib
+}
+yosys read_slang --keep-hierarchy --top $top {*}$::env(FLOW_RTL)
+yosys hierarchy -check -top $top
+yosys chformal -remove
+
+# UNITS
+# The frontend gives every instance its own module, named base$top.path. A unit is a module instantiated by
+# the top itself, possibly inside a generate scope (g_*). Everything below a unit is flattened into it, so
+# mapping and the cell count run once per unit.
+yosys tee -q -o $out/modules.txt ls
+set handle [open $out/modules.txt r]
+set units {}
+foreach line [split [read $handle] "\n"] {
+  set name [string trim $line]
+  if {![regexp "^\\S+\\\$$top\\.(\\S+)\$" $name -> path]} continue
+  set scopes [lsearch -all -inline -not -regexp [split $path .] {^g_}]
+  if {[llength $scopes] == 1} { lappend units $name }
+}
+close $handle
+# Brackets are pattern classes in a Yosys selection, so they are matched as single characters.
+proc selection {name} { string map {[ ? ] ?} $name }
+foreach unit $units {
+  yosys setattr -mod -set keep_hierarchy 1 [selection $unit]
+}
+
+# GENERIC SYNTHESIS
+yosys synth -top $top -run :fine
+yosys flatten
+yosys synth -top $top -run fine:check
+yosys rename -wire -suffix _reg t:\$_*DFF*
+yosys opt -purge
+
+# MAPPING
+yosys dfflibmap -liberty $stdcell_lib {*}$dont_use_args
+yosys opt
+yosys setundef -zero
+set constraints [open $out/abc.constr w]
+puts $constraints "set_driving_cell sg13g2_buf_4"
+puts $constraints "set_load 10.0"
+close $constraints
+# Delay-oriented mapping on a choice network. This script gives faster logic on this kit than the default.
+yosys abc -D $period_ps -liberty $stdcell_lib {*}$dont_use_args -constr $out/abc.constr \
+  -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+yosys opt_clean -purge
+
+# ABC BUFFERS
+# The mapping script buffers every fanout on its own estimate, about one buffer per gate here. They are
+# dissolved into wires, so that counts and area exclude them, and placement repair buffers from real wire loads.
+set buffer_map [open $out/unbuffer.v w]
+foreach size {1 2 4 8 16} {
+  puts $buffer_map "module sg13g2_buf_$size (input A, output X);\n  assign X = A;\nendmodule"
+}
+close $buffer_map
+yosys techmap -map $out/unbuffer.v t:sg13g2_buf_*
+yosys opt_clean -purge
+
+# UNIT REPORT
+set report [open $out/reports/synth_units.txt w]
+puts $report [format "%-44s %8s %8s %12s" unit cells flops area_um2]
+foreach unit [lsort $units] {
+  yosys tee -q -o $out/unit_stat.txt stat {*}$liberty_args [selection $unit]
+  set handle [open $out/unit_stat.txt r]
+  set text [read $handle]
+  close $handle
+  set cells 0
+  set area 0
+  set flops 0
+  regexp -line {^\s*(\d+)\s+\S+\s+cells$} $text -> cells
+  regexp -line {Chip area for module .*: ([0-9.]+)} $text -> area
+  regexp -line {^\s*(\d+)\s+\S+\s+sg13g2_dfrbp_1$} $text -> flops
+  puts $report [format "%-44s %8d %8d %12.0f" [lindex [split $unit \$] end] $cells $flops $area]
+}
+close $report
+yosys setattr -mod -unset keep_hierarchy
+
+# FLATTEN
+yosys flatten
+yosys opt_clean -purge
+
+# SCAN FLOPS
+# Every flop becomes the scan flop with SCE on scan_en and SCD low. The stitching step later drives SCD.
+yosys chtype -map sg13g2_dfrbp_1 sg13g2_sdfrbp_1 t:sg13g2_dfrbp_1
+yosys tee -q -o $out/scan_cells.txt select -list t:sg13g2_sdfrbp_1
+set handle [open $out/scan_cells.txt r]
+set scan_cells [split [string trim [read $handle]] "\n"]
+close $handle
+yosys add -wire scan_shift_in_zero 1
+yosys connect -set scan_shift_in_zero 1'b0
+foreach cell $scan_cells {
+  set name [lindex [split $cell /] end]
+  yosys connect -port $name SCE scan_en
+  yosys connect -port $name SCD scan_shift_in_zero
+}
+
+# CLEANUP
+yosys splitnets
+yosys opt_clean -purge
+yosys hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+yosys insbuf -buf sg13g2_buf_1 A X
+yosys check -assert
+
+# WRITE
+yosys tee -q -o $out/reports/synth_stat.txt stat {*}$liberty_args
+yosys write_verilog -noattr -noexpr -nohex -nodec $out/synth.v
