@@ -1,0 +1,29 @@
+Runs
+====
+
+One row per run that reached a stage. Slack figures are at slow_1p08V_125C in the func mode with 5% OCV and the
+setup uncertainty; a dash means that the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - cells
+     - WNS rx / sys (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - core area (mm²)
+   * - first-synthesis
+     - 17e1d1a
+     - global placement, no repair
+     - 167,750
+     - -148 / -62 (unbuffered)
+     - -
+     - -0.70 (macro inputs)
+     - -
+     - -
+     - 10.74
