@@ -16,7 +16,6 @@
     "rtl/dsk_read_fetch.sv",
     "rtl/dsk_read_output.sv",
     "rtl/dsk_read_port.sv",
-    "rtl/dsk_read_table.sv",
     "rtl/dsk_write.sv",
     "rtl/frm_b1.sv",
     "rtl/frm_b2.sv",

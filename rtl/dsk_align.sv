@@ -16,18 +16,20 @@ module dsk_align #(
   input  logic [8*12-1:0]       rd_count,
   input  logic [7:0]            rd_idle,
   // FROM THE WRITER
-  input  logic [MEMBERS*22-1:0] member_position,
-  input  logic [MEMBERS*2-1:0]  member_phase,
+  input  logic [MEMBERS*12-1:0] member_position,   // word of the next expected byte, mod 4096
+  input  logic [MEMBERS*4-1:0]  member_nine,       // the same word mod 9
   input  logic [MEMBERS-1:0]    member_pending,
-  input  logic [MEMBERS-1:0]    member_spill,
   input  logic [MEMBERS-1:0]    member_jumped,
   input  logic [MEMBERS-1:0]    member_located,
   input  logic [7:0]            group_overwrite,
+  input  logic                  check_far,         // multiframes of the visited group apart
   // TO THE WRITER
-  output logic [MEMBERS-1:0]    member_block,
-  output logic [MEMBERS-1:0]    member_guard,
   output logic [MEMBERS-1:0]    member_clear,
+  output logic [7:0]            group_block,
+  output logic [7:0]            group_guard,
   output logic [8*12-1:0]       group_bound,
+  output logic [2:0]            check_group,
+  output logic                  check_restart,
   // TO THE READER, SYS_CLK
   output logic [7:0]            dsk_aligned,
   output logic [8*12-1:0]       dsk_limit,
@@ -41,21 +43,20 @@ module dsk_align #(
 );
 
   localparam int RING = 144;
-  localparam logic [21:0] POSITIONS = 22'd2396160;   // 585 words x 4096 multiframes
   localparam int SPREAD_LIMIT = 140;                 // words: 543 bytes, a waiting word, pass skew
   localparam int FLUSH_CYCLES = 15;
   localparam int SLICES = 8;
   localparam int LANES = 8;
-  localparam int RECORD = 41;
+  localparam int RECORD = 40;
 
   // visit schedule, in steps of the free-running visit counter
-  localparam int VISIT_STEPS = 96;
-  localparam int STEP_REFRESH = 0;
-  localparam int STEP_CLEAR = 1;
-  localparam int STEP_PASS = 8;                       // first pass sample leaves the sweep register
+  localparam int VISIT_STEPS = 256;
+  localparam int STEP_REFRESH = 0;                    // steps 0 to 7, one slice a step
+  localparam int STEP_CLEAR = 8;                      // steps 8 to 15, restarts the multiframe check
+  localparam int STEP_PASS = 184;                     // first pass sample leaves the sweep register
   localparam int STEP_PASS_LAST = STEP_PASS + 63;
   localparam int STEP_DECIDE = STEP_PASS_LAST + 4;
-  localparam int STEP_COMMIT = STEP_DECIDE + 16;
+  localparam int STEP_COMMIT = STEP_DECIDE + 1;
 
   typedef enum logic [1:0] {
     ACQUIRE = 2'd0,
@@ -65,6 +66,28 @@ module dsk_align #(
   } group_state_t;
 
   group_state_t state_q [8];
+
+  // Ring word 16 t + low of a word position from its residues mod 16 and mod 9, where
+  // t = 4 (nine - low) mod 9 because 16 x 4 = 1 (mod 9).
+  function automatic logic [7:0] ring_word(input logic [3:0] low, input logic [3:0] nine);
+    logic [3:0] low_nine;
+    logic [3:0] difference;
+    logic [3:0] sixteens;
+    low_nine = (low >= 4'd9) ? low - 4'd9 : low;
+    difference = (nine >= low_nine) ? nine - low_nine : nine + 4'd9 - low_nine;
+    case (difference)
+      4'd0:    sixteens = 4'd0;
+      4'd1:    sixteens = 4'd4;
+      4'd2:    sixteens = 4'd8;
+      4'd3:    sixteens = 4'd3;
+      4'd4:    sixteens = 4'd7;
+      4'd5:    sixteens = 4'd2;
+      4'd6:    sixteens = 4'd6;
+      4'd7:    sixteens = 4'd1;
+      default: sixteens = 4'd5;
+    endcase
+    return {sixteens, low};
+  endfunction
 
   // READER CROSSING
   logic [11:0] count_gray [8];
@@ -109,32 +132,53 @@ module dsk_align #(
   end
 
   // VISIT COUNTER
-  logic [6:0] step_q;
+  // The next visit goes to the first following group that is acquiring and has configured
+  // members, or to the following group if there is none. Held and empty groups are passed
+  // over, so that a lone acquiring group is visited back to back.
+  logic [7:0] step_q;
   logic [2:0] visit_group_q;
+  logic [7:0] configured_q;
+  logic [7:0] wanted;
+  logic [2:0] next_group;
+
+  for (genvar g = 0; g < 8; g++) begin : g_wanted
+    assign wanted[g] = state_q[g] == ACQUIRE && configured_q[g];
+  end
+
+  always_comb begin
+    next_group = visit_group_q + 3'd1;
+    for (int i = 8; i >= 1; i--) begin
+      if (wanted[3'(visit_group_q + 3'(i))]) begin
+        next_group = 3'(visit_group_q + 3'(i));
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_q        <= '0;
       visit_group_q <= '0;
-    end else if (step_q == 7'(VISIT_STEPS - 1)) begin
+    end else if (step_q == 8'(VISIT_STEPS - 1)) begin
       step_q        <= '0;
-      visit_group_q <= visit_group_q + 3'd1;
+      visit_group_q <= next_group;
     end else begin
-      step_q <= step_q + 7'd1;
+      step_q <= step_q + 8'd1;
     end
   end
 
   // MEMBER TABLE
   // Entries follow the configuration only at the start of a visit and only while their
-  // group is acquiring, so that a visit judges one stable table.
+  // group is acquiring, so that a visit judges one stable table. Entry 8k + q is refreshed
+  // at step k, and its jump flag cleared at step 8 + k, from slice lane q.
   logic [MEMBERS-1:0] table_in_q;
+  logic [LANES-1:0]   slice_held;
+  logic [LANES-1:0]   slice_clear;
   logic [2:0]         table_group_q [MEMBERS];
   logic [5:0]         table_sq_q    [MEMBERS];
   logic [7:0]         group_held;
   logic [7:0]         group_guarded;
   logic [7:0]         group_flushing;
-  logic [MEMBERS-1:0] member_good;
-  logic [MEMBERS-1:0] member_foreign;
+  logic [MEMBERS-1:0] member_status;
 
   for (genvar g = 0; g < 8; g++) begin : g_held
     assign group_held[g]     = state_q[g] != ACQUIRE;
@@ -144,20 +188,16 @@ module dsk_align #(
 
   for (genvar m = 0; m < MEMBERS; m++) begin : g_table
     logic [2:0] configured_group;
-    logic       held;
-    logic       mismatch;
-
     logic       entry_clock;
     logic       in_entry;
     logic [2:0] group_entry;
     logic [5:0] sq_entry;
 
     assign configured_group = cfg_member_group[3*m +: 3];
-    assign held = table_in_q[m] && group_held[table_group_q[m]];
 
     clk_gate u_entry_gate (
       .clk       (clk),
-      .enable    (step_q == 7'(STEP_REFRESH) && !held),
+      .enable    (step_q == 8'(STEP_REFRESH + m / LANES) && !slice_held[m % LANES]),
       .test_mode (test_mode),
       .gclk      (entry_clock)
     );
@@ -178,42 +218,59 @@ module dsk_align #(
     assign table_group_q[m] = group_entry;
     assign table_sq_q[m]    = sq_entry;
 
-    // status against the table
-    assign mismatch = (cfg_member_enable[m] != table_in_q[m])
-                   || (table_in_q[m] && configured_group != table_group_q[m])
-                   || (table_in_q[m] && spe_sq[8*m +: 8] != {2'b00, table_sq_q[m]});
-    assign member_good[m] = table_in_q[m] && !mismatch && spe_path_ok[m] && spe_mfi_valid[m]
-                         && spe_sq_valid[m] && member_located[m] && !member_jumped[m];
-    assign member_foreign[m] = cfg_member_enable[m]
-                            && (!table_in_q[m] || configured_group != table_group_q[m]);
+    assign member_status[m] = spe_path_ok[m] && spe_mfi_valid[m] && spe_sq_valid[m] && member_located[m]
+                           && !member_jumped[m];
 
-    assign member_block[m] = table_in_q[m] && group_flushing[table_group_q[m]];
-    assign member_guard[m] = table_in_q[m] && group_guarded[table_group_q[m]];
-    assign member_clear[m] = step_q == 7'(STEP_CLEAR) && table_in_q[m]
-                          && table_group_q[m] == visit_group_q && !group_held[visit_group_q];
+    assign member_clear[m] = step_q == 8'(STEP_CLEAR + m / LANES) && slice_clear[m % LANES];
 
     assign dsk_member_group[3*m +: 3] = table_group_q[m];
     assign dsk_member_sq[6*m +: 6]    = table_sq_q[m];
   end
 
   assign dsk_member_in = table_in_q;
+  assign group_block = group_flushing;
+  assign group_guard = group_guarded;
+  assign check_group = visit_group_q;
+  assign check_restart = step_q == 8'(STEP_CLEAR);
 
   // SWEEP RECORDS
   logic [RECORD-1:0] record [MEMBERS];
 
   for (genvar m = 0; m < MEMBERS; m++) begin : g_record
-    assign record[m] = {member_position[22*m +: 22], member_phase[2*m +: 2], member_pending[m],
-                        member_spill[m], table_in_q[m], table_group_q[m], member_good[m],
-                        member_foreign[m], cfg_member_group[3*m +: 3], table_sq_q[m]};
+    assign record[m] = {member_position[12*m +: 12], member_nine[4*m +: 4], member_pending[m],
+                        table_in_q[m], table_group_q[m], member_status[m], cfg_member_enable[m],
+                        cfg_member_group[3*m +: 3], table_sq_q[m], spe_sq[8*m +: 8]};
   end
 
   // SWEEP REGISTER, 8 MEMBERS A CYCLE
+  logic [RECORD-1:0] slice_record [LANES];
   logic [RECORD-1:0] sweep_q [LANES];
-  logic [6:0]        sweep_step_q;
+  logic [7:0]        sweep_step_q;
+  logic [SLICES-1:0] slice_select;
 
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < LANES; q++) begin
-      sweep_q[q] <= record[LANES*step_q[2:0] + q];
+  for (genvar k = 0; k < SLICES; k++) begin : g_slice_select
+    assign slice_select[k] = step_q[2:0] == 3'(k);
+  end
+
+  for (genvar q = 0; q < LANES; q++) begin : g_slice
+    logic [16:0] head;
+    logic        in_table;
+    logic [2:0]  group;
+    logic [18:0] tail;
+
+    always_comb begin
+      slice_record[q] = '0;
+      for (int k = 0; k < SLICES; k++) begin
+        slice_record[q] = slice_record[q] | ({RECORD{slice_select[k]}} & record[LANES*k + q]);
+      end
+    end
+
+    assign {head, in_table, group, tail} = slice_record[q];
+    assign slice_held[q] = in_table && group_held[group];
+    assign slice_clear[q] = in_table && group == visit_group_q && !group_held[visit_group_q];
+
+    always_ff @(posedge clk) begin
+      sweep_q[q] <= slice_record[q];
     end
   end
 
@@ -225,63 +282,69 @@ module dsk_align #(
     end
   end
 
-  // Written-word position: one behind the last byte's word while that word (or the one
-  // before it, with a spill) waits for its port, one ahead once a full word is written.
-  function automatic logic [1:0] written_offset(input logic [1:0] phase, input logic pending,
-                                                input logic spill);
-    if (spill) begin
-      return 2'b11;
-    end else if (!pending && phase == 2'd3) begin
-      return 2'b01;
-    end else begin
-      return 2'b00;
-    end
-  endfunction
+  // The written-word position is the expected byte's word, less one while a word waits for
+  // its port. A waiting word is always the one before the expected byte's word.
 
   // LIMIT PATH
   logic [11:0] snap_position_q [8];
-  logic [11:0] snap_limit_q    [8];
-  logic [11:0] eval_limit_q    [8];
   logic [7:0]  snap_valid_q;
   logic [7:0]  eval_valid_q;
 
+  logic [11:0]      lane_written      [LANES];
+  logic [LANES-1:0] lane_good;
+  logic [LANES-1:0] lane_foreign;
   logic [LANES-1:0] lane_in_q;
   logic [2:0]       lane_group_q      [LANES];
   logic [2:0]       lane_ahead_q      [LANES];
   logic [LANES-1:0] lane_bad_q;
   logic [LANES-1:0] lane_foreign_q;
+  logic [LANES-1:0] lane_enable_q;
   logic [2:0]       lane_cfg_group_q  [LANES];
   logic [2:0]       lane_slice_q;
 
   for (genvar q = 0; q < LANES; q++) begin : g_sweep_lane
-    logic [21:0] position;
-    logic [1:0]  phase;
+    logic [11:0] position;
+    logic [3:0]  nine;
     logic        pending;
-    logic        spill;
     logic        in_table;
     logic [2:0]  group;
-    logic        good;
-    logic        foreign;
+    logic        status;
+    logic        enable;
     logic [2:0]  cfg_group;
     logic [5:0]  sq;
-    logic [1:0]  offset;
+    logic [7:0]  path_sq;
+    logic        mismatch;
+    logic        good;
+    logic        foreign;
     logic [11:0] written;
     logic [11:0] progress;
 
-    assign {position, phase, pending, spill, in_table, group, good, foreign, cfg_group, sq} = sweep_q[q];
-    assign offset = written_offset(phase, pending, spill);
-    assign written = position[11:0] + {{10{offset[1]}}, offset};
-    assign progress = written - snap_position_q[group];
+    assign {position, nine, pending, in_table, group, status, enable, cfg_group, sq, path_sq} = sweep_q[q];
+
+    // status against the table
+    assign mismatch = (enable != in_table)
+                   || (in_table && cfg_group != group)
+                   || (in_table && path_sq != {2'b00, sq});
+    assign good = in_table && !mismatch && status;
+    assign foreign = enable && (!in_table || cfg_group != group);
+    assign lane_good[q] = good;
+    assign lane_foreign[q] = foreign;
+
+    assign written = position - {11'd0, pending};
+    assign lane_written[q] = written;
+    assign progress = position + ~snap_position_q[group] + {11'd0, !pending};
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         lane_in_q[q]      <= 1'b0;
         lane_bad_q[q]     <= 1'b0;
         lane_foreign_q[q] <= 1'b0;
+        lane_enable_q[q]  <= 1'b0;
       end else begin
         lane_in_q[q]      <= in_table;
         lane_bad_q[q]     <= in_table && !good;
         lane_foreign_q[q] <= foreign;
+        lane_enable_q[q]  <= enable;
       end
     end
 
@@ -305,36 +368,49 @@ module dsk_align #(
   // per-group sweep accumulation
   logic [2:0] ahead_acc_q [8];
   logic [7:0] bad_acc_q;
+  logic [7:0] configured_acc_q;
   logic       sweep_done_q;
 
   for (genvar g = 0; g < 8; g++) begin : g_accumulate
     logic [2:0] ahead_slice;
     logic       bad_slice;
+    logic       configured_slice;
 
     always_comb begin
       ahead_slice = 3'b111;
       bad_slice = 1'b0;
+      configured_slice = 1'b0;
       for (int q = 0; q < LANES; q++) begin
         if (lane_in_q[q] && lane_group_q[q] == 3'(g)) begin
           ahead_slice = ahead_slice & lane_ahead_q[q];
           bad_slice = bad_slice | lane_bad_q[q];
         end
-        if (lane_foreign_q[q] && lane_cfg_group_q[q] == 3'(g)) begin
-          bad_slice = 1'b1;
+        if (lane_cfg_group_q[q] == 3'(g)) begin
+          bad_slice = bad_slice | lane_foreign_q[q];
+          configured_slice = configured_slice | lane_enable_q[q];
         end
       end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        ahead_acc_q[g] <= '0;
-        bad_acc_q[g]   <= 1'b0;
-      end else if (lane_slice_q == 3'd0) begin
-        ahead_acc_q[g] <= ahead_slice;
-        bad_acc_q[g]   <= bad_slice;
+        ahead_acc_q[g]      <= '0;
+        bad_acc_q[g]        <= 1'b0;
+        configured_acc_q[g] <= 1'b0;
+        configured_q[g]     <= 1'b0;
       end else begin
-        ahead_acc_q[g] <= ahead_acc_q[g] & ahead_slice;
-        bad_acc_q[g]   <= bad_acc_q[g] | bad_slice;
+        if (lane_slice_q == 3'd0) begin
+          ahead_acc_q[g]      <= ahead_slice;
+          bad_acc_q[g]        <= bad_slice;
+          configured_acc_q[g] <= configured_slice;
+        end else begin
+          ahead_acc_q[g]      <= ahead_acc_q[g] & ahead_slice;
+          bad_acc_q[g]        <= bad_acc_q[g] | bad_slice;
+          configured_acc_q[g] <= configured_acc_q[g] | configured_slice;
+        end
+        if (sweep_done_q) begin
+          configured_q[g] <= configured_acc_q[g];
+        end
       end
     end
   end
@@ -348,40 +424,35 @@ module dsk_align #(
   end
 
   // ACQUISITION PASS, ONE MEMBER A CYCLE
-  logic [6:0]  pass_index;
+  logic [7:0]  pass_index;
   logic [2:0]  pass_lane;
   logic        pass_active;
 
-  assign pass_index = sweep_step_q - 7'(STEP_PASS);
+  assign pass_index = sweep_step_q - 8'(STEP_PASS);
   assign pass_lane = pass_index[5:3];
-  assign pass_active = sweep_step_q >= 7'(STEP_PASS) && sweep_step_q <= 7'(STEP_PASS_LAST);
+  assign pass_active = sweep_step_q >= 8'(STEP_PASS) && sweep_step_q <= 8'(STEP_PASS_LAST);
 
-  logic [21:0] sample_position;
-  logic [1:0]  sample_phase;
+  logic [11:0] sample_position;
+  logic [3:0]  sample_nine;
   logic        sample_pending;
-  logic        sample_spill;
   logic        sample_in;
   logic [2:0]  sample_group;
-  logic        sample_good;
-  logic        sample_foreign;
+  logic        sample_status;
+  logic        sample_enable;
   logic [2:0]  sample_cfg_group;
   logic [5:0]  sample_sq;
-  logic [1:0]  sample_offset;
-  logic [21:0] sample_written;
+  logic [7:0]  sample_path_sq;
+  logic        sample_good;
+  logic        sample_foreign;
+  logic [11:0] sample_written;
+  logic [3:0]  sample_written_nine;
 
-  assign {sample_position, sample_phase, sample_pending, sample_spill, sample_in, sample_group,
-          sample_good, sample_foreign, sample_cfg_group, sample_sq} = sweep_q[pass_lane];
-  assign sample_offset = written_offset(sample_phase, sample_pending, sample_spill);
-
-  always_comb begin
-    if (sample_offset == 2'b01 && sample_position == POSITIONS - 22'd1) begin
-      sample_written = '0;
-    end else if (sample_offset == 2'b11 && sample_position == 22'd0) begin
-      sample_written = POSITIONS - 22'd1;
-    end else begin
-      sample_written = sample_position + {{20{sample_offset[1]}}, sample_offset};
-    end
-  end
+  assign {sample_position, sample_nine, sample_pending, sample_in, sample_group, sample_status,
+          sample_enable, sample_cfg_group, sample_sq, sample_path_sq} = sweep_q[pass_lane];
+  assign sample_good = lane_good[pass_lane];
+  assign sample_foreign = lane_foreign[pass_lane];
+  assign sample_written = lane_written[pass_lane];
+  assign sample_written_nine = !sample_pending ? sample_nine : (sample_nine == 4'd0) ? 4'd8 : sample_nine - 4'd1;
 
   // stage 1: sample register
   logic        pass_valid_q;
@@ -390,7 +461,8 @@ module dsk_align #(
   logic        pass_foreign_q;
   logic        pass_good_q;
   logic [5:0]  pass_sq_q;
-  logic [21:0] pass_written_q;
+  logic [11:0] pass_written_q;
+  logic [3:0]  pass_nine_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -401,7 +473,7 @@ module dsk_align #(
       pass_good_q    <= 1'b0;
     end else begin
       pass_valid_q   <= pass_active;
-      pass_first_q   <= pass_active && pass_index == 7'd0;
+      pass_first_q   <= pass_active && pass_index == 8'd0;
       pass_member_q  <= pass_active && sample_in && sample_group == visit_group_q;
       pass_foreign_q <= pass_active && sample_foreign && sample_cfg_group == visit_group_q;
       pass_good_q    <= sample_good;
@@ -411,38 +483,27 @@ module dsk_align #(
   always_ff @(posedge clk) begin
     pass_sq_q      <= sample_sq;
     pass_written_q <= sample_written;
+    pass_nine_q    <= sample_written_nine;
   end
 
   // stage 2: reference, distance, count, SQ set
-  logic [21:0] reference_q;
+  // Positions are compared mod 4096. The multiframe check in the writer keeps every member
+  // within four multiframes (2,924 words) of the others, so a spread of at most 140 words
+  // mod 4096 is also one on the full circle of 2,396,160 words.
+  logic [11:0] reference_q;
   logic        reference_valid_q;
   logic        pass_fail_q;
   logic [6:0]  pass_count_q;
   logic [63:0] sq_seen_q;
-  logic [22:0] raw_distance;
-  logic        near;
+  logic [5:0]  sq_high_q;
+  logic [11:0] raw_distance;
 
-  assign raw_distance = {1'b0, pass_written_q} - {1'b0, reference_q};
-
-  // The circular distance is the raw one, or the raw one less or plus a full lap of
-  // positions. Its low 12 bits are the same in every case, since a lap is 585 x 4096.
-  always_comb begin
-    near = 1'b0;
-    if ($signed(raw_distance) >= -23'sd1023 && $signed(raw_distance) <= 23'sd1023) begin
-      near = 1'b1;
-    end
-    if ($signed(raw_distance) >= $signed({1'b0, POSITIONS}) - 23'sd1023) begin
-      near = 1'b1;
-    end
-    if ($signed(raw_distance) <= 23'sd1023 - $signed({1'b0, POSITIONS})) begin
-      near = 1'b1;
-    end
-  end
+  assign raw_distance = pass_written_q - reference_q;
 
   logic        spread_valid_q;
   logic        spread_first_q;
   logic [11:0] distance_q;
-  logic        distance_near_q;
+  logic [3:0]  distance_nine_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -451,13 +512,15 @@ module dsk_align #(
       pass_fail_q       <= 1'b0;
       pass_count_q      <= '0;
       sq_seen_q         <= '0;
+      sq_high_q         <= '0;
       spread_valid_q    <= 1'b0;
       spread_first_q    <= 1'b0;
       distance_q        <= '0;
-      distance_near_q   <= 1'b0;
+      distance_nine_q   <= '0;
     end else begin
-      spread_valid_q <= pass_valid_q && pass_member_q;
-      spread_first_q <= pass_first_q;
+      spread_valid_q  <= pass_valid_q && pass_member_q;
+      spread_first_q  <= pass_first_q;
+      distance_nine_q <= pass_nine_q;
       if (pass_valid_q) begin
         if (pass_first_q) begin
           reference_valid_q <= pass_member_q;
@@ -465,8 +528,8 @@ module dsk_align #(
           pass_fail_q       <= pass_foreign_q || (pass_member_q && !pass_good_q);
           pass_count_q      <= 7'(pass_member_q);
           sq_seen_q         <= pass_member_q ? (64'd1 << pass_sq_q) : '0;
+          sq_high_q         <= pass_member_q ? pass_sq_q : '0;
           distance_q        <= '0;
-          distance_near_q   <= 1'b1;
         end else begin
           if (pass_member_q && !reference_valid_q) begin
             reference_valid_q <= 1'b1;
@@ -478,84 +541,67 @@ module dsk_align #(
           if (pass_member_q) begin
             pass_count_q <= pass_count_q + 7'd1;
             sq_seen_q[pass_sq_q] <= 1'b1;
+            if (pass_sq_q > sq_high_q) begin
+              sq_high_q <= pass_sq_q;
+            end
           end
-          distance_q      <= reference_valid_q ? raw_distance[11:0] : 12'd0;
-          distance_near_q <= !reference_valid_q || near;
+          distance_q <= reference_valid_q ? raw_distance : 12'd0;
         end
       end
     end
   end
 
-  // stage 3: spread
+  // stage 3: spread, and the highest member's word mod 9 for the start ring word
   logic [11:0] high_q;
   logic [11:0] low_q;
-  logic        far_q;
+  logic [3:0]  high_nine_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      high_q <= '0;
-      low_q  <= '0;
-      far_q  <= 1'b0;
+      high_q      <= '0;
+      low_q       <= '0;
+      high_nine_q <= '0;
     end else if (spread_first_q) begin
-      high_q <= '0;
-      low_q  <= '0;
-      far_q  <= spread_valid_q && !distance_near_q;
+      high_q      <= '0;
+      low_q       <= '0;
+      high_nine_q <= distance_nine_q;
     end else if (spread_valid_q) begin
-      if ($signed(distance_q) > $signed(high_q)) begin
-        high_q <= distance_q;
+      if ($signed(distance_q) >= $signed(high_q)) begin
+        high_q      <= distance_q;
+        high_nine_q <= distance_nine_q;
       end
       if ($signed(distance_q) < $signed(low_q)) begin
         low_q <= distance_q;
-      end
-      if (!distance_near_q) begin
-        far_q <= 1'b1;
       end
     end
   end
 
   // DECISION AND START WORD
+  // The start word is the highest written position plus one. Its ring word follows from
+  // its residues mod 16 and mod 9.
   logic        decide;
-  logic [63:0] sq_expected;
   logic [11:0] spread;
-  logic [21:0] start_sum;
-  logic [21:0] start_position;
+  logic [11:0] start_low;
+  logic [3:0]  start_nine;
   logic        accept_q;
-  logic [21:0] remainder_q;
-  logic [21:0] divisor_q;
-  logic [21:0] start_position_q;
+  logic [11:0] start_low_next_q;
+  logic [7:0]  start_ring_next_q;
 
-  assign decide = step_q == 7'(STEP_DECIDE);
-  assign sq_expected = (pass_count_q >= 7'd64) ? {64{1'b1}} : ((64'd1 << pass_count_q) - 64'd1);
+  assign decide = step_q == 8'(STEP_DECIDE);
   assign spread = high_q - low_q;
-  assign start_sum = reference_q + {{10{high_q[11]}}, high_q} + 22'd1;
+  assign start_low = reference_q + high_q + 12'd1;
+  assign start_nine = (high_nine_q == 4'd8) ? 4'd0 : high_nine_q + 4'd1;
 
-  // start word = highest written position plus one, kept inside one lap
-  always_comb begin
-    if (!high_q[11] && start_sum >= POSITIONS) begin
-      start_position = start_sum - POSITIONS;
-    end else begin
-      start_position = start_sum;
-    end
-  end
-
-  // Ring word of the start by restoring division, one quotient bit a step.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      accept_q         <= 1'b0;
-      remainder_q      <= '0;
-      divisor_q        <= '0;
-      start_position_q <= '0;
+      accept_q          <= 1'b0;
+      start_low_next_q  <= '0;
+      start_ring_next_q <= '0;
     end else if (decide) begin
-      accept_q         <= reference_valid_q && !pass_fail_q && !far_q && pass_count_q != 7'd0
-                       && sq_seen_q == sq_expected && spread <= 12'(SPREAD_LIMIT);
-      remainder_q      <= start_position;
-      divisor_q        <= 22'(RING) << 14;
-      start_position_q <= start_position;
-    end else begin
-      if (remainder_q >= divisor_q) begin
-        remainder_q <= remainder_q - divisor_q;
-      end
-      divisor_q <= divisor_q >> 1;
+      accept_q          <= reference_valid_q && !pass_fail_q && !check_far && pass_count_q != 7'd0
+                        && {1'b0, sq_high_q} < pass_count_q && spread <= 12'(SPREAD_LIMIT);
+      start_low_next_q  <= start_low;
+      start_ring_next_q <= ring_word(start_low[3:0], start_nine);
     end
   end
 
@@ -573,7 +619,9 @@ module dsk_align #(
   logic [11:0] start_low_q  [8];
   logic [6:0]  size_q       [8];
   logic [11:0] limit_q      [8];
-  logic [11:0] target_q     [8];
+  logic [1:0]  backlog_q    [8];     // target less limit
+  logic [1:0]  moved_snap_q [8];     // limit steps since the last snapshot, up to 3
+  logic [1:0]  moved_eval_q [8];     // limit steps since the snapshot before, up to 3
   logic [11:0] limit_gray_q [8];
   logic [3:0]  flush_count_q [8];
   logic [7:0]  aligned_q;
@@ -584,11 +632,20 @@ module dsk_align #(
     logic        commit;
     logic        loss;
     logic [1:0]  ahead;
-    logic [11:0] target_new;
-    logic [11:0] target_step;
+    logic        raise;
+    logic        step;
+    logic        reopen;
+    logic [1:0]  backlog_next;
     logic [11:0] limit_next;
+    logic        start_clock;
+    logic        limit_clock;
+    logic [7:0]  first_ring;
+    logic [11:0] first_word;
+    logic [6:0]  size;
+    logic [11:0] limit;
+    logic [11:0] limit_gray;
 
-    assign commit = step_q == 7'(STEP_COMMIT) && visit_group_q == 3'(g) && accept_q
+    assign commit = step_q == 8'(STEP_COMMIT) && visit_group_q == 3'(g) && accept_q
                  && state_q[g] == ACQUIRE && idle_sync[g];
 
     assign loss = (state_q[g] == START || state_q[g] == ALIGNED)
@@ -596,11 +653,64 @@ module dsk_align #(
                    || group_overwrite[g]
                    || (idle_sync[g] && !idle_prev_q[g]));
 
-    // limit target from the last full sweep
+    // Target from the last full sweep: the limit at the evaluated snapshot plus ahead. It is
+    // kept as the backlog of steps the limit still has to take, so it is raised when ahead
+    // exceeds the steps taken since that snapshot plus the backlog.
     assign ahead = ahead_acc_q[g][2] ? 2'd3 : ahead_acc_q[g][1] ? 2'd2 : ahead_acc_q[g][0] ? 2'd1 : 2'd0;
-    assign target_new = eval_limit_q[g] + {10'd0, ahead};
-    assign target_step = target_new - target_q[g];
+    assign raise = sweep_done_q && eval_valid_q[g] && {1'b0, ahead} > {1'b0, moved_eval_q[g]} + {1'b0, backlog_q[g]};
+    assign step = state_q[g] == ALIGNED && !loss && backlog_q[g] != 2'd0;
+    assign backlog_next = (raise ? ahead - moved_eval_q[g] : backlog_q[g]) - {1'b0, step};
     assign limit_next = limit_q[g] + 12'd1;
+    assign reopen = state_q[g] == FLUSH && flush_count_q[g] == 4'd0 && idle_sync[g];
+
+    // BANK CLOCKS
+    clk_gate u_start_gate (
+      .clk       (clk),
+      .enable    (commit),
+      .test_mode (test_mode),
+      .gclk      (start_clock)
+    );
+
+    clk_gate u_limit_gate (
+      .clk       (clk),
+      .enable    (step || reopen),
+      .test_mode (test_mode),
+      .gclk      (limit_clock)
+    );
+
+    always_ff @(posedge start_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        first_ring <= '0;
+        first_word <= '0;
+        size       <= '0;
+      end else begin
+        first_ring <= start_ring_next_q;
+        first_word <= start_low_next_q;
+        size       <= pass_count_q;
+      end
+    end
+
+    assign start_ring_q[g] = first_ring;
+    assign start_low_q[g]  = first_word;
+    assign size_q[g]       = size;
+
+    // The count holds its last value until the reader is idle, because a jump to zero
+    // could be sampled half-way while the reader still sees dsk_aligned high.
+    always_ff @(posedge limit_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        limit      <= '0;
+        limit_gray <= '0;
+      end else if (reopen) begin
+        limit      <= '0;
+        limit_gray <= '0;
+      end else begin
+        limit      <= limit_next;
+        limit_gray <= limit_next ^ (limit_next >> 1);
+      end
+    end
+
+    assign limit_q[g]      = limit;
+    assign limit_gray_q[g] = limit_gray;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -608,24 +718,26 @@ module dsk_align #(
         flush_count_q[g]   <= 4'(FLUSH_CYCLES);
         aligned_q[g]       <= 1'b0;
         loss_q[g]          <= 1'b0;
-        start_ring_q[g]    <= '0;
-        start_low_q[g]     <= '0;
-        size_q[g]          <= '0;
-        limit_q[g]         <= '0;
-        target_q[g]        <= '0;
-        limit_gray_q[g]    <= '0;
+        backlog_q[g]       <= '0;
+        moved_snap_q[g]    <= '0;
+        moved_eval_q[g]    <= '0;
         bound_q[g]         <= '0;
       end else begin
         loss_q[g] <= loss;
         bound_q[g] <= start_low_q[g] + read_count_q[g] + 12'(RING);
 
+        if (step_q[2:0] == 3'd0) begin
+          moved_eval_q[g] <= (moved_snap_q[g] == 2'd3) ? 2'd3 : moved_snap_q[g] + {1'b0, step};
+          moved_snap_q[g] <= {1'b0, step};
+        end else begin
+          moved_eval_q[g] <= (moved_eval_q[g] == 2'd3) ? 2'd3 : moved_eval_q[g] + {1'b0, step};
+          moved_snap_q[g] <= (moved_snap_q[g] == 2'd3) ? 2'd3 : moved_snap_q[g] + {1'b0, step};
+        end
+
         case (state_q[g])
           ACQUIRE: begin
             if (commit) begin
-              state_q[g]      <= START;
-              start_ring_q[g] <= 8'(remainder_q);
-              start_low_q[g]  <= start_position_q[11:0];
-              size_q[g]       <= pass_count_q;
+              state_q[g] <= START;
             end
           end
 
@@ -645,26 +757,16 @@ module dsk_align #(
               flush_count_q[g] <= 4'(FLUSH_CYCLES);
               aligned_q[g]     <= 1'b0;
             end else begin
-              if (sweep_done_q && eval_valid_q[g] && !target_step[11] && target_step != 12'd0) begin
-                target_q[g] <= target_new;
-              end
-              if (limit_q[g] != target_q[g]) begin
-                limit_q[g]      <= limit_next;
-                limit_gray_q[g] <= limit_next ^ (limit_next >> 1);
-              end
+              backlog_q[g] <= backlog_next;
             end
           end
 
-          // The count holds its last value until the reader is idle, because a jump to
-          // zero could be sampled half-way while the reader still sees dsk_aligned high.
           FLUSH: begin
             if (flush_count_q[g] != 4'd0) begin
               flush_count_q[g] <= flush_count_q[g] - 4'd1;
             end else if (idle_sync[g]) begin
-              state_q[g]      <= ACQUIRE;
-              limit_q[g]      <= '0;
-              target_q[g]     <= '0;
-              limit_gray_q[g] <= '0;
+              state_q[g]   <= ACQUIRE;
+              backlog_q[g] <= '0;
             end
           end
 
@@ -679,15 +781,11 @@ module dsk_align #(
     always_ff @(posedge snapshot_clock or negedge rst_n) begin
       if (!rst_n) begin
         snap_position_q[g] <= '0;
-        snap_limit_q[g]    <= '0;
         snap_valid_q[g]    <= 1'b0;
-        eval_limit_q[g]    <= '0;
         eval_valid_q[g]    <= 1'b0;
       end else begin
         snap_position_q[g] <= start_low_q[g] + limit_q[g];
-        snap_limit_q[g]    <= limit_q[g];
         snap_valid_q[g]    <= state_q[g] == START || state_q[g] == ALIGNED;
-        eval_limit_q[g]    <= snap_limit_q[g];
         eval_valid_q[g]    <= snap_valid_q[g];
       end
     end

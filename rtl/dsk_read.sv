@@ -90,37 +90,15 @@ module dsk_read #(
     end
   end
 
-  // TABLES
-  logic [MEMBERS*6-1:0] next_member;
-  logic [7:0]           table_ready;
-  logic [7:0]           group_live;
-  logic                 init_valid;
-  logic [2:0]           init_group;
-  logic [11:0]          init_lanes;
-  logic [5:0]           init_member;
+  logic [7:0] group_live;
 
-  assign group_live = running & table_ready;
-
-  dsk_read_table u_table (
-    .clk          (sys_clk),
-    .rst_n        (rst_n),
-    .group_run    (running),
-    .member_group (dsk_member_group),
-    .member_in    (dsk_member_in),
-    .member_sq    (dsk_member_sq),
-    .group_size   (dsk_size),
-    .next_member  (next_member),
-    .table_ready  (table_ready),
-    .init_valid   (init_valid),
-    .init_group   (init_group),
-    .init_lanes   (init_lanes),
-    .init_member  (init_member)
-  );
+  assign group_live = running;
 
   // FETCH
   logic [8*13-1:0] out_block;
   logic [8*8-1:0]  out_ring;
   logic [7:0]      out_advanced;
+  logic [7:0]      out_step;
   logic [63:0]     release_row0;
   logic [63:0]     release_row1;
   logic [8:0]      pin_half;
@@ -128,6 +106,7 @@ module dsk_read #(
   logic [3:0]      member63_port;
   logic [63:0]     parity_row0;
   logic [63:0]     parity_row1;
+  logic [63:0]     member_live;
   logic [8*3-1:0]  complete;
 
   dsk_read_fetch u_fetch (
@@ -138,6 +117,8 @@ module dsk_read #(
     .member_in     (dsk_member_in),
     .limit_words   (limit_words),
     .out_block     (out_block),
+    .out_advanced  (out_advanced),
+    .out_step      (out_step),
     .out_ring      (out_ring),
     .release_row0  (release_row0),
     .release_row1  (release_row1),
@@ -148,6 +129,7 @@ module dsk_read #(
     .member63_port (member63_port),
     .parity_row0   (parity_row0),
     .parity_row1   (parity_row1),
+    .member_live   (member_live),
     .complete      (complete)
   );
 
@@ -172,20 +154,23 @@ module dsk_read #(
   dsk_read_output u_output (
     .clk          (sys_clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .group_run    (group_live),
     .group_size   (dsk_size),
     .group_start  (dsk_start),
-    .next_member  (next_member),
-    .init_valid   (init_valid),
-    .init_group   (init_group),
-    .init_lanes   (init_lanes),
-    .init_member  (init_member),
+    .member_group (dsk_member_group),
+    .member_in    (dsk_member_in),
+    .member_sq    (dsk_member_sq),
+    .member_live  (member_live),
     .complete     (complete),
+    .parity_row0  (parity_row0),
+    .parity_row1  (parity_row1),
     .row0_byte    (row0_byte),
     .row1_byte    (row1_byte),
     .out_block    (out_block),
     .out_ring     (out_ring),
     .out_advanced (out_advanced),
+    .out_step     (out_step),
     .release_row0 (release_row0),
     .release_row1 (release_row1),
     .gfp_data     (gfp_data),

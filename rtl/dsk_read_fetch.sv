@@ -7,6 +7,8 @@ module dsk_read_fetch (
   input  logic [63:0]      member_in,
   input  logic [8*12-1:0]  limit_words,
   input  logic [8*13-1:0]  out_block,
+  input  logic [7:0]       out_advanced,    // out_block moved on at the last clock edge
+  input  logic [7:0]       out_step,        // out_block moves on at the next clock edge
   input  logic [8*8-1:0]   out_ring,
   input  logic [63:0]      release_row0,
   input  logic [63:0]      release_row1,
@@ -17,14 +19,16 @@ module dsk_read_fetch (
   output logic [3:0]       member63_port,
   output logic [63:0]      parity_row0,
   output logic [63:0]      parity_row1,
+  output logic [63:0]      member_live,
   output logic [8*3-1:0]   complete         // [3g+k]: blocks up to out_block + k have arrived for every member
 );
 
   // READ ALLOWANCE
   // Blocks ahead of the output block that lie below the limit, at most 4. The allowance is registered
-  // with the block it was measured from, so a request compares against that block and stays exact.
+  // from the output block of the previous cycle and taken back by one when that block has moved on
+  // since, so a request compares against the current output block and stays exact.
   logic [8*3-1:0] allowance;
-  logic [8*2-1:0] allowance_base;
+  logic [8*3-1:0] allowance_now;
 
   for (genvar g = 0; g < 8; g++) begin : g_allow
     logic [12:0] room;
@@ -33,17 +37,19 @@ module dsk_read_fetch (
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        allowance[3*g +: 3]      <= '0;
-        allowance_base[2*g +: 2] <= '0;
+        allowance[3*g +: 3] <= '0;
       end else begin
-        allowance[3*g +: 3]      <= (room >= 13'd4) ? 3'd4 : room[2:0];
-        allowance_base[2*g +: 2] <= out_block[13*g +: 2];
+        allowance[3*g +: 3] <= (room >= 13'd4) ? 3'd4 : room[2:0];
       end
     end
+
+    assign allowance_now[3*g +: 3] = allowance[3*g +: 3] - {2'b00, out_advanced[g]};
   end
 
   // MEMBER COUNTERS
-  // Blocks are counted modulo 4: next to grant, next to arrive, next whose row 1 is released.
+  // Blocks are counted modulo 4 from the group's output block: next to grant, next to arrive, next
+  // whose row 1 is released. Each counter steps back when the output block moves on, so a member never
+  // needs its group's block number. The row parities are kept absolute because they select buffers.
   logic [63:0]     live;
   logic [63:0]     granted;
   logic [63:0]     request;
@@ -55,50 +61,52 @@ module dsk_read_fetch (
 
   for (genvar m = 0; m < 64; m++) begin : g_member
     logic [2:0] group;
-    logic [1:0] block_low;
-    logic [1:0] next_grant;
-    logic [1:0] next_arrive;
-    logic [1:0] next_release;
+    logic       step;
+    logic [1:0] grant_ahead;
+    logic [1:0] arrive_ahead;
+    logic [1:0] release_ahead;
     logic       row0_parity;
+    logic       row1_parity;
     logic [1:0] held;
-    logic [1:0] ahead;
-    logic [1:0] arrived_ahead;
 
-    assign group     = member_group[3*m +: 3];
-    assign live[m]   = member_in[m] & group_run[group];
-    assign block_low = out_block[13*group +: 2];
+    assign group   = member_group[3*m +: 3];
+    assign live[m] = member_in[m] & group_run[group];
+    assign step    = out_step[group];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        next_grant   <= '0;
-        next_arrive  <= '0;
-        next_release <= '0;
-        row0_parity  <= 1'b0;
+        grant_ahead   <= '0;
+        arrive_ahead  <= '0;
+        release_ahead <= '0;
+        row0_parity   <= 1'b0;
+        row1_parity   <= 1'b0;
       end else if (!live[m]) begin
-        next_grant   <= '0;
-        next_arrive  <= '0;
-        next_release <= '0;
-        row0_parity  <= 1'b0;
+        grant_ahead   <= '0;
+        arrive_ahead  <= '0;
+        release_ahead <= '0;
+        row0_parity   <= 1'b0;
+        row1_parity   <= 1'b0;
       end else begin
-        next_grant   <= next_grant + {1'b0, granted[m]};
-        next_arrive  <= next_arrive + {1'b0, arrived[m]};
-        next_release <= next_release + {1'b0, release_row1[m]};
-        row0_parity  <= row0_parity ^ release_row0[m];
+        grant_ahead   <= grant_ahead + {1'b0, granted[m]} - {1'b0, step};
+        arrive_ahead  <= arrive_ahead + {1'b0, arrived[m]} - {1'b0, step};
+        release_ahead <= release_ahead + {1'b0, release_row1[m]} - {1'b0, step};
+        row0_parity   <= row0_parity ^ release_row0[m];
+        row1_parity   <= row1_parity ^ release_row1[m];
       end
     end
 
-    assign held          = next_grant - next_release;
-    assign ahead         = next_grant - allowance_base[2*group +: 2];
-    assign arrived_ahead = next_arrive - block_low;
-    assign request[m]    = live[m] & (held < 2'd2) & ({1'b0, ahead} < allowance[3*group +: 3]);
+    assign held       = grant_ahead - release_ahead;
+    assign request[m] = live[m] & (held < 2'd2) & ({1'b0, grant_ahead} < allowance_now[3*group +: 3]);
 
-    assign grant_count[2*m +: 2] = next_grant;
+    assign grant_count[2*m +: 2] = grant_ahead;
     assign parity_row0[m] = row0_parity;
-    assign parity_row1[m] = next_release[0];
-    assign lag0[m] = live[m] & (arrived_ahead == 2'd0);
-    assign lag1[m] = live[m] & (arrived_ahead <= 2'd1);
-    assign lag2[m] = live[m] & (arrived_ahead <= 2'd2);
+    assign parity_row1[m] = row1_parity;
+    assign lag0[m] = live[m] & (arrive_ahead == 2'd0);
+    assign lag1[m] = live[m] & (arrive_ahead <= 2'd1);
+    assign lag2[m] = live[m] & (arrive_ahead <= 2'd2);
   end
+
+  assign member_live = live;
 
   // BLOCK COMPLETION
   // Flags are cleared while a group is stopped, so a restarted group waits for fresh ones.
@@ -132,7 +140,7 @@ module dsk_read_fetch (
   logic [3:0] request63_port;
 
   assign striped_group      = member_group[3*63 +: 3];
-  assign striped_ahead      = grant_count[2*63 +: 2] - out_block[13*striped_group +: 2];
+  assign striped_ahead      = grant_count[2*63 +: 2];
   assign striped_half_words = {2'b00, out_block[13*striped_group]} + {1'b0, striped_ahead};
   assign striped_sum        = {1'b0, out_ring[8*striped_group +: 8]} + {7'd0, striped_half_words[2:1]};
   assign striped_ring       = (striped_sum >= 9'd144) ? 8'(striped_sum - 9'd144) : striped_sum[7:0];
@@ -180,6 +188,7 @@ module dsk_read_fetch (
       .request_block (slot_block),
       .group_run     (group_run),
       .out_block     (out_block),
+      .out_advanced  (out_advanced),
       .out_ring      (out_ring),
       .grant         (port_grant[8*p +: 8]),
       .b_read        (b_read[p]),

@@ -1,21 +1,24 @@
-// Deskew read output: fair group schedule, twelve byte lanes in sequence order, tails and the east valid/ready port.
+// Deskew read output: fair group schedule, member byte placement in sequence order, tails and the east valid/ready port.
 module dsk_read_output (
   input  logic            clk,
   input  logic            rst_n,
-  input  logic [7:0]      group_run,       // running with its tables built
+  input  logic            test_mode,
+  input  logic [7:0]      group_run,       // running
   input  logic [8*7-1:0]  group_size,
   input  logic [8*8-1:0]  group_start,
-  input  logic [64*6-1:0] next_member,
-  input  logic            init_valid,
-  input  logic [2:0]      init_group,
-  input  logic [11:0]     init_lanes,
-  input  logic [5:0]      init_member,
+  input  logic [64*3-1:0] member_group,
+  input  logic [63:0]     member_in,
+  input  logic [64*6-1:0] member_sq,
+  input  logic [63:0]     member_live,
   input  logic [8*3-1:0]  complete,
+  input  logic [63:0]     parity_row0,
+  input  logic [63:0]     parity_row1,
   input  logic [64*8-1:0] row0_byte,
   input  logic [64*8-1:0] row1_byte,
   output logic [8*13-1:0] out_block,
   output logic [8*8-1:0]  out_ring,
   output logic [7:0]      out_advanced,    // out_block moved on at the last clock edge
+  output logic [7:0]      out_step,        // out_block moves on at the next clock edge
   output logic [63:0]     release_row0,
   output logic [63:0]     release_row1,
   output logic [95:0]     gfp_data,
@@ -27,13 +30,10 @@ module dsk_read_output (
   // GROUP CURSORS
   // Groups of six or more members send whole words that may straddle two blocks.
   // Smaller groups take one block per slot and collect partial words in their tail.
-  logic [12:0]      block [8];
-  logic [6:0]       position [8];
-  logic [3:0]       tail_count [8];
-  logic [7:0]       ring [8];
-  logic [11:0][5:0] lanes [8];
-  logic [10:0][7:0] tail [8];
-  logic [7:0]       advanced;
+  logic [12:0] block [8];
+  logic [3:0]  tail_count [8];
+  logic [7:0]  ring [8];
+  logic [7:0]  advanced;
 
   for (genvar g = 0; g < 8; g++) begin : g_cursor_out
     assign out_block[13*g +: 13] = block[g];
@@ -45,23 +45,18 @@ module dsk_read_output (
   // GROUP STEPS
   // Each group keeps the position after its next slot and the straddle flags of its next two slots
   // in registers, so the schedule reads flags only. Positions stay below twice the size.
-  logic [6:0]      next_position [8];
-  logic [7:0]      group_small;
-  logic [7:0]      step_advance;
-  logic [7:0]      straddle_now;
-  logic [7:0]      straddle_after;
-  logic [8*4-1:0]  tail_after;
-  logic [8*7-1:0]  ahead_position;
-  logic [7:0]      ahead_straddle;
-  logic [7:0]      ahead_advance;
-  logic [8*7-1:0]  start_position;
-  logic [7:0]      start_straddle_after;
-  logic [7:0]      start_advance;
-  logic [8*4-1:0]  bound_first;     // large: row 1 starts; small: tail count
-  logic [8*4-1:0]  bound_second;    // large: next block starts; small: row 1 starts after wrap
-  logic [8*4-1:0]  bound_third;     // large: next block row 1 starts; small: end after wrap
-  logic [8*5-1:0]  bound_fourth;    // small: row 1 starts
-  logic [8*5-1:0]  bound_fifth;     // small: block end
+  logic [6:0]     next_position [8];
+  logic [7:0]     group_small;
+  logic [7:0]     step_advance;
+  logic [7:0]     straddle_now;
+  logic [7:0]     straddle_after;
+  logic [8*4-1:0] tail_after;
+  logic [8*7-1:0] ahead_position;
+  logic [7:0]     ahead_straddle;
+  logic [7:0]     ahead_advance;
+  logic [8*7-1:0] start_position;
+  logic [7:0]     start_straddle_after;
+  logic [7:0]     start_advance;
 
   for (genvar g = 0; g < 8; g++) begin : g_step
     logic [6:0] size;
@@ -89,35 +84,6 @@ module dsk_read_output (
     assign ahead_straddle[g]        = ~group_small[g] & (wrap ? ({1'b0, reach2} > four) : (reach2 > twice));
     assign ahead_advance[g]         = group_small[g] | wrap;
 
-    // lane boundaries of the slot at the current position, clamped to 0..12
-    logic [8:0] row1_start;
-    logic [8:0] block_end;
-    logic [8:0] next_row1_start;
-    logic [4:0] tail_row1;
-    logic [4:0] tail_end;
-
-    assign row1_start      = {2'b00, size} - {2'b00, position[g]};
-    assign block_end       = {1'b0, twice} - {2'b00, position[g]};
-    assign next_row1_start = {1'b0, twice} + {2'b00, size} - {2'b00, position[g]};
-    assign tail_row1       = {1'b0, tail_count[g]} + size[4:0];
-    assign tail_end        = filled;
-
-    always_comb begin
-      if (group_small[g]) begin
-        bound_first[4*g +: 4]  = tail_count[g];
-        bound_second[4*g +: 4] = (tail_row1 >= 5'd12) ? 4'(tail_row1 - 5'd12) : 4'd0;
-        bound_third[4*g +: 4]  = (tail_end >= 5'd12) ? 4'(tail_end - 5'd12) : 4'd0;
-        bound_fourth[5*g +: 5] = tail_row1;
-        bound_fifth[5*g +: 5]  = tail_end;
-      end else begin
-        bound_first[4*g +: 4]  = row1_start[8] ? 4'd0 : (row1_start > 9'd12) ? 4'd12 : row1_start[3:0];
-        bound_second[4*g +: 4] = (block_end > 9'd12) ? 4'd12 : block_end[3:0];
-        bound_third[4*g +: 4]  = (next_row1_start > 9'd12) ? 4'd12 : next_row1_start[3:0];
-        bound_fourth[5*g +: 5] = '0;
-        bound_fifth[5*g +: 5]  = '0;
-      end
-    end
-
     // first slot of a group that starts at position 0
     assign start_position[7*g +: 7] = (group_small[g] || twice <= 8'd12) ? 7'd0 : 7'd12;
     assign start_straddle_after[g]  = ~group_small[g] & ((twice <= 8'd12) ? (9'd24 > four) : (8'd24 > twice));
@@ -141,6 +107,10 @@ module dsk_read_output (
 
   assign advance = ~gfp_valid | gfp_ready;
   assign launch  = advance & pick_valid & group_run[pick];
+
+  for (genvar g = 0; g < 8; g++) begin : g_out_step
+    assign out_step[g] = group_run[g] & launch & (pick == 3'(g)) & step_advance[g];
+  end
 
   always_comb begin
     for (int g = 0; g < 8; g++) begin
@@ -199,68 +169,38 @@ module dsk_read_output (
   end
 
   // SLOT
-  logic [7:0]       pick_twice;
-  logic             pick_small;
-  logic [3:0]       pick_first;
-  logic [3:0]       pick_second;
-  logic [3:0]       pick_third;
-  logic [4:0]       pick_fourth;
-  logic [4:0]       pick_fifth;
-  logic [11:0][5:0] pick_lanes;
+  // A small group places its block after the tail bytes, row 0 of the block first, wrapping past lane 11.
+  logic [6:0]  pick_size;
+  logic        pick_small;
+  logic [3:0]  pick_tail;
+  logic [4:0]  pick_filled;
+  logic        slot_emit;
+  logic [3:0]  size_lanes;
+  logic [5:0]  size_step;
+  logic [3:0]  size_twice;
+  logic [11:0] lane_high;
+  logic [11:0] lane_from_tail;
+  logic [11:0] lane_to_tail;
 
-  assign pick_twice  = {group_size[7*pick +: 7], 1'b0};
+  assign pick_size   = group_size[7*pick +: 7];
   assign pick_small  = group_small[pick];
-  assign pick_first  = bound_first[4*pick +: 4];
-  assign pick_second = bound_second[4*pick +: 4];
-  assign pick_third  = bound_third[4*pick +: 4];
-  assign pick_fourth = bound_fourth[5*pick +: 5];
-  assign pick_fifth  = bound_fifth[5*pick +: 5];
-  assign pick_lanes  = lanes[pick];
+  assign pick_tail   = tail_count[pick];
+  assign pick_filled = {1'b0, pick_tail} + {pick_size[3:0], 1'b0};
+  assign slot_emit   = ~pick_small | (pick_filled >= 5'd12);
+  assign size_lanes  = 4'(pick_size % 7'd12);
+  assign size_step   = 6'(pick_size - 7'd12);
+  assign size_twice  = pick_small ? {pick_size[2:0], 1'b0} : 4'({pick_size[3:0], 1'b0} - 5'd12);
 
-  logic             slot_emit;
-  logic [11:0][5:0] slot_lanes;
-  logic [11:0]      lane_row;
-  logic [11:0]      lane_use;
-  logic [11:0]      lane_from_tail;
-  logic [11:0]      lane_to_tail;
+  for (genvar l = 0; l < 12; l++) begin : g_slot_lane
+    logic [3:0] offset;
+    logic       used;
 
-  // Small groups rotate by twice the size so that lane l keeps the rank of its next block place.
-  logic [11:0][5:0] rotated_lanes;
-  logic [11:0][5:0] linked_lanes;
+    assign offset = (4'(l) >= pick_tail) ? 4'(l) - pick_tail : 4'(l) + 4'd12 - pick_tail;
+    assign used   = {1'b0, offset} < {pick_size[3:0], 1'b0};
 
-  logic [5:0] link [64];
-
-  for (genvar m = 0; m < 64; m++) begin : g_link
-    assign link[m] = next_member[6*m +: 6];
-  end
-
-  for (genvar l = 0; l < 12; l++) begin : g_lane_next
-    logic [3:0] from;
-
-    assign from = (4'(l) >= pick_twice[3:0]) ? 4'(l) - pick_twice[3:0] : 4'(l) + 4'd12 - pick_twice[3:0];
-    assign rotated_lanes[l] = pick_lanes[from];
-    assign linked_lanes[l]  = link[pick_lanes[l]];
-  end
-
-  // A small group's lanes from the tail count up wrap past lane 11 back to lane 0.
-  always_comb begin
-    slot_emit = ~pick_small | (pick_fifth >= 5'd12);
-    for (int l = 0; l < 12; l++) begin
-      logic after_tail;
-      after_tail = 4'(l) >= pick_first;
-      if (pick_small) begin
-        lane_row[l]       = after_tail ? (5'(l) >= pick_fourth) : (4'(l) >= pick_second);
-        lane_use[l]       = after_tail ? (5'(l) < pick_fifth) : (4'(l) < pick_third);
-        lane_from_tail[l] = slot_emit & ~after_tail;
-        lane_to_tail[l]   = lane_use[l] & (~slot_emit | ~after_tail);
-      end else begin
-        lane_row[l]       = (4'(l) >= pick_third) | (after_tail & (4'(l) < pick_second));
-        lane_use[l]       = 1'b1;
-        lane_from_tail[l] = 1'b0;
-        lane_to_tail[l]   = 1'b0;
-      end
-    end
-    slot_lanes = pick_small ? rotated_lanes : linked_lanes;
+    assign lane_high[l]      = pick_small ? (used & (offset >= pick_size[3:0])) : (l >= 6);
+    assign lane_from_tail[l] = pick_small & slot_emit & (4'(l) < pick_tail);
+    assign lane_to_tail[l]   = pick_small & used & (~slot_emit | (4'(l) < pick_tail));
   end
 
   // CURSOR UPDATE
@@ -272,7 +212,6 @@ module dsk_read_output (
       step_advance   <= '0;
       for (int g = 0; g < 8; g++) begin
         block[g]         <= '0;
-        position[g]      <= '0;
         next_position[g] <= '0;
         tail_count[g]    <= '0;
         ring[g]          <= '0;
@@ -282,7 +221,6 @@ module dsk_read_output (
       for (int g = 0; g < 8; g++) begin
         if (!group_run[g]) begin
           block[g]          <= '0;
-          position[g]       <= '0;
           next_position[g]  <= start_position[7*g +: 7];
           straddle_now[g]   <= 1'b0;
           straddle_after[g] <= start_straddle_after[g];
@@ -291,7 +229,6 @@ module dsk_read_output (
           ring[g]           <= group_start[8*g +: 8];
         end else if (launch && pick == 3'(g)) begin
           advanced[g]       <= step_advance[g];
-          position[g]       <= next_position[g];
           next_position[g]  <= ahead_position[7*g +: 7];
           straddle_now[g]   <= straddle_after[g];
           straddle_after[g] <= ahead_straddle[g];
@@ -308,29 +245,19 @@ module dsk_read_output (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < 8; g++) begin
-      if (init_valid && init_group == 3'(g)) begin
-        for (int l = 0; l < 12; l++) begin
-          if (init_lanes[l]) begin
-            lanes[g][l] <= init_member;
-          end
-        end
-      end else if (launch && pick == 3'(g)) begin
-        lanes[g] <= slot_lanes;
-      end
-    end
-  end
-
   // SELECT REGISTERS
-  logic             select_valid;
-  logic [2:0]       select_group;
-  logic             select_emit;
-  logic [11:0][5:0] select_member;
-  logic [11:0]      select_row;
-  logic [11:0]      select_use;
-  logic [11:0]      select_from_tail;
-  logic [11:0]      select_to_tail;
+  logic        select_valid;
+  logic [2:0]  select_group;
+  logic        select_emit;
+  logic        select_small;
+  logic        select_large;
+  logic [3:0]  select_lanes;
+  logic [5:0]  select_step;
+  logic [3:0]  select_twice;
+  logic [11:0] select_high;
+  logic [11:0] select_from_tail;
+  logic [11:0] select_to_tail;
+  logic        select_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -342,65 +269,174 @@ module dsk_read_output (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (launch) begin
-      select_group     <= pick;
-      select_emit      <= slot_emit;
-      select_member    <= pick_lanes;
-      select_row       <= lane_row;
-      select_use       <= lane_use;
-      select_from_tail <= lane_from_tail;
-      select_to_tail   <= lane_to_tail;
-    end
+  clk_gate u_select_gate (
+    .clk       (clk),
+    .enable    (launch),
+    .test_mode (test_mode),
+    .gclk      (select_clock)
+  );
+
+  always_ff @(posedge select_clock) begin
+    select_group      <= pick;
+    select_emit       <= slot_emit;
+    select_small      <= pick_small;
+    select_large      <= pick_size >= 7'd12;
+    select_lanes      <= size_lanes;
+    select_step       <= size_step;
+    select_twice      <= size_twice;
+    select_high       <= lane_high;
+    select_from_tail  <= lane_from_tail;
+    select_to_tail    <= lane_to_tail;
   end
 
-  // BYTE LANES
-  logic       select_live;
-  logic       capture;
-  logic [11:0][7:0] lane_byte;
+  logic select_live;
+  logic capture;
 
   assign select_live = select_valid & group_run[select_group];
   assign capture     = advance & select_live;
 
-  // Entry 2m is row 0 of member m and entry 2m+1 its row 1.
-  logic [7:0] column_byte [128];
+  // MEMBER PLACEMENT
+  // Each member keeps the distance in bytes from the start of the current word to its next byte.
+  // A member has at most one byte in lanes 0 to 5 and one in lanes 6 to 11, because two bytes of one
+  // member lie at least six apart. The low half then picks one byte per member out of 64, and so does
+  // the high half. A small group keeps the distance modulo 12 and puts its row 0 bytes in the low half
+  // and its row 1 bytes in the high half, each at its lane modulo 6, since at most five are adjacent.
+  logic [63:0][5:0] low_hit;
+  logic [63:0][5:0] high_hit;
+  logic [63:0][7:0] low_byte;
+  logic [63:0][7:0] high_byte;
 
-  for (genvar m = 0; m < 64; m++) begin : g_column_byte
-    assign column_byte[2*m]   = row0_byte[8*m +: 8];
-    assign column_byte[2*m+1] = row1_byte[8*m +: 8];
-  end
+  for (genvar m = 0; m < 64; m++) begin : g_member
+    logic       mine;
+    logic [5:0] distance;
+    logic       due;
+    logic [4:0] second_sum;
+    logic       second_wrap;
+    logic [3:0] second_lane;
+    logic       second;
+    logic       first_valid;
+    logic       second_valid;
+    logic       first_high;
+    logic [2:0] first_index;
+    logic [2:0] second_index;
+    logic [2:0] high_index;
+    logic       first_row0;
+    logic       high_row0;
+    logic [5:0] step;
+    logic [5:0] moved;
+    logic [5:0] new_distance;
+    logic       position_clock;
 
-  for (genvar l = 0; l < 12; l++) begin : g_lane_byte
-    assign lane_byte[l] = column_byte[{select_member[l], select_row[l]}];
-  end
+    assign mine = member_in[m] & (member_group[3*m +: 3] == select_group);
+    assign due  = distance < 6'd12;
 
-  // RELEASE
-  // A member gives back a buffer when its row 1 byte of that block is captured.
-  always_comb begin
-    release_row0 = '0;
-    release_row1 = '0;
-    for (int l = 0; l < 12; l++) begin
-      logic [63:0] hit;
-      hit = (capture && select_use[l]) ? (64'd1 << select_member[l]) : 64'd0;
-      if (select_row[l]) begin
-        release_row1 = release_row1 | hit;
+    // second byte of this member in the same word
+    assign second_sum   = {1'b0, distance[3:0]} + {1'b0, select_lanes};
+    assign second_wrap  = second_sum >= 5'd12;
+    assign second_lane  = second_wrap ? 4'(second_sum - 5'd12) : second_sum[3:0];
+    assign second       = ~select_small & ~select_large & due & ~second_wrap;
+    assign first_valid  = select_small | due;
+    assign second_valid = select_small | second;
+    assign first_high   = ~select_small & (distance[3:0] >= 4'd6);
+    assign first_index  = (distance[3:0] >= 4'd6) ? 3'(distance[3:0] - 4'd6) : distance[2:0];
+    assign second_index = (second_lane >= 4'd6) ? 3'(second_lane - 4'd6) : second_lane[2:0];
+    assign high_index   = second_valid ? second_index : first_index;
+
+    // The first byte is row 0 while both rows of the member stand at the same block.
+    assign first_row0 = parity_row0[m] == parity_row1[m];
+    assign high_row0  = first_row0 ^ second_valid;
+
+    assign low_byte[m]  = first_row0 ? row0_byte[8*m +: 8] : row1_byte[8*m +: 8];
+    assign high_byte[m] = high_row0 ? row0_byte[8*m +: 8] : row1_byte[8*m +: 8];
+
+    for (genvar k = 0; k < 6; k++) begin : g_half
+      assign low_hit[m][k]  = mine & first_valid & ~first_high & (first_index == 3'(k));
+      assign high_hit[m][k] = mine & (second_valid | (first_valid & first_high)) & (high_index == 3'(k));
+    end
+
+    // RELEASE
+    assign release_row0[m] = capture & mine & ((first_valid & first_row0) | (second_valid & ~first_row0));
+    assign release_row1[m] = capture & mine & ((first_valid & ~first_row0) | (second_valid & first_row0));
+
+    // POSITION UPDATE
+    // A word moves the distance back by 12 and each byte taken moves it on by the size.
+    always_comb begin
+      if (second_valid) begin
+        step = {2'b00, select_twice};
+      end else if (due) begin
+        step = select_step;
       end else begin
-        release_row0 = release_row0 | hit;
+        step = 6'd52;
+      end
+      moved = distance + step;
+      if (!member_live[m]) begin
+        new_distance = member_sq[6*m +: 6];
+      end else if (select_small && moved >= 6'd12) begin
+        new_distance = moved - 6'd12;
+      end else begin
+        new_distance = moved;
+      end
+    end
+
+    clk_gate u_position_gate (
+      .clk       (clk),
+      .enable    (~member_live[m] | (capture & mine)),
+      .test_mode (test_mode),
+      .gclk      (position_clock)
+    );
+
+    always_ff @(posedge position_clock) begin
+      distance <= new_distance;
+    end
+  end
+
+  // BYTE LANES
+  logic [5:0][7:0]  low_lane;
+  logic [5:0][7:0]  high_lane;
+  logic [11:0][7:0] lane_byte;
+
+  always_comb begin
+    low_lane  = '0;
+    high_lane = '0;
+    for (int m = 0; m < 64; m++) begin
+      for (int k = 0; k < 6; k++) begin
+        low_lane[k]  = low_lane[k] | (low_byte[m] & {8{low_hit[m][k]}});
+        high_lane[k] = high_lane[k] | (high_byte[m] & {8{high_hit[m][k]}});
       end
     end
   end
 
+  for (genvar l = 0; l < 12; l++) begin : g_lane_byte
+    assign lane_byte[l] = select_high[l] ? high_lane[l % 6] : low_lane[l % 6];
+  end
+
   // TAILS
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < 11; l++) begin
-      if (capture && select_to_tail[l]) begin
-        tail[select_group][l] <= lane_byte[l];
+  logic [7:0] tail [8][11];
+
+  for (genvar g = 0; g < 8; g++) begin : g_tail
+    for (genvar l = 0; l < 11; l++) begin : g_tail_lane
+      logic       tail_clock;
+      logic [7:0] stored;
+
+      clk_gate u_tail_gate (
+        .clk       (clk),
+        .enable    (capture & select_to_tail[l] & (select_group == 3'(g))),
+        .test_mode (test_mode),
+        .gclk      (tail_clock)
+      );
+
+      always_ff @(posedge tail_clock) begin
+        stored <= lane_byte[l];
       end
+
+      assign tail[g][l] = stored;
     end
   end
 
   // EAST PORT
-  logic [10:0][7:0] select_tail;
+  // The port register is an ordinary enabled flop rather than a gated bank, so that gfp_data changes
+  // in the same simulation step as gfp_valid for a bench that samples on the clock edge.
+  logic [7:0] select_tail [11];
 
   assign select_tail = tail[select_group];
 

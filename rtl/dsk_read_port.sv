@@ -4,9 +4,10 @@ module dsk_read_port (
   input  logic           rst_n,
   input  logic [7:0]     request,          // slot s < 7 is member PORT + 9s, slot 7 is member 63
   input  logic [8*3-1:0] request_group,
-  input  logic [8*2-1:0] request_block,    // block to read, modulo 4
+  input  logic [8*2-1:0] request_block,    // block to read, counted from the output block
   input  logic [7:0]     group_run,
   input  logic [8*13-1:0] out_block,
+  input  logic [7:0]     out_advanced,
   input  logic [8*8-1:0] out_ring,
   output logic [7:0]     grant,
   output logic           b_read,
@@ -84,7 +85,7 @@ module dsk_read_port (
   end
 
   // ADDRESS
-  // The block is absolute modulo 4 and lies at most three blocks after the group's output block.
+  // The block was counted from the output block of the grant cycle, which may have moved on since.
   logic [12:0] group_block;
   logic [7:0]  group_ring;
   logic [1:0]  block_ahead;
@@ -96,7 +97,7 @@ module dsk_read_port (
 
   assign group_block = out_block[13*grant_group +: 13];
   assign group_ring  = out_ring[8*grant_group +: 8];
-  assign block_ahead = grant_block - group_block[1:0];
+  assign block_ahead = grant_block - {1'b0, out_advanced[grant_group]};
   assign half_words  = {2'b00, group_block[0]} + {1'b0, block_ahead};
   assign ring_sum    = {1'b0, group_ring} + {7'd0, half_words[2:1]};
   assign ring        = (ring_sum >= 9'd144) ? 8'(ring_sum - 9'd144) : ring_sum[7:0];
@@ -144,7 +145,7 @@ module dsk_read_port (
       pin_half     <= 1'b0;
     end else begin
       address_slot <= grant_slot;
-      address_half <= grant_block[0];
+      address_half <= half_words[0];
       macro_valid  <= b_read;
       macro_slot   <= address_slot;
       macro_half   <= address_half;

@@ -13,18 +13,21 @@ module dsk_write #(
   input  logic [12*12-1:0]      pl_mfi,
   // FROM ALIGNMENT
   input  logic [MEMBERS*3-1:0]  member_group,
-  input  logic [MEMBERS-1:0]    member_block,      // group waits for the reader to flush
-  input  logic [MEMBERS-1:0]    member_guard,      // group aligned, check every write
+  input  logic [MEMBERS-1:0]    member_in,
   input  logic [MEMBERS-1:0]    member_clear,      // clear the jump flag
+  input  logic [7:0]            group_block,       // group waits for the reader to flush
+  input  logic [7:0]            group_guard,       // group aligned, check every write
   input  logic [8*12-1:0]       group_bound,       // first word position that would overwrite unread data
+  input  logic [2:0]            check_group,       // group whose multiframe numbers are compared
+  input  logic                  check_restart,
   // TO ALIGNMENT
-  output logic [MEMBERS*22-1:0] member_position,
-  output logic [MEMBERS*2-1:0]  member_phase,
+  output logic [MEMBERS*12-1:0] member_position,   // word of the next expected byte, mod 4096
+  output logic [MEMBERS*4-1:0]  member_nine,       // the same word mod 9
   output logic [MEMBERS-1:0]    member_pending,
-  output logic [MEMBERS-1:0]    member_spill,
   output logic [MEMBERS-1:0]    member_jumped,
   output logic [MEMBERS-1:0]    member_located,
   output logic [7:0]            group_overwrite,
+  output logic                  check_far,
   // A PORTS
   output logic [8:0]            dsk_a_write,
   output logic [9*10-1:0]       dsk_a_addr,
@@ -39,126 +42,262 @@ module dsk_write #(
     return (q == SLOTS - 1) ? STRIPED : 9*q + k;
   endfunction
 
-  // LANE STAGE
-  logic [11:0] lane_valid;
-  logic [5:0]  lane_member   [12];
-  logic [7:0]  lane_data     [12];
-  logic [1:0]  lane_phase    [12];
-  logic [21:0] lane_position [12];
-  logic [7:0]  lane_ring     [12];
+  // Ring word 16 t + low of a word position from its residues mod 16 and mod 9, where
+  // t = 4 (nine - low) mod 9 because 16 x 4 = 1 (mod 9).
+  function automatic logic [7:0] ring_word(input logic [3:0] low, input logic [3:0] nine);
+    logic [3:0] low_nine;
+    logic [3:0] difference;
+    logic [3:0] sixteens;
+    low_nine = (low >= 4'd9) ? low - 4'd9 : low;
+    difference = (nine >= low_nine) ? nine - low_nine : nine + 4'd9 - low_nine;
+    case (difference)
+      4'd0:    sixteens = 4'd0;
+      4'd1:    sixteens = 4'd4;
+      4'd2:    sixteens = 4'd8;
+      4'd3:    sixteens = 4'd3;
+      4'd4:    sixteens = 4'd7;
+      4'd5:    sixteens = 4'd2;
+      4'd6:    sixteens = 4'd6;
+      4'd7:    sixteens = 4'd1;
+      default: sixteens = 4'd5;
+    endcase
+    return {sixteens, low};
+  endfunction
 
-  for (genvar l = 0; l < 12; l++) begin : g_lane
-    logic [11:0] index;
-    logic [11:0] mfi;
-    logic [21:0] mfi_wide;
-    logic [21:0] position;
-    logic [9:0]  ring_sum;
-    logic [7:0]  ring;
-
-    assign index = pl_index[12*l +: 12];
-    assign mfi = pl_mfi[12*l +: 12];
-    assign mfi_wide = {10'd0, mfi};
-
-    // word position 585 * mfi + index div 4
-    assign position = (mfi_wide << 9) + (mfi_wide << 6) + (mfi_wide << 3) + mfi_wide + {12'd0, index[11:2]};
-
-    // ring word (9 * (mfi mod 16) + index div 4) mod 144
-    assign ring_sum = {3'd0, mfi[3:0], 3'd0} + {6'd0, mfi[3:0]} + index[11:2];
-
-    always_comb begin
-      if (ring_sum >= 10'd576) begin
-        ring = 8'(ring_sum - 10'd576);
-      end else if (ring_sum >= 10'd432) begin
-        ring = 8'(ring_sum - 10'd432);
-      end else if (ring_sum >= 10'd288) begin
-        ring = 8'(ring_sum - 10'd288);
-      end else if (ring_sum >= 10'd144) begin
-        ring = 8'(ring_sum - 10'd144);
-      end else begin
-        ring = 8'(ring_sum);
+  // row of the striped member's word in macro k, for a word mod 16
+  function automatic logic [3:0] striped_row(input logic [3:0] low, input int k);
+    logic [3:0] row;
+    row = 4'd0;
+    for (int r = k; r < 144; r += 9) begin
+      if (r % 16 == int'(low)) begin
+        row = 4'(r / 9);
       end
     end
+    return row;
+  endfunction
+
+  // LANE STAGE
+  logic [11:0] lane_valid;
+  logic [3:0]  lane_entry    [12];     // member div 4, the lane fixes member mod 4
+  logic [7:0]  lane_data     [12];
+  logic [1:0]  lane_phase    [12];
+  logic [11:0] lane_position [12];
+  logic [3:0]  lane_nine     [12];
+
+  for (genvar l = 0; l < 12; l++) begin : g_lane
+    logic [5:0]  member;
+    logic [11:0] index;
+    logic [11:0] mfi;
+    logic [9:0]  quad;
+    logic [11:0] position;
+    logic [3:0]  nine;
+    logic [6:0]  nine_sum;
+    logic [4:0]  nine_difference;
+    logic        listens;
+
+    assign member = pl_member[6*l +: 6];
+    assign index = pl_index[12*l +: 12];
+    assign mfi = pl_mfi[12*l +: 12];
+    assign quad = index[11:2];
+    assign listens = member[1:0] == 2'(l % 4);
+
+    // word position 585 * mfi + index div 4, mod 4096
+    assign position = (mfi << 9) + (mfi << 6) + (mfi << 3) + mfi + {2'd0, quad};
+
+    // The same word mod 9 is quad mod 9, since 585 is a multiple of 9. It is folded with
+    // 64 = 1 and 8 = -1 (mod 9).
+    assign nine_sum = {1'b0, quad[5:0]} + {3'd0, quad[9:6]};
+    assign nine_difference = {2'd0, nine_sum[2:0]} - {1'b0, nine_sum[6:3]};
+    assign nine = nine_difference[4] ? 4'(nine_difference + 5'd9) : nine_difference[3:0];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         lane_valid[l] <= 1'b0;
       end else begin
-        lane_valid[l] <= pl_valid[l];
+        lane_valid[l] <= pl_valid[l] && listens;
       end
     end
 
     always_ff @(posedge clk) begin
-      lane_member[l]   <= pl_member[6*l +: 6];
+      lane_entry[l]    <= member[5:2];
       lane_data[l]     <= pl_data[95-8*l -: 8];
       lane_phase[l]    <= index[1:0];
       lane_position[l] <= position;
-      lane_ring[l]     <= ring;
+      lane_nine[l]     <= nine;
     end
   end
 
+  // MULTIFRAME CHECK
+  // One lane is watched for sixteen cycles, then the next, so every member column of the
+  // checked group passes the watch within 192 cycles. The first byte of the group seen
+  // after a restart sets the reference. Members within 140 words of each other differ by
+  // at most two multiframes over the window.
+  logic [3:0]  dwell_q;
+  logic [3:0]  watch_q;
+  logic        watch_valid_q;
+  logic [5:0]  watch_member_q;
+  logic [11:0] watch_mfi_q;
+  logic        watch_hit;
+  logic [11:0] mfi_step;
+  logic [11:0] reference_q;
+  logic        reference_valid_q;
+  logic        far_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dwell_q       <= '0;
+      watch_q       <= '0;
+      watch_valid_q <= 1'b0;
+    end else begin
+      dwell_q <= dwell_q + 4'd1;
+      if (dwell_q == 4'd15) begin
+        watch_q <= (watch_q == 4'd11) ? 4'd0 : watch_q + 4'd1;
+      end
+      watch_valid_q <= pl_valid[watch_q] && pl_member[6*watch_q +: 2] == watch_q[1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    watch_member_q <= pl_member[6*watch_q +: 6];
+    watch_mfi_q    <= pl_mfi[12*watch_q +: 12];
+  end
+
+  assign watch_hit = watch_valid_q && member_in[watch_member_q]
+                  && member_group[3*watch_member_q +: 3] == check_group;
+  assign mfi_step = watch_mfi_q - reference_q + 12'd2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reference_q       <= '0;
+      reference_valid_q <= 1'b0;
+      far_q             <= 1'b0;
+    end else if (check_restart) begin
+      reference_valid_q <= 1'b0;
+      far_q             <= 1'b0;
+    end else if (watch_hit) begin
+      if (!reference_valid_q) begin
+        reference_q       <= watch_mfi_q;
+        reference_valid_q <= 1'b1;
+      end else if (mfi_step > 12'd4) begin
+        far_q <= 1'b1;
+      end
+    end
+  end
+
+  assign check_far = far_q;
+
   // MEMBER STATE
   logic [31:0] word_q        [MEMBERS];
-  logic [7:0]  ring_q        [MEMBERS];
-  logic [21:0] position_q    [MEMBERS];
-  logic [1:0]  phase_q       [MEMBERS];
+  logic [11:0] expect_q      [MEMBERS];
+  logic [1:0]  expect_phase_q [MEMBERS];
+  logic [3:0]  expect_nine_q [MEMBERS];
   logic [MEMBERS-1:0] pending_q;
   logic [MEMBERS-1:0] spill_valid_q;
   logic [MEMBERS-1:0] located_q;
   logic [MEMBERS-1:0] jumped_q;
   logic [MEMBERS-1:0] grant;
   logic [MEMBERS-1:0] overrun;
-  logic [MEMBERS-1:0] word_load;
+  logic [MEMBERS-1:0] expect_step;
+
+  // FEEDS
+  // In one cycle the three lanes of lane group g carry members 4k + g with consecutive k
+  // (mod 16), because the lanes follow the slot order. Their bytes are steered by k mod 4
+  // to four feeds per lane group, and every member listens to exactly one feed.
+  localparam int FEEDS = 16;
+
+  logic [FEEDS-1:0] feed_valid;
+  logic [1:0]  feed_high     [FEEDS];     // k div 4
+  logic [7:0]  feed_data     [FEEDS];
+  logic [FEEDS-1:0] feed_in_order;
+  logic [11:0] feed_position [FEEDS];     // next expected byte
+  logic [1:0]  feed_phase    [FEEDS];
+  logic [3:0]  feed_nine     [FEEDS];
+
+  for (genvar f = 0; f < FEEDS; f++) begin : g_feed
+    localparam int GROUP = f / 4;
+    localparam int COLUMN = f % 4;
+
+    logic [2:0]  select;
+    logic [11:0] position;
+    logic [1:0]  phase;
+    logic [3:0]  nine;
+    logic [9:0]  expected;
+    logic [1:0]  expected_phase;
+    logic        located;
+    logic        carry;
+
+    for (genvar t = 0; t < 3; t++) begin : g_select
+      assign select[t] = lane_valid[GROUP + 4*t] && lane_entry[GROUP + 4*t][1:0] == 2'(COLUMN);
+    end
+
+    always_comb begin
+      feed_high[f] = '0;
+      feed_data[f] = '0;
+      position = '0;
+      phase = '0;
+      nine = '0;
+      for (int t = 0; t < 3; t++) begin
+        if (select[t]) begin
+          feed_high[f] = feed_high[f] | lane_entry[GROUP + 4*t][3:2];
+          feed_data[f] = feed_data[f] | lane_data[GROUP + 4*t];
+          position     = position | lane_position[GROUP + 4*t];
+          phase        = phase | lane_phase[GROUP + 4*t];
+          nine         = nine | lane_nine[GROUP + 4*t];
+        end
+      end
+    end
+
+    assign feed_valid[f] = |select;
+
+    // sequence check against the four members of the feed
+    always_comb begin
+      expected = '0;
+      expected_phase = '0;
+      located = 1'b0;
+      for (int h = 0; h < 4; h++) begin
+        expected       = expected | ({10{feed_high[f] == 2'(h)}} & expect_q[4*(COLUMN + 4*h) + GROUP][9:0]);
+        expected_phase = expected_phase | ({2{feed_high[f] == 2'(h)}} & expect_phase_q[4*(COLUMN + 4*h) + GROUP]);
+        located        = located | (feed_high[f] == 2'(h) && located_q[4*(COLUMN + 4*h) + GROUP]);
+      end
+    end
+
+    assign feed_in_order[f] = located && expected == position[9:0] && expected_phase == phase;
+
+    // position of the byte after this one
+    assign carry = phase == 2'd3;
+    assign feed_phase[f] = phase + 2'd1;
+    assign feed_position[f] = position + {11'd0, carry};
+    assign feed_nine[f] = !carry ? nine : (nine == 4'd8) ? 4'd0 : nine + 4'd1;
+
+    always @(posedge clk) begin
+      assert ((select & (select - 3'd1)) == 3'd0)
+        else $error("dsk_write: two lanes of lane group %0d carry members of feed %0d", GROUP, COLUMN);
+    end
+  end
 
   for (genvar m = 0; m < MEMBERS; m++) begin : g_member
-    localparam int LANE0 = m % 12;
-    localparam int LANE1 = (m + 4) % 12;
-    localparam int LANE2 = (m + 8) % 12;
+    localparam int FEED = 4*(m % 4) + (m / 4) % 4;
 
-    logic [2:0]  hit_lane;
     logic        hit;
-    logic [7:0]  in_data;
-    logic [1:0]  in_phase;
-    logic [21:0] in_position;
-    logic [7:0]  in_ring;
-    logic [9:0]  next_low;
     logic        in_order;
+    logic [7:0]  in_data;
+    logic [11:0] in_position;
+    logic [1:0]  in_phase;
+    logic [3:0]  in_nine;
     logic        jump;
     logic        load_word;
     logic        move_spill;
     logic        load_spill;
     logic        word_enable;
-    logic        position_clock;
+    logic        expect_clock;
     logic        word_clock;
-    logic        spill_clock;
 
-    // lane select
-    assign hit_lane[0] = lane_valid[LANE0] && lane_member[LANE0] == 6'(m);
-    assign hit_lane[1] = lane_valid[LANE1] && lane_member[LANE1] == 6'(m);
-    assign hit_lane[2] = lane_valid[LANE2] && lane_member[LANE2] == 6'(m);
-    assign hit = |hit_lane;
-
-    always_comb begin
-      in_data = ({8{hit_lane[0]}} & lane_data[LANE0])
-              | ({8{hit_lane[1]}} & lane_data[LANE1])
-              | ({8{hit_lane[2]}} & lane_data[LANE2]);
-      in_phase = ({2{hit_lane[0]}} & lane_phase[LANE0])
-               | ({2{hit_lane[1]}} & lane_phase[LANE1])
-               | ({2{hit_lane[2]}} & lane_phase[LANE2]);
-      in_position = ({22{hit_lane[0]}} & lane_position[LANE0])
-                  | ({22{hit_lane[1]}} & lane_position[LANE1])
-                  | ({22{hit_lane[2]}} & lane_position[LANE2]);
-      in_ring = ({8{hit_lane[0]}} & lane_ring[LANE0])
-              | ({8{hit_lane[1]}} & lane_ring[LANE1])
-              | ({8{hit_lane[2]}} & lane_ring[LANE2]);
-    end
-
-    // Only the low 12 bits of the byte position are compared. A pointer jump moves the
-    // index by less than 4096 bytes, and an MFI error drops spe_path_ok instead.
-    assign next_low = position_q[m][9:0] + 10'd1;
-    assign in_order = located_q[m]
-                   && ((phase_q[m] != 2'd3)
-                       ? (in_phase == phase_q[m] + 2'd1 && in_position[9:0] == position_q[m][9:0])
-                       : (in_phase == 2'd0 && in_position[9:0] == next_low));
+    assign hit         = feed_valid[FEED] && feed_high[FEED] == 2'(m / 16);
+    assign in_order    = feed_in_order[FEED];
+    assign in_data     = feed_data[FEED];
+    assign in_position = feed_position[FEED];
+    assign in_phase    = feed_phase[FEED];
+    assign in_nine     = feed_nine[FEED];
 
     // byte routing
     assign jump = hit && !in_order;
@@ -167,14 +306,14 @@ module dsk_write #(
     assign move_spill = grant[m] && spill_valid_q[m] && !jump;
     assign load_spill = hit && in_order && pending_q[m] && !grant[m] && !spill_valid_q[m];
     assign word_enable = load_word || move_spill;
-    assign word_load[m] = word_enable;
+    assign expect_step[m] = hit && (!in_order || in_phase == 2'd0);
 
     // BANK CLOCKS
-    clk_gate u_position_gate (
+    clk_gate u_expect_gate (
       .clk       (clk),
       .enable    (hit),
       .test_mode (test_mode),
-      .gclk      (position_clock)
+      .gclk      (expect_clock)
     );
 
     clk_gate u_word_gate (
@@ -184,43 +323,31 @@ module dsk_write #(
       .gclk      (word_clock)
     );
 
-    clk_gate u_spill_gate (
-      .clk       (clk),
-      .enable    (load_spill),
-      .test_mode (test_mode),
-      .gclk      (spill_clock)
-    );
-
     // Bytes arrive in index order, so the word register shifts them in from the right.
     // A word that starts after a jump keeps its late bytes in their proper lanes.
     logic [31:0] word;
-    logic [7:0]  ring;
     logic [7:0]  spill;
-    logic [21:0] position;
-    logic [1:0]  phase;
+    logic [11:0] expected;
+    logic [1:0]  expected_phase;
+    logic [3:0]  expected_nine;
 
     always_ff @(posedge word_clock) begin
       word <= {word[23:0], (load_word ? in_data : spill)};
-      if (load_word) begin
-        ring <= in_ring;
-      end else begin
-        ring <= (ring == 8'd143) ? 8'd0 : ring + 8'd1;
-      end
     end
 
-    always_ff @(posedge spill_clock) begin
-      spill <= in_data;
+    // The spill register takes every byte of the member. Its content only counts while
+    // the spill flag is set, and a byte that meets a set flag is lost anyway.
+    always_ff @(posedge expect_clock) begin
+      spill          <= in_data;
+      expected       <= in_position;
+      expected_phase <= in_phase;
+      expected_nine  <= in_nine;
     end
 
-    always_ff @(posedge position_clock) begin
-      position <= in_position;
-      phase    <= in_phase;
-    end
-
-    assign word_q[m]     = word;
-    assign ring_q[m]     = ring;
-    assign position_q[m] = position;
-    assign phase_q[m]    = phase;
+    assign word_q[m]         = word;
+    assign expect_q[m]       = expected;
+    assign expect_phase_q[m] = expected_phase;
+    assign expect_nine_q[m]  = expected_nine;
 
     // control flags
     always_ff @(posedge clk or negedge rst_n) begin
@@ -231,7 +358,7 @@ module dsk_write #(
         jumped_q[m]      <= 1'b1;
       end else begin
         if (load_word) begin
-          pending_q[m] <= (in_phase == 2'd3);
+          pending_q[m] <= (in_phase == 2'd0);
         end else if (grant[m]) begin
           pending_q[m] <= 1'b0;
         end
@@ -258,41 +385,32 @@ module dsk_write #(
     always @(posedge clk) begin
       assert (!overrun[m])
         else $error("dsk_write: member %0d received a byte while its word and spill were both full", m);
-      assert ((hit_lane & (hit_lane - 3'd1)) == 3'd0)
-        else $error("dsk_write: member %0d received two bytes in one cycle", m);
     end
 
-    assign member_position[22*m +: 22] = position_q[m];
-    assign member_phase[2*m +: 2]      = phase_q[m];
+    assign member_position[12*m +: 12] = expect_q[m];
+    assign member_nine[4*m +: 4]       = expect_nine_q[m];
   end
 
   assign member_pending = pending_q;
-  assign member_spill   = spill_valid_q;
   assign member_jumped  = jumped_q;
   assign member_located = located_q;
 
   // STRIPED MEMBER
-  // Macro and row of the striped member's word are registered one cycle after its ring
-  // word settles, so its request waits until the word bank has held still for a cycle.
+  // A pending word is always the one before the expected byte's word, so its macro is the
+  // expected word mod 9 less one. It is registered, and the request waits until the
+  // expected word has held still for a cycle.
   logic [3:0] striped_macro_q;
-  logic [3:0] striped_row_q;
   logic       striped_ready_q;
-  logic [3:0] striped_row;
-  logic [13:0] striped_product;
-
-  assign striped_product = {6'd0, ring_q[STRIPED]} * 14'd57;
-  assign striped_row = striped_product[12:9];
 
   always_ff @(posedge clk) begin
-    striped_row_q   <= striped_row;
-    striped_macro_q <= 4'(ring_q[STRIPED] - 8'(striped_row) * 8'd9);
+    striped_macro_q <= (expect_nine_q[STRIPED] == 4'd0) ? 4'd8 : expect_nine_q[STRIPED] - 4'd1;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       striped_ready_q <= 1'b0;
     end else begin
-      striped_ready_q <= !word_load[STRIPED];
+      striped_ready_q <= !expect_step[STRIPED];
     end
   end
 
@@ -315,23 +433,13 @@ module dsk_write #(
     assign fresh = request & ~request_q;
 
     // Age order: a fresh request is younger than every waiting one, and fresh requests
-    // of the same cycle are ordered by slot.
+    // of the same cycle are ordered by slot. Only the pairs i < j are stored.
     always_comb begin
       for (int i = 0; i < SLOTS; i++) begin
-        for (int j = 0; j < SLOTS; j++) begin
-          if (i == j) begin
-            older[i][j] = 1'b0;
-          end else if (fresh[i] && fresh[j]) begin
-            older[i][j] = (i < j);
-          end else if (fresh[i]) begin
-            older[i][j] = 1'b0;
-          end else if (fresh[j]) begin
-            older[i][j] = 1'b1;
-          end else if (i < j) begin
-            older[i][j] = older_q[i][j];
-          end else begin
-            older[i][j] = !older_q[j][i];
-          end
+        older[i][i] = 1'b0;
+        for (int j = i + 1; j < SLOTS; j++) begin
+          older[i][j] = fresh[j] || (!fresh[i] && older_q[i][j]);
+          older[j][i] = !older[i][j];
         end
       end
     end
@@ -368,83 +476,93 @@ module dsk_write #(
     // port register
     logic        write_q;
     logic [31:0] data_q;
-    logic [7:0]  ring_word_q;
+    logic [9:0]  position_q;
+    logic [3:0]  nine_q;
     logic        striped_q;
     logic [2:0]  slot_q;
-    logic [11:0] position_low_q;
-    logic        spill_port_q;
     logic [2:0]  group_q;
     logic        guard_q;
     logic        block_q;
     logic [31:0] data_next;
-    logic [7:0]  ring_next;
+    logic [9:0]  position_next;
+    logic [3:0]  nine_next;
     logic [2:0]  slot_next;
-    logic [11:0] position_next;
-    logic        spill_next;
     logic [2:0]  group_next;
-    logic        guard_next;
-    logic        block_next;
+    logic        in_next;
+    logic        jumped_next;
 
     always_comb begin
       data_next     = '0;
-      ring_next     = '0;
-      slot_next     = '0;
       position_next = '0;
-      spill_next    = 1'b0;
+      nine_next     = '0;
+      slot_next     = '0;
       group_next    = '0;
-      guard_next    = 1'b0;
-      block_next    = 1'b0;
+      in_next       = 1'b0;
+      jumped_next   = 1'b0;
       for (int q = 0; q < SLOTS; q++) begin
         if (port_grant[k][q]) begin
           data_next     = data_next | word_q[slot_member(q, k)];
-          ring_next     = ring_next | ((q == SLOTS - 1) ? {4'd0, striped_row_q} : ring_q[slot_member(q, k)]);
+          position_next = position_next | expect_q[slot_member(q, k)][9:0];
+          nine_next     = nine_next | expect_nine_q[slot_member(q, k)];
           slot_next     = slot_next | 3'(q);
-          position_next = position_next | position_q[slot_member(q, k)][11:0];
-          spill_next    = spill_next | spill_valid_q[slot_member(q, k)];
           group_next    = group_next | member_group[3*slot_member(q, k) +: 3];
-          guard_next    = guard_next | member_guard[slot_member(q, k)];
-          block_next    = block_next | member_block[slot_member(q, k)] | jumped_q[slot_member(q, k)];
+          in_next       = in_next | member_in[slot_member(q, k)];
+          jumped_next   = jumped_next | jumped_q[slot_member(q, k)];
         end
       end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        write_q     <= 1'b0;
-        ring_word_q <= '0;
-        slot_q      <= '0;
-        striped_q   <= 1'b0;
+        write_q    <= 1'b0;
+        position_q <= '0;
+        nine_q     <= '0;
+        slot_q     <= '0;
+        striped_q  <= 1'b0;
       end else begin
-        write_q     <= |port_grant[k];
-        ring_word_q <= ring_next;
-        slot_q      <= slot_next;
-        striped_q   <= port_grant[k][SLOTS-1];
+        write_q    <= |port_grant[k];
+        position_q <= position_next;
+        nine_q     <= nine_next;
+        slot_q     <= slot_next;
+        striped_q  <= port_grant[k][SLOTS-1];
       end
     end
 
     always_ff @(posedge clk) begin
-      data_q         <= data_next;
-      position_low_q <= position_next;
-      spill_port_q   <= spill_next;
-      group_q        <= group_next;
-      guard_q        <= guard_next;
-      block_q        <= block_next;
+      data_q  <= data_next;
+      group_q <= group_next;
+      guard_q <= in_next && group_guard[group_next];
+      block_q <= (in_next && group_block[group_next]) || jumped_next;
     end
 
+    // address
+    // The word written is the one before the expected byte's word. The striped member's
+    // word sits in this macro, so its row follows from the word mod 16 alone.
+    logic [3:0]  word_low;
+    logic [3:0]  word_nine;
+    logic [7:0]  ring;
+    logic [9:0]  address;
+
+    assign word_low = position_q[3:0] - 4'd1;
+    assign word_nine = (nine_q == 4'd0) ? 4'd8 : nine_q - 4'd1;
+    assign ring = ring_word(word_low, word_nine);
+    assign address = striped_q ? {6'b111111, striped_row(word_low, k)}
+                               : 10'(10'd144 * {7'd0, slot_q}) + {2'd0, ring};
+
     // overwrite check
-    // The word written is one behind the last byte when the spill holds the next word's
-    // first byte. It may not reach the bound, which is 144 words past the reader's count.
-    logic [11:0] bound;
-    logic [11:0] distance;
+    // The word may not reach the bound, which is 144 words past the reader's count.
+    // position - 1 - bound is position + ~bound. A checked word lies within 300 words of
+    // the bound, so 10 bits of the distance are enough.
+    logic [9:0]  bound;
+    logic [9:0]  distance;
     logic        overwrite;
 
-    assign bound = group_bound[12*group_q +: 12];
-    assign distance = position_low_q - {11'd0, spill_port_q} - bound;
-    assign overwrite = write_q && !block_q && guard_q && !distance[11];
+    assign bound = group_bound[12*group_q +: 10];
+    assign distance = position_q + ~bound;
+    assign overwrite = write_q && !block_q && guard_q && !distance[9];
 
     assign dsk_a_write[k] = write_q && !block_q && !overwrite;
-    assign dsk_a_addr[10*k +: 10] = striped_q ? {6'b111111, ring_word_q[3:0]}
-                                              : 10'(10'd144 * {7'd0, slot_q}) + {2'd0, ring_word_q};
+    assign dsk_a_addr[10*k +: 10] = address;
     assign dsk_a_data[32*k +: 32] = data_q;
 
     for (genvar g = 0; g < 8; g++) begin : g_overwrite

@@ -280,6 +280,15 @@ module ptr_lane #(
   assign sts_ais    = (state_next == STATE_AIS);
   assign sts_lop    = (state_next == STATE_LOP);
 
+  // JUSTIFICATION CODE
+  // Code 11 marks a pointer in force that moved to a new value or a head that entered NORM, so the SPE
+  // restarts the path at H3. An NDF that repeats the active pointer in NORM leaves the code at 00.
+  logic       pointer_moved;
+  logic [1:0] just_next;
+
+  assign pointer_moved = load_pointer & ((state != STATE_NORM) | (flipped != 10'd0));
+  assign just_next     = pointer_moved ? 2'b11 : {dec_ind, inc_ind};
+
   // HEAD REGISTER UPDATE
   logic [9:0] active_next;
   logic [9:0] candidate_next;
@@ -331,7 +340,7 @@ module ptr_lane #(
         active          <= active_next;
         candidate       <= candidate_next;
         candidate_count <= candidate_count_next;
-        just            <= {dec_ind, inc_ind};
+        just            <= just_next;
       end
     end
 

@@ -345,17 +345,19 @@ module rxfp #(
   // rx_rst_n_sync is the output of the rx_clk sync_reset; rename if the top calls it otherwise.
   // dsk_a_write, dsk_a_addr and dsk_a_data go to the a_write, a_addr and a_data pins of the nine
   // sram_dsk instances (macro k at [k], [10k +: 10], [32k +: 32]).
-  logic [64*22-1:0] dsk_position;
-  logic [64*2-1:0]  dsk_phase;
+  logic [64*12-1:0] dsk_position;
+  logic [64*4-1:0]  dsk_nine;
   logic [63:0]      dsk_pending;
-  logic [63:0]      dsk_spill;
   logic [63:0]      dsk_jumped;
   logic [63:0]      dsk_located;
   logic [7:0]       dsk_overwrite;
-  logic [63:0]      dsk_block;
-  logic [63:0]      dsk_guard;
+  logic             dsk_check_far;
   logic [63:0]      dsk_clear;
+  logic [7:0]       dsk_block;
+  logic [7:0]       dsk_guard;
   logic [8*12-1:0]  dsk_bound;
+  logic [2:0]       dsk_check_group;
+  logic             dsk_check_restart;
 
   dsk_write #(
     .MEMBERS (MEMBERS)
@@ -369,17 +371,20 @@ module rxfp #(
     .pl_index        (pl_index),
     .pl_mfi          (pl_mfi),
     .member_group    (dsk_member_group),
-    .member_block    (dsk_block),
-    .member_guard    (dsk_guard),
+    .member_in       (dsk_member_in),
     .member_clear    (dsk_clear),
+    .group_block     (dsk_block),
+    .group_guard     (dsk_guard),
     .group_bound     (dsk_bound),
+    .check_group     (dsk_check_group),
+    .check_restart   (dsk_check_restart),
     .member_position (dsk_position),
-    .member_phase    (dsk_phase),
+    .member_nine     (dsk_nine),
     .member_pending  (dsk_pending),
-    .member_spill    (dsk_spill),
     .member_jumped   (dsk_jumped),
     .member_located  (dsk_located),
     .group_overwrite (dsk_overwrite),
+    .check_far       (dsk_check_far),
     .dsk_a_write     (dsk_a_write),
     .dsk_a_addr      (dsk_a_addr),
     .dsk_a_data      (dsk_a_data)
@@ -400,16 +405,18 @@ module rxfp #(
     .rd_count          (rd_count),
     .rd_idle           (rd_idle),
     .member_position   (dsk_position),
-    .member_phase      (dsk_phase),
+    .member_nine       (dsk_nine),
     .member_pending    (dsk_pending),
-    .member_spill      (dsk_spill),
     .member_jumped     (dsk_jumped),
     .member_located    (dsk_located),
     .group_overwrite   (dsk_overwrite),
-    .member_block      (dsk_block),
-    .member_guard      (dsk_guard),
+    .check_far         (dsk_check_far),
     .member_clear      (dsk_clear),
+    .group_block       (dsk_block),
+    .group_guard       (dsk_guard),
     .group_bound       (dsk_bound),
+    .check_group       (dsk_check_group),
+    .check_restart     (dsk_check_restart),
     .dsk_aligned       (dsk_aligned),
     .dsk_limit         (dsk_limit),
     .dsk_start         (dsk_start),

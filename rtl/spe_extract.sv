@@ -29,6 +29,7 @@ module spe_extract #(
   localparam int PATHS = 16;
   localparam logic [1:0] INCREMENT = 2'b01;
   localparam logic [1:0] DECREMENT = 2'b10;
+  localparam logic [1:0] NEW_POINTER = 2'b11;
 
   typedef struct packed {
     logic        tracking;
@@ -40,6 +41,7 @@ module spe_extract #(
     logic        mfi_seen;
     logic        mfi2_high;        // MFI2[7:4] taken from an H4 with no mismatch since
     logic        mfi_valid;
+    logic        resume;           // MFI kept across a new pointer, path waits for its next H4
     logic        sq_valid;
   } path_state_t;
 
@@ -147,6 +149,7 @@ module spe_extract #(
   logic [LANES-1:0]       pre_live;
   logic [LANES-1:0]       pre_data;
   logic [LANES-1:0]       pre_hit;
+  logic [LANES-1:0]       pre_restart;
   logic [LANES-1:0][3:0]  pre_path;
   logic [LANES-1:0][1:0]  pre_column;
   logic [LANES-1:0][7:0]  pre_byte;
@@ -172,17 +175,19 @@ module spe_extract #(
 
     always_ff @(posedge rx_clk or negedge rst_n) begin
       if (!rst_n) begin
-        pre_live[t]   <= 1'b0;
-        pre_data[t]   <= 1'b0;
-        pre_hit[t]    <= 1'b0;
-        pre_path[t]   <= 4'(t);
-        pre_column[t] <= '0;
+        pre_live[t]    <= 1'b0;
+        pre_data[t]    <= 1'b0;
+        pre_hit[t]     <= 1'b0;
+        pre_restart[t] <= 1'b0;
+        pre_path[t]    <= 4'(t);
+        pre_column[t]  <= '0;
       end else begin
-        pre_live[t]   <= live;
-        pre_data[t]   <= data;
-        pre_hit[t]    <= data && (in_column[t] == 2'd0) && (pointer == in_position);
-        pre_path[t]   <= in_path[t];
-        pre_column[t] <= in_column[t];
+        pre_live[t]    <= live;
+        pre_data[t]    <= data;
+        pre_hit[t]     <= data && (in_column[t] == 2'd0) && (pointer == in_position);
+        pre_restart[t] <= live && in_h3 && (in_column[t] == 2'd0) && (just == NEW_POINTER);
+        pre_path[t]    <= in_path[t];
+        pre_column[t]  <= in_column[t];
       end
     end
 
@@ -240,7 +245,7 @@ module spe_extract #(
 
     // H4 multiframe checks
     assign mfi_match = current.mfi_seen && (byte_value[3:0] == current.mfi[3:0]);
-    assign mfi2_wrong = current.mfi_valid
+    assign mfi2_wrong = (current.mfi_valid || current.resume)
                         && (((byte_value[3:0] == 4'd0) && (byte_value[7:4] != current.mfi[11:8]))
                             || ((byte_value[3:0] == 4'd1) && (byte_value[7:4] != current.mfi[7:4])));
 
@@ -254,11 +259,25 @@ module spe_extract #(
       if (!pre_live[t]) begin
         next_state = '0;
       end else begin
+        // New pointer: stop at the head H3 byte and wait for the new J1. A valid path keeps its MFI, because
+        // the multiframe count runs on across the move, and is back at the first H4 that matches.
+        if (pre_restart[t]) begin
+          next_state.tracking = 1'b0;
+          next_state.mfi_valid = 1'b0;
+          next_state.resume = current.resume || current.mfi_valid;
+          if (!current.resume && !current.mfi_valid) begin
+            next_state.mfi_seen = 1'b0;
+            next_state.mfi2_high = 1'b0;
+          end
+        end
+
+        // J1 away from the count, a move the pointer group did not flag
         if (moved) begin
           next_state.tracking = 1'b0;
           next_state.mfi_seen = 1'b0;
           next_state.mfi2_high = 1'b0;
           next_state.mfi_valid = 1'b0;
+          next_state.resume = 1'b0;
         end
 
         if (counted) begin
@@ -273,7 +292,8 @@ module spe_extract #(
             next_state.parity = current.parity ^ byte_value;
           end
 
-          if (poh && (row_here == 4'd1) && current.mfi_seen) begin
+          // The VC-4 cut short by a new pointer has no valid B3.
+          if (poh && (row_here == 4'd1) && current.mfi_seen && !current.resume) begin
             b3_count = ones(current.parity_previous ^ byte_value);
           end
 
@@ -302,7 +322,9 @@ module spe_extract #(
             next_state.mfi_seen = 1'b1;
             next_state.mfi2_high = mfi_match && !mfi2_wrong && (current.mfi2_high || (byte_value[3:0] == 4'd0));
             next_state.mfi_valid = mfi_match && !mfi2_wrong
-                                     && (current.mfi_valid || ((byte_value[3:0] == 4'd1) && current.mfi2_high));
+                                     && (current.mfi_valid || current.resume
+                                         || ((byte_value[3:0] == 4'd1) && current.mfi2_high));
+            next_state.resume = 1'b0;
             sq_high = (byte_value[3:0] == 4'd14) && (mfi_match || !current.sq_valid);
             sq_low = (byte_value[3:0] == 4'd15) && mfi_match;
             if (sq_low) begin

@@ -1041,6 +1041,8 @@ module rxfp_tb;
     int next;
     logic [31:0] data;
     bit error;
+    int locks_before[3];
+    int deadline;
     set_pointers(300, 420);
     for (int p = 0; p < PATHS; p++) begin
       paths.push_back(p);
@@ -1069,6 +1071,9 @@ module rxfp_tb;
     // The reader must not resume from its old read position. Every group restarts fresh.
     read_loss_counts(losses);
     allow_relock(1);
+    for (int k = 0; k < 3; k++) begin
+      locks_before[k] = u_east.locks[groups[k]];
+    end
     repeat ($urandom_range(1, 3000)) @(posedge sys_clk);
     $display("resets: sys_rst_n alone at %t", $realtime);
     sys_rst_n = 0;
@@ -1078,8 +1083,17 @@ module rxfp_tb;
     if (error && data != 0) begin
       report_error("read data with pslverr in the first cycle after sys_rst_n");
     end
+    // The groups restart in any order, so each is judged against its own lock count from before the reset.
+    deadline = u_source.frame + 3;
+    while (u_source.frame < deadline && !(u_east.locks[groups[0]] != locks_before[0] &&
+                                          u_east.locks[groups[1]] != locks_before[1] &&
+                                          u_east.locks[groups[2]] != locks_before[2])) begin
+      repeat (64) @(posedge sys_clk);
+    end
     for (int k = 0; k < 3; k++) begin
-      wait_restart(groups[k], 3);
+      if (u_east.locks[groups[k]] == locks_before[k]) begin
+        report_error($sformatf("group %0d does not restart within 3 frames", groups[k]));
+      end
     end
     for (int k = 0; k < 3; k++) begin
       expect_loss(groups[k], losses[groups[k]]);
