@@ -12,4 +12,2537 @@ The block is one flat level in IHP SG13G2 with 13 SRAM macros. rx_clk (recovered
 103.68 MHz (9.645 ns) and are asynchronous to each other and to the 50 MHz pclk of the APB port. The ports and
 registers are specified in the interface note (doc/interface.rst).
 
-@SECTIONS@
+Line structure
+--------------
+
+A line word is 96 bits, 12 bytes. Bit 95 is first on the line, byte lane ``l`` (0 to 11) is bits ``[95-8l -: 8]``, and
+lane 0 is the first byte. A frame is 9 rows of 1,440 words (12,960 words, 125 µs). We number rows 0 to 8 (G.707 row
+``r + 1``) and words 0 to 1,439 within a row. The slot of a word is its number modulo 16, and STS-1 ``j`` sits in lane
+``j mod 12`` of every word whose slot is ``j div 12``.
+
+- Words 0 to 47 of each row are transport overhead, three byte columns per STS-1.
+- Row 0 carries A1 (0xF6) in words 0 to 15, A2 (0x28) in words 16 to 31 and J0/Z0 in words 32 to 47. B1 is row 1,
+  word 0, lane 0. H1, H2 and H3 of STS-1 ``j`` are in row 3 at words ``j div 12``, ``16 + j div 12`` and
+  ``32 + j div 12``, lane ``j mod 12``. B2 of STS-1 ``j`` is row 4, word ``j div 12``.
+- The frame-synchronous scrambler (1 + x^6 + x^7) starts from all ones at the first bit of row 0 word 48 and runs
+  to the end of the frame.
+- The line carries 64 STS-3c paths. Path ``p`` is STS-1s ``p`` (its pointer head), ``p + 64`` and ``p + 128``
+  (concatenation indications, H1H2 = 0x93FF). Its bytes sit in lanes ``p mod 12``, ``(p + 4) mod 12`` and
+  ``(p + 8) mod 12``, so lane group ``g = p mod 4`` (lanes ``g``, ``g + 4``, ``g + 8``) holds 16 whole paths.
+- The AU-4 pointer counts from the first path byte after the H3 bytes, in steps of three path bytes. A VC-4 is
+  9 x 261 bytes with the POH in column 0 (J1, B3, C2, G1, F2, H4, F3, K3, N1). C-4 byte ``i`` (0 to 2,339) is row
+  ``i div 260``, column ``1 + i mod 260``.
+- H4 carries MFI1 in bits 3:0 (one step per VC-4). Bits 7:4 carry MFI2[7:4] at MFI1 = 0, MFI2[3:0] at MFI1 = 1,
+  SQ[7:4] at MFI1 = 14 and SQ[3:0] at MFI1 = 15. The MFI is ``16 * MFI2 + MFI1``.
+
+Member entry ``m`` is bound to path ``m``, and ``MEMBERS`` = 64. A group is a VC-4-Xv of up to 64 members, at most
+eight groups, and its payload leaves east byte-interleaved in SQ order.
+
+Units and pipeline
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - job
+   * - ``frm_input``, ``frm_hunt``, ``frm_sync``
+     - rx
+     - input and previous-word registers, A1/A2 search at 96 offsets, HUNT, PRESYNC, SYNC, OOF and LOF, row and word
+       counters
+   * - ``frm_rotate``, ``frm_descramble``
+     - rx
+     - two-stage rotator on the locked offset, keystream folded into the second stage
+   * - ``frm_b1``, ``frm_b2``
+     - rx
+     - B1, and 192 B2 accumulators in 16 clock-gated slot banks
+   * - ``lb_transport``
+     - rx
+     - mid-die and east loopback registers
+   * - ``ptr_state`` with 12 ``ptr_lane``
+     - rx
+     - G.707 Annex C interpreters for 192 STS-1s, state in four single-port 64x64 macros
+   * - ``spe_extract`` (4)
+     - rx
+     - justification, J1 and POH, B3, H4 multiframe and SQ, payload bytes with path, index and MFI
+   * - ``dsk_write``, ``dsk_align``
+     - rx
+     - word assembly and A-port writes, acquisition, alignment, safe read limit, losses
+   * - ``dsk_read``
+     - sys
+     - B-port scheduling, transposition, SQ order, tails, valid/ready
+   * - ``apb_regs`` with ``apb_bank_rx``, ``apb_bank_sys``
+     - pclk
+     - configuration, alarms, counters, interrupt, bank handshakes
+   * - ``mbist_ctrl``
+     - rx and sys
+     - March C- on all 13 macros through their BIST ports
+
+The line word is on ``line_data`` four registers after ``rx_data``, with ``line_row`` and ``line_col``. The pointer
+outputs of a frame change only in row 3 between words 17 and 32, so they are in force for every byte after the H3
+bytes. The SPE gives each payload byte three cycles after its line word, and the deskew writer places it in its
+member's ring.
+
+Clocks, resets and modes
+------------------------
+
+rx_clk (9.645 ns) enters on the west edge and clocks the framer, pointers, SPE, the deskew A ports and the loopback
+path across the die. sys_clk (9.645 ns) enters on the east edge and clocks the deskew B ports, the reader, the east
+port and the B-side BIST. pclk (20 ns) enters on the north edge. The three are asynchronous. Every crossing is a
+``sync_bit`` (two stages), a ``sync_gray`` count, or a word that is held stable while a synchronised flag qualifies
+it. The constraints bound every crossing by ``set_max_delay -ignore_clock_latency`` of one 9.645 ns period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - from, to
+     - scheme
+   * - ``dsk_aligned``, ``rd_idle``
+     - rx to sys, sys to rx
+     - ``sync_bit`` per group
+   * - ``dsk_limit``, ``rd_count``
+     - rx to sys, sys to rx
+     - ``sync_gray`` per group, 12-bit word counts
+   * - ``dsk_start``, ``dsk_size``, member group, SQ rank and flag
+     - rx to sys
+     - held from before ``dsk_aligned`` rises until ``rd_idle`` is seen after it falls
+   * - APB requests and held address and data
+     - pclk to rx, sys
+     - four-phase handshake, request through ``sync_bit``
+   * - bank read data, acknowledges, alive flags, alarm levels and events
+     - rx, sys to pclk
+     - held word qualified by a synchronised acknowledge or toggle
+   * - BIST start and result
+     - sys to rx, rx to sys
+     - four-phase handshake
+   * - ``mbist_en``, reset pins
+     - pin to every domain
+     - ``sync_bit``, ``sync_reset``
+
+Resets
+~~~~~~
+
+Each reset pin is asserted asynchronously and released through ``sync_reset`` (two stages) on its own clock. In
+``test_mode`` the synchroniser is bypassed. A reset must be held for at least 80 ns (four pclk periods) with the
+clocks running. That covers the slowest observer: an alive flag falls within 60 ns of the pin and is seen by pclk
+at the next edge, and the writer must see ``rd_idle`` high over at least two rx_clk edges after ``sys_rst_n``.
+
+- ``rx_rst_n`` alone clears the framer, pointers, SPE and deskew writer. Every aligned group loses alignment, the
+  reader flushes and reports idle, and the group realigns once its members are valid again.
+- ``sys_rst_n`` alone clears the reader and the east port. Its ``rd_idle`` rises while groups are aligned, which is
+  a loss for each of them. The writer holds each loss until it has seen ``rd_idle`` and then restarts the group
+  with a fresh start word.
+- ``presetn`` alone clears the pclk registers (ALARM, IRQ_ENABLE, the handshakes). The configuration registers sit
+  in the line-side bank and keep their values.
+
+Register banks behind a clock gate open their gate in reset, so they take their reset value on a clock edge even
+when the reset was low from power-up and never fell.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - case analysis
+     - purpose
+   * - func
+     - rx_clk, sys_clk 9.645 ns, pclk 20 ns
+     - test_mode 0, scan_en 0, mbist_en 0
+     - normal operation and scan capture
+   * - shift
+     - all three at 40 ns
+     - test_mode 1
+     - 16 chains, one clock domain per chain
+   * - bist
+     - as func
+     - mbist_en 1, test_mode 0
+     - BIST_EN high on every macro port
+
+Clock gates (``sg13g2_slgcp_1`` behind ``clk_gate``) serve the B2 slot banks, the per-member and per-path state, the
+APB banks and the BIST capture registers. ``test_mode`` drives their test pin, so every gated flop shifts in scan.
+Each macro port's BIST_CLK shares the net of its CLK, because the Liberty times DOUT from CLK alone.
+
+Framer
+------
+
+The framer group takes the 96-bit line word from the west pins, finds the A1/A2
+boundary at any of the 96 bit offsets, rotates every word onto the locked
+offset, descrambles it and hands it to the pointer and SPE units as
+``line_data`` with its row and column. It also checks B1 and B2 and carries the
+aligned word to the east edge for line loopback. Everything runs on ``rx_clk``
+and is reset by the synchronised rx reset.
+
+Data path
+~~~~~~~~~
+
+The loopback path has exactly six registers for the earliest bit of an aligned
+word, at every offset. The hunter only watches the two-word window, and the
+rotator is steered by the locked offset register alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - module
+     - contents
+   * - 1
+     - ``frm_input``
+     - ``rx_data`` as received
+   * - 2
+     - ``frm_input``
+     - previous word, so the window is {previous, input} (192 bits)
+   * - 3
+     - ``frm_rotate``
+     - window shifted by whole bytes (``frm_offset[6:3]``), 103 bits kept
+   * - 4
+     - ``frm_rotate``
+     - shifted by ``frm_offset[2:0]`` and XORed with the keystream: ``line_data``
+   * - 5
+     - ``lb_transport``
+     - mid-die register
+   * - 6
+     - ``lb_transport``
+     - east register: ``lb_data``, ``lb_frame``
+
+An offset ``k`` selects the aligned word ``{previous, input}[191-k -: 96]``.
+A word whose earliest bit is in ``rx_data`` sampled at the end of cycle ``t``
+is on ``line_data`` in cycle ``t+4`` and on ``lb_data`` in cycle ``t+6``.
+``line_row`` and ``line_col`` always describe the word on ``line_data``.
+``lb_frame`` is high with the word of row 0 word 0 while in frame, and
+``lb_data`` and ``lb_frame`` are 0 while the rx reset is asserted.
+
+Frame search
+~~~~~~~~~~~~
+
+``frm_hunt`` compares every byte position of the window with A1 (0xF6) and A2
+(0x28) and ANDs twelve byte matches 8 bits apart for each offset. A window that
+held an all-A1 word at offset ``k`` is registered and ANDed with an all-A2 word
+at the same offset in the next window. The boundary vector is then encoded
+into ``hunt_offset``. No shift of the A1/A2 pattern by 1 to 95 bits matches
+itself, so at most one offset can be found in a window.
+
+The find reaches ``frm_sync`` three cycles after the A2 word entered the
+window, while ``line_data`` (still at the old offset) stands at row 0 word 16.
+``frm_sync`` loads the offset and restarts the counters at row 0 word 17, and
+the first word rotated on the new offset reaches ``line_data`` two cycles later.
+
+Alignment states
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - ``line_inframe``
+     - leaves when
+   * - HUNT
+     - 0
+     - a boundary is found at any offset (to PRESYNC, offset and counters loaded)
+   * - PRESYNC
+     - 0
+     - at row 0 word 16 of the next frame: pattern good (to SYNC) or not (to HUNT)
+   * - SYNC
+     - 1
+     - the fourth consecutive errored pattern (to HUNT)
+
+The framing pattern is checked on ``line_data`` at row 0 words 15 and 16 (all
+twelve bytes A1, then all twelve A2), at the locked offset. A good pattern
+clears the error count. The state changes at the end of the word 16 cycle, so
+``line_inframe`` rises and falls with the word 17 on ``line_data``. After
+reset the group hunts, and a clean stream is in frame from word 17 of the
+frame after the first boundary seen.
+
+Loss of frame uses the row and column counters, which run free in every state
+and are only reloaded by a find in HUNT. A count is cleared in every cycle that
+breaks the run (in frame while ``line_lof`` is low, out of frame while it is
+high) and advances at each frame end (row 8 word 1439). When it reaches
+``cfg_lof_frames`` (0 counts as 1) ``line_lof`` toggles and the count restarts.
+With ``cfg_lof_frames`` = N the frame in which the run began counts as one, so
+``line_lof`` rises at the N-th frame end after OOF and falls at the N-th frame
+end after SYNC is regained. Because OOF and SYNC both begin at word 17, that is
+N frames less 17 words.
+
+Descrambler
+~~~~~~~~~~~
+
+``frm_descramble`` keeps the 7-bit state of the x^7 + x^6 + 1 generator for the
+word two places after ``line_data``, advanced 96 bits a cycle and set to all
+ones when ``line_data`` is at row 0 word 45, so that it is all ones at the first
+bit of row 0 word 48. From it the 96-bit keystream is registered one cycle ahead
+of stage 2 of the rotator. It is forced to zero for row 0 words 0 to 47. Bit 95
+of a keystream word is the generator's output bit 6, and the first bytes after
+a restart are FE 04 18 51.
+
+B1 and B2
+~~~~~~~~~
+
+B1 is the BIP-8 of the whole scrambled frame. The parity of a scrambled word is
+the 12-byte XOR of ``line_data`` and of its keystream (kept as an 8-bit parity
+one cycle behind the keystream), so the scrambled word is not stored. At row 8
+word 1439 the frame parity is held, and at row 1 word 0 of the next frame it is
+compared with lane 0 of ``line_data``. ``b1_errors`` carries the number of
+differing bits for one cycle (the cycle after row 1 word 0 is on ``line_data``)
+and is 0 in every other cycle.
+
+B2 is one BIP-8 per STS-1 over rows 3 to 8 of the descrambled frame. Sixteen
+slot banks of 96 bits (slot ``s`` = ``line_col[3:0]``, lane ``l`` is STS-1
+``12s + l``) are each clocked by their own clock gate in their own slot of rows
+3 to 8. The first visit in row 3 loads the word, later visits XOR it. At row 0
+word 0 all banks are copied into a snapshot through a gated clock. In row 4
+words 0 to 15 of the next frame the snapshot of slot ``s`` is XORed with
+``line_data`` and the differing bits are counted in three register stages (12
+lanes, 4 groups of three lanes, total), so the count for row 4 word ``w`` leaves
+on ``b2_errors`` four cycles later. ``b2_errors`` is 0 in every other cycle.
+
+The snapshot is needed because the sums of the next frame start in row 3,
+before the received B2 bytes arrive in row 4. B2 therefore holds 3,072 sum
+flops, not 1,536.
+
+Neither count is reported unless the checked frame was in frame from its row 0
+word 0 to its row 8 word 1439 and the frame carrying B1 or B2 is in frame at
+that word. After reset the first report comes in the third frame after the
+first boundary seen.
+
+Numbers for verification
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - ``rx_data`` (end of cycle ``t``) to ``line_data``, earliest bit
+     - cycle ``t+4``
+   * - ``rx_data`` to ``lb_data``, earliest bit, every offset
+     - cycle ``t+6``
+   * - ``line_inframe`` rises and falls
+     - with row 0 word 17 on ``line_data``
+   * - errored patterns for OOF
+     - 4 consecutive, good pattern clears the count
+   * - ``b1_errors``
+     - 0 to 8, the cycle after row 1 word 0 is on ``line_data``
+   * - ``b2_errors``
+     - 0 to 96, four cycles after row 4 words 0 to 15
+   * - ``line_lof``
+     - changes with row 0 word 0 on ``line_data``, ``cfg_lof_frames`` frame ends after the run began
+   * - flops
+     - 4,201 (B2 3,243)
+
+Pointer group
+-------------
+
+The pointer group runs the pointer interpretation of ITU-T G.707, Annex C, for all 192 STS-1s once a frame.
+``ptr_state`` contains twelve ``ptr_lane`` instances, one per byte lane, and the four ``sram_ptr`` macros that
+hold the per-STS-1 state. Lane ``l`` serves STS-1 ``12s + l`` in word slot ``s`` (0 to 15). STS-1s 0 to 63 are the
+heads of the 64 STS-3c paths and run NORM, AIS and LOP. STS-1s 64 to 191 carry the concatenation indication and run
+CONC, AIS-C and LOP-C. Lanes 0 to 3 hold six heads (slots 0 to 5) and lanes 4 to 11 hold five (slots 0 to 4).
+
+Each lane keeps, per head, the active pointer, the candidate pointer and its count of equal new pointers, and the
+justification of the current frame, in flops behind one clock gate per head. Everything else about an STS-1 is a
+10-bit record in memory. H1 is decoded as it arrives in row 3 word ``s`` into a 4-bit field (NDF class with the
+all-ones case, pointer bits 9 and 8) and delayed 16 gated shifts, so that it meets H2 in word ``16 + s``. The
+decision for slot ``s`` is then made in one cycle from H2 on ``line_data``, the delayed H1 field, the record and a
+copy of the head registers taken one cycle earlier.
+
+Pointer events
+~~~~~~~~~~~~~~
+
+The SS bits are ignored. An NDF is enabled for 1001 or one bit away from it, disabled for 0110 or one bit away,
+and neither otherwise. I bits are pointer bits 9, 7, 5, 3 and 1, D bits are 8, 6, 4, 2 and 0. A majority means 3 or
+more of the 5 bits differ from the active pointer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - event
+     - condition
+   * - ``norm_point``
+     - state NORM, NDF disabled, pointer equal to the active pointer
+   * - ``NDF_enable``
+     - NDF enabled, pointer 0 to 782
+   * - ``AIS_ind``
+     - H1 = FF and H2 = FF
+   * - ``inc_ind``
+     - state NORM, NDF disabled, majority of I bits inverted, no majority of D bits, hold-off zero
+   * - ``dec_ind``
+     - state NORM, NDF disabled, majority of D bits inverted, no majority of I bits, hold-off zero
+   * - ``inv_point``
+     - none of the five events above
+   * - ``new_point``
+     - an ``inv_point`` with NDF disabled and pointer 0 to 782
+   * - ``conc_ind``
+     - concatenation STS-1 only: NDF enabled, pointer bits all ones (H1H2 = 1001 SS11 FF)
+
+A pointer that arrives while the hold-off runs with the I or D bits inverted is therefore an ``inv_point``, and a
+``new_point`` if it is in range. The active pointer is undefined outside NORM, so in AIS and LOP every in-range
+pointer with a disabled NDF is a ``new_point``.
+
+State machines
+~~~~~~~~~~~~~~
+
+Every count below is of consecutive frames. Any other event of the STS-1 ends the run.
+
+.. list-table:: Head STS-1 (0 to 63)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - event
+     - action
+   * - ``norm_point``
+     - none
+   * - ``inc_ind``, ``dec_ind``
+     - active pointer plus or minus one (782 wraps to 0, 0 to 782), ``ptr_just`` 01 or 10, hold-off 3
+   * - ``NDF_enable``, first to seventh
+     - NORM with the received pointer, hold-off 3, ``ptr_just`` 11 unless the head was in NORM on the same
+       pointer
+   * - ``NDF_enable``, eighth or later
+     - LOP
+   * - third equal ``new_point``
+     - NORM with the received pointer, ``ptr_just`` 11
+   * - eighth ``inv_point``
+     - LOP, unless the same pointer is also the third equal ``new_point``
+   * - third ``AIS_ind``
+     - AIS
+
+.. list-table:: Concatenation STS-1 (64 to 191)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - event
+     - action
+   * - ``conc_ind``
+     - CONC, from every state
+   * - eighth event that is neither ``conc_ind`` nor ``AIS_ind``
+     - LOP-C
+   * - third ``AIS_ind``
+     - AIS-C
+
+The hold-off counts down by one every frame. An adjustment in frame ``n`` therefore blocks ``inc_ind`` and
+``dec_ind`` in frames ``n+1`` to ``n+3`` and allows them again in ``n+4``.
+
+We had to settle three points that Annex C leaves open:
+
+- A single ``conc_ind`` returns LOP-C to CONC, as it does for AIS-C.
+- The eighth and every later consecutive ``NDF_enable`` give LOP, so a continuous NDF holds the head in LOP.
+- An ``inc_ind`` or ``dec_ind`` is not also counted as a ``new_point``.
+
+The path outputs combine the three STS-1s of path ``p`` (``p``, ``p+64``, ``p+128``):
+
+- ``ptr_ais[p]`` is set when any of them is in AIS or AIS-C.
+- ``ptr_lop[p]`` is set when any of them is in LOP or LOP-C.
+- ``ptr_valid[p]`` is the absence of both, that is head in NORM and both concatenation STS-1s in CONC.
+
+Record
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bits
+     - field
+   * - 1:0
+     - state: 0 LOP (LOP-C), 1 NORM (CONC), 2 AIS (AIS-C)
+   * - 3:2
+     - class of the current run: 0 none, 1 ``inv_point``, 2 ``AIS_ind``, 3 ``NDF_enable``
+   * - 6:4
+     - length of the current run, saturating at 7
+   * - 8:7
+     - hold-off, frames left in which adjustments are refused (heads only)
+   * - 9
+     - spare, written 0
+
+The all-zero record is LOP or LOP-C with every count cleared. An ``inv_point`` run and a run of equal new pointers
+can overlap, which is why the equal-pointer count sits in the head flops beside the candidate.
+
+Memory schedule
+~~~~~~~~~~~~~~~
+
+Macros 0 and 1 form pair A, macros 2 and 3 pair B. A pair word is 128 bits and holds the 12 records of one slot at
+address ``s``. Both macros of a pair share address and control, and both pairs see the same write data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - macro bits
+     - record
+   * - even macro (0, 2), [10i +: 10]
+     - lanes 0, 4, 8, 1, 5, 9 for i = 0 to 5
+   * - odd macro (1, 3), [10i +: 10]
+     - lanes 2, 6, 10, 3, 7, 11 for i = 0 to 5
+   * - [63:60]
+     - written 0
+
+A frame parity bit ``f`` is toggled at the end of every window. Slot ``s`` of frame ``f`` goes through these steps,
+where the word is ``line_col`` in row 3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - word
+     - step
+   * - ``s``
+     - H1 of slot ``s`` on ``line_data``, decoded into the delay line
+   * - ``13 + s``
+     - address, enable and write registers at the macro pins loaded
+   * - ``14 + s``
+     - read of address ``s`` from pair ``(s + f) mod 2``
+   * - ``15 + s``
+     - read data on A_DOUT, registered next to the macros (zeros in a fresh window), head copy loaded
+   * - ``16 + s``
+     - H2 of slot ``s`` on ``line_data``, decision, new record on the write data, written at the end of the word
+       into pair ``(s + f + 1) mod 2``
+
+Each pair therefore alternates read and write in words 14 to 31, and no path runs from one macro to another. Frame
+``f + 1`` reads slot ``s`` from the pair it was written to, 12,960 cycles later, so no bypass is needed. The write
+data leave the decision logic without a register. This is safe for setup because the 1P macro's DIN setup is
+negative at the slow corner, and the DIN and ADDR hold times (about 1 ns slow) are left to hold repair.
+
+Output timing
+~~~~~~~~~~~~~
+
+Path outputs are registered and load in row 3 only. They are in force from word 32 (the first H3 word) and hold
+until the window of the next frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 30 35
+
+   * - output
+     - loads at the end of word
+     - first seen in word
+   * - ``ptr_value``, ``ptr_just`` of path ``p``
+     - ``16 + p div 12`` (16 to 21)
+     - 17 to 22
+   * - ``ptr_valid``, ``ptr_ais``, ``ptr_lop`` of path ``p``
+     - ``16 + (p + 128) div 12`` (26 to 31)
+     - 27 to 32
+   * - ``ptr_inc_events``, ``ptr_dec_events``, ``ptr_ndf_events``
+     - 17 to 22
+     - 18 to 23, one cycle each, 0 to 12 heads a cycle
+
+An ``ndf`` event is an ``NDF_enable`` that loaded the active pointer (not the eighth or later one). ``ptr_value`` is
+the active pointer, and it keeps its last value while the head is in AIS or LOP.
+
+``ptr_just`` tells the SPE extractor how the bytes after this frame's H3 relate to the previous frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - code
+     - meaning
+   * - 00
+     - the pointer in force is unchanged, or the head is not in NORM
+   * - 01
+     - increment, the three path bytes after H3 are stuff
+   * - 10
+     - decrement, the three H3 bytes of the path carry data
+   * - 11
+     - new pointer in force, which is an accepted NDF or a third equal ``new_point`` that loaded a value other than
+       the active pointer, or the head entering NORM from LOP or AIS (every acquisition after a fresh window too)
+
+An NDF that repeats the active pointer while the head is in NORM gives 00 and an ``ndf`` event, because the VC-4
+stays where it was. Code 11 holds for the rest of the frame like the other codes and is 00 again from the next
+window unless that frame loads a new pointer too.
+
+Start and loss of frame
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A cycle counts as lost when ``line_inframe`` is low, ``line_lof`` is high or ``ptr_bist_en`` is high. From the cycle
+after a lost cycle ``ptr_lop`` is all ones and ``ptr_ais`` and ``ptr_valid`` are zero. This is the only change of a
+path output outside row 3. No memory access or decision is made while lost.
+
+After reset and after every lost cycle the next window is fresh: it reads zeros in place of the records and takes
+every candidate count as zero, so every STS-1 starts in LOP or LOP-C with its counts cleared. A window that did not
+run from slot 0 to slot 15 in frame leaves the next one fresh too, because its pair was not written in full. After
+a fresh window a head reaches NORM in the same frame on an ``NDF_enable``, or in the third frame on three equal
+pointers. A concatenation STS-1 reaches CONC on its first ``conc_ind``.
+
+``ptr_value`` and ``ptr_just`` are not cleared by a loss of frame. ``ptr_bist_*`` drive the BIST pins of all four
+macros, and ``ptr_bist_dout[64k +: 64]`` returns A_DOUT of macro ``k``.
+
+Size
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - item
+     - flops
+     - remark
+   * - H1 delay lines
+     - 768
+     - 12 lanes x 16 x 4, one clock gate per lane
+   * - head registers
+     - 1,536
+     - 64 x 24, one clock gate per head
+   * - head copies
+     - 264
+     - 12 x 22
+   * - read register
+     - 120
+     - next to the macros
+   * - path alarms
+     - 256
+     - 64 x 2 collected, 64 x 2 outputs
+   * - control and events
+     - about 80
+     -
+   * - total, Yosys and ABC on the slow library
+     - 3,013
+     - 9,130 cells, 76 clock gates, 4 macros
+
+SPE extractor
+-------------
+
+Four ``spe_extract`` instances follow the 64 VC-4s through the line. Instance ``GROUP`` = g
+reads line lanes g, g+4 and g+8 and owns the 16 paths p with p mod 4 = g. In word slot s its
+local lane t (line lane g+4t) carries STS-1 12s+g+4t, which is path 4q+g with
+q = (3s+t) mod 16, so the three lanes of a word always hold three different paths and a path's
+bytes come five or six cycles apart, three in every 16 cycles.
+
+For every path the extractor finds J1 from the pointer, follows the VC-4 through justification
+with row and column counters, checks B3, reads H4 (MFI1, MFI2 and SQ) and sends the C-4 payload
+bytes to the deskew writer with their member, byte index and MFI.
+
+Operation
+~~~~~~~~~
+
+A path byte is VC-4 data when the path's ``ptr_valid`` is high and the byte is not transport
+overhead. In a decrement frame (``ptr_just`` = 10) the three H3 bytes of the path are data too.
+In an increment frame (``ptr_just`` = 01) the three path bytes right after H3 are stuff and are
+skipped. The byte is J1 when its offset from the first byte after H3, in units of three bytes,
+equals ``ptr_value`` and it belongs to the head STS-1. The H3 bytes count as offset 782.
+
+Counters hold the VC-4 row (0 to 8) and the column divided by three (0 to 86). The column of a
+path byte modulo 3 always equals its STS-1 index within the path, so the column needs only
+seven bits. Counting starts at the first J1 after the path becomes valid. From then on the
+counters must reach row 0, column 0 exactly at the byte the pointer names as J1.
+
+A new pointer in force is announced by ``ptr_just`` = 11. The path then stops at its head H3
+byte. Tracking ends, ``spe_mfi_valid`` and ``spe_path_ok`` fall, and no byte of the path leaves
+until the new J1 has been found and its VC-4 has passed H4. The bytes between H3 and the new J1
+are not counted, because under the old counters they would carry wrong indices. The multiframe
+count of the transmitter runs on across a pointer move, so a path that was valid keeps its MFI
+and SQ. It predicts the new VC-4 at its J1 as the previous MFI plus one, like any other, and is
+valid again at the first H4 of that VC-4 when MFI1 matches and, for MFI1 = 0 or 1, the MFI2
+nibble matches too. Otherwise it falls back to the full acquisition below. A path that was not
+yet valid simply restarts its acquisition.
+
+If the counters reach row 0, column 0 away from J1, or J1 appears elsewhere, the pointer has
+moved without the 11 code (a new pointer the pointer group did not flag). Tracking then restarts
+at the new J1 and the MFI acquisition restarts with it. This check is kept as a safety net.
+
+* B3. A running BIP-8 covers every data byte of the VC-4. At J1 it is saved and restarted, and
+  at the B3 byte (row 1, column 0) the saved value is compared with the received byte. The
+  first B3 after a restart or a new pointer is not checked because the VC-4 before it was
+  incomplete.
+* H4 (row 5, column 0). At J1 the path's MFI is predicted as the previous MFI plus one. At H4
+  the received MFI1 is compared with the prediction and then loaded. H4[7:4] is taken into
+  MFI2[7:4] when MFI1 = 0, MFI2[3:0] when MFI1 = 1, SQ[7:4] when MFI1 = 14 and SQ[3:0] when
+  MFI1 = 15.
+* Payload. Columns 1 to 260 leave on ``pl_*`` while the path's MFI is valid, with index
+  i = 260 row + column - 1 and the MFI predicted at this VC-4's J1.
+
+Multiframe rules
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - event
+     - rule
+   * - MFI match
+     - an H4 was seen since the restart and H4[3:0] equals the predicted MFI1
+   * - MFI2 mismatch
+     - MFI valid or resuming, MFI1 = 0 or 1, and H4[7:4] differs from the predicted MFI2 nibble
+   * - resuming
+     - set at the head H3 byte of a frame with ``ptr_just`` = 11 when the MFI was valid (or
+       already resuming), cleared at the next H4
+   * - ``spe_mfi_valid`` rises
+     - at an H4 with MFI1 = 1 that matches, when the H4 with MFI1 = 0 before it also matched
+       without an MFI2 mismatch, or at the first H4 while resuming that matches without an
+       MFI2 mismatch
+   * - ``spe_mfi_valid`` falls
+     - at an H4 that does not match or has an MFI2 mismatch, at the head H3 byte of a frame
+       with ``ptr_just`` = 11, at a pointer move found by J1, or when ``ptr_valid`` is low
+   * - ``mfi_errors``
+     - one cycle per H4 that fails while ``spe_mfi_valid`` is high (not while resuming)
+   * - SQ[7:4] written
+     - H4 with MFI1 = 14 that matches, or any H4 with MFI1 = 14 while ``spe_sq_valid`` is low
+   * - ``spe_sq_valid`` rises
+     - at a matching H4 with MFI1 = 15, which also writes SQ[3:0]
+   * - ``spe_sq_valid`` falls
+     - when ``ptr_valid`` is low or the line is out of frame
+
+``spe_path_ok`` is ``spe_mfi_valid`` and ``ptr_valid`` of the path. Bytes of rows 0 to 4 of a
+VC-4 leave before its H4 is checked, so a mismatch found at H4 drops the path only from that
+H4 on.
+
+Pipeline and per-path state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - cycle
+     - work
+   * - T
+     - ``line_*`` word on the inputs; lane to path map, pointer offset of the word
+   * - T+1
+     - per lane: ``ptr_*`` of its path (16 to 1), data, J1 and new-pointer decisions
+   * - T+2
+     - per lane: read, update and write back the path state; payload index
+   * - T+3
+     - ``pl_*`` on the outputs; ``mfi_errors`` for an H4 in word T
+   * - T+4
+     - ``b3_errors`` for a B3 in word T
+
+The path state sits in a ring of 16 entries that moves three entries every cycle. Lanes 0 to 2
+read entries 0 to 2 and write their updates into entries 13 to 15, which reach the lanes again
+after five or six cycles, when the path's next byte arrives. The read, update and write
+of a path therefore fit in one cycle with no bypass and no read or write multiplexers. The ring
+follows the word slot by counting, so ``line_col`` must advance by one every cycle while
+``line_inframe`` is high. A loss of frame of at least six cycles clears every entry, after
+which any slot phase is valid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - field
+     - bits
+     - use
+   * - tracking
+     - 1
+     - J1 seen since the restart
+   * - row, column / 3
+     - 4 + 7
+     - VC-4 position of the next data byte
+   * - parity, previous parity
+     - 8 + 8
+     - running BIP-8 and the BIP-8 of the previous VC-4
+   * - MFI
+     - 12
+     - predicted at J1, corrected at H4
+   * - MFI seen, MFI2 high, MFI valid, resuming, SQ valid
+     - 5
+     - acquisition flags
+   * - status bank (SQ, SQ valid, MFI valid)
+     - 10
+     - stable copies for the ports, behind one clock gate per path
+
+The ring holds 45 bits per path (720 flops per instance) and is clocked every cycle. The status
+bank adds 10 flops per path, and its clock gate opens only in the cycles in which a lane serves
+that path (3 in 16).
+
+Numbers for verification
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Latency: a byte on ``line_data`` in cycle T leaves on ``pl_*`` in cycle T+3, for every lane.
+* After a restart, payload starts at index 1300 of the VC-4 whose H4 carries MFI1 = 1. The
+  earliest case needs three H4s (MFI1 = 15, 0, 1), the latest 18.
+* ``b3_errors`` of an instance is the sum over its three lanes, at most 24 in a cycle.
+* A single errored H4 on a valid path gives one ``mfi_errors`` pulse, drops the path and brings
+  it back at the next MFI1 = 1 that follows a clean MFI1 = 0. Its flipped bits are also counted
+  by the next B3 check.
+* With ``ptr_just`` = 11 no byte of the path leaves after the H3 of that frame, and
+  ``spe_path_ok`` is low from cycle T+3 for the head H3 byte in word T. A path that was valid
+  leaves again at index 1300 of the first VC-4 at the new J1, with the MFI of the last VC-4
+  before the move plus one. The partial VC-4 before it gives no B3 count and a failed first H4
+  gives no ``mfi_errors`` pulse. After a failed first H4 the path needs the full acquisition.
+* A pointer move found by J1 or a ``ptr_valid`` that falls stops the path's payload at once.
+  After a move the SQ is kept, after a loss of ``ptr_valid`` it must be received again.
+
+Deskew write side
+-----------------
+
+The write side takes the C-4 payload bytes of the 64 members from the twelve payload
+lanes, packs four bytes of a member into a 32-bit word and writes the word into that
+member's ring of 144 words in the nine two-port macros. ``dsk_write`` holds the lane and
+feed logic, the member words and the nine A-port arbiters. ``dsk_align`` holds the
+member table, the group state, the safe read limit and the crossings to the reader.
+Both run on ``rx_clk``.
+
+The accepted maximum differential delay is 29.0 µs (543 bytes of a member, 135.75
+words) and the ``gfp_ready`` stall allowance at that delay is 66 ``sys_clk`` cycles.
+The ring is 144 words for every value of ``MEMBERS``.
+
+Write organisation
+~~~~~~~~~~~~~~~~~~
+
+Positions
+^^^^^^^^^
+
+A byte with index ``i`` in the VC-4 of multiframe number ``f`` belongs to the word
+``W = 585 f + i div 4``. One lap of ``W`` is 2,396,160 words, a multiple of 4,096 and
+of 144, so the write side keeps positions as two residues:
+
+* ``W mod 4096`` (12 bits), used for the sequence check, the overwrite check, the limit
+  sweep and the acquisition pass;
+* ``W mod 9`` (4 bits), which is ``(i div 4) mod 9`` because 585 is a multiple of 9.
+
+The ring word ``W mod 144`` follows from ``W mod 16`` and ``W mod 9``. With ``r = W mod
+16`` and ``n = W mod 9`` it is ``16 t + r``, where ``t = 4 (n - r) mod 9``.
+
+Lanes and feeds
+^^^^^^^^^^^^^^^
+
+Every payload lane is registered once, with the byte, the member index div 4, the
+phase (index mod 4) and both residues of the byte's word. A lane only accepts members
+of its own lane group (member mod 4 equal to lane mod 4).
+
+In one cycle the three lanes of lane group ``g`` carry members ``4k + g`` with three
+consecutive values of ``k`` (mod 16), because the lanes follow the slot order and the
+three lanes of one extractor have the same latency. Their ``k mod 4`` therefore
+differ. Each lane group steers its bytes by ``k mod 4`` to four feeds, and member
+``m`` listens only to feed ``4 (m mod 4) + (m div 4) mod 4``. An assertion reports two
+lanes of a group that meet on one feed.
+
+Each feed checks the sequence of its byte against the four members that share it. It
+selects the member's expected position (``W mod 1024`` and phase) and its located flag
+by ``k div 4`` and compares them with the byte. The feed also forms the position of the
+byte after this one, which the member loads.
+
+Member state
+^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - clock
+     - meaning
+   * - word
+     - 32
+     - word bank
+     - bytes shift in from the right, so byte ``i`` ends in [31:24] and ``i + 3`` in [7:0]
+   * - expected word, phase, word mod 9
+     - 12 + 2 + 4
+     - byte bank
+     - position of the next byte in sequence
+   * - spill
+     - 8
+     - byte bank
+     - latest byte, which counts only while the spill flag is set
+   * - pending, spill flag
+     - 1 + 1
+     - ``rx_clk``
+     - word complete and not yet granted, first byte of the next word held
+   * - located
+     - 1
+     - ``rx_clk``
+     - at least one byte received since reset
+   * - jumped
+     - 1
+     - ``rx_clk``
+     - a byte out of sequence since the last clear (set by reset)
+
+The byte bank is loaded by every byte of the member and the word bank by a load or a
+spill move, each through its own ``clk_gate`` with ``test_mode`` on the test pin.
+These flops need no hold multiplexer.
+
+A byte is in sequence when the member is located and the byte's ``W mod 1024`` and
+phase equal the expected ones. A pointer jump moves the index by less than one frame
+(4,096 bytes), so a jump is never taken for the next byte, and an MFI error is
+reported through ``spe_path_ok``.
+
+Each byte takes one of these routes:
+
+* out of sequence: the byte starts a new word register, any pending word and spill are
+  dropped, and the member is marked jumped;
+* in sequence, word register free (not pending, or granted this cycle, and no spill):
+  the byte shifts into the word, which becomes pending on phase 3;
+* in sequence, word pending, spill empty: the spill flag is set;
+* in sequence, spill full: overrun. The byte is lost and the member is marked jumped.
+  An assertion in ``dsk_write`` reports it, because the wait bound below rules it out.
+
+A grant frees the word register. If the spill flag is set, the spill byte shifts into
+the word.
+
+A pending word is always the word before the expected byte's word, with or without a
+spill. Its position is the expected word less one, and the written-word position of
+a member is the expected word less the pending flag.
+
+A ports
+^^^^^^^
+
+Port ``k`` has eight request slots: slot ``q < 7`` is member ``9q + k`` and slot 7 is
+member 63 when the macro of its pending word is ``k``. That macro is the expected word
+mod 9 less one. It is registered, so member 63 raises its request only after its
+expected word has held still for one cycle.
+
+Each port grants the oldest request. An 8 x 8 age matrix (28 flops) records which
+slot has waited longer. A request seen for the first time is younger than every
+waiting one, and requests that appear in the same cycle are ordered by slot, so the
+grant sees fresh requests in their first cycle. The grant, the selected word, its
+expected word and word mod 9, its slot, the member's table group, and its guard and
+block bits (from the group state and the member's jump flag) are registered at the
+port. The macro pins then see:
+
+* ``dsk_a_data`` from the port register;
+* ``dsk_a_addr = 144 * slot + ring`` for slots 0 to 6 and ``1008 + ring div 9`` for
+  member 63, with the ring word of the expected word less one;
+* ``dsk_a_write`` = registered grant, not blocked, no overwrite (see below).
+
+The ring word and the address adder sit behind the port register, which adds delay
+on the macro inputs' hold paths. The data pins still need hold repair.
+
+Wait bound on the A ports
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A member's bytes arrive at least five cycles apart and at most three in any 16
+cycles. We show by induction over time that every pending word is granted within
+eight cycles of its request (member 63 within nine of its completion), and that a
+member never holds more than one pending word.
+
+* A word completes on its fourth byte, so two completions of one member are at least
+  four byte gaps, 20 cycles, apart. If the member's previous word was granted within
+  eight cycles, it has at most one pending word at any time.
+* Under oldest-first, only words requested earlier, or in the same cycle from a lower
+  slot, are granted before a given word. Each of the other seven slots holds at most
+  one pending word, and a word that a slot requests later is younger. So at most seven
+  words are ahead, and the port grants one word every cycle while any is waiting. The
+  word is granted in its first to eighth cycle.
+* Within any 20 cycles at most eight words of a port complete (one per slot), so the
+  port's queue never holds more than eight words. Round robin gives no such bound,
+  because a member can be passed over by members whose words completed after its own.
+
+The bound must hold before the member's second byte after the completing one. With
+the completing byte on the lanes in cycle ``a``, the word is pending from ``a + 2``
+and must be granted by ``a + 10``, because the byte of ``a + 10`` or later meets a full
+spill in ``a + 11``. Oldest-first grants by ``a + 9`` (member 63 by ``a + 10``), which
+leaves one cycle for the other members and none for member 63. The testbench drives
+the eight members of port 0 at the fastest legal pace with equal positions, so they
+complete together every 21 or 22 cycles. Seven words queue at port 0 and the longest
+wait is eight cycles.
+
+Multiframe check
+^^^^^^^^^^^^^^^^
+
+Positions mod 4,096 alias for members seven multiframes apart (``7 x 585 = 4095``), so
+the write side also compares multiframe numbers. It watches one lane at a time, for
+16 cycles each, so every column of every member passes the watch within 192 cycles.
+After a restart from the alignment side, the first watched byte of the visited group
+sets a reference multiframe number, and a later byte of that group whose number
+differs from the reference by more than two (mod 4,096) sets the far flag.
+
+Members whose written positions are within 140 words of each other differ by at most
+one multiframe, and by two over the window, so they never set the flag. Members that
+do not set it are at most four multiframes (2,924 words) apart, and a spread of at
+most 140 words mod 4,096 is then also a spread of at most 140 words on the full
+circle. Together with the spread check this accepts exactly the groups whose
+positions lie within 140 words on the full circle.
+
+Alignment
+~~~~~~~~~
+
+A group is a set of members with the same ``cfg_member_group``. Each group has one of
+four states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - ``dsk_aligned``
+     - table of the group
+     - writes of its members
+   * - ACQUIRE
+     - 0
+     - follows the configuration at each visit
+     - written
+   * - START (one cycle)
+     - 0
+     - held
+     - written, overwrite check on
+   * - ALIGNED
+     - 1
+     - held
+     - written, overwrite check on
+   * - FLUSH
+     - 0
+     - held
+     - blocked
+
+Rx reset puts every group in FLUSH. The member table (``dsk_member_in``,
+``dsk_member_group``, ``dsk_member_sq``) is clock-gated per member and is loaded from
+``cfg_member_enable``, ``cfg_member_group`` and ``spe_sq[5:0]`` only at the start of a
+visit and only for entries whose group is in ACQUIRE.
+
+Acquisition runs as visits of 256 cycles. A visit goes to the first following group
+that is in ACQUIRE and has at least one enabled member in the configuration (taken
+from the sweep), or to the following group if there is none, so a lone acquiring
+group is visited back to back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - action
+   * - 0 to 7
+     - table entries ``8k + q`` of acquiring groups follow the configuration at step ``k``
+   * - 8 to 15
+     - jump flags of the visited group's members are cleared (group in ACQUIRE only),
+       and the multiframe check restarts at step 8
+   * - 184 to 247
+     - one pass over the 64 members, one a cycle, taken from the sweep register
+   * - 251
+     - decision, start word and its ring word
+   * - 252
+     - commit: the group goes to START if it is still in ACQUIRE and the synchronised
+       ``rd_idle`` is 1
+
+The pass accepts the group when all of the following hold:
+
+* it has at least one member, and every member in its table has ``spe_path_ok``,
+  ``spe_mfi_valid``, ``spe_sq_valid``, is located, has not jumped since its clear and
+  still matches the configuration and its SQ;
+* no enabled member is configured into the group without being in its table;
+* no two members have the same SQ, and the highest SQ is less than the member count,
+  so the SQs are exactly 0 to X - 1 for X members;
+* the multiframe check did not set the far flag;
+* the spread of the written-word positions mod 4,096 (largest minus smallest, taken
+  as signed distances from the first member) is at most 140 words.
+
+The start word is the largest written position plus one, so no member's first
+partial word after a jump or reset can be read. Its residue mod 4,096 is the first
+member's position plus the largest distance plus one, and its residue mod 9 is that of
+the member with the largest distance plus one. ``dsk_start`` is its ring word,
+``dsk_size`` the member count and the group's SQ ranks are the members' SQs. They are
+registered at the commit, one cycle before ``dsk_aligned`` rises.
+
+Safe read limit
+~~~~~~~~~~~~~~~
+
+A sweep register takes eight members a cycle (member ``8k + q`` in lane ``q`` for
+slice ``k``) and covers all 64 every eight cycles. A sweep lane holds the member's
+expected word, pending flag, word mod 9, table entry, status flags, configuration and
+SQ, and it derives the member's written position and its match against the table and
+the configuration. It reads the member state after the A-port arbiters, so a word
+counts as written from the edge that grants it, two edges before the macro writes it.
+The limit path uses it as follows:
+
+* at the start of each sweep, every group's limit position ``start + limit`` is taken
+  as a snapshot (12 bits, since a lap is a multiple of 4,096);
+* for every swept member of the group, ``written - snapshot`` is reduced to three
+  flags, at least 1, 2 and 3 words ahead, and ANDed over the sweep;
+* ten cycles after the snapshot the group's target becomes ``limit at snapshot +
+  ahead`` (0 to 3) if that is higher than the target. Written positions never fall
+  while the group is aligned, so the target is a lower bound that can lag but never
+  runs ahead;
+* the limit steps by one word per cycle toward the target, never back, and
+  ``dsk_limit`` is its Gray code register.
+
+The target is held as a backlog of 0 to 3 steps beyond the limit, together with the
+steps taken since each of the last two snapshots (counted up to 3). A raise happens
+when ahead exceeds the steps since the evaluated snapshot plus the backlog.
+
+A word written by the lag member is in ``dsk_limit`` at most 20 cycles after its
+grant (8 to be swept, 10 to the target, 2 to the Gray register).
+
+Crossing rules
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - source
+     - rule
+   * - ``dsk_aligned``
+     - register
+     - synchronised by ``sync_bit`` in the reader; it qualifies every other rx to sys signal
+   * - ``dsk_limit``
+     - Gray register
+     - at most one bit changes per ``rx_clk`` cycle while aligned; it holds its value
+       from a loss until the writer sees ``rd_idle`` and then returns to 0 in one step
+   * - ``dsk_start``, ``dsk_size``, member table
+     - registers
+     - stable from one cycle before ``dsk_aligned`` rises until at least 15 cycles after
+       it falls and the synchronised ``rd_idle`` is 1
+   * - ``rd_count``
+     - Gray register in the reader
+     - ``sync_gray`` here, then converted and registered
+   * - ``rd_idle``
+     - register in the reader
+     - ``sync_bit`` here; a rising edge while the group is in START or ALIGNED is a loss
+
+The count in ``dsk_limit`` is not forced to 0 at a loss, because a multi-bit step
+could be sampled half-way while the reader still sees ``dsk_aligned`` high. An rx
+reset clears both registers asynchronously, so the reader must use a limit value only
+after the same sample of ``dsk_aligned`` has passed two more register stages (or
+otherwise see the fall of ``dsk_aligned`` first). The writer relies on the reader for:
+
+* ``rd_idle`` low from the time it takes a group until it has flushed after the fall
+  of ``dsk_aligned``, and 1 in ``sys_clk`` reset;
+* ``rd_count`` held at 0 while ``rd_idle`` is 1;
+* a word counted in ``rd_count`` only after both half-words of every member have been
+  read from the B ports;
+* while ``gfp_ready`` is high, every word finished within 36 ``sys_clk`` cycles after
+  the synchronised ``dsk_limit`` includes it. For a 64-member group this covers both
+  half-word blocks at the busiest B port (16 cycles), the macro and pin register (2)
+  and sending the second block east after the first (about 11 each).
+
+The write side relies on the payload lanes for:
+
+* a member's bytes in index order, at least five cycles apart and at most three in any
+  16 cycles;
+* in any cycle, the three lanes of a lane group carrying members whose index div 4
+  differs mod 4 (slot order with one latency for the three lanes of an extractor).
+
+Loss causes and restart
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - detection
+   * - a member's byte out of sequence (NDF, first byte after a path outage, overrun)
+     - jump flag, seen by the next complete sweep
+   * - ``spe_path_ok``, ``spe_mfi_valid`` or ``spe_sq_valid`` low on a member
+     - next complete sweep
+   * - a member disabled, moved to another group or given another SQ
+     - next complete sweep (table against configuration)
+   * - an enabled member configured into the group but not in its table
+     - next complete sweep
+   * - a write that would overwrite a word the reader has not finished
+     - at the A port, in the write cycle
+   * - ``rd_idle`` rising (reader reset or flush)
+     - synchronised edge
+   * - rx reset
+     - everything cleared, all groups in FLUSH
+
+A loss drops ``dsk_aligned`` and pulses ``dsk_loss_events[g]`` for one cycle. In
+FLUSH, every write of the group's members is blocked, so a reader that has not yet
+seen the fall can never fetch a newer lap. Writes of a jumped member are blocked
+until an acquisition of its group clears the flag. FLUSH lasts at least 15 cycles and
+ends when the synchronised ``rd_idle`` is 1. The group then returns to ACQUIRE with the
+limit at 0, its table entries are released at the next visit, and a new start word is
+chosen. An NDF that keeps the MFI and the SQ therefore realigns only after the reader
+has flushed.
+
+The overwrite check compares, at the port register, the expected word less one of the
+word being written with the group's bound ``start + rd_count + 144`` (registered per
+group from the synchronised ``rd_count``). A word at or past the bound would destroy
+the first word that the reader has not finished, so its write is suppressed and the
+group is lost. A checked word lies between about 290 words below the bound and the
+bound itself, so the difference is taken over 10 bits. The check uses the reader's count as seen in the rx
+domain, which lags the real one, so it errs on the safe side.
+
+Ring margin
+~~~~~~~~~~~
+
+A member's C-4 bytes arrive at 2,340 per frame, one every 5.54 cycles on average, so
+the 576 bytes of a ring span 3,190 cycles (30.77 µs). Because of the transport overhead
+columns the shortest span of 576 consecutive bytes is 3,178 cycles (30.65 µs), found by
+stepping through the line structure for several pointer values.
+
+The front member (the one with the least delay) may write word ``W`` only when the
+reader has finished word ``W - 144``, which the lag member delivers. The chain from the
+lag's last byte of that word to the bound that the front member's write is checked
+against is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``rx_clk`` cycles
+   * - lane register and member register, request visible
+     - 2
+   * - A-port wait (member 63 including its settle cycle)
+     - 9
+   * - sweep, target and chase to the Gray register
+     - 20
+   * - ``dsk_limit`` synchroniser and sampling
+     - 3
+   * - reader finishes the word
+     - 36
+   * - ``rd_count`` synchroniser, conversion, bound register and sampling
+     - 5
+   * - less the earliest write of the front member after its last byte
+     - -3
+   * - total loop
+     - 72
+
+With a differential delay ``D`` between the lag and the front member, the lag's byte
+arrives ``D`` after the front member's, and the front member's byte 576 positions later
+arrives at least 3,178 cycles after its own. Pointer wander adds 33 cycles: a decrement
+on the front member and an increment on the lag move them 6 bytes apart. A ``gfp_ready`` stall of ``S``
+cycles holds ``rd_count`` for ``S`` cycles. No write is suppressed when
+
+``D + S <= 3178 - 72 - 33 = 3073 cycles (29.64 µs)``
+
+At ``D`` = 29.0 µs (3,007 cycles) this leaves ``S`` = 66 ``sys_clk`` cycles. Every
+cycle that the reader takes beyond 36 to finish a word comes off ``S``. Stalls add
+up until the reader has worked off its backlog. A 64-member group arrives at 11.56
+bytes a cycle against 12 sent, so a backlog of ``n`` cycles takes about ``26 n``
+cycles to clear.
+
+The acceptance limit follows from the same figures. At 543 bytes the written
+positions differ by at most 136 words, one more while the lag's word waits for its
+port, and three more because the pass samples the members over 64 cycles, in which a
+member gains at most 12 bytes. The limit is therefore 140 words. A delay between 543
+and about 580 bytes can still be accepted. Such a group runs until a stall or wander
+exceeds the margin, and then the overwrite check drops it without a stale word
+reaching the reader.
+
+Size
+~~~~
+
+Counted with the project's synthesis script (Yosys 0.69, slow corner library, ABC
+buffers dissolved):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - cells
+   * - ``dsk_write``
+     - 5,222
+     - 20,225
+   * - ``dsk_align``
+     - 2,316
+     - 11,422
+
+Most flops are the member words and byte banks (64 x 58) and the member table
+(64 x 10). The larger logic blocks are the nine port multiplexers (53 bits from eight
+slots each), the sweep multiplexer (40 bits from eight slices), the sixteen feeds and
+the twelve lane position adders.
+
+Unit testbench
+~~~~~~~~~~~~~~
+
+The testbench generates the payload lanes from the line structure (slots, pointer
+periods, POH column, H3 and stuff bytes, MFI per VC-4), writes the nine kit macro models
+and models a reader on a separate clock that checks every word it fetches, at the
+start and at the end of the fetch, against the line model. It recovers the full start
+word from its residues mod 4,096 and mod 144, taking the value nearest to a member's
+last byte. Synthetic bytes (burst and paced members) use a free lane of the member and
+never a feed that another lane of the group uses in that cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+     - result
+   * - ``dr1_557``
+     - all pointers 557, path 56 at 606, groups {2, 11, 20, 29, 38, 47, 56} and the other 57
+     - aligned, no loss, 3,620 words checked
+   * - ``dr1_331``
+     - all pointers 331, one group of 64 members
+     - aligned, no loss, 1,834 words checked
+   * - ``aug8``
+     - eight groups of eight in the AUG interleave, pointers spread over 120
+     - all aligned, no loss, 6,851 words checked
+   * - ``burst8``
+     - port 0's eight members at the fastest legal pace, completing together
+     - longest wait 8 cycles, seven words queued, no overrun
+   * - ``delay_max``
+     - lag 543 bytes behind, reader stalled 66 cycles
+     - no loss
+   * - ``delay_over``
+     - lag 543 bytes behind, reader stalled 400 cycles
+     - one overwrite loss, realigned, no stale word read
+   * - ``delay_ring``
+     - lag 600 bytes behind
+     - never aligned
+   * - ``mfi_alias``
+     - one member of a 16-member group seven multiframes behind (one word ahead mod 4,096)
+     - never aligned
+   * - ``sq_gap``
+     - eight members with SQs 0 to 6 and 8
+     - never aligned
+   * - ``losses``
+     - NDF with a slow flush, justification on the lag and front members, path outage, member
+       leaving, reader reset, long stall, rx reset
+     - each loss reported once with its cause, realigned after ``rd_idle``
+   * - ``overrun``
+     - seven members of port 0 sending a byte every cycle
+     - assertion fires
+
+The testbench reader finishes a word in 4 cycles instead of 36, so its loop is about
+32 cycles shorter than the budget, and the testbench has no pointer wander. With it, a
+lag of 543 bytes keeps alignment through a stall of 160 cycles and loses it at 170. A
+lag of 549 bytes keeps it at 140 and loses it at 160. A run at one word beyond the maximum that must lose alignment therefore
+needs a reader at its 36-cycle bound, or a stall longer than the allowance by the
+reader's unused share of the budget.
+
+Deskew read
+-----------
+
+The read side of the deskew buffer (``dsk_read``) runs on ``sys_clk``. It reads
+each member's ring through the nine B ports, one half-word (two rows) of one member
+at a time, and turns the member columns into each group's byte stream: row ``n`` of
+every member in SQ order, then row ``n + 1``. Words leave east 12 bytes at a time on
+``gfp_data`` with valid/ready. Every word is full and carries one group.
+
+Bytes stay in member-indexed buffers, loaded straight from the pin registers. Instead
+of a lane table, every member tracks where its next byte falls in the current word of
+its group, and two 6-lane networks pick one byte per member each. There is no member
+table and no sweep, so a group is served as soon as it runs.
+
+The unit is built from five modules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - contents
+   * - ``dsk_read``
+     - synchronisers, group state (idle, running, flushing), ``rd_count``, ``rd_idle``
+   * - ``dsk_read_fetch``
+     - per-member block counters, requests, block completion, member 63 routing
+   * - ``dsk_read_port``
+     - one per B port: oldest-first grant, address, read tags
+   * - ``dsk_read_columns``
+     - B port pin registers, two half-word buffers per member, clock gates
+   * - ``dsk_read_output``
+     - schedule, member placement, byte-lane networks, tails, east register
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - meaning
+   * - ``sys_clk``, ``rst_n``, ``test_mode``
+     - 1 each
+     - in
+     - clock, synchronised ``sys_rst_n``, scan mode for the clock gates
+   * - ``dsk_aligned``
+     - 8
+     - in
+     - synchronised here with ``sync_bit``
+   * - ``dsk_limit``
+     - 8 x 12
+     - in
+     - Gray, synchronised here with ``sync_gray``
+   * - ``dsk_start``, ``dsk_size``, ``dsk_member_group``, ``dsk_member_in``, ``dsk_member_sq``
+     - as sent
+     - in
+     - used only while the group runs, held stable by the writer
+   * - ``rd_count``
+     - 8 x 12
+     - out
+     - Gray count of words read out of the ring by every member of the group
+   * - ``rd_idle``
+     - 8
+     - out
+     - register, 1 in reset and while the group holds nothing
+   * - ``dsk_b_read``, ``dsk_b_addr``
+     - 9, 9 x 10
+     - out
+     - registers, macro ``k`` at ``[k]`` and ``[10k +: 10]``
+   * - ``dsk_b_data``
+     - 9 x 32
+     - in
+     - registered at the pins with no logic in front
+   * - ``gfp_data``, ``gfp_group``, ``gfp_valid``
+     - 96, 3, 1
+     - out
+     - registers, byte lane 0 in ``[95:88]``
+   * - ``gfp_ready``
+     - 1
+     - in
+     - ignored while ``rst_n`` is low
+
+Blocks and counters
+~~~~~~~~~~~~~~~~~~~
+
+A block is one half-word of every member of the group: block ``i`` holds rows
+``2i`` and ``2i + 1`` and comes from ring word ``i div 2``, bits ``[31:16]`` for even
+``i`` and ``[15:0]`` for odd ``i``. Block ``i`` goes into buffer ``i mod 2`` of each
+member, so the buffer number equals the half-word number. Row ``2i`` is the upper
+byte of the half-word.
+
+Each member keeps three block counters modulo 4, counted from its group's output
+block: the next block to grant, the next block counted as arrived, and the next block
+whose row 1 is released. All three step back by one in the edge where the output
+block moves on, so a member never needs its group's block number. It also keeps the
+buffer parity of its next row 0 byte and of its next row 1 byte. A member asks for its
+next block when:
+
+* its group runs,
+* it holds fewer than two blocks (granted but not released), and
+* the block's word is below the synchronised limit. The group's allowance (blocks
+  below the limit, at most 4) is registered from the previous cycle's output block
+  and reduced by one when that block has moved on, so the compare is exact and at
+  most one cycle late.
+
+A member releases a buffer when its row 1 byte of that block is captured into the
+east register or the tail, and flips its row 0 parity when its row 0 byte is
+captured. The two parities select which buffer feeds the member's row 0 and row 1
+byte.
+
+Read scheduling
+~~~~~~~~~~~~~~~
+
+Port ``k`` has eight request slots: slot ``j < 7`` is member ``k + 9j``, slot 7 is
+member 63 when its next ring word ``a`` has ``a mod 9 = k``. Member 63's port is
+registered, so after each grant its request waits one cycle. Each port grants the
+oldest pending request. A request that returns after a grant counts as new. The age
+order is a 28-bit triangular matrix per port, and equal ages go to the lower slot.
+
+The read pipeline is fixed, counted in ``sys_clk`` edges from the grant:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - 1
+     - grant registered
+   * - 2
+     - block counted as arrived, ``dsk_b_read`` and ``dsk_b_addr`` registered
+   * - 3
+     - macro samples the address, completion flags registered
+   * - 4
+     - data in the pin register, next group picked
+   * - 5
+     - data in the member buffer, select registers loaded
+
+The address of member ``m < 63`` is ``144 * (m div 9) + a``, of member 63
+``1008 + a div 9``, with ``a = (start + word) mod 144``. The grant carries the block
+counted from the output block of the grant cycle, and the port takes one off when
+that block has moved on by the time it forms the address. The arrival count runs
+three cycles ahead of the data on purpose, so that the lanes read a buffer in the
+cycle after it is loaded.
+
+Port load bound
+~~~~~~~~~~~~~~~
+
+A member's bytes arrive at 2,340 per 125 µs frame, one row every 5.54 ``sys_clk``
+cycles, so it asks for one block every 11.08 cycles at full rate. Port ``k`` serves
+members ``k + 9j`` (seven of them) and one ninth of member 63's words, which is 7.11
+reads per 11.08 cycles or 64 % (72 % if member 63 is counted as a full member). This
+holds for any grouping of members. With oldest-first grant a request waits at most
+seven cycles behind the other slots of its port, and member 63 one cycle more.
+
+The slowest case is a group whose members share one port (a VC-4-7v on paths 0, 9,
+..., 54). Its members release a block within one or two words and refetch it through
+one port, so its catch-up rate is 1,308 to 1,320 bytes per kcycle against the 1,264
+it needs at full rate.
+
+Transposition
+~~~~~~~~~~~~~
+
+Each member has two 16-bit buffers, 2,048 flops in all, loaded from its port's pin
+register (member 63 from whichever port read it). Each buffer has its own
+``clk_gate`` with ``test_mode`` on the test pin, so the buffers carry no enable
+multiplexers. Per member, the row 0 byte and the row 1 byte are taken from the buffer
+given by the member's parities.
+
+Output order and member placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stream of a group of ``s`` members places row ``r`` of the member with SQ rank
+``q`` at byte ``n = r * s + q``. Word ``w`` carries bytes ``12w`` to ``12w + 11``,
+byte ``12w + l`` in lane ``l``.
+
+Each member keeps a 6-bit distance ``d`` from the first byte of its group's current
+word to its own next byte, loaded with its rank while the group is stopped. For a
+group of six or more members:
+
+* the next byte is due in this word when ``d < 12`` and then sits in lane ``d``,
+* a second byte of the member sits in lane ``d + s`` when that is below 12, which
+  needs ``s < 12``,
+* the first byte is row 0 when both parities are equal and row 1 otherwise, and the
+  second byte is the other row,
+* when the word is captured, ``d`` moves to ``d - 12`` if nothing was due, else to
+  ``d + s - 12`` or ``d + 2s - 12`` for one or two bytes taken.
+
+Two bytes of one member lie ``s >= 6`` apart, so a member has at most one byte in
+lanes 0 to 5 and at most one in lanes 6 to 11. Each member therefore offers one low
+byte (its first byte when that lies in lanes 0 to 5) and one high byte (its first byte
+in lanes 6 to 11, or its second byte). Lane ``k`` of the low half is the OR over the
+64 members of the low byte gated by "low lane is ``k``", and the high half likewise.
+The gating includes the member belonging to the group in the select registers, so
+the networks need no member numbers.
+
+Groups of fewer than six members take one block per slot. The block's ``2s`` bytes
+are placed after the ``t`` bytes already in the group's tail. When ``t + 2s`` reaches
+12 the word is sent (tail bytes in lanes ``0`` to ``t - 1``) and the rest goes back
+into the tail, otherwise the whole block goes into the tail. For these groups ``d``
+holds ``(t + q) mod 12`` and moves by ``2s`` modulo 12 per slot. The row 0 byte goes
+to the low network at index ``d mod 6`` and the row 1 byte to the high network at
+index ``(d + s) mod 12 mod 6``. The at most five row 0 bytes sit in adjacent lanes, so
+their indices differ, and the same holds for row 1. Output lane ``l`` takes the high
+network when it carries a row 1 byte (always for lanes 6 to 11 of a larger group) and
+the low network otherwise, at index ``l mod 6``. The tail holds up to 11 bytes per
+group and never carries bytes across a restart.
+
+A member releases its row 1 buffer and flips its row 0 parity from its own placement
+when the word is captured, so no release decoding by lane is needed.
+
+Schedule
+~~~~~~~~
+
+The output takes at most one slot a cycle. A group is eligible when it runs and the
+blocks its next slot needs have arrived for every member (block completion is the OR
+of per-member lag flags, registered). The group for the next cycle is chosen one
+cycle ahead, round robin among eligible groups, from the state each group will have
+after the current slot, so the selection is not in series with the lane logic. Both
+outcomes of the current slot (sent or held) are worked out, and ``gfp_ready`` only
+selects between the two picks. The placement and the networks have a cycle of their
+own between the select registers and the east register.
+
+Per block time (11.08 cycles at full rate) a group of ``s >= 6`` members needs
+``s / 6`` slots and a smaller group needs one. Every group keeps full rate when the
+sum over all groups is at most 11.08. One 64-member group needs 10.67, eight groups
+of eight need 10.67, the VC-4-7v beside a 57-member group needs 10.67. A 62-member
+group beside a 2-member group needs 11.33 and falls behind, which ends in an
+overwrite loss on the write side.
+
+Valid and ready
+~~~~~~~~~~~~~~~
+
+The pipeline advances when ``gfp_valid`` is low or ``gfp_ready`` is high. While
+``gfp_valid`` is high and ``gfp_ready`` low, ``gfp_data``, ``gfp_group`` and
+``gfp_valid`` hold, the select registers and member distances hold, and no byte is
+released, so no buffer under a waiting word can be refilled. Fetching continues until
+every member holds two blocks.
+
+The member distances, the tails and the select registers sit behind clock gates
+whose enables depend on ``gfp_ready``. The gate latches its enable while ``sys_clk``
+is low, so ``gfp_ready`` must be stable from the falling edge (it has 4.3 ns of input
+delay). A bench that drives ``gfp_ready`` in the same simulation step as the rising
+edge, and lets ordinary flops see the new value at that edge, sees the gated banks
+disagree with the rest. ``gfp_data`` is an ordinary enabled register for this reason.
+
+Restart and flush
+~~~~~~~~~~~~~~~~~
+
+Each group is idle, running or flushing. It starts running when the synchronised
+``dsk_aligned`` is high while idle, and ``rd_idle`` falls in the same edge. Requests
+start in the next cycle. When the synchronised ``dsk_aligned`` falls, the group
+flushes for eight cycles: its member counters, distances, cursor, tail count,
+completion flags and ``rd_count`` return to their start values at the first flush
+cycle, reads still in flight are ignored, and a slot of the group in the select
+registers is dropped. ``rd_idle`` then rises, at least six cycles after ``rd_count``
+reached 0. A word already in the east register when the loss arrives is still
+delivered. ``rst_n`` low clears every group at once and sets ``rd_idle``, which the
+writer treats as a loss.
+
+Read count
+~~~~~~~~~~
+
+``rd_count`` counts words whose two blocks have been read out of the ring by every
+member, from the completion flags and the output block of the previous cycle. It
+moves by at most one word a cycle and never back while the group runs, since a
+member reads at most one block a cycle and in order. The macro read of the last
+block of a counted word happens two edges before ``rd_count`` is registered.
+
+Numbers for verification
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - east capacity, any grouping
+     - 12 bytes a cycle (12,000 bytes per kcycle measured in catch-up)
+   * - full rate, 64 members
+     - 11,556 bytes per kcycle, shares in proportion to members
+   * - slot budget per 11.08 cycles
+     - sum of ``s / 6`` (``s >= 6``) plus one per group below six, at most 11.08
+   * - request wait at a B port
+     - at most 7 cycles
+   * - limit to ``rd_count``
+     - at most 25 cycles from the synchronised limit (27 from the pin in the testbench)
+   * - group start
+     - requests from the cycle after the synchronised ``dsk_aligned`` is seen
+   * - flush
+     - ``rd_idle`` 9 cycles after the synchronised ``dsk_aligned`` falls
+   * - stall allowance beyond the ring margin
+     - about one word (22 cycles at full rate), from the two buffered blocks
+   * - stall allowance with 64 rows of margin
+     - 64 x 5.54 - 25 = 330 cycles
+   * - stall recovery, 64 members
+     - about 26 cycles per stalled cycle (12 against 11.56 bytes a cycle)
+
+A stall adds to the differential delay budget of the write side. With the write
+side's loop at 29 µs, the reader's 25 cycles against the 36 it assumes raise the
+stall allowance from 66 to about 77 cycles. Stalls add up until the backlog is
+worked off.
+
+Size
+~~~~
+
+Counted with the project's synthesis script (generic synthesis, ``dfflibmap``, ABC on
+the slow corner library, ABC buffers removed), the unit is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - version
+     - cells
+     - flops
+     - clock gates
+     - area (µm²)
+   * - lane table and 128-entry lane multiplexers
+     - 65,123
+     - 6,118
+     - 128
+     - 852,296
+   * - member placement and two 6-lane networks
+     - 49,485
+     - 5,400
+     - 281
+     - 684,632
+
+The networks are 12 lanes x 8 bits x 64 members, about 6,100 two-input AND terms,
+which this mapping turns into about two cells each. Member placement costs about 230
+cells per member. Together they are about half of the unit, so the planned 9,000
+cells are out of reach for member-indexed buffers with this mapping.
+
+Unit testbench
+~~~~~~~~~~~~~~
+
+The testbench preloads the nine macros through the A port of the kit's model (with
+``FUNCTIONAL``) at the full member rate, drives the crossing signals with a Gray
+limit, and checks every byte east against a pattern keyed on member and absolute
+row. It also checks the hold rule under stalls and that ``rd_count`` moves one step
+at a time. It drives ``gfp_ready`` on the falling edge of ``sys_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - one 64-member group
+     - 11,556 bytes per kcycle, no error
+   * - eight VC-4-8v in AUG order (group 0 on paths 0, 4, 16, 20, 32, 36, 48, 52)
+     - each 1,444 bytes per kcycle, no error
+   * - VC-4-7v on paths 0, 9, ..., 54 beside 57 members
+     - 1,264 and 10,293 bytes per kcycle, no error
+   * - groups of 1, 2, 3, 5, 6, 11 and 20
+     - full rate for every group, no error
+   * - prefilled ring, one 64-member group, eight VC-4-8v, VC-4-7v beside 57
+     - 12,000 bytes per kcycle while catching up
+   * - prefilled ring, groups of 1 to 20
+     - 8,268 bytes per kcycle while catching up (the slot budget limits the small groups)
+   * - 300 and 330 cycle stall, random stalls (25 % for 2,000 cycles, 2 % for 20,000)
+     - no loss, data held, lag at most 37 of 144 words
+   * - loss and restart of one group, ``rst_n`` for 80 ns in traffic
+     - ``rd_idle`` seen, fresh start, no stale byte
+   * - 62 members beside 2 members
+     - falls behind as the slot budget predicts
+   * - one corrupted ring byte
+     - one mismatch reported
+   * - port register loaded while held, second byte test of medium groups removed
+     - hold failures reported, mismatches reported
+
+Not covered: static timing with wires, gate-level simulation, scan, and groups that
+break the slot budget other than the one above.
+
+Deskew protocol models
+----------------------
+
+The ordering and restart rules between the deskew writer (``rx_clk``) and reader
+(``sys_clk``) are checked with two Murphi models in ``model/murphi``. Both describe one
+group of two members with a ring of 4 words and counts modulo 8, so two members meet at
+one A port and the ring wraps inside a few words. Every clock edge is one rule. A crossing
+register that changed since the far side last sampled it is taken bit by bit as its old
+or its new value, so a multi-bit step (a reset, the return of the limit to 0) can be seen
+half-way. ``make -C model/murphi`` runs both (rumur, C built with ``-O2 -mcx16``).
+
+Models
+~~~~~~
+
+* ``deskew_handshake.m`` holds the crossing signals (``dsk_aligned``, ``dsk_limit``, the
+  start word, ``rd_count``, ``rd_idle``), the writer's group states, member jumps, and
+  ``rx_rst_n`` and ``sys_rst_n`` at any time. A member produces whole words and the limit
+  chases the lag member with no sweep delay.
+* ``deskew_pipeline.m`` follows the writer cycle by cycle: lane register, word register
+  and spill byte, oldest-first grant with the age bit, port register with the overwrite
+  check, sweep register, ahead flags, snapshot, target and chase counter. It has no
+  resets and no line jumps, since the handshake model covers them, and it is cut further
+  to finish in five minutes (see below).
+
+Properties:
+
+* data: a finished word is the expected word of the current alignment, written with all
+  its bytes in sequence;
+* ownership: no macro write replaces a word the reader has not finished;
+* order: words finish one at a time in count order, none repeated or skipped;
+* deadlock: from every state the group can be aligned again with the reader running;
+* unexpected messages: ``rd_idle`` falling while the writer acquires or starts, the start
+  word replaced while the reader runs, ``dsk_aligned`` seen high while the reader drains;
+* pipeline only: a pending word is written before the member's next word completes.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - clocks
+     - states
+     - time
+     - result
+   * - handshake, writer flush 15 cycles
+     - edges alternate
+     - 1,819,202
+     - 183 s to 193 s
+     - no error, liveness proved
+   * - handshake, writer flush 15 cycles
+     - up to 2 edges of one clock in a row
+     - about 9.1 million
+     - 220 s
+     - no safety error, liveness not finished in 5 minutes
+   * - handshake, writer flush 8 cycles
+     - up to 2 edges in a row
+     - 73,006
+     - 1 s
+     - ``rd_idle`` fell while the writer acquired
+   * - handshake, seeded fault (flush 1 cycle, no wait for ``rd_idle``)
+     - edges alternate
+     - 3,227
+     - 0 s
+     - start word replaced while the reader ran, 22 steps
+   * - pipeline, first version (words of 2 bytes, each member fetched on its own)
+     - edges alternate
+     - more than 21 million
+     - over 5 minutes
+     - no error found before the time limit, run incomplete
+   * - pipeline, cut as listed below
+     - edges alternate
+     - 1,396,093
+     - 173 s (35 s search, the rest liveness)
+     - no error, liveness proved
+   * - pipeline, seeded fault (sweep keeps the member furthest ahead)
+     - edges alternate
+     - 116,995
+     - 2 s
+     - reader finished a word one member never wrote, 54 steps
+   * - pipeline, seeded fault (fixed priority for slot 0 instead of oldest-first)
+     - edges alternate
+     - 1,276,643
+     - 162 s
+     - no error
+
+Cutting the pipeline model
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We cut the pipeline model one step at a time and kept the parts that make requests
+collide: two members on one A port, the oldest-first grant with its age bit, the sweep
+one member a cycle behind the line, the snapshot and the chase counter, and the overwrite
+check on the port register. Every run below uses 4 threads unless noted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - states
+     - time
+     - result
+   * - no line jumps in the rules, a sample picks only bits that changed, one fetch for
+       both members of a word (the reader can still stall), dead registers set to fixed
+       values
+     - about 8.5 million
+     - 197 s to explore
+     - no error, liveness not proved in 300 s
+   * - and words of one byte, reader without stalls
+     - more than 4.5 million
+     - 342 s, one thread
+     - no error before it was stopped
+   * - and a decision good for one edge only
+     - more than 3.3 million
+     - 69 s
+     - no error before it was stopped
+   * - and one-bit steps of ``rd_count`` and ``dsk_limit`` always sampled new
+     - 1,396,093
+     - 142 s on a quiet machine, 173 s under load
+     - no error, liveness proved
+   * - ring of 2 words (one thread, before the decision cut)
+     - 316,856
+     - 26 s
+     - start word overwritten by a word granted before the commit
+   * - ring of 2 words, counts modulo 4 (one thread, before the decision cut)
+     - 419,547
+     - 19 s
+     - a two-word distance between the members read as one behind
+
+Most of the time goes to the liveness proof, which runs on one thread after the search,
+so the state count has to stay well below the handshake model's two million.
+
+The model that gates ``make -C model/murphi`` therefore leaves out:
+
+* words of more than one byte. No word is ever partial and the byte order inside a word
+  is not checked. A member finishes a word every second ``rx_clk`` edge, so two members
+  keep the A port busy on every edge.
+* reader stalls and fetches of the two members on different ``sys_clk`` edges. The
+  reader fetches both cells of word ``rd_count`` together as soon as the limit allows,
+  one word in three ``sys_clk`` edges. That is slower than the line, so the ring still
+  fills and the overwrite check and the loss it raises are exercised.
+* a decision held for more than one ``rx_clk`` edge. The commit comes on the next edge
+  or the decision is dropped, so at most one word per member is granted between them.
+* the extra edge of delay when a one-bit step of ``rd_count`` or ``dsk_limit`` is
+  sampled old. Such a step is always taken new; multi-bit steps (the returns to 0) are
+  still sampled bit by bit.
+
+A ring of 2 words or counts modulo 4 would be smaller still, but both fail for the
+reasons in the table, so the model keeps 4 words and counts modulo 8. In the ring-of-2
+counterexample the decision waited five ``rx_clk`` edges before its commit. The RTL
+bounds that wait by the acquisition pass, which the model does not have, so in the first
+version of the model a decision held over four words could in principle wrap the 4-word
+ring as well. No run reached such a state.
+
+Seeded fault
+~~~~~~~~~~~~
+
+In a copy we changed the sweep to keep the member furthest ahead instead of the one
+furthest behind, so the limit can run ahead of the lagging member. The run stops after
+116,995 states in 2 s: member 0 had written words 0 and 1 and member 1 words 0 to 2,
+the limit reached 3, and the reader finished word 2 from member 0's cell that was never
+written ("reader finished a word that is stale, partial, overwritten or out of order").
+The fault is not kept.
+
+A second copy grants slot 0 whenever it requests, in place of the oldest-first grant,
+and passes. With two members on one A port a member requests at most every second edge,
+so slot 1 never waits more than one edge and its next word cannot complete before the
+grant. The grant order is therefore not observable in this model. It matters with the
+eight slots of a real port, which the wait bound in ``dskw.rst`` and the testbench case
+with eight members on port 0 cover.
+
+Rules the RTL must follow
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models pass only with these rules, so they belong to the specification:
+
+* The writer stays in FLUSH longer than the round trip from a last sample of
+  ``dsk_aligned`` high to ``rd_idle`` low seen back on ``rx_clk``. With one clock running
+  at up to twice the other, 8 cycles fail and 15 pass. A reader that catches the last
+  cycle of an aligned pulse has then already lowered ``rd_idle`` before the writer leaves
+  FLUSH.
+* A ``sys_rst_n`` pulse must hold ``rd_idle`` high over at least two ``rx_clk`` edges.
+  With a shorter pulse the reader restarts on the still-high ``dsk_aligned`` before the
+  writer sees the rising edge, and stale words leave. The 80 ns minimum gives eight.
+* The reader must not finish a word from a limit sample until ``dsk_aligned`` has been
+  sampled high at least once more. After ``rx_rst_n`` the limit can be sampled
+  half-way with ``dsk_aligned`` still high, and the reader's distance modulo the count
+  then wraps to a full allowance. The read made on it is safe only because it is
+  dropped with the group.
+* After ``sys_rst_n`` the reader starts again on a ``dsk_aligned`` that is still high.
+  Its first fetch must come later than the writer's reaction to the ``rd_idle`` edge
+  (four ``sys_clk`` cycles in the model, one table sweep of 64 cycles in the RTL).
+* Words granted between the decision and the commit of an acquisition at or past the
+  start word are data of the new alignment and are kept. Words before it are never read.
+* ``dsk_limit`` returns to 0 only when FLUSH ends, with the reader idle, and stays 0
+  until ``dsk_aligned`` rises again.
+
+Directed testbench cases
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+No counterexample was found against the rules as the RTL states them. The runs with
+shortened margins point at these cases:
+
+* ``rx_rst_n`` asserted in the first ``rx_clk`` cycle after ``dsk_aligned`` rises, so
+  the reader catches a one-cycle aligned pulse. Expected: no word leaves, the group
+  aligns again after ``rd_idle``.
+* ``sys_rst_n`` at its 80 ns minimum while a group runs, released so the reader sees
+  ``dsk_aligned`` still high. Expected: one loss, no stale word east, realigned.
+* ``rx_rst_n`` while the limit is at a count whose Gray code differs from 0 in two or
+  more bits. Expected: no word east from beyond the old limit.
+
+APB registers
+-------------
+
+``apb_regs`` is an APB3 slave on ``pclk``. It keeps ID, ALARM and IRQ_ENABLE itself
+and reaches two banks in the other clock domains. The line-side bank
+(``apb_bank_rx``, ``rx_clk``) holds FRAMER, LOF_FRAMES, the counters, the loss
+counts and aligned bits of GROUP_STATUS, the MEMBER table and the PATH_STATUS
+multiplexer. The system-side bank (``apb_bank_sys``, ``sys_clk``) holds the reader
+activity bit of GROUP_STATUS. Counters and status stay in their source domain, so
+only the access itself crosses.
+
+Register access
+~~~~~~~~~~~~~~~
+
+``prdata``, ``pready`` and ``pslverr`` come straight from pclk registers, because the
+APB budget is 10 ns each way. An access starts in the first cycle with ``psel`` high
+while the slave is idle, which is normally the setup phase. ``penable`` is not used.
+
+- A local register or an unlisted address completes in the first access cycle, with no
+  wait state. ALARM and IRQ_ENABLE are written at the start of the access.
+- A bank access captures ``paddr[11:2]``, ``pwrite`` and ``pwdata`` into held registers,
+  raises the bank's request and waits for its acknowledge. GROUP_STATUS goes to both
+  banks at once and its data is the OR of the two answers.
+- The bank synchronises the request, performs the read or write in one cycle
+  (``strobe``), loads its read data register and raises the acknowledge. The pclk side
+  takes the read data when the synchronised acknowledge is high and drops the request.
+  The bank drops its acknowledge when it sees the request low.
+
+The handshake is four-phase. A new request is raised only when both the request and the
+synchronised acknowledge of that bank are low, so an acknowledge left from an earlier,
+abandoned access can never complete a later one. The held registers are only loaded in
+that state too.
+
+.. list-table:: Access times at nominal clocks (pclk 20 ns, rx_clk and sys_clk 9.645 ns)
+   :header-rows: 1
+
+   * - access
+     - wait states
+   * - ID, ALARM, IRQ_ENABLE, unlisted address
+     - 0
+   * - line-side or system-side bank, or both (GROUP_STATUS)
+     - 6 measured, 6 or 7 depending on the clock phases
+   * - bank in reset
+     - 0, ``pslverr`` = 1
+   * - first access after presetn (with or without the bank resets)
+     - 7 to 8 (measured)
+
+Writes to read-only bank registers (FRAMER, counters, GROUP_STATUS, PATH_STATUS) still
+make the handshake and are ignored by the bank. A write to MEMBER m or LOF_FRAMES takes
+effect in the bank's strobe cycle, before the access completes. The counters are 32-bit
+(loss counts 8-bit), wrap, and add their inputs one rx_clk cycle after they arrive (B3
+two cycles, since the four extractor counts are summed first). INC_COUNT, DEC_COUNT and
+NDF_COUNT add the 4-bit count on ``ptr_*_events``, MFI_COUNT the number of bits set in
+``mfi_errors``. FRAMER bit 1 (OOF) reads as the inverse of ``line_inframe``.
+
+Clock domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every crossing is a ``sync_bit`` or a qualified word that is held stable while its
+flag is synchronised. The constraint writer should treat the qualified words as
+bounded by one rx_clk period, like the synchronisers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signals
+     - from
+     - to
+     - kind
+   * - ``rx_request``, ``sys_request``
+     - pclk
+     - rx_clk, sys_clk
+     - ``sync_bit`` (``u_bank_rx/u_request``, ``u_bank_sys/u_request``)
+   * - ``held_address``, ``held_write``, ``held_wdata``
+     - pclk
+     - rx_clk, sys_clk
+     - qualified by the synchronised request; also feed the MEMBER and LOF_FRAMES flops
+   * - ``rx_acknowledge``, ``sys_acknowledge``
+     - rx_clk, sys_clk
+     - pclk
+     - ``sync_bit`` (``u_rx_ack``, ``u_sys_ack``)
+   * - ``read_data`` of each bank
+     - rx_clk, sys_clk
+     - pclk
+     - qualified by the synchronised acknowledge
+   * - bank ``alive`` flags
+     - rx_clk, sys_clk
+     - pclk
+     - ``sync_bit`` (``u_rx_alive``, ``u_sys_alive``)
+   * - ``alarm_level[3:0]``
+     - rx_clk
+     - pclk
+     - ``sync_bit`` (``g_level[i].u_level``)
+   * - ``event_request``
+     - rx_clk
+     - pclk
+     - ``sync_bit`` (``u_event_request``), a toggle
+   * - ``event_held[4:0]``
+     - rx_clk
+     - pclk
+     - qualified by the synchronised ``event_request`` toggle
+   * - ``event_acknowledge``
+     - pclk
+     - rx_clk
+     - ``sync_bit`` (``u_bank_rx/u_event_acknowledge``)
+
+Reset behaviour at the APB
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank has an ``alive`` flop that is cleared by the bank's synchronised reset and set
+in every clock cycle otherwise. It reaches pclk through ``sync_bit``. An access to a bank
+whose alive flag is low ends at once with ``pslverr`` = 1 and ``prdata`` = 0, and a write
+is dropped. An access that is waiting when the flag falls is abandoned the same way: the
+request is dropped and the access ends with ``pslverr``.
+
+The alive synchronisers are cleared by ``prst_n`` and need two pclk edges to show a
+bank that is already running. For the first 7 pclk cycles after ``prst_n`` rises, a low
+alive flag therefore makes the access wait instead of failing. An access in the first
+cycle after presetn (alone or with the other resets) thus waits and completes normally.
+If the bank is still in reset when the 7 cycles are over, the access ends with
+``pslverr``.
+
+With resets of at least the specified 80 ns, an abandoned request is never performed
+later. The alive flag falls at most 60 ns after the reset pin, the request is dropped by
+the next pclk edge (80 ns), and the bank's request synchroniser is held in reset until
+two rx_clk edges after the pin rises and needs two more edges to pass the request, so it
+first samples at about 109 ns and sees the request low. A shorter reset can let the
+bank perform the abandoned access after its release. The bus never hangs in either case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect at the APB
+   * - ``rx_rst_n``
+     - line-side bank refused with ``pslverr``. MEMBER (0) and LOF_FRAMES (24), the
+       counters and the loss counts are reset. Level alarms fall with the bank, queued
+       alarm events are lost.
+   * - ``sys_rst_n``
+     - GROUP_STATUS refused with ``pslverr``. Everything else is unaffected.
+   * - ``presetn``
+     - ``prdata``, ``pslverr``, ``pready`` and ``irq`` are 0. ALARM and IRQ_ENABLE are
+       cleared. The bank registers, including MEMBER and LOF_FRAMES, are kept.
+
+Alarms and interrupt
+~~~~~~~~~~~~~~~~~~~~
+
+ALARM bits are sticky pclk flops. A bit is set in every pclk cycle in which its cause is
+present and cleared by writing 1. When a write clears a bit in the same cycle as its
+cause sets it, the bit stays set. A level alarm can therefore only be cleared once its
+cause has gone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - alarm
+     - cause, in the line-side bank
+     - crossing
+   * - 0
+     - OOF
+     - ``line_inframe`` low
+     - level
+   * - 1
+     - LOF
+     - ``line_lof``
+     - level
+   * - 2
+     - LOP
+     - any ``ptr_lop`` bit
+     - level
+   * - 3
+     - AIS
+     - any ``ptr_ais`` bit
+     - level
+   * - 4
+     - loss of alignment
+     - any ``dsk_loss_events`` bit
+     - event
+   * - 5
+     - B1
+     - ``b1_errors`` nonzero
+     - event
+   * - 6
+     - B2
+     - ``b2_errors`` nonzero
+     - event
+   * - 7
+     - B3
+     - any extractor's ``b3_errors`` nonzero
+     - event
+   * - 8
+     - MFI
+     - any ``mfi_errors`` bit
+     - event
+
+Levels are registered in the bank and synchronised. Events are collected in a pending
+set in the bank. When the previous word has been acknowledged, the pending set is copied
+to ``event_held`` and ``event_request`` toggles. The pclk side ORs ``event_held`` into
+ALARM in the cycle it sees the toggle and returns the toggle as ``event_acknowledge``.
+Single-cycle events of any kind, in any cycles, are never lost, and an event reaches
+ALARM within about 6 pclk cycles.
+
+``irq`` is a register: the OR of ALARM and IRQ_ENABLE, one pclk cycle after ALARM. Both
+reset to 0 with presetn.
+
+Clock gating
+~~~~~~~~~~~~
+
+The MEMBER table has one ``clk_gate`` per member (4 flops each), enabled by the write
+strobe of that member. This replaces 256 load multiplexers with 64 gating cells.
+LOF_FRAMES and the 32-bit read data register each have their own gate. ``test_mode``
+opens every gate.
+
+Memory BIST
+-----------
+
+``mbist_ctrl`` tests all 13 macros with March C- through their BIST ports. Each port is
+driven from the clock of its own ``CLK`` pin, because the Liberty times ``DOUT`` from
+``CLK`` alone. Three engines (``mbist_engine``, each with a ``mbist_march`` sequencer)
+do the work:
+
+.. list-table::
+   :header-rows: 1
+
+   * - engine
+     - clock
+     - ports
+     - words x bits
+     - read data
+   * - ``u_ptr``
+     - rx_clk
+     - the four ``sram_ptr``
+     - 64 x 64
+     - ``ptr_bist_dout``, one macro per pass
+   * - ``u_dsk_a``
+     - rx_clk
+     - the nine A ports
+     - 1024 x 32
+     - ``dsk_a_bist_dout``, all nine at once
+   * - ``u_dsk_b``
+     - sys_clk
+     - the nine B ports
+     - 1024 x 32
+     - ``dsk_b_data``, all nine at once
+
+The macros of an engine share one control, address and data bus and see the same
+operations. The wrappers tie the bit masks high, so every write covers the whole word.
+The data background is solid: a written word is all zeros or all ones.
+
+March sequence
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - address order
+     - operations
+   * - M0
+     - up
+     - w0
+   * - M1
+     - up
+     - r0, w1
+   * - M2
+     - up
+     - r1, w0
+   * - M3
+     - down
+     - r0, w1
+   * - M4
+     - down
+     - r1, w0
+   * - M5
+     - up
+     - r0
+
+One operation runs per cycle, so a march takes 10 N cycles. The four pointer macros
+share ``ptr_bist_men``, so ``u_ptr`` runs the march four times and compares macro k in
+pass k. This keeps one 64-bit capture register instead of four, and the 2,560 cycles
+still end long before the A side.
+
+A read presented in cycle t is latched by the macro at the end of t, captured at the end
+of t + 1, compared into a per-macro mismatch flag at the end of t + 2 and ORed into the
+engine's fail flag at the end of t + 3. The capture registers take the macro outputs
+directly, since the 2P read uses 7.9 of the 9.645 ns. The pointer engine puts a 4:1
+selection in front of its register, which the 1P read (5.55 ns) leaves room for. The
+capture registers sit behind a ``clk_gate`` that is open only while the march and its
+drain run, because the macro outputs toggle with functional reads.
+
+Run order and cycle count
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. ``mbist_en`` is synchronised on sys_clk. The sys side raises ``a_request``, which is
+   synchronised on rx_clk.
+2. ``u_ptr`` and ``u_dsk_a`` start together. When both have finished, the rx side raises
+   ``rx_done`` with ``rx_fail`` already settled.
+3. The sys side sees the synchronised ``rx_done``, takes ``rx_fail`` and starts ``u_dsk_b``.
+4. When ``u_dsk_b`` has finished, ``mbist_done`` rises and ``mbist_fail`` is the OR of the
+   two sides. Both hold while ``mbist_en`` stays high.
+
+The A side and the B side take 10,240 operation cycles each. With the synchronisers and
+the four-cycle drain of each engine, ``mbist_done`` rises 20,400 sys_clk cycles after
+``mbist_en`` (measured with the kit's functional SRAM models), against the limit of
+50,000.
+
+Mode rules
+~~~~~~~~~~
+
+- ``BIST_EN`` of a port changes only between cycles in which ``BIST_MEN`` is low. It rises
+  from idle, and the first operation comes a cycle later. After the last operation
+  ``BIST_MEN`` is low for three cycles before ``BIST_EN`` can fall.
+- After its march an engine keeps ``BIST_EN`` high with ``BIST_MEN`` low until ``mbist_en``
+  falls. The macros therefore stay cut off from the functional ports while the other side
+  runs and while the result is read.
+- The functional ``MEN`` of each port is not gated by the BIST. BIST is run with no line
+  traffic and no aligned group, so the functional enables are low when ``BIST_EN`` changes.
+- ``mbist_en`` falling aborts the test. ``mbist_done`` and ``mbist_fail`` are low within five
+  sys_clk cycles after the pin falls. Each running engine stops its march, drains for
+  four cycles with ``BIST_MEN`` low and drops ``BIST_EN``. An engine that has finished drops
+  ``BIST_EN`` in its next cycle. A new rise of ``mbist_en`` starts from M0 on every macro, once the rx
+  side has reported its previous run as ended.
+- ``sys_rst_n`` sets ``mbist_done`` and ``mbist_fail`` to 0 and aborts both sides. If
+  ``mbist_en`` is still high after the release, the whole test runs again.
+- ``rx_rst_n`` restarts the A side. If the B side was already running, it aborts and runs
+  again after the new A side. ``mbist_done`` stays low until the complete rerun has
+  finished.
+- A reset clears ``BIST_EN`` and ``BIST_MEN`` of its side together and asynchronously. This
+  is the only exception to the first rule.
+
+Checked cases
+~~~~~~~~~~~~~
+
+The unit testbench uses the kit's SRAM models with ``-DFUNCTIONAL`` and checks the first
+mode rule on every edge of every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - result
+   * - good macros
+     - done after 20,400 cycles, fail 0, 10,240 A, 10,240 B and 2,560 pointer operations
+   * - stuck bit on B port data of macro 5, A port data of macro 8, pointer macros 3 and 0
+     - fail 1
+   * - one flipped bit on the last read of the B march only
+     - fail 1
+   * - ``mbist_en`` dropped during the A side and during the B side, then raised
+     - done and fail stay low, rerun passes
+   * - ``sys_rst_n`` and ``rx_rst_n`` of 80 ns during either side
+     - rerun passes, done 20,400 cycles after the release
+
+Floorplan and flow
+------------------
+
+The block is one flat level. Data enters on the west edge, crosses the pointer column and the deskew array,
+and leaves on the east edge, so the core is a rectangle of about 2:1 with its long side west to east.
+
+Outline
+~~~~~~~
+
+The floorplan script measures the linked netlist and sizes the core from it:
+
+- cell area is the sum of the standard cells after synthesis, with the mapper's buffers dissolved, so
+  placement repair rebuffers from real loads;
+- macro area is 2,579,462 um2 (nine 2P 1024x32 at 685.49 x 385.37 um, four 1P 64x64 at
+  784.48 x 64.36 um);
+- core area = (cell area + macro area) / 0.54;
+- core height = sqrt(core area / 2), rounded up to the row pitch of 3.78 um, and core width = core area /
+  height, rounded up to the site width of 0.48 um;
+- the die adds 17.76 um (x) and 18.90 um (y) on each side for the core ring.
+
+The first synthesis of the full RTL gives 3,221,126 um2 of cells (167,750 cells, 28,174 flops), so the
+core is 10.74 mm2, 4,628.64 x 2,320.92 um, and the die 4,664.16 x 2,358.72 um. The plan expected 1.6 to
+1.8 mm2 of cells and a core of about 3,950 x 1,975 um. The script stops if the outline is too small for the
+macro columns below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - area (um2)
+   * - dsk_read
+     - 64,929
+     - 6,118
+     - 852,053
+   * - dsk_write
+     - 33,485
+     - 6,288
+     - 582,226
+   * - dsk_align
+     - 18,294
+     - 2,614
+     - 285,795
+   * - spe_extract (4)
+     - 17,712
+     - 4,380
+     - 349,455
+   * - ptr_state with ptr_lane
+     - 10,896
+     - 3,013
+     - 427,660
+   * - frm_b2
+     - 8,436
+     - 3,243
+     - 226,274
+   * - frm_hunt, frm_rotate, frm_sync, frm_input, frm_descramble, frm_b1
+     - 7,197
+     - 764
+     - 96,952
+   * - apb_regs
+     - 4,149
+     - 755
+     - 74,659
+   * - mbist_ctrl
+     - 2,387
+     - 799
+     - 56,489
+   * - lb_transport, sync_reset (3)
+     - 238
+     - 200
+     - 10,851
+
+Unit areas count plain flops (52.6 um2). The swap to scan flops (68.9 um2) adds 0.46 mm2 over the whole
+block, which the outline above includes. The area of ptr_state includes its four pointer macros.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Macros are found by master and ordered by instance name. Every macro keeps its signal pins on one long
+edge, which must face a channel of at least 150 um. Macros stand at least 40 um apart and from the core
+edge, on the site and row grid, which is also on the 5 nm manufacturing grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - zone (west to east)
+     - width
+     - contents
+   * - framer
+     - at least 300 um plus 40% of the spare width
+     - hunt, rotate, descramble, B1, B2, rx_* pins
+   * - pointer column
+     - 784.48 um
+     - pointer macros 0 and 2 (R0) at the north end, 1 and 3 (MX) at the south end, lane logic between
+   * - gap
+     - at least 40 um plus 20% of the spare width
+     - SPE and deskew write logic
+   * - deskew array
+     - 3 x 685.49 + 2 x 60 = 2,176.47 um
+     - banks 0 (north, R0), 1 (MX), 2 (south, R0), macros 3b to 3b+2 west to east
+   * - east
+     - at least 400 um plus 40% of the spare width
+     - dsk_read, gfp_* and lb_* pins
+
+Vertically, bank 2 sits above the south channel with its pins facing it, bank 1 stands back to back with
+bank 2 (40 um), and its pins face bank 0's across the middle channel. The height left over after the three
+banks, two 150 um channels, the 40 um gap and a 130 um north strip for the APB logic is shared 30% south,
+40% middle and 30% north. The pointer column aligns its north macro with the top of bank 0 and its south
+macro with the bottom of bank 2. Each end pair is 150 um apart, so the outer macro faces that channel and
+the inner one faces the lane logic.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+   * - west
+     - rx_clk, rx_rst_n, rx_data
+     - Metal3
+   * - east
+     - gfp_*, lb_*, sys_clk, sys_rst_n
+     - Metal3
+   * - north
+     - pclk, presetn, paddr, psel, penable, pwrite, pwdata, prdata, pready, pslverr, irq
+     - Metal2
+   * - south
+     - test_mode, scan_*, mbist_*
+     - Metal2
+
+Power grid
+~~~~~~~~~~
+
+- Metal1 rails on every row, TopMetal1 vertical and TopMetal2 horizontal straps 2.2 um wide at a 75.6 um
+  pitch, a core ring of 5 um on TopMetal1 and TopMetal2 (2 um spacing, 4.5 um from the core).
+- Over every macro, Metal5 straps 2 um wide at a 15 um pitch cross the VDD!, VDDARRAY! and VSS! pins on
+  Metal4 and are picked up by TopMetal1. The pitch puts at least two strap pairs over the shortest pin band
+  (VDD! of the pointer macros, 39 um) in either orientation.
+- Metal5 carries no core straps. They would run parallel to the rails and carry no rail current, and pdngen
+  then repairs the channel between the pointer column and the deskew array on Metal5 and fails. Metal5 stays
+  free for the loopback word across the core.
+- Each rail is fed at five points on the north TopMetal2 ring segment and five on the south one, at
+  (i + 0.5) / 5 of the core width. The flow writes them for the sign-off configuration as power.sources.
+
+Flow
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - tool
+     - result
+   * - synth
+     - Yosys, read_slang, ABC delay script (dch, map -B 0.9) at 9,645 ps
+     - netlist with every flop on sg13g2_sdfrbp_1 (SCE on scan_en, SCD low until stitching), clock gates
+       and macros kept, unit cell counts
+   * - floorplan
+     - OpenROAD
+     - outline, tracks (0.48 um in x, 0.42 um in y on Metal1 to Metal5), macros, rows cut 10 um around
+       macros, pins
+   * - pdn
+     - OpenROAD pdngen
+     - grid above, supply pin and check_power_grid checks, feed points
+   * - place
+     - OpenROAD
+     - global placement at a target density of 0.60, tie fanout and repair_design, detailed placement,
+       timing at slow_1p08V_125C in func
+
+On the first synthesis of the full RTL (167,750 cells) the stages took 618 s (synth), 24 s (floorplan) and
+55 s (pdn). Global placement took about 6 minutes. Every stage writes a database and reruns only when the
+hash of its inputs changes. The place stage fails on
+an unconstrained endpoint (check_setup), an SDC object that matches nothing, a crossing that no
+set_max_delay bounds, or a floorplan check failure. Global routing uses Metal2 to Metal5 with adjustments of
+0.65, 0.5, 0.15 and 0.15.
+
+Back end
+--------
+
+The back end takes the placed database of the front of the flow through scan stitching, spare cells and
+clock trees, routing with decap and fill, and the final views. Each stage is one OpenROAD script under
+``flow/`` that reads the previous checkpoint and writes its own under ``build/backend/``. The make targets
+``scan``, ``cts``, ``route``, ``finish`` and ``gds`` rerun a stage only when the content of its inputs
+changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - checkpoint
+     - work
+   * - scan
+     - ``flow/scan.tcl``
+     - ``scan.odb``, ``scan_chains.tsv``
+     - 16 chains stitched by location, test input trees buffered
+   * - cts
+     - ``flow/cts.tcl``
+     - ``cts.odb``
+     - spare cells, loopback trunk, clock trees, SDC read again, repair at both corners
+   * - route
+     - ``flow/route.tcl``
+     - ``route.odb``
+     - global routing, repair, antennas, decap, detailed routing, fill cells
+   * - finish
+     - ``flow/finish.tcl``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
+     - metal fill, views, extracted timing
+   * - gds
+     - ``flow/gds.py``
+     - ``final.gds``
+     - KLayout stream of the DEF with the kit's cell and SRAM layouts
+
+Scan
+~~~~
+
+Synthesis maps every flop to ``sg13g2_sdfrbp_1`` with SCE on ``scan_en`` and SCD tied low. The scan stage
+finds each flop's clock by walking back from its CLK pin through buffers, inverters and clock gates to a
+clock port, so every chain holds the flops of one clock. The 16 chains are shared out in proportion to the
+flops of each clock (largest remainder, at least one per clock), which keeps them within one flop of equal
+length inside a clock and near 1,200 flops each at full size.
+
+Within a clock the flops are sorted along a serpentine of horizontal bands, south to north, about two flop
+spacings high, and the sequence is cut into equal chains. Chains and ``scan_in`` pins are matched west to
+east. ``scan_in[i]`` drives chain ``i`` through a buffer at the pin, and the last flop drives ``scan_out[i]``
+through the buffer that synthesis left on the tied output. A chain never ends on a synchroniser's first
+stage (``*stage1*``): such a flop is moved one place up the chain, because as the last flop it would feed
+the pin as a second load beside its second stage.
+
+The tie cell that held every SCD low keeps its other loads, and each of them gets a tie cell of its own.
+``scan_en``, ``test_mode`` and ``mbist_en`` are held constant by the functional SDC, so their case analysis
+is lifted for ``repair_design``, which then gives them buffer trees. The chain order is written to
+``scan_chains.tsv`` (chain, clock, position, instance) for the shift simulation.
+
+Each chain's pins are timed against the clock of its flops. ``constraints/scan_ports.tcl`` finds that clock
+from the flop behind each pin, so no chain is named in a constraint, and before stitching it falls back to
+every clock.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare clusters are inserted on the placed database at the start of the tree stage, so that their flops get
+a clock. A cluster is one ``sg13g2_dfrbp_1``, one ``sg13g2_nand2_1``, one ``sg13g2_nor2_1``, two
+``sg13g2_inv_1`` and its own tie-low and tie-high cells (92.5 um2). All inputs are tied low, the flop's
+reset high, and the flop takes the clock net of the nearest scan flop. The gates are ``dont_touch``. The
+flops are not, because the tree builder stops on a ``dont_touch`` sink.
+
+Clusters stand on a square grid whose pitch gives 1% of the cell area over the core outside the macros,
+and never more than 240 um. A grid point inside a macro, or within its halo and a cluster width of it, moves
+to the nearest free point along one axis, and a moved point within half a pitch of another cluster is
+dropped. With a pitch ``p`` every point of the core is within ``p`` (Manhattan) of a grid point, so 240 um
+leaves 10 um for the moves that legalization makes.
+
+Clock trees
+~~~~~~~~~~~
+
+``rx_clk`` enters on the west edge, ``sys_clk`` on the east and ``pclk`` on the north. The trees are built
+with leaf clusters of at most 8 sinks and at most 60 um across, because the kit's fanout limit of 8 binds
+clock nets too, with ``sg13g2_buf_16`` at the root and buffers every 200 um.
+
+The loopback registers (the mid-die transport register and the east register before ``lb_data`` and
+``lb_frame``) are found by tracing back from the ``lb_*`` pins. They stand far from the rest of ``rx_clk``,
+and the tree builder hangs them on a distant tap about 1.3 ns late. They are taken out of the tree and get a
+trunk of their own: ``sg13g2_buf_8`` every 250 um from the clock pin to each group and a fanout tree of at
+most 8 below it. Once the main tree is built the trunk is connected to the pin and padded with buffers until
+the group's mean latency is within one buffer delay (about 150 ps) below the mean ``rx_clk`` latency at the
+slow corner.
+
+SRAM clock pins are left where the tree builder puts them, on their own macro tree balanced against the
+register tree. The stage reports each macro port's clock arrival against the registers wired straight to
+its data pins. A macro clock that arrives early gives its read path and its input hold margin, so it is not
+delayed to match.
+
+After the tree ``::clock_tree_built`` is set and the functional SDC is read again, so that port budgets
+count from the mean register arrival. Setup and hold are repaired with both corners loaded
+(``slow_1p08V_125C`` and ``fast_1p32V_m40C``, SRAMs' fast view at -55 C since the kit ships no other), with
+margins of 50 ps for setup and 30 ps for hold. SCD has unconditional setup and hold arcs in the Liberty, so
+the functional SDC also repairs hold on the shift paths.
+
+Routing
+~~~~~~~
+
+Signals are routed on Metal2 to Metal5 (Metal1 carries the rails and the cell pins), on the 0.48 um and
+0.42 um tracks that the floorplan makes. The global-route layer adjustments are 0.65 on Metal2, 0.5 on
+Metal3 and 0.15 on Metal4 and Metal5. Global routing stops after 30 extra iterations and leaves any
+remaining overflow to detailed routing. Timing is repaired on global-route parasitics, antennas are repaired
+with ``sg13g2_antennanp`` diodes, and then every gap of four sites or more gets a ``sg13g2_decap_8`` or
+``sg13g2_decap_4`` before detailed routing, which keeps Metal1 around them clean. Antenna violations left
+after detailed routing are repaired with jumpers, which need no free sites. Plain fill cells
+(``sg13g2_fill_1`` to ``sg13g2_fill_8``) close the remaining gaps after routing.
+
+Final views
+~~~~~~~~~~~
+
+The finish stage adds metal fill to Metal1 to TopMetal2 in the database with the platform's fill rules,
+then writes ``final.odb``, ``final.def`` and ``final.v``, and extracts parasitics with the platform's rules
+for ``final.spef`` and a timing summary per corner. The GDS is streamed by KLayout from ``final.def`` with
+absolute LEF paths and the kit's layer map, and the cell layouts of the standard cells and both SRAMs
+replace the abstracts.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - passes when
+   * - ``scripts/check_spares.py``
+     - spare area is 0.8% to 1.5% of the other cells, every cluster is complete with tied inputs, and every
+       placed cell is within 250 um (Manhattan) of a cluster centre
+   * - ``scripts/check_decap.py``
+     - decap cells stand in at least half of the row sites that no logic cell occupies
+   * - ``scripts/scan_shift_sim.py``
+     - on the final netlist, with ``test_mode`` and ``scan_en`` high, every chain returns a random pattern
+       exactly its length later, for 96 bits beyond the longest chain
+   * - ``scripts/xcheck_sim.py``
+     - in a four-state Icarus simulation of the RTL, ``gfp_valid``, ``pready``, ``pslverr``, ``irq``,
+       ``lb_frame``, ``mbist_done``, ``mbist_fail`` and ``scan_out`` are 0 or 1 at every ``sys_clk`` cycle
+       for 4 us after a 200 ns reset
+
+Each check prints one PASS or FAIL line and exits non-zero on failure, including when it cannot run.
