@@ -16,7 +16,7 @@ set fast_libs [list \
 define_corners slow fast
 foreach lib $slow_libs { read_liberty -corner slow $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }
-read_sdc constraints/func.sdc
+read_sdc $::env(BACKEND_SDC)
 source $platform/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl*}
 
@@ -281,11 +281,13 @@ foreach {group registers} [list mid [lsort -unique $mid_registers] east [lsort -
 detailed_placement
 
 # CLOCK TREES
-# The kit's fanout limit of 8 holds on clock nets too, so leaves cluster at most 8 sinks.
+# The kit's fanout limit of 8 holds on clock nets too, so leaves cluster at most 8 sinks. The clock nets get
+# no non-default rule, because global routing spent round after round of extra iterations taking the rule
+# off again (GRT-0273) where the standard cells are dense.
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 200 -repair_clock_nets -dont_use_dummy_load
+  -distance_between_buffers 200 -repair_clock_nets -dont_use_dummy_load -apply_ndr none
 set_propagated_clock [all_clocks]
 detailed_placement
 
@@ -318,10 +320,12 @@ dict for {group entry} $trunk_starts {
     for {set index 0} {$index < $count} {incr index} {
       insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [[$start getInst] getName]/A] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name "loopback_${group}_delay" -net_name "loopback_${group}_delay"
+        -buffer_name "loopback_${group}_delay" -net_name "loopback_${group}_delayed"
       set start [[driver_of [$start getNet]] findITerm A]
     }
   }
+  puts [format "%s loopback: %d registers, mean latency %.3f ns against %.3f ns for rx_clk" $group \
+    [llength $registers] [expr {$own_mean * 1e9}] [expr {$mean * 1e9}]]
   lappend pad_report [format "%s loopback: %d registers, mean latency %.3f ns against %.3f ns for rx_clk" $group \
     [llength $registers] [expr {$own_mean * 1e9}] [expr {$mean * 1e9}]]
 }
@@ -352,7 +356,7 @@ foreach inst [$block getInsts] {
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean register arrival once the tree is built, so the SDC is read again.
-read_sdc constraints/func.sdc
+read_sdc $::env(BACKEND_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -384,13 +388,14 @@ report_stage $reports/cts_timing.txt "after the tree"
 repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20
-detailed_placement
+# Hold repair can drop a buffer over a macro, beyond the default search window of the legalizer.
+detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 estimate_parasitics -placement
 report_stage $reports/cts_timing.txt "after repair"
 
 # TREE REPORT
-# Skew and latency are taken over register clock pins from the latencies that the SDC helper computes, at
+# Skew and latency are taken over register clock pins from the latencies that the signoff SDC procedures compute, at
 # each corner. Macro clock pins are compared with the registers wired straight to their data pins.
 set tree [open $reports/cts_tree.txt w]
 set latencies [::clock_arrival::latencies [::clock_arrival::macros]]

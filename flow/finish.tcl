@@ -26,7 +26,7 @@ define_corners slow fast
 foreach lib $slow_libs { read_liberty -corner slow $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(BACKEND_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules

@@ -15,8 +15,9 @@ options.lefdef_config.map_file = layer_map
 layout = pya.Layout()
 layout.read(def_file, options)
 top_index = layout.cell(top).cell_index()
+# Vias and the DEF's fill stay as read. Every other cell is an abstract and is replaced by its layout.
 for cell in layout.each_cell():
-    if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+    if cell.cell_index() != top_index and not cell.name.startswith("VIA_") and not cell.name.endswith("_DEF_FILL"):
         cell.clear()
 
 # CELL LAYOUTS

@@ -13,7 +13,7 @@ define_corners slow fast
 foreach lib $slow_libs { read_liberty -corner slow $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(BACKEND_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl*}
@@ -25,8 +25,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-# A little overflow is left to detailed routing rather than spending an hour of extra iterations on it.
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/route_congestion.rpt \
+# Overflow left after five extra iterations goes to detailed routing, because each iteration takes about a
+# minute at this size.
+global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $reports/route_congestion.rpt \
   -verbose
 
 # REPAIR ON GLOBAL ROUTES
@@ -34,8 +35,9 @@ estimate_parasitics -global_routing
 report_tns > $reports/route_global_timing.txt
 report_wns >> $reports/route_global_timing.txt
 report_worst_slack -min >> $reports/route_global_timing.txt
+# Slew and capacitance were repaired at placement and after the tree. repair_design on global-route
+# parasitics ran for over 45 minutes at 72,000 nets without a result, so only timing is repaired here.
 global_route -start_incremental
-repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20
 detailed_placement

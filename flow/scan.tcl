@@ -4,7 +4,7 @@ set stage_dir $::env(BACKEND_OUT)
 
 read_db $out/place.odb
 foreach lib $slow_libs { read_liberty $lib }
-read_sdc constraints/func.sdc
+read_sdc $::env(BACKEND_SDC)
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -46,7 +46,7 @@ set flop_count 0
 foreach clock $clocks { incr flop_count [llength $domain($clock)] }
 
 # CHAINS PER DOMAIN
-# Chains are shared out in proportion to each domain's flops, largest remainder first, at least one each.
+# Chains are given out in proportion to each domain's flops, largest remainder first, at least one each.
 set chain_count 16
 set remainders {}
 set given 0
