@@ -43,7 +43,7 @@ module dsk_align #(
 );
 
   localparam int RING = 144;
-  localparam int SPREAD_LIMIT = 140;                 // words: 543 bytes, a waiting word, pass skew
+  localparam int SPREAD_LIMIT = 136;                 // words between the lowest and highest member
   localparam int FLUSH_CYCLES = 15;
   localparam int SLICES = 8;
   localparam int LANES = 8;
@@ -53,9 +53,10 @@ module dsk_align #(
   localparam int VISIT_STEPS = 256;
   localparam int STEP_REFRESH = 0;                    // steps 0 to 7, one slice a step
   localparam int STEP_CLEAR = 8;                      // steps 8 to 15, restarts the multiframe check
-  localparam int STEP_PASS = 184;                     // first pass sample leaves the sweep register
+  localparam int STEP_PASS = 56;                      // first pass sample leaves the sweep register
   localparam int STEP_PASS_LAST = STEP_PASS + 63;
-  localparam int STEP_DECIDE = STEP_PASS_LAST + 4;
+  localparam int STEP_SEED = STEP_PASS_LAST + 4;      // pass complete, spread tracking starts
+  localparam int STEP_DECIDE = 251;
   localparam int STEP_COMMIT = STEP_DECIDE + 1;
 
   typedef enum logic [1:0] {
@@ -167,9 +168,12 @@ module dsk_align #(
   end
 
   // MEMBER TABLE
-  // Entries follow the configuration only at the start of a visit and only while their
-  // group is acquiring, so that a visit judges one stable table. Entry 8k + q is refreshed
-  // at step k, and its jump flag cleared at step 8 + k, from slice lane q.
+  // Entries follow the configuration only at the start of a visit and only while both their
+  // table group and their configured group are acquiring, so that a visit judges one stable
+  // table and a member configured into a held group is reported rather than taken in. Entry
+  // 8k + q is refreshed at step k, and its jump flag cleared at step 8 + k, from slice lane q.
+  // The entries have no reset. The reader uses them combinationally while a group runs, and
+  // an rx reset must leave them alone until the reader has seen dsk_aligned fall.
   logic [MEMBERS-1:0] table_in_q;
   logic [LANES-1:0]   slice_held;
   logic [LANES-1:0]   slice_clear;
@@ -202,16 +206,10 @@ module dsk_align #(
       .gclk      (entry_clock)
     );
 
-    always_ff @(posedge entry_clock or negedge rst_n) begin
-      if (!rst_n) begin
-        in_entry    <= 1'b0;
-        group_entry <= '0;
-        sq_entry    <= '0;
-      end else begin
-        in_entry    <= cfg_member_enable[m];
-        group_entry <= configured_group;
-        sq_entry    <= spe_sq[8*m +: 6];
-      end
+    always_ff @(posedge entry_clock) begin
+      in_entry    <= cfg_member_enable[m];
+      group_entry <= configured_group;
+      sq_entry    <= spe_sq[8*m +: 6];
     end
 
     assign table_in_q[m]    = in_entry;
@@ -256,7 +254,10 @@ module dsk_align #(
     logic [16:0] head;
     logic        in_table;
     logic [2:0]  group;
-    logic [18:0] tail;
+    logic        status;
+    logic        enable;
+    logic [2:0]  cfg_group;
+    logic [13:0] tail;
 
     always_comb begin
       slice_record[q] = '0;
@@ -265,8 +266,8 @@ module dsk_align #(
       end
     end
 
-    assign {head, in_table, group, tail} = slice_record[q];
-    assign slice_held[q] = in_table && group_held[group];
+    assign {head, in_table, group, status, enable, cfg_group, tail} = slice_record[q];
+    assign slice_held[q] = (in_table && group_held[group]) || (enable && group_held[cfg_group]);
     assign slice_clear[q] = in_table && group == visit_group_q && !group_held[visit_group_q];
 
     always_ff @(posedge clk) begin
@@ -300,6 +301,9 @@ module dsk_align #(
   logic [LANES-1:0] lane_foreign_q;
   logic [LANES-1:0] lane_enable_q;
   logic [2:0]       lane_cfg_group_q  [LANES];
+  logic [2:0]       lane_low_q        [LANES];
+  logic [2:0]       lane_over_q       [LANES];
+  logic [LANES-1:0] lane_behind_q;
   logic [2:0]       lane_slice_q;
 
   for (genvar q = 0; q < LANES; q++) begin : g_sweep_lane
@@ -318,6 +322,8 @@ module dsk_align #(
     logic        foreign;
     logic [11:0] written;
     logic [11:0] progress;
+    logic [2:0]  ahead;
+    logic [3:0]  above;
 
     assign {position, nine, pending, in_table, group, status, enable, cfg_group, sq, path_sq} = sweep_q[q];
 
@@ -333,6 +339,13 @@ module dsk_align #(
     assign written = position - {11'd0, pending};
     assign lane_written[q] = written;
     assign progress = position + ~snap_position_q[group] + {11'd0, !pending};
+    assign ahead[0] = !progress[11] && progress[10:0] != 11'd0;
+    assign ahead[1] = !progress[11] && progress[10:1] != 10'd0;
+    assign ahead[2] = !progress[11] && (progress[10:2] != 9'd0 || progress[1:0] == 2'd3);
+
+    for (genvar k = 0; k < 4; k++) begin : g_above
+      assign above[k] = !progress[11] && progress[10:0] > 11'(SPREAD_LIMIT - 1 + k);
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -351,9 +364,12 @@ module dsk_align #(
     always_ff @(posedge clk) begin
       lane_group_q[q]     <= group;
       lane_cfg_group_q[q] <= cfg_group;
-      lane_ahead_q[q][0]  <= !progress[11] && progress[10:0] != 11'd0;
-      lane_ahead_q[q][1]  <= !progress[11] && progress[10:1] != 10'd0;
-      lane_ahead_q[q][2]  <= !progress[11] && (progress[10:2] != 9'd0 || progress[1:0] == 2'd3);
+      lane_ahead_q[q]     <= ahead;
+      // The spread flags use the expected position (progress plus pending), so that a word
+      // waiting for its port does not widen the spread.
+      lane_behind_q[q]    <= progress[11] && !(pending && progress == 12'hFFF);
+      lane_low_q[q]       <= pending ? {ahead[1:0], !progress[11]} : ahead;
+      lane_over_q[q]      <= pending ? above[2:0] : above[3:1];
     end
   end
 
@@ -423,6 +439,73 @@ module dsk_align #(
     end
   end
 
+  // SPREAD FROM A COMPLETE SWEEP
+  // Two groups are followed in each sweep: the visited group, for acquisition, and one group
+  // in turn, for the check while aligned, so every group is checked once in eight sweeps.
+  // low is the distance of the lowest member above the snapshot, counted up to 3. The spread
+  // is known when no member lies below the snapshot and low is below 3, and it is over the
+  // limit when some member lies more than the limit above the lowest one.
+  logic [2:0] turn_group_q;        // group followed in turn by the sweep in the lanes
+  logic [2:0] turn_eval_group_q;   // the same for the sweep being evaluated
+  logic [2:0] spread_low   [2];    // 0: visited group, 1: group in turn
+  logic [2:0] spread_over  [2];
+  logic [1:0] spread_behind;
+  logic [1:0] spread_exact;
+  logic [1:0] spread_beyond;
+  logic [1:0] spread_step  [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn_group_q      <= '0;
+      turn_eval_group_q <= '0;
+    end else if (lane_slice_q == 3'(SLICES - 1)) begin
+      turn_group_q      <= turn_group_q + 3'd1;
+      turn_eval_group_q <= turn_group_q;
+    end
+  end
+
+  for (genvar f = 0; f < 2; f++) begin : g_followed
+    logic [2:0] group;
+    logic [2:0] low_slice;
+    logic [2:0] over_slice;
+    logic       behind_slice;
+
+    assign group = (f == 0) ? visit_group_q : turn_group_q;
+
+    always_comb begin
+      low_slice = 3'b111;
+      over_slice = 3'b000;
+      behind_slice = 1'b0;
+      for (int q = 0; q < LANES; q++) begin
+        if (lane_in_q[q] && lane_group_q[q] == group) begin
+          low_slice = low_slice & lane_low_q[q];
+          over_slice = over_slice | lane_over_q[q];
+          behind_slice = behind_slice | lane_behind_q[q];
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        spread_low[f]    <= '0;
+        spread_over[f]   <= '0;
+        spread_behind[f] <= 1'b0;
+      end else if (lane_slice_q == 3'd0) begin
+        spread_low[f]    <= low_slice;
+        spread_over[f]   <= over_slice;
+        spread_behind[f] <= behind_slice;
+      end else begin
+        spread_low[f]    <= spread_low[f] & low_slice;
+        spread_over[f]   <= spread_over[f] | over_slice;
+        spread_behind[f] <= spread_behind[f] | behind_slice;
+      end
+    end
+
+    assign spread_step[f] = spread_low[f][2] ? 2'd3 : spread_low[f][1] ? 2'd2 : spread_low[f][0] ? 2'd1 : 2'd0;
+    assign spread_exact[f] = !spread_behind[f] && !spread_low[f][2];
+    assign spread_beyond[f] = spread_exact[f] && spread_over[f][spread_step[f]];
+  end
+
   // ACQUISITION PASS, ONE MEMBER A CYCLE
   logic [7:0]  pass_index;
   logic [2:0]  pass_lane;
@@ -488,8 +571,8 @@ module dsk_align #(
 
   // stage 2: reference, distance, count, SQ set
   // Positions are compared mod 4096. The multiframe check in the writer keeps every member
-  // within four multiframes (2,924 words) of the others, so a spread of at most 140 words
-  // mod 4096 is also one on the full circle of 2,396,160 words.
+  // within four multiframes (2,924 words) of the others, so a spread within the limit mod
+  // 4096 is also one on the full circle of 2,396,160 words.
   logic [11:0] reference_q;
   logic        reference_valid_q;
   logic        pass_fail_q;
@@ -576,11 +659,57 @@ module dsk_align #(
     end
   end
 
+  // SPREAD OF THE VISITED GROUP
+  // The pass samples one member a cycle over 64 cycles, which can make its spread three words
+  // too wide. The spread that decides comes from complete sweeps instead, against a lower
+  // bound of the group's lowest position held in the group's snapshot. The bound starts at
+  // the lowest position of the pass and is raised by the low count of each evaluated sweep.
+  // A sweep is evaluated after the next snapshot has been taken, so a copy of its snapshot
+  // is kept.
+  logic [11:0] track_q;
+  logic        track_on_q;
+  logic [11:0] track_snap_q;
+  logic        track_snap_on_q;
+  logic        track_eval_on_q;
+  logic        track_seen_q;
+  logic        track_fail_q;
+  logic        track_eval;
+
+  assign track_eval = sweep_done_q && track_eval_on_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      track_q      <= '0;
+      track_on_q   <= 1'b0;
+      track_seen_q <= 1'b0;
+      track_fail_q <= 1'b0;
+    end else if (step_q == 8'(STEP_SEED)) begin
+      track_q      <= reference_q + low_q;
+      track_on_q   <= reference_valid_q;
+      track_seen_q <= 1'b0;
+      track_fail_q <= 1'b0;
+    end else begin
+      if (step_q == 8'(VISIT_STEPS - 1)) begin
+        track_on_q <= 1'b0;
+      end
+      if (track_eval) begin
+        if (!spread_behind[0]) begin
+          track_q <= track_snap_q + {10'd0, spread_step[0]};
+        end
+        if (spread_exact[0]) begin
+          track_seen_q <= 1'b1;
+        end
+        if (spread_behind[0] || spread_beyond[0]) begin
+          track_fail_q <= 1'b1;
+        end
+      end
+    end
+  end
+
   // DECISION AND START WORD
   // The start word is the highest written position plus one. Its ring word follows from
   // its residues mod 16 and mod 9.
   logic        decide;
-  logic [11:0] spread;
   logic [11:0] start_low;
   logic [3:0]  start_nine;
   logic        accept_q;
@@ -588,7 +717,6 @@ module dsk_align #(
   logic [7:0]  start_ring_next_q;
 
   assign decide = step_q == 8'(STEP_DECIDE);
-  assign spread = high_q - low_q;
   assign start_low = reference_q + high_q + 12'd1;
   assign start_nine = (high_nine_q == 4'd8) ? 4'd0 : high_nine_q + 4'd1;
 
@@ -599,7 +727,7 @@ module dsk_align #(
       start_ring_next_q <= '0;
     end else if (decide) begin
       accept_q          <= reference_valid_q && !pass_fail_q && !check_far && pass_count_q != 7'd0
-                        && {1'b0, sq_high_q} < pass_count_q && spread <= 12'(SPREAD_LIMIT);
+                        && {1'b0, sq_high_q} < pass_count_q && track_seen_q && !track_fail_q;
       start_low_next_q  <= start_low;
       start_ring_next_q <= ring_word(start_low[3:0], start_nine);
     end
@@ -614,6 +742,18 @@ module dsk_align #(
     .test_mode (test_mode),
     .gclk      (snapshot_clock)
   );
+
+  always_ff @(posedge snapshot_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      track_snap_q    <= '0;
+      track_snap_on_q <= 1'b0;
+      track_eval_on_q <= 1'b0;
+    end else begin
+      track_snap_q    <= snap_position_q[visit_group_q];
+      track_snap_on_q <= track_on_q && state_q[visit_group_q] == ACQUIRE;
+      track_eval_on_q <= track_snap_on_q;
+    end
+  end
 
   logic [7:0]  start_ring_q [8];
   logic [11:0] start_low_q  [8];
@@ -650,6 +790,7 @@ module dsk_align #(
 
     assign loss = (state_q[g] == START || state_q[g] == ALIGNED)
                && ((sweep_done_q && eval_valid_q[g] && bad_acc_q[g])
+                   || (sweep_done_q && eval_valid_q[g] && turn_eval_group_q == 3'(g) && spread_beyond[1])
                    || group_overwrite[g]
                    || (idle_sync[g] && !idle_prev_q[g]));
 
@@ -678,16 +819,12 @@ module dsk_align #(
       .gclk      (limit_clock)
     );
 
-    always_ff @(posedge start_clock or negedge rst_n) begin
-      if (!rst_n) begin
-        first_ring <= '0;
-        first_word <= '0;
-        size       <= '0;
-      end else begin
-        first_ring <= start_ring_next_q;
-        first_word <= start_low_next_q;
-        size       <= pass_count_q;
-      end
+    // No reset, like the member table: the reader keeps using the start and size of a
+    // running group until it sees dsk_aligned fall.
+    always_ff @(posedge start_clock) begin
+      first_ring <= start_ring_next_q;
+      first_word <= start_low_next_q;
+      size       <= pass_count_q;
     end
 
     assign start_ring_q[g] = first_ring;
@@ -784,7 +921,7 @@ module dsk_align #(
         snap_valid_q[g]    <= 1'b0;
         eval_valid_q[g]    <= 1'b0;
       end else begin
-        snap_position_q[g] <= start_low_q[g] + limit_q[g];
+        snap_position_q[g] <= (state_q[g] == ACQUIRE) ? track_q : start_low_q[g] + limit_q[g];
         snap_valid_q[g]    <= state_q[g] == START || state_q[g] == ALIGNED;
         eval_valid_q[g]    <= snap_valid_q[g];
       end
