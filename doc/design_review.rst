@@ -24,14 +24,15 @@ the testbench's ``+test=`` names.
      - Each A port grants the oldest pending word among its members, and each member has one spill byte. The
        specification proves that every word is written within eight cycles over bursts of consecutive slots.
        An assertion in the writer fires if a pending word register is overwritten.
-     - ``dr1`` (both pointer phases, payload east compared byte for byte)
+     - ``dr1 +pointer=557`` and ``dr1 +pointer=331`` (payload east compared byte for byte)
    * - DR-2
      - A reader that serves one group at a time falls to 8 bytes a cycle with eight VC-4-8v groups in AUG order,
        and a VC-4-7v on paths 0, 9, ..., 54 sits wholly in macro 0.
      - serious
      - Each B port serves the oldest pending half-word of any group among its members, so a port is at most 72%
        busy for any grouping. The transposition block is indexed by member.
-     - ``dr2`` (eight VC-4-8v in AUG order; VC-4-7v beside a 57-member group; throughput of every group)
+     - ``dr2 +groups=aug`` (eight VC-4-8v in AUG order) and ``dr2 +groups=split`` (VC-4-7v on paths 0, 9, ..., 54
+       beside a 57-member group); throughput of every group checked
    * - DR-3
      - A read limit taken from one reference member reads a lagging member's word before it is written, and a
        limit counted in rows or allowed to jump corrupts the Gray crossing.
@@ -52,13 +53,15 @@ the testbench's ``+test=`` names.
      - serious
      - Each port's BIST_CLK shares the net of its CLK. An rx_clk BIST engine serves the 1P macros and the A ports
        and a sys_clk engine the B ports, with a synchronised handshake between them.
-     - ``mbist`` run; sign-off slack and crossings in the bist mode (open until the first full pass)
+     - ``mbist`` run (20,526 sys_clk cycles); sign-off slack and crossings in the bist mode are open until the
+       first full pass
    * - DR-6
      - With the ring used to 30 µs, a 45-cycle ``gfp_ready`` stall lets the lead member overwrite unread rows.
      - serious
-     - The specification derives the accepted maximum differential delay and the ``gfp_ready`` stall allowance from
-       the ring's overheads. The ring stays at 144 words for every member count (see R2-2).
-     - ``dr6`` (maximum delay with the stall allowance, and one word beyond it)
+     - The specification derives the accepted maximum differential delay (136 words, 544 bytes, 29.06 µs) and the
+       ``gfp_ready`` stall allowance (66 sys_clk cycles) from the ring's overheads. The maximum is enforced at
+       acquisition and while aligned. The ring stays at 144 words for every member count (see R2-2).
+     - ``dr6`` (136 words with a 66-cycle stall, no loss; six bytes beyond, loss counted and recovered)
    * - DR-7
      - The reader as planned needs 3,236 flops and about 4,000 mux4 cells in a 250 µm zone.
      - serious
@@ -90,7 +93,8 @@ the testbench's ``+test=`` names.
      - The reader's idle flag rising while a group is aligned is a cause of loss. Each loss is held until the reader
        reports idle (blocks and tail flushed); only then does the writer pass a fresh start word and raise
        alignment again.
-     - ``resets`` (sys_rst_n alone with a group aligned); ``dr3`` (NDF on one member)
+     - ``resets +seed=3`` (sys_rst_n alone with three groups aligned); ``dr3`` (NDF on one member); the Murphi
+       handshake model (``make model``)
    * - R2-2
      - With fewer than 64 members and 9,216/``MEMBERS`` words a ring, the ring position from MFI1 breaks (288 words at
        32 members, 230 at 40).
@@ -104,3 +108,40 @@ the testbench's ``+test=`` names.
      - ``MEMBERS`` stays at 64, so every path has its member entry. The size target is met by the planned-size
        correction in the run records instead.
      - ``dr2`` (groups on every path)
+   * - OWN-1
+     - B2 needs the sums of two frames at once: the next frame's sums restart in row 4 (G.707 numbering) before the
+       previous frame's B2 bytes arrive in row 5. The plan counted one bank of 1,536 bits.
+     - minor
+     - A clock-gated snapshot bank holds the finished sums from row 1 to row 5. The size estimate is corrected.
+     - ``errors`` (exact B2 counts); first synthesis record
+   * - OWN-2
+     - The plan's size estimate (42,800 cells) is far below the synthesized block (167,750 at the first count), and
+       only the deskew rows scale with ``MEMBERS``.
+     - serious
+     - The deskew units were restructured for area. The remaining miss is listed as open against the locked size.
+     - run records; sign-off size check
+   * - OWN-3
+     - An NDF on one member of an aligned group: the SPE noticed the move only at the next J1, so for the rest of the
+       frame it sent the path's bytes under stale counters and about 730 wrong words left east.
+     - serious
+     - The pointer group flags a change of the pointer in force (``ptr_just`` = 11), and the SPE stops the path at
+       that frame's H3 and drops ``spe_path_ok``. The path keeps its MFI and SQ and is back after one matching H4.
+     - ``dr3``; ``pointers``
+   * - OWN-4
+     - ``rx_rst_n`` alone cleared the member table and group size that the reader reads across, so in the first cycle
+       after the reset the reader dropped every member and sent an all-zero word east.
+     - serious
+     - Those registers are not reset; the reader's view holds until it has seen the loss.
+     - ``dr3``; ``resets +seed=3``
+   * - OWN-5
+     - A register behind a clock gate that is closed in reset never took its reset value when the reset was low
+       from power-up and never fell (LOF_FRAMES read 0, so LOF was raised at once).
+     - serious
+     - Gated register banks open their gate while in reset.
+     - ``framing``; ``resets +seed=3``
+   * - OWN-6
+     - With one member more than 136 words behind, a group was accepted up to 140 words and an aligned group whose
+       spread grew was never dropped, so one word beyond the maximum could pass unnoticed.
+     - serious
+     - The 136-word rule holds at acquisition and while aligned (the sweep finds the maximum as well as the minimum).
+     - ``dr6``

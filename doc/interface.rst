@@ -168,8 +168,10 @@ A word moves east in every sys_clk cycle in which ``gfp_valid`` and ``gfp_ready`
 it holds 12 bytes of one group. Within a group, bytes leave in row order across the members in sequence (SQ) order,
 so byte ``n`` of member SQ 0 is followed by byte ``n`` of SQ 1 and so on to the last member, then byte ``n + 1`` of
 SQ 0. Words of different groups may interleave in any order, and the group of each word is given on ``gfp_group``.
-The decapsulator may hold ``gfp_ready`` low for up to the stall allowance of the specification without loss. A
-longer stall overruns the deskew ring of some group, which then loses alignment and restarts.
+The decapsulator may hold ``gfp_ready`` low for up to 66 sys_clk cycles at a time without loss, for groups whose
+members differ in delay by up to the accepted maximum of 136 ring words (544 bytes, 29.06 µs). A longer stall can
+overrun the deskew ring of a group at that delay, which then loses alignment and restarts. A group whose spread
+exceeds the maximum is never aligned, and an aligned group whose spread grows past it loses alignment.
 
 Loopback
 --------
@@ -284,7 +286,8 @@ Resets may come alone or together, at any time.
      - what the ports do while it is asserted, and after
    * - ``rx_rst_n``
      - ``lb_data`` and ``lb_frame`` are 0. The framer hunts afresh after release. Every aligned group loses alignment;
-       the reader stops sending its words and flushes. APB accesses to the line-side bank end with ``pslverr``.
+       the reader stops sending its words and flushes. MEMBER, LOF_FRAMES and the counters return to their reset
+       values. APB accesses to the line-side bank end with ``pslverr``.
    * - ``sys_rst_n``
      - ``gfp_valid``, ``mbist_done`` and ``mbist_fail`` are 0 and ``gfp_ready`` is ignored. Every aligned group
        loses alignment; the writer waits for the reader to report idle and then restarts the group with a fresh

@@ -130,7 +130,10 @@ clocks running. That covers the slowest observer: an alive flag falls within 60 
 at the next edge, and the writer must see ``rd_idle`` high over at least two rx_clk edges after ``sys_rst_n``.
 
 - ``rx_rst_n`` alone clears the framer, pointers, SPE and deskew writer. Every aligned group loses alignment, the
-  reader flushes and reports idle, and the group realigns once its members are valid again.
+  reader flushes and reports idle. MEMBER and LOF_FRAMES return to their reset values, so a group realigns once
+  its members are configured again and valid. The alignment unit's member table, start
+  word and size that the reader reads across are not reset, so the reader's view of a group holds until it has seen
+  the loss.
 - ``sys_rst_n`` alone clears the reader and the east port. Its ``rd_idle`` rises while groups are aligned, which is
   a loss for each of them. The writer holds each loss until it has seen ``rd_idle`` and then restarts the group
   with a fresh start word.
@@ -776,9 +779,10 @@ feed logic, the member words and the nine A-port arbiters. ``dsk_align`` holds t
 member table, the group state, the safe read limit and the crossings to the reader.
 Both run on ``rx_clk``.
 
-The accepted maximum differential delay is 29.0 µs (543 bytes of a member, 135.75
-words) and the ``gfp_ready`` stall allowance at that delay is 66 ``sys_clk`` cycles.
-The ring is 144 words for every value of ``MEMBERS``.
+The accepted maximum differential delay is a spread of 136 words between the members
+of a group (544 bytes of a member, 29.06 µs). It holds in acquisition and while the
+group is aligned. The ``gfp_ready`` stall allowance at that delay is 66 ``sys_clk``
+cycles. The ring is 144 words for every value of ``MEMBERS``.
 
 Write organisation
 ~~~~~~~~~~~~~~~~~~
@@ -940,12 +944,12 @@ After a restart from the alignment side, the first watched byte of the visited g
 sets a reference multiframe number, and a later byte of that group whose number
 differs from the reference by more than two (mod 4,096) sets the far flag.
 
-Members whose written positions are within 140 words of each other differ by at most
-one multiframe, and by two over the window, so they never set the flag. Members that
-do not set it are at most four multiframes (2,924 words) apart, and a spread of at
-most 140 words mod 4,096 is then also a spread of at most 140 words on the full
-circle. Together with the spread check this accepts exactly the groups whose
-positions lie within 140 words on the full circle.
+Members whose positions are less than one multiframe (585 words) apart differ by at
+most one multiframe number, and by two over the window, so they never set the flag.
+Members that do not set it are at most four multiframes (2,924 words) apart, and a
+spread of at most 136 words mod 4,096 is then also a spread of at most 136 words on
+the full circle. Together with the spread check this accepts exactly the groups whose
+positions lie within 136 words on the full circle.
 
 Alignment
 ~~~~~~~~~
@@ -980,7 +984,15 @@ four states:
 Rx reset puts every group in FLUSH. The member table (``dsk_member_in``,
 ``dsk_member_group``, ``dsk_member_sq``) is clock-gated per member and is loaded from
 ``cfg_member_enable``, ``cfg_member_group`` and ``spe_sq[5:0]`` only at the start of a
-visit and only for entries whose group is in ACQUIRE.
+visit, and only for entries whose table group and configured group are both in
+ACQUIRE. A member configured into a held group therefore stays out of the table and
+the sweep reports it, instead of joining a group that the reader is running.
+
+The member table, ``dsk_start`` and ``dsk_size`` have no reset. The reader uses them
+combinationally while a group runs, so an rx reset must leave them as they are until
+the reader has seen ``dsk_aligned`` fall. With every group in FLUSH after the reset
+they stay held until the reader is idle. At power-up they hold arbitrary values, which
+the reader ignores because no group runs before its first commit.
 
 Acquisition runs as visits of 256 cycles. A visit goes to the first following group
 that is in ACQUIRE and has at least one enabled member in the configuration (taken
@@ -997,8 +1009,14 @@ group is visited back to back.
    * - 8 to 15
      - jump flags of the visited group's members are cleared (group in ACQUIRE only),
        and the multiframe check restarts at step 8
-   * - 184 to 247
+   * - 56 to 119
      - one pass over the 64 members, one a cycle, taken from the sweep register
+   * - 123
+     - the spread bound of the visited group is set to the lowest written position of
+       the pass
+   * - 128 to 250
+     - the sweeps with snapshots at steps 128 to 240 (15 sweeps) measure the visited
+       group's spread
    * - 251
      - decision, start word and its ring word
    * - 252
@@ -1014,8 +1032,9 @@ The pass accepts the group when all of the following hold:
 * no two members have the same SQ, and the highest SQ is less than the member count,
   so the SQs are exactly 0 to X - 1 for X members;
 * the multiframe check did not set the far flag;
-* the spread of the written-word positions mod 4,096 (largest minus smallest, taken
-  as signed distances from the first member) is at most 140 words.
+* at least one of the 15 sweeps after the pass knew the group's spread, none found it
+  above 136 words and none found a member below the spread bound (see the spread
+  check).
 
 The start word is the largest written position plus one, so no member's first
 partial word after a jump or reset can be read. Its residue mod 4,096 is the first
@@ -1053,6 +1072,46 @@ when ahead exceeds the steps since the evaluated snapshot plus the backlog.
 A word written by the lag member is in ``dsk_limit`` at most 20 cycles after its
 grant (8 to be swept, 10 to the target, 2 to the Gray register).
 
+Spread check
+~~~~~~~~~~~~
+
+The spread of a group is the highest minus the lowest expected word of its members
+(the word of each member's next byte). The expected word is used rather than the
+written one, so that a word waiting for its port does not widen the spread. A group is
+accepted only with a spread of at most 136 words and loses alignment when a sweep
+finds more.
+
+Each sweep lane adds the pending flag to the limit path's ``written - snapshot`` and
+registers seven flags: the member lies at least 1, 2 or 3 words above the snapshot,
+more than 136, 137 or 138 words above it, or below it. Over one sweep the first three
+are ANDed and the others ORed for two groups, the visited group and one group in turn,
+so each group is checked once every eight sweeps (64 cycles). The lowest member is
+``low`` words above the snapshot (0 to 3, where 3 stands for 3 or more). When no member
+lies below the snapshot and ``low`` is less than 3, the spread is known, and it is
+beyond the limit exactly when a member lies more than ``136 + low`` words above the
+snapshot.
+
+* In START and ALIGNED the snapshot is ``start + limit``, which trails the lag member
+  by 0 or 1 word in steady state. A spread beyond 136 words is a loss, counted and
+  flushed like the others. Until the lag member has passed the start word some members
+  lie below the snapshot, and the check waits.
+* For the visited group in ACQUIRE the group's snapshot register holds a bound instead,
+  set to the lowest written position of the pass at step 123. After each evaluated
+  sweep it becomes that sweep's snapshot plus ``low``. The pass samples over 64 cycles,
+  so the bound starts a few words low and reaches the lowest member after two or three
+  sweeps. A sweep is evaluated after the next snapshot has been taken, so the bound of
+  the evaluated sweep is kept in a copy.
+
+A sweep reads the eight slices over eight cycles, in which a member gains up to two
+bytes, and two members' byte counts differ by up to one byte more than their delay
+depending on where their columns fall. With whole words, a delay of 541 bytes or less
+is never read as more than 136 words, and a delay of 551 bytes or more always is once
+the spread is known. In between the result depends on the members' byte phases, which
+change every few cycles, so such a group is refused or dropped within a few sweeps
+(at 547 bytes the spread reads 137 words in 83% of cycles). The 15 sweeps of a visit
+cover 120 cycles, longer than the 48 cycles of transport overhead in which no payload
+byte arrives and the phases stand still.
+
 Crossing rules
 ~~~~~~~~~~~~~~
 
@@ -1070,9 +1129,9 @@ Crossing rules
      - at most one bit changes per ``rx_clk`` cycle while aligned; it holds its value
        from a loss until the writer sees ``rd_idle`` and then returns to 0 in one step
    * - ``dsk_start``, ``dsk_size``, member table
-     - registers
+     - registers without reset
      - stable from one cycle before ``dsk_aligned`` rises until at least 15 cycles after
-       it falls and the synchronised ``rd_idle`` is 1
+       it falls and the synchronised ``rd_idle`` is 1, across an rx reset too
    * - ``rd_count``
      - Gray register in the reader
      - ``sync_gray`` here, then converted and registered
@@ -1119,12 +1178,16 @@ Loss causes and restart
      - next complete sweep (table against configuration)
    * - an enabled member configured into the group but not in its table
      - next complete sweep
+   * - a spread of more than 136 words
+     - sweep of the group in turn (once every 64 cycles), once the lag member has
+       passed the start word
    * - a write that would overwrite a word the reader has not finished
      - at the A port, in the write cycle
    * - ``rd_idle`` rising (reader reset or flush)
      - synchronised edge
    * - rx reset
-     - everything cleared, all groups in FLUSH
+     - all groups in FLUSH, everything cleared except the member table, start words
+       and sizes
 
 A loss drops ``dsk_aligned`` and pulses ``dsk_loss_events[g]`` for one cycle. In
 FLUSH, every write of the group's members is blocked, so a reader that has not yet
@@ -1180,25 +1243,29 @@ against is:
 
 With a differential delay ``D`` between the lag and the front member, the lag's byte
 arrives ``D`` after the front member's, and the front member's byte 576 positions later
-arrives at least 3,178 cycles after its own. Pointer wander adds 33 cycles: a decrement
-on the front member and an increment on the lag move them 6 bytes apart. A ``gfp_ready`` stall of ``S``
-cycles holds ``rd_count`` for ``S`` cycles. No write is suppressed when
+arrives at least 3,178 cycles after its own. A ``gfp_ready`` stall of ``S`` cycles
+holds ``rd_count`` for ``S`` cycles. No write is suppressed when
 
-``D + S <= 3178 - 72 - 33 = 3073 cycles (29.64 µs)``
+``D + S <= 3178 - 72 = 3106 cycles``
 
-At ``D`` = 29.0 µs (3,007 cycles) this leaves ``S`` = 66 ``sys_clk`` cycles. Every
-cycle that the reader takes beyond 36 to finish a word comes off ``S``. Stalls add
-up until the reader has worked off its backlog. A 64-member group arrives at 11.56
-bytes a cycle against 12 sent, so a backlog of ``n`` cycles takes about ``26 n``
-cycles to clear.
+Pointer wander needs no allowance of its own, because the spread check also holds
+while the group is aligned. A decrement on the front member and an increment on the lag
+(6 bytes, 33 cycles) that take a group past 136 words make it lose alignment. At the
+maximum of 544 bytes (3,013 cycles, 29.06 µs) ``S`` is 93 cycles. We state 66 cycles,
+which keeps 27 cycles (about 5 bytes) for a delay beyond 544 bytes that no sweep has
+reported yet, so the allowance holds up to 548 bytes (3,035 cycles, ``S`` = 71). At
+549 and 550 bytes, which a sweep reads as 136 words only while the byte phases are
+against it, ``S`` is 65 and 60 cycles until the spread check drops the group. A longer
+stall there ends in an overwrite loss, with no stale word read.
 
-The acceptance limit follows from the same figures. At 543 bytes the written
-positions differ by at most 136 words, one more while the lag's word waits for its
-port, and three more because the pass samples the members over 64 cycles, in which a
-member gains at most 12 bytes. The limit is therefore 140 words. A delay between 543
-and about 580 bytes can still be accepted. Such a group runs until a stall or wander
-exceeds the margin, and then the overwrite check drops it without a stale word
-reaching the reader.
+Every cycle that the reader takes beyond 36 to finish a word comes off ``S``. Stalls
+add up until the reader has worked off its backlog. A 64-member group arrives at 11.56
+bytes a cycle against 12 sent, so a backlog of ``n`` cycles takes about ``26 n`` cycles
+to clear.
+
+Acquisition takes the spread from the sweeps and not from the pass, because the pass
+samples the members over 64 cycles, in which a member gains up to 12 bytes, and would
+read a spread up to three words too wide.
 
 Size
 ~~~~
@@ -1216,8 +1283,8 @@ buffers dissolved):
      - 5,222
      - 20,225
    * - ``dsk_align``
-     - 2,316
-     - 11,422
+     - 2,421
+     - 12,566
 
 Most flops are the member words and byte banks (64 x 58) and the member table
 (64 x 10). The larger logic blocks are the nine port multiplexers (53 bits from eight
@@ -1259,6 +1326,9 @@ never a feed that another lane of the group uses in that cycle.
    * - ``delay_over``
      - lag 543 bytes behind, reader stalled 400 cycles
      - one overwrite loss, realigned, no stale word read
+   * - ``delay_beyond``
+     - lag 549 bytes behind, reader stalled 66 cycles
+     - never aligned (the run still expects alignment, so it reports two errors)
    * - ``delay_ring``
      - lag 600 bytes behind
      - never aligned
@@ -1278,10 +1348,9 @@ never a feed that another lane of the group uses in that cycle.
 
 The testbench reader finishes a word in 4 cycles instead of 36, so its loop is about
 32 cycles shorter than the budget, and the testbench has no pointer wander. With it, a
-lag of 543 bytes keeps alignment through a stall of 160 cycles and loses it at 170. A
-lag of 549 bytes keeps it at 140 and loses it at 160. A run at one word beyond the maximum that must lose alignment therefore
-needs a reader at its 36-cycle bound, or a stall longer than the allowance by the
-reader's unused share of the budget.
+lag of 543 bytes keeps alignment through a stall of 160 cycles and loses it at 170 (an
+overwrite loss). A lag of 549 bytes is refused by the spread check, so a run one word
+beyond the maximum needs no stall to show the loss.
 
 Deskew read
 -----------
@@ -2442,7 +2511,7 @@ Scan
 
 Synthesis maps every flop to ``sg13g2_sdfrbp_1`` with SCE on ``scan_en`` and SCD tied low. The scan stage
 finds each flop's clock by walking back from its CLK pin through buffers, inverters and clock gates to a
-clock port, so every chain holds the flops of one clock. The 16 chains are shared out in proportion to the
+clock port, so every chain holds the flops of one clock. The 16 chains are given out in proportion to the
 flops of each clock (largest remainder, at least one per clock), which keeps them within one flop of equal
 length inside a clock and near 1,200 flops each at full size.
 
@@ -2508,8 +2577,8 @@ Routing
 
 Signals are routed on Metal2 to Metal5 (Metal1 carries the rails and the cell pins), on the 0.48 um and
 0.42 um tracks that the floorplan makes. The global-route layer adjustments are 0.65 on Metal2, 0.5 on
-Metal3 and 0.15 on Metal4 and Metal5. Global routing stops after 30 extra iterations and leaves any
-remaining overflow to detailed routing. Timing is repaired on global-route parasitics, antennas are repaired
+Metal3 and 0.15 on Metal4 and Metal5. Global routing stops after five extra iterations and leaves any
+remaining overflow to detailed routing, and only timing is repaired on global-route parasitics. Antennas are then repaired
 with ``sg13g2_antennanp`` diodes, and then every gap of four sites or more gets a ``sg13g2_decap_8`` or
 ``sg13g2_decap_4`` before detailed routing, which keeps Metal1 around them clean. Antenna violations left
 after detailed routing are repaired with jumpers, which need no free sites. Plain fill cells
@@ -2546,3 +2615,35 @@ Checks
        for 4 us after a 200 ns reset
 
 Each check prints one PASS or FAIL line and exits non-zero on failure, including when it cannot run.
+
+Numbers
+~~~~~~~
+
+Measured on the development placement (13,126 scan flops, about 62,000 cells before the back end), not on
+the full design, at 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - scan
+     - 195 s, 0.62 GB, 16 chains of 861 to 874 flops (one pclk chain of 87, the minimum share)
+   * - spares
+     - 165 clusters at a 171 um pitch, 1.08% of the cell area
+   * - cts, with repair
+     - 671 s, 1.1 GB
+   * - loopback trunk
+     - mid-die 4.356 ns and east 4.359 ns against a mean rx_clk latency of about 4.50 ns
+   * - skew at slow corner (registers)
+     - rx_clk 1.160 ns, sys_clk 0.734 ns, pclk 0.124 ns
+   * - macro B ports
+     - clock 0.13 to 0.45 ns ahead of the registers at their data pins
+   * - hold after repair
+     - +0.029 ns slow, -0.018 ns fast
+   * - global routing
+     - total overflow 22,239 after five extra iterations (Metal4 11,494)
+
+Detailed routing, antenna counts after it and density on a routed GDS were not reached. On an unrouted
+GDS without decap or fill cells the kit's density deck read Activ 24.5%, GatPoly 10.5% and Metal1 28.0%,
+all below their minimums, and Metal2 to TopMetal2 above theirs.
