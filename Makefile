@@ -5,10 +5,11 @@ include flow/flow.mk
 -include flow/backend.mk
 
 SIGNOFF_CONFIG := signoff/rxfp.toml
+SIGNOFF_JOBS := 12
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-.PHONY: lint reference model bench mutants early ci
+.PHONY: lint reference model bench function early ci
 
 # RTL LINT
 lint:
@@ -30,15 +31,15 @@ model:
 
 # FUNCTION
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
-mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 # CONSTRAINTS ON THE PLACED DESIGN
-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.odb --out build/signoff/early
+early: gpl
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/gpl.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # CONTINUOUS INTEGRATION
-ci: reference bench place early
+ci: reference lint function gpl early
 	$(MAKE) flow-check-bad

@@ -42,7 +42,8 @@ set_false_path -hold -from $reply_registers -to [get_clocks pclk]
 # DESKEW GROUP TABLES
 # A group's start word, size and member entries stay fixed from before its dsk_aligned rises until the writer
 # has seen rd_idle again, so the reader uses them without a synchroniser.
-set table_registers [get_cells {*start_ring_q*_reg *size_q*_reg *.group_entry*_reg *.sq_entry*_reg *.in_entry*_reg}]
+set table_registers [get_cells {*.g_group*.first_ring*_reg *.g_group*.first_word*_reg *.g_group*.size*_reg \
+  *.group_entry*_reg *.sq_entry*_reg *.in_entry*_reg}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $table_registers -to [get_clocks sys_clk]
 set_false_path -hold -from $table_registers -to [get_clocks sys_clk]
 

@@ -111,7 +111,18 @@ foreach name $pointer_macros index {0 1 2 3} {
 }
 
 # ROWS
+# Row pieces shorter than a TopMetal1 strap pitch, in the gaps between the macros of a bank, are removed.
+# No strap pair is sure to cross them, so their rails would float, and pdngen would try to repair them on
+# the Metal5 layer, which runs parallel to the rails, and fail (PDN-0179).
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+set removed_rows 0
+foreach row [$block getRows] {
+  if {[[$row getBBox] dx] < $min_row_length * $dbu} {
+    odb::dbRow_destroy $row
+    incr removed_rows
+  }
+}
+puts "removed $removed_rows short row pieces"
 
 # PINS
 set pin_names {}

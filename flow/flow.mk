@@ -4,6 +4,7 @@ FLOW_THREADS := 8
 FLOW_OPENROAD := openroad -no_init -threads $(FLOW_THREADS) -exit
 FLOW_PYTHON := openroad -python
 FLOW_RTL ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("files", [])))' 2>/dev/null),$(wildcard rtl/*.sv))
+FLOW_RTL_FOUND = $(wildcard $(FLOW_RTL))
 FLOW_SDC := $(wildcard constraints/*.sdc constraints/*.tcl)
 
 # A stage reruns when the hash of its inputs changes. The .sum file is rewritten only then, so its time stamp
@@ -14,19 +15,26 @@ flow_sum = mkdir -p $(FLOW_DIR)/reports && sha256sum $(1) > $@.new && \
 # An STA warning about an object that is not found means a constraint that matches nothing.
 flow_unmatched = ! grep -E '\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(1)
 
-.PHONY: synth floorplan pdn place flow-check flow-check-bad flow-clean flow-always
+# Wall time and peak memory of each stage go to reports/times.txt.
+flow_time = /usr/bin/time -a -o $(FLOW_DIR)/reports/times.txt -f "$(1) %e s %M kB"
+
+.PHONY: synth floorplan pdn gpl place flow-check flow-check-bad flow-clean flow-always
 
 synth: $(FLOW_DIR)/synth.done
 floorplan: $(FLOW_DIR)/floorplan.done
 pdn: $(FLOW_DIR)/pdn.done
+gpl: $(FLOW_DIR)/gpl.done
 place: $(FLOW_DIR)/place.done
 
 # SYNTHESIS
+# A file that design.json still lists after it was deleted is left out of the hash. Synthesis then stops on
+# the missing module if the RTL still uses it.
 $(FLOW_DIR)/synth.sum: flow-always
-	@$(call flow_sum,flow/synth.tcl $(FLOW_RTL))
+	@$(call flow_sum,flow/synth.tcl $(FLOW_RTL_FOUND))
 
 $(FLOW_DIR)/synth.done: $(FLOW_DIR)/synth.sum
-	FLOW_OUT=$(FLOW_DIR) FLOW_RTL="$(FLOW_RTL)" yosys -c flow/synth.tcl > $(FLOW_DIR)/synth.log 2>&1 || \
+	$(call flow_time,synth) env FLOW_OUT=$(FLOW_DIR) FLOW_RTL="$(FLOW_RTL_FOUND)" yosys -c flow/synth.tcl \
+	  > $(FLOW_DIR)/synth.log 2>&1 || \
 	  { tail -20 $(FLOW_DIR)/synth.log; exit 1; }
 	touch $@
 
@@ -35,7 +43,7 @@ $(FLOW_DIR)/floorplan.sum: $(FLOW_DIR)/synth.done flow-always
 	@$(call flow_sum,flow/settings.tcl flow/floorplan.tcl $(FLOW_DIR)/synth.v)
 
 $(FLOW_DIR)/floorplan.done: $(FLOW_DIR)/floorplan.sum
-	FLOW_OUT=$(FLOW_DIR) $(FLOW_OPENROAD) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 || \
+	$(call flow_time,floorplan) env FLOW_OUT=$(FLOW_DIR) $(FLOW_OPENROAD) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 || \
 	  { tail -20 $(FLOW_DIR)/floorplan.log; exit 1; }
 	$(FLOW_PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/floorplan.odb > $(FLOW_DIR)/reports/floorplan_check.txt 2>&1 || \
 	  { cat $(FLOW_DIR)/reports/floorplan_check.txt; exit 1; }
@@ -46,17 +54,29 @@ $(FLOW_DIR)/pdn.sum: $(FLOW_DIR)/floorplan.done flow-always
 	@$(call flow_sum,flow/settings.tcl flow/pdn.tcl $(FLOW_DIR)/floorplan.odb)
 
 $(FLOW_DIR)/pdn.done: $(FLOW_DIR)/pdn.sum
-	FLOW_OUT=$(FLOW_DIR) $(FLOW_OPENROAD) flow/pdn.tcl > $(FLOW_DIR)/pdn.log 2>&1 || \
+	$(call flow_time,pdn) env FLOW_OUT=$(FLOW_DIR) $(FLOW_OPENROAD) flow/pdn.tcl > $(FLOW_DIR)/pdn.log 2>&1 || \
 	  { tail -20 $(FLOW_DIR)/pdn.log; exit 1; }
 	touch $@
 
-# PLACEMENT
-$(FLOW_DIR)/place.sum: $(FLOW_DIR)/pdn.done flow-always
+# GLOBAL PLACEMENT AND LEGALISATION
+$(FLOW_DIR)/gpl.sum: $(FLOW_DIR)/pdn.done flow-always
 	@$(call flow_sum,flow/settings.tcl flow/place.tcl $(FLOW_SDC) $(FLOW_DIR)/pdn.odb)
 
-$(FLOW_DIR)/place.done: $(FLOW_DIR)/place.sum $(FLOW_DIR)/check.sum
-	FLOW_OUT=$(FLOW_DIR) $(FLOW_OPENROAD) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || \
-	  { tail -20 $(FLOW_DIR)/place.log; exit 1; }
+$(FLOW_DIR)/gpl.done: $(FLOW_DIR)/gpl.sum $(FLOW_DIR)/check.sum
+	$(call flow_time,gpl) env FLOW_OUT=$(FLOW_DIR) PLACE_STEP=global $(FLOW_OPENROAD) flow/place.tcl \
+	  > $(FLOW_DIR)/gpl.log 2>&1 || { tail -20 $(FLOW_DIR)/gpl.log; exit 1; }
+	@$(call flow_unmatched,$(FLOW_DIR)/gpl.log) || { echo "constraints match nothing, see $(FLOW_DIR)/gpl.log"; exit 1; }
+	$(FLOW_PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/gpl.odb > $(FLOW_DIR)/reports/gpl_check.txt 2>&1 || \
+	  { cat $(FLOW_DIR)/reports/gpl_check.txt; exit 1; }
+	touch $@
+
+# REPAIR, TIMING AND DETAILED PLACEMENT
+$(FLOW_DIR)/place.sum: $(FLOW_DIR)/gpl.done flow-always
+	@$(call flow_sum,flow/settings.tcl flow/place.tcl $(FLOW_SDC) $(FLOW_DIR)/gpl.odb)
+
+$(FLOW_DIR)/place.done: $(FLOW_DIR)/place.sum
+	$(call flow_time,place) env FLOW_OUT=$(FLOW_DIR) PLACE_STEP=repair $(FLOW_OPENROAD) flow/place.tcl \
+	  > $(FLOW_DIR)/place.log 2>&1 || { tail -20 $(FLOW_DIR)/place.log; exit 1; }
 	@$(call flow_unmatched,$(FLOW_DIR)/place.log) || { echo "constraints match nothing, see $(FLOW_DIR)/place.log"; exit 1; }
 	$(FLOW_PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/place.odb > $(FLOW_DIR)/reports/place_check.txt 2>&1 || \
 	  { cat $(FLOW_DIR)/reports/place_check.txt; exit 1; }
@@ -66,8 +86,8 @@ $(FLOW_DIR)/check.sum: flow-always
 	@$(call flow_sum,scripts/check_floorplan.py signoff/rxfp.limits.toml)
 
 # CHECKS
-flow-check: $(FLOW_DIR)/place.done
-	$(FLOW_PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/place.odb
+flow-check: $(FLOW_DIR)/gpl.done
+	$(FLOW_PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/gpl.odb
 
 # The check must fail on a floorplan with a turned bank, a narrowed channel and a pin on the wrong edge.
 flow-check-bad: $(FLOW_DIR)/floorplan.done

@@ -23,13 +23,17 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_s
   -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $top_strap_width -pitch $top_strap_pitch -offset 13.6 \
   -extend_to_core_ring
+# Each Metal5 strap lies midway between two rails, VDD strap and VSS strap one row apart. A strap over a
+# rail, or 2 um wide beside one, blocks that rail's via stack to TopMetal1, and pdngen then tries to repair
+# the rails on Metal5, which runs parallel to them, and fails (PDN-0179).
+set core_strap_offset [expr {$row_height / 2}]            ;# pdngen takes the offset to the strap centre
+add_pdn_stripe -grid core -layer Metal5 -width $core_strap_width -spacing [expr {$row_height - $core_strap_width}] \
+  -pitch $top_strap_pitch -offset $core_strap_offset -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # MACRO GRID
-# Metal5 straps stand only over the macros. Over the core they run parallel to the rails, so they carry no
-# rail current, and pdngen then takes them for the next layer up when it repairs the channel between the
-# pointer column and the deskew array, and fails (PDN-0179).
 # The macros' VDD!, VDDARRAY! and VSS! pins run upright on Metal4. Metal5 straps cross them at a pitch that
 # puts at least two pairs over the shortest pin band (VDD!, 39 um on the pointer macros), whatever the
 # orientation, and TopMetal1 picks the straps up from above.

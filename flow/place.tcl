@@ -1,7 +1,13 @@
 source flow/settings.tcl
 set_thread_count $threads
+set step $::env(PLACE_STEP)
+set reports $out/reports
 
-read_db $out/pdn.odb
+if {$step eq "global"} {
+  read_db $out/pdn.odb
+} else {
+  read_db $out/gpl.odb
+}
 foreach lib $slow_libs { read_liberty $lib }
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
@@ -9,82 +15,261 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
-# GLOBAL PLACEMENT
-global_placement -density $place_density -pad_left 1 -pad_right 1
+if {$step eq "global"} {
+
+  # GLOBAL PLACEMENT
+  global_placement -density $place_density -pad_left 1 -pad_right 1
+  detailed_placement
+  check_placement -verbose
+
+  # SUPPLY PINS
+  set open_supplies 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+      if {[$iterm getNet] eq "NULL"} {
+        puts "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+        incr open_supplies
+      }
+    }
+  }
+
+  # CONSTRAINTS
+  check_setup -verbose > $reports/gpl_check_setup.txt
+
+  # CROSSINGS
+  # Every path between two clocks must end under a set_max_delay of the crossing groups. One that is timed
+  # as a plain synchronous path has lost its bound, usually because a register name missed the patterns.
+  set crossings [open $reports/gpl_crossings.txt w]
+  set uncovered 0
+  foreach from {rx_clk sys_clk pclk} {
+    foreach to {rx_clk sys_clk pclk} {
+      if {$from eq $to} continue
+      set path_ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -group_path_count 100000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint]
+      set bounded 0
+      foreach path_end $path_ends {
+        if {[$path_end is_path_delay]} {
+          incr bounded
+        } else {
+          incr uncovered
+          puts $crossings "unbounded $from -> $to at [get_full_name [[$path_end path] pin]]"
+        }
+      }
+      puts $crossings "$from -> $to: [llength $path_ends] endpoints, $bounded bounded"
+    }
+  }
+  close $crossings
+
+  report_design_area > $reports/gpl_area.txt
+  write_db $out/gpl.odb
+
+  # GATES
+  if {$open_supplies} {
+    error "$open_supplies supply pins are not connected"
+  }
+  if {$uncovered} {
+    error "$uncovered clock crossings have no set_max_delay, see $reports/gpl_crossings.txt"
+  }
+  if {[file size $reports/gpl_check_setup.txt]} {
+    error "check_setup reports unconstrained or unclocked items, see $reports/gpl_check_setup.txt"
+  }
+  exit
+}
+
+# LOAD CLUSTERS
+# Loads are ordered along a serpentine of horizontal bands and cut into runs of at most $size, so each run
+# stays within about one band height. Items are {object x y}.
+proc clusters {items size} {
+  set x0 1e30; set y0 1e30; set x1 -1e30; set y1 -1e30
+  foreach item $items {
+    lassign $item object x y
+    set x0 [expr {min($x0, $x)}]; set x1 [expr {max($x1, $x)}]
+    set y0 [expr {min($y0, $y)}]; set y1 [expr {max($y1, $y)}]
+  }
+  set count [llength $items]
+  set size [expr {int(ceil(double($count) / ceil(double($count) / $size)))}]
+  set band [expr {max(sqrt(double($x1 - $x0 + 1) * ($y1 - $y0 + 1) * $size / $count), 1.0)}]
+  set keyed {}
+  foreach item $items {
+    lassign $item object x y
+    set row [expr {int(($y - $y0) / $band)}]
+    set along [expr {$row % 2 ? $x1 - $x : $x - $x0}]
+    lappend keyed [list $item [expr {wide($row) * 1000000000 + $along}]]
+  }
+  set groups {}
+  set group {}
+  foreach entry [lsort -integer -index 1 $keyed] {
+    lappend group [lindex $entry 0]
+    if {[llength $group] == $size} {
+      lappend groups $group
+      set group {}
+    }
+  }
+  if {[llength $group]} { lappend groups $group }
+  return $groups
+}
+
+proc load_items {net} {
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend items [list $iterm $x $y]
+  }
+  return $items
+}
+
+# Creates one cell of $master for a group of loads at their centre, moves the loads to its output and
+# returns the new cell's input as an item, or the cell itself for a tie cell.
+proc drive_group {group master input output name} {
+  set block [ord::get_db_block]
+  set sum_x 0; set sum_y 0
+  foreach item $group {
+    incr sum_x [lindex $item 1]
+    incr sum_y [lindex $item 2]
+  }
+  set x [expr {$sum_x / [llength $group]}]
+  set y [expr {$sum_y / [llength $group]}]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  [$inst findITerm $output] connect $net
+  foreach item $group {
+    set iterm [lindex $item 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  if {$input eq ""} { return $inst }
+  return [list [$inst findITerm $input] $x $y]
+}
+
+# SHARED TIE CELLS
+# Synthesis leaves one tie-high cell (reset pins of flops without a reset, A_DLY and B_DLY) and one tie-low
+# cell (SCD of every scan flop until stitching) for the whole block. Each is replaced by a tie cell for
+# every cluster of eight neighbouring pins, the Liberty fanout limit, in place of one cell per pin.
+set tie_count 0
+foreach {cell_name output} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
+  set master [[ord::get_db] findMaster $cell_name]
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $master} continue
+    set net [[$inst findITerm $output] getNet]
+    if {$net eq "NULL"} continue
+    foreach group [clusters [load_items $net] $max_fanout] {
+      drive_group $group $master "" $output tie_${tie_count}
+      incr tie_count
+    }
+    if {[llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+}
+puts "shared tie cells: $tie_count"
+
+# FANOUT TREES
+# Every non-clock net above the Liberty fanout limit gets a tree of buffers by location, each driving at most
+# eight loads. repair_design stalls on nets of thousands of pins (scan_en, test_mode, the synchronised
+# resets), and on smaller nets it splits the loads into chains of the smallest buffer, six deep on the
+# deskew select lines. repair_design then only sizes the trees and repeats long wires. Clock nets are left
+# to the tree builder.
+set clock_pins {CLK A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
+set tree_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+  set loads 0
+  set clocked 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr loads
+    if {[[$iterm getMTerm] getName] in $clock_pins} { set clocked 1; break }
+  }
+  if {!$clocked && $loads > $max_fanout} { lappend tree_nets $net }
+}
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set buffer_count 0
+foreach net $tree_nets {
+  set items [load_items $net]
+  while {[llength $items] > $max_fanout} {
+    set next {}
+    foreach group [clusters $items $max_fanout] {
+      lappend next [drive_group $group $buffer_master A X tree_${buffer_count}]
+      incr buffer_count
+    }
+    set items $next
+  }
+  foreach item $items {
+    [lindex $item 0] connect $net
+  }
+}
+puts "nets above the fanout limit [llength $tree_nets], tree buffers $buffer_count"
+
+# TIMING SUMMARY
+# Setup WNS, TNS and violating endpoints, and hold WNS, per capturing clock. A query to a clock returns the
+# worst path of each path group that ends there.
+proc worst_slack {path_ends} {
+  set worst ""
+  foreach path_end $path_ends {
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  if {$worst eq ""} { return "-" }
+  return [format %.3f $worst]
+}
+
+proc timing_summary {file_name} {
+  set summary [open $file_name w]
+  puts $summary [format "%-8s %10s %12s %10s %10s" clock "setup WNS" "setup TNS" violating "hold WNS"]
+  foreach clock {rx_clk sys_clk pclk} {
+    set setup_ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+      -slack_max 0.0 -to [get_clocks $clock]]
+    set tns 0.0
+    foreach path_end $setup_ends { set tns [expr {$tns + [sta::time_sta_ui [$path_end slack]]}] }
+    set setup [worst_slack [find_timing_paths -path_delay max -group_path_count 1 -to [get_clocks $clock]]]
+    set hold [worst_slack [find_timing_paths -path_delay min -group_path_count 1 -to [get_clocks $clock]]]
+    puts $summary [format "%-8s %10s %12.1f %10d %10s" $clock $setup $tns [llength $setup_ends] $hold]
+  }
+  close $summary
+}
 
 # REPAIR
-# Every tie-high load gets its own tie cell. The single tie-low net feeds every unstitched scan input, so
-# repair would build a buffer tree for 28,000 pins that stitching removes again. It is left untouched.
-repair_tie_fanout sg13g2_tiehi/L_HI
-set tie_low_cells [get_cells -quiet * -filter "ref_name == sg13g2_tielo"]
-set tie_low_pins [get_pins -quiet -of_objects $tie_low_cells -filter "direction == output"]
-if {[llength $tie_low_pins]} {
-  set_dont_touch [get_nets -of_objects $tie_low_pins]
-}
-# scan_en reaches every flop and is held low in func. repair_design made no progress for over 15 minutes on
-# this net, so its buffer tree is left to the scan step, which builds it together with the chains.
-set_dont_touch [get_nets scan_en]
+# Repeaters on wires across the deskew banks land over the macros, up to 400 um from the nearest row, so
+# legalisation may move a cell further than its default reach.
 estimate_parasitics -placement
-repair_design
+repair_design -verbose -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement -max_displacement $legalise_reach
+estimate_parasitics -placement
+timing_summary $reports/place_timing_repair_design.txt
+foreach clock {rx_clk sys_clk} {
+  report_checks -path_delay max -to [get_clocks $clock] -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 3 > $reports/place_paths_repair_design_$clock.txt
+}
 
-# DETAILED PLACEMENT
-detailed_placement
+# SETUP
+repair_timing -setup -verbose -repair_tns $setup_repair_tns -max_iterations $setup_repair_iterations
+detailed_placement -max_displacement $legalise_reach
 optimize_mirroring
 check_placement -verbose
 
 # TIMING AT SLOW_1P08V_125C
 estimate_parasitics -placement
-set reports $out/reports
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
-check_setup -verbose > $reports/place_check_setup.txt
-report_tns > $reports/place_timing.txt
-report_wns >> $reports/place_timing.txt
+timing_summary $reports/place_timing.txt
 foreach clock {rx_clk sys_clk pclk} {
-  report_checks -path_delay max -path_group $clock -group_path_count 3 -fields {slew cap fanout} -digits 3 \
-    >> $reports/place_timing.txt
-  report_checks -path_delay min -path_group $clock -digits 3 >> $reports/place_timing.txt
+  report_checks -path_delay max -to [get_clocks $clock] -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 3 > $reports/place_paths_$clock.txt
+  report_checks -path_delay min -to [get_clocks $clock] -group_path_count 10 -endpoint_path_count 1 \
+    -digits 3 > $reports/place_hold_$clock.txt
 }
-report_checks -path_delay max -path_group asynchronous -group_path_count 3 -digits 3 >> $reports/place_timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
 report_design_area > $reports/place_area.txt
 
-# CROSSINGS
-# Every path between two clocks must end under a set_max_delay of the crossing groups. One that is timed as
-# a plain synchronous path has lost its bound, usually because a register name missed the patterns.
-set crossings [open $reports/place_crossings.txt w]
-set uncovered 0
-foreach from {rx_clk sys_clk pclk} {
-  foreach to {rx_clk sys_clk pclk} {
-    if {$from eq $to} continue
-    set path_ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -group_path_count 100000 \
-      -endpoint_path_count 1 -unique_paths_to_endpoint]
-    set bounded 0
-    set worst ""
-    foreach path_end $path_ends {
-      if {[$path_end is_path_delay]} {
-        incr bounded
-        set slack [$path_end slack]
-        if {$worst eq "" || $slack < $worst} { set worst $slack }
-      } else {
-        incr uncovered
-        puts $crossings "unbounded $from -> $to at [get_full_name [[$path_end path] pin]]"
-      }
-    }
-    set worst [expr {$worst eq "" ? "none" : [sta::format_time $worst 3]}]
-    puts $crossings "$from -> $to: [llength $path_ends] endpoints, $bounded bounded, worst slack $worst"
-  }
-}
-close $crossings
-
 write_db $out/place.odb
-
-# GATES
-if {$uncovered} {
-  error "$uncovered clock crossings have no set_max_delay, see $reports/place_crossings.txt"
-}
-set handle [open $reports/place_check_setup.txt r]
-set setup_findings [string trim [read $handle]]
-close $handle
-if {$setup_findings ne ""} {
-  error "check_setup reports unconstrained or unclocked items, see $reports/place_check_setup.txt"
-}

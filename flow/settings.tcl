@@ -29,6 +29,7 @@ set framer_width 300.0                ;# least width of the west framer zone
 set east_width 400.0                  ;# least width of the east reader zone
 set north_strip 130.0                 ;# least height of the APB strip
 set macro_halo 10.0
+set min_row_length 80.0               ;# a TopMetal1 strap pitch and width, so that every row piece meets a VDD and a VSS strap
 
 # PINS
 set pin_sides {
@@ -46,6 +47,7 @@ set ring_spacing 2.0
 set ring_offset 4.5
 set top_strap_width 2.2
 set top_strap_pitch 75.6
+set core_strap_width 1.0              ;# Metal5, midway between two rails
 set macro_strap_width 2.0
 set macro_strap_pitch 15.0
 set feed_points 5                     ;# per rail on each of the north and south ring segments
@@ -55,4 +57,10 @@ set min_routing_layer Metal2
 set max_routing_layer Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set place_density 0.60
+set max_fanout 8                       ;# the Liberty limit, also for tie cells and fanout trees
+set slew_margin 60                     ;# percent below the Liberty limit of 2.5 ns, so 1.0 ns
+set cap_margin 20
+set legalise_reach {1000 500}          ;# um in x and y
+set setup_repair_tns 0                 ;# worst endpoint only: with every endpoint the run did not end within 20 minutes
+set setup_repair_iterations 600        ;# WNS stopped improving after about 650 on the first full run
 set timing_corner slow_1p08V_125C
