@@ -27,3 +27,13 @@ setup uncertainty; a dash means that the stage did not produce the figure.
      - -
      - -
      - 10.74
+   * - placement-area-mapping
+     - 2dfec50
+     - placement with repair_design
+     - 108,843
+     - -6.32 / -10.85
+     - -1,843 / -15,011
+     - -0.71 (macro inputs)
+     - -
+     - -
+     - 9.79
