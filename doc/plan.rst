@@ -804,7 +804,8 @@ The ring word ``W mod 144`` follows from ``W mod 16`` and ``W mod 9``. With ``r 
 Lanes and feeds
 ^^^^^^^^^^^^^^^
 
-Every payload lane is registered once, with the byte, the member index div 4, the
+Every payload lane is registered once, with the byte, the member index div 4 (as a
+one-hot ``div 4 mod 4`` that includes the valid bit and a one-hot ``div 16``), the
 phase (index mod 4) and both residues of the byte's word. A lane only accepts members
 of its own lane group (member mod 4 equal to lane mod 4).
 
@@ -868,14 +869,16 @@ Each byte takes one of these routes:
 
 * out of sequence: the byte starts a new word register, any pending word and spill are
   dropped, and the member is marked jumped;
-* in sequence, word register free (not pending, or granted this cycle, and no spill):
+* in sequence, word register free (not pending, or its grant seen this cycle, and no
+  spill):
   the byte shifts into the word, which becomes pending on phase 3;
 * in sequence, word pending, spill empty: the spill flag is set;
 * in sequence, spill full: overrun. The byte is lost and the member is marked jumped.
   An assertion in ``dsk_write`` reports it, because the wait bound below rules it out.
 
-A grant frees the word register. If the spill flag is set, the spill byte shifts into
-the word.
+A grant frees the word register in the cycle after the arbiter's decision, when the
+member sees it from the grant register. If the spill flag is set, the spill byte shifts
+into the word.
 
 A pending word is always the word before the expected byte's word, with or without a
 spill. Its position is the expected word less one, and the written-word position of
@@ -886,21 +889,27 @@ A ports
 
 Port ``k`` has eight request slots: slot ``q < 7`` is member ``9q + k`` and slot 7 is
 member 63 when the macro of its pending word is ``k``. That macro is the expected word
-mod 9 less one. It is registered, so member 63 raises its request only after its
-expected word has held still for one cycle.
+mod 9 less one. It is registered from the byte together with the expected word, so
+member 63 raises its request in the cycle its word becomes pending, like the others.
 
 Each port grants the oldest request. An 8 x 8 age matrix (28 flops) records which
 slot has waited longer. A request seen for the first time is younger than every
 waiting one, and requests that appear in the same cycle are ordered by slot, so the
-grant sees fresh requests in their first cycle. The grant, the selected word, its
-expected word and word mod 9, its slot, the member's table group, and its guard and
-block bits (from the group state and the member's jump flag) are registered at the
-port. The macro pins then see:
+grant sees fresh requests in their first cycle. The decision is registered in the
+port's grant register (8 flops). In the next cycle the member sees its grant, its
+request is masked so that it is not granted twice, and the port selects with the
+registered grant. The selected word, its expected word and word mod 9, its slot, the
+member's table group, and its guard and block bits (from the group state and the
+member's jump flag) are registered at the port. The word and the expected word of a
+waiting member do not change before it sees its grant: the next byte goes to the
+spill and keeps the expected word, and a byte out of sequence sets the jump flag,
+which blocks the write. An assertion reports a grant seen without a waiting word. The
+macro pins then see:
 
 * ``dsk_a_data`` from the port register;
 * ``dsk_a_addr = 144 * slot + ring`` for slots 0 to 6 and ``1008 + ring div 9`` for
   member 63, with the ring word of the expected word less one;
-* ``dsk_a_write`` = registered grant, not blocked, no overwrite (see below).
+* ``dsk_a_write`` = port register's grant, not blocked, no overwrite (see below).
 
 The ring word and the address adder sit behind the port register, which adds delay
 on the macro inputs' hold paths. The data pins still need hold repair.
@@ -910,29 +919,33 @@ Wait bound on the A ports
 
 A member's bytes arrive at least five cycles apart and at most three in any 16
 cycles. We show by induction over time that every pending word is granted within
-eight cycles of its request (member 63 within nine of its completion), and that a
-member never holds more than one pending word.
+eight cycles of its request (member 63 included), and that a member never holds more
+than one pending word. The member sees the grant one cycle after the decision.
 
 * A word completes on its fourth byte, so two completions of one member are at least
   four byte gaps, 20 cycles, apart. If the member's previous word was granted within
-  eight cycles, it has at most one pending word at any time.
+  eight cycles and freed one cycle later, it has at most one pending word at any time.
 * Under oldest-first, only words requested earlier, or in the same cycle from a lower
   slot, are granted before a given word. Each of the other seven slots holds at most
   one pending word, and a word that a slot requests later is younger. So at most seven
-  words are ahead, and the port grants one word every cycle while any is waiting. The
-  word is granted in its first to eighth cycle.
+  words are ahead, and the port grants one word every cycle while any is waiting (a
+  word whose grant is registered no longer requests and is not counted). The word is
+  granted in its first to eighth cycle.
 * Within any 20 cycles at most eight words of a port complete (one per slot), so the
   port's queue never holds more than eight words. Round robin gives no such bound,
   because a member can be passed over by members whose words completed after its own.
 
-The bound must hold before the member's second byte after the completing one. With
-the completing byte on the lanes in cycle ``a``, the word is pending from ``a + 2``
-and must be granted by ``a + 10``, because the byte of ``a + 10`` or later meets a full
-spill in ``a + 11``. Oldest-first grants by ``a + 9`` (member 63 by ``a + 10``), which
-leaves one cycle for the other members and none for member 63. The testbench drives
-the eight members of port 0 at the fastest legal pace with equal positions, so they
-complete together every 21 or 22 cycles. Seven words queue at port 0 and the longest
-wait is eight cycles.
+The bound must hold before the member's second byte after the completing one. With the
+completing byte on the lanes in cycle ``a``, the word is pending from ``a + 2`` and
+the member must see its grant by ``a + 10``, because the byte of ``a + 10`` or later
+meets a full spill in ``a + 11``. Oldest-first decides by ``a + 9`` and the member
+sees the grant by ``a + 10``, for every member including 63, which leaves no spare
+cycle. The overrun assertion checks this in every run. The testbench drives the eight
+members of port 0 at the fastest legal pace with equal positions, so they complete
+together every 21 or 22 cycles. Eight words queue at port 0 and the longest wait from
+the word's completion to the decision is eight cycles, with no overrun. Member 63 no
+longer waits a settle cycle before it requests: with it, its word could be decided at
+``a + 10`` and seen at ``a + 11`` if the other seven slots requested in that cycle.
 
 Multiframe check
 ^^^^^^^^^^^^^^^^
@@ -942,7 +955,10 @@ the write side also compares multiframe numbers. It watches one lane at a time, 
 16 cycles each, so every column of every member passes the watch within 192 cycles.
 After a restart from the alignment side, the first watched byte of the visited group
 sets a reference multiframe number, and a later byte of that group whose number
-differs from the reference by more than two (mod 4,096) sets the far flag.
+differs from the reference by more than two (mod 4,096) sets the far flag. The group
+test of the watched byte is registered before the comparison, so the flag rises one
+cycle later than the byte's lane register, and a restart drops the test of its own
+cycle.
 
 Members whose positions are less than one multiframe (585 words) apart differ by at
 most one multiframe number, and by two over the window, so they never set the flag.
@@ -1007,8 +1023,9 @@ group is visited back to back.
    * - 0 to 7
      - table entries ``8k + q`` of acquiring groups follow the configuration at step ``k``
    * - 8 to 15
-     - jump flags of the visited group's members are cleared (group in ACQUIRE only),
-       and the multiframe check restarts at step 8
+     - jump flags of the visited group's members are cleared one step later, at steps
+       9 to 16, from a register (group in ACQUIRE only), and the multiframe check
+       restarts at step 8
    * - 56 to 119
      - one pass over the 64 members, one a cycle, taken from the sweep register
    * - 123
@@ -1050,8 +1067,9 @@ A sweep register takes eight members a cycle (member ``8k + q`` in lane ``q`` fo
 slice ``k``) and covers all 64 every eight cycles. A sweep lane holds the member's
 expected word, pending flag, word mod 9, table entry, status flags, configuration and
 SQ, and it derives the member's written position and its match against the table and
-the configuration. It reads the member state after the A-port arbiters, so a word
-counts as written from the edge that grants it, two edges before the macro writes it.
+the configuration. It reads the member state after the grant registers, so a word
+counts as written from the edge at which the member sees its grant, two edges before
+the macro writes it.
 The limit path uses it as follows:
 
 * at the start of each sweep, every group's limit position ``start + limit`` is taken
@@ -1182,7 +1200,8 @@ Loss causes and restart
      - sweep of the group in turn (once every 64 cycles), once the lag member has
        passed the start word
    * - a write that would overwrite a word the reader has not finished
-     - at the A port, in the write cycle
+     - at the A port, in the write cycle; the event reaches the alignment side one
+       cycle later
    * - ``rd_idle`` rising (reader reset or flush)
      - synchronised edge
    * - rx reset
@@ -1202,9 +1221,12 @@ The overwrite check compares, at the port register, the expected word less one o
 word being written with the group's bound ``start + rd_count + 144`` (registered per
 group from the synchronised ``rd_count``). A word at or past the bound would destroy
 the first word that the reader has not finished, so its write is suppressed and the
-group is lost. A checked word lies between about 290 words below the bound and the
-bound itself, so the difference is taken over 10 bits. The check uses the reader's count as seen in the rx
-domain, which lags the real one, so it errs on the safe side.
+group is lost. The event is registered at the port, with its group, before the nine
+ports are collected per group, so the loss follows one cycle after the suppressed
+write. Every write of that cycle is checked in the same way. A checked word lies
+between about 290 words below the bound and the bound itself, so the difference is
+taken over 10 bits. The check uses the reader's count as seen in the rx domain, which
+lags the real one, so it errs on the safe side.
 
 Ring margin
 ~~~~~~~~~~~
@@ -1226,7 +1248,7 @@ against is:
      - ``rx_clk`` cycles
    * - lane register and member register, request visible
      - 2
-   * - A-port wait (member 63 including its settle cycle)
+   * - A-port wait (eight cycles to the decision and the grant register)
      - 9
    * - sweep, target and chase to the Gray register
      - 20
@@ -1237,25 +1259,27 @@ against is:
    * - ``rd_count`` synchroniser, conversion, bound register and sampling
      - 5
    * - less the earliest write of the front member after its last byte
-     - -3
+     - -4
    * - total loop
-     - 72
+     - 71
 
 With a differential delay ``D`` between the lag and the front member, the lag's byte
 arrives ``D`` after the front member's, and the front member's byte 576 positions later
 arrives at least 3,178 cycles after its own. A ``gfp_ready`` stall of ``S`` cycles
 holds ``rd_count`` for ``S`` cycles. No write is suppressed when
 
-``D + S <= 3178 - 72 = 3106 cycles``
+``D + S <= 3178 - 71 = 3107 cycles``
 
 Pointer wander needs no allowance of its own, because the spread check also holds
 while the group is aligned. A decrement on the front member and an increment on the lag
 (6 bytes, 33 cycles) that take a group past 136 words make it lose alignment. At the
-maximum of 544 bytes (3,013 cycles, 29.06 µs) ``S`` is 93 cycles. We state 66 cycles,
-which keeps 27 cycles (about 5 bytes) for a delay beyond 544 bytes that no sweep has
-reported yet, so the allowance holds up to 548 bytes (3,035 cycles, ``S`` = 71). At
+maximum of 544 bytes (3,013 cycles, 29.06 µs) ``S`` is 94 cycles. We state 66 cycles,
+which keeps 28 cycles (about 5 bytes) for a delay beyond 544 bytes that no sweep has
+reported yet, so the allowance holds up to 548 bytes (3,035 cycles, ``S`` = 72). At
 549 and 550 bytes, which a sweep reads as 136 words only while the byte phases are
-against it, ``S`` is 65 and 60 cycles until the spread check drops the group. A longer
+against it, ``S`` is 66 and 61 cycles until the spread check drops the group. The
+grant register delays the front member's earliest write by one cycle, which shortens
+the loop by one cycle and adds one to each of these values. A longer
 stall there ends in an overwrite loss, with no stale word read.
 
 Every cycle that the reader takes beyond 36 to finish a word comes off ``S``. Stalls
@@ -1280,11 +1304,11 @@ buffers dissolved):
      - flops
      - cells
    * - ``dsk_write``
-     - 5,222
-     - 20,225
+     - 5,392
+     - 22,108
    * - ``dsk_align``
-     - 2,421
-     - 12,566
+     - 2,437
+     - 12,695
 
 Most flops are the member words and byte banks (64 x 58) and the member table
 (64 x 10). The larger logic blocks are the nine port multiplexers (53 bits from eight
@@ -1319,7 +1343,7 @@ never a feed that another lane of the group uses in that cycle.
      - all aligned, no loss, 6,851 words checked
    * - ``burst8``
      - port 0's eight members at the fastest legal pace, completing together
-     - longest wait 8 cycles, seven words queued, no overrun
+     - longest wait to the decision 8 cycles, eight words queued, no overrun
    * - ``delay_max``
      - lag 543 bytes behind, reader stalled 66 cycles
      - no loss
@@ -1348,9 +1372,10 @@ never a feed that another lane of the group uses in that cycle.
 
 The testbench reader finishes a word in 4 cycles instead of 36, so its loop is about
 32 cycles shorter than the budget, and the testbench has no pointer wander. With it, a
-lag of 543 bytes keeps alignment through a stall of 160 cycles and loses it at 170 (an
-overwrite loss). A lag of 549 bytes is refused by the spread check, so a run one word
-beyond the maximum needs no stall to show the loss.
+lag of 543 bytes keeps alignment through a stall of 166 cycles and loses it at 167 (an
+overwrite loss), one cycle more than before the grant register. A lag of 549 bytes is
+refused by the spread check, so a run one word beyond the maximum needs no stall to
+show the loss.
 
 Deskew read
 -----------
@@ -1382,7 +1407,8 @@ The unit is built from five modules:
    * - ``dsk_read_columns``
      - B port pin registers, two half-word buffers per member, clock gates
    * - ``dsk_read_output``
-     - schedule, member placement, byte-lane networks, tails, east register
+     - schedule, member placement, network stage, byte-lane networks, tails, east
+       register and skid entry
 
 Ports
 ~~~~~
@@ -1458,8 +1484,8 @@ next block when:
   and reduced by one when that block has moved on, so the compare is exact and at
   most one cycle late.
 
-A member releases a buffer when its row 1 byte of that block is captured into the
-east register or the tail, and flips its row 0 parity when its row 0 byte is
+A member releases a buffer when its row 1 byte of that block is captured for the
+east port or the tail, and flips its row 0 parity when its row 0 byte is
 captured. The two parities select which buffer feeds the member's row 0 and row 1
 byte.
 
@@ -1546,7 +1572,9 @@ byte (its first byte when that lies in lanes 0 to 5) and one high byte (its firs
 in lanes 6 to 11, or its second byte). Lane ``k`` of the low half is the OR over the
 64 members of the low byte gated by "low lane is ``k``", and the high half likewise.
 The gating includes the member belonging to the group in the select registers, so
-the networks need no member numbers.
+the networks need no member numbers. That membership is registered with the slot
+(one flag per member, loaded with the select registers), so no path runs from the
+writer's member table to the networks or to ``gfp_data``.
 
 Groups of fewer than six members take one block per slot. The block's ``2s`` bytes
 are placed after the ``t`` bytes already in the group's tail. When ``t + 2s`` reaches
@@ -1563,6 +1591,15 @@ group and never carries bytes across a restart.
 A member releases its row 1 buffer and flips its row 0 parity from its own placement
 when the word is captured, so no release decoding by lane is needed.
 
+The placement is worked out in the cycle of the select registers and registered at
+the capture into the network stage: per member a low and a high flag, each with its
+3-bit network index and the row it takes, 768 flops, and the two parities of the
+capture cycle, which select the member buffers during the network stage. The stage
+takes every captured slot in the next cycle and never waits. A released buffer is
+reloaded five edges after the capture at the earliest, so the network stage still
+reads the bytes that were captured. The two networks, the lane choice, the tails and
+the skid multiplexer make up the network stage, in front of the east port.
+
 Schedule
 ~~~~~~~~
 
@@ -1572,8 +1609,8 @@ of per-member lag flags, registered). The group for the next cycle is chosen one
 cycle ahead, round robin among eligible groups, from the state each group will have
 after the current slot, so the selection is not in series with the lane logic. Both
 outcomes of the current slot (sent or held) are worked out, and ``gfp_ready`` only
-selects between the two picks. The placement and the networks have a cycle of their
-own between the select registers and the east register.
+selects between the two picks. The placement has the cycle of the select registers,
+and the networks a cycle of their own between the placement and the east port.
 
 Per block time (11.08 cycles at full rate) a group of ``s >= 6`` members needs
 ``s / 6`` slots and a smaller group needs one. Every group keeps full rate when the
@@ -1585,11 +1622,21 @@ overwrite loss on the write side.
 Valid and ready
 ~~~~~~~~~~~~~~~
 
-The pipeline advances when ``gfp_valid`` is low or ``gfp_ready`` is high. While
-``gfp_valid`` is high and ``gfp_ready`` low, ``gfp_data``, ``gfp_group`` and
-``gfp_valid`` hold, the select registers and member distances hold, and no byte is
-released, so no buffer under a waiting word can be refilled. Fetching continues until
-every member holds two blocks.
+The pipeline advances as it would with the east register right after the select
+registers: a shadow flag takes the valid that such a register would have, and the
+pipeline advances when the shadow flag is low or ``gfp_ready`` is high. Slots are
+therefore captured, blocks released and ``rd_count`` moved in the same cycles as
+without the network stage, and words reach ``gfp_data`` one cycle later. While the
+shadow flag is high and ``gfp_ready`` low, the select registers and member distances
+hold and no byte is released. Fetching continues until every member holds two
+blocks.
+
+The shadow flag takes a word only while it is low or sending. The words in the east
+register, the skid entry and the network stage then never exceed the shadow flag by
+more than one: a cycle with ``gfp_ready`` high removes one from each side, and a cycle
+with it low adds none. So at most two words wait at the port, in the east register
+and one skid entry (99 flops), and the port never loses a word. While ``gfp_valid``
+is high and ``gfp_ready`` low, ``gfp_data``, ``gfp_group`` and ``gfp_valid`` hold.
 
 The member distances, the tails and the select registers sit behind clock gates
 whose enables depend on ``gfp_ready``. The gate latches its enable while ``sys_clk``
@@ -1608,9 +1655,9 @@ flushes for eight cycles: its member counters, distances, cursor, tail count,
 completion flags and ``rd_count`` return to their start values at the first flush
 cycle, reads still in flight are ignored, and a slot of the group in the select
 registers is dropped. ``rd_idle`` then rises, at least six cycles after ``rd_count``
-reached 0. A word already in the east register when the loss arrives is still
-delivered. ``rst_n`` low clears every group at once and sets ``rd_idle``, which the
-writer treats as a loss.
+reached 0. A word already captured when the loss arrives (in the network stage, the
+skid entry or the east register) is still delivered. ``rst_n`` low clears every group
+at once and sets ``rd_idle``, which the writer treats as a loss.
 
 Read count
 ~~~~~~~~~~
@@ -2309,10 +2356,11 @@ The floorplan script measures the linked netlist and sizes the core from it:
   height, rounded up to the site width of 0.48 um;
 - the die adds 17.76 um (x) and 18.90 um (y) on each side for the core ring.
 
-The first synthesis of the full RTL gives 3,221,126 um2 of cells (167,750 cells, 28,174 flops), so the
-core is 10.74 mm2, 4,628.64 x 2,320.92 um, and the die 4,664.16 x 2,358.72 um. The plan expected 1.6 to
-1.8 mm2 of cells and a core of about 3,950 x 1,975 um. The script stops if the outline is too small for the
-macro columns below.
+The synthesis of the current RTL gives 2,706,267 um2 of standard cells (108,828 cells, 26,241 flops), so
+the core is 9.79 mm2, 4,419.36 x 2,215.08 um, and the die 4,454.88 x 2,252.88 um. The plan expected 1.6 to
+1.8 mm2 of cells and a core of about 3,950 x 1,975 um.
+
+The script stops if the outline is too small for the macro columns below.
 
 .. list-table::
    :header-rows: 1
@@ -2322,47 +2370,47 @@ macro columns below.
      - flops
      - area (um2)
    * - dsk_read
-     - 64,929
-     - 6,118
-     - 852,053
+     - 37,625
+     - 5,400
+     - 630,924
    * - dsk_write
-     - 33,485
-     - 6,288
-     - 582,226
+     - 18,464
+     - 5,222
+     - 416,994
    * - dsk_align
-     - 18,294
-     - 2,614
-     - 285,795
+     - 11,001
+     - 2,421
+     - 220,088
    * - spe_extract (4)
-     - 17,712
-     - 4,380
-     - 349,455
+     - 14,168
+     - 4,456
+     - 345,642
    * - ptr_state with ptr_lane
-     - 10,896
+     - 8,874
      - 3,013
-     - 427,660
+     - 419,605
    * - frm_b2
-     - 8,436
+     - 8,377
      - 3,243
-     - 226,274
+     - 225,408
    * - frm_hunt, frm_rotate, frm_sync, frm_input, frm_descramble, frm_b1
-     - 7,197
+     - 4,332
      - 764
-     - 96,952
+     - 83,617
    * - apb_regs
-     - 4,149
+     - 3,838
      - 755
-     - 74,659
+     - 73,452
    * - mbist_ctrl
-     - 2,387
+     - 2,066
      - 799
-     - 56,489
+     - 55,641
    * - lb_transport, sync_reset (3)
-     - 238
+     - 209
      - 200
-     - 10,851
+     - 10,640
 
-Unit areas count plain flops (52.6 um2). The swap to scan flops (68.9 um2) adds 0.46 mm2 over the whole
+Unit areas count plain flops (52.6 um2). The swap to scan flops (68.9 um2) adds 0.43 mm2 over the whole
 block, which the outline above includes. The area of ptr_state includes its four pointer macros.
 
 Macro placement
@@ -2401,6 +2449,11 @@ banks, two 150 um channels, the 40 um gap and a 130 um north strip for the APB l
 macro with the bottom of bank 2. Each end pair is 150 um apart, so the outer macro faces that channel and
 the inner one faces the lane logic.
 
+Rows are cut 10 um around every macro. The pieces left in the 60 um gaps between the macros of a bank
+are 40 um long, shorter than the 75.6 um pitch of the TopMetal1 straps, so no strap pair is sure to cross
+them and their rails would float. The floorplan removes every row piece shorter than 80 um (648 on the
+current outline). Those gaps carry only routing.
+
 Pins
 ~~~~
 
@@ -2428,46 +2481,206 @@ Power grid
 
 - Metal1 rails on every row, TopMetal1 vertical and TopMetal2 horizontal straps 2.2 um wide at a 75.6 um
   pitch, a core ring of 5 um on TopMetal1 and TopMetal2 (2 um spacing, 4.5 um from the core).
+- Metal5 horizontal straps over the core, 1 um wide at the same 75.6 um pitch, the VSS strap midway
+  between the first two rails and the VDD strap one row above it. TopMetal1 picks them up.
 - Over every macro, Metal5 straps 2 um wide at a 15 um pitch cross the VDD!, VDDARRAY! and VSS! pins on
   Metal4 and are picked up by TopMetal1. The pitch puts at least two strap pairs over the shortest pin band
   (VDD! of the pointer macros, 39 um) in either orientation.
-- Metal5 carries no core straps. They would run parallel to the rails and carry no rail current, and pdngen
-  then repairs the channel between the pointer column and the deskew array on Metal5 and fails. Metal5 stays
-  free for the loopback word across the core.
 - Each rail is fed at five points on the north TopMetal2 ring segment and five on the south one, at
   (i + 0.5) / 5 of the core width. The flow writes them for the sign-off configuration as power.sources.
 
-Flow
-~~~~
+The Metal5 core straps first failed in pdngen with PDN-0179 ("Unable to repair all channels"), after
+PDN-0178 warnings for every band of rails next to a strap and for the rows between the macros of a bank.
+Two causes were found and fixed:
+
+- A Metal5 strap over a rail, or 2 um wide and 0.67 um from one, blocks that rail's via stack from Metal1
+  to TopMetal1. The rails near each strap were then left unconnected, and pdngen tried to repair them with
+  the next layer of the grid, Metal5, which runs parallel to them. At 1 um wide and midway between rails
+  (1.17 um clear of each) every stack is built.
+- The 40 um row pieces between bank macros were not crossed by a TopMetal1 strap of each net, and the same
+  repair failed there. The floorplan now removes them (see above).
+
+With both changes pdngen inserts the grid without channel repair, and check_power_grid finds every shape
+on VDD and VSS connected.
+
+Synthesis mapping
+~~~~~~~~~~~~~~~~~
+
+Synthesis maps with ABC's own area-flow script (``abc -liberty``). The delay script that the first
+synthesis used (``dch; map -B 0.9`` with sizing, at 9,645 ps) was compared on the same RTL and the same
+placement flow, with high-fanout trees above 128 loads and no slew margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mapping
+     - cells
+     - cell area (mm2)
+     - WNS after repair_design (ns)
+     - violating endpoints
+     - WNS after about 500 repair iterations (ns)
+   * - delay script
+     - 167,750
+     - 3.22
+     - -15.5
+     - 8,209
+     - -5.2
+   * - area flow
+     - 138,631
+     - 3.13
+     - -12.3
+     - 6,526
+     - -3.6
+
+The delay script's extra cells (mostly inverters and small gates) cost wire and congestion, which more than
+eat its shorter logic. A delay target (``abc -D 9645``) leaves the area-flow mapping unchanged (108,047
+cells either way on the current RTL), because Yosys passes it to no step of that script.
+
+Yosys ``muxcover -mux4`` with a map to sg13g2_mux4_1, before the Liberty mapping, was tried on the current
+RTL: 107,564 cells against 108,164 (0.6% fewer) and the same area within 0.05%. ABC already maps 1,135
+mux4 cells from the Liberty on its own, so muxcover was not adopted.
+
+Placement
+~~~~~~~~~
+
+Placement is two stages, each with its own database and content hash.
+
+``gpl`` (CI) runs global placement at a target density of 0.60 and legalization, and fails on any of:
+
+- an unconstrained or unclocked endpoint (check_setup);
+- an SDC object that matches nothing (an STA warning in the log);
+- a path between two clocks that no set_max_delay bounds;
+- a supply pin that is not connected;
+- a floorplan check failure, which includes macros off the grid, unfixed, overlapping or too close.
+
+It writes ``gpl.odb``.
+
+``place`` reads ``gpl.odb`` and writes ``place.odb``, the input of scan stitching:
+
+- Tie cells are shared. Synthesis leaves one tie-high cell (reset pins of the flops without a reset,
+  A_DLY and B_DLY) and one tie-low cell (SCD of every scan flop until stitching). Each is replaced by one
+  tie cell for every cluster of at most eight neighbouring pins, the Liberty fanout limit, which gives
+  about 5,200 tie cells in place of about 45,000 with one per pin.
+- Every non-clock net above the fanout limit of 8 gets a tree of buffers by location before
+  repair_design. Loads are ordered along a serpentine of bands and cut into groups of at most eight, with
+  a buffer at each group's centre, level by level. Left to itself, repair_design stalled on the nets of
+  thousands of pins (scan_en and the tie-low net with 26,000 pins each, the synchronised resets with up
+  to 10,000) and split smaller nets into chains of sg13g2_buf_1 up to six deep, which alone cost 6 ns on
+  the deskew select lines.
+- repair_design then fixes slew to 1.0 ns (a margin of 60% on the Liberty limit of 2.5 ns), capacitance
+  with a 20% margin, and long wires. Legalization may move a cell up to 1,000 um in x and 500 um in y,
+  because repeaters on wires across the deskew banks land over the macros, up to 400 um from a row.
+- repair_timing works on setup at slow_1p08V_125C with 5% OCV and the setup uncertainty, for at most 600
+  iterations, then detailed placement. Hold is reported, not repaired, since the clock trees change it.
+
+The reports are ``place_timing.txt`` (per clock: setup WNS, TNS and violating endpoints, hold WNS),
+``place_timing_repair_design.txt`` (the same before repair_timing), the ten worst setup paths per clock
+(``place_paths_CLOCK.txt``), the ten worst hold paths (``place_hold_CLOCK.txt``) and the electrical
+violators.
+
+Placed timing
+~~~~~~~~~~~~~
+
+Func mode, slow_1p08V_125C, placement parasitics, ideal clocks, 5% OCV and the setup uncertainty
+(289 ps), on the current RTL after repair_design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - violating endpoints
+     - hold WNS (ns)
+   * - rx_clk
+     - -6.32
+     - -1,843
+     - 1,161
+     - -0.71
+   * - sys_clk
+     - -10.85
+     - -15,011
+     - 2,938
+     - 0.07
+   * - pclk
+     - 6.09
+     - 0
+     - 0
+     - 0.29
+
+repair_timing over every violating endpoint brought the worst setup slack to -5.06 ns in about 600
+iterations and then held it there (at gfp_data[78] of dsk_read_output) for 300 more, with 3,011 endpoints
+still violating, and had not ended after 20 minutes. It now works on the worst endpoint only. The target
+of -0.48 ns on rx_clk and sys_clk is missed by the RTL, not by placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - module
+     - cause
+   * - u_dsk_read.u_output.select_group[0]
+     - u_dsk_read.u_output.gfp_data[30]
+     - dsk_read_output
+     - group select, SQ-to-member lookup and the byte-lane mux in one cycle, 27 cells across the east zone
+   * - u_dsk_align.g_table[*].group_entry
+     - u_dsk_read.u_output.gfp_data[*]
+     - dsk_align, dsk_read_output
+     - the crossing into the same mux, -7.5 ns against its 9.645 ns bound
+   * - u_dsk_write.pending_q[45]
+     - u_dsk_write.g_port[0].guard_q
+     - dsk_write
+     - oldest-pending grant over the port's members, about 25 cells with long wires
+   * - u_dsk_write.watch_member_q[1]
+     - u_dsk_write.reference_q[*]
+     - dsk_write
+     - member select into the reference register, -5.4 ns
+   * - u_dsk_write.jumped_q[*]
+     - (worst rx_clk endpoint during repair)
+     - dsk_write
+     - OR of jumped flags over the members of a slot
+
+Hold at the slow corner is -0.71 ns on rx_clk, at the SRAM data inputs written by dsk_write. It is left to
+hold repair after the clock trees (one delay cell per macro input pin) or to falling-edge launch in the
+RTL.
+
+Stage times
+~~~~~~~~~~~
+
+On the current RTL, with 8 threads:
 
 .. list-table::
    :header-rows: 1
 
    * - stage
-     - tool
+     - time (s)
      - result
    * - synth
-     - Yosys, read_slang, ABC delay script (dch, map -B 0.9) at 9,645 ps
-     - netlist with every flop on sg13g2_sdfrbp_1 (SCE on scan_en, SCD low until stitching), clock gates
-       and macros kept, unit cell counts
+     - 429
+     - 108,828 cells, 26,241 scan flops
    * - floorplan
-     - OpenROAD
-     - outline, tracks (0.48 um in x, 0.42 um in y on Metal1 to Metal5), macros, rows cut 10 um around
-       macros, pins
+     - 15
+     - 9.79 mm2 core, 648 short row pieces removed
    * - pdn
-     - OpenROAD pdngen
-     - grid above, supply pin and check_power_grid checks, feed points
+     - 43
+     - grid with Metal5 core straps, every shape connected
+   * - gpl
+     - 152
+     - all checks pass
    * - place
-     - OpenROAD
-     - global placement at a target density of 0.60, tie fanout and repair_design, detailed placement,
-       timing at slow_1p08V_125C in func
+     - about 840 to the end of repair_design
+     - 5,349 shared tie cells, 17,002 tree buffers, 11,001 repair buffers
 
-On the first synthesis of the full RTL (167,750 cells) the stages took 618 s (synth), 24 s (floorplan) and
-55 s (pdn). Global placement took about 6 minutes. Every stage writes a database and reruns only when the
-hash of its inputs changes. The place stage fails on
-an unconstrained endpoint (check_setup), an SDC object that matches nothing, a crossing that no
-set_max_delay bounds, or a floorplan check failure. Global routing uses Metal2 to Metal5 with adjustments of
-0.65, 0.5, 0.15 and 0.15.
+Synthesis, floorplan, power grid and global placement together take about 11 minutes, which is what CI
+runs. Every stage reruns when the hash of its inputs changes, and settings.tcl is an input of every stage
+from the floorplan on.
+
+Not checked
+~~~~~~~~~~~
+
+- Timing uses placement parasitics and ideal clocks. Hold is reported only, at the slow corner.
+- The SRAM timing rests on the kit's Liberty views.
 
 Back end
 --------

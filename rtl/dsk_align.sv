@@ -171,12 +171,15 @@ module dsk_align #(
   // Entries follow the configuration only at the start of a visit and only while both their
   // table group and their configured group are acquiring, so that a visit judges one stable
   // table and a member configured into a held group is reported rather than taken in. Entry
-  // 8k + q is refreshed at step k, and its jump flag cleared at step 8 + k, from slice lane q.
+  // 8k + q is refreshed at step k, and its jump flag cleared at step 9 + k, from slice lane q
+  // as read at step 8 + k.
   // The entries have no reset. The reader uses them combinationally while a group runs, and
   // an rx reset must leave them alone until the reader has seen dsk_aligned fall.
   logic [MEMBERS-1:0] table_in_q;
   logic [LANES-1:0]   slice_held;
   logic [LANES-1:0]   slice_clear;
+  logic [LANES-1:0]   clear_lane_q;
+  logic [SLICES-1:0]  clear_slice_q;
   logic [2:0]         table_group_q [MEMBERS];
   logic [5:0]         table_sq_q    [MEMBERS];
   logic [7:0]         group_held;
@@ -219,10 +222,23 @@ module dsk_align #(
     assign member_status[m] = spe_path_ok[m] && spe_mfi_valid[m] && spe_sq_valid[m] && member_located[m]
                            && !member_jumped[m];
 
-    assign member_clear[m] = step_q == 8'(STEP_CLEAR + m / LANES) && slice_clear[m % LANES];
+    assign member_clear[m] = clear_slice_q[m / LANES] && clear_lane_q[m % LANES];
 
     assign dsk_member_group[3*m +: 3] = table_group_q[m];
     assign dsk_member_sq[6*m +: 6]    = table_sq_q[m];
+  end
+
+  // The jump flags are cleared from a register, one step after the slice is read.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_lane_q  <= '0;
+      clear_slice_q <= '0;
+    end else begin
+      clear_lane_q <= slice_clear;
+      for (int k = 0; k < SLICES; k++) begin
+        clear_slice_q[k] <= step_q == 8'(STEP_CLEAR + k);
+      end
+    end
   end
 
   assign dsk_member_in = table_in_q;

@@ -134,8 +134,11 @@ module dsk_read #(
   );
 
   // TRANSPOSITION
+  // The row bytes are read in the network stage, a cycle after the capture, with the parities of then.
   logic [64*8-1:0] row0_byte;
   logic [64*8-1:0] row1_byte;
+  logic [63:0]     net_parity_row0;
+  logic [63:0]     net_parity_row1;
 
   dsk_read_columns u_columns (
     .clk           (sys_clk),
@@ -144,39 +147,41 @@ module dsk_read #(
     .pin_half      (pin_half),
     .column_load   (column_load),
     .member63_port (member63_port),
-    .parity_row0   (parity_row0),
-    .parity_row1   (parity_row1),
+    .parity_row0   (net_parity_row0),
+    .parity_row1   (net_parity_row1),
     .row0_byte     (row0_byte),
     .row1_byte     (row1_byte)
   );
 
   // OUTPUT
   dsk_read_output u_output (
-    .clk          (sys_clk),
-    .rst_n        (rst_n),
-    .test_mode    (test_mode),
-    .group_run    (group_live),
-    .group_size   (dsk_size),
-    .group_start  (dsk_start),
-    .member_group (dsk_member_group),
-    .member_in    (dsk_member_in),
-    .member_sq    (dsk_member_sq),
-    .member_live  (member_live),
-    .complete     (complete),
-    .parity_row0  (parity_row0),
-    .parity_row1  (parity_row1),
-    .row0_byte    (row0_byte),
-    .row1_byte    (row1_byte),
-    .out_block    (out_block),
-    .out_ring     (out_ring),
-    .out_advanced (out_advanced),
-    .out_step     (out_step),
-    .release_row0 (release_row0),
-    .release_row1 (release_row1),
-    .gfp_data     (gfp_data),
-    .gfp_group    (gfp_group),
-    .gfp_valid    (gfp_valid),
-    .gfp_ready    (gfp_ready)
+    .clk             (sys_clk),
+    .rst_n           (rst_n),
+    .test_mode       (test_mode),
+    .group_run       (group_live),
+    .group_size      (dsk_size),
+    .group_start     (dsk_start),
+    .member_group    (dsk_member_group),
+    .member_in       (dsk_member_in),
+    .member_sq       (dsk_member_sq),
+    .member_live     (member_live),
+    .complete        (complete),
+    .parity_row0     (parity_row0),
+    .parity_row1     (parity_row1),
+    .row0_byte       (row0_byte),
+    .row1_byte       (row1_byte),
+    .out_block       (out_block),
+    .out_ring        (out_ring),
+    .out_advanced    (out_advanced),
+    .out_step        (out_step),
+    .release_row0    (release_row0),
+    .release_row1    (release_row1),
+    .net_parity_row0 (net_parity_row0),
+    .net_parity_row1 (net_parity_row1),
+    .gfp_data        (gfp_data),
+    .gfp_group       (gfp_group),
+    .gfp_valid       (gfp_valid),
+    .gfp_ready       (gfp_ready)
   );
 
   // READ COUNT

@@ -1,4 +1,5 @@
-// Deskew read output: fair group schedule, member byte placement in sequence order, tails and the east valid/ready port.
+// Deskew read output: fair group schedule, member byte placement in sequence order, byte-lane networks, tails and the
+// east valid/ready port with its skid entry.
 module dsk_read_output (
   input  logic            clk,
   input  logic            rst_n,
@@ -21,6 +22,8 @@ module dsk_read_output (
   output logic [7:0]      out_step,        // out_block moves on at the next clock edge
   output logic [63:0]     release_row0,
   output logic [63:0]     release_row1,
+  output logic [63:0]     net_parity_row0, // parities of the captured slot, for the row bytes of the network stage
+  output logic [63:0]     net_parity_row1,
   output logic [95:0]     gfp_data,
   output logic [2:0]      gfp_group,
   output logic            gfp_valid,
@@ -105,7 +108,6 @@ module dsk_read_output (
   logic [2:0] pick_hold;
   logic [2:0] pick_launch;
 
-  assign advance = ~gfp_valid | gfp_ready;
   assign launch  = advance & pick_valid & group_run[pick];
 
   for (genvar g = 0; g < 8; g++) begin : g_out_step
@@ -257,6 +259,7 @@ module dsk_read_output (
   logic [11:0] select_high;
   logic [11:0] select_from_tail;
   logic [11:0] select_to_tail;
+  logic [63:0] select_mine;
   logic        select_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -287,6 +290,9 @@ module dsk_read_output (
     select_high       <= lane_high;
     select_from_tail  <= lane_from_tail;
     select_to_tail    <= lane_to_tail;
+    for (int m = 0; m < 64; m++) begin
+      select_mine[m] <= member_in[m] & (member_group[3*m +: 3] == pick);
+    end
   end
 
   logic select_live;
@@ -301,10 +307,14 @@ module dsk_read_output (
   // member lie at least six apart. The low half then picks one byte per member out of 64, and so does
   // the high half. A small group keeps the distance modulo 12 and puts its row 0 bytes in the low half
   // and its row 1 bytes in the high half, each at its lane modulo 6, since at most five are adjacent.
-  logic [63:0][5:0] low_hit;
-  logic [63:0][5:0] high_hit;
-  logic [63:0][7:0] low_byte;
-  logic [63:0][7:0] high_byte;
+  // The membership of the selected group is registered with the slot, so no path runs from the member
+  // table to the lanes. The placement of the captured slot goes to the network stage registers.
+  logic [63:0]      take_low;
+  logic [63:0]      take_high;
+  logic [63:0][2:0] take_low_index;
+  logic [63:0][2:0] take_high_index;
+  logic [63:0]      take_low_row0;
+  logic [63:0]      take_high_row0;
 
   for (genvar m = 0; m < 64; m++) begin : g_member
     logic       mine;
@@ -327,7 +337,7 @@ module dsk_read_output (
     logic [5:0] new_distance;
     logic       position_clock;
 
-    assign mine = member_in[m] & (member_group[3*m +: 3] == select_group);
+    assign mine = select_mine[m];
     assign due  = distance < 6'd12;
 
     // second byte of this member in the same word
@@ -346,13 +356,12 @@ module dsk_read_output (
     assign first_row0 = parity_row0[m] == parity_row1[m];
     assign high_row0  = first_row0 ^ second_valid;
 
-    assign low_byte[m]  = first_row0 ? row0_byte[8*m +: 8] : row1_byte[8*m +: 8];
-    assign high_byte[m] = high_row0 ? row0_byte[8*m +: 8] : row1_byte[8*m +: 8];
-
-    for (genvar k = 0; k < 6; k++) begin : g_half
-      assign low_hit[m][k]  = mine & first_valid & ~first_high & (first_index == 3'(k));
-      assign high_hit[m][k] = mine & (second_valid | (first_valid & first_high)) & (high_index == 3'(k));
-    end
+    assign take_low[m]        = capture & mine & first_valid & ~first_high;
+    assign take_high[m]       = capture & mine & (second_valid | (first_valid & first_high));
+    assign take_low_index[m]  = first_index;
+    assign take_high_index[m] = high_index;
+    assign take_low_row0[m]   = first_row0;
+    assign take_high_row0[m]  = high_row0;
 
     // RELEASE
     assign release_row0[m] = capture & mine & ((first_valid & first_row0) | (second_valid & ~first_row0));
@@ -390,10 +399,67 @@ module dsk_read_output (
     end
   end
 
+  // NETWORK STAGE
+  // The network stage takes every captured slot in the next cycle and never waits, so it reads the member
+  // buffers before any released buffer can be reloaded (five edges after the capture at the earliest).
+  // The row bytes come from the parities of the capture cycle.
+  logic             net_valid;
+  logic [2:0]       net_group;
+  logic             net_emit;
+  logic [11:0]      net_high;
+  logic [11:0]      net_from_tail;
+  logic [11:0]      net_to_tail;
+  logic [63:0]      net_low;
+  logic [63:0]      net_high_member;
+  logic [63:0][2:0] net_low_index;
+  logic [63:0][2:0] net_high_index;
+  logic [63:0]      net_low_row0;
+  logic [63:0]      net_high_row0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      net_valid       <= 1'b0;
+      net_low         <= '0;
+      net_high_member <= '0;
+    end else begin
+      net_valid       <= capture;
+      net_low         <= take_low;
+      net_high_member <= take_high;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    net_group       <= select_group;
+    net_emit        <= select_emit;
+    net_high        <= select_high;
+    net_from_tail   <= select_from_tail;
+    net_to_tail     <= select_to_tail;
+    net_low_index   <= take_low_index;
+    net_high_index  <= take_high_index;
+    net_low_row0    <= take_low_row0;
+    net_high_row0   <= take_high_row0;
+    net_parity_row0 <= parity_row0;
+    net_parity_row1 <= parity_row1;
+  end
+
   // BYTE LANES
+  logic [63:0][5:0] low_hit;
+  logic [63:0][5:0] high_hit;
+  logic [63:0][7:0] low_byte;
+  logic [63:0][7:0] high_byte;
   logic [5:0][7:0]  low_lane;
   logic [5:0][7:0]  high_lane;
   logic [11:0][7:0] lane_byte;
+
+  for (genvar m = 0; m < 64; m++) begin : g_lane_member
+    assign low_byte[m]  = net_low_row0[m] ? row0_byte[8*m +: 8] : row1_byte[8*m +: 8];
+    assign high_byte[m] = net_high_row0[m] ? row0_byte[8*m +: 8] : row1_byte[8*m +: 8];
+
+    for (genvar k = 0; k < 6; k++) begin : g_half
+      assign low_hit[m][k]  = net_low[m] & (net_low_index[m] == 3'(k));
+      assign high_hit[m][k] = net_high_member[m] & (net_high_index[m] == 3'(k));
+    end
+  end
 
   always_comb begin
     low_lane  = '0;
@@ -407,10 +473,11 @@ module dsk_read_output (
   end
 
   for (genvar l = 0; l < 12; l++) begin : g_lane_byte
-    assign lane_byte[l] = select_high[l] ? high_lane[l % 6] : low_lane[l % 6];
+    assign lane_byte[l] = net_high[l] ? high_lane[l % 6] : low_lane[l % 6];
   end
 
   // TAILS
+  // A slot writes its group's tail in the network stage, where the next slot of the group reads it.
   logic [7:0] tail [8][11];
 
   for (genvar g = 0; g < 8; g++) begin : g_tail
@@ -420,7 +487,7 @@ module dsk_read_output (
 
       clk_gate u_tail_gate (
         .clk       (clk),
-        .enable    (capture & select_to_tail[l] & (select_group == 3'(g))),
+        .enable    (net_valid & net_to_tail[l] & (net_group == 3'(g))),
         .test_mode (test_mode),
         .gclk      (tail_clock)
       );
@@ -433,33 +500,75 @@ module dsk_read_output (
     end
   end
 
+  logic [7:0]  net_tail [11];
+  logic        word_valid;
+  logic [95:0] word;
+
+  assign net_tail   = tail[net_group];
+  assign word_valid = net_valid & net_emit;
+
+  for (genvar l = 0; l < 11; l++) begin : g_word
+    assign word[95 - 8*l -: 8] = net_from_tail[l] ? net_tail[l] : lane_byte[l];
+  end
+  assign word[7:0] = lane_byte[11];
+
   // EAST PORT
+  // The pipeline advances as it would with the east register right after the select registers: a shadow
+  // flag keeps the valid of that register, so slots are captured, and blocks read out of the ring, in
+  // the same cycles. Words reach the port a cycle later, behind the network stage. The words at the
+  // port and in the network stage never exceed the shadow flag by more than one, so one skid entry
+  // behind the east register takes every word that arrives while the port waits.
   // The port register is an ordinary enabled flop rather than a gated bank, so that gfp_data changes
   // in the same simulation step as gfp_valid for a bench that samples on the clock edge.
-  logic [7:0] select_tail [11];
+  logic        skid_valid;
+  logic [2:0]  skid_group;
+  logic [95:0] skid_data;
+  logic        port_free;
+  logic        skid_load;
+  logic        shadow_valid;
 
-  assign select_tail = tail[select_group];
+  assign port_free = ~gfp_valid | gfp_ready;
+  assign skid_load = word_valid & (skid_valid | ~port_free);
+  assign advance   = ~shadow_valid | gfp_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gfp_valid <= 1'b0;
-      gfp_group <= '0;
-    end else if (advance) begin
-      gfp_valid <= select_live & select_emit;
-      gfp_group <= select_group;
+      gfp_valid    <= 1'b0;
+      gfp_group    <= '0;
+      skid_valid   <= 1'b0;
+      shadow_valid <= 1'b0;
+    end else begin
+      if (port_free) begin
+        if (skid_valid) begin
+          gfp_valid <= 1'b1;
+          gfp_group <= skid_group;
+        end else begin
+          gfp_valid <= word_valid;
+          gfp_group <= net_group;
+        end
+      end
+      if (port_free) begin
+        skid_valid <= skid_load;
+      end else begin
+        skid_valid <= skid_valid | word_valid;
+      end
+      if (advance) begin
+        shadow_valid <= select_live & select_emit;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (capture && select_emit) begin
-      for (int l = 0; l < 11; l++) begin
-        if (select_from_tail[l]) begin
-          gfp_data[95 - 8*l -: 8] <= select_tail[l];
-        end else begin
-          gfp_data[95 - 8*l -: 8] <= lane_byte[l];
-        end
+    if (port_free) begin
+      if (skid_valid) begin
+        gfp_data <= skid_data;
+      end else if (word_valid) begin
+        gfp_data <= word;
       end
-      gfp_data[7:0] <= lane_byte[11];
+    end
+    if (skid_load) begin
+      skid_group <= net_group;
+      skid_data  <= word;
     end
   end
 

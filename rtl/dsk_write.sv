@@ -77,8 +77,8 @@ module dsk_write #(
   endfunction
 
   // LANE STAGE
-  logic [11:0] lane_valid;
-  logic [3:0]  lane_entry    [12];     // member div 4, the lane fixes member mod 4
+  logic [3:0]  lane_column   [12];     // valid byte with member div 4 mod 4 = c, one-hot
+  logic [3:0]  lane_high     [12];     // member div 16, one-hot; the lane fixes member mod 4
   logic [7:0]  lane_data     [12];
   logic [1:0]  lane_phase    [12];
   logic [11:0] lane_position [12];
@@ -112,14 +112,18 @@ module dsk_write #(
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        lane_valid[l] <= 1'b0;
+        lane_column[l] <= '0;
       end else begin
-        lane_valid[l] <= pl_valid[l] && listens;
+        for (int c = 0; c < 4; c++) begin
+          lane_column[l][c] <= pl_valid[l] && listens && member[3:2] == 2'(c);
+        end
       end
     end
 
     always_ff @(posedge clk) begin
-      lane_entry[l]    <= member[5:2];
+      for (int h = 0; h < 4; h++) begin
+        lane_high[l][h] <= member[5:4] == 2'(h);
+      end
       lane_data[l]     <= pl_data[95-8*l -: 8];
       lane_phase[l]    <= index[1:0];
       lane_position[l] <= position;
@@ -137,7 +141,10 @@ module dsk_write #(
   logic        watch_valid_q;
   logic [5:0]  watch_member_q;
   logic [11:0] watch_mfi_q;
+  logic [15:0] check_column_q;
   logic        watch_hit;
+  logic        check_hit_q;
+  logic [11:0] check_mfi_q;
   logic [11:0] mfi_step;
   logic [11:0] reference_q;
   logic        reference_valid_q;
@@ -157,14 +164,34 @@ module dsk_write #(
     end
   end
 
+  // The watched lane only carries members 4j + watch mod 4, so their group test is
+  // registered with the lane, and the byte selects one of sixteen.
   always_ff @(posedge clk) begin
     watch_member_q <= pl_member[6*watch_q +: 6];
     watch_mfi_q    <= pl_mfi[12*watch_q +: 12];
+    for (int j = 0; j < 16; j++) begin
+      check_column_q[j] <= member_in[4*j + watch_q[1:0]]
+                        && member_group[3*(4*j + watch_q[1:0]) +: 3] == check_group;
+    end
   end
 
-  assign watch_hit = watch_valid_q && member_in[watch_member_q]
-                  && member_group[3*watch_member_q +: 3] == check_group;
-  assign mfi_step = watch_mfi_q - reference_q + 12'd2;
+  assign watch_hit = watch_valid_q && check_column_q[watch_member_q[5:2]];
+
+  // The group test is registered before the comparison. A restart drops the test of its
+  // own cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_hit_q <= 1'b0;
+    end else begin
+      check_hit_q <= watch_hit && !check_restart;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_mfi_q <= watch_mfi_q;
+  end
+
+  assign mfi_step = check_mfi_q - reference_q + 12'd2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -174,9 +201,9 @@ module dsk_write #(
     end else if (check_restart) begin
       reference_valid_q <= 1'b0;
       far_q             <= 1'b0;
-    end else if (watch_hit) begin
+    end else if (check_hit_q) begin
       if (!reference_valid_q) begin
-        reference_q       <= watch_mfi_q;
+        reference_q       <= check_mfi_q;
         reference_valid_q <= 1'b1;
       end else if (mfi_step > 12'd4) begin
         far_q <= 1'b1;
@@ -195,9 +222,10 @@ module dsk_write #(
   logic [MEMBERS-1:0] spill_valid_q;
   logic [MEMBERS-1:0] located_q;
   logic [MEMBERS-1:0] jumped_q;
-  logic [MEMBERS-1:0] grant;
+  logic [MEMBERS-1:0] grant;             // arbiter decision
+  logic [MEMBERS-1:0] granted;           // registered decision, frees the word register
   logic [MEMBERS-1:0] overrun;
-  logic [MEMBERS-1:0] expect_step;
+  logic [MEMBERS-1:0] member_hit;
 
   // FEEDS
   // In one cycle the three lanes of lane group g carry members 4k + g with consecutive k
@@ -205,13 +233,13 @@ module dsk_write #(
   // to four feeds per lane group, and every member listens to exactly one feed.
   localparam int FEEDS = 16;
 
-  logic [FEEDS-1:0] feed_valid;
-  logic [1:0]  feed_high     [FEEDS];     // k div 4
+  logic [3:0]  feed_high     [FEEDS];     // one-hot k div 4, zero without a byte
   logic [7:0]  feed_data     [FEEDS];
   logic [FEEDS-1:0] feed_in_order;
   logic [11:0] feed_position [FEEDS];     // next expected byte
   logic [1:0]  feed_phase    [FEEDS];
   logic [3:0]  feed_nine     [FEEDS];
+  logic [3:0]  feed_macro    [FEEDS];     // macro of the word this byte belongs to
 
   for (genvar f = 0; f < FEEDS; f++) begin : g_feed
     localparam int GROUP = f / 4;
@@ -227,7 +255,7 @@ module dsk_write #(
     logic        carry;
 
     for (genvar t = 0; t < 3; t++) begin : g_select
-      assign select[t] = lane_valid[GROUP + 4*t] && lane_entry[GROUP + 4*t][1:0] == 2'(COLUMN);
+      assign select[t] = lane_column[GROUP + 4*t][COLUMN];
     end
 
     always_comb begin
@@ -238,7 +266,7 @@ module dsk_write #(
       nine = '0;
       for (int t = 0; t < 3; t++) begin
         if (select[t]) begin
-          feed_high[f] = feed_high[f] | lane_entry[GROUP + 4*t][3:2];
+          feed_high[f] = feed_high[f] | lane_high[GROUP + 4*t];
           feed_data[f] = feed_data[f] | lane_data[GROUP + 4*t];
           position     = position | lane_position[GROUP + 4*t];
           phase        = phase | lane_phase[GROUP + 4*t];
@@ -247,17 +275,15 @@ module dsk_write #(
       end
     end
 
-    assign feed_valid[f] = |select;
-
     // sequence check against the four members of the feed
     always_comb begin
       expected = '0;
       expected_phase = '0;
       located = 1'b0;
       for (int h = 0; h < 4; h++) begin
-        expected       = expected | ({10{feed_high[f] == 2'(h)}} & expect_q[4*(COLUMN + 4*h) + GROUP][9:0]);
-        expected_phase = expected_phase | ({2{feed_high[f] == 2'(h)}} & expect_phase_q[4*(COLUMN + 4*h) + GROUP]);
-        located        = located | (feed_high[f] == 2'(h) && located_q[4*(COLUMN + 4*h) + GROUP]);
+        expected       = expected | ({10{feed_high[f][h]}} & expect_q[4*(COLUMN + 4*h) + GROUP][9:0]);
+        expected_phase = expected_phase | ({2{feed_high[f][h]}} & expect_phase_q[4*(COLUMN + 4*h) + GROUP]);
+        located        = located | (feed_high[f][h] && located_q[4*(COLUMN + 4*h) + GROUP]);
       end
     end
 
@@ -268,6 +294,7 @@ module dsk_write #(
     assign feed_phase[f] = phase + 2'd1;
     assign feed_position[f] = position + {11'd0, carry};
     assign feed_nine[f] = !carry ? nine : (nine == 4'd8) ? 4'd0 : nine + 4'd1;
+    assign feed_macro[f] = carry ? nine : (nine == 4'd0) ? 4'd8 : nine - 4'd1;
 
     always @(posedge clk) begin
       assert ((select & (select - 3'd1)) == 3'd0)
@@ -292,7 +319,7 @@ module dsk_write #(
     logic        expect_clock;
     logic        word_clock;
 
-    assign hit         = feed_valid[FEED] && feed_high[FEED] == 2'(m / 16);
+    assign hit         = feed_high[FEED][m / 16];
     assign in_order    = feed_in_order[FEED];
     assign in_data     = feed_data[FEED];
     assign in_position = feed_position[FEED];
@@ -302,11 +329,11 @@ module dsk_write #(
     // byte routing
     assign jump = hit && !in_order;
     assign overrun[m] = hit && in_order && spill_valid_q[m];
-    assign load_word = hit && (!in_order || ((!pending_q[m] || grant[m]) && !spill_valid_q[m]));
-    assign move_spill = grant[m] && spill_valid_q[m] && !jump;
-    assign load_spill = hit && in_order && pending_q[m] && !grant[m] && !spill_valid_q[m];
+    assign load_word = hit && (!in_order || ((!pending_q[m] || granted[m]) && !spill_valid_q[m]));
+    assign move_spill = granted[m] && spill_valid_q[m] && !jump;
+    assign load_spill = hit && in_order && pending_q[m] && !granted[m] && !spill_valid_q[m];
     assign word_enable = load_word || move_spill;
-    assign expect_step[m] = hit && (!in_order || in_phase == 2'd0);
+    assign member_hit[m] = hit;
 
     // BANK CLOCKS
     clk_gate u_expect_gate (
@@ -359,7 +386,7 @@ module dsk_write #(
       end else begin
         if (load_word) begin
           pending_q[m] <= (in_phase == 2'd0);
-        end else if (grant[m]) begin
+        end else if (granted[m]) begin
           pending_q[m] <= 1'b0;
         end
 
@@ -387,6 +414,12 @@ module dsk_write #(
         else $error("dsk_write: member %0d received a byte while its word and spill were both full", m);
     end
 
+    // A word is granted once, while it waits.
+    always @(posedge clk) begin
+      assert (!granted[m] || (pending_q[m] && !grant[m]))
+        else $error("dsk_write: member %0d granted without a waiting word", m);
+    end
+
     assign member_position[12*m +: 12] = expect_q[m];
     assign member_nine[4*m +: 4]       = expect_nine_q[m];
   end
@@ -397,25 +430,20 @@ module dsk_write #(
 
   // STRIPED MEMBER
   // A pending word is always the one before the expected byte's word, so its macro is the
-  // expected word mod 9 less one. It is registered, and the request waits until the
-  // expected word has held still for a cycle.
+  // expected word mod 9 less one. It is registered with the expected word, from the byte.
+  localparam int STRIPED_FEED = 4*(STRIPED % 4) + (STRIPED / 4) % 4;
+
   logic [3:0] striped_macro_q;
-  logic       striped_ready_q;
 
   always_ff @(posedge clk) begin
-    striped_macro_q <= (expect_nine_q[STRIPED] == 4'd0) ? 4'd8 : expect_nine_q[STRIPED] - 4'd1;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      striped_ready_q <= 1'b0;
-    end else begin
-      striped_ready_q <= !expect_step[STRIPED];
+    if (member_hit[STRIPED]) begin
+      striped_macro_q <= feed_macro[STRIPED_FEED];
     end
   end
 
   // A PORT ARBITERS
   logic [SLOTS-1:0] port_grant [9];
+  logic [SLOTS-1:0] port_granted [9];
   logic [7:0]       overwrite_port [9];
 
   for (genvar k = 0; k < 9; k++) begin : g_port
@@ -427,9 +455,9 @@ module dsk_write #(
 
     // requests
     for (genvar q = 0; q < SLOTS - 1; q++) begin : g_slot
-      assign request[q] = pending_q[9*q + k];
+      assign request[q] = pending_q[9*q + k] && !granted[9*q + k];
     end
-    assign request[SLOTS-1] = pending_q[STRIPED] && striped_ready_q && striped_macro_q == 4'(k);
+    assign request[SLOTS-1] = pending_q[STRIPED] && !granted[STRIPED] && striped_macro_q == 4'(k);
     assign fresh = request & ~request_q;
 
     // Age order: a fresh request is younger than every waiting one, and fresh requests
@@ -473,6 +501,22 @@ module dsk_write #(
       end
     end
 
+    // GRANT REGISTER
+    // The decision is registered before the port selects the word. The member keeps its
+    // request masked while its grant is registered, and the word and the expected word
+    // hold still until the member sees the grant.
+    logic [SLOTS-1:0] grant_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        grant_q <= '0;
+      end else begin
+        grant_q <= port_grant[k];
+      end
+    end
+
+    assign port_granted[k] = grant_q;
+
     // port register
     logic        write_q;
     logic [31:0] data_q;
@@ -500,7 +544,7 @@ module dsk_write #(
       in_next       = 1'b0;
       jumped_next   = 1'b0;
       for (int q = 0; q < SLOTS; q++) begin
-        if (port_grant[k][q]) begin
+        if (grant_q[q]) begin
           data_next     = data_next | word_q[slot_member(q, k)];
           position_next = position_next | expect_q[slot_member(q, k)][9:0];
           nine_next     = nine_next | expect_nine_q[slot_member(q, k)];
@@ -520,11 +564,11 @@ module dsk_write #(
         slot_q     <= '0;
         striped_q  <= 1'b0;
       end else begin
-        write_q    <= |port_grant[k];
+        write_q    <= |grant_q;
         position_q <= position_next;
         nine_q     <= nine_next;
         slot_q     <= slot_next;
-        striped_q  <= port_grant[k][SLOTS-1];
+        striped_q  <= grant_q[SLOTS-1];
       end
     end
 
@@ -565,8 +609,25 @@ module dsk_write #(
     assign dsk_a_addr[10*k +: 10] = address;
     assign dsk_a_data[32*k +: 32] = data_q;
 
+    // The event is registered at the port before the groups are collected, so it reaches
+    // the alignment side one cycle after the write it suppresses.
+    logic       overwrite_q;
+    logic [2:0] overwrite_group_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        overwrite_q <= 1'b0;
+      end else begin
+        overwrite_q <= overwrite;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      overwrite_group_q <= group_q;
+    end
+
     for (genvar g = 0; g < 8; g++) begin : g_overwrite
-      assign overwrite_port[k][g] = overwrite && group_q == 3'(g);
+      assign overwrite_port[k][g] = overwrite_q && overwrite_group_q == 3'(g);
     end
   end
 
@@ -575,12 +636,15 @@ module dsk_write #(
     if (m == STRIPED) begin : g_striped
       always_comb begin
         grant[m] = 1'b0;
+        granted[m] = 1'b0;
         for (int k = 0; k < 9; k++) begin
           grant[m] = grant[m] | port_grant[k][SLOTS-1];
+          granted[m] = granted[m] | port_granted[k][SLOTS-1];
         end
       end
     end else begin : g_plain
       assign grant[m] = port_grant[m % 9][m / 9];
+      assign granted[m] = port_granted[m % 9][m / 9];
     end
   end
 
