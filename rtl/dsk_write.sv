@@ -170,8 +170,8 @@ module dsk_write #(
     watch_member_q <= pl_member[6*watch_q +: 6];
     watch_mfi_q    <= pl_mfi[12*watch_q +: 12];
     for (int j = 0; j < 16; j++) begin
-      check_column_q[j] <= member_in[4*j + watch_q[1:0]]
-                        && member_group[3*(4*j + watch_q[1:0]) +: 3] == check_group;
+      check_column_q[j] <= member_in[4*j + 32'(watch_q[1:0])]
+                        && member_group[3*(4*j + 32'(watch_q[1:0])) +: 3] == check_group;
     end
   end
 
