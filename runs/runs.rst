@@ -37,3 +37,13 @@ setup uncertainty; a dash means that the stage did not produce the figure.
      - -
      - -
      - 9.79
+   * - placement-pipelined
+     - e546045
+     - placement with repair_design
+     - 111,410
+     - -26.87 / -13.60
+     - -2,867 / -2,600
+     - -0.70 / -0.43 (macro inputs)
+     - -
+     - -
+     - 9.94

@@ -18,18 +18,18 @@ Figures name the run (see `runs/`) and the commit that made them. Nothing is sig
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock, rx_clk and sys_clk | 9.645 ns at slow_1p08V_125C, 5% OCV | setup WNS -6.32 ns (rx_clk), -10.85 ns (sys_clk) after placement repair | placement-area-mapping, 2dfec50 |
-| clock, pclk | 20 ns | +6.09 ns | placement-area-mapping, 2dfec50 |
-| size | about 31,000 cells; sign-off allows 1.5 x 62,000 | 108,843 cells, 26,241 scan flops | placement-area-mapping, 2dfec50 |
-| members of the workload group | at least 32 | 64 | bench `+test=workload`, 1950a0f |
-| throughput per member | at least 179.7 bytes per kcycle | 180.6 (11,556 at 64 members) | bench `+test=workload`, 1950a0f |
-| loopback latency | at most 6 rx_clk cycles, fixed | 6 on every word of every run, offsets 0, 40, 95 and random | bench, 1950a0f |
-| maximum differential delay | at least 29 µs at 64 members | 29.06 µs (136 ring words), enforced while aligned | bench `+test=dr6`, 1950a0f |
-| `gfp_ready` stall allowance | stated | 66 sys_clk cycles at the maximum delay | bench `+test=dr6`, 1950a0f |
-| memory BIST | all 13 macros within 50,000 cycles | 20,526 sys_clk cycles, pass (RTL; final netlist not yet) | bench `+test=mbist`, 1950a0f |
+| clock, rx_clk and sys_clk | 9.645 ns at slow_1p08V_125C, 5% OCV; at placement within -0.48 ns | setup WNS -26.87 ns (rx_clk), -13.60 ns (sys_clk) after placement repair | placement-pipelined, e546045 |
+| clock, pclk | 20 ns | +6.42 ns | placement-pipelined, e546045 |
+| size | about 31,000 cells; sign-off allows 1.5 x 62,000 | 111,410 cells, 27,398 scan flops | placement-pipelined, e546045 |
+| members of the workload group | at least 32 | 64 | bench `+test=workload`, e546045 |
+| throughput per member | at least 179.7 bytes per kcycle | 180.6 (11,556 at 64 members) | bench `+test=workload`, e546045 |
+| loopback latency | at most 6 rx_clk cycles, fixed | 6 on every word of every run, offsets 0, 40, 95 and random | bench, e546045 |
+| maximum differential delay | at least 29 µs at 64 members | 29.06 µs (136 ring words), enforced while aligned | bench `+test=dr6`, e546045 |
+| `gfp_ready` stall allowance | stated | 66 sys_clk cycles at the maximum delay | bench `+test=dr6`, e546045 |
+| memory BIST | all 13 macros within 50,000 cycles | 20,526 sys_clk cycles, pass (RTL; final netlist not yet) | bench `+test=mbist`, e546045 |
 | bench coverage | 90% of lines and branches | pass | signoff coverage, 1950a0f |
-| utilization, aspect | 54%, about 2:1 | 54.0%, 4,419.36 x 2,215.08 µm (1.99:1) | placement-area-mapping, 2dfec50 |
-| macro area | at least 2,579,000 µm² | 2,579,462 µm² | placement-area-mapping, 2dfec50 |
+| utilization, aspect | 54%, about 2:1 | 54.0%, 4,456.32 x 2,230.20 µm (2.00:1) | placement-pipelined, e546045 |
+| macro area | at least 2,579,000 µm² | 2,579,462 µm² | placement-pipelined, e546045 |
 | IR drop, DRC, LVS, antenna, fill, decap, spares | as in the specification | not run on the full design | |
 
 ## Status
@@ -45,11 +45,15 @@ Closed:
 
 Open (each listed in `signoff/pending` with its figure):
 
-- Size: 108,843 cells against about 31,000 planned; the sign-off size check allows 93,000. `MEMBERS` stays 64
+- Size: 111,410 cells against about 31,000 planned; the sign-off size check allows 93,000. `MEMBERS` stays 64
   because fewer member entries break the ring position and leave groups on the higher paths unreceivable (see
   `doc/design_review.rst`, R2-2 and R2-3); the deskew units hold 67,000 cells.
-- Placed timing misses the 5% bar (-0.48 ns) by far: the deskew read output and the write grant need more pipeline
-  stages in the RTL.
+- Placed timing misses the 5% bar (-0.48 ns) by far. Pipelining the read output cut the sys_clk total negative slack
+  from -15,011 ns to -2,600 ns, but the fetch side still uses the alignment unit's member table combinationally
+  (-13.60 ns), and the A-port address logic is spread across the die with unrepaired slews (-26.87 ns on rx_clk). See
+  `runs/placement-pipelined.rst`.
+- Mutants: 24 of 30 caught in the all-modules draw at 1950a0f (80% against 85%); the survivors are listed in
+  `signoff/pending` and need better tests.
 - The back end (scan, clock trees, routing, fill, GDS) has run only on a stand-in placement, so no routed database,
   no GDS and no whole sign-off run exist yet. RTL freeze is not declared.
 - The bench takes about 800 s of simulation in all against the 40 s aimed at, because the design simulates at
