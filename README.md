@@ -52,8 +52,11 @@ Open (each listed in `signoff/pending` with its figure):
   from -15,011 ns to -2,600 ns, but the fetch side still uses the alignment unit's member table combinationally
   (-13.60 ns), and the A-port address logic is spread across the die with unrepaired slews (-26.87 ns on rx_clk). See
   `runs/placement-pipelined.rst`.
-- Mutants: 24 of 30 caught in the all-modules draw at 1950a0f (80% against 85%); the survivors are listed in
-  `signoff/pending` and need better tests.
+- Mutants at e546045: 24 of 30 caught in the all-modules draw (80% against 85%) and 17 of 20 in the control draw
+  (passes). The six survivors of the first draw (hunt offset encoding, B1 keystream parity, BIST drain count, a
+  reader block count bit, group 0's idle synchroniser, the H3 column in lane group 3) and three of the second
+  (pointer AIS slot strobe, a write-port queue bit, the spread tracking flag) need better tests; they are listed in
+  `signoff/pending`. The mutant run takes about 50 minutes in CI.
 - The back end (scan, clock trees, routing, fill, GDS) has run only on a stand-in placement, so no routed database,
   no GDS and no whole sign-off run exist yet. RTL freeze is not declared.
 - The bench takes about 800 s of simulation in all against the 40 s aimed at, because the design simulates at
