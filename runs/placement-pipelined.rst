@@ -45,4 +45,8 @@ What it showed
   as well as the output, and register the A-port address at the port; in the flow: find why these nets kept their
   slew, and keep the port logic near its macro.
 
-Not run: repair_timing to the end, hold repair, the clock tree.
+The stage then ran ``repair_timing`` on the worst endpoints and detailed placement, and ended at -11.73 ns on rx_clk
+(TNS -2,579 ns, 1,527 endpoints), -6.27 ns on sys_clk (TNS -2,189 ns, 1,199 endpoints) and +6.43 ns on pclk, with hold
+at -0.70 ns (rx_clk) and -0.44 ns (sys_clk) on the macro inputs. The floorplan check passes on the placed database.
+
+Not run: hold repair, the clock tree.

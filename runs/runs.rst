@@ -47,3 +47,13 @@ setup uncertainty; a dash means that the stage did not produce the figure.
      - -
      - -
      - 9.94
+   * - placement-pipelined, after repair_timing
+     - e546045
+     - detailed placement
+     - 111,410
+     - -11.73 / -6.27
+     - -2,579 / -2,189
+     - -0.70 / -0.44 (macro inputs)
+     - -
+     - -
+     - 9.94

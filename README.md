@@ -18,8 +18,8 @@ Figures name the run (see `runs/`) and the commit that made them. Nothing is sig
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock, rx_clk and sys_clk | 9.645 ns at slow_1p08V_125C, 5% OCV; at placement within -0.48 ns | setup WNS -26.87 ns (rx_clk), -13.60 ns (sys_clk) after placement repair | placement-pipelined, e546045 |
-| clock, pclk | 20 ns | +6.42 ns | placement-pipelined, e546045 |
+| clock, rx_clk and sys_clk | 9.645 ns at slow_1p08V_125C, 5% OCV; at placement within -0.48 ns | setup WNS -11.73 ns (rx_clk), -6.27 ns (sys_clk) after placement and timing repair | placement-pipelined, e546045 |
+| clock, pclk | 20 ns | +6.43 ns | placement-pipelined, e546045 |
 | size | about 31,000 cells; sign-off allows 1.5 x 62,000 | 111,410 cells, 27,398 scan flops | placement-pipelined, e546045 |
 | members of the workload group | at least 32 | 64 | bench `+test=workload`, e546045 |
 | throughput per member | at least 179.7 bytes per kcycle | 180.6 (11,556 at 64 members) | bench `+test=workload`, e546045 |
@@ -50,8 +50,9 @@ Open (each listed in `signoff/pending` with its figure):
   `doc/design_review.rst`, R2-2 and R2-3); the deskew units hold 67,000 cells.
 - Placed timing misses the 5% bar (-0.48 ns) by far. Pipelining the read output cut the sys_clk total negative slack
   from -15,011 ns to -2,600 ns, but the fetch side still uses the alignment unit's member table combinationally
-  (-13.60 ns), and the A-port address logic is spread across the die with unrepaired slews (-26.87 ns on rx_clk). See
-  `runs/placement-pipelined.rst`.
+  (-13.60 ns after repair_design), and the A-port address logic is spread across the die with unrepaired slews
+  (-26.87 ns on rx_clk after repair_design). Timing repair on the worst endpoints leaves -11.73 ns (rx_clk) and
+  -6.27 ns (sys_clk). See `runs/placement-pipelined.rst`.
 - Mutants at e546045: 24 of 30 caught in the all-modules draw (80% against 85%) and 17 of 20 in the control draw
   (passes). The six survivors of the first draw (hunt offset encoding, B1 keystream parity, BIST drain count, a
   reader block count bit, group 0's idle synchroniser, the H3 column in lane group 3) and three of the second
