@@ -43,3 +43,29 @@ early: gpl
 # CONTINUOUS INTEGRATION
 ci: reference lint function gpl early
 	$(MAKE) flow-check-bad
+
+# WHOLE SIGN-OFF
+# Every stage to GDS, the sign-off command in every mode, then the project's own checks on the final views.
+# Each own check is also run once on an input that must fail.
+.PHONY: signoff own-checks own-checks-bad
+
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full
+	$(MAKE) own-checks own-checks-bad
+
+own-checks: $(BACKEND_DIR)/gds.done
+	mkdir -p build/own
+	$(FLOW_PYTHON) scripts/check_floorplan.py $(BACKEND_DIR)/final.odb --require-chains | tee build/own/floorplan.txt
+	$(FLOW_PYTHON) scripts/check_spares.py $(BACKEND_DIR)/final.odb | tee build/own/spares.txt
+	$(FLOW_PYTHON) scripts/check_decap.py $(BACKEND_DIR)/final.odb | tee build/own/decap.txt
+	python3 scripts/scan_shift_sim.py --netlist $(BACKEND_DIR)/final.v --chains $(BACKEND_DIR)/scan_chains.tsv \
+	  --work build/own/shift | tee build/own/shift.txt
+	python3 scripts/xcheck_sim.py --work build/own/xcheck | tee build/own/xcheck.txt
+
+own-checks-bad: $(BACKEND_DIR)/gds.done
+	mkdir -p build/own
+	! $(FLOW_PYTHON) scripts/check_spares.py $(FLOW_DIR)/place.odb > build/own/spares_bad.txt
+	! $(FLOW_PYTHON) scripts/check_decap.py $(FLOW_DIR)/place.odb > build/own/decap_bad.txt
+	! python3 scripts/scan_shift_sim.py --netlist $(BACKEND_DIR)/final.v --chains $(BACKEND_DIR)/scan_chains.tsv \
+	  --work build/own/shift_bad --shorten 1 > build/own/shift_bad.txt
+	! python3 scripts/xcheck_sim.py --work build/own/xcheck_bad --no-reset > build/own/xcheck_bad.txt

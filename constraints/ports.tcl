@@ -31,17 +31,16 @@ set_output_delay {*}$outside -max $delay(apb) $apb_outputs
 set_output_delay {*}$outside -min 0.0 $apb_outputs
 
 # SOUTH, TEST
-# A scan chain serves one clock domain, and which one is fixed only by stitching, so the scan ports and the
-# test controls are timed against every clock.
+# The scan enable and the test mode reach flops of every clock, so they are timed against every clock. The
+# scan pins follow, each against the clock of its chain.
 set add {}
 foreach clock {rx_clk sys_clk pclk} {
   set outside [at_mean_arrival $clock]
-  set_input_delay {*}$outside -max $delay(test,$clock) {*}$add [get_ports {scan_in[*] scan_en test_mode}]
-  set_input_delay {*}$outside -min 0.0 -add_delay [get_ports {scan_in[*] scan_en test_mode}]
-  set_output_delay {*}$outside -max $delay(test,$clock) {*}$add [get_ports {scan_out[*]}]
-  set_output_delay {*}$outside -min 0.0 -add_delay [get_ports {scan_out[*]}]
+  set_input_delay {*}$outside -max $delay(test,$clock) {*}$add [get_ports {scan_en test_mode}]
+  set_input_delay {*}$outside -min 0.0 -add_delay [get_ports {scan_en test_mode}]
   set add -add_delay
 }
+source constraints/scan_ports.tcl
 set outside [at_mean_arrival sys_clk]
 set_output_delay {*}$outside -max $delay(test,sys_clk) [get_ports {mbist_done mbist_fail}]
 set_output_delay {*}$outside -min 0.0 [get_ports {mbist_done mbist_fail}]

@@ -5,7 +5,7 @@ BACKEND_CPUS ?= 0-$(shell expr $(BACKEND_THREADS) - 1)
 BACKEND_SDC_FILE ?= constraints/func.sdc
 BACKEND_ENV := FLOW_OUT=$(FLOW_DIR) BACKEND_OUT=$(BACKEND_DIR) BACKEND_THREADS=$(BACKEND_THREADS) \
   BACKEND_SDC=$(BACKEND_SDC_FILE)
-BACKEND_OPENROAD := $(BACKEND_ENV) taskset -c $(BACKEND_CPUS) openroad -no_init -threads $(BACKEND_THREADS) -exit
+BACKEND_OPENROAD := env $(BACKEND_ENV) taskset -c $(BACKEND_CPUS) openroad -no_init -threads $(BACKEND_THREADS) -exit
 BACKEND_SDC := $(wildcard constraints/*.sdc constraints/*.tcl)
 BACKEND_PDK := $(PDK_ROOT)/ihp-sg13g2
 BACKEND_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2

@@ -162,7 +162,7 @@ global_connect
 foreach inst $spare_cells {
   if {![string match *_flop [$inst getName]]} { set_dont_touch [get_cells [$inst getName]] }
 }
-detailed_placement
+detailed_placement -max_displacement $legalise_reach
 set spare_report [open $reports/spares.txt w]
 puts $spare_report [format "clusters %d at pitch %.1f um, %.0f um2 = %.2f%% of %.0f um2 of cells" $index $pitch \
   [expr {$index * $cluster_area}] [expr {100.0 * $index * $cluster_area / $cell_area}] $cell_area]
@@ -278,7 +278,7 @@ foreach {group registers} [list mid [lsort -unique $mid_registers] east [lsort -
   }
   dict set trunk_starts $group [list $next $registers]
 }
-detailed_placement
+detailed_placement -max_displacement $legalise_reach
 
 # CLOCK TREES
 # The kit's fanout limit of 8 holds on clock nets too, so leaves cluster at most 8 sinks. The clock nets get
@@ -289,7 +289,7 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 200 -repair_clock_nets -dont_use_dummy_load -apply_ndr none
 set_propagated_clock [all_clocks]
-detailed_placement
+detailed_placement -max_displacement $legalise_reach
 
 # LOOPBACK TRUNK, CONNECTED AND PADDED
 # Each trunk starts at the clock pin and gets buffers in front until its registers arrive near the mean
@@ -329,7 +329,7 @@ dict for {group entry} $trunk_starts {
   lappend pad_report [format "%s loopback: %d registers, mean latency %.3f ns against %.3f ns for rx_clk" $group \
     [llength $registers] [expr {$own_mean * 1e9}] [expr {$mean * 1e9}]]
 }
-detailed_placement
+detailed_placement -max_displacement $legalise_reach
 
 # MACRO NEIGHBOURS
 # Registers wired straight to a macro port's data pins, taken before hold repair puts buffers between them.
@@ -386,7 +386,7 @@ report_stage $reports/cts_timing.txt "after the tree"
 # TIMING REPAIR
 # Scan inputs have unconditional hold checks, so the functional constraints also repair the shift paths.
 repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin 0.05 -repair_tns $setup_repair_tns -max_iterations $setup_repair_iterations
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20
 # Hold repair can drop a buffer over a macro, beyond the default search window of the legalizer.
 detailed_placement -max_displacement {2000 400}

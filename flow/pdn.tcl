@@ -15,7 +15,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing \
   -core_offsets $ring_offset
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
@@ -56,36 +56,5 @@ foreach inst [$block getInsts] {
 }
 check_power_grid -net VDD -error_file $out/reports/pdn_VDD.rpt
 check_power_grid -net VSS -error_file $out/reports/pdn_VSS.rpt
-
-# FEED POINTS
-# Five points on each of the north and south TopMetal2 ring segments, spread evenly over the core width.
-# They are the supply sources of the static drop analysis.
-set core [$block getCoreArea]
-set core_x0 [expr {double([$core xMin]) / $dbu}]
-set core_width [expr {double([$core dx]) / $dbu}]
-set sources [open $out/reports/power_sources.toml w]
-foreach net_name {VDD VSS} {
-  set net [$block findNet $net_name]
-  set north {}
-  set south {}
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [$box getWireShapeType] ne "RING" || [[$box getTechLayer] getName] ne "TopMetal2"} continue
-      if {[$box getDX] < [$box getDY]} continue
-      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-      if {$north eq "" || $y > $north} { set north $y }
-      if {$south eq "" || $y < $south} { set south $y }
-    }
-  }
-  set points {}
-  foreach y [list $north $south] {
-    for {set index 0} {$index < $feed_points} {incr index} {
-      set x [expr {$core_x0 + ($index + 0.5) * $core_width / $feed_points}]
-      lappend points [format {["TopMetal2", %.3f, %.3f]} $x $y]
-    }
-  }
-  puts $sources "sources.$net_name = \[[join $points {, }]\]"
-}
-close $sources
 
 write_db $out/pdn.odb

@@ -38,9 +38,9 @@ report_worst_slack -min >> $reports/route_global_timing.txt
 # Slew and capacitance were repaired at placement and after the tree. repair_design on global-route
 # parasitics ran for over 45 minutes at 72,000 nets without a result, so only timing is repaired here.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin 0.05 -repair_tns $setup_repair_tns -max_iterations $setup_repair_iterations
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20
-detailed_placement
+detailed_placement -max_displacement $legalise_reach
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_tns >> $reports/route_global_timing.txt

@@ -247,14 +247,19 @@ while {[llength $pending]} {
 # cell of its own. The long links from the pins and between distant neighbours get buffers from
 # repair_design.
 repair_tie_fanout sg13g2_tielo/L_LO
-detailed_placement
+detailed_placement -max_displacement $legalise_reach
 estimate_parasitics -placement
 # scan_en reaches every flop, and it, test_mode and mbist_en are held constant in the functional SDC, so
 # repair_design would leave them unbuffered. Their case analysis is lifted here so that they get buffer
 # trees for the test modes.
 unset_case_analysis [get_ports {scan_en test_mode mbist_en}]
+
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own next to its pin, so that the outside load and driver see
+# one cell. Clock ports are left to the tree builder.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 repair_design
-detailed_placement
+detailed_placement -max_displacement $legalise_reach
 check_placement -verbose
 
 # REPORT

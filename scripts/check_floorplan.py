@@ -281,6 +281,8 @@ def check_layers(block, settings_path, limits_path, results):
 
 
 # SCAN CHAINS
+BUFFER_MASTERS = ("sg13g2_buf", "sg13g2_dlygate")
+
 def clock_root(iterm, limit=64):
     net = iterm.getNet()
     for _ in range(limit):
@@ -314,6 +316,30 @@ def source_cell(net, limit=32):
     return ""
 
 
+def scan_fanout(net, limit=64):
+    # Scan inputs and output ports that a net reaches through repair, port and hold buffers.
+    sinks = []
+    ports = []
+    pending = [net]
+    for _ in range(limit):
+        if not pending:
+            break
+        current = pending.pop()
+        ports += [term.getName() for term in current.getBTerms()]
+        for term in current.getITerms():
+            if term.getIoType() != "INPUT":
+                continue
+            name = term.getMTerm().getName()
+            master = term.getInst().getMaster().getName()
+            if name == "SCD":
+                sinks.append(term)
+            elif name == "A" and master.startswith(BUFFER_MASTERS):
+                output = term.getInst().findITerm("X")
+                if output is not None and output.getNet() is not None:
+                    pending.append(output.getNet())
+    return sinks, ports
+
+
 def check_chains(block, results, require):
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_sdf")]
     tied = 0
@@ -344,8 +370,9 @@ def check_chains(block, results, require):
         net = bterm.getNet()
         length = 0
         domains = set()
+        ports = []
         while net is not None:
-            sinks = [term for term in net.getITerms() if term.getMTerm().getName() == "SCD"]
+            sinks, ports = scan_fanout(net)
             if not sinks:
                 break
             if len(sinks) > 1:
@@ -358,8 +385,7 @@ def check_chains(block, results, require):
             length += 1
             domains.add(clock_root(inst.findITerm("CLK")))
             net = inst.findITerm("Q").getNet()
-        outputs = [term.getName() for term in (net.getBTerms() if net else [])]
-        if not any(fnmatch.fnmatchcase(name, "scan_out*") for name in outputs):
+        if not any(fnmatch.fnmatchcase(name, "scan_out*") for name in ports):
             problems.append(f"chain from {bterm.getName()} does not end on a scan_out pin")
         if len(domains) > 1:
             problems.append(f"chain from {bterm.getName()} mixes clocks {sorted(map(str, domains))}")
