@@ -4,7 +4,7 @@
 # every flop that the pin reaches, including the whole domain in shift, where test_mode bypasses the
 # synchroniser.
 foreach {pin clock} {rx_rst_n rx_clk sys_rst_n sys_clk presetn pclk} {
-  set_input_delay {*}[at_mean_arrival $clock] 0.0 [get_ports $pin]
+  set_input_delay {*}$mean_arrival($clock) 0.0 [get_ports $pin]
 }
 set reset_pins [get_ports {rx_rst_n sys_rst_n presetn}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $reset_pins

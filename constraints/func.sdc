@@ -24,7 +24,7 @@ set_case_analysis 0 [get_ports mbist_en]
 source constraints/ports.tcl
 
 # BIST ENABLE
-set outside [at_mean_arrival sys_clk]
+set outside $mean_arrival(sys_clk)
 set_input_delay {*}$outside -max $delay(test,sys_clk) [get_ports mbist_en]
 set_input_delay {*}$outside -min 0.0 [get_ports mbist_en]
 

@@ -32,7 +32,7 @@ foreach port [get_ports {scan_in[*]}] {
   if {$clocks eq ""} { set clocks {rx_clk sys_clk pclk} }
   set add {}
   foreach clock $clocks {
-    set outside [at_mean_arrival $clock]
+    set outside $mean_arrival($clock)
     set_input_delay {*}$outside -max $delay(test,$clock) {*}$add $port
     set_input_delay {*}$outside -min 0.0 -add_delay $port
     set add -add_delay
@@ -44,7 +44,7 @@ foreach port [get_ports {scan_out[*]}] {
   if {$clocks eq ""} { set clocks {rx_clk sys_clk pclk} }
   set add {}
   foreach clock $clocks {
-    set outside [at_mean_arrival $clock]
+    set outside $mean_arrival($clock)
     set_output_delay {*}$outside -max $delay(test,$clock) {*}$add $port
     set_output_delay {*}$outside -min 0.0 -add_delay $port
     set add -add_delay

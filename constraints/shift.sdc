@@ -21,7 +21,7 @@ source constraints/ports.tcl
 # BIST ENABLE
 # mbist_en is free in shift. It is synchronised on sys_clk like a level flag, so a zero input delay ties it
 # to that clock and the crossing bound limits it.
-set_input_delay {*}[at_mean_arrival sys_clk] 0.0 [get_ports mbist_en]
+set_input_delay {*}$mean_arrival(sys_clk) 0.0 [get_ports mbist_en]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports mbist_en]
 set_false_path -hold -from [get_ports mbist_en]
 
