@@ -33,3 +33,59 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement; the RTL ties scan_out low"
+
+# CROSSINGS
+# Resets are released through sync_reset in the functional and memory-test modes. In shift mode test_mode
+# bypasses the synchronisers and the reset pins reach the flops directly, so that mode has its own entry.
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n", "sys_rst_n", "presetn"]
+modes = ["func", "bist"]
+reason = "each reset pin is asserted asynchronously and released through a two-stage sync_reset of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n", "sys_rst_n", "presetn"]
+modes = ["shift"]
+reason = "in shift mode test_mode bypasses sync_reset and the tester holds every reset pin inactive while it shifts"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_regs.u_bank_rx.alive_reg", "u_apb_regs.u_bank_sys.alive_reg"]
+reason = "a bank's alive flag falls with its own reset and clears the APB side's pending request through a reset synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_en"]
+reason = "the memory-test enable is a static tester input, taken through a two-stage sync_bit on sys_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.event_acknowledge_q_reg", "u_apb_regs.rx_request_reg", "u_apb_regs.sys_request_reg",
+  "u_apb_regs.u_bank_rx.acknowledge_reg", "u_apb_regs.u_bank_rx.alarm_level*", "u_apb_regs.u_bank_rx.event_request_reg",
+  "u_apb_regs.u_bank_sys.acknowledge_reg", "u_dsk_align.aligned_q*", "u_dsk_align.g_group*.limit_gray*",
+  "u_dsk_read.rd_count*", "u_dsk_read.rd_idle*", "u_mbist_ctrl.a_request_reg", "u_mbist_ctrl.rx_done_reg"]
+reason = "request and acknowledge toggles, alarm levels and the deskew handshake flags are single bits through sync_bit; the safe read limit and the read count are Gray counts through sync_gray"
+
+# Held words. Each is loaded before the toggle or flag that announces it and stays fixed until that has been
+# answered, so the receiving side samples it directly once the synchronised flag has arrived.
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.held_address*", "u_apb_regs.held_write_reg", "u_apb_regs.held_wdata*"]
+reason = "APB address, direction and write data, held from before the request toggle until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.u_bank_rx.read_data*", "u_apb_regs.u_bank_sys.reader_active_reg", "u_apb_regs.u_bank_rx.event_held*"]
+reason = "read word and event word, loaded before the acknowledge or event toggle and held until the next request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_ctrl.rx_fail_reg"]
+reason = "the rx engine's fail flag settles in the cycle that its done flag rises and holds while done is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_dsk_align.g_group*.first_ring*", "u_dsk_align.g_group*.first_word*", "u_dsk_align.g_group*.size*",
+  "u_dsk_align.g_table*.group_entry*", "u_dsk_align.g_table*.in_entry*", "u_dsk_align.g_table*.sq_entry*"]
+reason = "a group's start word, size and member entries stay fixed from before its aligned flag rises until the writer has seen the reader idle again"
