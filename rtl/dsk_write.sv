@@ -43,8 +43,8 @@ module dsk_write #(
   endfunction
 
   // Ring word 16 t + low of a word position from its residues mod 16 and mod 9, where
-  // t = 4 (nine - low) mod 9 because 16 x 4 = 1 (mod 9).
-  function automatic logic [7:0] ring_word(input logic [3:0] low, input logic [3:0] nine);
+  // t = 4 (nine - low) mod 9 because 16 x 4 = 1 (mod 9). This returns t.
+  function automatic logic [3:0] ring_sixteens(input logic [3:0] low, input logic [3:0] nine);
     logic [3:0] low_nine;
     logic [3:0] difference;
     logic [3:0] sixteens;
@@ -61,7 +61,7 @@ module dsk_write #(
       4'd7:    sixteens = 4'd1;
       default: sixteens = 4'd5;
     endcase
-    return {sixteens, low};
+    return sixteens;
   endfunction
 
   // row of the striped member's word in macro k, for a word mod 16
@@ -215,6 +215,7 @@ module dsk_write #(
 
   // MEMBER STATE
   logic [31:0] word_q        [MEMBERS];
+  logic [3:0]  sixteens_q    [MEMBERS];  // ring word div 16 of the word
   logic [11:0] expect_q      [MEMBERS];
   logic [1:0]  expect_phase_q [MEMBERS];
   logic [3:0]  expect_nine_q [MEMBERS];
@@ -240,6 +241,7 @@ module dsk_write #(
   logic [1:0]  feed_phase    [FEEDS];
   logic [3:0]  feed_nine     [FEEDS];
   logic [3:0]  feed_macro    [FEEDS];     // macro of the word this byte belongs to
+  logic [3:0]  feed_sixteens [FEEDS];     // ring word div 16 of the same word
 
   for (genvar f = 0; f < FEEDS; f++) begin : g_feed
     localparam int GROUP = f / 4;
@@ -295,6 +297,7 @@ module dsk_write #(
     assign feed_position[f] = position + {11'd0, carry};
     assign feed_nine[f] = !carry ? nine : (nine == 4'd8) ? 4'd0 : nine + 4'd1;
     assign feed_macro[f] = carry ? nine : (nine == 4'd0) ? 4'd8 : nine - 4'd1;
+    assign feed_sixteens[f] = ring_sixteens(position[3:0], nine);
 
     always @(posedge clk) begin
       assert ((select & (select - 3'd1)) == 3'd0)
@@ -311,10 +314,11 @@ module dsk_write #(
     logic [11:0] in_position;
     logic [1:0]  in_phase;
     logic [3:0]  in_nine;
-    logic        jump;
-    logic        load_word;
-    logic        move_spill;
-    logic        load_spill;
+    logic [3:0]  in_sixteens;
+    logic        free;
+    logic        pending_next;
+    logic        spill_valid_next;
+    logic        jumped_next;
     logic        word_enable;
     logic        expect_clock;
     logic        word_clock;
@@ -325,15 +329,33 @@ module dsk_write #(
     assign in_position = feed_position[FEED];
     assign in_phase    = feed_phase[FEED];
     assign in_nine     = feed_nine[FEED];
+    assign in_sixteens = feed_sixteens[FEED];
 
-    // byte routing
-    assign jump = hit && !in_order;
+    // BYTE ROUTING
+    // The sequence check is the last input to arrive from the feed, so it makes the final
+    // choice between the in-sequence and the jump outcome of every flag.
     assign overrun[m] = hit && in_order && spill_valid_q[m];
-    assign load_word = hit && (!in_order || ((!pending_q[m] || granted[m]) && !spill_valid_q[m]));
-    assign move_spill = granted[m] && spill_valid_q[m] && !jump;
-    assign load_spill = hit && in_order && pending_q[m] && !granted[m] && !spill_valid_q[m];
-    assign word_enable = load_word || move_spill;
+    assign free = (!pending_q[m] || granted[m]) && !spill_valid_q[m];
     assign member_hit[m] = hit;
+
+    always_comb begin
+      if (!hit) begin
+        pending_next     = pending_q[m] && !granted[m];
+        spill_valid_next = spill_valid_q[m] && !granted[m];
+        jumped_next      = jumped_q[m] && !member_clear[m];
+        word_enable      = granted[m] && spill_valid_q[m];
+      end else if (in_order) begin
+        pending_next     = free ? (in_phase == 2'd0) : pending_q[m] && !granted[m];
+        spill_valid_next = (spill_valid_q[m] || pending_q[m]) && !granted[m];
+        jumped_next      = spill_valid_q[m] || (jumped_q[m] && !member_clear[m]);
+        word_enable      = (!pending_q[m] && !spill_valid_q[m]) || granted[m];
+      end else begin
+        pending_next     = in_phase == 2'd0;
+        spill_valid_next = 1'b0;
+        jumped_next      = 1'b1;
+        word_enable      = 1'b1;
+      end
+    end
 
     // BANK CLOCKS
     clk_gate u_expect_gate (
@@ -352,14 +374,22 @@ module dsk_write #(
 
     // Bytes arrive in index order, so the word register shifts them in from the right.
     // A word that starts after a jump keeps its late bytes in their proper lanes.
+    // The new byte is taken whenever the member has one, which keeps the sequence check off
+    // the byte select. This differs from the routes only in an overrun, where the new byte
+    // replaces the spill byte, and the member is then marked jumped anyway.
     logic [31:0] word;
+    logic [3:0]  sixteens;
     logic [7:0]  spill;
     logic [11:0] expected;
     logic [1:0]  expected_phase;
     logic [3:0]  expected_nine;
 
+    // The ring word div 16 of the byte's word is loaded with the word bank. After the byte
+    // that completes a word the bank holds still until the grant, so the port finds the
+    // pending word's value there.
     always_ff @(posedge word_clock) begin
-      word <= {word[23:0], (load_word ? in_data : spill)};
+      word     <= {word[23:0], (hit ? in_data : spill)};
+      sixteens <= in_sixteens;
     end
 
     // The spill register takes every byte of the member. Its content only counts while
@@ -372,6 +402,7 @@ module dsk_write #(
     end
 
     assign word_q[m]         = word;
+    assign sixteens_q[m]     = sixteens;
     assign expect_q[m]       = expected;
     assign expect_phase_q[m] = expected_phase;
     assign expect_nine_q[m]  = expected_nine;
@@ -384,26 +415,11 @@ module dsk_write #(
         located_q[m]     <= 1'b0;
         jumped_q[m]      <= 1'b1;
       end else begin
-        if (load_word) begin
-          pending_q[m] <= (in_phase == 2'd0);
-        end else if (granted[m]) begin
-          pending_q[m] <= 1'b0;
-        end
-
-        if (jump || move_spill) begin
-          spill_valid_q[m] <= 1'b0;
-        end else if (load_spill) begin
-          spill_valid_q[m] <= 1'b1;
-        end
-
+        pending_q[m]     <= pending_next;
+        spill_valid_q[m] <= spill_valid_next;
+        jumped_q[m]      <= jumped_next;
         if (hit) begin
           located_q[m] <= 1'b1;
-        end
-
-        if (jump || overrun[m]) begin
-          jumped_q[m] <= 1'b1;
-        end else if (member_clear[m]) begin
-          jumped_q[m] <= 1'b0;
         end
       end
     end
@@ -418,6 +434,17 @@ module dsk_write #(
     always @(posedge clk) begin
       assert (!granted[m] || (pending_q[m] && !grant[m]))
         else $error("dsk_write: member %0d granted without a waiting word", m);
+    end
+
+    // The port addresses a pending word by its ring word div 16 and the expected word, so
+    // the two must describe the same word unless the member has jumped.
+    logic [3:0] pending_nine;
+
+    assign pending_nine = (expected_nine == 4'd0) ? 4'd8 : expected_nine - 4'd1;
+
+    always @(posedge clk) begin
+      assert (!pending_q[m] || jumped_q[m] || sixteens == ring_sixteens(expected[3:0] - 4'd1, pending_nine))
+        else $error("dsk_write: member %0d holds the ring word of another word than the pending one", m);
     end
 
     assign member_position[12*m +: 12] = expect_q[m];
@@ -521,16 +548,14 @@ module dsk_write #(
     logic        write_q;
     logic [31:0] data_q;
     logic [9:0]  position_q;
-    logic [3:0]  nine_q;
-    logic        striped_q;
-    logic [2:0]  slot_q;
+    logic [9:0]  address_q;
     logic [2:0]  group_q;
     logic        guard_q;
     logic        block_q;
     logic [31:0] data_next;
     logic [9:0]  position_next;
-    logic [3:0]  nine_next;
-    logic [2:0]  slot_next;
+    logic [5:0]  high_next;
+    logic [3:0]  low_next;
     logic [2:0]  group_next;
     logic        in_next;
     logic        jumped_next;
@@ -538,8 +563,6 @@ module dsk_write #(
     always_comb begin
       data_next     = '0;
       position_next = '0;
-      nine_next     = '0;
-      slot_next     = '0;
       group_next    = '0;
       in_next       = 1'b0;
       jumped_next   = 1'b0;
@@ -547,8 +570,6 @@ module dsk_write #(
         if (grant_q[q]) begin
           data_next     = data_next | word_q[slot_member(q, k)];
           position_next = position_next | expect_q[slot_member(q, k)][9:0];
-          nine_next     = nine_next | expect_nine_q[slot_member(q, k)];
-          slot_next     = slot_next | 3'(q);
           group_next    = group_next | member_group[3*slot_member(q, k) +: 3];
           in_next       = in_next | member_in[slot_member(q, k)];
           jumped_next   = jumped_next | jumped_q[slot_member(q, k)];
@@ -556,19 +577,41 @@ module dsk_write #(
       end
     end
 
+    // address
+    // The word written is the one before the expected byte's word, at 144 slot + 16 t + low,
+    // or at 1008 + ring word div 9 for the striped member. The high bits 9 slot + t are
+    // formed per slot ahead of the selection, so the macro's address comes from a register.
+    // The striped member's word sits in this macro, so its row follows from the word mod 16
+    // alone.
+    logic [5:0]  slot_high [SLOTS-1];
+    logic [3:0]  striped_low;
+
+    for (genvar q = 0; q < SLOTS - 1; q++) begin : g_high
+      assign slot_high[q] = 6'(9*q) + {2'd0, sixteens_q[slot_member(q, k)]};
+    end
+
+    assign striped_low = striped_row(expect_q[STRIPED][3:0] - 4'd1, k);
+
+    always_comb begin
+      high_next = {6{grant_q[SLOTS-1]}};
+      for (int q = 0; q < SLOTS - 1; q++) begin
+        if (grant_q[q]) begin
+          high_next = high_next | slot_high[q];
+        end
+      end
+    end
+
+    assign low_next = grant_q[SLOTS-1] ? striped_low : position_next[3:0] - 4'd1;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         write_q    <= 1'b0;
         position_q <= '0;
-        nine_q     <= '0;
-        slot_q     <= '0;
-        striped_q  <= 1'b0;
+        address_q  <= '0;
       end else begin
         write_q    <= |grant_q;
         position_q <= position_next;
-        nine_q     <= nine_next;
-        slot_q     <= slot_next;
-        striped_q  <= grant_q[SLOTS-1];
+        address_q  <= {high_next, low_next};
       end
     end
 
@@ -578,20 +621,6 @@ module dsk_write #(
       guard_q <= in_next && group_guard[group_next];
       block_q <= (in_next && group_block[group_next]) || jumped_next;
     end
-
-    // address
-    // The word written is the one before the expected byte's word. The striped member's
-    // word sits in this macro, so its row follows from the word mod 16 alone.
-    logic [3:0]  word_low;
-    logic [3:0]  word_nine;
-    logic [7:0]  ring;
-    logic [9:0]  address;
-
-    assign word_low = position_q[3:0] - 4'd1;
-    assign word_nine = (nine_q == 4'd0) ? 4'd8 : nine_q - 4'd1;
-    assign ring = ring_word(word_low, word_nine);
-    assign address = striped_q ? {6'b111111, striped_row(word_low, k)}
-                               : 10'(10'd144 * {7'd0, slot_q}) + {2'd0, ring};
 
     // overwrite check
     // The word may not reach the bound, which is 144 words past the reader's count.
@@ -606,7 +635,7 @@ module dsk_write #(
     assign overwrite = write_q && !block_q && guard_q && !distance[9];
 
     assign dsk_a_write[k] = write_q && !block_q && !overwrite;
-    assign dsk_a_addr[10*k +: 10] = address;
+    assign dsk_a_addr[10*k +: 10] = address_q;
     assign dsk_a_data[32*k +: 32] = data_q;
 
     // The event is registered at the port before the groups are collected, so it reaches
