@@ -236,7 +236,8 @@ module dsk_write #(
 
   logic [3:0]  feed_high     [FEEDS];     // one-hot k div 4, zero without a byte
   logic [7:0]  feed_data     [FEEDS];
-  logic [FEEDS-1:0] feed_in_order;
+  logic [9:0]  feed_byte_position [FEEDS];  // word of this byte, mod 1024
+  logic [1:0]  feed_byte_phase    [FEEDS];
   logic [11:0] feed_position [FEEDS];     // next expected byte
   logic [1:0]  feed_phase    [FEEDS];
   logic [3:0]  feed_nine     [FEEDS];
@@ -251,9 +252,6 @@ module dsk_write #(
     logic [11:0] position;
     logic [1:0]  phase;
     logic [3:0]  nine;
-    logic [9:0]  expected;
-    logic [1:0]  expected_phase;
-    logic        located;
     logic        carry;
 
     for (genvar t = 0; t < 3; t++) begin : g_select
@@ -277,19 +275,8 @@ module dsk_write #(
       end
     end
 
-    // sequence check against the four members of the feed
-    always_comb begin
-      expected = '0;
-      expected_phase = '0;
-      located = 1'b0;
-      for (int h = 0; h < 4; h++) begin
-        expected       = expected | ({10{feed_high[f][h]}} & expect_q[4*(COLUMN + 4*h) + GROUP][9:0]);
-        expected_phase = expected_phase | ({2{feed_high[f][h]}} & expect_phase_q[4*(COLUMN + 4*h) + GROUP]);
-        located        = located | (feed_high[f][h] && located_q[4*(COLUMN + 4*h) + GROUP]);
-      end
-    end
-
-    assign feed_in_order[f] = located && expected == position[9:0] && expected_phase == phase;
+    assign feed_byte_position[f] = position[9:0];
+    assign feed_byte_phase[f] = phase;
 
     // position of the byte after this one
     assign carry = phase == 2'd3;
@@ -324,16 +311,20 @@ module dsk_write #(
     logic        word_clock;
 
     assign hit         = feed_high[FEED][m / 16];
-    assign in_order    = feed_in_order[FEED];
     assign in_data     = feed_data[FEED];
     assign in_position = feed_position[FEED];
     assign in_phase    = feed_phase[FEED];
     assign in_nine     = feed_nine[FEED];
     assign in_sixteens = feed_sixteens[FEED];
 
+    // The sequence check sits in the member, against its own expected word, so that only
+    // the byte's position crosses from the feed and the result stays local.
+    assign in_order = located_q[m] && expect_q[m][9:0] == feed_byte_position[FEED]
+                   && expect_phase_q[m] == feed_byte_phase[FEED];
+
     // BYTE ROUTING
-    // The sequence check is the last input to arrive from the feed, so it makes the final
-    // choice between the in-sequence and the jump outcome of every flag.
+    // The sequence check is the last input to settle, so it makes the final choice
+    // between the in-sequence and the jump outcome of every flag.
     assign overrun[m] = hit && in_order && spill_valid_q[m];
     assign free = (!pending_q[m] || granted[m]) && !spill_valid_q[m];
     assign member_hit[m] = hit;
