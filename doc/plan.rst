@@ -816,10 +816,11 @@ differ. Each lane group steers its bytes by ``k mod 4`` to four feeds, and membe
 ``m`` listens only to feed ``4 (m mod 4) + (m div 4) mod 4``. An assertion reports two
 lanes of a group that meet on one feed.
 
-Each feed checks the sequence of its byte against the four members that share it. It
-selects the member's expected position (``W mod 1024`` and phase) and its located flag
-by ``k div 4`` and compares them with the byte. The feed also forms the position of the
-byte after this one, which the member loads.
+Each feed passes its byte, the byte's ``W mod 1024`` and phase, and the one-hot
+``k div 4`` to the four members that share it. The member that the byte belongs to
+checks the sequence against its own expected position and located flag. The feed also
+forms the position of the byte after this one, which the member loads, and the ring
+word div 16 (``t`` above) of the byte's own word, which goes to the member's word bank.
 
 Member state
 ^^^^^^^^^^^^
@@ -835,6 +836,11 @@ Member state
      - 32
      - word bank
      - bytes shift in from the right, so byte ``i`` ends in [31:24] and ``i + 3`` in [7:0]
+   * - ring word div 16
+     - 4
+     - word bank
+     - ``t`` of the byte's word at each word-bank load, so the pending word's while a
+       word is pending
    * - expected word, phase, word mod 9
      - 12 + 2 + 4
      - byte bank
@@ -873,12 +879,16 @@ Each byte takes one of these routes:
   spill):
   the byte shifts into the word, which becomes pending on phase 3;
 * in sequence, word pending, spill empty: the spill flag is set;
-* in sequence, spill full: overrun. The byte is lost and the member is marked jumped.
+* in sequence, spill full: overrun. One byte is lost and the member is marked jumped.
   An assertion in ``dsk_write`` reports it, because the wait bound below rules it out.
 
 A grant frees the word register in the cycle after the arbiter's decision, when the
 member sees it from the grant register. If the spill flag is set, the spill byte shifts
 into the word.
+
+The word's new low byte is the member's byte whenever the feed has one for it, and the
+spill byte otherwise. The sequence check settles last, so it only selects between ready
+values of the flags and of the word bank's enable.
 
 A pending word is always the word before the expected byte's word, with or without a
 spill. Its position is the expected word less one, and the written-word position of
@@ -898,21 +908,27 @@ waiting one, and requests that appear in the same cycle are ordered by slot, so 
 grant sees fresh requests in their first cycle. The decision is registered in the
 port's grant register (8 flops). In the next cycle the member sees its grant, its
 request is masked so that it is not granted twice, and the port selects with the
-registered grant. The selected word, its expected word and word mod 9, its slot, the
-member's table group, and its guard and block bits (from the group state and the
-member's jump flag) are registered at the port. The word and the expected word of a
-waiting member do not change before it sees its grant: the next byte goes to the
+registered grant. The selected word, its expected word mod 1024, its macro address,
+the member's table group, and its guard and block bits (from the group state and the
+member's jump flag) are registered at the port. The word bank and the expected word of
+a waiting member do not change before it sees its grant: the next byte goes to the
 spill and keeps the expected word, and a byte out of sequence sets the jump flag,
-which blocks the write. An assertion reports a grant seen without a waiting word. The
-macro pins then see:
+which blocks the write. An assertion reports a grant seen without a waiting word, and
+another one a pending word whose stored ``t`` is not that of the expected word less
+one, unless the member has jumped.
 
-* ``dsk_a_data`` from the port register;
-* ``dsk_a_addr = 144 * slot + ring`` for slots 0 to 6 and ``1008 + ring div 9`` for
-  member 63, with the ring word of the expected word less one;
+The address of the word before the expected one is ``144 * slot + 16 t + r`` for slots
+0 to 6, where ``t`` comes from the member's word bank and ``r`` is the expected word
+less one, mod 16. The high bits ``9 * slot + t`` are added per slot ahead of the
+selection, and ``r`` is formed after it. For member 63 the address is
+``1008 + ring div 9``, which in macro ``k`` follows from ``r`` alone. The macro pins
+then see:
+
+* ``dsk_a_data`` and ``dsk_a_addr`` from the port register;
 * ``dsk_a_write`` = port register's grant, not blocked, no overwrite (see below).
 
-The ring word and the address adder sit behind the port register, which adds delay
-on the macro inputs' hold paths. The data pins still need hold repair.
+Only the write enable has logic behind the port register. The address and data pins
+come straight from flops and need hold repair.
 
 Wait bound on the A ports
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1304,16 +1320,16 @@ buffers dissolved):
      - flops
      - cells
    * - ``dsk_write``
-     - 5,392
-     - 22,108
+     - 5,662
+     - 19,581
    * - ``dsk_align``
      - 2,437
-     - 12,695
+     - 10,979
 
-Most flops are the member words and byte banks (64 x 58) and the member table
+Most flops are the member word and byte banks (64 x 62) and the member table
 (64 x 10). The larger logic blocks are the nine port multiplexers (53 bits from eight
-slots each), the sweep multiplexer (40 bits from eight slices), the sixteen feeds and
-the twelve lane position adders.
+slots each), the sweep multiplexer (40 bits from eight slices), the sixteen feeds, the
+64 members' sequence comparators and the twelve lane position adders.
 
 Unit testbench
 ~~~~~~~~~~~~~~
