@@ -33,37 +33,62 @@ module ptr_state (
   assign lost = ~line_inframe | line_lof | ptr_bist_en;
 
   // WINDOW STROBES
-  // Every strobe is registered one cycle ahead from the line position, so that it lines up with the word it
-  // qualifies: H1 of slot s is in word s of row 3, H2 in word 16 + s.
+  // Slot s has H1 in word s, its head copy in word 15 + s, the comparison with H2 in word 16 + s, the update
+  // in word 17 + s and the write and the alarm collection in word 18 + s. Every strobe is registered one cycle
+  // ahead from the line position and feeds only the last gate before a register. The lanes register their
+  // own copies of copy_ahead and compare_ahead.
   logic        row_three;
   logic        h1_shift;
-  logic [15:0] slot_hot;        // one-hot slot decided this cycle
-  logic        slot_first_next; // slot 0 is decided next cycle
-  logic [5:0]  head_next;
-  logic        frame_parity;
-  logic        fresh;
-  logic        window_started;
+  logic [5:0]  copy_ahead;     // head copy of head k next cycle
+  logic        ahead_six;      // a head of lanes 0 to 3 is compared next cycle
+  logic        ahead_five;     // a head of lanes 4 to 11 is compared next cycle
+  logic [5:0]  head_compare;   // comparison of head k, word 16 + k
+  logic [5:0]  head_update;    // update of head k, word 17 + k
+  logic        calm_one;       // not lost in the last cycle
+  logic        calm_two;       // nor in the cycle before
+  logic        settled;        // slot col - 17 was compared and nothing was lost since
+  logic [15:0] collect;        // alarm collection of slot s, word 18 + s
+  logic        window_end;     // write of slot 15 set up this cycle
 
-  assign row_three = (line_row == 4'd3);
+  assign row_three  = (line_row == 4'd3);
+  assign ahead_six  = ~lost & row_three & (line_col >= 11'd15) & (line_col <= 11'd20);
+  assign ahead_five = ~lost & row_three & (line_col >= 11'd15) & (line_col <= 11'd19);
+  assign settled    = ~lost & calm_one & calm_two & row_three;
+
+  for (genvar k = 0; k < 6; k++) begin : g_copy
+    assign copy_ahead[k] = ~lost & row_three & (line_col == 11'(14 + k));
+  end
 
   always_ff @(posedge rx_clk or negedge rst_n) begin
     if (!rst_n) begin
-      h1_shift        <= 1'b0;
-      slot_hot        <= '0;
-      slot_first_next <= 1'b0;
+      h1_shift     <= 1'b0;
+      head_compare <= '0;
+      head_update  <= '0;
+      calm_one     <= 1'b0;
+      calm_two     <= 1'b0;
+      collect      <= '0;
+      window_end   <= 1'b0;
     end else begin
-      h1_shift        <= ((line_row == 4'd2) & (line_col == 11'd1439)) | (row_three & (line_col <= 11'd30));
-      for (int s = 0; s < 16; s++) begin
-        slot_hot[s] <= ~lost & row_three & (line_col == 11'(15 + s));
+      h1_shift <= ((line_row == 4'd2) & (line_col == 11'd1439)) | (row_three & (line_col <= 11'd30));
+      for (int k = 0; k < 6; k++) begin
+        head_compare[k] <= ~lost & row_three & (line_col == 11'(15 + k));
       end
-      slot_first_next <= ~lost & row_three & (line_col == 11'd14);
+      head_update <= head_compare;
+      calm_one    <= ~lost;
+      calm_two    <= calm_one;
+      for (int s = 0; s < 16; s++) begin
+        collect[s] <= settled & (line_col == 11'(17 + s));
+      end
+      window_end <= ~lost & calm_one & row_three & (line_col == 11'd31);
     end
   end
 
-  assign head_next = {slot_hot[4:0], slot_first_next};
-
   // A window clears fresh only if it ran from slot 0 to slot 15 in frame, so that every slot of the pair that
-  // the next frame reads was written.
+  // the next frame reads was written. The parity turns with the write of slot 15 set up.
+  logic frame_parity;
+  logic fresh;
+  logic window_started;
+
   always_ff @(posedge rx_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_parity   <= 1'b0;
@@ -72,9 +97,9 @@ module ptr_state (
     end else if (lost) begin
       fresh          <= 1'b1;
       window_started <= 1'b0;
-    end else if (slot_hot[0]) begin
+    end else if (head_compare[0]) begin
       window_started <= 1'b1;
-    end else if (slot_hot[15]) begin
+    end else if (window_end) begin
       frame_parity   <= ~frame_parity;
       window_started <= 1'b0;
       if (window_started) begin
@@ -84,8 +109,9 @@ module ptr_state (
   end
 
   // MEMORY CONTROL
-  // Slot s is read in word 14 + s from pair (s + frame_parity) mod 2 and written in word 16 + s to the other
-  // pair, so each pair alternates read and write. Pair A is macros 0 and 1, pair B macros 2 and 3.
+  // Slot s is read in word 14 + s from pair (s + frame_parity) mod 2 and written in word 18 + s to the other
+  // pair. Read and write are four words apart, so in every word they fall in different pairs. Pair A is
+  // macros 0 and 1, pair B macros 2 and 3.
   logic            read_next;
   logic            write_next;
   logic            write_pair_next;
@@ -97,10 +123,10 @@ module ptr_state (
   logic            read_from_b;
 
   assign read_next       = ~lost & row_three & (line_col >= 11'd13) & (line_col <= 11'd28);
-  assign write_next      = ~lost & row_three & (line_col >= 11'd15) & (line_col <= 11'd30);
+  assign write_next      = settled & (line_col >= 11'd17) & (line_col <= 11'd32);
   assign write_pair_next = line_col[0] ^ frame_parity;
   assign read_addr_next  = line_col[3:0] + 4'd3;
-  assign write_addr_next = line_col[3:0] + 4'd1;
+  assign write_addr_next = line_col[3:0] - 4'd1;
 
   always_ff @(posedge rx_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -189,23 +215,24 @@ module ptr_state (
     ptr_lane #(
       .LANE (lane)
     ) u_lane (
-      .rx_clk       (rx_clk),
-      .rst_n        (rst_n),
-      .test_mode    (test_mode),
-      .line_byte    (line_data[95-8*lane -: 8]),
-      .h1_shift     (h1_shift),
-      .head_next    (head_next),
-      .head_slot    (slot_hot[5:0]),
-      .fresh        (fresh),
-      .record_in    (lane_record_in[lane]),
-      .record_out   (lane_record_out[lane]),
-      .sts_ais      (lane_ais[lane]),
-      .sts_lop      (lane_lop[lane]),
-      .head_pointer (lane_pointer[lane]),
-      .head_just    (lane_just[lane]),
-      .inc_event    (lane_inc[lane]),
-      .dec_event    (lane_dec[lane]),
-      .ndf_event    (lane_ndf[lane])
+      .rx_clk        (rx_clk),
+      .rst_n         (rst_n),
+      .test_mode     (test_mode),
+      .line_byte     (line_data[95-8*lane -: 8]),
+      .h1_shift      (h1_shift),
+      .copy_ahead    (copy_ahead),
+      .compare_ahead ((lane < 4) ? ahead_six : ahead_five),
+      .head_update   (head_update),
+      .fresh         (fresh),
+      .record_in     (lane_record_in[lane]),
+      .record_out    (lane_record_out[lane]),
+      .sts_ais       (lane_ais[lane]),
+      .sts_lop       (lane_lop[lane]),
+      .head_pointer  (lane_pointer[lane]),
+      .head_just     (lane_just[lane]),
+      .inc_event     (lane_inc[lane]),
+      .dec_event     (lane_dec[lane]),
+      .ndf_event     (lane_ndf[lane])
     );
   end
 
@@ -220,8 +247,10 @@ module ptr_state (
   end
 
   // PATH ALARMS
-  // The head of path p is decided first, then STS-1 p + 64, then p + 128, each in a later slot. The
-  // alarms gather in collected_* and reach ptr_ais and ptr_lop at the last one, so they change once a frame.
+  // The head of path p is decided first, then STS-1 p + 64, then p + 128, each in a later slot. The alarms
+  // are taken from the lanes' record registers one cycle after the update, gather in collected_* and reach
+  // ptr_ais and ptr_lop at the last one, so they change once a frame. The collect strobes already exclude a
+  // loss since the comparison, so only the outputs look at lost.
   logic [63:0] collected_ais;
   logic [63:0] collected_lop;
 
@@ -237,24 +266,25 @@ module ptr_state (
       if (!rst_n) begin
         collected_ais[path] <= 1'b0;
         collected_lop[path] <= 1'b1;
+      end else if (collect[HEAD_SLOT]) begin
+        collected_ais[path] <= lane_ais[HEAD_LANE];
+        collected_lop[path] <= lane_lop[HEAD_LANE];
+      end else if (collect[FIRST_SLOT]) begin
+        collected_ais[path] <= collected_ais[path] | lane_ais[FIRST_LANE];
+        collected_lop[path] <= collected_lop[path] | lane_lop[FIRST_LANE];
+      end
+    end
+
+    always_ff @(posedge rx_clk or negedge rst_n) begin
+      if (!rst_n) begin
         ptr_ais[path] <= 1'b0;
         ptr_lop[path] <= 1'b1;
       end else if (lost) begin
         ptr_ais[path] <= 1'b0;
         ptr_lop[path] <= 1'b1;
-      end else begin
-        if (slot_hot[HEAD_SLOT]) begin
-          collected_ais[path] <= lane_ais[HEAD_LANE];
-          collected_lop[path] <= lane_lop[HEAD_LANE];
-        end
-        if (slot_hot[FIRST_SLOT]) begin
-          collected_ais[path] <= collected_ais[path] | lane_ais[FIRST_LANE];
-          collected_lop[path] <= collected_lop[path] | lane_lop[FIRST_LANE];
-        end
-        if (slot_hot[SECOND_SLOT]) begin
-          ptr_ais[path] <= collected_ais[path] | lane_ais[SECOND_LANE];
-          ptr_lop[path] <= collected_lop[path] | lane_lop[SECOND_LANE];
-        end
+      end else if (collect[SECOND_SLOT]) begin
+        ptr_ais[path] <= collected_ais[path] | lane_ais[SECOND_LANE];
+        ptr_lop[path] <= collected_lop[path] | lane_lop[SECOND_LANE];
       end
     end
   end
