@@ -80,8 +80,8 @@ Units and pipeline
      - March C- on all 13 macros through their BIST ports
 
 The line word is on ``line_data`` four registers after ``rx_data``, with ``line_row`` and ``line_col``. The pointer
-outputs of a frame change only in row 3 between words 17 and 32, so they are in force for every byte after the H3
-bytes. The SPE gives each payload byte three cycles after its line word, and the deskew writer places it in its
+outputs of a frame change only in row 3 between words 18 and 34, and those of a path are in force before its first
+H3 byte. The SPE gives each payload byte three cycles after its line word, and the deskew writer places it in its
 member's ring.
 
 Clocks, resets and modes
@@ -349,8 +349,11 @@ Each lane keeps, per head, the active pointer, the candidate pointer and its cou
 justification of the current frame, in flops behind one clock gate per head. Everything else about an STS-1 is a
 10-bit record in memory. H1 is decoded as it arrives in row 3 word ``s`` into a 4-bit field (NDF class with the
 all-ones case, pointer bits 9 and 8) and delayed 16 gated shifts, so that it meets H2 in word ``16 + s``. The
-decision for slot ``s`` is then made in one cycle from H2 on ``line_data``, the delayed H1 field, the record and a
-copy of the head registers taken one cycle earlier.
+decision for slot ``s`` takes two cycles. In word ``16 + s`` H2 on ``line_data`` and the delayed H1 field are
+compared with the record and with a copy of the head registers taken one cycle earlier. The results (the events of
+the table below, and whether the pointer equals the candidate and the active pointer) are registered with the
+pointer, the record and the head copy. In word ``17 + s`` these registers update the state machine, the run count
+and the head registers, and the new record goes into a record register that drives the write data.
 
 Pointer events
 ~~~~~~~~~~~~~~
@@ -483,8 +486,8 @@ address ``s``. Both macros of a pair share address and control, and both pairs s
    * - [63:60]
      - written 0
 
-A frame parity bit ``f`` is toggled at the end of every window. Slot ``s`` of frame ``f`` goes through these steps,
-where the word is ``line_col`` in row 3:
+A frame parity bit ``f`` is toggled at the end of word 32, when the write of slot 15 is set up. Slot ``s`` of frame
+``f`` goes through these steps, where the word is ``line_col`` in row 3:
 
 .. list-table::
    :header-rows: 1
@@ -495,25 +498,33 @@ where the word is ``line_col`` in row 3:
    * - ``s``
      - H1 of slot ``s`` on ``line_data``, decoded into the delay line
    * - ``13 + s``
-     - address, enable and write registers at the macro pins loaded
+     - address, enable and write registers at the macro pins loaded for the read
    * - ``14 + s``
      - read of address ``s`` from pair ``(s + f) mod 2``
    * - ``15 + s``
      - read data on A_DOUT, registered next to the macros (zeros in a fresh window), head copy loaded
    * - ``16 + s``
-     - H2 of slot ``s`` on ``line_data``, decision, new record on the write data, written at the end of the word
-       into pair ``(s + f + 1) mod 2``
+     - H2 of slot ``s`` on ``line_data``, comparison, indications and events registered
+   * - ``17 + s``
+     - update, new record into the record register, head registers loaded, pin registers loaded for the write
+   * - ``18 + s``
+     - record register on the write data, written at the end of the word into pair ``(s + f + 1) mod 2``, alarms
+       collected
 
-Each pair therefore alternates read and write in words 14 to 31, and no path runs from one macro to another. Frame
-``f + 1`` reads slot ``s`` from the pair it was written to, 12,960 cycles later, so no bypass is needed. The write
-data leave the decision logic without a register. This is safe for setup because the 1P macro's DIN setup is
-negative at the slow corner, and the DIN and ADDR hold times (about 1 ns slow) are left to hold repair.
+Reads fall in words 14 to 29 and writes in words 18 to 33. In a word ``w`` that has both, the read is of slot
+``w - 14`` from pair ``(w + f) mod 2`` and the write of slot ``w - 18`` into pair ``(w + f + 1) mod 2``. Read and
+write are four words apart, so they always fall in different pairs, and no path runs from one macro to another.
+Each address is read once and written once a frame, and frame ``f + 1`` reads slot ``s`` from the pair it was
+written to 12,956 cycles earlier, so the read-modify-write needs no bypass. The head registers of slot ``s`` are
+copied in word ``15 + s`` and loaded at the end of word ``17 + s``, and their next copy is a frame later. The write
+data come from the record register, and the DIN and ADDR hold times (about 1 ns slow) are left to hold repair.
 
 Output timing
 ~~~~~~~~~~~~~
 
-Path outputs are registered and load in row 3 only. They are in force from word 32 (the first H3 word) and hold
-until the window of the next frame.
+Path outputs are registered and load in row 3 only. Those of path ``p`` are in force at least two words before its
+first H3 byte in word ``32 + p div 12``, because ``(p + 128) div 12`` is at most ``p div 12 + 11``, and they hold
+until the window of the next frame. The SPE extractor reads them one cycle after the line word.
 
 .. list-table::
    :header-rows: 1
@@ -523,11 +534,11 @@ until the window of the next frame.
      - loads at the end of word
      - first seen in word
    * - ``ptr_value``, ``ptr_just`` of path ``p``
-     - ``16 + p div 12`` (16 to 21)
-     - 17 to 22
+     - ``17 + p div 12`` (17 to 22)
+     - 18 to 23
    * - ``ptr_valid``, ``ptr_ais``, ``ptr_lop`` of path ``p``
-     - ``16 + (p + 128) div 12`` (26 to 31)
-     - 27 to 32
+     - ``18 + (p + 128) div 12`` (28 to 33)
+     - 29 to 34
    * - ``ptr_inc_events``, ``ptr_dec_events``, ``ptr_ndf_events``
      - 17 to 22
      - 18 to 23, one cycle each, 0 to 12 heads a cycle
@@ -562,11 +573,14 @@ Start and loss of frame
 
 A cycle counts as lost when ``line_inframe`` is low, ``line_lof`` is high or ``ptr_bist_en`` is high. From the cycle
 after a lost cycle ``ptr_lop`` is all ones and ``ptr_ais`` and ``ptr_valid`` are zero. This is the only change of a
-path output outside row 3. No memory access or decision is made while lost.
+path output outside row 3. No memory access is set up in a lost cycle, and no slot is compared in the cycle after
+one. A slot that was compared is always updated, but its record is written and its alarms are collected only if no cycle
+was lost from the one before its comparison to the one that sets up its write.
 
 After reset and after every lost cycle the next window is fresh: it reads zeros in place of the records and takes
 every candidate count as zero, so every STS-1 starts in LOP or LOP-C with its counts cleared. A window that did not
-run from slot 0 to slot 15 in frame leaves the next one fresh too, because its pair was not written in full. After
+run from slot 0 to slot 15 in frame leaves the next one fresh too, because its pair was not written in full. The
+window counts as complete when the write of slot 15 is set up in word 32 with no lost cycle since word 15. After
 a fresh window a head reaches NORM in the same frame on an ``NDF_enable``, or in the third frame on three equal
 pointers. A concatenation STS-1 reaches CONC on its first ``conc_ind``.
 
@@ -595,15 +609,21 @@ Size
    * - read register
      - 120
      - next to the macros
+   * - comparison registers
+     - 564
+     - 12 x 47: pointer, six results, record, head copy
+   * - record registers
+     - 120
+     - 12 x 10, drive the write data
    * - path alarms
      - 256
      - 64 x 2 collected, 64 x 2 outputs
-   * - control and events
-     - about 80
-     -
+   * - strobes, control and events
+     - about 140
+     - 76 of them lane copies of the head strobes
    * - total, Yosys and ABC on the slow library
-     - 3,013
-     - 9,130 cells, 76 clock gates, 4 macros
+     - 3,769
+     - 9,227 cells, 76 clock gates, 4 macros
 
 SPE extractor
 -------------
