@@ -200,6 +200,9 @@ module ptr_state (
   logic [11:0] lane_inc;
   logic [11:0] lane_dec;
   logic [11:0] lane_ndf;
+  logic [11:0] lane_compare_ahead;
+
+  assign lane_compare_ahead = {{8{ahead_five}}, {4{ahead_six}}};
 
   for (genvar lane = 0; lane < 12; lane++) begin : g_lane
     localparam int POSITION = 3 * ((lane % 4) % 2) + lane / 4;
@@ -221,7 +224,7 @@ module ptr_state (
       .line_byte     (line_data[95-8*lane -: 8]),
       .h1_shift      (h1_shift),
       .copy_ahead    (copy_ahead),
-      .compare_ahead ((lane < 4) ? ahead_six : ahead_five),
+      .compare_ahead (lane_compare_ahead[lane]),
       .head_update   (head_update),
       .fresh         (fresh),
       .record_in     (lane_record_in[lane]),
