@@ -623,7 +623,7 @@ Size
      - 76 of them lane copies of the head strobes
    * - total, Yosys and ABC on the slow library
      - 3,769
-     - 9,227 cells, 76 clock gates, 4 macros
+     - 9,235 cells, 76 clock gates, 4 macros
 
 SPE extractor
 -------------
