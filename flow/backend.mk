@@ -53,7 +53,7 @@ $(BACKEND_DIR)/route.done: $(BACKEND_DIR)/route.sum
 
 # FINAL DATABASE, DEF, NETLIST AND PARASITICS
 $(BACKEND_DIR)/finish.sum: $(BACKEND_DIR)/route.done flow-always
-	@$(call backend_sum,flow/settings.tcl flow/finish.tcl $(BACKEND_SDC) $(BACKEND_DIR)/route.odb)
+	@$(call backend_sum,flow/settings.tcl flow/finish.tcl flow/supply_pins.tcl $(BACKEND_SDC) $(BACKEND_DIR)/route.odb)
 
 $(BACKEND_DIR)/finish.done: $(BACKEND_DIR)/finish.sum
 	$(call backend_run,finish)

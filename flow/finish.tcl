@@ -11,40 +11,8 @@ set block [ord::get_db_block]
 density_fill -rules $platform/fill.json
 
 # SUPPLY PINS
-# Each supply gets block pins on the TopMetal2 ring, five on the north segment and five on the south,
-# spread evenly over the core width, in place of any pin that the grid generator made. They are where the chip
-# grid feeds the block.
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set pin_length [expr {round(10.0 * $dbu)}]
-foreach {net_name sig_type} {VDD POWER VSS GROUND} {
-  set net [$block findNet $net_name]
-  set north ""
-  set south ""
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [$box getWireShapeType] ne "RING" || [[$box getTechLayer] getName] ne "TopMetal2"} continue
-      if {[$box getDX] < [$box getDY]} continue
-      if {$north eq "" || [$box yMin] > [$north yMin]} { set north $box }
-      if {$south eq "" || [$box yMin] < [$south yMin]} { set south $box }
-    }
-  }
-  set bterm [$block findBTerm $net_name]
-  if {$bterm eq "NULL"} { set bterm [odb::dbBTerm_create $net $net_name] }
-  $bterm setSigType $sig_type
-  $bterm setIoType INOUT
-  $bterm setSpecial
-  foreach pin [$bterm getBPins] { odb::dbBPin_destroy $pin }
-  set layer [[$block getTech] findLayer TopMetal2]
-  foreach ring [list $north $south] {
-    for {set index 0} {$index < $feed_points} {incr index} {
-      set x [expr {[$core xMin] + round(($index + 0.5) * [$core dx] / $feed_points)}]
-      set pin [odb::dbBPin_create $bterm]
-      $pin setPlacementStatus FIRM
-      odb::dbBox_create $pin $layer [expr {$x - $pin_length / 2}] [$ring yMin] [expr {$x + $pin_length / 2}] [$ring yMax]
-    }
-  }
-}
+# The grid of an older database may still carry pins on every TopMetal2 strap.
+source flow/supply_pins.tcl
 
 # VIEWS
 write_db $stage_dir/final.odb

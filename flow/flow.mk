@@ -51,7 +51,7 @@ $(FLOW_DIR)/floorplan.done: $(FLOW_DIR)/floorplan.sum
 
 # POWER GRID
 $(FLOW_DIR)/pdn.sum: $(FLOW_DIR)/floorplan.done flow-always
-	@$(call flow_sum,flow/settings.tcl flow/pdn.tcl $(FLOW_DIR)/floorplan.odb)
+	@$(call flow_sum,flow/settings.tcl flow/pdn.tcl flow/supply_pins.tcl $(FLOW_DIR)/floorplan.odb)
 
 $(FLOW_DIR)/pdn.done: $(FLOW_DIR)/pdn.sum
 	$(call flow_time,pdn) env FLOW_OUT=$(FLOW_DIR) $(FLOW_OPENROAD) flow/pdn.tcl > $(FLOW_DIR)/pdn.log 2>&1 || \

@@ -45,6 +45,9 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# SUPPLY PINS
+source flow/supply_pins.tcl
+
 # SUPPLY CHECKS
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {

@@ -60,7 +60,7 @@ check_placement -verbose
 
 # DETAILED ROUTING
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer -verbose 1
+  -top_routing_layer $max_routing_layer -droute_end_iter $detail_route_iterations -verbose 1
 
 # ANTENNAS AFTER ROUTING
 # A violation left by detailed routing is repaired with jumpers, which need no free sites, and the touched
@@ -69,7 +69,7 @@ set antenna_count [check_antennas -report_file $reports/route_antenna.rpt]
 if {$antenna_count > 0} {
   repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10 -jumper_only
   detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer -verbose 1
+    -top_routing_layer $max_routing_layer -droute_end_iter $detail_route_iterations -verbose 1
   set antenna_count [check_antennas -report_file $reports/route_antenna.rpt]
 }
 
