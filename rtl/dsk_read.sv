@@ -49,16 +49,27 @@ module dsk_read #(
       .q     (limit_gray[12*g +: 12])
     );
 
-    for (genvar b = 0; b < 12; b++) begin : g_bit
-      assign limit_words[12*g + b] = ^limit_gray[12*g + b +: 12 - b];
+    // Gray to binary as a prefix of XORs over the higher bits, four gates deep. The levels are kept as
+    // wires because synthesis otherwise shares them back into a chain of eleven.
+    (* keep *) logic [11:0] suffix [5];
+
+    assign suffix[0] = limit_gray[12*g +: 12];
+
+    for (genvar k = 0; k < 4; k++) begin : g_prefix
+      assign suffix[k+1] = suffix[k] ^ (suffix[k] >> (1 << k));
     end
+
+    assign limit_words[12*g +: 12] = suffix[4];
   end
 
   // GROUP STATE
   // After a loss the group drains for eight cycles, which covers every read still in flight, then reports idle.
   logic [7:0]     running;
+  logic [7:0]     running_next;
   logic [7:0]     flushing;
   logic [8*3-1:0] flush_count;
+
+  assign running_next = aligned & (rd_idle | running);
 
   always_ff @(posedge sys_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -67,16 +78,15 @@ module dsk_read #(
       flush_count <= '0;
       rd_idle     <= '1;
     end else begin
+      running <= running_next;
       for (int g = 0; g < 8; g++) begin
         if (rd_idle[g]) begin
           if (aligned[g]) begin
-            running[g] <= 1'b1;
             rd_idle[g] <= 1'b0;
           end
         end else if (running[g]) begin
           if (!aligned[g]) begin
-            running[g]          <= 1'b0;
-            flushing[g]         <= 1'b1;
+            flushing[g]           <= 1'b1;
             flush_count[3*g +: 3] <= 3'd7;
           end
         end else if (flushing[g]) begin
@@ -94,11 +104,38 @@ module dsk_read #(
 
   assign group_live = running;
 
+  // MEMBER TABLE COPY
+  // The member entries are sampled every cycle. An entry only changes while its group and the group it
+  // moves to are both acquiring, long before either can run, but a sample taken during such a change can
+  // mix the bits of the two groups and name a running one. A member is therefore live only when its copy
+  // matches the table again one cycle later. member_live is registered from the next running state, so it
+  // rises and falls in the same edges as running.
+  logic [63:0]     member_in_copy;
+  logic [64*3-1:0] member_group_copy;
+  logic [63:0]     member_live;
+
+  always_ff @(posedge sys_clk) begin
+    member_in_copy    <= dsk_member_in;
+    member_group_copy <= dsk_member_group;
+  end
+
+  always_ff @(posedge sys_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      member_live <= '0;
+    end else begin
+      for (int m = 0; m < 64; m++) begin
+        member_live[m] <= member_in_copy[m] & running_next[member_group_copy[3*m +: 3]]
+                        & (member_group_copy[3*m +: 3] == dsk_member_group[3*m +: 3]);
+      end
+    end
+  end
+
   // FETCH
   logic [8*13-1:0] out_block;
-  logic [8*8-1:0]  out_ring;
+  logic [8*24-1:0] out_ring_words;
+  logic [8*4-1:0]  out_stripe_port;
+  logic [8*4-1:0]  out_stripe_word;
   logic [7:0]      out_advanced;
-  logic [7:0]      out_step;
   logic [63:0]     release_row0;
   logic [63:0]     release_row1;
   logic [8:0]      pin_half;
@@ -106,31 +143,30 @@ module dsk_read #(
   logic [3:0]      member63_port;
   logic [63:0]     parity_row0;
   logic [63:0]     parity_row1;
-  logic [63:0]     member_live;
   logic [8*3-1:0]  complete;
 
   dsk_read_fetch u_fetch (
-    .clk           (sys_clk),
-    .rst_n         (rst_n),
-    .group_run     (group_live),
-    .member_group  (dsk_member_group),
-    .member_in     (dsk_member_in),
-    .limit_words   (limit_words),
-    .out_block     (out_block),
-    .out_advanced  (out_advanced),
-    .out_step      (out_step),
-    .out_ring      (out_ring),
-    .release_row0  (release_row0),
-    .release_row1  (release_row1),
-    .b_read        (dsk_b_read),
-    .b_addr        (dsk_b_addr),
-    .pin_half      (pin_half),
-    .column_load   (column_load),
-    .member63_port (member63_port),
-    .parity_row0   (parity_row0),
-    .parity_row1   (parity_row1),
-    .member_live   (member_live),
-    .complete      (complete)
+    .clk             (sys_clk),
+    .rst_n           (rst_n),
+    .group_run       (group_live),
+    .member_group    (member_group_copy),
+    .member_live     (member_live),
+    .limit_words     (limit_words),
+    .out_block       (out_block),
+    .out_advanced    (out_advanced),
+    .out_ring_words  (out_ring_words),
+    .out_stripe_port (out_stripe_port),
+    .out_stripe_word (out_stripe_word),
+    .release_row0    (release_row0),
+    .release_row1    (release_row1),
+    .b_read          (dsk_b_read),
+    .b_addr          (dsk_b_addr),
+    .pin_half        (pin_half),
+    .column_load     (column_load),
+    .member63_port   (member63_port),
+    .parity_row0     (parity_row0),
+    .parity_row1     (parity_row1),
+    .complete        (complete)
   );
 
   // TRANSPOSITION
@@ -161,8 +197,7 @@ module dsk_read #(
     .group_run       (group_live),
     .group_size      (dsk_size),
     .group_start     (dsk_start),
-    .member_group    (dsk_member_group),
-    .member_in       (dsk_member_in),
+    .member_group    (member_group_copy),
     .member_sq       (dsk_member_sq),
     .member_live     (member_live),
     .complete        (complete),
@@ -171,9 +206,10 @@ module dsk_read #(
     .row0_byte       (row0_byte),
     .row1_byte       (row1_byte),
     .out_block       (out_block),
-    .out_ring        (out_ring),
     .out_advanced    (out_advanced),
-    .out_step        (out_step),
+    .out_ring_words  (out_ring_words),
+    .out_stripe_port (out_stripe_port),
+    .out_stripe_word (out_stripe_word),
     .release_row0    (release_row0),
     .release_row1    (release_row1),
     .net_parity_row0 (net_parity_row0),

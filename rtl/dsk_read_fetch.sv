@@ -3,13 +3,14 @@ module dsk_read_fetch (
   input  logic             clk,
   input  logic             rst_n,
   input  logic [7:0]       group_run,       // running with its tables built
-  input  logic [64*3-1:0]  member_group,
-  input  logic [63:0]      member_in,
+  input  logic [64*3-1:0]  member_group,    // sys_clk copy of the member table
+  input  logic [63:0]      member_live,     // enabled and in a running group
   input  logic [8*12-1:0]  limit_words,
   input  logic [8*13-1:0]  out_block,
   input  logic [7:0]       out_advanced,    // out_block moved on at the last clock edge
-  input  logic [7:0]       out_step,        // out_block moves on at the next clock edge
-  input  logic [8*8-1:0]   out_ring,
+  input  logic [8*24-1:0]  out_ring_words,  // ring words 0, 1 and 2 on from the output block's
+  input  logic [8*4-1:0]   out_stripe_port, // ring word mod 9
+  input  logic [8*4-1:0]   out_stripe_word, // ring word div 9
   input  logic [63:0]      release_row0,
   input  logic [63:0]      release_row1,
   output logic [8:0]       b_read,
@@ -19,16 +20,13 @@ module dsk_read_fetch (
   output logic [3:0]       member63_port,
   output logic [63:0]      parity_row0,
   output logic [63:0]      parity_row1,
-  output logic [63:0]      member_live,
   output logic [8*3-1:0]   complete         // [3g+k]: blocks up to out_block + k have arrived for every member
 );
 
   // READ ALLOWANCE
-  // Blocks ahead of the output block that lie below the limit, at most 4. The allowance is registered
-  // from the output block of the previous cycle and taken back by one when that block has moved on
-  // since, so a request compares against the current output block and stays exact.
-  logic [8*3-1:0] allowance;
-  logic [8*3-1:0] allowance_now;
+  // Flag v of a group is set when at least v + 1 blocks from the output block lie below the limit. The
+  // flags are registered from the output block of the previous cycle, the base of the member counters.
+  logic [8*4-1:0] allowed;
 
   for (genvar g = 0; g < 8; g++) begin : g_allow
     logic [12:0] room;
@@ -37,92 +35,107 @@ module dsk_read_fetch (
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        allowance[3*g +: 3] <= '0;
+        allowed[4*g +: 4] <= '0;
       end else begin
-        allowance[3*g +: 3] <= (room >= 13'd4) ? 3'd4 : room[2:0];
+        for (int v = 0; v < 4; v++) begin
+          allowed[4*g + v] <= room > 13'(v);
+        end
       end
     end
-
-    assign allowance_now[3*g +: 3] = allowance[3*g +: 3] - {2'b00, out_advanced[g]};
   end
 
   // MEMBER COUNTERS
-  // Blocks are counted modulo 4 from the group's output block: next to grant, next to arrive, next
-  // whose row 1 is released. Each counter steps back when the output block moves on, so a member never
-  // needs its group's block number. The row parities are kept absolute because they select buffers.
-  logic [63:0]     live;
+  // Blocks are counted modulo 4 from the output block of the previous cycle: next to grant, next to arrive,
+  // next whose row 1 is released. A counter takes off one when out_advanced shows that the output block
+  // moved on, so no counter waits for gfp_ready. A member asks only while it holds fewer than two blocks,
+  // which keeps the grant count below 4. The release count can trail the output block by one while a slot
+  // waits at the east port, and the held count, taken modulo 4, allows for that. The row parities are
+  // absolute because they select buffers.
   logic [63:0]     granted;
   logic [63:0]     request;
-  logic [64*2-1:0] grant_count;
+  logic [64*2-1:0] grant_now;
   logic [63:0]     arrived;
-  logic [63:0]     lag0;
-  logic [63:0]     lag1;
-  logic [63:0]     lag2;
+  logic [64*4-1:0] lag;
 
   for (genvar m = 0; m < 64; m++) begin : g_member
     logic [2:0] group;
-    logic       step;
-    logic [1:0] grant_ahead;
-    logic [1:0] arrive_ahead;
-    logic [1:0] release_ahead;
+    logic       advanced;
+    logic [1:0] grant_count;
+    logic [1:0] arrive_count;
+    logic [1:0] release_count;
     logic       row0_parity;
     logic       row1_parity;
     logic [1:0] held;
 
-    assign group   = member_group[3*m +: 3];
-    assign live[m] = member_in[m] & group_run[group];
-    assign step    = out_step[group];
+    // Both release outcomes are kept as wires, so that the capture, which waits for gfp_ready, only
+    // selects between them instead of entering the counter's carry.
+    (* keep *) logic [1:0] release_kept;
+    (* keep *) logic [1:0] release_taken;
+
+    assign group         = member_group[3*m +: 3];
+    assign advanced      = out_advanced[group];
+    assign release_kept  = release_count - {1'b0, advanced};
+    assign release_taken = release_count + 2'd1 - {1'b0, advanced};
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        grant_ahead   <= '0;
-        arrive_ahead  <= '0;
-        release_ahead <= '0;
+        grant_count   <= '0;
+        arrive_count  <= '0;
+        release_count <= '0;
         row0_parity   <= 1'b0;
         row1_parity   <= 1'b0;
-      end else if (!live[m]) begin
-        grant_ahead   <= '0;
-        arrive_ahead  <= '0;
-        release_ahead <= '0;
+      end else if (!member_live[m]) begin
+        grant_count   <= '0;
+        arrive_count  <= '0;
+        release_count <= '0;
         row0_parity   <= 1'b0;
         row1_parity   <= 1'b0;
       end else begin
-        grant_ahead   <= grant_ahead + {1'b0, granted[m]} - {1'b0, step};
-        arrive_ahead  <= arrive_ahead + {1'b0, arrived[m]} - {1'b0, step};
-        release_ahead <= release_ahead + {1'b0, release_row1[m]} - {1'b0, step};
+        grant_count   <= grant_count + {1'b0, granted[m]} - {1'b0, advanced};
+        arrive_count  <= arrive_count + {1'b0, arrived[m]} - {1'b0, advanced};
+        release_count <= release_row1[m] ? release_taken : release_kept;
         row0_parity   <= row0_parity ^ release_row0[m];
         row1_parity   <= row1_parity ^ release_row1[m];
       end
     end
 
-    assign held       = grant_ahead - release_ahead;
-    assign request[m] = live[m] & (held < 2'd2) & ({1'b0, grant_ahead} < allowance_now[3*group +: 3]);
+    always @(posedge clk) begin
+      assert (!member_live[m] || !granted[m] || advanced || grant_count != 2'd3)
+        else $error("dsk_read_fetch: member %0d granted four blocks ahead", m);
+      assert (!member_live[m] || !advanced || (grant_count != 2'd0 && arrive_count != 2'd0))
+        else $error("dsk_read_fetch: member %0d behind the output block", m);
+    end
 
-    assign grant_count[2*m +: 2] = grant_ahead;
-    assign parity_row0[m] = row0_parity;
-    assign parity_row1[m] = row1_parity;
-    assign lag0[m] = live[m] & (arrive_ahead == 2'd0);
-    assign lag1[m] = live[m] & (arrive_ahead <= 2'd1);
-    assign lag2[m] = live[m] & (arrive_ahead <= 2'd2);
+    assign held       = grant_count - release_count;
+    assign request[m] = member_live[m] & (held < 2'd2) & allowed[4*group + 3'(grant_count)];
+
+    assign grant_now[2*m +: 2] = grant_count - {1'b0, advanced};
+    assign parity_row0[m]      = row0_parity;
+    assign parity_row1[m]      = row1_parity;
+
+    // [4m+j]: the block j on from the previous output block has not arrived
+    assign lag[4*m]     = member_live[m] & (arrive_count == 2'd0);
+    assign lag[4*m + 1] = member_live[m] & (arrive_count <= 2'd1);
+    assign lag[4*m + 2] = member_live[m] & (arrive_count <= 2'd2);
+    assign lag[4*m + 3] = member_live[m];
   end
 
-  assign member_live = live;
-
   // BLOCK COMPLETION
+  // The lag flags count from the previous output block, so a group that moved on takes them one place up.
   // Flags are cleared while a group is stopped, so a restarted group waits for fresh ones.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       complete <= '0;
     end else begin
       for (int g = 0; g < 8; g++) begin
-        logic [2:0] lagging;
+        logic [3:0] lagging;
         lagging = '0;
         for (int m = 0; m < 64; m++) begin
           if (member_group[3*m +: 3] == 3'(g)) begin
-            lagging = lagging | {lag2[m], lag1[m], lag0[m]};
+            lagging = lagging | lag[4*m +: 4];
           end
         end
-        complete[3*g +: 3] <= ~lagging & {3{group_run[g]}};
+        complete[3*g +: 3] <= ~(out_advanced[g] ? lagging[3:1] : lagging[2:0]) & {3{group_run[g]}};
       end
     end
   end
@@ -131,21 +144,15 @@ module dsk_read_fetch (
   // Member 63 is striped, so its request goes to the macro that holds its next ring word. The port is
   // registered, and the request waits one cycle after each grant while the port follows the counter.
   logic [2:0] striped_group;
-  logic [1:0] striped_ahead;
   logic [2:0] striped_half_words;
-  logic [8:0] striped_sum;
-  logic [7:0] striped_ring;
-  logic [3:0] striped_ninth;
+  logic [4:0] striped_sum;
   logic [3:0] striped_port;
   logic [3:0] request63_port;
 
   assign striped_group      = member_group[3*63 +: 3];
-  assign striped_ahead      = grant_count[2*63 +: 2];
-  assign striped_half_words = {2'b00, out_block[13*striped_group]} + {1'b0, striped_ahead};
-  assign striped_sum        = {1'b0, out_ring[8*striped_group +: 8]} + {7'd0, striped_half_words[2:1]};
-  assign striped_ring       = (striped_sum >= 9'd144) ? 8'(striped_sum - 9'd144) : striped_sum[7:0];
-  assign striped_ninth      = 4'((14'(striped_ring) * 14'd57) >> 9);
-  assign striped_port       = 4'(striped_ring - 8'(striped_ninth * 4'd9));
+  assign striped_half_words = {2'b00, out_block[13*striped_group]} + {1'b0, grant_now[2*63 +: 2]};
+  assign striped_sum        = {1'b0, out_stripe_port[4*striped_group +: 4]} + {3'd0, striped_half_words[2:1]};
+  assign striped_port       = (striped_sum >= 5'd9) ? 4'(striped_sum - 5'd9) : striped_sum[3:0];
 
   logic granted63_last;
 
@@ -174,30 +181,32 @@ module dsk_read_fetch (
     for (genvar s = 0; s < 7; s++) begin : g_slot
       assign slot_request[s]      = request[p + 9*s];
       assign slot_group[3*s +: 3] = member_group[3*(p + 9*s) +: 3];
-      assign slot_block[2*s +: 2] = grant_count[2*(p + 9*s) +: 2];
+      assign slot_block[2*s +: 2] = grant_now[2*(p + 9*s) +: 2];
     end
     assign slot_request[7]     = request[63] & ~granted63_last & (request63_port == 4'(p));
     assign slot_group[21 +: 3] = member_group[3*63 +: 3];
-    assign slot_block[14 +: 2] = grant_count[2*63 +: 2];
+    assign slot_block[14 +: 2] = grant_now[2*63 +: 2];
 
     dsk_read_port u_port (
-      .clk           (clk),
-      .rst_n         (rst_n),
-      .request       (slot_request),
-      .request_group (slot_group),
-      .request_block (slot_block),
-      .group_run     (group_run),
-      .out_block     (out_block),
-      .out_advanced  (out_advanced),
-      .out_ring      (out_ring),
-      .grant         (port_grant[8*p +: 8]),
-      .b_read        (b_read[p]),
-      .b_addr        (b_addr[10*p +: 10]),
-      .granted_valid (granted_valid[p]),
-      .granted_slot  (granted_slot[3*p +: 3]),
-      .pin_valid     (pin_valid[p]),
-      .pin_slot      (pin_slot[3*p +: 3]),
-      .pin_half      (pin_half[p])
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .request         (slot_request),
+      .request_group   (slot_group),
+      .request_block   (slot_block),
+      .group_run       (group_run),
+      .out_block       (out_block),
+      .out_advanced    (out_advanced),
+      .out_ring_words  (out_ring_words),
+      .out_stripe_port (out_stripe_port),
+      .out_stripe_word (out_stripe_word),
+      .grant           (port_grant[8*p +: 8]),
+      .b_read          (b_read[p]),
+      .b_addr          (b_addr[10*p +: 10]),
+      .granted_valid   (granted_valid[p]),
+      .granted_slot    (granted_slot[3*p +: 3]),
+      .pin_valid       (pin_valid[p]),
+      .pin_slot        (pin_slot[3*p +: 3]),
+      .pin_half        (pin_half[p])
     );
   end
 

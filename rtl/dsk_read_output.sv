@@ -7,8 +7,7 @@ module dsk_read_output (
   input  logic [7:0]      group_run,       // running
   input  logic [8*7-1:0]  group_size,
   input  logic [8*8-1:0]  group_start,
-  input  logic [64*3-1:0] member_group,
-  input  logic [63:0]     member_in,
+  input  logic [64*3-1:0] member_group,    // sys_clk copy of the member table
   input  logic [64*6-1:0] member_sq,
   input  logic [63:0]     member_live,
   input  logic [8*3-1:0]  complete,
@@ -17,9 +16,10 @@ module dsk_read_output (
   input  logic [64*8-1:0] row0_byte,
   input  logic [64*8-1:0] row1_byte,
   output logic [8*13-1:0] out_block,
-  output logic [8*8-1:0]  out_ring,
   output logic [7:0]      out_advanced,    // out_block moved on at the last clock edge
-  output logic [7:0]      out_step,        // out_block moves on at the next clock edge
+  output logic [8*24-1:0] out_ring_words,  // ring words 0, 1 and 2 on from the output block's
+  output logic [8*4-1:0]  out_stripe_port, // ring word mod 9
+  output logic [8*4-1:0]  out_stripe_word, // ring word div 9
   output logic [63:0]     release_row0,
   output logic [63:0]     release_row1,
   output logic [63:0]     net_parity_row0, // parities of the captured slot, for the row bytes of the network stage
@@ -33,14 +33,20 @@ module dsk_read_output (
   // GROUP CURSORS
   // Groups of six or more members send whole words that may straddle two blocks.
   // Smaller groups take one block per slot and collect partial words in their tail.
+  // Each group keeps the ring words of its output block and of the next two words, and the first one
+  // split into a quotient and remainder by 9, so the B ports form addresses without arithmetic on the ring.
   logic [12:0] block [8];
   logic [3:0]  tail_count [8];
-  logic [7:0]  ring [8];
+  logic [7:0]  ring [8][3];
+  logic [3:0]  stripe_port [8];
+  logic [3:0]  stripe_word [8];
   logic [7:0]  advanced;
 
   for (genvar g = 0; g < 8; g++) begin : g_cursor_out
-    assign out_block[13*g +: 13] = block[g];
-    assign out_ring[8*g +: 8]    = ring[g];
+    assign out_block[13*g +: 13]      = block[g];
+    assign out_ring_words[24*g +: 24] = {ring[g][2], ring[g][1], ring[g][0]};
+    assign out_stripe_port[4*g +: 4]  = stripe_port[g];
+    assign out_stripe_word[4*g +: 4]  = stripe_word[g];
   end
 
   assign out_advanced = advanced;
@@ -60,6 +66,13 @@ module dsk_read_output (
   logic [8*7-1:0] start_position;
   logic [7:0]     start_straddle_after;
   logic [7:0]     start_advance;
+  logic [7:0]     start_ring [8][3];
+  logic [3:0]     start_stripe_port [8];
+  logic [3:0]     start_stripe_word [8];
+  logic [12:0]    block_next [8];
+  logic [7:0]     ring_last_next [8];
+  logic [3:0]     stripe_port_next [8];
+  logic [3:0]     stripe_word_next [8];
 
   for (genvar g = 0; g < 8; g++) begin : g_step
     logic [6:0] size;
@@ -69,6 +82,7 @@ module dsk_read_output (
     logic [7:0] reach;
     logic [7:0] reach2;
     logic       wrap;
+    logic [7:0] start;
 
     assign size   = group_size[7*g +: 7];
     assign twice  = {size, 1'b0};
@@ -91,16 +105,32 @@ module dsk_read_output (
     assign start_position[7*g +: 7] = (group_small[g] || twice <= 8'd12) ? 7'd0 : 7'd12;
     assign start_straddle_after[g]  = ~group_small[g] & ((twice <= 8'd12) ? (9'd24 > four) : (8'd24 > twice));
     assign start_advance[g]         = group_small[g] | (twice <= 8'd12);
+
+    // ring words of a group that starts at word 0, and after the ring word moves on
+    assign start                = group_start[8*g +: 8];
+    assign start_ring[g][0]     = start;
+    assign start_ring[g][1]     = (start == 8'd143) ? 8'd0 : start + 8'd1;
+    assign start_ring[g][2]     = (start >= 8'd142) ? start - 8'd142 : start + 8'd2;
+    assign start_stripe_word[g] = 4'((14'(start) * 14'd57) >> 9);
+    assign start_stripe_port[g] = 4'(start - 8'(start_stripe_word[g] * 4'd9));
+
+    assign block_next[g]       = block[g] + 13'd1;
+    assign ring_last_next[g]   = (ring[g][2] == 8'd143) ? 8'd0 : ring[g][2] + 8'd1;
+    assign stripe_port_next[g] = (stripe_port[g] == 4'd8) ? 4'd0 : stripe_port[g] + 4'd1;
+    assign stripe_word_next[g] = (stripe_port[g] == 4'd8) ? stripe_word[g] + 4'd1 : stripe_word[g];
   end
 
   // SCHEDULE
   // The group for the next cycle is chosen one cycle ahead, from the state that each group will have
   // then, to keep the selection out of the lane path. Both outcomes of this cycle's launch are worked
   // out, and gfp_ready only selects between them at the end. Completion flags are a cycle old and are
-  // read from the block they describe, up to two blocks behind the cursor.
+  // read from the block they describe, up to two blocks behind the cursor. The pick is also kept one-hot
+  // for the per-group decodes, which keeps the binary pick's load down.
   logic       advance;
+  logic       launch_ready;
   logic       launch;
   logic [2:0] pick;
+  logic [7:0] pick_one;
   logic       pick_valid;
   logic [2:0] last_pick;
   logic [7:0] eligible_hold;
@@ -108,11 +138,8 @@ module dsk_read_output (
   logic [2:0] pick_hold;
   logic [2:0] pick_launch;
 
-  assign launch  = advance & pick_valid & group_run[pick];
-
-  for (genvar g = 0; g < 8; g++) begin : g_out_step
-    assign out_step[g] = group_run[g] & launch & (pick == 3'(g)) & step_advance[g];
-  end
+  assign launch_ready = pick_valid & |(pick_one & group_run);
+  assign launch       = advance & launch_ready;
 
   always_comb begin
     for (int g = 0; g < 8; g++) begin
@@ -132,7 +159,7 @@ module dsk_read_output (
       second_next  = step_advance[g] ? second_later : second_now;
 
       eligible_hold[g] = group_run[g] & first_now & (~straddle_now[g] | second_now);
-      if (pick == 3'(g)) begin
+      if (pick_one[g]) begin
         eligible_launch[g] = group_run[g] & first_next & (~straddle_after[g] | second_next);
       end else begin
         eligible_launch[g] = eligible_hold[g];
@@ -156,95 +183,133 @@ module dsk_read_output (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pick       <= '0;
+      pick_one   <= 8'd1;
       pick_valid <= 1'b0;
       last_pick  <= '0;
     end else begin
       if (launch) begin
         pick       <= pick_launch;
+        pick_one   <= 8'd1 << pick_launch;
         pick_valid <= |eligible_launch;
         last_pick  <= pick;
       end else begin
         pick       <= pick_hold;
+        pick_one   <= 8'd1 << pick_hold;
         pick_valid <= |eligible_hold;
       end
     end
   end
 
   // SLOT
-  // A small group places its block after the tail bytes, row 0 of the block first, wrapping past lane 11.
-  logic [6:0]  pick_size;
-  logic        pick_small;
-  logic [3:0]  pick_tail;
-  logic [4:0]  pick_filled;
-  logic        slot_emit;
-  logic [3:0]  size_lanes;
-  logic [5:0]  size_step;
-  logic [3:0]  size_twice;
-  logic [11:0] lane_high;
-  logic [11:0] lane_from_tail;
-  logic [11:0] lane_to_tail;
+  // Values that the placement and the network stage need are taken with the slot. A member's second
+  // byte in the word needs d + s < 12, so the room 12 - s is kept, and a byte's network index is its
+  // lane mod 6, so s mod 6 is kept as the shift from the first byte's index to the second's.
+  logic [6:0] pick_size;
+  logic       pick_small;
+  logic [3:0] pick_tail;
+  logic [4:0] pick_filled;
+  logic       slot_emit;
+  logic [3:0] size_room;
+  logic [2:0] size_shift;
+  logic [5:0] size_grown;
+  logic [5:0] size_wrapped;
 
-  assign pick_size   = group_size[7*pick +: 7];
-  assign pick_small  = group_small[pick];
-  assign pick_tail   = tail_count[pick];
-  assign pick_filled = {1'b0, pick_tail} + {pick_size[3:0], 1'b0};
-  assign slot_emit   = ~pick_small | (pick_filled >= 5'd12);
-  assign size_lanes  = 4'(pick_size % 7'd12);
-  assign size_step   = 6'(pick_size - 7'd12);
-  assign size_twice  = pick_small ? {pick_size[2:0], 1'b0} : 4'({pick_size[3:0], 1'b0} - 5'd12);
-
-  for (genvar l = 0; l < 12; l++) begin : g_slot_lane
-    logic [3:0] offset;
-    logic       used;
-
-    assign offset = (4'(l) >= pick_tail) ? 4'(l) - pick_tail : 4'(l) + 4'd12 - pick_tail;
-    assign used   = {1'b0, offset} < {pick_size[3:0], 1'b0};
-
-    assign lane_high[l]      = pick_small ? (used & (offset >= pick_size[3:0])) : (l >= 6);
-    assign lane_from_tail[l] = pick_small & slot_emit & (4'(l) < pick_tail);
-    assign lane_to_tail[l]   = pick_small & used & (~slot_emit | (4'(l) < pick_tail));
+  always_comb begin
+    pick_size = '0;
+    pick_tail = '0;
+    for (int g = 0; g < 8; g++) begin
+      if (pick_one[g]) begin
+        pick_size = pick_size | group_size[7*g +: 7];
+        pick_tail = pick_tail | tail_count[g];
+      end
+    end
   end
 
+  assign pick_small   = |(pick_one & group_small);
+  assign pick_filled  = {1'b0, pick_tail} + {pick_size[3:0], 1'b0};
+  assign slot_emit    = ~pick_small | (pick_filled >= 5'd12);
+  assign size_room    = 4'd12 - pick_size[3:0];
+  assign size_shift   = (pick_size[3:0] >= 4'd6) ? 3'(pick_size[3:0] - 4'd6) : pick_size[2:0];
+  assign size_grown   = pick_small ? {pick_size[4:0], 1'b0} : 6'(pick_size - 7'd12);
+  assign size_wrapped = 6'({pick_size[4:0], 1'b0} - 6'd12);
+
   // CURSOR UPDATE
+  // A group's cursor changes only while the group is stopped or when its slot is launched, so each group's
+  // cursor sits behind its own clock gate. gfp_ready then reaches the gate alone and not the incrementers.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      advanced       <= '0;
-      straddle_now   <= '0;
-      straddle_after <= '0;
-      step_advance   <= '0;
-      for (int g = 0; g < 8; g++) begin
-        block[g]         <= '0;
-        next_position[g] <= '0;
-        tail_count[g]    <= '0;
-        ring[g]          <= '0;
-      end
-    end else begin
       advanced <= '0;
-      for (int g = 0; g < 8; g++) begin
-        if (!group_run[g]) begin
-          block[g]          <= '0;
-          next_position[g]  <= start_position[7*g +: 7];
-          straddle_now[g]   <= 1'b0;
-          straddle_after[g] <= start_straddle_after[g];
-          step_advance[g]   <= start_advance[g];
-          tail_count[g]     <= '0;
-          ring[g]           <= group_start[8*g +: 8];
-        end else if (launch && pick == 3'(g)) begin
-          advanced[g]       <= step_advance[g];
-          next_position[g]  <= ahead_position[7*g +: 7];
-          straddle_now[g]   <= straddle_after[g];
-          straddle_after[g] <= ahead_straddle[g];
-          step_advance[g]   <= ahead_advance[g];
-          tail_count[g]     <= group_small[g] ? tail_after[4*g +: 4] : 4'd0;
-          if (step_advance[g]) begin
-            block[g] <= block[g] + 13'd1;
-            if (block[g][0]) begin
-              ring[g] <= (ring[g] == 8'd143) ? 8'd0 : ring[g] + 8'd1;
-            end
+    end else begin
+      advanced <= group_run & {8{launch}} & pick_one & step_advance;
+    end
+  end
+
+  for (genvar g = 0; g < 8; g++) begin : g_cursor
+    logic        cursor_clock;
+    logic [12:0] block_count;
+    logic [6:0]  position;
+    logic        straddle_first;
+    logic        straddle_second;
+    logic        step;
+    logic [3:0]  tail;
+    logic [7:0]  words [3];
+    logic [3:0]  remainder;
+    logic [3:0]  quotient;
+
+    clk_gate u_cursor_gate (
+      .clk       (clk),
+      .enable    (~group_run[g] | (launch & pick_one[g])),
+      .test_mode (test_mode),
+      .gclk      (cursor_clock)
+    );
+
+    always_ff @(posedge cursor_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        block_count     <= '0;
+        position        <= '0;
+        straddle_first  <= 1'b0;
+        straddle_second <= 1'b0;
+        step            <= 1'b0;
+        tail            <= '0;
+        words           <= '{default: '0};
+        remainder       <= '0;
+        quotient        <= '0;
+      end else if (!group_run[g]) begin
+        block_count     <= '0;
+        position        <= start_position[7*g +: 7];
+        straddle_first  <= 1'b0;
+        straddle_second <= start_straddle_after[g];
+        step            <= start_advance[g];
+        tail            <= '0;
+        words           <= start_ring[g];
+        remainder       <= start_stripe_port[g];
+        quotient        <= start_stripe_word[g];
+      end else begin
+        position        <= ahead_position[7*g +: 7];
+        straddle_first  <= straddle_second;
+        straddle_second <= ahead_straddle[g];
+        step            <= ahead_advance[g];
+        tail            <= group_small[g] ? tail_after[4*g +: 4] : 4'd0;
+        if (step) begin
+          block_count <= block_next[g];
+          if (block_count[0]) begin
+            words     <= '{words[1], words[2], ring_last_next[g]};
+            remainder <= stripe_port_next[g];
+            quotient  <= stripe_word_next[g];
           end
         end
       end
     end
+
+    assign block[g]          = block_count;
+    assign next_position[g]  = position;
+    assign straddle_now[g]   = straddle_first;
+    assign straddle_after[g] = straddle_second;
+    assign step_advance[g]   = step;
+    assign tail_count[g]     = tail;
+    assign ring[g]           = words;
+    assign stripe_port[g]    = remainder;
+    assign stripe_word[g]    = quotient;
   end
 
   // SELECT REGISTERS
@@ -254,11 +319,11 @@ module dsk_read_output (
   logic        select_small;
   logic        select_large;
   logic [3:0]  select_lanes;
-  logic [5:0]  select_step;
-  logic [3:0]  select_twice;
-  logic [11:0] select_high;
-  logic [11:0] select_from_tail;
-  logic [11:0] select_to_tail;
+  logic [3:0]  select_tail;
+  logic [3:0]  select_room;
+  logic [2:0]  select_shift;
+  logic [5:0]  select_grown;
+  logic [5:0]  select_wrapped;
   logic [63:0] select_mine;
   logic        select_clock;
 
@@ -280,18 +345,18 @@ module dsk_read_output (
   );
 
   always_ff @(posedge select_clock) begin
-    select_group      <= pick;
-    select_emit       <= slot_emit;
-    select_small      <= pick_small;
-    select_large      <= pick_size >= 7'd12;
-    select_lanes      <= size_lanes;
-    select_step       <= size_step;
-    select_twice      <= size_twice;
-    select_high       <= lane_high;
-    select_from_tail  <= lane_from_tail;
-    select_to_tail    <= lane_to_tail;
+    select_group   <= pick;
+    select_emit    <= slot_emit;
+    select_small   <= pick_small;
+    select_large   <= pick_size >= 7'd12;
+    select_lanes   <= pick_size[3:0];
+    select_tail    <= pick_tail;
+    select_room    <= size_room;
+    select_shift   <= size_shift;
+    select_grown   <= size_grown;
+    select_wrapped <= size_wrapped;
     for (int m = 0; m < 64; m++) begin
-      select_mine[m] <= member_in[m] & (member_group[3*m +: 3] == pick);
+      select_mine[m] <= member_live[m] & (member_group[3*m +: 3] == pick);
     end
   end
 
@@ -320,20 +385,19 @@ module dsk_read_output (
     logic       mine;
     logic [5:0] distance;
     logic       due;
-    logic [4:0] second_sum;
-    logic       second_wrap;
-    logic [3:0] second_lane;
     logic       second;
     logic       first_valid;
     logic       second_valid;
     logic       first_high;
     logic [2:0] first_index;
+    logic [3:0] shifted;
     logic [2:0] second_index;
     logic [2:0] high_index;
     logic       first_row0;
     logic       high_row0;
-    logic [5:0] step;
-    logic [5:0] moved;
+    logic [5:0] grown;
+    logic [5:0] wrapped;
+    logic [5:0] passed;
     logic [5:0] new_distance;
     logic       position_clock;
 
@@ -341,15 +405,13 @@ module dsk_read_output (
     assign due  = distance < 6'd12;
 
     // second byte of this member in the same word
-    assign second_sum   = {1'b0, distance[3:0]} + {1'b0, select_lanes};
-    assign second_wrap  = second_sum >= 5'd12;
-    assign second_lane  = second_wrap ? 4'(second_sum - 5'd12) : second_sum[3:0];
-    assign second       = ~select_small & ~select_large & due & ~second_wrap;
+    assign second       = ~select_small & ~select_large & due & (distance[3:0] < select_room);
     assign first_valid  = select_small | due;
     assign second_valid = select_small | second;
     assign first_high   = ~select_small & (distance[3:0] >= 4'd6);
     assign first_index  = (distance[3:0] >= 4'd6) ? 3'(distance[3:0] - 4'd6) : distance[2:0];
-    assign second_index = (second_lane >= 4'd6) ? 3'(second_lane - 4'd6) : second_lane[2:0];
+    assign shifted      = {1'b0, first_index} + {1'b0, select_shift};
+    assign second_index = (shifted >= 4'd6) ? 3'(shifted - 4'd6) : shifted[2:0];
     assign high_index   = second_valid ? second_index : first_index;
 
     // The first byte is row 0 while both rows of the member stand at the same block.
@@ -368,22 +430,24 @@ module dsk_read_output (
     assign release_row1[m] = capture & mine & ((first_valid & ~first_row0) | (second_valid & first_row0));
 
     // POSITION UPDATE
-    // A word moves the distance back by 12 and each byte taken moves it on by the size.
+    // A word moves the distance back by 12 and each byte taken moves it on by the size. The three
+    // outcomes are added in parallel: by 2s or s - 12 (grown), by 2s - 12 (wrapped) and by -12 (passed).
+    // A small group takes the wrapped distance unless it fell below zero.
+    assign grown   = distance + select_grown;
+    assign wrapped = distance + select_wrapped;
+    assign passed  = distance - 6'd12;
+
     always_comb begin
-      if (second_valid) begin
-        step = {2'b00, select_twice};
-      end else if (due) begin
-        step = select_step;
-      end else begin
-        step = 6'd52;
-      end
-      moved = distance + step;
       if (!member_live[m]) begin
         new_distance = member_sq[6*m +: 6];
-      end else if (select_small && moved >= 6'd12) begin
-        new_distance = moved - 6'd12;
+      end else if (select_small) begin
+        new_distance = wrapped[5] ? grown : wrapped;
+      end else if (second) begin
+        new_distance = wrapped;
+      end else if (due) begin
+        new_distance = grown;
       end else begin
-        new_distance = moved;
+        new_distance = passed;
       end
     end
 
@@ -397,6 +461,24 @@ module dsk_read_output (
     always_ff @(posedge position_clock) begin
       distance <= new_distance;
     end
+  end
+
+  // SLOT LANES
+  // A small group places its block after the tail bytes, row 0 of the block first, wrapping past lane 11.
+  logic [11:0] lane_high;
+  logic [11:0] lane_from_tail;
+  logic [11:0] lane_to_tail;
+
+  for (genvar l = 0; l < 12; l++) begin : g_slot_lane
+    logic [3:0] offset;
+    logic       used;
+
+    assign offset = (4'(l) >= select_tail) ? 4'(l) - select_tail : 4'(l) + 4'd12 - select_tail;
+    assign used   = {1'b0, offset} < {select_lanes, 1'b0};
+
+    assign lane_high[l]      = select_small ? (used & (offset >= select_lanes)) : (l >= 6);
+    assign lane_from_tail[l] = select_small & select_emit & (4'(l) < select_tail);
+    assign lane_to_tail[l]   = select_small & used & (~select_emit | (4'(l) < select_tail));
   end
 
   // NETWORK STAGE
@@ -431,9 +513,9 @@ module dsk_read_output (
   always_ff @(posedge clk) begin
     net_group       <= select_group;
     net_emit        <= select_emit;
-    net_high        <= select_high;
-    net_from_tail   <= select_from_tail;
-    net_to_tail     <= select_to_tail;
+    net_high        <= lane_high;
+    net_from_tail   <= lane_from_tail;
+    net_to_tail     <= lane_to_tail;
     net_low_index   <= take_low_index;
     net_high_index  <= take_high_index;
     net_low_row0    <= take_low_row0;

@@ -1,22 +1,24 @@
 // One B port of the deskew read: oldest-first grant among its eight member slots, address and read tags.
 module dsk_read_port (
-  input  logic           clk,
-  input  logic           rst_n,
-  input  logic [7:0]     request,          // slot s < 7 is member PORT + 9s, slot 7 is member 63
-  input  logic [8*3-1:0] request_group,
-  input  logic [8*2-1:0] request_block,    // block to read, counted from the output block
-  input  logic [7:0]     group_run,
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic [7:0]      request,          // slot s < 7 is member PORT + 9s, slot 7 is member 63
+  input  logic [8*3-1:0]  request_group,
+  input  logic [8*2-1:0]  request_block,    // block to read, counted from the output block
+  input  logic [7:0]      group_run,
   input  logic [8*13-1:0] out_block,
-  input  logic [7:0]     out_advanced,
-  input  logic [8*8-1:0] out_ring,
-  output logic [7:0]     grant,
-  output logic           b_read,
-  output logic [9:0]     b_addr,
-  output logic           granted_valid,    // a grant is registered this cycle
-  output logic [2:0]     granted_slot,
-  output logic           pin_valid,        // the pin register holds a read this cycle
-  output logic [2:0]     pin_slot,
-  output logic           pin_half
+  input  logic [7:0]      out_advanced,
+  input  logic [8*24-1:0] out_ring_words,   // ring words 0, 1 and 2 on from the output block's
+  input  logic [8*4-1:0]  out_stripe_port,  // ring word mod 9
+  input  logic [8*4-1:0]  out_stripe_word,  // ring word div 9
+  output logic [7:0]      grant,
+  output logic            b_read,
+  output logic [9:0]      b_addr,
+  output logic            granted_valid,    // a grant is registered this cycle
+  output logic [2:0]      granted_slot,
+  output logic            pin_valid,        // the pin register holds a read this cycle
+  output logic [2:0]      pin_slot,
+  output logic            pin_half
 );
 
   // AGE ORDER
@@ -61,10 +63,27 @@ module dsk_read_port (
   end
 
   // GRANT REGISTER
+  // The grant is one-hot, so the granted slot's fields are ORed together rather than chained by priority.
   logic       grant_valid;
   logic [2:0] grant_slot;
   logic [2:0] grant_group;
   logic [1:0] grant_block;
+  logic [2:0] chosen_slot;
+  logic [2:0] chosen_group;
+  logic [1:0] chosen_block;
+
+  always_comb begin
+    chosen_slot  = '0;
+    chosen_group = '0;
+    chosen_block = '0;
+    for (int s = 0; s < 8; s++) begin
+      if (grant[s]) begin
+        chosen_slot  = chosen_slot | 3'(s);
+        chosen_group = chosen_group | request_group[3*s +: 3];
+        chosen_block = chosen_block | request_block[2*s +: 2];
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -74,42 +93,43 @@ module dsk_read_port (
       grant_block <= '0;
     end else begin
       grant_valid <= |grant;
-      for (int s = 0; s < 8; s++) begin
-        if (grant[s]) begin
-          grant_slot  <= 3'(s);
-          grant_group <= request_group[3*s +: 3];
-          grant_block <= request_block[2*s +: 2];
-        end
-      end
+      grant_slot  <= chosen_slot;
+      grant_group <= chosen_group;
+      grant_block <= chosen_block;
     end
   end
 
   // ADDRESS
-  // The block was counted from the output block of the grant cycle, which may have moved on since.
-  logic [12:0] group_block;
-  logic [7:0]  group_ring;
+  // The block was counted from the output block of the grant cycle, which may have moved on since. The
+  // three ring words that a block can fall in are kept by the output, and the address of each is formed
+  // before the block picks one.
   logic [1:0]  block_ahead;
   logic [2:0]  half_words;
-  logic [8:0]  ring_sum;
-  logic [7:0]  ring;
-  logic [3:0]  ring_ninth;
-  logic [9:0]  address;
+  logic [5:0]  slot_base;
+  logic [3:0]  stripe_port;
+  logic [3:0]  stripe_word;
+  logic [9:0]  address [3];
 
-  assign group_block = out_block[13*grant_group +: 13];
-  assign group_ring  = out_ring[8*grant_group +: 8];
   assign block_ahead = grant_block - {1'b0, out_advanced[grant_group]};
-  assign half_words  = {2'b00, group_block[0]} + {1'b0, block_ahead};
-  assign ring_sum    = {1'b0, group_ring} + {7'd0, half_words[2:1]};
-  assign ring        = (ring_sum >= 9'd144) ? 8'(ring_sum - 9'd144) : ring_sum[7:0];
+  assign half_words  = {2'b00, out_block[13*grant_group]} + {1'b0, block_ahead};
+  assign slot_base   = 6'(grant_slot) * 6'd9;
+  assign stripe_port = out_stripe_port[4*grant_group +: 4];
+  assign stripe_word = out_stripe_word[4*grant_group +: 4];
 
-  // ring div 9 as (ring * 57) >> 9, exact for 0 to 143
-  assign ring_ninth  = 4'((14'(ring) * 14'd57) >> 9);
+  // 144 * slot + ring word, or 1008 + ring word div 9 for member 63
+  for (genvar j = 0; j < 3; j++) begin : g_word
+    logic [7:0] ring;
+    logic       carry;
 
-  always_comb begin
-    if (grant_slot == 3'd7) begin
-      address = 10'd1008 + {6'd0, ring_ninth};
-    end else begin
-      address = 10'(grant_slot) * 10'd144 + {2'b00, ring};
+    assign ring  = out_ring_words[24*grant_group + 8*j +: 8];
+    assign carry = 5'(stripe_port) + 5'(j) >= 5'd9;
+
+    always_comb begin
+      if (grant_slot == 3'd7) begin
+        address[j] = {6'b111111, stripe_word + {3'd0, carry}};
+      end else begin
+        address[j] = {slot_base + {2'b00, ring[7:4]}, ring[3:0]};
+      end
     end
   end
 
@@ -120,7 +140,7 @@ module dsk_read_port (
     end else begin
       b_read <= grant_valid & group_run[grant_group];
       if (grant_valid) begin
-        b_addr <= address;
+        b_addr <= address[half_words[2:1]];
       end
     end
   end
