@@ -41,7 +41,8 @@ set_false_path -hold -from $reply_registers -to [get_clocks pclk]
 
 # DESKEW GROUP TABLES
 # A group's start word, size and member entries stay fixed from before its dsk_aligned rises until the writer
-# has seen rd_idle again, so the reader uses them without a synchroniser.
+# has seen rd_idle again, so the reader uses them without a synchroniser. The member group and enable entries
+# end at the reader's copy registers and, through one compare, at member_live.
 set table_registers [get_cells {*.g_group*.first_ring*_reg *.g_group*.first_word*_reg *.g_group*.size*_reg \
   *.group_entry*_reg *.sq_entry*_reg *.in_entry*_reg}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $table_registers -to [get_clocks sys_clk]

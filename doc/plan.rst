@@ -1157,6 +1157,34 @@ Crossing rules
      - register in the reader
      - ``sync_bit`` here; a rising edge while the group is in START or ALIGNED is a loss
 
+The reader registers ``dsk_member_in`` and ``dsk_member_group`` every ``sys_clk`` cycle
+and uses only this copy, so the paths from the member table end at a register next to
+the crossing. The copy has settled before the reader needs it:
+
+* A group's entries are stable from one ``rx_clk`` cycle before ``dsk_aligned`` rises,
+  and the crossing bound brings them to the copy within that cycle. The first
+  ``sys_clk`` edge that samples ``dsk_aligned`` high therefore samples settled
+  entries too. The second synchroniser stage and the running register add two edges
+  before the group runs, and the registers that read the copy first (``member_live``
+  and the member 63 port) take it one edge before that, so one cycle is spare.
+* Every use of the copy is qualified by ``member_live``, which needs the group to run:
+  the member counters and requests, the group that a B port registers with a grant,
+  the lag flags behind the completion flags, the member 63 port, the distances and the
+  slot membership. The completion flags are also cleared while the group is stopped.
+* When ``dsk_aligned`` falls, the reader stops using the copy in the edge where the
+  group stops running. The writer holds the table until it has seen ``rd_idle``, which
+  rises nine cycles later at the earliest.
+
+An entry changes only while its group and the group it moves to are both acquiring.
+A sample taken during such a change can still mix the bits of the two group numbers
+and name a third group that runs. ``member_live`` therefore also requires the copy to
+equal the table at the next sample. Two samples one period apart never both fall
+inside the settling time that the crossing bound allows, so a mixed value never makes
+a member live. ``dsk_start``, ``dsk_size`` and ``dsk_member_sq`` are still read
+directly. The start word and the SQs are loaded into the cursor and the distances
+while the group is stopped, for the last time in the edge where it starts to run, and
+the size is read while the group runs.
+
 The count in ``dsk_limit`` is not forced to 0 at a loss, because a multi-bit step
 could be sampled half-way while the reader still sees ``dsk_aligned`` high. An rx
 reset clears both registers asynchronously, so the reader must use a limit value only
@@ -1388,8 +1416,8 @@ every member in SQ order, then row ``n + 1``. Words leave east 12 bytes at a tim
 
 Bytes stay in member-indexed buffers, loaded straight from the pin registers. Instead
 of a lane table, every member tracks where its next byte falls in the current word of
-its group, and two 6-lane networks pick one byte per member each. There is no member
-table and no sweep, so a group is served as soon as it runs.
+its group, and two 6-lane networks pick one byte per member each. The reader builds
+no tables and runs no sweep, so a group is served as soon as it runs.
 
 The unit is built from five modules:
 
@@ -1399,7 +1427,8 @@ The unit is built from five modules:
    * - module
      - contents
    * - ``dsk_read``
-     - synchronisers, group state (idle, running, flushing), ``rd_count``, ``rd_idle``
+     - synchronisers, copy of the member table, group state (idle, running, flushing),
+       ``member_live``, ``rd_count``, ``rd_idle``
    * - ``dsk_read_fetch``
      - per-member block counters, requests, block completion, member 63 routing
    * - ``dsk_read_port``
@@ -1407,8 +1436,8 @@ The unit is built from five modules:
    * - ``dsk_read_columns``
      - B port pin registers, two half-word buffers per member, clock gates
    * - ``dsk_read_output``
-     - schedule, member placement, network stage, byte-lane networks, tails, east
-       register and skid entry
+     - schedule, group cursors with their ring words, member placement, network stage,
+       byte-lane networks, tails, east register and skid entry
 
 Ports
 ~~~~~
@@ -1435,7 +1464,8 @@ Ports
    * - ``dsk_start``, ``dsk_size``, ``dsk_member_group``, ``dsk_member_in``, ``dsk_member_sq``
      - as sent
      - in
-     - used only while the group runs, held stable by the writer
+     - held stable by the writer while the group runs; ``dsk_member_group`` and
+       ``dsk_member_in`` are copied into registers every cycle
    * - ``rd_count``
      - 8 x 12
      - out
@@ -1471,18 +1501,27 @@ member, so the buffer number equals the half-word number. Row ``2i`` is the uppe
 byte of the half-word.
 
 Each member keeps three block counters modulo 4, counted from its group's output
-block: the next block to grant, the next block counted as arrived, and the next block
-whose row 1 is released. All three step back by one in the edge where the output
-block moves on, so a member never needs its group's block number. It also keeps the
-buffer parity of its next row 0 byte and of its next row 1 byte. A member asks for its
-next block when:
+block of the previous cycle: the next block to grant, the next block counted as
+arrived, and the next block whose row 1 is released. All three step back by one in
+the edge after the output block moves on, as shown by the registered
+``out_advanced``, so a member never needs its group's block number and no counter
+depends on ``gfp_ready``. The grant count never reaches 4, because a member asks
+only while it holds fewer than two blocks and the next block whose row 1 it releases
+is at most one ahead of the output block. The release count can trail the output
+block by one while a captured slot waits at the east port, and the held count (grant
+less release, modulo 4) allows for that. A member also keeps the buffer parity of its
+next row 0 byte and of its next row 1 byte. A member asks for its next block when:
 
-* its group runs,
+* it is live (enabled in the table and its group runs),
 * it holds fewer than two blocks (granted but not released), and
-* the block's word is below the synchronised limit. The group's allowance (blocks
-  below the limit, at most 4) is registered from the previous cycle's output block
-  and reduced by one when that block has moved on, so the compare is exact and at
-  most one cycle late.
+* the block's word is below the synchronised limit. Each group registers four flags
+  from the previous cycle's output block, set when at least 1, 2, 3 or 4 blocks from
+  it lie below the limit, and the member's grant count selects one. The compare is
+  therefore exact and at most one cycle late.
+
+The completion flags of a group are the OR over its live members of "block ``k``
+not yet arrived", worked out from the arrival counts for ``k`` = 0 to 3 blocks after
+the previous output block, and taken one place up when ``out_advanced`` is set.
 
 A member releases a buffer when its row 1 byte of that block is captured for the
 east port or the tail, and flips its row 0 parity when its row 0 byte is
@@ -1519,9 +1558,13 @@ The read pipeline is fixed, counted in ``sys_clk`` edges from the grant:
 The address of member ``m < 63`` is ``144 * (m div 9) + a``, of member 63
 ``1008 + a div 9``, with ``a = (start + word) mod 144``. The grant carries the block
 counted from the output block of the grant cycle, and the port takes one off when
-that block has moved on by the time it forms the address. The arrival count runs
-three cycles ahead of the data on purpose, so that the lanes read a buffer in the
-cycle after it is loaded.
+that block has moved on by the time it forms the address. A block lies in the ring
+word of the output block or in one of the next two. The output keeps these three
+ring words for each group, with the first divided by 9 into quotient and remainder,
+and steps them with the cursor. The port forms the three candidate addresses and the
+block picks one, and member 63's port is the remainder plus 0, 1 or 2, modulo 9. The
+arrival count runs three cycles ahead of the data on purpose, so that the lanes read
+a buffer in the cycle after it is loaded.
 
 Port load bound
 ~~~~~~~~~~~~~~~
@@ -1573,8 +1616,9 @@ in lanes 6 to 11, or its second byte). Lane ``k`` of the low half is the OR over
 64 members of the low byte gated by "low lane is ``k``", and the high half likewise.
 The gating includes the member belonging to the group in the select registers, so
 the networks need no member numbers. That membership is registered with the slot
-(one flag per member, loaded with the select registers), so no path runs from the
-writer's member table to the networks or to ``gfp_data``.
+from ``member_live`` and the reader's copy of the table (one flag per member, loaded
+with the select registers), so no path runs from the member table to the networks or
+to ``gfp_data``.
 
 Groups of fewer than six members take one block per slot. The block's ``2s`` bytes
 are placed after the ``t`` bytes already in the group's tail. When ``t + 2s`` reaches
@@ -1598,7 +1642,15 @@ capture cycle, which select the member buffers during the network stage. The sta
 takes every captured slot in the next cycle and never waits. A released buffer is
 reloaded five edges after the capture at the earliest, so the network stage still
 reads the bytes that were captured. The two networks, the lane choice, the tails and
-the skid multiplexer make up the network stage, in front of the east port.
+the skid multiplexer make up the network stage, in front of the east port. The lane
+choice of a small group (high network, from the tail, to the tail) is worked out from
+the slot's tail count and size in the cycle of the select registers and registered
+with the rest of the network stage.
+
+When a word is captured, each member's new distance is one of three sums formed in
+parallel: ``d + 2s`` for a small group or ``d + s - 12`` for one byte, ``d + 2s - 12``
+for two bytes (and for a small group that passes lane 11), and ``d - 12`` when nothing
+was due. A small group takes ``d + 2s - 12`` unless it is negative.
 
 Schedule
 ~~~~~~~~
@@ -1638,10 +1690,10 @@ with it low adds none. So at most two words wait at the port, in the east regist
 and one skid entry (99 flops), and the port never loses a word. While ``gfp_valid``
 is high and ``gfp_ready`` low, ``gfp_data``, ``gfp_group`` and ``gfp_valid`` hold.
 
-The member distances, the tails and the select registers sit behind clock gates
-whose enables depend on ``gfp_ready``. The gate latches its enable while ``sys_clk``
-is low, so ``gfp_ready`` must be stable from the falling edge (it has 4.3 ns of input
-delay). A bench that drives ``gfp_ready`` in the same simulation step as the rising
+The group cursors, the member distances, the tails and the select registers sit
+behind clock gates whose enables depend on ``gfp_ready``. The gate latches its enable
+while ``sys_clk`` is low, so ``gfp_ready`` must be stable from the falling edge (it has
+4.3 ns of input delay). A bench that drives ``gfp_ready`` in the same simulation step as the rising
 edge, and lets ordinary flops see the new value at that edge, sees the gated banks
 disagree with the rest. ``gfp_data`` is an ordinary enabled register for this reason.
 
@@ -1667,6 +1719,33 @@ member, from the completion flags and the output block of the previous cycle. It
 moves by at most one word a cycle and never back while the group runs, since a
 member reads at most one block a cycle and in order. The macro read of the last
 block of a counted word happens two edges before ``rd_count`` is registered.
+
+Timing
+~~~~~~
+
+A placed path across the east zone has room for ten to twelve cells, so we keep every
+register-to-register path of the reader to about ten and let no late signal pass
+through deep logic:
+
+* The member table reaches the reader's copy directly and ``member_live`` through one
+  compare. ``dsk_start``, ``dsk_size`` and ``dsk_member_sq`` reach the cursor, slot and
+  distance registers through a few cells. All of these paths fall under the crossing
+  bound.
+* ``gfp_ready`` arrives 4.3 ns into the cycle. It reaches each group's cursor only
+  through the group's clock gate, the member counters not at all, and every other
+  register through a final select between outcomes worked out without it. The two
+  release outcomes of each member are kept as separate wires so that synthesis cannot
+  fold the capture into the counter.
+* A B port ORs the one-hot grant into its grant register and picks one of three
+  addresses formed beforehand. The pick is also kept one-hot, which keeps the decode
+  of the picked group's size and tail out of the binary pick's load.
+* The Gray limit is converted by a four-level prefix of XORs, kept as wires, because
+  synthesis otherwise shares it into a chain of eleven.
+
+Synthesised alone with the project's recipe at the slow corner, with fanout buffers
+but no wires, the longest register-to-register path is 4.4 ns (the limit compare
+into the allowance flags) and the longest of the rest 3.4 ns. ``gfp_ready`` reaches
+its last register 1.3 ns after it arrives.
 
 Numbers for verification
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1726,6 +1805,23 @@ the slow corner library, ABC buffers removed), the unit is:
      - 5,400
      - 281
      - 684,632
+   * - network stage, synthesised alone and flattened
+     - 40,426
+     - 6,371
+     - 281
+     - 684,318
+   * - table copy and shallow paths, synthesised alone and flattened
+     - 46,070
+     - 6,880
+     - 289
+     - 770,825
+
+The last two rows are counted on the unit by itself, with the same mapping, and are
+comparable with each other only. The table copy and ``member_live`` add 320 flops,
+and the ring words with their quotient and remainder by 9 another 192. Counted with
+the hierarchy kept, the nine B ports grow by 2,385 cells (the three candidate
+addresses), the output by 2,973 (ring words, parallel distance sums and the lane
+choice) and the fetch shrinks by 592.
 
 The networks are 12 lanes x 8 bits x 64 members, about 6,100 two-input AND terms,
 which this mapping turns into about two cells each. Member placement costs about 230
