@@ -2139,7 +2139,10 @@ while the slave is idle, which is normally the setup phase. ``penable`` is not u
   raises the bank's request and waits for its acknowledge. GROUP_STATUS goes to both
   banks at once and its data is the OR of the two answers.
 - The bank synchronises the request, performs the read or write in one cycle
-  (``strobe``), loads its read data register and raises the acknowledge. The pclk side
+  (``strobe``), loads its read data register and raises the acknowledge. The line-side
+  bank copies the held address while the synchronised request is high, registers each
+  page's read word in the strobe cycle and loads the read data and raises the
+  acknowledge one cycle later, because its path page gathers status from the whole die. The pclk side
   takes the read data when the synchronised acknowledge is high and drops the request.
   The bank drops its acknowledge when it sees the request low.
 
@@ -2156,7 +2159,8 @@ that state too.
    * - ID, ALARM, IRQ_ENABLE, unlisted address
      - 0
    * - line-side or system-side bank, or both (GROUP_STATUS)
-     - 6 measured, 6 or 7 depending on the clock phases
+     - 6 or 7 depending on the clock phases (system-side bank); one rx_clk cycle more
+       for the line-side bank
    * - bank in reset
      - 0, ``pslverr`` = 1
    * - first access after presetn (with or without the bank resets)

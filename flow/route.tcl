@@ -37,15 +37,19 @@ report_wns >> $reports/route_global_timing.txt
 report_worst_slack -min >> $reports/route_global_timing.txt
 # Slew and capacitance were repaired at placement and after the tree. repair_design on global-route
 # parasitics ran for over 45 minutes at 72,000 nets without a result, so only timing is repaired here.
-global_route -start_incremental
-repair_timing -setup -setup_margin 0.05 -repair_tns $setup_repair_tns -max_iterations $setup_repair_iterations
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20
-detailed_placement -max_displacement $legalise_reach
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_repair.rpt
-estimate_parasitics -global_routing
-report_tns >> $reports/route_global_timing.txt
-report_wns >> $reports/route_global_timing.txt
-report_worst_slack -min >> $reports/route_global_timing.txt
+# Repair here is skipped while setup misses by more than a few ns: at -17.7 ns it made no progress in 25
+# minutes on the first full pass.
+if {$global_route_repair} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0.05 -repair_tns $setup_repair_tns -max_iterations $setup_repair_iterations
+  repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20
+  detailed_placement -max_displacement $legalise_reach
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  report_tns >> $reports/route_global_timing.txt
+  report_wns >> $reports/route_global_timing.txt
+  report_worst_slack -min >> $reports/route_global_timing.txt
+}
 
 # ANTENNAS ON GLOBAL ROUTES
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10

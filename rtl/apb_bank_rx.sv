@@ -45,6 +45,7 @@ module apb_bank_rx (
   // REQUEST
   logic request_sync;
   logic strobe;
+  logic strobe_q;
 
   sync_bit u_request (
     .clk   (rx_clk),
@@ -57,11 +58,13 @@ module apb_bank_rx (
     if (!rst_n) begin
       alive       <= 1'b0;
       strobe      <= 1'b0;
+      strobe_q    <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      alive  <= 1'b1;
-      strobe <= request_sync && !acknowledge && !strobe;
-      if (strobe) begin
+      alive    <= 1'b1;
+      strobe   <= request_sync && !acknowledge && !strobe && !strobe_q;
+      strobe_q <= strobe;
+      if (strobe_q) begin
         acknowledge <= 1'b1;
       end else if (!request_sync) begin
         acknowledge <= 1'b0;
@@ -243,50 +246,103 @@ module apb_bank_rx (
     assign cfg_member_group[3*m +: 3]  = group_bits;
   end
 
+  // READ ADDRESS
+  // The held address is copied on rx_clk while the synchronised request is high. It is stable from before the
+  // request toggles, so the copy is taken one cycle ahead of the strobe, and the read multiplexer starts from
+  // a local register.
+  logic [9:0] read_address;
+
+  always_ff @(posedge rx_clk) begin
+    if (request_sync) begin
+      read_address <= held_address;
+    end
+  end
+
+  logic       read_low;
+  logic       read_member;
+  logic       read_path;
+  logic [5:0] read_index;
+
+  assign read_low    = read_address[9:6] == 4'd0;
+  assign read_member = read_address[9:6] == 4'd1;
+  assign read_path   = read_address[9:6] == 4'd2;
+  assign read_index  = read_address[5:0];
+
   // READ MULTIPLEXER
+  // Each page's word is registered in the strobe cycle, and the page is chosen in the next, because the path
+  // page gathers status from the whole die.
+  logic [31:0] low_value;
+  logic [31:0] member_value;
+  logic [31:0] path_value;
+
+  always_comb begin
+    case (read_index)
+      6'd1:    low_value = {17'd0, frm_offset, 5'd0, line_lof, !line_inframe, line_inframe};
+      6'd4:    low_value = {24'd0, cfg_lof_frames};
+      6'd8:    low_value = b1_count;
+      6'd9:    low_value = b2_count;
+      6'd10:   low_value = b3_count;
+      6'd11:   low_value = inc_count;
+      6'd12:   low_value = dec_count;
+      6'd13:   low_value = ndf_count;
+      6'd14:   low_value = mfi_count;
+      6'd16, 6'd17, 6'd18, 6'd19, 6'd20, 6'd21, 6'd22, 6'd23: begin
+        low_value = {16'd0, loss_count[read_index[2:0]], 7'd0, dsk_aligned[read_index[2:0]]};
+      end
+      default: low_value = 32'd0;
+    endcase
+  end
+
+  assign member_value = {25'd0, cfg_member_group[3*read_index +: 3], 3'd0, cfg_member_enable[read_index]};
+  assign path_value = {6'd0,
+                       ptr_value[10*read_index +: 10],
+                       spe_sq[8*read_index +: 8],
+                       3'd0,
+                       spe_sq_valid[read_index],
+                       spe_mfi_valid[read_index],
+                       ptr_lop[read_index],
+                       ptr_ais[read_index],
+                       ptr_valid[read_index]};
+
+  logic        page_clock;
+  logic [31:0] low_word;
+  logic [31:0] member_word;
+  logic [31:0] path_word;
+
+  clk_gate u_page_gate (
+    .clk       (rx_clk),
+    .enable    (strobe),
+    .test_mode (test_mode),
+    .gclk      (page_clock)
+  );
+
+  always_ff @(posedge page_clock) begin
+    low_word    <= low_value;
+    member_word <= member_value;
+    path_word   <= path_value;
+  end
+
   logic [31:0] read_value;
 
   always_comb begin
     read_value = 32'd0;
-    if (low_page) begin
-      case (index)
-        6'd1:    read_value = {17'd0, frm_offset, 5'd0, line_lof, !line_inframe, line_inframe};
-        6'd4:    read_value = {24'd0, cfg_lof_frames};
-        6'd8:    read_value = b1_count;
-        6'd9:    read_value = b2_count;
-        6'd10:   read_value = b3_count;
-        6'd11:   read_value = inc_count;
-        6'd12:   read_value = dec_count;
-        6'd13:   read_value = ndf_count;
-        6'd14:   read_value = mfi_count;
-        6'd16, 6'd17, 6'd18, 6'd19, 6'd20, 6'd21, 6'd22, 6'd23: begin
-          read_value = {16'd0, loss_count[index[2:0]], 7'd0, dsk_aligned[index[2:0]]};
-        end
-        default: read_value = 32'd0;
-      endcase
-    end else if (member_page) begin
-      read_value = {25'd0, cfg_member_group[3*index +: 3], 3'd0, cfg_member_enable[index]};
-    end else if (path_page) begin
-      read_value = {6'd0,
-                    ptr_value[10*index +: 10],
-                    spe_sq[8*index +: 8],
-                    3'd0,
-                    spe_sq_valid[index],
-                    spe_mfi_valid[index],
-                    ptr_lop[index],
-                    ptr_ais[index],
-                    ptr_valid[index]};
+    if (read_low) begin
+      read_value = low_word;
+    end else if (read_member) begin
+      read_value = member_word;
+    end else if (read_path) begin
+      read_value = path_word;
     end
   end
 
   // READ DATA
-  // Loaded with the strobe and then held until the next request, so pclk can sample it once the acknowledge
-  // has crossed.
+  // Loaded with the acknowledge and then held until the next request, so pclk can sample it once the
+  // acknowledge has crossed.
   logic read_clock;
 
   clk_gate u_read_gate (
     .clk       (rx_clk),
-    .enable    (strobe),
+    .enable    (strobe_q),
     .test_mode (test_mode),
     .gclk      (read_clock)
   );
