@@ -17,6 +17,11 @@ package bench_pkg;
   // Longest gfp_ready stall that a group at the maximum differential delay survives, in sys_clk cycles.
   localparam int STALL_CYCLES = 66;
 
+  // Stall that the ring margin still absorbs at 544 bytes of delay (3,107 less 3,013 cycles), and
+  // one that must overrun the ring.
+  localparam int RING_STALL_CYCLES = 94;
+  localparam int OVERRUN_CYCLES = 400;
+
   // Accepted maximum differential delay between members of a group.
   localparam int MAX_DELAY_NS = 29000;
 

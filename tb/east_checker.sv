@@ -16,6 +16,7 @@ module east_checker
   // CONTROL
   bit allow_relock[MAX_GROUPS];              // a loss of alignment may restart the group's stream
   int next_size[MAX_GROUPS];                 // group size after a membership change, 0 for none
+  int fresh_after[MAX_GROUPS];               // a restart must begin beyond this row, -1 for none
   int search_rows = 3 * C4_BYTES;            // how far back a first lock may start
 
   // GROUP STATE
@@ -38,6 +39,7 @@ module east_checker
     for (int g = 0; g < MAX_GROUPS; g++) begin
       allow_relock[g] = 0;
       next_size[g] = 0;
+      fresh_after[g] = -1;
       locked[g] = 0;
       next_position[g] = 0;
       next_rank[g] = 0;
@@ -92,6 +94,16 @@ module east_checker
     end
     group_size[g] = old_size;
     return 0;
+  endfunction
+
+  // RESTART POINT
+  // A fresh start word lies beyond every byte that the line had carried when the loss was caused,
+  // so a restart from the old alignment (a stale or newer-lap word) is refused.
+  function automatic bit find_restart(input int g, input logic [95:0] data, output int position, output int rank);
+    if (fresh_after[g] >= next_position[g]) begin
+      return find_word(g, data, fresh_after[g] + 1, 0, group_position[g] + 1, position, rank);
+    end
+    return find_word(g, data, next_position[g], next_rank[g], group_position[g] + 1, position, rank);
   endfunction
 
   // ADVANCE ONE WORD
@@ -163,19 +175,21 @@ module east_checker
         next_position[g] = position;
         next_rank[g] = rank;
         advance(g);
-      end else if (allow_relock[g] && find_word(g, gfp_data, next_position[g], next_rank[g],
-                                                 group_position[g] + 1, position, rank)) begin
+      end else if (allow_relock[g] && find_restart(g, gfp_data, position, rank)) begin
         locks[g] <= locks[g] + 1;
         $display("east: group %0d restarted at row %0d rank %0d after row %0d rank %0d (%t)",
                  g, position, rank, next_position[g], next_rank[g], $realtime);
         next_position[g] = position;
         next_rank[g] = rank;
+        fresh_after[g] = -1;
         advance(g);
       end else begin
         mismatches <= mismatches + 1;
         report_mismatch($sformatf("group %0d: word %h where row %0d rank %0d was expected%s", g, gfp_data,
                                next_position[g], next_rank[g],
-                               allow_relock[g] ? " (no later restart point matches)" : ""));
+                               !allow_relock[g] ? "" : (fresh_after[g] >= 0) ?
+                               $sformatf(" (no fresh restart point beyond row %0d matches)", fresh_after[g]) :
+                               " (no later restart point matches)"));
         locked[g] = 0;
       end
     end

@@ -21,6 +21,7 @@ module oc192_source
   int new_pointer[PATHS];
   bit invalid_pointer[PATHS];
   bit ais[PATHS];
+  bit ais_pointer[STS1S];                    // H1 and H2 of one STS-1 all ones, its payload untouched
   bit concatenation_error[PATHS];
 
   // ERROR INJECTION, ONE SHOT
@@ -28,9 +29,12 @@ module oc192_source
   logic [7:0] b2_error[STS1S];
   logic [7:0] b3_error[PATHS];
   bit mfi_error[PATHS];
-  int line_error_row = -1;                   // row and word of a bit error in the line
-  int line_error_word = 0;
-  logic [95:0] line_error_mask = '0;
+  typedef struct packed {
+    logic [3:0]  row;
+    logic [10:0] word;
+    logic [95:0] mask;
+  } line_error_t;
+  line_error_t line_errors[$];               // bit errors in the line, each applied once
 
   // POSITION
   // The source starts 40 words before frame 0 so that the first A1/A2 follows reset release.
@@ -95,11 +99,30 @@ module oc192_source
       b3_value[p] = '0;
     end
     for (int j = 0; j < STS1S; j++) begin
+      ais_pointer[j] = 0;
       b2_error[j] = '0;
       b2_sum[j] = '0;
       b2_value[j] = '0;
     end
   end
+
+  // LINE ERROR
+  // Flips bit b (7 is the first on the line) of byte lane l in the next word at row r, word w.
+  function automatic void add_line_error(input int r, input int w, input int l, input int b);
+    line_error_t entry;
+    entry.row = 4'(r);
+    entry.word = 11'(w);
+    entry.mask = 96'h1 << (95 - 8 * l - (7 - b));
+    line_errors.push_back(entry);
+  endfunction
+
+  // FRAME RESTART
+  // The next word is row 0 word 0, so an A1/A2 boundary follows at once. Parity sums and the
+  // multiframe are not kept across the jump.
+  function automatic void restart_frame();
+    row = 0;
+    word = 0;
+  endfunction
 
   // INVALID POINTER
   // An offset above 782 that inverts at most two I bits and two D bits of the pointer in force,
@@ -259,6 +282,9 @@ module oc192_source
         end else begin
           value = (k == 0) ? 8'h93 : 8'hFF;
         end
+        if (ais_pointer[j]) begin
+          value = 8'hFF;
+        end
       end else if (row == 3) begin
         if (!vc4_byte(p, path_column - 9, value)) begin
           value = ais[p] ? 8'hFF : 8'h00;
@@ -310,9 +336,11 @@ module oc192_source
     b1_sum ^= fold;
 
     // Line errors are added after the parity sums, as a fault on the fibre would be.
-    if (row == line_error_row && word == line_error_word) begin
-      line = line ^ line_error_mask;
-      line_error_row = -1;
+    for (int e = line_errors.size() - 1; e >= 0; e--) begin
+      if (int'(line_errors[e].row) == row && int'(line_errors[e].word) == word) begin
+        line = line ^ line_errors[e].mask;
+        line_errors.delete(e);
+      end
     end
 
     expected_line[4'(word_count)] <= line ^ keystream[row * WORDS_PER_ROW + word];

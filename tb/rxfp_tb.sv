@@ -510,35 +510,68 @@ module rxfp_tb;
   endtask
 
   // MEMORY BIST
-  task automatic run_mbist();
+  // A complete run, then a run aborted by mbist_en during the A side and raised again, with
+  // rx_rst_n during the B side of the new run, which must run both sides again before mbist_done
+  // rises. Each side takes 10,240 operations, so no complete run ends within 20,000 sys_clk cycles.
+  localparam int BIST_LIMIT = 50000;
+  localparam int BIST_SHORTEST = 20000;
+
+  task automatic bist_complete(input string what);
     int cycles;
+    cycles = 0;
+    while (!mbist_done && cycles < BIST_LIMIT) begin
+      @(posedge sys_clk);
+      cycles++;
+    end
+    $display("mbist: %s done after %0d sys_clk cycles, fail %0d", what, cycles, mbist_fail);
+    if (!mbist_done) begin
+      report_error($sformatf("mbist_done not within %0d sys_clk cycles of the %s", BIST_LIMIT, what));
+    end else if (cycles < BIST_SHORTEST) begin
+      report_error($sformatf("mbist_done %0d sys_clk cycles after the %s, too early for two whole marches",
+                             cycles, what));
+    end
+    repeat (100) @(posedge sys_clk);
+    if (!mbist_done || mbist_fail) begin
+      report_error($sformatf("BIST result done %0d fail %0d after the %s", mbist_done, mbist_fail, what));
+    end
+    if (gfp_valid) begin
+      report_error("gfp_valid during BIST");
+    end
+  endtask
+
+  task automatic bist_stop();
+    mbist_en = 0;
+    repeat (5) @(posedge sys_clk);
+    if (mbist_done || mbist_fail) begin
+      report_error("mbist_done or mbist_fail high five sys_clk cycles after mbist_en fell");
+    end
+    repeat (50) @(posedge sys_clk);
+  endtask
+
+  task automatic run_mbist();
     release_resets();
     repeat (10) @(posedge sys_clk);
     if (mbist_done || mbist_fail) begin
       report_error("mbist_done or mbist_fail high before mbist_en");
     end
     mbist_en = 1;
-    cycles = 0;
-    while (!mbist_done && cycles < 50000) begin
-      @(posedge sys_clk);
-      cycles++;
-    end
-    $display("mbist: done after %0d sys_clk cycles, fail %0d", cycles, mbist_fail);
-    if (!mbist_done) begin
-      report_error("mbist_done not within 50,000 sys_clk cycles");
-    end
-    repeat (100) @(posedge sys_clk);
-    if (!mbist_done || mbist_fail) begin
-      report_error($sformatf("BIST result done %0d fail %0d after completion", mbist_done, mbist_fail));
-    end
-    if (gfp_valid) begin
-      report_error("gfp_valid during BIST");
-    end
-    mbist_en = 0;
-    repeat (20) @(posedge sys_clk);
+    bist_complete("rise of mbist_en");
+    bist_stop();
+
+    // ABORT DURING THE A SIDE, THEN RX_RST_N DURING THE B SIDE
+    mbist_en = 1;
+    repeat (3000) @(posedge sys_clk);
+    bist_stop();
+    mbist_en = 1;
+    repeat (15000) @(posedge sys_clk);
     if (mbist_done) begin
-      report_error("mbist_done still high after mbist_en fell");
+      report_error("mbist_done high during the B side");
     end
+    rx_rst_n = 0;
+    #80ns;
+    rx_rst_n = 1;
+    bist_complete("rx_rst_n during the B side");
+    bist_stop();
   endtask
 
   // FRAMING
@@ -623,11 +656,80 @@ module rxfp_tb;
       report_error("irq still high after the alarms were cleared");
     end
     apb_expect(REG_ALARM, 32'h0, 32'h3, "alarms stay clear once back in frame");
+
+    hunt_every_offset();
+  endtask
+
+  // HUNT AT EVERY OFFSET
+  // Each offset is hunted afresh after an rx reset, with the line restarted at row 0 word 0 so that
+  // the A1/A2 boundary follows at once. FRAMER shows the offset from the find on, a frame before
+  // the framer is in frame, so all 96 offsets take less than a frame. The last one is then
+  // followed into frame.
+  task automatic hunt_every_offset();
+    int offsets[$];
+    logic [31:0] data;
+    for (int k = 0; k < 96; k++) begin
+      offsets.push_back(k);
+    end
+    offsets.shuffle();
+    disarm_loopback();
+    foreach (offsets[n]) begin
+      u_source.offset = offsets[n];
+      rx_rst_n = 0;
+      #80ns;
+      rx_rst_n = 1;
+      repeat (4) @(posedge rx_clk);
+      #1ns;
+      u_source.restart_frame();
+      repeat (40) @(posedge rx_clk);
+      apb_read(REG_FRAMER, data);
+      if ((data & 32'h0000_7F07) != {17'd0, 7'(offsets[n]), 8'h02}) begin
+        report_error($sformatf("FRAMER reads 0x%08h after a boundary at offset %0d", data, offsets[n]));
+      end
+    end
+    $display("framing: all 96 offsets found at %t", $realtime);
+    arm_loopback();
+    wait_loopback_locked(3);
+    check_framer(u_source.offset);
   endtask
 
   // POINTER EVENTS
-  // Paths 36 and 38 go to LOP while the group is acquired. The other events follow once the
-  // group sends east, and the justifications on members 1 and 2 must pass without a byte lost.
+  // The group holds paths 4 to 19 and 48 to 63. Paths 36 and 38 go to LOP while the group is
+  // acquired. The other events follow once the group sends east: an increment and a decrement on
+  // a member of each lane group (p mod 4), which must pass without a byte lost, pointer events on
+  // paths 33 to 35, and AIS on each STS-1 of a path: the whole of path 37, the pointer of head 24
+  // alone, the first concatenation STS-1 of path 45 and the second of paths 2 and 43.
+  localparam int INCREMENTED[5] = '{48, 5, 62, 19, 33};
+  localparam int DECREMENTED[5] = '{4, 9, 54, 63, 34};
+  localparam int AIS_STS1[4] = '{24, 64 + 45, 128 + 2, 128 + 43};
+
+  function automatic bit path_in_ais(input int path);
+    for (int k = 0; k < 4; k++) begin
+      if (AIS_STS1[k] % 64 == path) begin
+        return 1;
+      end
+    end
+    return path == 37;
+  endfunction
+
+  // Members are checked with their MFI and SQ, other paths for state and pointer. Paths 36 and 38
+  // are left out until their LOP is due.
+  task automatic check_every_path(input bit ais_due, input bit lop_due, input string when);
+    for (int p = 0; p < PATHS; p++) begin
+      if (ais_due && path_in_ais(p)) begin
+        check_path(p, 32'h2, 32'h7, {"in AIS ", when});
+      end else if ((p == 36 || p == 38) && lop_due) begin
+        check_path(p, 32'h4, 32'h7, {"in LOP ", when});
+      end else if (p == 36 || p == 38) begin
+        continue;
+      end else if (member_enable[p]) begin
+        check_path(p, path_ok_status(p), 32'h03FF_FF1F, {"member valid ", when});
+      end else begin
+        check_path(p, {6'd0, 10'(u_source.pointer[p]), 16'h0001}, 32'h03FF_0007, {"valid ", when});
+      end
+    end
+  endtask
+
   task automatic run_pointers();
     logic [31:0] increments;
     logic [31:0] decrements;
@@ -636,7 +738,10 @@ module rxfp_tb;
     int losses_after[MAX_GROUPS];
     int first;
     set_pointers(200, 350);
-    for (int p = 0; p < 32; p++) begin
+    for (int p = 4; p < 20; p++) begin
+      add_member(p, 0);
+    end
+    for (int p = 48; p < 64; p++) begin
       add_member(p, 0);
     end
     shuffle_sq(0);
@@ -659,20 +764,24 @@ module rxfp_tb;
     // JUSTIFICATIONS, NEW POINTER, AIS
     wait_frames(1);
     first = u_source.frame;
-    u_source.action[1] = ACTION_INCREMENT;
-    u_source.action[2] = ACTION_DECREMENT;
-    u_source.action[33] = ACTION_INCREMENT;
-    u_source.action[34] = ACTION_DECREMENT;
+    for (int k = 0; k < 5; k++) begin
+      u_source.action[INCREMENTED[k]] = ACTION_INCREMENT;
+      u_source.action[DECREMENTED[k]] = ACTION_DECREMENT;
+    end
     u_source.new_pointer[35] = (u_source.pointer[35] + 300) % 783;
     u_source.action[35] = ACTION_NEW_POINTER;
     u_source.ais[37] = 1;
+    for (int k = 0; k < 4; k++) begin
+      u_source.ais_pointer[AIS_STS1[k]] = 1;
+    end
     wait_frame(first + 1);
     wait_row(5);
-    apb_expect(REG_INC_COUNT, increments + 2, '1, "two increments counted");
-    apb_expect(REG_DEC_COUNT, decrements + 2, '1, "two decrements counted");
+    apb_expect(REG_INC_COUNT, increments + 5, '1, "five increments counted");
+    apb_expect(REG_DEC_COUNT, decrements + 5, '1, "five decrements counted");
     apb_expect(REG_NDF_COUNT, new_data_flags + 1, '1, "one new data flag counted");
-    for (int p = 1; p <= 2; p++) begin
-      check_path(p, path_ok_status(p), 32'h03FF_FF1F, "after a justification");
+    for (int k = 0; k < 4; k++) begin
+      check_path(INCREMENTED[k], path_ok_status(INCREMENTED[k]), 32'h03FF_FF1F, "after an increment");
+      check_path(DECREMENTED[k], path_ok_status(DECREMENTED[k]), 32'h03FF_FF1F, "after a decrement");
     end
     for (int p = 33; p <= 35; p++) begin
       check_path(p, {6'd0, 10'(u_source.pointer[p]), 16'h0001}, 32'h03FF_0007, "after a pointer event");
@@ -681,7 +790,7 @@ module rxfp_tb;
     // AIS AFTER THREE FRAMES, LOP AFTER EIGHT
     wait_frame(first + 3);
     wait_row(5);
-    check_path(37, 32'h2, 32'h7, "in AIS");
+    check_every_path(1, 0, "with AIS due");
     apb_expect(REG_ALARM, 32'h8, 32'h8, "AIS alarm");
     wait_frame(SQ_FRAME + 9);
     wait_row(5);
@@ -694,13 +803,16 @@ module rxfp_tb;
     u_source.invalid_pointer[36] = 0;
     u_source.ais[37] = 0;
     u_source.concatenation_error[38] = 0;
+    for (int k = 0; k < 4; k++) begin
+      u_source.ais_pointer[AIS_STS1[k]] = 0;
+    end
     wait_frames(3);
     wait_row(5);
-    for (int p = 36; p <= 38; p++) begin
-      check_path(p, {6'd0, 10'(u_source.pointer[p]), 16'h0001}, 32'h03FF_0007, "valid again");
-    end
-    apb_expect(REG_INC_COUNT, increments + 2, '1, "no further increments");
-    apb_expect(REG_DEC_COUNT, decrements + 2, '1, "no further decrements");
+    check_path(36, {6'd0, 10'(u_source.pointer[36]), 16'h0001}, 32'h03FF_0007, "valid again");
+    check_path(38, {6'd0, 10'(u_source.pointer[38]), 16'h0001}, 32'h03FF_0007, "valid again");
+    check_every_path(0, 0, "after recovery");
+    apb_expect(REG_INC_COUNT, increments + 5, '1, "no further increments");
+    apb_expect(REG_DEC_COUNT, decrements + 5, '1, "no further decrements");
     apb_expect(REG_NDF_COUNT, new_data_flags + 1, '1, "no further new data flags");
     read_loss_counts(losses_after);
     if (losses_after[0] != losses[0]) begin
@@ -711,6 +823,10 @@ module rxfp_tb;
 
   // PARITY AND MULTIFRAME ERRORS
   // Parity bytes are corrupted at the source, so every injected bit is exactly one counted error.
+  // The second frame carries eight single line bits, one in each bit position of a byte, in eight
+  // lanes and from the first word of the frame to the last. Each is one B1 error. Those in rows 3 to
+  // 8 are B2 errors too, and those in a VC-4 byte of a valid path B3 errors. None of the paths hit
+  // (24, 38 and 53) is a member.
   task automatic run_errors();
     logic [31:0] base_b1;
     logic [31:0] base_b2;
@@ -730,12 +846,18 @@ module rxfp_tb;
     apb_read(REG_B2_COUNT, base_b2);
     apb_read(REG_B3_COUNT, base_b3);
     apb_read(REG_MFI_COUNT, base_mfi);
-    apb_expect(REG_ALARM, 32'h0, 32'h1E0, "no parity or MFI alarm in clean traffic");
     if (irq) begin
       report_error("irq high before any error");
     end
 
+    // A CLEAN FRAME
     wait_frames(1);
+    apb_expect(REG_B1_COUNT, base_b1, '1, "no B1 error in clean traffic");
+    apb_expect(REG_B2_COUNT, base_b2, '1, "no B2 error in clean traffic");
+    apb_expect(REG_B3_COUNT, base_b3, '1, "no B3 error in clean traffic");
+    apb_expect(REG_MFI_COUNT, base_mfi, '1, "no MFI mismatch in clean traffic");
+    apb_expect(REG_ALARM, 32'h0, 32'h1E0, "no parity or MFI alarm in clean traffic");
+
     first = u_source.frame;
     u_source.b1_error = 8'h05;
     u_source.b2_error[5] = 8'h11;
@@ -744,16 +866,22 @@ module rxfp_tb;
     u_source.b3_error[3] = 8'h01;
     u_source.b3_error[40] = 8'h03;
     u_source.mfi_error[50] = 1;
-    u_source.line_error_word = 20;
-    u_source.line_error_mask = 96'h1 << 95;
-    u_source.line_error_row = 6;
+    u_source.add_line_error(6, 20, 0, 7);
     wait_frame(first + 1);
     u_source.b1_error = 8'h02;
+    u_source.add_line_error(0, 0, 5, 0);
+    u_source.add_line_error(0, 40, 11, 1);
+    u_source.add_line_error(1, 0, 7, 2);
+    u_source.add_line_error(2, 47, 2, 3);
+    u_source.add_line_error(2, 700, 8, 4);
+    u_source.add_line_error(4, 30, 4, 5);
+    u_source.add_line_error(7, 333, 10, 6);
+    u_source.add_line_error(8, 1439, 1, 7);
     wait_frame(first + 3);
     wait_row(5);
-    apb_expect(REG_B1_COUNT, base_b1 + 4, '1, "B1 errors: 3 in B1 bytes, 1 on the line");
-    apb_expect(REG_B2_COUNT, base_b2 + 12, '1, "B2 errors: 11 in B2 bytes, 1 on the line");
-    apb_expect(REG_B3_COUNT, base_b3 + 3, '1, "B3 errors in two paths");
+    apb_expect(REG_B1_COUNT, base_b1 + 12, '1, "B1 errors: 3 in B1 bytes, 9 on the line");
+    apb_expect(REG_B2_COUNT, base_b2 + 15, '1, "B2 errors: 11 in B2 bytes, 4 on the line");
+    apb_expect(REG_B3_COUNT, base_b3 + 6, '1, "B3 errors: 3 in B3 bytes, 3 on the line");
     apb_expect(REG_MFI_COUNT, base_mfi + 1, '1, "one MFI mismatch");
     apb_expect(REG_ALARM, 32'h1E0, 32'h1E0, "B1, B2, B3 and MFI alarms");
     if (!irq) begin
@@ -789,11 +917,71 @@ module rxfp_tb;
     apb_expect(REG_GROUP_STATUS, 32'h0000_0003, 32'h0000_FF03, "no loss of alignment");
   endtask
 
+  // SYS_RST_N IN TRAFFIC
+  // Every running group loses alignment exactly once, and the writer restarts it only after the
+  // reader has reported idle, from a fresh start word beyond every byte the line had carried at
+  // the reset. An access in the first cycle after the release returns no data with pslverr.
+  task automatic sys_reset_in_traffic(input int frames, input int latest);
+    int losses[MAX_GROUPS];
+    int after[MAX_GROUPS];
+    int locks_before[MAX_GROUPS];
+    int deadline;
+    bit waiting;
+    logic [31:0] data;
+    bit error;
+    read_loss_counts(losses);
+    for (int g = 0; g < MAX_GROUPS; g++) begin
+      locks_before[g] = u_east.locks[g];
+    end
+    repeat ($urandom_range(1, latest)) @(posedge sys_clk);
+    $display("sys_rst_n alone at %t", $realtime);
+    sys_rst_n = 0;
+    for (int g = 0; g < MAX_GROUPS; g++) begin
+      u_east.allow_relock[g] = group_size[g] > 0;
+      u_east.fresh_after[g] = (group_size[g] > 0) ? group_position[g] : -1;
+    end
+    #80ns;
+    sys_rst_n = 1;
+    apb_transfer(0, REG_GROUP_STATUS, '0, data, error);
+    if (error && data != 0) begin
+      report_error("read data with pslverr in the first cycle after sys_rst_n");
+    end
+
+    // The groups restart in any order, so each is judged against its own lock count.
+    deadline = u_source.frame + frames;
+    do begin
+      repeat (64) @(posedge sys_clk);
+      waiting = 0;
+      for (int g = 0; g < MAX_GROUPS; g++) begin
+        if (group_size[g] > 0 && u_east.locks[g] == locks_before[g]) begin
+          waiting = 1;
+        end
+      end
+    end while (waiting && u_source.frame < deadline);
+    read_loss_counts(after);
+    for (int g = 0; g < MAX_GROUPS; g++) begin
+      if (group_size[g] > 0) begin
+        if (u_east.locks[g] == locks_before[g]) begin
+          report_error($sformatf("group %0d does not restart within %0d frames of sys_rst_n", g, frames));
+        end
+        if (after[g] != int'(8'(losses[g] + 1))) begin
+          report_error($sformatf("group %0d loss count %0d after sys_rst_n, expected %0d", g, after[g],
+                                 8'(losses[g] + 1)));
+        end
+      end
+    end
+    allow_relock(0);
+  endtask
+
   // DR-2, GROUPS SHARING MACROS
+  // A sys_rst_n in traffic restarts every group once, and a second one follows soon after the
+  // restarts, while no ring has yet been written a full lap past its start word. Then the
+  // throughput is measured.
   task automatic run_dr2();
     string layout;
     int shifts[8] = '{0, 1, 2, 3, 8, 9, 10, 11};
     int paths[8] = '{0, 4, 16, 20, 32, 36, 48, 52};
+    int losses[MAX_GROUPS];
     layout = "aug";
     void'($value$plusargs("groups=%s", layout));
     set_pointers(300, 360);
@@ -811,12 +999,14 @@ module rxfp_tb;
     end
     u_source.offset = $urandom_range(0, 95);
     start_traffic();
+    sys_reset_in_traffic(3, 3000);
+    sys_reset_in_traffic(3, 300);
+    read_loss_counts(losses);
     check_throughput(2, 0);
     check_groups_aligned();
     for (int g = 0; g < MAX_GROUPS; g++) begin
       if (group_size[g] > 0) begin
-        apb_expect(REG_GROUP_STATUS + 12'(4 * g), 32'h0000_0003, 32'h0000_FF03,
-                   $sformatf("group %0d without loss of alignment", g));
+        check_no_new_loss(g, losses[g], $sformatf("group %0d without loss of alignment after its restart", g));
       end
     end
   endtask
@@ -919,48 +1109,100 @@ module rxfp_tb;
   endtask
 
   // DR-6, MAXIMUM DIFFERENTIAL DELAY
-  // Path 37 trails the others by one MFI and 783 - MAX_DELAY_STEPS pointer steps, which puts it
-  // exactly MAX_DELAY_STEPS steps behind the members at pointer 700.
+  // The group runs as group 6. Its front member 60 (write port 6) is at pointer 700, 24 steps
+  // (72 bytes) ahead of every other member, and path 37 trails it by one MFI and 783 -
+  // MAX_DELAY_STEPS pointer steps, which puts it exactly MAX_DELAY_STEPS steps behind.
+  localparam int DR6_FRONT = 60;
+  localparam int DR6_LAG = 37;
+
+  task automatic check_no_new_loss(input int group, input int previous, input string what);
+    apb_expect(REG_GROUP_STATUS + 12'(4 * group), {16'd0, 8'(previous), 8'h03}, 32'h0000_FF03, what);
+  endtask
+
   task automatic run_dr6();
     int losses[MAX_GROUPS];
-    int lag;
-    lag = 37;
-    set_pointers(700, 780);
+    int group;
+    int margin_stall;
+    int overrun_stall;
+    int locks;
+    group = 6;
+    margin_stall = RING_STALL_CYCLES;
+    overrun_stall = OVERRUN_CYCLES;
+    void'($value$plusargs("group=%d", group));
+    void'($value$plusargs("stall=%d", margin_stall));
+    void'($value$plusargs("overrun=%d", overrun_stall));
+    set_pointers(724, 780);
     for (int p = 0; p < PATHS; p++) begin
-      add_member(p, 0);
+      add_member(p, group);
     end
-    u_source.pointer[0] = 700;
-    u_source.pointer[lag] = 700 + MAX_DELAY_STEPS - 783;
-    lag_one_frame(lag);
+    u_source.pointer[DR6_FRONT] = 700;
+    u_source.pointer[DR6_LAG] = 700 + MAX_DELAY_STEPS - 783;
+    lag_one_frame(DR6_LAG);
     u_source.offset = $urandom_range(0, 95);
-    $display("dr6: maximum delay %0d VC-4 bytes, stall %0d cycles", 3 * MAX_DELAY_STEPS, STALL_CYCLES);
+    $display("dr6: group %0d, maximum delay %0d VC-4 bytes, stalls %0d, %0d and %0d cycles", group,
+             3 * MAX_DELAY_STEPS, STALL_CYCLES, margin_stall, overrun_stall);
     start_traffic();
     read_loss_counts(losses);
 
-    // STALL ALLOWANCE AT THE MAXIMUM DELAY
+    // STALL ALLOWANCE AND RING MARGIN AT THE MAXIMUM DELAY
     wait_frames(1);
     stall_cycles = STALL_CYCLES;
     $display("dr6: gfp_ready low for %0d cycles at %t", stall_cycles, $realtime);
-    wait_frames(2);
-    apb_expect(REG_GROUP_STATUS, {16'd0, 8'(losses[0]), 8'h03}, 32'h0000_FF03,
-               "no loss after a stall at the maximum delay");
+    wait_frames(1);
+    check_no_new_loss(group, losses[group], "no loss after a stall of the allowance at the maximum delay");
+    if (margin_stall > 0) begin
+      stall_cycles = margin_stall;
+      $display("dr6: gfp_ready low for %0d cycles at %t", stall_cycles, $realtime);
+      wait_frames(1);
+      check_no_new_loss(group, losses[group], "no loss after a stall within the ring margin");
+    end
+
+    // RING OVERRUN
+    // Only the front member overruns its ring in this stall. Its write must be suppressed and the
+    // group lost, and the restart must come from a fresh start word.
+    if (overrun_stall > 0) begin
+      allow_relock(1);
+      u_east.fresh_after[group] = group_position[group];
+      stall_cycles = overrun_stall;
+      $display("dr6: gfp_ready low for %0d cycles at %t", stall_cycles, $realtime);
+      wait_restart(group, 3);
+      expect_loss(group, losses[group]);
+      allow_relock(0);
+      read_loss_counts(losses);
+      wait_frames(1);
+    end
 
     // SIX BYTES BEYOND THE MAXIMUM
     allow_relock(1);
-    u_source.action[lag] = ACTION_INCREMENT;
-    u_source.action[0] = ACTION_DECREMENT;
+    u_source.action[DR6_LAG] = ACTION_INCREMENT;
+    u_source.action[DR6_FRONT] = ACTION_DECREMENT;
     $display("dr6: delay raised beyond the maximum in frame %0d", u_source.frame);
     wait_frames(3);
-    expect_loss(0, losses[0]);
+    expect_loss(group, losses[group]);
     apb_expect(REG_ALARM, 32'h10, 32'h10, "loss-of-alignment alarm");
 
-    // BACK TO THE MAXIMUM
+    // NINE BYTES BEYOND THE MAXIMUM, NEVER ALIGNED
+    // A spread of 552 bytes reads above 136 words in every sweep once the spread is known.
     // The new pointer waits one more frame so that it falls outside the adjustment hold-off.
     wait_frames(1);
-    u_source.new_pointer[lag] = u_source.pointer[lag] - 2;
-    u_source.action[lag] = ACTION_NEW_POINTER;
+    u_source.new_pointer[DR6_LAG] = u_source.pointer[DR6_LAG] + 1;
+    u_source.action[DR6_LAG] = ACTION_NEW_POINTER;
+    $display("dr6: delay 552 bytes in frame %0d", u_source.frame);
+    wait_frames(2);
+    read_loss_counts(losses);
+    locks = u_east.locks[group];
+    wait_frames(1);
+    apb_expect(REG_GROUP_STATUS + 12'(4 * group), {16'd0, 8'(losses[group]), 8'h00}, 32'h0000_FF03,
+               "group never aligned 9 bytes beyond the maximum");
+    if (u_east.locks[group] != locks) begin
+      report_error("group restarted 9 bytes beyond the maximum");
+    end
+
+    // BACK TO THE MAXIMUM
+    u_source.new_pointer[DR6_LAG] = u_source.pointer[DR6_LAG] - 3;
+    u_source.action[DR6_LAG] = ACTION_NEW_POINTER;
     $display("dr6: delay back to the maximum in frame %0d", u_source.frame);
-    wait_restart(0, 5);
+    wait_restart(group, 5);
     allow_relock(0);
     check_throughput(1, 0);
   endtask
@@ -1034,15 +1276,10 @@ module rxfp_tb;
   endtask
 
   task automatic run_resets();
-    int losses[MAX_GROUPS];
     int paths[$];
     int sizes[3] = '{12, 20, 8};
     int groups[3] = '{2, 5, 7};
     int next;
-    logic [31:0] data;
-    bit error;
-    int locks_before[3];
-    int deadline;
     set_pointers(300, 420);
     for (int p = 0; p < PATHS; p++) begin
       paths.push_back(p);
@@ -1068,37 +1305,7 @@ module rxfp_tb;
     check_groups_aligned();
 
     // SYS_RST_N ALONE
-    // The reader must not resume from its old read position. Every group restarts fresh.
-    read_loss_counts(losses);
-    allow_relock(1);
-    for (int k = 0; k < 3; k++) begin
-      locks_before[k] = u_east.locks[groups[k]];
-    end
-    repeat ($urandom_range(1, 3000)) @(posedge sys_clk);
-    $display("resets: sys_rst_n alone at %t", $realtime);
-    sys_rst_n = 0;
-    #80ns;
-    sys_rst_n = 1;
-    apb_transfer(0, REG_GROUP_STATUS + 12'(4 * groups[0]), '0, data, error);
-    if (error && data != 0) begin
-      report_error("read data with pslverr in the first cycle after sys_rst_n");
-    end
-    // The groups restart in any order, so each is judged against its own lock count from before the reset.
-    deadline = u_source.frame + 3;
-    while (u_source.frame < deadline && !(u_east.locks[groups[0]] != locks_before[0] &&
-                                          u_east.locks[groups[1]] != locks_before[1] &&
-                                          u_east.locks[groups[2]] != locks_before[2])) begin
-      repeat (64) @(posedge sys_clk);
-    end
-    for (int k = 0; k < 3; k++) begin
-      if (u_east.locks[groups[k]] == locks_before[k]) begin
-        report_error($sformatf("group %0d does not restart within 3 frames", groups[k]));
-      end
-    end
-    for (int k = 0; k < 3; k++) begin
-      expect_loss(groups[k], losses[groups[k]]);
-    end
-    allow_relock(0);
+    sys_reset_in_traffic(3, 3000);
     wait_frames(1);
 
     // PRESETN ALONE
