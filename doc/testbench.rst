@@ -11,6 +11,10 @@ absolute position ``2340 * MFI + i``, so the east checker computes the expected 
 delays are set by each path's pointer and MFI phase. The line word is shifted by the run's bit offset before it
 reaches ``rx_data``.
 
+A run can also flip single line bits at any row, word, lane and bit position (after the parity sums, as a fault
+on the fibre would), set H1 and H2 of any one STS-1 to all ones while its payload runs on, and restart the line
+at row 0 word 0 so that an A1/A2 boundary follows at once.
+
 Checks in every run
 -------------------
 
@@ -21,6 +25,8 @@ Checks in every run
   stream (row by row, members in SQ order). A restart is accepted only in windows where a loss of alignment is
   expected, and only at a later position, so a stale or repeated byte always fails. ``gfp_data`` and ``gfp_group``
   hold while ``gfp_valid`` is high and ``gfp_ready`` low, and ``gfp_valid`` is 0 in sys reset.
+- Fresh start: after a ``sys_rst_n`` or a ring overrun the group must restart from a new start word, so its first
+  byte must lie beyond every byte that the line had carried for the group when the loss was caused.
 - Every APB access completes within 1,000 pclk cycles, and ``pslverr`` appears only where a run allows it.
 - A watchdog ends the run after 40 frames (5 ms).
 
@@ -28,7 +34,7 @@ Errors found on every clock cycle (east words, loopback words, handshake) print 
 The last lines give the number of loopback words checked, the east words with a wrong byte, and the errors.
 
 Clocks are rx_clk at ``+period_ns``, sys_clk within 0.5% of it (equal in ``workload``) with a random phase, and
-pclk at 20 ns. ``+seed`` sets the clock offset, pointers, SQ order and bit offset.
+pclk at 20 ns. ``+seed`` sets the clock offset, pointers, SQ order, bit offset and reset times.
 
 Runs
 ----
@@ -45,40 +51,59 @@ Runs
      - bytes over two whole frames, printed as ``FIGURE members`` and ``FIGURE payload_bytes_per_kcycle``
        (11,556 at 64 members), FRAMER offset, PATH_STATUS of every member, no loss of alignment
    * - ``+test=mbist``
-     - ``mbist_en`` high after reset
-     - ``mbist_done`` within 50,000 sys_clk cycles, ``mbist_fail`` low, both low before
+     - ``mbist_en`` high after reset, then low during the A side and high again, with ``rx_rst_n`` during the
+       B side of that run
+     - ``mbist_done`` within 50,000 sys_clk cycles and never within 20,000 of the start or of the reset,
+       ``mbist_fail`` low, both low before and within 5 cycles of ``mbist_en`` falling, ``gfp_valid`` low
    * - ``+test=framing``
-     - offset 0, three errored framing patterns, then offsets 40 and 95 with LOF_FRAMES 24 and 1
+     - offset 0, three errored framing patterns, then offsets 40 and 95 with LOF_FRAMES 24 and 1, then all 96
+       offsets in random order, each hunted afresh after ``rx_rst_n`` with the line restarted at row 0 word 0
      - no OOF after three errored patterns, OOF without LOF at 24, OOF and LOF at 1, LOF cleared, ALARM W1C,
-       ``irq`` from IRQ_ENABLE, loopback at each offset
+       ``irq`` from IRQ_ENABLE, loopback at each offset, FRAMER offset at every offset as soon as it is found,
+       and the last offset in frame with its loopback
    * - ``+test=pointers``
-     - increment and decrement on members 1, 2 and on paths 33, 34, NDF on 35, AIS on 37, invalid pointers on 36
-       (an offset above 782 that inverts at most two I and two D bits), concatenation errors on 38, then recovery
-     - INC, DEC and NDF counts exact, pointers in PATH_STATUS, AIS after 3 frames, LOP after 8, valid again
-       after 3, group 0 without loss and byte-exact through the justifications
+     - a group of paths 4 to 19 and 48 to 63; an increment and a decrement on a member of each lane group (48, 5,
+       62, 19 and 4, 9, 54, 63) and on paths 33, 34, NDF on 35, AIS on the whole of path 37, on the pointer of
+       head 24 alone, on the first concatenation STS-1 of path 45 and on the second of paths 2 and 43, invalid
+       pointers on 36 (an offset above 782 that inverts at most two I and two D bits), concatenation errors on
+       38, then recovery
+     - INC, DEC and NDF counts exact, PATH_STATUS of all 64 paths while AIS is due and after recovery (AIS after
+       3 frames, the others valid with their pointers), LOP after 8, valid again after 3, group 0 without loss
+       and byte-exact through the justifications
    * - ``+test=errors``
-     - B1, B2 and B3 bytes corrupted by known masks, one line bit error in the overhead, one MFI1 error
-     - B1 +4, B2 +12, B3 +3, MFI +1 exactly, ALARM bits and ``irq``, W1C
+     - a clean frame, then B1, B2 and B3 bytes corrupted by known masks, one MFI1 error and one line bit, then
+       eight single line bits, one in each bit position of a byte and each in another lane, in row 0 words 0 and
+       40, row 1 word 0, row 2 words 47 and 700, row 4 word 30, row 7 word 333 and row 8 word 1439
+     - no count moves and no alarm in the clean frame, then B1 +12, B2 +15, B3 +6 and MFI +1 exactly, ALARM
+       bits and ``irq``, W1C
    * - ``+test=dr1 +pointer=557``, ``+pointer=331``
      - 64 members, all pointers 557 with path 56 at 606, or all 331
      - byte-exact payload, throughput, no loss of alignment
    * - ``+test=dr2 +groups=aug``, ``+groups=split``
-     - eight VC-4-8v in AUG order, or a VC-4-7v on paths 0, 9, ..., 54 beside a 57-member group
-     - throughput of every group, no loss of alignment
+     - eight VC-4-8v in AUG order, or a VC-4-7v on paths 0, 9, ..., 54 beside a 57-member group; ``sys_rst_n``
+       at a random time and again soon after the restarts, while no ring has been written a lap past its start
+     - each reset costs every group exactly one loss and a fresh restart, then throughput of every group and no
+       further loss
    * - ``+test=dr3``
      - 64 tied members, increment on member 62, NDF on member 10, member 63 removed by APB, ``rx_rst_n`` alone
      - no loss after the increment, loss counted and a later restart after the NDF and the removal, byte-exact
        restart after ``rx_rst_n``
    * - ``+test=dr6``
-     - path 37 at the maximum delay behind pointer 700 (one MFI and a pointer offset), a stall of the allowance,
-       then increment on 37 and decrement on 0, then NDF back to the maximum
-     - no loss through the stall, loss reported beyond the maximum, restart and throughput at the maximum again
+     - group 6 with path 37 at the maximum delay behind front member 60 (write port 6) at pointer 700, the other
+       members 24 to 80 steps behind the front; stalls of 66 and 94 cycles, a stall of 400 cycles, then increment
+       on 37 and decrement on 60, a new pointer on 37 to 552 bytes, and back to the maximum
+     - no loss through the first two stalls, a loss and a fresh restart with no stale word after the third, loss
+       reported 6 bytes beyond the maximum, never aligned at 552 bytes for a frame, restart and throughput at
+       the maximum again
    * - ``+test=resets``
      - three groups (12, 20, 8 members) under random ``gfp_ready`` (70%), register accesses of every type,
        each reset alone for 80 ns, all three together from a random state, a reset in each cycle of a transfer
        to each bank
-     - register access rules, every group restarts after ``sys_rst_n`` with no repeated byte, traffic untouched
-       by ``presetn``, first-cycle accesses, ``pslverr`` only with read data 0, no hang
+     - register access rules, every group loses alignment exactly once and restarts fresh after ``sys_rst_n``,
+       traffic untouched by ``presetn``, first-cycle accesses, ``pslverr`` only with read data 0, no hang
+
+For measurements ``dr6`` also takes ``+group``, ``+stall`` and ``+overrun``, which set its group and the lengths
+of its second and third stall (0 leaves a stall out).
 
 Source timing
 -------------
@@ -86,12 +111,53 @@ Source timing
 The source starts 40 words before frame 0, so the first A1/A2 follows reset release. Every member's VC-4 with
 MFI1 = 14 lies in pointer frame 4 (``SQ_FRAME``), one frame after pointers can first be valid, so SQ and MFI2
 arrive without a 16-frame wait. When ``rx_rst_n`` is pulsed in traffic, the source moves every MFI forward by the
-same step so that MFI1 = 14 again follows pointer acquisition by one frame.
+same step so that MFI1 = 14 again follows pointer acquisition by one frame. The offset sweep of ``framing`` restarts
+the line 96 times within one frame, so parity and multiframe are not kept across it. That run has no members and
+does not check parity.
 
-Placeholders
-------------
+Delay and stall constants
+-------------------------
 
-The stall allowance (``STALL_ROWS`` = 64 rows, held as 354 sys_clk cycles) and the maximum differential delay
-(``MAX_DELAY_NS`` = 29,000, taken as 543 VC-4 bytes) are each one localparam in ``tb/bench_pkg.sv`` and must be set
-to the specified values. With 64 rows on top of 29 µs the ring of 576 rows is exceeded, so ``dr6`` cannot pass with
-both placeholders as they stand.
+The constants below are localparams in ``tb/bench_pkg.sv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - constant
+     - value
+     - source
+   * - ``MAX_DELAY_NS``
+     - 29,000, taken as 543 VC-4 bytes (181 pointer steps)
+     - accepted maximum differential delay
+   * - ``STALL_CYCLES``
+     - 66
+     - stall allowance at the maximum delay
+   * - ``RING_STALL_CYCLES``
+     - 94
+     - ring margin at 544 bytes, 3,107 less 3,013 cycles (design specification, Ring margin)
+   * - ``OVERRUN_CYCLES``
+     - 400
+     - 18 ring words, more than the 8 words a ring holds beyond the maximum delay
+
+The 552-byte case of ``dr6`` lies beyond the 551 bytes from which every sweep that knows the spread reads it
+above 136 words, so the group is refused however the byte phases fall. Between 541 and 551 bytes the result
+depends on the phases, and the bench does not test that band for acquisition.
+
+What the bench cannot reach
+---------------------------
+
+Mutants of the sign-off draw that no port-level run can catch, with the reason:
+
+- A drain of the BIST sequencer cut short (the last reads not compared). Every macro model passes March C-, and
+  the bench may not reach into the design, so no read can miscompare. A fault needs a macro model with a fault
+  input that the bench drives through a package. The pointer engine compares macro ``k`` in pass ``k``, so such a
+  fault must sit in pointer macro 3, for example a coupling fault that sets a bit of word 63 when word 0 is
+  written from 1 to 0, which only the last read of March C- finds.
+- Bit 86 of the keystream left out of the keystream parity behind B1. The exclusive OR of any keystream bit
+  over the 12,912 scrambled words of a frame is fixed by the frame structure, and for bit 86 it is 0, so B1 is
+  unchanged in every frame. Leaving out the frame's first word or a bit of the count shows (``errors``).
+- A read count of the reader that lags by one word while blocks are fetched ahead. It only tightens the overwrite
+  bound by one word, which the ring margin at the maximum delay and the stated stalls absorb.
+- The spread of the visited group taken as known in every sweep. It changes a decision only when no sweep of a
+  visit knows the spread, and the bound that starts at the lowest member of the pass and rises three words a
+  sweep knows it after a few sweeps for any legal set of members.
