@@ -52,8 +52,12 @@ if {$global_route_repair} {
 }
 
 # ANTENNAS ON GLOBAL ROUTES
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-check_placement -verbose
+# The diodes' legalisation has no reach setting and stops on repeaters that stand far over the macros
+# (DPL-0036 on the first full pass), so this repair is a setting and the jumpers after routing remain.
+if {$global_antenna_repair} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  check_placement -verbose
+}
 
 # DECAP
 # Every gap of four sites or more takes a decap cell now, before detailed routing, so that Metal1 around

@@ -57,6 +57,7 @@ set min_routing_layer Metal2
 set max_routing_layer Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set global_route_repair 0              ;# timing repair on global routes
+set global_antenna_repair 0            ;# diodes on global routes
 set detail_route_iterations 2        ;# the router's repair passes, bounded while global routing still overflows
 set place_density 0.60
 set max_fanout 8                       ;# the Liberty limit, also for tie cells and fanout trees
