@@ -145,3 +145,10 @@ the testbench's ``+test=`` names.
      - serious
      - The 136-word rule holds at acquisition and while aligned (the sweep finds the maximum as well as the minimum).
      - ``dr6``
+   * - OWN-7
+     - A group lost during the acquisition visit to that same group (a ``sys_rst_n`` in mid-visit) was committed
+       again at step 252 with the start word of the pass taken before the loss. Words completed while writes were
+       blocked in FLUSH lay beyond it, so the reader sent two bytes of the previous lap.
+     - serious
+     - The commit also needs the group to have been in ACQUIRE since its visit began.
+     - ``dr2 +groups=aug`` (second ``sys_rst_n`` soon after the restarts); ``resets +seed=3``

@@ -1073,8 +1073,9 @@ group is visited back to back.
    * - 251
      - decision, start word and its ring word
    * - 252
-     - commit: the group goes to START if it is still in ACQUIRE and the synchronised
-       ``rd_idle`` is 1
+     - commit: the group goes to START if it has been in ACQUIRE since the visit began
+       and the synchronised ``rd_idle`` is 1. A group lost during its own visit waits for
+       the next visit, because its pass was taken before the loss.
 
 The pass accepts the group when all of the following hold:
 

@@ -167,6 +167,20 @@ module dsk_align #(
     end
   end
 
+  // A group that left ACQUIRE during its own visit has a pass from before its loss, so it is not committed
+  // until a whole visit has passed in ACQUIRE.
+  logic visit_clean_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      visit_clean_q <= 1'b0;
+    end else if (step_q == 8'(VISIT_STEPS - 1)) begin
+      visit_clean_q <= state_q[next_group] == ACQUIRE;
+    end else if (state_q[visit_group_q] != ACQUIRE) begin
+      visit_clean_q <= 1'b0;
+    end
+  end
+
   // MEMBER TABLE
   // Entries follow the configuration only at the start of a visit and only while both their
   // table group and their configured group are acquiring, so that a visit judges one stable
@@ -802,7 +816,7 @@ module dsk_align #(
     logic [11:0] limit_gray;
 
     assign commit = step_q == 8'(STEP_COMMIT) && visit_group_q == 3'(g) && accept_q
-                 && state_q[g] == ACQUIRE && idle_sync[g];
+                 && state_q[g] == ACQUIRE && idle_sync[g] && visit_clean_q;
 
     assign loss = (state_q[g] == START || state_q[g] == ALIGNED)
                && ((sweep_done_q && eval_valid_q[g] && bad_acc_q[g])
