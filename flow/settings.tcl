@@ -64,6 +64,6 @@ set max_fanout 8                       ;# the Liberty limit, also for tie cells 
 set slew_margin 60                     ;# percent below the Liberty limit of 2.5 ns, so 1.0 ns
 set cap_margin 20
 set legalise_reach {1000 500}          ;# um in x and y
-set setup_repair_tns 0                 ;# worst endpoint only: with every endpoint the run did not end within 20 minutes
+set setup_repair_tns 100               ;# every violating endpoint: with thousands of them the first full runs took over 20 minutes, so only the worst was repaired then
 set setup_repair_iterations 600        ;# WNS stopped improving after about 650 on the first full run
 set timing_corner slow_1p08V_125C
