@@ -69,3 +69,14 @@ own-checks-bad: $(BACKEND_DIR)/gds.done
 	! python3 scripts/scan_shift_sim.py --netlist $(BACKEND_DIR)/final.v --chains $(BACKEND_DIR)/scan_chains.tsv \
 	  --work build/own/shift_bad --shorten 1 > build/own/shift_bad.txt
 	! python3 scripts/xcheck_sim.py --work build/own/xcheck_bad --no-reset > build/own/xcheck_bad.txt
+
+# LAYOUT PICTURE
+# doc/layout.png is generated from a database by these two scripts: make picture PICTURE_DB=build/flow/place.odb
+PICTURE_DB ?= $(BACKEND_DIR)/final.odb
+
+.PHONY: picture
+
+picture:
+	mkdir -p build/picture
+	$(FLOW_PYTHON) scripts/layout_boxes.py $(PICTURE_DB) build/picture/boxes.txt
+	$$PYTHON_EXE scripts/layout_picture.py build/picture/boxes.txt doc/layout.png

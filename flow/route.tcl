@@ -60,15 +60,17 @@ if {$global_antenna_repair} {
 }
 
 # DECAP
-# Every gap of four sites or more takes a decap cell now, before detailed routing, so that Metal1 around
-# them is routed clean. Gaps of one to three sites are left for the plain fill cells.
-filler_placement -prefix DECAP_ {sg13g2_decap_8 sg13g2_decap_4}
+# Every gap takes decap cells now, before detailed routing, so that Metal1 around them is routed clean. The
+# filler stops on a gap that its cells can't fill exactly (DPL-0002), so the one- and two-site fill cells
+# take the remainder of each gap.
+filler_placement -prefix DECAP_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
 # DETAILED ROUTING
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer -droute_end_iter $detail_route_iterations -verbose 1
+# The database with global routes, decap and repairs is kept, so that detailed routing can be restarted alone.
+write_db $stage_dir/route_global.odb
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
 
 # ANTENNAS AFTER ROUTING
 # A violation left by detailed routing is repaired with jumpers, which need no free sites, and the touched
@@ -76,8 +78,7 @@ detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $min_rou
 set antenna_count [check_antennas -report_file $reports/route_antenna.rpt]
 if {$antenna_count > 0} {
   repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10 -jumper_only
-  detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer -droute_end_iter $detail_route_iterations -verbose 1
+  detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
   set antenna_count [check_antennas -report_file $reports/route_antenna.rpt]
 }
 
