@@ -57,3 +57,33 @@ setup uncertainty; a dash means that the stage did not produce the figure.
      - -
      - -
      - 9.94
+   * - placement-register-fixes, write and pointer
+     - 4963312
+     - detailed placement
+     - 112,933
+     - -1.08 / -1.60
+     - -1.7 / -693
+     - -0.71 / -0.43 (macro inputs)
+     - -
+     - -
+     - 10.07
+   * - placement-register-fixes, all four
+     - 3657b72
+     - detailed placement
+     - 119,534
+     - +0.06 / -0.96
+     - 0.0 / -8.1
+     - -0.71 / -0.24 (macro inputs)
+     - -
+     - -
+     - 10.27
+   * - placement-freeze
+     - ef39c49
+     - detailed placement
+     - 119,380
+     - +0.227 / +0.020
+     - 0.0 / 0.0
+     - -0.72 / -0.26 (macro inputs)
+     - -
+     - -
+     - 10.27
