@@ -87,3 +87,13 @@ setup uncertainty; a dash means that the stage did not produce the figure.
      - -
      - -
      - 10.27
+   * - first-full-pass
+     - e546045 (RTL), 81258a2 (flow)
+     - detailed routing, not finished
+     - 111,410
+     - -14.82 / -8.94 (after the tree)
+     - -2,887 (both, after the tree)
+     - -1.63 / -0.85 (after hold repair)
+     - 354,257
+     - -
+     - 9.94

@@ -9,8 +9,14 @@ The block is one flat level in IHP SG13G2 at 103.68 MHz with 13 SRAM macros.
 
 ![Placed layout: pointer macros west, three deskew banks in the middle, standard cells in blue](doc/layout.png)
 
-Global placement at commit 2dfec50 (run placement-area-mapping): the four pointer macros in the west column, the
-nine deskew macros in three banks, 108,843 cells on a core of 4,419 x 2,215 µm.
+Detailed placement of the frozen RTL at commit ef39c49 (run placement-freeze): the four pointer macros in the west
+column, the nine deskew macros in three banks, 119,380 cells on a core of 4,529.76 x 2,268.00 µm.
+
+## RTL freeze
+
+The RTL is frozen at commit ef39c49. The die outline is 4,565.28 x 2,305.80 µm (10.53 mm²), with a core of
+4,529.76 x 2,268.00 µm (10.27 mm²) at 54% utilization. From here on an RTL change needs a reason from a report, a
+review item or a failing test.
 
 ## Targets and results
 
@@ -18,50 +24,57 @@ Figures name the run (see `runs/`) and the commit that made them. Nothing is sig
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock, rx_clk and sys_clk | 9.645 ns at slow_1p08V_125C, 5% OCV; at placement within -0.48 ns | setup WNS -11.73 ns (rx_clk), -6.27 ns (sys_clk) after placement and timing repair | placement-pipelined, e546045 |
-| clock, pclk | 20 ns | +6.43 ns | placement-pipelined, e546045 |
-| size | about 31,000 cells; sign-off allows 1.5 x 62,000 | 111,410 cells, 27,398 scan flops | placement-pipelined, e546045 |
-| members of the workload group | at least 32 | 64 | bench `+test=workload`, e546045 |
-| throughput per member | at least 179.7 bytes per kcycle | 180.6 (11,556 at 64 members) | bench `+test=workload`, e546045 |
-| loopback latency | at most 6 rx_clk cycles, fixed | 6 on every word of every run, offsets 0, 40, 95 and random | bench, e546045 |
-| maximum differential delay | at least 29 µs at 64 members | 29.06 µs (136 ring words), enforced while aligned | bench `+test=dr6`, e546045 |
-| `gfp_ready` stall allowance | stated | 66 sys_clk cycles at the maximum delay | bench `+test=dr6`, e546045 |
-| memory BIST | all 13 macros within 50,000 cycles | 20,526 sys_clk cycles, pass (RTL; final netlist not yet) | bench `+test=mbist`, e546045 |
-| bench coverage | 90% of lines and branches | pass | signoff coverage, 1950a0f |
-| utilization, aspect | 54%, about 2:1 | 54.0%, 4,456.32 x 2,230.20 µm (2.00:1) | placement-pipelined, e546045 |
-| macro area | at least 2,579,000 µm² | 2,579,462 µm² | placement-pipelined, e546045 |
-| IR drop, DRC, LVS, antenna, fill, decap, spares | as in the specification | not run on the full design | |
+| clock, rx_clk and sys_clk | 9.645 ns at slow_1p08V_125C, 5% OCV; at placement within -0.48 ns | setup WNS +0.227 ns (rx_clk), +0.020 ns (sys_clk) after placement and timing repair | placement-freeze, ef39c49 |
+| clock, pclk | 20 ns | +6.44 ns at placement | placement-freeze, ef39c49 |
+| routed timing | every mode and corner | not reached: the routed database is the first full pass on the RTL of e546045 | first-full-pass |
+| size | about 31,000 cells; sign-off allows 1.5 x 62,000 | 119,380 cells, 29,004 scan flops | placement-freeze, ef39c49 |
+| members of the workload group | at least 32 | 64 | bench `+test=workload`, ef39c49 |
+| throughput per member | at least 179.7 bytes per kcycle | 180.6 (11,556 at 64 members) | bench `+test=workload`, ef39c49 |
+| loopback latency | at most 6 rx_clk cycles, fixed | 6 on every word of every run, every hunt offset | bench, ef39c49 |
+| maximum differential delay | at least 29 µs at 64 members | 29.06 µs (136 ring words), enforced while aligned | bench `+test=dr6`, ef39c49 |
+| `gfp_ready` stall allowance | stated | 66 sys_clk cycles at the maximum delay, and 94 without loss | bench `+test=dr6`, ef39c49 |
+| memory BIST | all 13 macros within 50,000 cycles | 20,526 sys_clk cycles, pass (RTL; final netlist not yet) | bench `+test=mbist`, ef39c49 |
+| bench coverage | 90% of lines and branches | pass | signoff coverage, ef39c49 |
+| mutants | 26 of 30, and 14 of 20 in control logic | 25 of 30 (83%) and 15 of 20 | signoff mutants, ef39c49 |
+| utilization, aspect | 54%, about 2:1 | 54.0%, 4,529.76 x 2,268.00 µm (2.00:1) | placement-freeze, ef39c49 |
+| macro area | at least 2,579,000 µm² | 2,579,462 µm² | placement-freeze, ef39c49 |
+| clock-domain crossings | every crossing listed with its scheme | 15 of 15 items pass on the stitched design | first-full-pass (scan stage), e546045 |
+| routing, DRC, LVS, antenna, IR drop, fill | as in the specification | not reached: global routing overflows by 354,257 and detailed routing did not finish | first-full-pass |
 
 ## Status
 
 Closed:
 
 - The whole RTL at full size (`MEMBERS` = 64, 13 macros), the specification, interface and review table, the Python
-  reference model and the Murphi models of the deskew protocol.
-- The testbench: all twelve runs pass under sign-off, including the design-review cases DR-1 to DR-4 and DR-6, the
-  resets alone and together, and BIST. Coverage passes.
-- Constraints for the three modes and the flow through synthesis, floorplan, power grid, global placement and
-  placement repair. CI runs the bench with mutants, global placement with its checks and the early sign-off.
+  reference model and the Murphi models of the deskew protocol. The RTL is frozen.
+- The testbench: all twelve runs pass under sign-off on the frozen RTL. They now also cover every hunt offset,
+  single B1 bits with exact counts, justifications on every lane group, AIS on every STS-1 of a concatenation,
+  `sys_rst_n` restarts with a fresh start word, a ring overrun and the spread refusal. One of them found a real
+  fault in the alignment unit's commit (review item OWN-7), now fixed. Coverage passes and joins CI.
+- Placed timing meets the 5% bar on every clock (run placement-freeze), after register fixes in the deskew write,
+  the pointer processor, the deskew read and the line-side register bank (run placement-register-fixes).
+- The clock-domain crossings are listed in `signoff/rxfp.toml`, and the crossings check passes on the stitched
+  design.
 
 Open (each listed in `signoff/pending` with its figure):
 
-- Size: 111,410 cells against about 31,000 planned; the sign-off size check allows 93,000. `MEMBERS` stays 64
+- Size: 119,380 cells against about 31,000 planned; the sign-off size check allows 93,000. `MEMBERS` stays 64
   because fewer member entries break the ring position and leave groups on the higher paths unreceivable (see
-  `doc/design_review.rst`, R2-2 and R2-3); the deskew units hold 67,000 cells.
-- Placed timing misses the 5% bar (-0.48 ns) by far. Pipelining the read output cut the sys_clk total negative slack
-  from -15,011 ns to -2,600 ns, but the fetch side still uses the alignment unit's member table combinationally
-  (-13.60 ns after repair_design), and the A-port address logic is spread across the die with unrepaired slews
-  (-26.87 ns on rx_clk after repair_design). Timing repair on the worst endpoints leaves -11.73 ns (rx_clk) and
-  -6.27 ns (sys_clk). See `runs/placement-pipelined.rst`.
-- Mutants at e546045: 24 of 30 caught in the all-modules draw (80% against 85%) and 17 of 20 in the control draw
-  (passes). The six survivors of the first draw (hunt offset encoding, B1 keystream parity, BIST drain count, a
-  reader block count bit, group 0's idle synchroniser, the H3 column in lane group 3) and three of the second
-  (pointer AIS slot strobe, a write-port queue bit, the spread tracking flag) need better tests; they are listed in
-  `signoff/pending`. The mutant run takes about 50 minutes in CI.
-- The back end (scan, clock trees, routing, fill, GDS) has run only on a stand-in placement, so no routed database,
-  no GDS and no whole sign-off run exist yet. RTL freeze is not declared.
+  `doc/design_review.rst`, R2-2 and R2-3); the deskew units hold 77,055 cells.
+- Mutants at ef39c49: 25 of 30 caught in the all-modules draw (83% against 85%) and 15 of 20 in the control draw
+  (passes). The five survivors of the first draw are listed in `signoff/pending`. Two of them no port-level run can
+  reach as the bench stands: keystream bit 86 XORs to zero over every frame, so B1 never changes, and a shortened
+  BIST drain needs a macro model with an injected fault. The mutant run takes about 95 minutes at 7 jobs.
+- The first full pass (run first-full-pass) took the placement of e546045 through scan, clock trees and routing.
+  Global routing overflows by 354,257 (65% of the derated capacity, worst over and east of the third deskew bank,
+  where the read side sits), so detailed routing was bounded to two repair passes to reach a GDS at all. The clock
+  trees have 2.4 ns of skew on rx_clk at the slow corner. The first pass of the detailed router took 3 h 09 min
+  and left 685,814 violations, nearly all shorts on Metal4 and Metal5; the session ended in its first repair pass,
+  so that pass has no routed database, GDS or whole sign-off run.
+- No routed database of the frozen RTL exists yet, so every layout and timing check of the sign-off is open, and
+  gate-level simulation has not run.
 - The bench takes about 800 s of simulation in all against the 40 s aimed at, because the design simulates at
-  about 25 µs of line time per second; gate-level simulation will be slow.
+  about 25 µs of line time per second.
 
 ## Layout of the repository
 
@@ -89,10 +102,12 @@ needs Debian's `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | what CI runs (`.ci/run`): reference model tests, lint, the bench under sign-off, the flow through global placement with its checks, and the early sign-off on the placed database |
+| `make ci` | what CI runs (`.ci/run`): reference model tests, lint, the bench, coverage and mutants under sign-off, the flow through global placement with its checks, and the early sign-off on the placed database (about 100 minutes) |
 | `make bench` | `signoff run signoff/rxfp.toml --only lock,design,bench` |
 | `make model` | the Murphi models (outside CI, about seven minutes) |
 | `make synth floorplan pdn gpl place` | the flow stages, each rerun when its inputs' content changes |
-| `make signoff` | every stage to GDS, then the whole sign-off and the own checks |
+| `make scan cts route finish gds` | the back-end stages, on 8 threads pinned to CPUs 0 to 7 |
+| `make signoff` | every stage to GDS, then the whole sign-off and the own checks (`make own-checks`, each also run once on an input that must fail by `make own-checks-bad`) |
+| `make picture` | `doc/layout.png` from a database (`PICTURE_DB`) |
 
 `build/` holds every product; it may be a link to a cache folder.
