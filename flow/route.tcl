@@ -19,8 +19,8 @@ source $platform/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl*}
 
 # GLOBAL ROUTING
-# Metal1 carries the rails and the pins, so signals start on Metal2. The adjustments keep Metal2 and Metal3
-# clear enough for detailed routing to finish in reasonable time.
+# Metal1 carries the rails and the pins, so signals start on Metal2. The layer adjustments are settings, with
+# the global routes that chose them.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -75,8 +75,20 @@ detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $detail_route
 # ANTENNAS AFTER ROUTING
 # A violation left by detailed routing is repaired with jumpers, which need no free sites, and the touched
 # nets are routed again.
+# Jumpers make the router run its repair passes again over the whole block. While thousands of rule violations
+# remain, those passes take hours and the jumpers can't be judged, so the repair then waits for a cleaner route.
+proc drc_count {file_name} {
+  set count 0
+  set handle [open $file_name]
+  while {[gets $handle line] >= 0} {
+    if {[string match "violation type:*" $line]} { incr count }
+  }
+  close $handle
+  return $count
+}
+set drc_count [drc_count $reports/route_drc.rpt]
 set antenna_count [check_antennas -report_file $reports/route_antenna.rpt]
-if {$antenna_count > 0} {
+if {$antenna_count > 0 && $drc_count <= $antenna_repair_drc_limit} {
   repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10 -jumper_only
   detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
   set antenna_count [check_antennas -report_file $reports/route_antenna.rpt]
@@ -89,7 +101,11 @@ check_placement -verbose
 
 # REPORT
 set handle [open $reports/route_summary.txt w]
+puts $handle "routing rule violations $drc_count"
 puts $handle "antenna violations $antenna_count"
+if {$antenna_count > 0 && $drc_count > $antenna_repair_drc_limit} {
+  puts $handle "antenna repair not run: $drc_count routing rule violations, above $antenna_repair_drc_limit"
+}
 close $handle
 estimate_parasitics -placement
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.txt

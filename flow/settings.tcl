@@ -55,10 +55,16 @@ set feed_points 5                     ;# per rail on each of the north and south
 # PLACEMENT AND ROUTING
 set min_routing_layer Metal2
 set max_routing_layer Metal5
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# The global router counts a macro as blocked on every layer, so wires that can't find room beside the deskew
+# banks cross them as overflow. The first full pass, with 0.65, 0.5, 0.15 and 0.15, overflowed by 354,257 after
+# the clock tree. On the placement of the frozen RTL, 0.3 and 0.2 on Metal2 and Metal3 with 0.05 above
+# overflowed by 39,831, and 0.05 on every layer, the value of the flow's platform scripts, by 21,079, 80% of it
+# over the two lower macros of the east bank.
+set layer_adjustments {Metal2 0.05 Metal3 0.05 Metal4 0.05 Metal5 0.05}
 set global_route_repair 0              ;# timing repair on global routes
 set global_antenna_repair 0            ;# diodes on global routes
 set detail_route_iterations 2        ;# the router's repair passes, bounded while global routing still overflows
+set antenna_repair_drc_limit 1000     ;# jumpers only once the route has at most this many rule violations
 set place_density 0.60
 set max_fanout 8                       ;# the Liberty limit, also for tie cells and fanout trees
 set slew_margin 60                     ;# percent below the Liberty limit of 2.5 ns, so 1.0 ns
