@@ -1,4 +1,6 @@
 SHELL := /bin/bash
+# A check piped into tee must still fail the recipe.
+.SHELLFLAGS := -o pipefail -c
 .DEFAULT_GOAL := ci
 
 include flow/flow.mk
@@ -61,6 +63,7 @@ own-checks: $(BACKEND_DIR)/gds.done
 	python3 scripts/scan_shift_sim.py --netlist $(BACKEND_DIR)/final.v --chains $(BACKEND_DIR)/scan_chains.tsv \
 	  --work build/own/shift | tee build/own/shift.txt
 	python3 scripts/xcheck_sim.py --work build/own/xcheck | tee build/own/xcheck.txt
+	python3 scripts/check_loopback.py $(BACKEND_DIR)/final.v | tee build/own/loopback.txt
 
 own-checks-bad: $(BACKEND_DIR)/gds.done
 	mkdir -p build/own
@@ -69,6 +72,7 @@ own-checks-bad: $(BACKEND_DIR)/gds.done
 	! python3 scripts/scan_shift_sim.py --netlist $(BACKEND_DIR)/final.v --chains $(BACKEND_DIR)/scan_chains.tsv \
 	  --work build/own/shift_bad --shorten 1 > build/own/shift_bad.txt
 	! python3 scripts/xcheck_sim.py --work build/own/xcheck_bad --no-reset > build/own/xcheck_bad.txt
+	! python3 scripts/check_loopback.py tests/cases/loopback_bad.v > build/own/loopback_bad.txt
 
 # LAYOUT PICTURE
 # doc/layout.png is generated from a database by these two scripts: make picture PICTURE_DB=build/flow/place.odb
