@@ -59,8 +59,9 @@ Runs
      - offset 0, three errored framing patterns, then offsets 40 and 95 with LOF_FRAMES 24 and 1, then all 96
        offsets in random order, each hunted afresh after ``rx_rst_n`` with the line restarted at row 0 word 0
      - no OOF after three errored patterns, OOF without LOF at 24, OOF and LOF at 1, LOF cleared, ALARM W1C,
-       ``irq`` from IRQ_ENABLE, loopback at each offset, FRAMER offset at every offset as soon as it is found,
-       and the last offset in frame with its loopback
+       ``irq`` from IRQ_ENABLE, PATH_STATUS of all 64 paths valid with their pointers before each of the two
+       offset moves and in LOP in the frame after it, loopback at each offset, FRAMER offset at every offset as
+       soon as it is found, and the last offset in frame with its loopback
    * - ``+test=pointers``
      - a group of paths 4 to 19 and 48 to 63; an increment and a decrement on a member of each lane group (48, 5,
        62, 19 and 4, 9, 54, 63) and on paths 33, 34, NDF on 35, AIS on the whole of path 37, on the pointer of

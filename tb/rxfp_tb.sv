@@ -592,6 +592,20 @@ module rxfp_tb;
     end
   endtask
 
+  // A loss of frame puts every path in LOP until three equal pointers have been seen in frame again,
+  // so the frame after an offset move reads LOP on every path.
+  task automatic check_paths_valid(input string when);
+    for (int p = 0; p < PATHS; p++) begin
+      check_path(p, {6'd0, 10'(u_source.pointer[p]), 16'h0001}, 32'h03FF_0007, {"valid ", when});
+    end
+  endtask
+
+  task automatic check_paths_lost(input string when);
+    for (int p = 0; p < PATHS; p++) begin
+      check_path(p, 32'h4, 32'h7, {"in LOP ", when});
+    end
+  endtask
+
   task automatic move_offset(input int offset);
     int first;
     wait_frames(1);
@@ -601,11 +615,13 @@ module rxfp_tb;
     wait_row(5);
     check_framer(u_source.offset);
     apb_expect(REG_ALARM, 32'h0, 32'h3, "no OOF after three errored framing patterns");
+    check_paths_valid("after three errored framing patterns");
     wait_frame(first + 3);
     disarm_loopback();
     u_source.offset = offset;
     wait_frames(1);
     arm_loopback();
+    check_paths_lost("while the framer hunts");
   endtask
 
   task automatic run_framing();
