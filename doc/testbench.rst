@@ -91,9 +91,9 @@ Runs
        restart after ``rx_rst_n``
    * - ``+test=dr6``
      - group 6 with path 37 at the maximum delay behind front member 60 (write port 6) at pointer 700, the other
-       members 24 to 80 steps behind the front; stalls of 66 and 94 cycles, a stall of 400 cycles, then increment
-       on 37 and decrement on 60, a new pointer on 37 to 552 bytes, and back to the maximum
-     - no loss through the first two stalls, a loss and a fresh restart with no stale word after the third, loss
+       members 24 to 80 steps behind the front; stalls of 66, 94 and 194 cycles, a stall of 400 cycles, then
+       increment on 37 and decrement on 60, a new pointer on 37 to 552 bytes, and back to the maximum
+     - no loss through the first three stalls, a loss and a fresh restart with no stale word after the fourth, loss
        reported 6 bytes beyond the maximum, never aligned at 552 bytes for a frame, restart and throughput at
        the maximum again
    * - ``+test=resets``
@@ -103,8 +103,8 @@ Runs
      - register access rules, every group loses alignment exactly once and restarts fresh after ``sys_rst_n``,
        traffic untouched by ``presetn``, first-cycle accesses, ``pslverr`` only with read data 0, no hang
 
-For measurements ``dr6`` also takes ``+group``, ``+stall`` and ``+overrun``, which set its group and the lengths
-of its second and third stall (0 leaves a stall out).
+For measurements ``dr6`` also takes ``+group``, ``+stall``, ``+ahead`` and ``+overrun``, which set its group and
+the lengths of its second, third and fourth stall (0 leaves a stall out).
 
 Source timing
 -------------
@@ -136,6 +136,10 @@ The constants below are localparams in ``tb/bench_pkg.sv``.
    * - ``RING_STALL_CYCLES``
      - 94
      - ring margin at 544 bytes, 3,107 less 3,013 cycles (design specification, Ring margin)
+   * - ``READ_AHEAD_STALL_CYCLES``
+     - 194
+     - absorbed in ``dr6`` only because the two blocks that each member fetches ahead during a stall count as
+       read; there 200 cycles pass and 205 overrun, and without those blocks 188 already overrun
    * - ``OVERRUN_CYCLES``
      - 400
      - 18 ring words, more than the 8 words a ring holds beyond the maximum delay
@@ -157,8 +161,9 @@ Mutants of the sign-off draw that no port-level run can catch, with the reason:
 - Bit 86 of the keystream left out of the keystream parity behind B1. The exclusive OR of any keystream bit
   over the 12,912 scrambled words of a frame is fixed by the frame structure, and for bit 86 it is 0, so B1 is
   unchanged in every frame. Leaving out the frame's first word or a bit of the count shows (``errors``).
-- A read count of the reader that lags by one word while blocks are fetched ahead. It only tightens the overwrite
-  bound by one word, which the ring margin at the maximum delay and the stated stalls absorb.
+- A read count of the reader that lags by one word while blocks are fetched ahead, in a group other than 6. It
+  tightens the overwrite bound by one word, which only a stall within a word of the overrun shows, and ``dr6``
+  makes that stall in group 6 alone.
 - The spread of the visited group taken as known in every sweep. It changes a decision only when no sweep of a
   visit knows the spread, and the bound that starts at the lowest member of the pass and rises three words a
   sweep knows it after a few sweeps for any legal set of members.

@@ -1139,13 +1139,16 @@ module rxfp_tb;
     int losses[MAX_GROUPS];
     int group;
     int margin_stall;
+    int ahead_stall;
     int overrun_stall;
     int locks;
     group = 6;
     margin_stall = RING_STALL_CYCLES;
+    ahead_stall = READ_AHEAD_STALL_CYCLES;
     overrun_stall = OVERRUN_CYCLES;
     void'($value$plusargs("group=%d", group));
     void'($value$plusargs("stall=%d", margin_stall));
+    void'($value$plusargs("ahead=%d", ahead_stall));
     void'($value$plusargs("overrun=%d", overrun_stall));
     set_pointers(724, 780);
     for (int p = 0; p < PATHS; p++) begin
@@ -1155,12 +1158,12 @@ module rxfp_tb;
     u_source.pointer[DR6_LAG] = 700 + MAX_DELAY_STEPS - 783;
     lag_one_frame(DR6_LAG);
     u_source.offset = $urandom_range(0, 95);
-    $display("dr6: group %0d, maximum delay %0d VC-4 bytes, stalls %0d, %0d and %0d cycles", group,
-             3 * MAX_DELAY_STEPS, STALL_CYCLES, margin_stall, overrun_stall);
+    $display("dr6: group %0d, maximum delay %0d VC-4 bytes, stalls %0d, %0d, %0d and %0d cycles", group,
+             3 * MAX_DELAY_STEPS, STALL_CYCLES, margin_stall, ahead_stall, overrun_stall);
     start_traffic();
     read_loss_counts(losses);
 
-    // STALL ALLOWANCE AND RING MARGIN AT THE MAXIMUM DELAY
+    // STALL ALLOWANCE, RING MARGIN AND READ-AHEAD AT THE MAXIMUM DELAY
     wait_frames(1);
     stall_cycles = STALL_CYCLES;
     $display("dr6: gfp_ready low for %0d cycles at %t", stall_cycles, $realtime);
@@ -1171,6 +1174,12 @@ module rxfp_tb;
       $display("dr6: gfp_ready low for %0d cycles at %t", stall_cycles, $realtime);
       wait_frames(1);
       check_no_new_loss(group, losses[group], "no loss after a stall within the ring margin");
+    end
+    if (ahead_stall > 0) begin
+      stall_cycles = ahead_stall;
+      $display("dr6: gfp_ready low for %0d cycles at %t", stall_cycles, $realtime);
+      wait_frames(1);
+      check_no_new_loss(group, losses[group], "no loss after a stall that the blocks read ahead absorb");
     end
 
     // RING OVERRUN
