@@ -89,11 +89,21 @@ setup uncertainty; a dash means that the stage did not produce the figure.
      - 10.27
    * - first-full-pass
      - e546045 (RTL), 81258a2 (flow)
-     - detailed routing, not finished
+     - first pass of detailed routing; ended with the session in the first repair pass
      - 111,410
      - -14.82 / -8.94 (after the tree)
      - -2,887 (both, after the tree)
      - -1.63 / -0.85 (after hold repair)
      - 354,257
-     - -
+     - 685,814 (router's first pass)
      - 9.94
+   * - second-full-pass
+     - ef39c49 (RTL), 809fade (flow)
+     - first pass of detailed routing, stopped
+     - 181,699 after the tree, spares and hold buffers
+     - +0.073 / -0.279 (after the tree); -3.50 on global routes
+     - -2.8 (after the tree); -764 on global routes
+     - -0.73 / +0.03 (after hold repair)
+     - 30,300
+     - 459,778 (router's first pass)
+     - 10.27

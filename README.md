@@ -26,7 +26,8 @@ Figures name the run (see `runs/`) and the commit that made them. Nothing is sig
 |---|---|---|---|
 | clock, rx_clk and sys_clk | 9.645 ns at slow_1p08V_125C, 5% OCV; at placement within -0.48 ns | setup WNS +0.227 ns (rx_clk), +0.020 ns (sys_clk) after placement and timing repair | placement-freeze, ef39c49 |
 | clock, pclk | 20 ns | +6.44 ns at placement | placement-freeze, ef39c49 |
-| routed timing | every mode and corner | not reached: the routed database is the first full pass on the RTL of e546045 | first-full-pass |
+| timing after the clock tree | 9.645 ns, 5% OCV | setup +0.073 ns (rx_clk), -0.279 ns (sys_clk); hold -0.727 ns (rx_clk, slow) | second-full-pass, ef39c49 |
+| routed timing | every mode and corner | not reached: no routed database of the frozen RTL | second-full-pass |
 | size | about 31,000 cells; sign-off allows 1.5 x 62,000 | 119,380 cells, 29,004 scan flops | placement-freeze, ef39c49 |
 | members of the workload group | at least 32 | 64 | bench `+test=workload`, ef39c49 |
 | throughput per member | at least 179.7 bytes per kcycle | 180.6 (11,556 at 64 members) | bench `+test=workload`, ef39c49 |
@@ -39,7 +40,8 @@ Figures name the run (see `runs/`) and the commit that made them. Nothing is sig
 | utilization, aspect | 54%, about 2:1 | 54.0%, 4,529.76 x 2,268.00 µm (2.00:1) | placement-freeze, ef39c49 |
 | macro area | at least 2,579,000 µm² | 2,579,462 µm² | placement-freeze, ef39c49 |
 | clock-domain crossings | every crossing listed with its scheme | 15 of 15 items pass on the stitched design | first-full-pass (scan stage), e546045 |
-| routing, DRC, LVS, antenna, IR drop, fill | as in the specification | not reached: global routing overflows by 354,257 and detailed routing did not finish | first-full-pass |
+| clock skew | ports near their mean arrival | 1.506 ns (rx_clk), 0.898 ns (sys_clk) at the slow corner | second-full-pass, ef39c49 |
+| routing, DRC, LVS, antenna, IR drop, fill | as in the specification | not reached: global routing overflows by 30,300 and the router's first pass left 459,778 violations | second-full-pass, ef39c49 |
 
 ## Status
 
@@ -65,14 +67,17 @@ Open (each listed in `signoff/pending` with its figure):
   (passes). The five survivors of the first draw are listed in `signoff/pending`. Two of them no port-level run can
   reach as the bench stands: keystream bit 86 XORs to zero over every frame, so B1 never changes, and a shortened
   BIST drain needs a macro model with an injected fault. The mutant run takes about 95 minutes at 7 jobs.
-- The first full pass (run first-full-pass) took the placement of e546045 through scan, clock trees and routing.
-  Global routing overflows by 354,257 (65% of the derated capacity, worst over and east of the third deskew bank,
-  where the read side sits), so detailed routing was bounded to two repair passes to reach a GDS at all. The clock
-  trees have 2.4 ns of skew on rx_clk at the slow corner. The first pass of the detailed router took 3 h 09 min
-  and left 685,814 violations, nearly all shorts on Metal4 and Metal5; the session ended in its first repair pass,
-  so that pass has no routed database, GDS or whole sign-off run.
-- No routed database of the frozen RTL exists yet, so every layout and timing check of the sign-off is open, and
-  gate-level simulation has not run.
+- No routed database, GDS or whole sign-off run of the frozen RTL exists yet, so every layout and timing check
+  of the sign-off is open, and gate-level simulation has not run. The first full pass (run first-full-pass, RTL of
+  e546045) overflowed by 354,257 at global routing and left 685,814 violations after the router's first pass. The
+  second (run second-full-pass, frozen RTL) cut the overflow to 30,300 with the platform's layer adjustments and
+  met setup after the tree on rx_clk (+0.073 ns) but not quite on sys_clk (-0.279 ns); its router's first pass
+  took three hours and left 459,778 violations, mostly shorts on Metal2 and Metal3 around the middle and east banks,
+  and was stopped there. The global router counts the macros as blocked on every layer, and the wires that cross
+  the lower two banks find no room beside them. The floorplan needs that room before the next detailed route.
+- The own checks on the final views (floorplan, spares, decap, scan shift, four-state simulation, loopback latency)
+  have not run on a routed database. The loopback check passes on the synthesized netlist of the frozen RTL. The
+  clock-path slew check does not apply, since the SDC sets no clock-path transition limit.
 - The bench takes about 800 s of simulation in all against the 40 s aimed at, because the design simulates at
   about 25 µs of line time per second.
 
@@ -86,7 +91,7 @@ Open (each listed in `signoff/pending` with its figure):
 | `tests/` | reference model tests; `tests/cases/` holds inputs that the project's own checks use |
 | `constraints/` | one SDC per mode (`func`, `shift`, `bist`) and the shared clock, port and crossing files |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their make rules |
-| `scripts/` | the project's own checks (floorplan, spares, decap, scan shift, four-state simulation) |
+| `scripts/` | the project's own checks (floorplan, spares, decap, scan shift, four-state simulation, loopback latency) |
 | `signoff/` | sign-off configuration, the locked limits and the list of open items (`pending`) |
 | `doc/` | specification (`plan.rst`), interface, design review, testbench plan |
 | `runs/` | table of runs and a record of each run that decided something |
