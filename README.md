@@ -36,7 +36,7 @@ Figures name the run (see `runs/`) and the commit that made them. Nothing is sig
 | `gfp_ready` stall allowance | stated | 66 sys_clk cycles at the maximum delay, and 94 without loss | bench `+test=dr6`, ef39c49 |
 | memory BIST | all 13 macros within 50,000 cycles | 20,526 sys_clk cycles, pass (RTL; final netlist not yet) | bench `+test=mbist`, ef39c49 |
 | bench coverage | 90% of lines and branches | pass | signoff coverage, ef39c49 |
-| mutants | 26 of 30, and 14 of 20 in control logic | 25 of 30 (83%) and 15 of 20 | signoff mutants, ef39c49 |
+| mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 (90%) and 15 of 20 (75%) | signoff mutants, 8c21a41 |
 | utilization, aspect | 54%, about 2:1 | 54.0%, 4,529.76 x 2,268.00 µm (2.00:1) | placement-freeze, ef39c49 |
 | macro area | at least 2,579,000 µm² | 2,579,462 µm² | placement-freeze, ef39c49 |
 | clock-domain crossings | every crossing listed with its scheme | 15 of 15 items pass on the stitched design | first-full-pass (scan stage), e546045 |
@@ -53,6 +53,11 @@ Closed:
   single B1 bits with exact counts, justifications on every lane group, AIS on every STS-1 of a concatenation,
   `sys_rst_n` restarts with a fresh start word, a ring overrun and the spread refusal. One of them found a real
   fault in the alignment unit's commit (review item OWN-7), now fixed. Coverage passes and joins CI.
+- Mutants pass both draws at 8c21a41: 27 of 30 over all modules and 15 of 20 in control logic. The framing run now
+  reads every path's status before and after each offset move, and dr6 adds a stall that only the blocks read
+  ahead absorb. The three survivors of the first draw are keystream bit 86 (it XORs to zero over every frame, so
+  B1 never changes), the BIST drain count (it needs a macro model with an injected fault) and the member 63 grant
+  flag that is not reset. The mutant run takes about 95 minutes at 7 jobs.
 - Placed timing meets the 5% bar on every clock (run placement-freeze), after register fixes in the deskew write,
   the pointer processor, the deskew read and the line-side register bank (run placement-register-fixes).
 - The clock-domain crossings are listed in `signoff/rxfp.toml`, and the crossings check passes on the stitched
@@ -63,10 +68,6 @@ Open (each listed in `signoff/pending` with its figure):
 - Size: 119,380 cells against about 31,000 planned; the sign-off size check allows 93,000. `MEMBERS` stays 64
   because fewer member entries break the ring position and leave groups on the higher paths unreceivable (see
   `doc/design_review.rst`, R2-2 and R2-3); the deskew units hold 77,055 cells.
-- Mutants at ef39c49: 25 of 30 caught in the all-modules draw (83% against 85%) and 15 of 20 in the control draw
-  (passes). The five survivors of the first draw are listed in `signoff/pending`. Two of them no port-level run can
-  reach as the bench stands: keystream bit 86 XORs to zero over every frame, so B1 never changes, and a shortened
-  BIST drain needs a macro model with an injected fault. The mutant run takes about 95 minutes at 7 jobs.
 - No routed database, GDS or whole sign-off run of the frozen RTL exists yet, so every layout and timing check
   of the sign-off is open, and gate-level simulation has not run. The first full pass (run first-full-pass, RTL of
   e546045) overflowed by 354,257 at global routing and left 685,814 violations after the router's first pass. The
