@@ -21,7 +21,9 @@ set dbu [$block getDbUnitsPerMicron]
 if {$step eq "global"} {
 
   # GLOBAL PLACEMENT
-  global_placement -density $place_density -pad_left 1 -pad_right 1
+  # Routability mode inflates cells where its global routes crowd, which moves logic out of the band around the
+  # middle and east banks that the wires crossing them need.
+  global_placement -density $place_density -pad_left 1 -pad_right 1 -routability_driven
   detailed_placement
   check_placement -verbose
 

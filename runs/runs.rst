@@ -84,7 +84,7 @@ setup uncertainty; a dash means that the stage did not produce the figure.
      - +0.227 / +0.020
      - 0.0 / 0.0
      - -0.72 / -0.26 (macro inputs)
-     - -
+     - 21,079 (global routing of the placement, at 0.05)
      - -
      - 10.27
    * - first-full-pass
@@ -106,4 +106,14 @@ setup uncertainty; a dash means that the stage did not produce the figure.
      - -0.73 / +0.03 (after hold repair)
      - 30,300
      - 459,778 (router's first pass)
+     - 10.27
+   * - placement-routability
+     - ef39c49 (RTL), routability mode in the flow
+     - detailed placement, global routing
+     - 119,380 synthesized
+     - +0.183 / -0.381
+     - 0.0 / -3.5
+     - -0.71 / -0.28 (macro inputs)
+     - 10,373
+     - -
      - 10.27
