@@ -75,7 +75,9 @@ Open (each listed in `signoff/pending` with its figure):
   met setup after the tree on rx_clk (+0.073 ns) but not quite on sys_clk (-0.279 ns); its router's first pass
   took three hours and left 459,778 violations, mostly shorts on Metal2 and Metal3 around the middle and east banks,
   and was stopped there. The global router counts the macros as blocked on every layer, and the wires that cross
-  the lower two banks find no room beside them. The floorplan needs that room before the next detailed route.
+  the lower two banks find no room beside them. Placing in the placer's routability mode halves the overflow of
+  the frozen placement, from 21,079 to 10,373 (run placement-routability), and now stands in the flow; the rest
+  still lies over the lower banks, so the floorplan needs more room there before the next detailed route.
 - The own checks on the final views (floorplan, spares, decap, scan shift, four-state simulation, loopback latency)
   have not run on a routed database. The loopback check passes on the synthesized netlist of the frozen RTL. The
   clock-path slew check does not apply, since the SDC sets no clock-path transition limit.
