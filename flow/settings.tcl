@@ -63,7 +63,10 @@ set max_routing_layer Metal5
 set layer_adjustments {Metal2 0.05 Metal3 0.05 Metal4 0.05 Metal5 0.05}
 set global_route_repair 0              ;# timing repair on global routes
 set global_antenna_repair 0            ;# diodes on global routes
-set detail_route_iterations 2        ;# the router's repair passes, bounded while global routing still overflows
+# The number of the router's last pass, counted from 0. Its first pass alone took 2 h 57 min on 12 threads at
+# 180,000 cells and left 460,000 violations (run second-full-pass), so while global routing still overflows only
+# that pass runs and its violations are reported.
+set detail_route_iterations 0
 set antenna_repair_drc_limit 1000     ;# jumpers only once the route has at most this many rule violations
 set place_density 0.60
 set max_fanout 8                       ;# the Liberty limit, also for tie cells and fanout trees
