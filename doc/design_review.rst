@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before design work by readers who had no part in it and saw only the requirements and the
 plan. They worked concrete cases through it and reported faults that they could show. A second reading of the plan
-added three cases (R2-1 to R2-3). Faults that our own work found are listed last (OWN-n). The table keeps each
-failing case, its severity, what we did about it, and the testbench run or flow run that covers it. Run names are
+added three cases (R2-1 to R2-3). Faults that the project's own runs found are listed last (OWN-n). The table keeps each
+failing case, its severity, what was done about it, and the testbench run or flow run that covers it. Run names are
 the testbench's ``+test=`` names.
 
 .. list-table::

@@ -16,7 +16,7 @@ Line structure
 --------------
 
 A line word is 96 bits, 12 bytes. Bit 95 is first on the line, byte lane ``l`` (0 to 11) is bits ``[95-8l -: 8]``, and
-lane 0 is the first byte. A frame is 9 rows of 1,440 words (12,960 words, 125 µs). We number rows 0 to 8 (G.707 row
+lane 0 is the first byte. A frame is 9 rows of 1,440 words (12,960 words, 125 µs). Rows are numbered 0 to 8 (G.707 row
 ``r + 1``) and words 0 to 1,439 within a row. The slot of a word is its number modulo 16, and STS-1 ``j`` sits in lane
 ``j mod 12`` of every word whose slot is ``j div 12``.
 
@@ -432,7 +432,7 @@ Every count below is of consecutive frames. Any other event of the STS-1 ends th
 The hold-off counts down by one every frame. An adjustment in frame ``n`` therefore blocks ``inc_ind`` and
 ``dec_ind`` in frames ``n+1`` to ``n+3`` and allows them again in ``n+4``.
 
-We had to settle three points that Annex C leaves open:
+This plan settles three points that Annex C leaves open:
 
 - A single ``conc_ind`` returns LOP-C to CONC, as it does for AIS-C.
 - The eighth and every later consecutive ``NDF_enable`` give LOP, so a continuous NDF holds the head in LOP.
@@ -954,7 +954,7 @@ Wait bound on the A ports
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
 A member's bytes arrive at least five cycles apart and at most three in any 16
-cycles. We show by induction over time that every pending word is granted within
+cycles. Induction over time shows that every pending word is granted within
 eight cycles of its request (member 63 included), and that a member never holds more
 than one pending word. The member sees the grant one cycle after the decision.
 
@@ -1338,7 +1338,7 @@ holds ``rd_count`` for ``S`` cycles. No write is suppressed when
 Pointer wander needs no allowance of its own, because the spread check also holds
 while the group is aligned. A decrement on the front member and an increment on the lag
 (6 bytes, 33 cycles) that take a group past 136 words make it lose alignment. At the
-maximum of 544 bytes (3,013 cycles, 29.06 µs) ``S`` is 94 cycles. We state 66 cycles,
+maximum of 544 bytes (3,013 cycles, 29.06 µs) ``S`` is 94 cycles. The stated allowance is 66 cycles,
 which keeps 28 cycles (about 5 bytes) for a delay beyond 544 bytes that no sweep has
 reported yet, so the allowance holds up to 548 bytes (3,035 cycles, ``S`` = 72). At
 549 and 550 bytes, which a sweep reads as 136 words only while the byte phases are
@@ -1760,8 +1760,8 @@ block of a counted word happens two edges before ``rd_count`` is registered.
 Timing
 ~~~~~~
 
-A placed path across the east zone has room for ten to twelve cells, so we keep every
-register-to-register path of the reader to about ten and let no late signal pass
+A placed path across the east zone has room for ten to twelve cells, so every
+register-to-register path of the reader is kept to about ten, and no late signal passes
 through deep logic:
 
 * The member table reaches the reader's copy directly and ``member_live`` through one
@@ -1995,7 +1995,7 @@ Results
 Cutting the pipeline model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We cut the pipeline model one step at a time and kept the parts that make requests
+The pipeline model was cut one step at a time, keeping the parts that make requests
 collide: two members on one A port, the oldest-first grant with its age bit, the sweep
 one member a cycle behind the line, the snapshot and the chase counter, and the overwrite
 check on the port register. Every run below uses 4 threads unless noted.
@@ -2062,7 +2062,7 @@ ring as well. No run reached such a state.
 Seeded fault
 ~~~~~~~~~~~~
 
-In a copy we changed the sweep to keep the member furthest ahead instead of the one
+A copy changes the sweep to keep the member furthest ahead instead of the one
 furthest behind, so the limit can run ahead of the lagging member. The run stops after
 116,995 states in 2 s: member 0 had written words 0 and 1 and member 1 words 0 to 2,
 the limit reached 3, and the reader finished word 2 from member 0's cell that was never

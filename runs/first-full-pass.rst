@@ -1,7 +1,7 @@
 First full pass
 ===============
 
-We took the detailed placement of commit e546045 (run placement-pipelined, -11.73 ns on rx_clk) through the back-end
+The detailed placement of commit e546045 (run placement-pipelined, -11.73 ns on rx_clk) went through the back-end
 stages for the first time on the full design, to learn the classes of violation before the RTL froze. The flow is
 that of commit 81258a2 and later (``make scan cts route finish gds``, 8 threads on CPUs 0 to 7). The RTL fixes of
 runs placement-register-fixes and placement-freeze were made while this pass ran, so its timing is not that of the

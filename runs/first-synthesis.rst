@@ -1,8 +1,8 @@
 First synthesis
 ===============
 
-We synthesized the whole RTL at commit 17e1d1a with ``MEMBERS`` = 64 (Yosys 0.69, slow 1.08 V 125 C Liberty, ABC
-with a delay-oriented script, ABC buffers dissolved) and took it through floorplan, power grid and global placement.
+The whole RTL at commit 17e1d1a was synthesized with ``MEMBERS`` = 64 (Yosys 0.69, slow 1.08 V 125 C Liberty, ABC
+with a delay-oriented script, ABC buffers dissolved) and taken through floorplan, power grid and global placement.
 
 Cell count per unit
 -------------------
@@ -66,7 +66,7 @@ What it decided
 ---------------
 
 - The size rule asks for ``MEMBERS`` in 32 to 64 nearest to 31,000 cells. Only the deskew rows scale with it, and
-  the count at 64 is 5.4 times the estimate, so no accepted value comes near. We keep ``MEMBERS`` = 64: the design
+  the count at 64 is 5.4 times the estimate, so no accepted value comes near. ``MEMBERS`` stays 64: the design
   review (R2-2 and R2-3) shows that fewer member entries break the MFI ring position and leave groups on the
   higher paths unreceivable. The planned size is corrected instead (below).
 - The deskew read and write units hold 117,000 of the 168,000 cells, against the plan's 16,500. Their per-member

@@ -1,8 +1,8 @@
 Placement with area mapping
 ===========================
 
-After the deskew units were restructured for area and the pointer-move and reset faults were fixed, we took the RTL
-of commit 1950a0f (with an intermediate edit of ``dsk_align`` from the same change) and the flow of 2dfec50 through synthesis, floorplan, power grid, global placement and repair at
+After the deskew units were restructured for area and the pointer-move and reset faults were fixed, the RTL
+of commit 1950a0f (with an intermediate edit of ``dsk_align`` from the same change) and the flow of 2dfec50 went through synthesis, floorplan, power grid, global placement and repair at
 slow_1p08V_125C in the func mode.
 
 Cause and fix

@@ -1,8 +1,8 @@
 Placement of the frozen RTL
 ===========================
 
-We took commit ef39c49 (the four register fixes of run placement-register-fixes and the visit check of review item
-OWN-7) through ``make place`` in a fresh build folder, with timing repair on every violating endpoint
+Commit ef39c49 (the four register fixes of run placement-register-fixes and the visit check of review item
+OWN-7) went through ``make place`` in a fresh build folder, with timing repair on every violating endpoint
 (``setup_repair_tns`` 100) in place of the worst one. Figures are in the func mode at slow_1p08V_125C with 5% OCV,
 the setup uncertainty, ideal clocks and placement parasitics.
 

@@ -1,8 +1,8 @@
 Placement after pipelining
 ==========================
 
-We took commit e546045, with the deskew read output and the write-side grant pipelined, through the same flow as
-run placement-area-mapping and read the timing after ``repair_design`` (func, slow_1p08V_125C, 5% OCV, 289 ps
+Commit e546045, with the deskew read output and the write-side grant pipelined, went through the same flow as
+run placement-area-mapping; the timing is read after ``repair_design`` (func, slow_1p08V_125C, 5% OCV, 289 ps
 uncertainty, ideal clocks, placement parasitics).
 
 .. list-table::

@@ -1,8 +1,8 @@
 Placement after the register fixes
 ==================================
 
-Run placement-pipelined left -11.73 ns on rx_clk and -6.27 ns on sys_clk. We read its failing endpoints by unit and
-fixed the four groups in the RTL, each with the twelve bench runs passing before the next placement:
+Run placement-pipelined left -11.73 ns on rx_clk and -6.27 ns on sys_clk. Its failing endpoints were read by unit and
+the four groups fixed in the RTL, each with the twelve bench runs passing before the next placement:
 
 .. list-table::
    :header-rows: 1

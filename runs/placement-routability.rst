@@ -2,8 +2,8 @@ Placement for routability
 =========================
 
 The second full pass (run second-full-pass) showed that the wires crossing the lower two deskew banks find no room
-beside them, so the global router pushes them over the macros, which it counts as blocked on every layer. We
-placed the frozen RTL (commit ef39c49) again with the placer's routability mode and judged it at global routing,
+beside them, so the global router pushes them over the macros, which it counts as blocked on every layer. The
+frozen RTL (commit ef39c49) was placed again with the placer's routability mode and judged at global routing,
 on the repaired placement alone (no scan, no tree), against the same stage of run placement-freeze. Both use the
 flow's settings of commit 809fade (0.05 on every layer) and 8 threads for placement.
 

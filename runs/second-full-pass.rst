@@ -80,8 +80,8 @@ violations. From ``route.log``::
 Progress was even up to 20% (12.5 minutes each tenth) and slowed to 20 to 26 minutes a tenth in the band that
 holds the middle and east banks, where the count rose in steps of 100,000. Against the first full pass the shorts
 moved down from Metal4 and Metal5 to Metal2 and Metal3, with the global routes, but the total is still far from a
-route that repair passes can clean. We stopped the run at the start of its first repair pass, because that pass
-would have taken hours more on this count and left the session no time for a GDS and a sign-off run. So this pass
+route that repair passes can clean. The run was stopped at the start of its first repair pass, because that pass
+would have taken hours more on this count and left no time for a GDS and a sign-off run. So this pass
 also has no routed database, no GDS and no whole sign-off run; the final stage, the GDS, ``make own-checks`` and
 the sign-off command were not run.
 
