@@ -77,20 +77,14 @@ detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $detail_route
 # nets are routed again.
 # Jumpers make the router run its repair passes again over the whole block. While thousands of rule violations
 # remain, those passes take hours and the jumpers can't be judged, so the repair then waits for a cleaner route.
-proc drc_count {file_name} {
-  set count 0
-  set handle [open $file_name]
-  while {[gets $handle line] >= 0} {
-    if {[string match "violation type:*" $line]} { incr count }
-  }
-  close $handle
-  return $count
-}
-set drc_count [drc_count $reports/route_drc.rpt]
+# The router's own count: its report lists at most 10,000 violations of each type, so counting the report's
+# lines read 32,761 where the router had 362,834 (run third-full-pass).
+set drc_count [detailed_route_num_drvs]
 set antenna_count [check_antennas -report_file $reports/route_antenna.rpt]
 if {$antenna_count > 0 && $drc_count <= $antenna_repair_drc_limit} {
   repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10 -jumper_only
   detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
+  set drc_count [detailed_route_num_drvs]
   set antenna_count [check_antennas -report_file $reports/route_antenna.rpt]
 }
 
