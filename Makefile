@@ -48,30 +48,56 @@ ci: reference lint function gpl early
 
 # WHOLE SIGN-OFF
 # Every stage to GDS, the sign-off command in every mode, then the project's own checks on the final views.
-# Each own check is also run once on an input that must fail.
-.PHONY: signoff own-checks own-checks-bad
+# Each own check is its own target and is also run once on an input that must fail. make -k runs every check
+# whatever the others give, and the recipe fails if the sign-off command or any check failed.
+OWN_CHECKS := own-floorplan own-spares own-decap own-shift own-xcheck own-loopback
+OWN_CHECKS_BAD := own-spares-bad own-decap-bad own-shift-bad own-xcheck-bad own-loopback-bad
+
+.PHONY: signoff own-checks own-checks-bad $(OWN_CHECKS) $(OWN_CHECKS_BAD)
 
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full
-	$(MAKE) own-checks own-checks-bad
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
+	  $(MAKE) -k own-checks own-checks-bad || status=1; exit $$status
 
-own-checks: $(BACKEND_DIR)/gds.done
+own-checks: $(OWN_CHECKS)
+own-checks-bad: $(OWN_CHECKS_BAD)
+
+build/own:
 	mkdir -p build/own
+
+own-floorplan: $(BACKEND_DIR)/gds.done | build/own
 	$(FLOW_PYTHON) scripts/check_floorplan.py $(BACKEND_DIR)/final.odb --require-chains | tee build/own/floorplan.txt
+
+own-spares: $(BACKEND_DIR)/gds.done | build/own
 	$(FLOW_PYTHON) scripts/check_spares.py $(BACKEND_DIR)/final.odb | tee build/own/spares.txt
+
+own-decap: $(BACKEND_DIR)/gds.done | build/own
 	$(FLOW_PYTHON) scripts/check_decap.py $(BACKEND_DIR)/final.odb | tee build/own/decap.txt
+
+own-shift: $(BACKEND_DIR)/gds.done | build/own
 	python3 scripts/scan_shift_sim.py --netlist $(BACKEND_DIR)/final.v --chains $(BACKEND_DIR)/scan_chains.tsv \
 	  --work build/own/shift | tee build/own/shift.txt
+
+own-xcheck: | build/own
 	python3 scripts/xcheck_sim.py --work build/own/xcheck | tee build/own/xcheck.txt
+
+own-loopback: $(BACKEND_DIR)/gds.done | build/own
 	python3 scripts/check_loopback.py $(BACKEND_DIR)/final.v | tee build/own/loopback.txt
 
-own-checks-bad: $(BACKEND_DIR)/gds.done
-	mkdir -p build/own
+own-spares-bad: $(BACKEND_DIR)/gds.done | build/own
 	! $(FLOW_PYTHON) scripts/check_spares.py $(FLOW_DIR)/place.odb > build/own/spares_bad.txt
+
+own-decap-bad: $(BACKEND_DIR)/gds.done | build/own
 	! $(FLOW_PYTHON) scripts/check_decap.py $(FLOW_DIR)/place.odb > build/own/decap_bad.txt
+
+own-shift-bad: $(BACKEND_DIR)/gds.done | build/own
 	! python3 scripts/scan_shift_sim.py --netlist $(BACKEND_DIR)/final.v --chains $(BACKEND_DIR)/scan_chains.tsv \
 	  --work build/own/shift_bad --shorten 1 > build/own/shift_bad.txt
+
+own-xcheck-bad: | build/own
 	! python3 scripts/xcheck_sim.py --work build/own/xcheck_bad --no-reset > build/own/xcheck_bad.txt
+
+own-loopback-bad: | build/own
 	! python3 scripts/check_loopback.py tests/cases/loopback_bad.v > build/own/loopback_bad.txt
 
 # LAYOUT PICTURE
