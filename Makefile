@@ -101,12 +101,14 @@ own-loopback-bad: | build/own
 	! python3 scripts/check_loopback.py tests/cases/loopback_bad.v > build/own/loopback_bad.txt
 
 # LAYOUT PICTURE
-# doc/layout.png is generated from a database by these two scripts: make picture PICTURE_DB=build/flow/place.odb
+# doc/layout.png is generated from a database by these two scripts: make picture PICTURE_DB=build/flow/place.odb.
+# PICTURE_CONGESTION, a global router's congestion report, adds its overflowing gcells in red.
 PICTURE_DB ?= $(BACKEND_DIR)/final.odb
+PICTURE_CONGESTION ?= $(BACKEND_DIR)/reports/route_congestion.rpt
 
 .PHONY: picture
 
 picture:
 	mkdir -p build/picture
-	$(FLOW_PYTHON) scripts/layout_boxes.py $(PICTURE_DB) build/picture/boxes.txt
+	$(FLOW_PYTHON) scripts/layout_boxes.py $(PICTURE_DB) build/picture/boxes.txt $(PICTURE_CONGESTION)
 	$$PYTHON_EXE scripts/layout_picture.py build/picture/boxes.txt doc/layout.png

@@ -1,5 +1,10 @@
-"""Die, macro and standard-cell boxes of a database in um, one line each, for the layout picture."""
+"""Die, macro and standard-cell boxes of a database in um, one line each, for the layout picture.
 
+With a global router's congestion report as a third argument, each overflowing gcell is written as an
+"overflow" box too.
+"""
+
+import re
 import sys
 
 import odb
@@ -18,3 +23,16 @@ with open(sys.argv[2], "w") as out:
         box = instance.getBBox()
         kind = "macro" if master.isBlock() else "cell"
         out.write(f"{kind} {box.xMin() / scale} {box.yMin() / scale} {box.xMax() / scale} {box.yMax() / scale}\n")
+    if len(sys.argv) > 3:
+        # Every violation of the report has one box; a report whose boxes can't all be read stops the picture.
+        violations = boxes = 0
+        with open(sys.argv[3]) as report:
+            for line in report:
+                if line.startswith("violation type"):
+                    violations += 1
+                match = re.search(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", line)
+                if match:
+                    out.write("overflow " + " ".join(match.groups()) + "\n")
+                    boxes += 1
+        if boxes != violations:
+            sys.exit(f"{sys.argv[3]}: {violations} violations but {boxes} boxes read")

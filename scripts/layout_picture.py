@@ -1,4 +1,5 @@
-"""Layout picture for the README from the boxes that layout_boxes.py writes: die, standard cells and macros."""
+"""Layout picture for the README from the boxes that layout_boxes.py writes: die, standard cells, macros and
+overflowing gcells of global routing, if given."""
 
 import sys
 
@@ -11,7 +12,8 @@ boxes, picture = sys.argv[1], sys.argv[2]
 layout = db.Layout()
 layout.dbu = 0.001
 canvas = layout.create_cell("rxfp")
-layers = {"die": layout.layer(1, 0), "cell": layout.layer(2, 0), "macro": layout.layer(3, 0)}
+layers = {"die": layout.layer(1, 0), "cell": layout.layer(2, 0), "macro": layout.layer(3, 0),
+          "overflow": layout.layer(4, 0)}
 with open(boxes) as source:
     for line in source:
         kind, *corners = line.split()
@@ -22,7 +24,7 @@ drawing = picture + ".oas"
 layout.write(drawing)
 view = lay.LayoutView()
 view.load_layout(drawing, True)
-colours = {1: (0xf4f4f4, 0x000000), 2: (0x4a7fc1, 0x4a7fc1), 3: (0xd08a2e, 0x6b4410)}
+colours = {1: (0xf4f4f4, 0x000000), 2: (0x4a7fc1, 0x4a7fc1), 3: (0xd08a2e, 0x6b4410), 4: (0xd01818, 0xd01818)}
 node = view.begin_layers()
 while not node.at_end():
     properties = node.current()

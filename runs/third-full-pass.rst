@@ -1,0 +1,120 @@
+Third full pass
+===============
+
+The third pass takes the frozen RTL (commit ef39c49) from the routability-mode placement of run
+placement-routability through every back-end stage to a GDS, and runs the whole sign-off and the project's own
+checks on it. The flow is that of commit 6769f32: the router runs only its first pass (``detail_route_iterations``
+0), since the route still overflows. ``make scan cts`` ran on 12 threads (CPUs 0 to 11), ``make route finish gds``
+on 14 (CPUs 0 to 13). The scan and clock-tree stages started at commit 367d6ce, whose flow differs from 6769f32
+only in the router's pass count, a value that only the routing stage reads.
+
+The route is dirty by design of this pass: it exists so that every class of violation is known. It is not a
+candidate for release.
+
+Scan
+----
+
+16 chains, one clock each, stitched by location: 11 rx_clk chains of 1,969 or 1,970 flops, 4 sys_clk chains of
+1,809 or 1,810 and one pclk chain of 104 (29,004 flops). No chain ends on a synchroniser's first stage. The stage
+took 101 s.
+
+Clock trees and spares
+----------------------
+
+391 spare clusters at a pitch of 144 µm (1.05% of the cell area). From ``cts_tree.txt``::
+
+    rx_clk   slow  sinks  21917  latency min 4.810 mean 5.665 max 6.535 ns  skew 1.725 ns
+    sys_clk  slow  sinks   7373  latency min 3.763 mean 4.197 max 4.593 ns  skew 0.830 ns
+    pclk     slow  sinks    105  latency min 0.451 mean 0.465 max 0.485 ns  skew 0.033 ns
+
+From ``cts_timing.txt``::
+
+    == after repair
+    slow  rx_clk   setup    -0.73  hold   -1.391
+    slow  sys_clk  setup   -0.445  hold    -0.11
+    slow  total negative slack -27.721 ns, worst -0.730 ns, worst hold -1.391 ns
+    fast  rx_clk   setup    2.826  hold   -0.803
+    fast  sys_clk  setup    2.125  hold   -0.355
+
+Setup repair left 394 endpoints it could not fix (RSZ-0062). Hold repair inserted 15,135 buffers at 6,850
+endpoints and stopped short (RSZ-0064). The tree on rx_clk is 0.22 ns wider than on the second pass's placement.
+The stage took 2,279 s.
+
+Global routing
+--------------
+
+From ``route.log``::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2         1998606        858635           42.96%             1 /  4 / 1984
+    Metal3         2431860       1459022           60.00%             6 /  1 / 2627
+    Metal4         2004746        377806           18.85%             1 / 10 / 4415
+    Metal5         2368072        796526           33.64%            10 /  2 / 9316
+    Total          8803284       3491989           39.67%            18 / 17 / 18342
+    [INFO GRT-0018] Total wirelength: 30060165 um
+
+The overflow is 18,342, against 30,300 on the second pass. Of it, 70% lies inside the macros on gcells of no
+capacity, 7% along their edges and 23% in the rows. On the global routes setup is -5.88 ns (TNS -354 ns) and hold
+-1.67 ns. 346,710 decap and fill cells went in ahead of detailed routing.
+
+Detailed routing
+----------------
+
+The router's first pass took 1 h 50 min on 14 threads (24 h 05 min of CPU), against 2 h 57 min on 12 threads on
+the second pass. From ``route.log``::
+
+    [INFO DRT-0199]   Number of violations = 362834.
+    Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+    Cut Spacing          0     25      0      1      0      5      0    679      0
+    Metal Spacing        0      0  37943      0   2206      0   6779      0   2879
+    Min Area             0      0      3      0      0      0      0      0      0
+    NS Metal             0      0      5      0      0      0      0      0      0
+    Off Grid             0      0      7      0      0      0      0      0      0
+    Recheck            253      0  24474      0  18251      0   8044      0   4646
+    Short                0    223 128656    919  85771    437  17828    457  22343
+    Total wire length = 25864692 um.
+
+The stage's summary file read 32,761: it counted the router's report, which lists at most 10,000 violations of
+each type. The flow now takes the router's own count. check_antennas found 1,571 nets (1,861 pins) over the
+antenna ratio; the jumper repair was not run, since the route has more than 1,000 rule violations. The whole
+routing stage took 8,260 s.
+
+Final views and GDS
+-------------------
+
+Metal fill, the final database, DEF, netlists and the extracted SPEF took 494 s; the GDS 51 s (367 MB). From
+``finish_timing.txt`` (extracted parasitics, func mode)::
+
+    slow  setup worst -0.687 ns, total -88.744 ns, hold worst -1.213 ns
+    fast  setup worst 3.665 ns, total 0.000 ns, hold worst -0.578 ns
+
+With extracted parasitics the only electrical violations left in the flow's own report are the fanout of seven
+first buffers of small gated trees (16 loads against 8): pclk and the H1 clocks of six pointer lanes.
+
+Own checks on the final views
+-----------------------------
+
+``make -k own-checks own-checks-bad`` on the final database and netlist (3 CPUs, beside the sign-off run):
+
+- floorplan: fails on utilization alone, 63.9% of the 10.273 mm² core against 53.5 to 60.0%. The synthesized
+  netlist gave 54.0%; scan, the trees, 15,135 hold buffers, repair and the spares add the rest. Macro count,
+  keep-outs, channels (151.1 µm at the narrowest pin edge), orientation, arrangement, pin sides, layers and the
+  16 scan chains pass.
+- spares: fail on distance. 391 clusters hold 0.92% of the cell area (0.8 to 1.5% allowed), but 1,174 of 178,173
+  cells lie more than 250 µm from a cluster, the farthest 532.1 µm away at (2632, 777) µm: in the 42 µm gap
+  between the lower two deskew banks, where the placer left cells and no cluster fits.
+- decap: passes, 92.7% of the empty sites under decap.
+- scan shift: passes, all 16 chains (29,004 flops) shift a pattern through with 0 wrong bits, in 2,066 cycles.
+- four-state simulation: passes, no unknown on any control output for 4,000 ns after reset.
+- loopback latency: passes, 5 and 6 registers to each lb_data bit and 6 to lb_frame.
+
+Each also fails on its bad input: spares and decap on the placed database before spares and decap, the shift with
+one flop left out of a chain's list, the four-state simulation without a reset, the loopback check on the
+seven-register case in ``tests/cases``.
+
+Layout
+------
+
+``doc/layout.png`` draws the final database with the global router's overflowing gcells in red. The overflow
+covers the east bank column and the middle column's lower two banks, and runs north and south through the
+channels between the columns. A thin row of cells fills the 42 µm gap between the lower two banks.
