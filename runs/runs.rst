@@ -117,3 +117,13 @@ setup uncertainty; a dash means that the stage did not produce the figure.
      - 10,373
      - -
      - 10.27
+   * - third-full-pass
+     - ef39c49 (RTL), 6769f32 (flow)
+     - GDS (router's first pass only); whole sign-off started
+     - 178,173 placed without decap and fill
+     - -0.73 / -0.45 (after the tree); -0.687 worst, extracted
+     - -27.7 (after the tree); -88.7 extracted
+     - -1.39 (after the tree); -1.21 extracted
+     - 18,342
+     - 362,834 (router's first pass)
+     - 10.27

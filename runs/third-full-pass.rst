@@ -91,6 +91,46 @@ Metal fill, the final database, DEF, netlists and the extracted SPEF took 494 s;
 With extracted parasitics the only electrical violations left in the flow's own report are the fanout of seven
 first buffers of small gated trees (16 loads against 8): pclk and the H1 clocks of six pointer lanes.
 
+Sign-off run
+------------
+
+``signoff run signoff/rxfp.toml -j 12 --out build/signoff/full`` (CPUs 0 to 11) started at 03:02 on the final
+database and GDS, with the configuration of commit 66f32c6. By 05:55 it had reported these checks (from its
+log)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 7 s
+    OPEN  size         1 of 2 items passed, 52 s
+            fail cells: 1.1923e+05 cells (at most 93000), buffers and ties aside; 62000 planned
+    OPEN  structure    5 of 6 items passed, 232 s
+            fail unread_input: 26 unread inputs not listed under [[allow]] what = "unread_input": paddr[0],
+            paddr[1], penable, pwdata[10], pwdata[11] and 21 more
+    PASS  bench        17 of 17 items passed, 365 s
+    FAIL  placement    3 of 4 items passed, 473 s
+            fail pending/*: nothing fails under the pending row rxfp:placement: remove the row
+    FAIL  equiv        6 of 7 items passed, 599 s
+            fail pending/*: nothing fails under the pending row rxfp:equiv: remove the row
+            note: compared only with scan_en = 0, test_mode = 0
+    PASS  coverage     3 of 3 items passed, 677 s
+    OPEN  antenna      0 of 1 items passed, 3149 s
+            fail nets: 1571 nets break an antenna rule: _000213_ on Metal4 at tree_21/A (ratio 426.43, at most
+            200.00), ...
+    FAIL  gatesim      24 of 25 items passed, 3336 s
+            fail pending/*: nothing fails under the pending row rxfp:gatesim: remove the row
+    FAIL  power        5 of 6 items passed, 4921 s
+            fail pending/*: nothing fails under the pending row rxfp:power: remove the row
+
+So placement, equivalence, gate-level simulation (every bench run on the synthesized and the final netlist from
+three random starts and from all ones, the memory BIST among them) and power pass; their rows have left the
+pending list. The 26 unread inputs are the APB inputs that the design does not read (penable, paddr[1:0] and
+pwdata[31:9]); they are now listed under ``[[allow]]`` with their reason, and ``signoff run --only structure``
+then passed 7 of the check's 8 items, the eighth being the stale pending row, so that row has left the list too.
+
+At 05:55 the rule decks were still running (the density deck and three of the extra decks for over 80 minutes
+each, two not yet started), and so was the LVS extraction. Mutants, crossings, macros, grid, routing, IR drop,
+DRC, LVS, corners, parasitics, slack, clocks, electrical and the remaining checks had not reported; their pending
+rows say so. No verdict line exists yet, so this run is not a whole sign-off run.
+
 Own checks on the final views
 -----------------------------
 
@@ -118,3 +158,17 @@ Layout
 ``doc/layout.png`` draws the final database with the global router's overflowing gcells in red. The overflow
 covers the east bank column and the middle column's lower two banks, and runs north and south through the
 channels between the columns. A thin row of cells fills the 42 µm gap between the lower two banks.
+
+What follows
+------------
+
+- The route is far from clean because the wires that cross the banks find no room beside them. The picture shows
+  where: the east column and the middle column's lower banks, and the channels between the columns. The next
+  floorplan should widen those channels, keep cells out of the 42 µm gap between the lower two banks (a
+  placement blockage), and give the global router the Metal5 tracks over the macros, where the macro grid's strap
+  pairs every 15 µm take about half of them. Each change is judged at global routing on the placement alone.
+- The clock tree on rx_clk spans 1.73 ns, and hold repair added 15,135 buffers without closing hold (-1.39 ns);
+  both add to the crowding, and the tree's first buffers on small gated nets still drive 16 loads.
+- Utilization after the back end is 63.9% against at most 60%, and 1,174 cells lie beyond 250 µm of a spare.
+- A whole sign-off run on this GDS takes more than three hours, most of it in the rule decks and the LVS
+  extraction of the dirty route.

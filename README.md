@@ -7,10 +7,11 @@ eight VC-4-Xv groups in nine two-port SRAMs. Each group's payload leaves east on
 cycle under valid/ready, and the aligned line word goes back to the transmit framer with a fixed six-cycle latency.
 The block is one flat level in IHP SG13G2 at 103.68 MHz with 13 SRAM macros.
 
-![Placed layout: pointer macros west, three deskew banks in the middle, standard cells in blue](doc/layout.png)
+![Routed layout: pointer macros west, three deskew banks in the middle, standard cells in blue, global-routing overflow in red](doc/layout.png)
 
-Detailed placement of the frozen RTL at commit ef39c49 (run placement-freeze): the four pointer macros in the west
-column, the nine deskew macros in three banks, 119,380 cells on a core of 4,529.76 x 2,268.00 µm.
+Final database of the frozen RTL at commit ef39c49 with the flow of 6769f32 (run third-full-pass): the four pointer
+macros in the west column, the nine deskew macros in three banks, 178,173 cells without decap and fill on a core of
+4,529.76 x 2,268.00 µm, and in red the gcells where global routing overflowed (18,342 in all).
 
 ## RTL freeze
 
@@ -26,22 +27,22 @@ Figures name the run (see `runs/`) and the commit that made them. Nothing is sig
 |---|---|---|---|
 | clock, rx_clk and sys_clk | 9.645 ns at slow_1p08V_125C, 5% OCV; at placement within -0.48 ns | setup WNS +0.227 ns (rx_clk), +0.020 ns (sys_clk) after placement and timing repair | placement-freeze, ef39c49 |
 | clock, pclk | 20 ns | +6.44 ns at placement | placement-freeze, ef39c49 |
-| timing after the clock tree | 9.645 ns, 5% OCV | setup +0.073 ns (rx_clk), -0.279 ns (sys_clk); hold -0.727 ns (rx_clk, slow) | second-full-pass, ef39c49 |
-| routed timing | every mode and corner | not reached: no routed database of the frozen RTL | second-full-pass |
+| timing after the clock tree | 9.645 ns, 5% OCV | setup -0.730 ns (rx_clk), -0.445 ns (sys_clk); hold -1.391 ns (rx_clk, slow) | third-full-pass, ef39c49 |
+| routed timing | every mode and corner | func mode, the flow's extraction of a dirty route: setup -0.687 ns (TNS -88.7), hold -1.213 ns (slow), -0.578 ns (fast); sign-off's figures not yet reported | third-full-pass, ef39c49 |
 | size | about 31,000 cells; sign-off allows 1.5 x 62,000 | 119,380 cells, 29,004 scan flops | placement-freeze, ef39c49 |
 | members of the workload group | at least 32 | 64 | bench `+test=workload`, ef39c49 |
 | throughput per member | at least 179.7 bytes per kcycle | 180.6 (11,556 at 64 members) | bench `+test=workload`, ef39c49 |
 | loopback latency | at most 6 rx_clk cycles, fixed | 6 on every word of every run, every hunt offset | bench, ef39c49 |
 | maximum differential delay | at least 29 µs at 64 members | 29.06 µs (136 ring words), enforced while aligned | bench `+test=dr6`, ef39c49 |
 | `gfp_ready` stall allowance | stated | 66 sys_clk cycles at the maximum delay, and 94 without loss | bench `+test=dr6`, ef39c49 |
-| memory BIST | all 13 macros within 50,000 cycles | 20,526 sys_clk cycles, pass (RTL; final netlist not yet) | bench `+test=mbist`, ef39c49 |
+| memory BIST | all 13 macros within 50,000 cycles | 20,526 sys_clk cycles, pass on the RTL; passes on the final netlist under gatesim | bench `+test=mbist`, ef39c49; third-full-pass |
 | bench coverage | 90% of lines and branches | pass | signoff coverage, ef39c49 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 (90%) and 15 of 20 (75%) | signoff mutants, 8c21a41 |
-| utilization, aspect | 54%, about 2:1 | 54.0%, 4,529.76 x 2,268.00 µm (2.00:1) | placement-freeze, ef39c49 |
+| utilization, aspect | 54%, about 2:1 | 54.0% synthesized, 63.9% final (own check allows 60%), 4,529.76 x 2,268.00 µm (2.00:1) | placement-freeze, third-full-pass, ef39c49 |
 | macro area | at least 2,579,000 µm² | 2,579,462 µm² | placement-freeze, ef39c49 |
 | clock-domain crossings | every crossing listed with its scheme | 15 of 15 items pass on the stitched design | first-full-pass (scan stage), e546045 |
-| clock skew | ports near their mean arrival | 1.506 ns (rx_clk), 0.898 ns (sys_clk) at the slow corner | second-full-pass, ef39c49 |
-| routing, DRC, LVS, antenna, IR drop, fill | as in the specification | not reached: global routing overflows by 30,300 and the router's first pass left 459,778 violations | second-full-pass, ef39c49 |
+| clock skew | ports near their mean arrival | 1.725 ns (rx_clk), 0.830 ns (sys_clk) at the slow corner | third-full-pass, ef39c49 |
+| routing, DRC, LVS, antenna, IR drop, fill | as in the specification | global routing overflows by 18,342; the router's first pass left 362,834 violations; 1,571 antenna nets; DRC, LVS and IR drop not yet reported by sign-off | third-full-pass, ef39c49 |
 
 ## Status
 
@@ -62,25 +63,33 @@ Closed:
   the pointer processor, the deskew read and the line-side register bank (run placement-register-fixes).
 - The clock-domain crossings are listed in `signoff/rxfp.toml`, and the crossings check passes on the stitched
   design.
+- On the routed database of run third-full-pass, sign-off passes placement, equivalence of the final netlist with
+  the synthesized one, gate-level simulation (all runs on both netlists from three random starts and from all
+  ones) and power. The APB inputs that the design does not read (penable, paddr[1:0], pwdata[31:9]) are listed
+  with their reason, and the structure check passes with that list.
 
 Open (each listed in `signoff/pending` with its figure):
 
 - Size: 119,380 cells against about 31,000 planned; the sign-off size check allows 93,000. `MEMBERS` stays 64
   because fewer member entries break the ring position and leave groups on the higher paths unreceivable (see
   `doc/design_review.rst`, R2-2 and R2-3); the deskew units hold 77,055 cells.
-- No routed database, GDS or whole sign-off run of the frozen RTL exists yet, so every layout and timing check
-  of the sign-off is open, and gate-level simulation has not run. The first full pass (run first-full-pass, RTL of
-  e546045) overflowed by 354,257 at global routing and left 685,814 violations after the router's first pass. The
-  second (run second-full-pass, frozen RTL) cut the overflow to 30,300 with the platform's layer adjustments and
-  met setup after the tree on rx_clk (+0.073 ns) but not quite on sys_clk (-0.279 ns); its router's first pass
-  took three hours and left 459,778 violations, mostly shorts on Metal2 and Metal3 around the middle and east banks,
-  and was stopped there. The global router counts the macros as blocked on every layer, and the wires that cross
-  the lower two banks find no room beside them. Placing in the placer's routability mode halves the overflow of
-  the frozen placement, from 21,079 to 10,373 (run placement-routability), and now stands in the flow; the rest
-  still lies over the lower banks, so the floorplan needs more room there before the next detailed route.
-- The own checks on the final views (floorplan, spares, decap, scan shift, four-state simulation, loopback latency)
-  have not run on a routed database. The loopback check passes on the synthesized netlist of the frozen RTL. The
-  clock-path slew check does not apply, since the SDC sets no clock-path transition limit.
+- The frozen RTL is routed to a GDS (run third-full-pass), but dirty: only the router's first pass runs while
+  global routing overflows, and it left 362,834 violations, mostly shorts on Metal2 and Metal3 over and around
+  the east and middle banks, after an overflow of 18,342 (30,300 on the second pass, 354,257 on the first). The
+  wires that cross the banks find no room beside them; the layout picture shows where. 1,571 nets break the
+  antenna ratio, since jumper repair waits for a route with at most 1,000 violations. The flow's extracted timing
+  misses setup by 0.687 ns and hold by 1.213 ns; the tree spans 1.73 ns on rx_clk and hold repair added 15,135
+  buffers. Seven first buffers of small gated clock trees drive 16 loads against 8.
+- A whole sign-off run on that GDS was started and had reported 11 checks after almost three hours, with the rule
+  decks and the LVS extraction still running: placement, equivalence, gate-level simulation (every run on both
+  netlists from four starts, the memory BIST among them) and power pass; size and antenna are open. Mutants,
+  crossings, macros, grid, routing, IR drop, DRC, LVS, corners, parasitics, slack, clocks and electrical have no
+  sign-off result on this GDS yet.
+- Own checks on the final views (`make own-checks`): decap, scan shift through all 16 chains, the four-state
+  simulation and the loopback latency pass. The floorplan check fails on utilization, 63.9% against at most 60%
+  after scan, trees, hold buffers and repair; the spare check fails on distance, with 1,174 cells beyond 250 µm
+  of a cluster, in the gap between the lower two deskew banks. The clock-path slew check does not apply, since
+  the SDC sets no clock-path transition limit.
 - The bench takes about 800 s of simulation in all against the 40 s aimed at, because the design simulates at
   about 25 µs of line time per second.
 
@@ -115,7 +124,7 @@ needs Debian's `rumur`.
 | `make model` | the Murphi models (outside CI, about seven minutes) |
 | `make synth floorplan pdn gpl place` | the flow stages, each rerun when its inputs' content changes |
 | `make scan cts route finish gds` | the back-end stages, on 8 threads pinned to CPUs 0 to 7 |
-| `make signoff` | every stage to GDS, then the whole sign-off and the own checks (`make own-checks`, each also run once on an input that must fail by `make own-checks-bad`) |
-| `make picture` | `doc/layout.png` from a database (`PICTURE_DB`) |
+| `make signoff` | every stage to GDS, then the whole sign-off and the own checks (`make own-checks`, each also run once on an input that must fail by `make own-checks-bad`); every check runs whatever the others give, and the target fails if any failed |
+| `make picture` | `doc/layout.png` from a database (`PICTURE_DB`), with the overflowing gcells of a global router's congestion report (`PICTURE_CONGESTION`, empty for none) |
 
 `build/` holds every product; it may be a link to a cache folder.
