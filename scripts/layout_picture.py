@@ -1,7 +1,9 @@
 """Layout picture for the README from the boxes that layout_boxes.py writes: die, standard cells, macros and
 overflowing gcells of global routing, if given."""
 
+import os
 import sys
+import tempfile
 
 import klayout.db as db
 import klayout.lay as lay
@@ -20,7 +22,9 @@ with open(boxes) as source:
         canvas.shapes(layers[kind]).insert(db.DBox(*map(float, corners)))
 
 # DRAW
-drawing = picture + ".oas"
+# The drawing goes through a scratch file, so that nothing but the picture lands beside it.
+scratch = tempfile.mkdtemp()
+drawing = os.path.join(scratch, "layout.oas")
 layout.write(drawing)
 view = lay.LayoutView()
 view.load_layout(drawing, True)
@@ -42,3 +46,5 @@ view.set_config("cell-box-visible", "false")
 view.max_hier()
 view.zoom_fit()
 view.save_image(picture, 1200, 620)
+os.remove(drawing)
+os.rmdir(scratch)
