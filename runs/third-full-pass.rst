@@ -95,7 +95,7 @@ Sign-off run
 ------------
 
 ``signoff run signoff/rxfp.toml -j 12 --out build/signoff/full`` (CPUs 0 to 11) started at 03:02 on the final
-database and GDS, with the configuration of commit 66f32c6. By 05:55 it had reported these checks (from its
+database and GDS, with the configuration of commit 66f32c6. By 05:50 it had reported these checks (from its
 log)::
 
     PASS  lock         2 of 2 items passed, 0 s
@@ -126,7 +126,7 @@ pending list. The 26 unread inputs are the APB inputs that the design does not r
 pwdata[31:9]); they are now listed under ``[[allow]]`` with their reason, and ``signoff run --only structure``
 then passed 7 of the check's 8 items, the eighth being the stale pending row, so that row has left the list too.
 
-At 05:55 the rule decks were still running (the density deck and three of the extra decks for over 80 minutes
+At 05:50 the rule decks were still running (the density deck and three of the extra decks for over 80 minutes
 each, two not yet started), and so was the LVS extraction. Mutants, crossings, macros, grid, routing, IR drop,
 DRC, LVS, corners, parasitics, slack, clocks, electrical and the remaining checks had not reported; their pending
 rows say so. No verdict line exists yet, so this run is not a whole sign-off run.
