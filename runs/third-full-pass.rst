@@ -95,8 +95,9 @@ Sign-off run
 ------------
 
 ``signoff run signoff/rxfp.toml -j 12 --out build/signoff/full`` (CPUs 0 to 11) started at 03:02 on the final
-database and GDS, with the configuration of commit 66f32c6. By 05:50 it had reported these checks (from its
-log)::
+database and GDS, with the configuration of commit 66f32c6. The kernel's out-of-memory killer ended it at 04:40,
+when the sign-off process itself held 18 GB of the machine's 47 GB beside its rule-deck and LVS jobs. By then
+it had reported these checks (from its log)::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  design       14 of 14 items passed, 7 s
@@ -126,10 +127,12 @@ pending list. The 26 unread inputs are the APB inputs that the design does not r
 pwdata[31:9]); they are now listed under ``[[allow]]`` with their reason, and ``signoff run --only structure``
 then passed 7 of the check's 8 items, the eighth being the stale pending row, so that row has left the list too.
 
-At 05:50 the rule decks were still running (the density deck and three of the extra decks for over 80 minutes
-each, two not yet started), and so was the LVS extraction. Mutants, crossings, macros, grid, routing, IR drop,
-DRC, LVS, corners, parasitics, slack, clocks, electrical and the remaining checks had not reported; their pending
-rows say so. No verdict line exists yet, so this run is not a whole sign-off run.
+Its rule-deck jobs (the density deck and three extra decks, each over 100 minutes) ran on without it until
+they were stopped at 06:20, and none of their results was read; the LVS extraction had finished at 05:15, but no
+comparison ran. Mutants, crossings, macros, grid, routing, IR
+drop, DRC, LVS, corners, parasitics, slack, clocks, electrical and the remaining checks never reported; their
+pending rows say so. There is no verdict line, so this was not a whole sign-off run. The next one needs fewer
+parallel jobs to fit in memory.
 
 Own checks on the final views
 -----------------------------
@@ -171,4 +174,4 @@ What follows
   both add to the crowding, and the tree's first buffers on small gated nets still drive 16 loads.
 - Utilization after the back end is 63.9% against at most 60%, and 1,174 cells lie beyond 250 µm of a spare.
 - A whole sign-off run on this GDS takes more than three hours, most of it in the rule decks and the LVS
-  extraction of the dirty route.
+  extraction of the dirty route, and at 12 jobs it ran out of memory: run it with fewer jobs.

@@ -80,11 +80,12 @@ Open (each listed in `signoff/pending` with its figure):
   antenna ratio, since jumper repair waits for a route with at most 1,000 violations. The flow's extracted timing
   misses setup by 0.687 ns and hold by 1.213 ns; the tree spans 1.73 ns on rx_clk and hold repair added 15,135
   buffers. Seven first buffers of small gated clock trees drive 16 loads against 8.
-- A whole sign-off run on that GDS was started and had reported 11 checks after almost three hours, with the rule
-  decks and the LVS extraction still running: placement, equivalence, gate-level simulation (every run on both
-  netlists from four starts, the memory BIST among them) and power pass; size and antenna are open. Mutants,
-  crossings, macros, grid, routing, IR drop, DRC, LVS, corners, parasitics, slack, clocks and electrical have no
-  sign-off result on this GDS yet.
+- A whole sign-off run on that GDS was started at 12 jobs and ended by the kernel's out-of-memory killer after
+  1 h 38 min, when the sign-off process held 18 GB beside its rule-deck and LVS jobs. The 11 checks it had reported
+  stand: placement, equivalence, gate-level simulation (every run on both netlists from four starts, the memory
+  BIST among them) and power pass; size and antenna are open. Mutants, crossings, macros, grid, routing, IR drop,
+  DRC, LVS, corners, parasitics, slack, clocks and electrical have no sign-off result on this GDS, so no whole
+  sign-off run exists yet.
 - Own checks on the final views (`make own-checks`): decap, scan shift through all 16 chains, the four-state
   simulation and the loopback latency pass. The floorplan check fails on utilization, 63.9% against at most 60%
   after scan, trees, hold buffers and repair; the spare check fails on distance, with 1,174 cells beyond 250 µm
