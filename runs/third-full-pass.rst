@@ -128,7 +128,7 @@ pwdata[31:9]); they are now listed under ``[[allow]]`` with their reason, and ``
 then passed 7 of the check's 8 items, the eighth being the stale pending row, so that row has left the list too.
 
 Its rule-deck jobs (the density deck and three extra decks, each over 100 minutes) ran on without it until
-they were stopped at 06:20, and none of their results was read; the LVS extraction had finished at 05:15, but no
+they were stopped at 06:17, and none of their results was read; the LVS extraction had finished at 05:15, but no
 comparison ran. Mutants, crossings, macros, grid, routing, IR
 drop, DRC, LVS, corners, parasitics, slack, clocks, electrical and the remaining checks never reported; their
 pending rows say so. There is no verdict line, so this was not a whole sign-off run. The next one needs fewer
