@@ -134,6 +134,23 @@ drop, DRC, LVS, corners, parasitics, slack, clocks, electrical and the remaining
 pending rows say so. There is no verdict line, so this was not a whole sign-off run. The next one needs fewer
 parallel jobs to fit in memory.
 
+A second run, ``signoff run signoff/rxfp.toml --only rtl,crossings,macros,grid,routing,corners,parasitics,slack,
+clocks,electrical -j 6 --out build/signoff/layout_partial``, started at 06:17 on the same database. By 06:55 it had
+reported two checks::
+
+    OPEN  crossings    14 of 15 items passed, 1532 s
+            fail qualified/u_dsk_align.g_group*.first_ring*: u_dsk_read.member_group_copy[0]_reg takes
+            u_dsk_align.g_table[*].group_entry[*]_reg with no select, enable or clock gate that follows from a
+            listed synchroniser out of rx_clk (data that is only flagged valid is of the scheme other), ... and
+            253 more
+    FAIL  grid         7 of 8 items passed, 2043 s
+            fail pending/*: nothing fails under the pending row rxfp:grid: remove the row
+
+The power grid passes, and its row has left the pending list. The crossing failure is new on the final netlist:
+the reader's copy of the member-to-group table is loaded from the alignment unit's table without an enable that
+the check can trace to a synchronised flag. It stays open with its figure; whether the copy's load enable needs a
+synchronised qualifier or the crossing needs another scheme is not yet decided.
+
 Own checks on the final views
 -----------------------------
 
