@@ -40,7 +40,7 @@ Figures name the run (see `runs/`) and the commit that made them. Nothing is sig
 | mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 (90%) and 15 of 20 (75%) | signoff mutants, 8c21a41 |
 | utilization, aspect | 54%, about 2:1 | 54.0% synthesized, 63.9% final (own check allows 60%), 4,529.76 x 2,268.00 µm (2.00:1) | placement-freeze, third-full-pass, ef39c49 |
 | macro area | at least 2,579,000 µm² | 2,579,462 µm² | placement-freeze, ef39c49 |
-| clock-domain crossings | every crossing listed with its scheme | 15 of 15 items pass on the stitched design | first-full-pass (scan stage), e546045 |
+| clock-domain crossings | every crossing listed with its scheme | 14 of 15 items pass on the final netlist; the reader's group-table copy is open | third-full-pass, ef39c49 |
 | clock skew | ports near their mean arrival | 1.725 ns (rx_clk), 0.830 ns (sys_clk) at the slow corner | third-full-pass, ef39c49 |
 | routing, DRC, LVS, antenna, IR drop, fill | as in the specification | global routing overflows by 18,342; the router's first pass left 362,834 violations; 1,571 antenna nets; DRC, LVS and IR drop not yet reported by sign-off | third-full-pass, ef39c49 |
 
@@ -61,8 +61,8 @@ Closed:
   flag that is not reset. The mutant run takes about 95 minutes at 7 jobs.
 - Placed timing meets the 5% bar on every clock (run placement-freeze), after register fixes in the deskew write,
   the pointer processor, the deskew read and the line-side register bank (run placement-register-fixes).
-- The clock-domain crossings are listed in `signoff/rxfp.toml`, and the crossings check passes on the stitched
-  design.
+- The clock-domain crossings are listed in `signoff/rxfp.toml`. The crossings check passed on the stitched
+  design of the first full pass; on the final netlist one item is open (below).
 - On the routed database of run third-full-pass, sign-off passes placement, equivalence of the final netlist with
   the synthesized one, gate-level simulation (all runs on both netlists from three random starts and from all
   ones) and power. The APB inputs that the design does not read (penable, paddr[1:0], pwdata[31:9]) are listed
@@ -83,9 +83,11 @@ Open (each listed in `signoff/pending` with its figure):
 - A whole sign-off run on that GDS was started at 12 jobs and ended by the kernel's out-of-memory killer after
   1 h 38 min, when the sign-off process held 18 GB beside its rule-deck and LVS jobs. The 11 checks it had reported
   stand: placement, equivalence, gate-level simulation (every run on both netlists from four starts, the memory
-  BIST among them) and power pass; size and antenna are open. Mutants, crossings, macros, grid, routing, IR drop,
-  DRC, LVS, corners, parasitics, slack, clocks and electrical have no sign-off result on this GDS, so no whole
-  sign-off run exists yet.
+  BIST among them) and power pass; size and antenna are open. A second run limited to the layout checks then
+  passed the power grid, and found one crossing open: the reader's copy of the member-to-group table
+  (`member_group_copy`) is loaded from the alignment unit's table without a qualifier that the check traces to a
+  synchroniser. Mutants, macros, routing, IR drop, DRC, LVS, corners, parasitics, slack, clocks and electrical
+  have no sign-off result on this GDS, so no whole sign-off run exists yet.
 - Own checks on the final views (`make own-checks`): decap, scan shift through all 16 chains, the four-state
   simulation and the loopback latency pass. The floorplan check fails on utilization, 63.9% against at most 60%
   after scan, trees, hold buffers and repair; the spare check fails on distance, with 1,174 cells beyond 250 µm
