@@ -136,7 +136,7 @@ parallel jobs to fit in memory.
 
 A second run, ``signoff run signoff/rxfp.toml --only rtl,crossings,macros,grid,routing,corners,parasitics,slack,
 clocks,electrical -j 6 --out build/signoff/layout_partial``, started at 06:17 on the same database. By 06:55 it had
-reported two checks::
+reported two checks, and the macros check (every item but the stale pending row) by 07:18::
 
     OPEN  crossings    14 of 15 items passed, 1532 s
             fail qualified/u_dsk_align.g_group*.first_ring*: u_dsk_read.member_group_copy[0]_reg takes
@@ -145,8 +145,12 @@ reported two checks::
             253 more
     FAIL  grid         7 of 8 items passed, 2043 s
             fail pending/*: nothing fails under the pending row rxfp:grid: remove the row
+    FAIL  macros       11 of 12 items passed, 3433 s
+            fail pending/*: nothing fails under the pending row rxfp:macros: remove the row
 
-The power grid passes, and its row has left the pending list. The crossing failure is new on the final netlist:
+The power grid and the macro checks pass, and their rows have left the pending list. The run was still timing
+the modes at 07:18 and ended with the work there; routing, corners, parasitics, slack, clocks, electrical and
+the RTL check did not report. The crossing failure is new on the final netlist:
 the reader's copy of the member-to-group table is loaded from the alignment unit's table without an enable that
 the check can trace to a synchronised flag. It stays open with its figure; whether the copy's load enable needs a
 synchronised qualifier or the crossing needs another scheme is not yet decided.

@@ -84,9 +84,9 @@ Open (each listed in `signoff/pending` with its figure):
   1 h 38 min, when the sign-off process held 18 GB beside its rule-deck and LVS jobs. The 11 checks it had reported
   stand: placement, equivalence, gate-level simulation (every run on both netlists from four starts, the memory
   BIST among them) and power pass; size and antenna are open. A second run limited to the layout checks then
-  passed the power grid, and found one crossing open: the reader's copy of the member-to-group table
+  passed the power grid and the macros, and found one crossing open: the reader's copy of the member-to-group table
   (`member_group_copy`) is loaded from the alignment unit's table without a qualifier that the check traces to a
-  synchroniser. Mutants, macros, routing, IR drop, DRC, LVS, corners, parasitics, slack, clocks and electrical
+  synchroniser. Mutants, routing, IR drop, DRC, LVS, corners, parasitics, slack, clocks and electrical
   have no sign-off result on this GDS, so no whole sign-off run exists yet.
 - Own checks on the final views (`make own-checks`): decap, scan shift through all 16 chains, the four-state
   simulation and the loopback latency pass. The floorplan check fails on utilization, 63.9% against at most 60%
