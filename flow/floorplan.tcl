@@ -124,6 +124,60 @@ foreach row [$block getRows] {
 }
 puts "removed $removed_rows short row pieces"
 
+# Banks 1 and 2 stand back to back, macro_spacing apart. Cells placed in that gap can reach the channels only by
+# wires over the banks: on the third full pass they were the ends of 60% of the nets that overflowed over a
+# deskew macro, and 1,174 of them lay beyond the reach of a spare cluster. The rows there are cut over the
+# array's width, and the gap is left to the router.
+set gap_y0 [expr {round(($margin_y + $bank_y(2) + $deskew_height) * $dbu)}]
+set gap_y1 [expr {round(($margin_y + $bank_y(1)) * $dbu)}]
+set gap_x0 [expr {round(($margin_x + $array_x - $macro_halo) * $dbu)}]
+set gap_x1 [expr {round(($margin_x + $array_x + $array_width + $macro_halo) * $dbu)}]
+set gap_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $gap_y0 || [$box yMax] > $gap_y1} continue
+  if {[$box xMax] <= $gap_x0 || [$box xMin] >= $gap_x1} continue
+  set site [$row getSite]
+  set site_dbu [$site getWidth]
+  set pieces {}
+  if {[$box xMin] < $gap_x0} {
+    lappend pieces [$box xMin] [expr {([$box xMin] + ($gap_x0 - [$box xMin]) / $site_dbu * $site_dbu)}]
+  }
+  if {[$box xMax] > $gap_x1} {
+    set start [expr {[$box xMin] + (($gap_x1 - [$box xMin] + $site_dbu - 1) / $site_dbu) * $site_dbu}]
+    lappend pieces $start [$box xMax]
+  }
+  set name [$row getName]
+  set orient [$row getOrient]
+  set direction [$row getDirection]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  incr gap_rows
+  foreach {x0 x1} $pieces {
+    if {$x1 - $x0 < $min_row_length * $dbu} continue
+    odb::dbRow_create $block "${name}_$x0" $site $x0 $y $orient $direction [expr {($x1 - $x0) / $site_dbu}] $site_dbu
+  }
+}
+puts "cut $gap_rows rows in the gap between banks 1 and 2"
+
+# CHANNEL BLOCKAGES
+# On the third full pass the middle and south channels overflowed in the rows in front of the east bank column,
+# where the nets local to the channel meet those bound for the reader: the placer packs them to the same density
+# as open rows. A partial blockage caps the cell density over the east end of both channels.
+set channel_blockages 0
+if {$channel_max_density < 100} {
+  set x1 [expr {$margin_x + $array_x + $array_width}]
+  set x0 [expr {$x1 - $channel_blockage_length}]
+  foreach {y0 y1} [list $margin_y [expr {$margin_y + $bank_y(2)}] \
+                        [expr {$margin_y + $bank_y(1) + $deskew_height}] [expr {$margin_y + $bank_y(0)}]] {
+    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    $blockage setMaxDensity $channel_max_density
+    incr channel_blockages
+  }
+}
+puts "$channel_blockages channel blockages at $channel_max_density% density"
+
 # PINS
 set pin_names {}
 foreach bterm [$block getBTerms] { lappend pin_names [$bterm getName] }

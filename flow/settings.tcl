@@ -30,6 +30,8 @@ set east_width 400.0                  ;# least width of the east reader zone
 set north_strip 130.0                 ;# least height of the APB strip
 set macro_halo 10.0
 set min_row_length 80.0               ;# a TopMetal1 strap pitch and width, so that every row piece meets a VDD and a VSS strap
+set channel_max_density 100          ;# percent of the sites over the east end of the middle and south channels; 100 sets no blockage
+set channel_blockage_length 950.0     ;# um, west from the east edge of the deskew array
 
 # PINS
 set pin_sides {
