@@ -8,6 +8,9 @@ include flow/flow.mk
 
 SIGNOFF_CONFIG := signoff/rxfp.toml
 SIGNOFF_JOBS := 12
+# The whole run on the routed design: at 12 jobs its rule-deck and LVS jobs beside the sign-off process (18 GB)
+# overran the machine's 47 GB and the kernel ended it.
+SIGNOFF_FULL_JOBS := 4
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
@@ -56,7 +59,7 @@ OWN_CHECKS_BAD := own-spares-bad own-decap-bad own-shift-bad own-xcheck-bad own-
 .PHONY: signoff own-checks own-checks-bad $(OWN_CHECKS) $(OWN_CHECKS_BAD)
 
 signoff: gds
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) --out build/signoff/full || status=1; \
 	  $(MAKE) -k own-checks own-checks-bad || status=1; exit $$status
 
 own-checks: $(OWN_CHECKS)

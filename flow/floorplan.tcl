@@ -79,8 +79,8 @@ set spare_height [expr {$core_height - 3 * $deskew_height - 2 * $pin_channel - $
 if {$spare_height < 0} {
   error "core height $core_height um leaves [format %.1f $spare_height] um for the deskew banks and channels"
 }
-set south_channel [expr {$pin_channel + 0.3 * $spare_height}]
-set middle_channel [expr {$pin_channel + 0.4 * $spare_height}]
+set south_channel [expr {$pin_channel + [lindex $channel_shares 0] * $spare_height}]
+set middle_channel [expr {$pin_channel + [lindex $channel_shares 1] * $spare_height}]
 set bank_y(2) [snap $south_channel $row_height]
 set bank_y(1) [snap [expr {$bank_y(2) + $deskew_height + $macro_spacing}] $row_height]
 set bank_y(0) [snap [expr {$bank_y(1) + $deskew_height + $middle_channel}] $row_height]

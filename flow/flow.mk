@@ -18,7 +18,7 @@ flow_unmatched = ! grep -E '\[WARNING STA-[0-9]+\] .*(not found|no valid objects
 # Wall time and peak memory of each stage go to reports/times.txt.
 flow_time = /usr/bin/time -a -o $(FLOW_DIR)/reports/times.txt -f "$(1) %e s %M kB"
 
-.PHONY: synth floorplan pdn gpl place flow-check flow-check-bad flow-clean flow-always
+.PHONY: synth floorplan pdn gpl place place-congestion flow-check flow-check-bad flow-clean flow-always
 
 synth: $(FLOW_DIR)/synth.done
 floorplan: $(FLOW_DIR)/floorplan.done
@@ -80,6 +80,21 @@ $(FLOW_DIR)/place.done: $(FLOW_DIR)/place.sum
 	@$(call flow_unmatched,$(FLOW_DIR)/place.log) || { echo "constraints match nothing, see $(FLOW_DIR)/place.log"; exit 1; }
 	$(FLOW_PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/place.odb > $(FLOW_DIR)/reports/place_check.txt 2>&1 || \
 	  { cat $(FLOW_DIR)/reports/place_check.txt; exit 1; }
+	touch $@
+
+# GLOBAL ROUTING OF THE PLACEMENT
+# Judges a floorplan or placement change at global routing, before scan and the tree: the router's overflow per
+# layer in place_congestion.log, and the overflow per floorplan region in reports/place_congestion.txt.
+place-congestion: $(FLOW_DIR)/place_congestion.done
+
+$(FLOW_DIR)/place_congestion.sum: $(FLOW_DIR)/place.done flow-always
+	@$(call flow_sum,flow/settings.tcl flow/place_congestion.tcl flow/congestion_regions.py $(FLOW_SDC) $(FLOW_DIR)/place.odb)
+
+$(FLOW_DIR)/place_congestion.done: $(FLOW_DIR)/place_congestion.sum
+	$(call flow_time,place_congestion) env FLOW_OUT=$(FLOW_DIR) $(FLOW_OPENROAD) flow/place_congestion.tcl \
+	  > $(FLOW_DIR)/place_congestion.log 2>&1 || { tail -20 $(FLOW_DIR)/place_congestion.log; exit 1; }
+	python3 flow/congestion_regions.py $(FLOW_DIR)/reports/place_congestion.rpt $(FLOW_DIR)/reports/floorplan.txt \
+	  > $(FLOW_DIR)/reports/place_congestion.txt
 	touch $@
 
 $(FLOW_DIR)/check.sum: flow-always

@@ -28,6 +28,7 @@ set pointer_channel 150.0             ;# between the two pointer macros at each 
 set framer_width 300.0                ;# least width of the west framer zone
 set east_width 400.0                  ;# least width of the east reader zone
 set north_strip 130.0                 ;# least height of the APB strip
+set channel_shares {0.3 0.4}         ;# of the height left over, to the south and the middle channel; the north strip takes the rest
 set macro_halo 10.0
 set min_row_length 80.0               ;# a TopMetal1 strap pitch and width, so that every row piece meets a VDD and a VSS strap
 set channel_max_density 100          ;# percent of the sites over the east end of the middle and south channels; 100 sets no blockage

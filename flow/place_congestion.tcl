@@ -1,0 +1,17 @@
+# Global routing of the repaired placement, before scan and the clock tree, to judge a floorplan or placement
+# change. Nothing is written back: the report and the router's summary go to reports/.
+source flow/settings.tcl
+set_thread_count $threads
+read_db $out/place.odb
+foreach lib $slow_libs { read_liberty $lib }
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 5 -allow_congestion \
+  -congestion_report_file $out/reports/place_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_wns
+report_tns
