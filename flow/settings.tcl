@@ -28,7 +28,10 @@ set pointer_channel 150.0             ;# between the two pointer macros at each 
 set framer_width 300.0                ;# least width of the west framer zone
 set east_width 400.0                  ;# least width of the east reader zone
 set north_strip 130.0                 ;# least height of the APB strip
-set channel_shares {0.3 0.4}         ;# of the height left over, to the south and the middle channel; the north strip takes the rest
+# Of the height left over, the share of the south and of the middle channel; the north strip takes the rest. The
+# middle channel holds the pins of six macros and the south channel those of three: 0.25 and 0.55 in place of 0.3
+# and 0.4 took the overflow over the east bank column from 2,164 to 39 (run floorplan-channels).
+set channel_shares {0.25 0.55}
 set macro_halo 10.0
 set min_row_length 80.0               ;# a TopMetal1 strap pitch and width, so that every row piece meets a VDD and a VSS strap
 set channel_max_density 100          ;# percent of the sites over the east end of the middle and south channels; 100 sets no blockage
@@ -73,7 +76,9 @@ set detail_route_iterations 0
 set antenna_repair_drc_limit 1000     ;# jumpers only once the route has at most this many rule violations
 set place_density 0.60
 set max_fanout 8                       ;# the Liberty limit, also for tie cells and fanout trees
-set slew_margin 60                     ;# percent below the Liberty limit of 2.5 ns, so 1.0 ns
+# Percent below the Liberty limit of 2.5 ns, so 1.5 ns. At 60 (1.0 ns) repair_design put 13,911 repeaters on
+# long wires, 40% of the cell area in the middle channel's east end; 40 put 7,861 (run floorplan-channels).
+set slew_margin 40
 set cap_margin 20
 set legalise_reach {1000 500}          ;# um in x and y
 set setup_repair_tns 100               ;# every violating endpoint: with thousands of them the first full runs took over 20 minutes, so only the worst was repaired then

@@ -127,3 +127,13 @@ setup uncertainty; a dash means that the stage did not produce the figure.
      - 18,342
      - 362,834 (router's first pass)
      - 10.27
+   * - floorplan-channels
+     - ef39c49 (RTL), 3b7455d to the commit of this row (flow)
+     - detailed placement, global routing
+     - 119,380 synthesized
+     - +0.061 / -0.845
+     - 0.0 / -15.2
+     - -0.70 / -0.23
+     - 1,144
+     - -
+     - 10.27
