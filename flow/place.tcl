@@ -23,7 +23,9 @@ if {$step eq "global"} {
   # GLOBAL PLACEMENT
   # Routability mode inflates cells where its global routes crowd, which moves logic out of the band around the
   # middle and east banks that the wires crossing them need.
-  global_placement -density $place_density -pad_left 1 -pad_right 1 -routability_driven
+  set placement_modes {-routability_driven}
+  if {$place_timing_driven} { lappend placement_modes -timing_driven }
+  global_placement -density $place_density -pad_left 1 -pad_right 1 {*}$placement_modes
   detailed_placement
   check_placement -verbose
 

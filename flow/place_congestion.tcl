@@ -10,7 +10,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 5 -allow_congestion \
+global_route -congestion_iterations $global_route_iterations -allow_congestion \
   -congestion_report_file $out/reports/place_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_wns

@@ -25,10 +25,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-# Overflow left after five extra iterations goes to detailed routing, because each iteration takes about a
-# minute at this size.
-global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $reports/route_congestion.rpt \
-  -verbose
+global_route -congestion_iterations $global_route_iterations -allow_congestion \
+  -congestion_report_file $reports/route_congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing

@@ -67,6 +67,9 @@ set max_routing_layer Metal5
 # overflowed by 39,831, and 0.05 on every layer, the value of the flow's platform scripts, by 21,079, 80% of it
 # over the two lower macros of the east bank.
 set layer_adjustments {Metal2 0.05 Metal3 0.05 Metal4 0.05 Metal5 0.05}
+# The router's extra iterations against overflow, each about a minute at this size. On the placement of run
+# floorplan-channels, 5 left 1,144 and 30 left none, in 30 minutes on 4 threads.
+set global_route_iterations 30
 set global_route_repair 0              ;# timing repair on global routes
 set global_antenna_repair 0            ;# diodes on global routes
 # The number of the router's last pass, counted from 0. Its first pass alone took 2 h 57 min on 12 threads at
@@ -75,6 +78,7 @@ set global_antenna_repair 0            ;# diodes on global routes
 set detail_route_iterations 0
 set antenna_repair_drc_limit 1000     ;# jumpers only once the route has at most this many rule violations
 set place_density 0.60
+set place_timing_driven 0              ;# the placer also weights the nets of the worst paths
 set max_fanout 8                       ;# the Liberty limit, also for tie cells and fanout trees
 # Percent below the Liberty limit of 2.5 ns, so 1.5 ns. At 60 (1.0 ns) repair_design put 13,911 repeaters on
 # long wires, 40% of the cell area in the middle channel's east end; 40 put 7,861 (run floorplan-channels).

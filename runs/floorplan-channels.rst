@@ -116,4 +116,22 @@ placement of the third pass. The worst paths run from the reader's running flags
 copy into ``member_live`` and on into the ports' grant logic, with chains of repeaters between them; a few start
 at ``gfp_ready``. This misses the placement bar of -0.48 ns and has to be closed before the next full pass.
 
-The flow's settings now take the combined values: ``channel_shares`` {0.25 0.55} and ``slew_margin`` 40.
+The global router was then run again on the combined run's placement with 30 extra iterations in place of 5
+(4 threads, 29 min 40 s). From its log::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    ---------------------------------------------------------------------------------------
+    Metal1               0             0            0.00%             0 /  0 /  0
+    Metal2         2008268        792097           39.44%             0 /  0 /  0
+    Metal3         2431075       1324204           54.47%             0 /  0 /  0
+    Metal4         2012322        298564           14.84%             0 /  0 /  0
+    Metal5         2371077        662227           27.93%             0 /  0 /  0
+    ---------------------------------------------------------------------------------------
+    Total          8822742       3077092           34.88%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 26361165 um
+
+It left no overflow, for 1.5% more wire (26.36 m against 25.98 m). Scan, the clock tree and its hold buffers still
+come on top of this placement, so the next full pass is judged at global routing again after the tree.
+
+The flow's settings now take the combined values: ``channel_shares`` {0.25 0.55} and ``slew_margin`` 40, and
+global routing takes 30 extra iterations (``global_route_iterations``).
