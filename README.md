@@ -80,6 +80,12 @@ Open (each listed in `signoff/pending` with its figure):
   antenna ratio, since jumper repair waits for a route with at most 1,000 violations. The flow's extracted timing
   misses setup by 0.687 ns and hold by 1.213 ns; the tree spans 1.73 ns on rx_clk and hold repair added 15,135
   buffers. Seven first buffers of small gated clock trees drive 16 loads against 8.
+- The next floorplan is judged at global routing on the repaired placement, before scan and the tree (run
+  floorplan-channels, flow of commit 90234db). With the rows cut in the gap between the back-to-back banks 1
+  and 2, a middle channel of 504 µm in place of 408 µm and a slew margin of 40% in place of 60% (7,861 repeaters
+  in place of 13,911), the router's five extra iterations leave 1,144 of overflow, against 10,373 on the third
+  pass's placement, and thirty leave none. Setup on sys_clk at that placement is -0.845 ns against the bar of
+  -0.48 ns; its worst paths run from the reader's running flags into `member_live` through chains of repeaters.
 - A whole sign-off run on that GDS was started at 12 jobs and ended by the kernel's out-of-memory killer after
   1 h 38 min, when the sign-off process held 18 GB beside its rule-deck and LVS jobs. The 11 checks it had reported
   stand: placement, equivalence, gate-level simulation (every run on both netlists from four starts, the memory
