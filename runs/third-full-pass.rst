@@ -155,6 +155,66 @@ the reader's copy of the member-to-group table is loaded from the alignment unit
 the check can trace to a synchronised flag. It stays open with its figure; whether the copy's load enable needs a
 synchronised qualifier or the crossing needs another scheme is not yet decided.
 
+Second whole sign-off run
+-------------------------
+
+``signoff run signoff/rxfp.toml -j 4 --record --out build/signoff/full`` started at 08:39 on the same final
+database and GDS, with the configuration of commit c2fd73e and the pending list without its record row. A
+watcher logged the memory every 20 seconds and raised the out-of-memory score of the run's tool jobs, so that the
+kernel would end one of them rather than the sign-off process. At 12:30, with four rule decks and the LVS
+extraction running, the machine's 47 GB were full: the kernel ended two placement experiments that ran beside the
+run, and a 16 GB swap file was added; by 13:40 the run used 3.6 GB of it. The sign-off process held up to 23 GB.
+
+It was stopped at 13:43, in its rule decks (below). By then it had reported these checks (from its log)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 7 s
+    OPEN  size         1 of 2 items passed, 52 s
+    PASS  structure    7 of 7 items passed, 181 s
+    PASS  equiv        6 of 6 items passed, 564 s
+    PASS  coverage     3 of 3 items passed, 1384 s
+    PASS  placement    3 of 3 items passed, 1531 s
+    PASS  bench        17 of 17 items passed, 1582 s
+    PASS  grid         7 of 7 items passed, 4460 s
+    OPEN  crossings    14 of 15 items passed, 4990 s
+    OPEN  antenna      0 of 1 items passed, 6060 s
+    PASS  gatesim      24 of 24 items passed, 10332 s
+    PASS  power        5 of 5 items passed, 10787 s
+    PASS  macros       11 of 11 items passed, 10826 s
+    OPEN  lvs          9 of 11 items passed, 15230 s
+            fail macro/RM_IHPSG13_2P_1024x32_c2_bm_bist: 106 faults at the macro's edge: a wire touches its
+            inner Metal2 at (2758.98, 1159.20), ... and 101 more
+            fail shorts: 4085 shorts: VDD [spare_372_inv_a/VDD (2414.64, 2012.85)] with VSS
+            [spare_372_inv_a/VSS (2414.64, 2012.85)] with _000150_ [tree_0/A (1082.16, 1411.83)], ... and
+            4080 more
+
+Structure passes with the unread APB inputs listed. Crossings and antenna give the figures of the first run. LVS
+finds opens, ports and devices right, and fails on shorts (4,085 shorted groups of nets, VDD with VSS among them,
+out of the router's 256,634 short markers) and on 106 wires that touch the inner Metal2 at the edge of the 2P
+deskew macros, where the router's first pass left its shorts.
+
+Its rule decks started at about 12:10. At 13:43 the density deck and the extra decks 0, 2 and 4 had each run for
+47 to 91 minutes at one CPU each, and the extra decks 1, 3 and 5 and the main deck had no log of their own yet;
+mutants, routing, IR drop, DRC, corners, parasitics, slack, clocks, electrical and the RTL check had not
+reported. At that pace the run could not end before the working session did, and the machine was needed for the
+continuous integration run after it, so the run and its deck jobs were stopped at 13:43 (by process group, then
+each deck job). It gives no verdict: no whole sign-off run has completed on this GDS.
+The rule decks of a route with over 360,000 violations take most of the time; the next whole run is for a route
+that global routing leaves without overflow.
+
+The crossing failure reads: "... takes u_dsk_align.g_table[*].group_entry[*]_reg with no select, enable or clock
+gate that follows from a listed synchroniser out of rx_clk (data that is only flagged valid is of the scheme
+other)". The reader's copy is sampled every cycle and qualified afterwards by ``member_live``, which is the scheme
+other in the check's terms. But ``member_live`` also compares the copy with the raw table, so while an entry
+changes that compare can pass through an intermediate group number for a moment and be sampled; the design
+specification's argument does not cover that path. Listing the crossing as other would therefore not be right
+yet. The change that would make it right is to compare the copy with a second registered copy instead of the
+raw table, so that the table's only paths end at the copy registers; it costs 192 registers and the cycle that
+the specification keeps spare, and needs the bench again. It is not made: it is an RTL change after freeze, for
+the next pass.
+
 Own checks on the final views
 -----------------------------
 
@@ -191,6 +251,9 @@ What follows
   floorplan should widen those channels, keep cells out of the 42 µm gap between the lower two banks (a
   placement blockage), and give the global router the Metal5 tracks over the macros, where the macro grid's strap
   pairs every 15 µm take about half of them. Each change is judged at global routing on the placement alone.
+- Run floorplan-channels took up the first item: with the gap's rows cut, a taller middle channel and fewer
+  repeaters, global routing of the repaired placement leaves no overflow with 30 extra iterations. The Metal5
+  tracks over the macros were not changed.
 - The clock tree on rx_clk spans 1.73 ns, and hold repair added 15,135 buffers without closing hold (-1.39 ns);
   both add to the crowding, and the tree's first buffers on small gated nets still drive 16 loads.
 - Utilization after the back end is 63.9% against at most 60%, and 1,174 cells lie beyond 250 µm of a spare.

@@ -42,7 +42,7 @@ Figures name the run (see `runs/`) and the commit that made them. Nothing is sig
 | macro area | at least 2,579,000 µm² | 2,579,462 µm² | placement-freeze, ef39c49 |
 | clock-domain crossings | every crossing listed with its scheme | 14 of 15 items pass on the final netlist; the reader's group-table copy is open | third-full-pass, ef39c49 |
 | clock skew | ports near their mean arrival | 1.725 ns (rx_clk), 0.830 ns (sys_clk) at the slow corner | third-full-pass, ef39c49 |
-| routing, DRC, LVS, antenna, IR drop, fill | as in the specification | global routing overflows by 18,342; the router's first pass left 362,834 violations; 1,571 antenna nets; DRC, LVS and IR drop not yet reported by sign-off | third-full-pass, ef39c49 |
+| routing, DRC, LVS, antenna, IR drop, fill | as in the specification | global routing overflows by 18,342; the router's first pass left 362,834 violations; 1,571 antenna nets; LVS: 4,085 shorts, 106 faults at the 2P macros' edge; DRC and IR drop not yet reported by sign-off; the next floorplan leaves no overflow at global routing before the tree | third-full-pass, ef39c49; floorplan-channels, 90234db |
 
 ## Status
 
@@ -86,14 +86,18 @@ Open (each listed in `signoff/pending` with its figure):
   in place of 13,911), the router's five extra iterations leave 1,144 of overflow, against 10,373 on the third
   pass's placement, and thirty leave none. Setup on sys_clk at that placement is -0.845 ns against the bar of
   -0.48 ns; its worst paths run from the reader's running flags into `member_live` through chains of repeaters.
-- A whole sign-off run on that GDS was started at 12 jobs and ended by the kernel's out-of-memory killer after
-  1 h 38 min, when the sign-off process held 18 GB beside its rule-deck and LVS jobs. The 11 checks it had reported
-  stand: placement, equivalence, gate-level simulation (every run on both netlists from four starts, the memory
-  BIST among them) and power pass; size and antenna are open. A second run limited to the layout checks then
-  passed the power grid and the macros, and found one crossing open: the reader's copy of the member-to-group table
-  (`member_group_copy`) is loaded from the alignment unit's table without a qualifier that the check traces to a
-  synchroniser. Mutants, routing, IR drop, DRC, LVS, corners, parasitics, slack, clocks and electrical
-  have no sign-off result on this GDS, so no whole sign-off run exists yet.
+- No whole sign-off run has completed on that GDS. The first, at 12 jobs, was ended by the kernel's out-of-memory
+  killer after 1 h 38 min. The second, at 4 jobs with a swap file beside it (run third-full-pass), had reported 17
+  checks when it was stopped after 5 h 04 min in its rule decks, since it could not end within the working session: lock, design, structure (with the
+  unread APB inputs listed), equivalence, coverage, placement, bench, power grid, gate-level simulation (every run
+  on both netlists), power and macros pass; size, antenna (1,571 nets) and crossings are open, and LVS fails on
+  4,085 shorts (VDD with VSS among them) and on 106 wires against the inner Metal2 at the 2P macros' edge, while
+  opens, ports and devices pass. Mutants, routing, IR drop, DRC, corners, parasitics, slack, clocks, electrical and
+  the RTL check have no sign-off result on this GDS. The open crossing is the reader's copy of the member-to-group
+  table (`member_group_copy`), loaded every cycle and qualified afterwards by `member_live`; `member_live` also
+  compares the copy with the raw table, a path that can pass an intermediate group number while an entry changes,
+  so the copy needs a second registered stage before the crossing can be listed as flagged data (an RTL change
+  for the next pass).
 - Own checks on the final views (`make own-checks`): decap, scan shift through all 16 chains, the four-state
   simulation and the loopback latency pass. The floorplan check fails on utilization, 63.9% against at most 60%
   after scan, trees, hold buffers and repair; the spare check fails on distance, with 1,174 cells beyond 250 µm
