@@ -8,13 +8,7 @@ if {$step eq "global"} {
 } else {
   read_db $out/gpl.odb
 }
-foreach lib $slow_libs { read_liberty $lib }
-read_sdc constraints/func.sdc
-source $platform/setRC.tcl
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+read_placement_views
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -3,13 +3,7 @@
 source flow/settings.tcl
 set_thread_count $threads
 read_db $out/place.odb
-foreach lib $slow_libs { read_liberty $lib }
-read_sdc constraints/func.sdc
-source $platform/setRC.tcl
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+read_placement_views
 global_route -congestion_iterations $global_route_iterations -allow_congestion \
   -congestion_report_file $out/reports/place_congestion.rpt -verbose
 estimate_parasitics -global_routing

@@ -88,3 +88,15 @@ set legalise_reach {1000 500}          ;# um in x and y
 set setup_repair_tns 100               ;# every violating endpoint: with thousands of them the first full runs took over 20 minutes, so only the worst was repaired then
 set setup_repair_iterations 600        ;# WNS stopped improving after about 650 on the first full run
 set timing_corner slow_1p08V_125C
+
+# The slow corner's views, the functional SDC, the platform's wire models and the routing layers, as the
+# placement stages and the placement's global routing read them.
+proc read_placement_views {} {
+  foreach lib $::slow_libs { read_liberty $lib }
+  read_sdc constraints/func.sdc
+  source $::platform/setRC.tcl
+  set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
+  foreach {layer adjustment} $::layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
