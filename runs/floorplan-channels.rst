@@ -135,3 +135,24 @@ come on top of this placement, so the next full pass is judged at global routing
 
 The flow's settings now take the combined values: ``channel_shares`` {0.25 0.55} and ``slew_margin`` 40, and
 global routing takes 30 extra iterations (``global_route_iterations``).
+
+Scan and clock trees on this placement
+--------------------------------------
+
+The combined run's placement was taken through scan and the clock-tree stage with the flow of commit bf0c601 (8
+threads on CPUs 7 to 14; scan 110 s, trees and repair 1,630 s). From ``cts_tree.txt`` and ``cts_timing.txt``::
+
+    rx_clk   slow  sinks  21894  latency min 5.385 mean 5.744 max 7.216 ns  skew 1.831 ns
+    sys_clk  slow  sinks   7367  latency min 3.474 mean 4.296 max 5.302 ns  skew 1.828 ns
+    == after repair
+    slow  rx_clk   setup   -0.188  hold   -1.433
+    slow  sys_clk  setup   -0.999  hold    -1.22
+    fast  rx_clk   setup    3.252  hold   -1.101
+    fast  sys_clk  setup    1.713  hold   -0.847
+
+Hold repair inserted 15,961 buffers and stopped short (RSZ-0064), and setup repair left violations (RSZ-0062).
+Against the third pass's tree, rx_clk setup is better (-0.188 ns against -0.730 ns) but sys_clk is worse
+(-0.999 ns against -0.445 ns), and the sys_clk tree spans 1.83 ns against 0.83 ns: its sinks now lie further
+apart across the taller middle channel. Global routing after the tree was not run. The sys_clk tree and the
+reader's paths into ``member_live`` come before any routing of this placement.
+
