@@ -139,7 +139,7 @@ global routing takes 30 extra iterations (``global_route_iterations``).
 Scan and clock trees on this placement
 --------------------------------------
 
-The combined run's placement was taken through scan and the clock-tree stage with the flow of commit bf0c601 (8
+The combined run's placement was taken through scan and the clock-tree stage with the flow of commit 90234db (8
 threads on CPUs 7 to 14; scan 110 s, trees and repair 1,630 s). From ``cts_tree.txt`` and ``cts_timing.txt``::
 
     rx_clk   slow  sinks  21894  latency min 5.385 mean 5.744 max 7.216 ns  skew 1.831 ns
