@@ -101,3 +101,10 @@ scheme = "qualified"
 from = ["u_dsk_align.g_group*.first_ring*", "u_dsk_align.g_group*.first_word*", "u_dsk_align.g_group*.size*",
   "u_dsk_align.g_table*.group_entry*", "u_dsk_align.g_table*.in_entry*", "u_dsk_align.g_table*.sq_entry*"]
 reason = "a group's start word, size and member entries stay fixed from before its aligned flag rises until the writer has seen the reader idle again"
+
+# RULE DECKS
+# Over 10,000 cells the release bars leave the kit's extra rules out; a plain run does the same here. On the
+# third pass's route the extra decks that started ran for 47 to over 100 minutes each without ending, so with
+# them a whole run does not end in a working day. The main deck and the density deck run.
+[decks]
+extra_rules = false
