@@ -19,7 +19,7 @@ backend_sum = mkdir -p $(BACKEND_DIR)/reports && sha256sum $(1) > $@.new && \
 backend_run = /usr/bin/time -a -o $(BACKEND_DIR)/reports/times.txt -f "$(1) %e s %M kB $(BACKEND_THREADS) threads" \
   $(BACKEND_OPENROAD) flow/$(1).tcl > $(BACKEND_DIR)/$(1).log 2>&1 || { tail -20 $(BACKEND_DIR)/$(1).log; exit 1; }
 
-.PHONY: scan cts route finish gds backend-check
+.PHONY: scan cts route finish gds backend-check clock-sinks
 
 scan: $(BACKEND_DIR)/scan.done
 cts: $(BACKEND_DIR)/cts.done
@@ -42,6 +42,12 @@ $(BACKEND_DIR)/cts.sum: $(BACKEND_DIR)/scan.done flow-always
 $(BACKEND_DIR)/cts.done: $(BACKEND_DIR)/cts.sum
 	$(call backend_run,cts)
 	touch $@
+
+# Each register clock pin's latency, place and clock gate, summed by gate for the early and late tails.
+clock-sinks: $(BACKEND_DIR)/cts.done
+	$(BACKEND_OPENROAD) flow/clock_sinks.tcl > $(BACKEND_DIR)/clock_sinks.log 2>&1 || \
+	  { tail -20 $(BACKEND_DIR)/clock_sinks.log; exit 1; }
+	python3 flow/clock_sinks.py $(BACKEND_DIR)/reports/clock_sinks.tsv | tee $(BACKEND_DIR)/reports/clock_sinks.txt
 
 # ROUTING, DECAP AND FILL CELLS
 $(BACKEND_DIR)/route.sum: $(BACKEND_DIR)/cts.done flow-always
