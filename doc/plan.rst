@@ -1202,8 +1202,9 @@ the crossing. The copy has settled before the reader needs it:
   and the crossing bound brings them to the copy within that cycle. The first
   ``sys_clk`` edge that samples ``dsk_aligned`` high therefore samples settled
   entries too. The second synchroniser stage and the running register add two edges
-  before the group runs, and the registers that read the copy first (``member_live``
-  and the member 63 port) take it one edge before that, so one cycle is spare.
+  before the group runs. The second sample of the copy (below) is taken at the first
+  of those two edges, and ``member_live`` reads both samples at the second, in the
+  edge where the group starts to run, so the cycle that was spare is now used.
 * Every use of the copy is qualified by ``member_live``, which needs the group to run:
   the member counters and requests, the group that a B port registers with a grant,
   the lag flags behind the completion flags, the member 63 port, the distances and the
@@ -1214,10 +1215,12 @@ the crossing. The copy has settled before the reader needs it:
 
 An entry changes only while its group and the group it moves to are both acquiring.
 A sample taken during such a change can still mix the bits of the two group numbers
-and name a third group that runs. ``member_live`` therefore also requires the copy to
-equal the table at the next sample. Two samples one period apart never both fall
-inside the settling time that the crossing bound allows, so a mixed value never makes
-a member live. ``dsk_start``, ``dsk_size`` and ``dsk_member_sq`` are still read
+and name a third group that runs. The reader therefore registers the copy once more
+(``member_group_again``), and ``member_live`` also requires the copy to equal that
+second sample. Both are registers of ``sys_clk``, so the compare never reads the table
+itself while an entry settles. Two samples one period apart never both fall inside the
+settling time that the crossing bound allows, so a mixed value never makes a member
+live. ``dsk_start``, ``dsk_size`` and ``dsk_member_sq`` are still read
 directly. The start word and the SQs are loaded into the cursor and the distances
 while the group is stopped, for the last time in the edge where it starts to run, and
 the size is read while the group runs.
@@ -1764,8 +1767,8 @@ A placed path across the east zone has room for ten to twelve cells, so every
 register-to-register path of the reader is kept to about ten, and no late signal passes
 through deep logic:
 
-* The member table reaches the reader's copy directly and ``member_live`` through one
-  compare. ``dsk_start``, ``dsk_size`` and ``dsk_member_sq`` reach the cursor, slot and
+* The member table reaches the reader's copy directly; ``member_live`` reads the copy
+  and its second sample through one compare. ``dsk_start``, ``dsk_size`` and ``dsk_member_sq`` reach the cursor, slot and
   distance registers through a few cells. All of these paths fall under the crossing
   bound.
 * ``gfp_ready`` arrives 4.3 ns into the cycle. It reaches each group's cursor only
@@ -1854,7 +1857,8 @@ the slow corner library, ABC buffers removed), the unit is:
      - 770,825
 
 The last two rows are counted on the unit by itself, with the same mapping, and are
-comparable with each other only. The table copy and ``member_live`` add 320 flops,
+comparable with each other only. The table copy, its second sample and ``member_live``
+add 512 flops,
 and the ring words with their quotient and remainder by 9 another 192. Counted with
 the hierarchy kept, the nine B ports grow by 2,385 cells (the three candidate
 addresses), the output by 2,973 (ring words, parallel distance sums and the lane

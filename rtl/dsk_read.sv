@@ -108,15 +108,18 @@ module dsk_read #(
   // The member entries are sampled every cycle. An entry only changes while its group and the group it
   // moves to are both acquiring, long before either can run, but a sample taken during such a change can
   // mix the bits of the two groups and name a running one. A member is therefore live only when its copy
-  // matches the table again one cycle later. member_live is registered from the next running state, so it
-  // rises and falls in the same edges as running.
+  // matches a second registered sample taken one cycle later. Both samples are registers of this clock, so
+  // the comparison never sees the raw table while an entry changes. member_live is registered from the next
+  // running state, so it rises and falls in the same edges as running.
   logic [63:0]     member_in_copy;
   logic [64*3-1:0] member_group_copy;
+  logic [64*3-1:0] member_group_again;
   logic [63:0]     member_live;
 
   always_ff @(posedge sys_clk) begin
-    member_in_copy    <= dsk_member_in;
-    member_group_copy <= dsk_member_group;
+    member_in_copy     <= dsk_member_in;
+    member_group_copy  <= dsk_member_group;
+    member_group_again <= member_group_copy;
   end
 
   always_ff @(posedge sys_clk or negedge rst_n) begin
@@ -125,7 +128,7 @@ module dsk_read #(
     end else begin
       for (int m = 0; m < 64; m++) begin
         member_live[m] <= member_in_copy[m] & running_next[member_group_copy[3*m +: 3]]
-                        & (member_group_copy[3*m +: 3] == dsk_member_group[3*m +: 3]);
+                        & (member_group_copy[3*m +: 3] == member_group_again[3*m +: 3]);
       end
     end
   end

@@ -97,9 +97,15 @@ from = ["u_mbist_ctrl.rx_fail_reg"]
 reason = "the rx engine's fail flag settles in the cycle that its done flag rises and holds while done is high"
 
 [[crossing]]
+scheme = "other"
+from = ["u_dsk_align.g_table*.group_entry*", "u_dsk_align.g_table*.in_entry*"]
+to = ["u_dsk_read.member_group_copy*", "u_dsk_read.member_in_copy*"]
+reason = "the reader samples the member table every cycle with no select, enable or clock gate; every use of the copy is qualified by member_live, which needs the group to run and the copy to equal a second registered sample of it one cycle later (design specification, Crossing rules)"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_dsk_align.g_group*.first_ring*", "u_dsk_align.g_group*.first_word*", "u_dsk_align.g_group*.size*",
-  "u_dsk_align.g_table*.group_entry*", "u_dsk_align.g_table*.in_entry*", "u_dsk_align.g_table*.sq_entry*"]
+  "u_dsk_align.g_table*.sq_entry*"]
 reason = "a group's start word, size and member entries stay fixed from before its aligned flag rises until the writer has seen the reader idle again"
 
 # RULE DECKS
