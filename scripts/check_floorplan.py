@@ -316,15 +316,21 @@ def source_cell(net, limit=32):
     return ""
 
 
-def scan_fanout(net, limit=64):
-    # Scan inputs and output ports that a net reaches through repair, port and hold buffers.
+def scan_fanout(net, limit=100000):
+    # Scan inputs and output ports that a net reaches through repair, port and hold buffers. Every net of the
+    # buffer tree is searched: a flop that also feeds many loads, such as a memory-test data register, reaches
+    # its next scan input only after more than 64 buffer nets. A tree larger than the limit is an error.
     sinks = []
     ports = []
     pending = [net]
-    for _ in range(limit):
-        if not pending:
-            break
+    visited = set()
+    while pending:
         current = pending.pop()
+        if current.getId() in visited:
+            continue
+        visited.add(current.getId())
+        if len(visited) > limit:
+            raise RuntimeError(f"the buffer tree of {net.getName()} has over {limit} nets")
         ports += [term.getName() for term in current.getBTerms()]
         for term in current.getITerms():
             if term.getIoType() != "INPUT":
@@ -372,7 +378,11 @@ def check_chains(block, results, require):
         domains = set()
         ports = []
         while net is not None:
-            sinks, ports = scan_fanout(net)
+            try:
+                sinks, ports = scan_fanout(net)
+            except RuntimeError as error:
+                problems.append(str(error))
+                break
             if not sinks:
                 break
             if len(sinks) > 1:
