@@ -8,9 +8,10 @@ include flow/flow.mk
 
 SIGNOFF_CONFIG := signoff/rxfp.toml
 SIGNOFF_JOBS := 12
-# The whole run on the routed design: at 12 jobs its rule-deck and LVS jobs beside the sign-off process (18 GB)
-# overran the machine's 47 GB and the kernel ended it.
-SIGNOFF_FULL_JOBS := 4
+# The whole run on the routed design: at 12 jobs, with the kit's extra rule decks, its deck and LVS jobs beside the
+# sign-off process (18 GB) overran the machine's 47 GB and the kernel ended it. Without the extra decks, 8 jobs
+# ended in 2 h 45 min (run fourth-full-pass), filling the 47 GB and 2.8 GB of a 16 GB swap file at the peak.
+SIGNOFF_FULL_JOBS := 8
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
