@@ -220,6 +220,19 @@ What fails, with the tool's figures (the pending list has each):
   edge of the 1P pointer macros and 2 the inner Metal3 at the 2P deskew macros; opens, ports and devices pass.
 - size: 119,480 cells without buffers and ties against 93,000.
 
+DRC markers by rule (sign-off, main deck and density)::
+
+    M1.b                        3    M2.a                       51    M2.b                   33,692
+    M2.j                        1    M2Fil.h                    18    M3.a                        4
+    M3.b                    2,221    M3.e                        4    M3Fil.h                     2
+    M4.b                    1,591    M4.e                       84    M4.j                        1
+    M4Fil.h                    10    M5.b                      560    M5.e                      159
+    M5.j                        1    M5Fil.h                     2    V1.a                       65
+    V1.b                       21    V2.a                        7    V2.b                        1
+    V4.b                       67    metal2_drw_Offgrid         10    topmetal2_pin_Offgrid      64
+
+Items that pass: gds/wires, gds/cells, deck.
+
 Own checks on the final views
 -----------------------------
 
