@@ -106,15 +106,27 @@ its nature the dirty one, and its later passes repair; the flow runs only the fi
 Final views and GDS
 -------------------
 
-Metal fill, the final database, DEF, netlists and the extracted SPEF took 210 s; the GDS 22 s. From
-``finish_timing.txt`` (the flow's extraction, func mode)::
+Metal fill, the final database, DEF, netlists and the extracted SPEF took 210 s; the GDS 22 s. The stage's
+``finish_timing.txt`` first read::
 
     slow  setup worst -0.365 ns, total -11.969 ns, hold worst -1.328 ns
     fast  setup worst 3.506 ns, total 0.000 ns, hold worst -0.590 ns
 
-Setup is 0.32 ns better than on the third pass (-0.687 ns); hold is 0.12 ns worse at the slow corner. The flow's
-own electrical report with extracted parasitics lists only the fanout of the eight first buffers of small gated
-trees named above (16 loads against 8).
+These are the timing of ideal wires, not of the extraction. Sign-off's far worse figures (below) led to a probe:
+the final database timed in OpenROAD with the slow views and no parasitics gives exactly -0.365 ns and -1.328 ns,
+and with ``final.spef`` read, setup -18.93 ns and hold -2.96 ns. ``extract_parasitics`` alone had left the stage's
+two corners without parasitics. The stage now reads its SPEF back into each corner before its reports. Run
+again on the same routed database, with the same final DEF (same hash) and so the same GDS, it gives::
+
+    slow  setup worst -18.925 ns, total -8000.555 ns, hold worst -2.963 ns
+    fast  setup worst -3.212 ns, total -46.479 ns, hold worst -3.077 ns
+
+and 2,947 electrical violations in ``finish_electrical.txt``. The third pass's "extracted" figures (setup
+-0.687 ns, hold -1.213 ns) came from the same lines of the script, so they too were the timing of ideal wires.
+The flow's extraction and sign-off's carry the same capacitance on the nets read (tree_5763_net 1.378 pF in
+both SPEFs, which differ only in the unit scaling of sign-off's maximum-RC corner). The routed timing is
+therefore about 18 ns worse than placement's estimate (-0.602 ns), as global routing's estimate (-14.82 ns)
+already showed; why the routed nets carry so much more than placement's estimate has not been read.
 
 Layout
 ------
@@ -202,12 +214,12 @@ What fails, with the tool's figures (the pending list has each):
 - ir: static drop 1.747% on VDD (18.9 mV at a rx_clk leaf buffer at (426, 1451) µm) and 1.689% on VSS, against
   1.6%, with the grid fed over its 10 TopMetal2 pin shapes on the north and south edges. Both worst points lie in
   the west framer zone, far from every feed point.
-- slack, clocks, electrical: on sign-off's own extraction of the final layout (the kit's OpenRCX rules, as in the
+- slack, clocks, electrical: on sign-off's extraction of the final layout (the kit's OpenRCX rules, as in the
   flow), func setup is -21.88 ns and hold -3.30 ns at the slow corner, 2,890 pins break the slew limit (14.45 ns
   at worst) and rx_clk's port skew is 3.08 ns at the lb_data[58] register. In its worst recovery path, buffers
-  with a fanout of 6 to 8 drive 1.0 to 1.6 pF (tree_5763, 1.58 pF). The flow's own extraction of the same
-  database gives setup -0.365 ns and hold -1.328 ns. Where the two extractions part (the route's overlapping
-  shorts, the metal fill, or the corners' RC) has not been traced. Shift mode misses hold by 6.03 ns from
+  with a fanout of 6 to 8 drive 1.0 to 1.6 pF (tree_5763, 1.58 pF). The flow's extraction, once read into its
+  timing, agrees (setup -18.93 ns at the slow corner without the maximum-RC scaling; see Final views). Shift
+  mode misses hold by 6.03 ns from
   ``scan_en`` to the scan enables and recovery by 8.20 ns from ``rx_rst_n``. Eight first buffers of small gated
   clock trees drive 16 loads against 8.
 - routing: 132,487 shorts; 20 of 24 rule items fail, the largest Metal2 spacing (37,223) and Metal2 shorts
@@ -284,6 +296,7 @@ What follows
 - IR drop: the west framer zone is the farthest from the ten feed points on the north and south edges.
 - DRC items that no routing repair removes: the TopMetal2 supply pin shapes off the 5 nm grid, and metal density
   and fill coverage on Metal2 to Metal5.
-- Sign-off's extraction gives far worse timing than the flow's on the same database; the cause needs tracing
-  before timing is closed against it.
+- Routed timing is about 18 ns worse than placement's estimate, with nets of fanout 6 to 8 at over 1 pF: the
+  routed lengths of such nets against their placement need reading before the next placement is judged. The
+  flow's placement and tree reports use estimated wires only.
 - Hold after the tree (-1.18 ns, 16,800 buffers) and rx_clk's skew of 1.85 ns; utilization 62.9% against 60%.

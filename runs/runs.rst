@@ -141,9 +141,9 @@ setup uncertainty; a dash means that the stage did not produce the figure.
      - ad87616 (RTL), e27ce05 (flow)
      - GDS (router's first pass only); whole sign-off
      - 119,632 synthesized
-     - -0.005 / -0.602 (placement); -0.468 / -0.576 (after the tree); -0.365 worst, extracted
-     - -10.4 (placement); -23.1 (after the tree); -12.0 extracted
-     - -1.18 (after the tree); -1.33 extracted
+     - -0.005 / -0.602 (placement); -0.468 / -0.576 (after the tree); -18.93 worst, extracted
+     - -10.4 (placement); -23.1 (after the tree); -8,001 extracted
+     - -1.18 (after the tree); -2.96 extracted
      - 1,262
      - 336,973 (router's first pass)
      - 10.30

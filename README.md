@@ -32,7 +32,7 @@ sign-off run to end (run fourth-full-pass) gave SIGNOFF FAIL.
 | clock, rx_clk and sys_clk | 9.645 ns at slow_1p08V_125C, 5% OCV; at placement within -0.48 ns | setup WNS -0.005 ns (rx_clk), -0.602 ns (sys_clk) after placement and timing repair; +0.227 and +0.020 ns on the floorplan before the channels were widened | fourth-full-pass, ad87616; placement-freeze, ef39c49 |
 | clock, pclk | 20 ns | +5.70 ns at placement | fourth-full-pass, ad87616 |
 | timing after the clock tree | 9.645 ns, 5% OCV | setup -0.468 ns (rx_clk), -0.576 ns (sys_clk); hold -1.180 ns (rx_clk, slow) | fourth-full-pass, ad87616 |
-| routed timing | every mode and corner | sign-off, on its extraction of a route with 3,590 shorted groups of nets: setup -21.88 ns, hold -3.30 ns (slow), setup -1.91 ns (fast); the flow's own extraction gives setup -0.365 ns (TNS -12.0), hold -1.328 ns (slow), -0.590 ns (fast) | fourth-full-pass, ad87616 |
+| routed timing | every mode and corner | sign-off: setup -21.88 ns, hold -3.30 ns (slow), setup -1.91 ns (fast); the flow's extraction gives setup -18.93 ns (TNS -8,001), hold -2.96 ns (slow), -3.08 ns (fast); the third pass's "extracted" figures were ideal wires | fourth-full-pass, ad87616 |
 | size | about 31,000 cells; sign-off allows 1.5 x 62,000 | 119,632 cells synthesized (sign-off counts 119,480 without buffers and ties), 29,196 scan flops | fourth-full-pass, ad87616 |
 | members of the workload group | at least 32 | 64 | bench `+test=workload`, ef39c49 |
 | throughput per member | at least 179.7 bytes per kcycle | 180.6 (11,556 at 64 members) | bench `+test=workload`, ef39c49 |
@@ -94,9 +94,11 @@ Open (each listed in `signoff/pending` with its figure):
 - IR drop: 1.747% on VDD and 1.689% on VSS against 1.6%, in the west framer zone, farthest from the ten feed
   points on the north and south edges.
 - Timing: at placement sys_clk misses by 0.602 ns against the bar of -0.48 ns on the widened floorplan (it met
-  the bar on the floorplan of run placement-freeze). Sign-off's extraction gives func setup -21.88 ns and hold -3.30 ns at the slow corner, with 1.0 to
-  1.6 pF on nets of fanout 6 to 8, while the flow's extraction of the same database gives -0.365 ns and
-  -1.328 ns; where the two part has not been traced. After the tree, setup is -0.468 ns (rx_clk) and -0.576 ns
+  the bar on the floorplan of run placement-freeze). On the route, sign-off gives func setup -21.88 ns and hold
+  -3.30 ns at the slow corner, with 1.0 to 1.6 pF on nets of fanout 6 to 8, and the flow's extraction agrees
+  (-18.93 ns) now that its final stage reads the SPEF into its timing; before, that stage reported ideal wires
+  (-0.365 ns here, and the third pass's -0.687 ns). Why routed nets carry so much more than placement's estimate
+  has not been read. After the tree, setup is -0.468 ns (rx_clk) and -0.576 ns
   (sys_clk) and hold -1.18 ns after 16,800 hold buffers; rx_clk's tree spans 1.85 ns, its late tail being 317
   ungated registers in the north-east. Clocks and electrical fail on the same extraction (rx_clk port skew
   3.08 ns, 2,890 slew pins), and eight first buffers of small gated clock trees drive 16 loads against 8.
