@@ -296,7 +296,10 @@ What follows
 - IR drop: the west framer zone is the farthest from the ten feed points on the north and south edges.
 - DRC items that no routing repair removes: the TopMetal2 supply pin shapes off the 5 nm grid, and metal density
   and fill coverage on Metal2 to Metal5.
-- Routed timing is about 18 ns worse than placement's estimate, with nets of fanout 6 to 8 at over 1 pF: the
-  routed lengths of such nets against their placement need reading before the next placement is judged. The
-  flow's placement and tree reports use estimated wires only.
+- Routed timing is about 18 ns worse than placement's estimate, with nets of fanout 6 to 8 at over 1 pF. Two such
+  nets on the worst recovery path, read in the final database: tree_5763_net (7 pins) spans 2,254 µm of
+  half-perimeter and is routed over 7,316 µm, tree_6757_net (9 pins) 2,755 µm and 4,415 µm. So the reset's
+  fanout tree puts single nets across half the die, and the route lengthens them further by up to three times.
+  Both need reading over all nets before the next placement is judged; the flow's placement and tree reports
+  use estimated wires only.
 - Hold after the tree (-1.18 ns, 16,800 buffers) and rx_clk's skew of 1.85 ns; utilization 62.9% against 60%.
