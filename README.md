@@ -34,8 +34,8 @@ sign-off run to end (run fourth-full-pass) gave SIGNOFF FAIL.
 | timing after the clock tree | 9.645 ns, 5% OCV | setup -0.468 ns (rx_clk), -0.576 ns (sys_clk); hold -1.180 ns (rx_clk, slow) | fourth-full-pass, ad87616 |
 | routed timing | every mode and corner | sign-off: setup -21.88 ns, hold -3.30 ns (slow), setup -1.91 ns (fast); the flow's extraction gives setup -18.93 ns (TNS -8,001), hold -2.96 ns (slow), -3.08 ns (fast); the third pass's "extracted" figures were ideal wires | fourth-full-pass, ad87616 |
 | size | about 31,000 cells; sign-off allows 1.5 x 62,000 | 119,632 cells synthesized (sign-off counts 119,480 without buffers and ties), 29,196 scan flops | fourth-full-pass, ad87616 |
-| members of the workload group | at least 32 | 64 | bench `+test=workload`, ef39c49 |
-| throughput per member | at least 179.7 bytes per kcycle | 180.6 (11,556 at 64 members) | bench `+test=workload`, ef39c49 |
+| members of the workload group | at least 32 | 64 | bench `+test=workload`, ef39c49; sign-off figures of fourth-full-pass, ad87616 |
+| throughput per member | at least 179.7 bytes per kcycle | 180.6 (11,556 at 64 members) | bench `+test=workload`, ef39c49; sign-off figures of fourth-full-pass, ad87616 |
 | loopback latency | at most 6 rx_clk cycles, fixed | 6 on every word of every run, every hunt offset | bench, ef39c49 |
 | maximum differential delay | at least 29 µs at 64 members | 29.06 µs (136 ring words), enforced while aligned | bench `+test=dr6`, ef39c49 |
 | `gfp_ready` stall allowance | stated | 66 sys_clk cycles at the maximum delay, and 94 without loss | bench `+test=dr6`, ef39c49 |
