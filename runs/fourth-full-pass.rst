@@ -301,9 +301,9 @@ What follows
   half-perimeter and is routed over 7,316 µm, tree_6757_net (9 pins) 2,755 µm and 4,415 µm. So the reset's
   fanout tree puts single nets across half the die, and the route lengthens them further by up to three times.
   By a probe on the final database (an OpenROAD Python script that is not part of the flow), over all 176,914
-  routed signal nets the route is 26.69 m against 21.25 m of
-  half-perimeter (1.26 times); 3,580 nets span over 1 mm of half-perimeter, 1,018 are routed over twice their
-  half-perimeter and over 1 mm, and 463 over 3 mm, most of them fanout-tree nets (``tree_*``) of 7 mm and more.
+  routed signal nets the route is 26.69 m against 21.25 m of half-perimeter (1.26 times); 3,580 nets span over
+  1 mm of half-perimeter, 1,018 are routed over twice their half-perimeter and over 1 mm, and 463 over 3 mm. Of
+  the twelve longest (6.6 to 7.4 mm), nine are fanout-tree nets (``tree_*``).
   Those long nets, not a general detour, are what the next placement and its repair have to remove; the flow's
   placement and tree reports use estimated wires only.
 - Hold after the tree (-1.18 ns, 16,800 buffers) and rx_clk's skew of 1.85 ns; utilization 62.9% against 60%.
