@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 -include flow/backend.mk
+-include flow/handoff.mk
 
 SIGNOFF_CONFIG := signoff/rxfp.toml
 SIGNOFF_JOBS := 12
