@@ -19,11 +19,13 @@ backend_sum = mkdir -p $(BACKEND_DIR)/reports && sha256sum $(1) > $@.new && \
 backend_run = /usr/bin/time -a -o $(BACKEND_DIR)/reports/times.txt -f "$(1) %e s %M kB $(BACKEND_THREADS) threads" \
   $(BACKEND_OPENROAD) flow/$(1).tcl > $(BACKEND_DIR)/$(1).log 2>&1 || { tail -20 $(BACKEND_DIR)/$(1).log; exit 1; }
 
-.PHONY: scan cts route finish gds backend-check clock-sinks
+.PHONY: scan cts grt route eco finish gds backend-check clock-sinks
 
 scan: $(BACKEND_DIR)/scan.done
 cts: $(BACKEND_DIR)/cts.done
+grt: $(BACKEND_DIR)/grt.done
 route: $(BACKEND_DIR)/route.done
+eco: $(BACKEND_DIR)/eco.done
 finish: $(BACKEND_DIR)/finish.done
 gds: $(BACKEND_DIR)/gds.done
 
@@ -49,17 +51,34 @@ clock-sinks: $(BACKEND_DIR)/cts.done
 	  { tail -20 $(BACKEND_DIR)/clock_sinks.log; exit 1; }
 	python3 flow/clock_sinks.py $(BACKEND_DIR)/reports/clock_sinks.tsv | tee $(BACKEND_DIR)/reports/clock_sinks.txt
 
-# ROUTING, DECAP AND FILL CELLS
-$(BACKEND_DIR)/route.sum: $(BACKEND_DIR)/cts.done flow-always
-	@$(call backend_sum,flow/settings.tcl flow/route.tcl $(BACKEND_SDC) $(BACKEND_DIR)/cts.odb)
+# GLOBAL ROUTING, REPAIR AND DECAP
+$(BACKEND_DIR)/grt.sum: $(BACKEND_DIR)/cts.done flow-always
+	@$(call backend_sum,flow/settings.tcl flow/global_route.tcl $(BACKEND_SDC) $(BACKEND_DIR)/cts.odb)
+
+$(BACKEND_DIR)/grt.done: $(BACKEND_DIR)/grt.sum
+	$(call backend_run,global_route)
+	touch $@
+
+# DETAILED ROUTING, ANTENNAS AND FILL CELLS
+$(BACKEND_DIR)/route.sum: $(BACKEND_DIR)/grt.done flow-always
+	@$(call backend_sum,flow/settings.tcl flow/route.tcl $(BACKEND_DIR)/route_global.odb)
 
 $(BACKEND_DIR)/route.done: $(BACKEND_DIR)/route.sum
 	$(call backend_run,route)
 	touch $@
 
+# ECO ON THE ROUTED DATABASE
+# Repair on extracted parasitics, incremental detailed routing and extraction again.
+$(BACKEND_DIR)/eco.sum: $(BACKEND_DIR)/route.done flow-always
+	@$(call backend_sum,flow/settings.tcl flow/eco.tcl $(BACKEND_SDC) $(BACKEND_DIR)/route.odb)
+
+$(BACKEND_DIR)/eco.done: $(BACKEND_DIR)/eco.sum
+	$(call backend_run,eco)
+	touch $@
+
 # FINAL DATABASE, DEF, NETLIST AND PARASITICS
-$(BACKEND_DIR)/finish.sum: $(BACKEND_DIR)/route.done flow-always
-	@$(call backend_sum,flow/settings.tcl flow/finish.tcl flow/supply_pins.tcl $(BACKEND_SDC) $(BACKEND_DIR)/route.odb)
+$(BACKEND_DIR)/finish.sum: $(BACKEND_DIR)/eco.done flow-always
+	@$(call backend_sum,flow/settings.tcl flow/finish.tcl flow/supply_pins.tcl $(BACKEND_SDC) $(BACKEND_DIR)/eco.odb)
 
 $(BACKEND_DIR)/finish.done: $(BACKEND_DIR)/finish.sum
 	$(call backend_run,finish)

@@ -278,16 +278,37 @@ foreach {group registers} [list mid [lsort -unique $mid_registers] east [lsort -
   }
   dict set trunk_starts $group [list $next $registers]
 }
+
+# CLOCK GATES AMONG THEIR SINKS
+# The placer puts a clock gate by its enable logic, up to a millimetre from the registers it clocks, and the
+# tree builder then hangs a whole subtree off that point. Each gate moves to the centre of its sinks.
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks [$iterm getInst] }
+  }
+  if {![llength $sinks]} continue
+  lassign [centre_of $sinks] x y
+  $inst setLocation $x $y
+  incr moved_gates
+}
+puts "clock gates moved to their sinks: $moved_gates"
 detailed_placement -max_displacement $legalise_reach
 
 # CLOCK TREES
-# The kit's fanout limit of 8 holds on clock nets too, so leaves cluster at most 8 sinks. The clock nets get
-# no non-default rule, because global routing spent round after round of extra iterations taking the rule
-# off again (GRT-0273) where the standard cells are dense.
+# The kit's fanout limit of 8 holds on clock nets too, so leaves cluster at most 8 sinks. Clock nets are
+# routed on Metal4 and Metal5 only, where their resistance is a third of Metal2's, so the tree is estimated
+# on those layers. The builder gets no non-default rule, because repair after the tree stops on it
+# (ODB-0445); global routing puts one on the trunk nets.
+set_wire_rc -clock -layers {Metal4 Metal5}
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 200 -repair_clock_nets -dont_use_dummy_load -apply_ndr none
+  -distance_between_buffers 200 -balance_levels -repair_clock_nets -dont_use_dummy_load -apply_ndr none
 set_propagated_clock [all_clocks]
 detailed_placement -max_displacement $legalise_reach
 
@@ -329,6 +350,41 @@ dict for {group entry} $trunk_starts {
   lappend pad_report [format "%s loopback: %d registers, mean latency %.3f ns against %.3f ns for rx_clk" $group \
     [llength $registers] [expr {$own_mean * 1e9}] [expr {$mean * 1e9}]]
 }
+detailed_placement -max_displacement $legalise_reach
+
+# CLOCK FANOUT
+# The tree builder drives a small gated tree of up to 16 sinks from one buffer, against the kit's limit of 8.
+# Such a net is split into groups of 8 in order of position, each behind a buffer of its own.
+set split_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] <= $max_fanout} continue
+  set sorted {}
+  foreach load $loads {
+    lassign [centre_of [list [$load getInst]]] x y
+    lappend sorted [list $load [expr {wide($y) * 10000000 + $x}]]
+  }
+  set sorted [lsort -integer -index 1 $sorted]
+  for {set first 0} {$first < [llength $sorted]} {incr first $max_fanout} {
+    set group {}
+    foreach entry [lrange $sorted $first [expr {$first + $max_fanout - 1}]] { lappend group [lindex $entry 0] }
+    set insts {}
+    foreach load $group { lappend insts [$load getInst] }
+    lassign [centre_of $insts] x y
+    set buffer [new_buffer "clock_split_${split_nets}_[expr {$first / $max_fanout}]" $x $y]
+    foreach load $group {
+      $load disconnect
+      $load connect [[$buffer findITerm X] getNet]
+    }
+    [$buffer findITerm A] connect $net
+  }
+  incr split_nets
+}
+puts "clock nets split to the fanout limit: $split_nets"
 detailed_placement -max_displacement $legalise_reach
 
 # MACRO NEIGHBOURS

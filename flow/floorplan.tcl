@@ -24,6 +24,7 @@ foreach inst [$block getInsts] {
 
 # OUTLINE
 proc snap {value step} { expr {round(ceil($value / $step - 1e-9)) * $step} }
+proc snap_down {value step} { expr {round(floor($value / $step + 1e-9)) * $step} }
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [snap [expr {sqrt($core_area / $aspect)}] $row_height]
 set core_width [snap [expr {$core_area / $core_height}] $site_width]
@@ -63,30 +64,36 @@ set master [[ord::get_db] findMaster $deskew_macro]
 set deskew_width [expr {double([$master getWidth]) / $dbu}]
 set deskew_height [expr {double([$master getHeight]) / $dbu}]
 
-# COLUMNS, WEST TO EAST
-set array_width [expr {3 * $deskew_width + 2 * $bank_gap}]
-set spare_width [expr {$core_width - $framer_width - $pointer_width - $macro_spacing - $array_width - $east_width}]
-if {$spare_width < 0} {
-  error "core width $core_width um leaves [format %.1f $spare_width] um for the west-to-east macro columns"
+# MACRO ROWS
+# Every macro stands against the north or the south core edge with its pin edge facing the central band, so
+# that no connection between the units has to cross a macro: over a macro only Metal5 is free, and it runs
+# west to east. The pointer pairs take the west end of both rows, the framer lies between them at the rx_*
+# pins, and the deskew macros fill the rest, four in the north row and five in the south row. The north-east
+# corner is left to the APB pins and the reader.
+# The outer macro of each pointer pair faces a channel that the inner one closes, so its nets leave through
+# the passages at the channel's ends: east of the pair the passage is as wide as the row allows, up to the
+# pointer channel. place_macro moves a macro by up to a site onto the tracks, so every gap gets a site more.
+set gap [expr {$macro_spacing + $site_width}]
+set pointer_x [snap $gap $site_width]
+set pointer_y(0) [snap_down [expr {$core_height - $pointer_height}] 0.005]
+set pointer_y(2) [snap_down [expr {$pointer_y(0) - $pointer_channel - $pointer_height}] 0.005]
+set pointer_y(1) 0.0
+set pointer_y(3) [snap [expr {$pointer_height + $pointer_channel}] 0.005]
+set pair_height [expr {2 * $pointer_height + $pointer_channel}]
+set pair_end [expr {$pointer_x + $pointer_width}]
+set north_count 4
+foreach {row count} [list north $north_count south [expr {9 - $north_count}]] {
+  set room [expr {$core_width - $gap - $site_width - $pair_end - $count * $deskew_width - ($count - 1) * $gap}]
+  set passage($row) [expr {min($pointer_channel, $room)}]
+  if {$passage($row) < $min_passage} {
+    error "core width $core_width um leaves a passage of [format %.1f $passage($row)] um east of the $row pointer pair"
+  }
+  set deskew_x0($row) [snap [expr {$pair_end + $passage($row)}] $site_width]
+  set row_end($row) [expr {$deskew_x0($row) + $count * $deskew_width + ($count - 1) * $gap}]
 }
-set pointer_x [snap [expr {$framer_width + 0.4 * $spare_width}] $site_width]
-set array_x [snap [expr {$pointer_x + $pointer_width + $macro_spacing + 0.2 * $spare_width}] $site_width]
-
-# BANK ROWS, SOUTH TO NORTH
-# Bank 2 faces the south channel, bank 1 is mirrored to face bank 0 across the middle channel, and banks 1
-# and 2 stand back to back.
-set spare_height [expr {$core_height - 3 * $deskew_height - 2 * $pin_channel - $macro_spacing - $north_strip}]
-if {$spare_height < 0} {
-  error "core height $core_height um leaves [format %.1f $spare_height] um for the deskew banks and channels"
+if {$core_height - 2 * $deskew_height < $band_height} {
+  error "core height $core_height um leaves [format %.1f [expr {$core_height - 2 * $deskew_height}]] um for the band"
 }
-set south_channel [expr {$pin_channel + [lindex $channel_shares 0] * $spare_height}]
-set middle_channel [expr {$pin_channel + [lindex $channel_shares 1] * $spare_height}]
-set bank_y(2) [snap $south_channel $row_height]
-set bank_y(1) [snap [expr {$bank_y(2) + $deskew_height + $macro_spacing}] $row_height]
-set bank_y(0) [snap [expr {$bank_y(1) + $deskew_height + $middle_channel}] $row_height]
-set bank_orientation(0) R0
-set bank_orientation(1) MX
-set bank_orientation(2) R0
 
 # MACRO PLACEMENT
 proc place_at {name x y orientation} {
@@ -94,24 +101,26 @@ proc place_at {name x y orientation} {
     -orientation $orientation
 }
 foreach name $deskew_macros index {0 1 2 3 4 5 6 7 8} {
-  set bank [expr {$index / 3}]
-  set x [snap [expr {$array_x + ($index % 3) * ($deskew_width + $bank_gap)}] $site_width]
-  place_at $name $x $bank_y($bank) $bank_orientation($bank)
+  if {$index < $north_count} {
+    set row north
+    set column $index
+    set y [snap_down [expr {$core_height - $deskew_height}] 0.005]
+    set orientation R0
+  } else {
+    set row south
+    set column [expr {$index - $north_count}]
+    set y 0.0
+    set orientation MX
+  }
+  set x [snap [expr {$deskew_x0($row) + $column * ($deskew_width + $gap)}] $site_width]
+  place_at $name $x $y $orientation
 }
-
-# The even pointer macros sit at the north end of the lane stack with their pins south, the odd ones at the
-# south end mirrored, so every pointer macro faces the lane logic or the channel inside its end pair.
-set top_y [expr {$bank_y(0) + $deskew_height}]
-set pointer_y(0) [snap [expr {$top_y - $pointer_height}] $row_height]
-set pointer_y(2) [expr {$pointer_y(0) - [snap [expr {$pointer_height + $pointer_channel}] $row_height]}]
-set pointer_y(1) $bank_y(2)
-set pointer_y(3) [expr {$pointer_y(1) + [snap [expr {$pointer_height + $pointer_channel}] $row_height]}]
 foreach name $pointer_macros index {0 1 2 3} {
   place_at $name $pointer_x $pointer_y($index) [expr {$index % 2 ? "MX" : "R0"}]
 }
 
 # ROWS
-# Row pieces shorter than a TopMetal1 strap pitch, in the gaps between the macros of a bank, are removed.
+# Row pieces shorter than a TopMetal1 strap pitch, in the gaps between the macros of a row, are removed.
 # No strap pair is sure to cross them, so their rails would float, and pdngen would try to repair them on
 # the Metal5 layer, which runs parallel to the rails, and fail (PDN-0179).
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
@@ -124,64 +133,18 @@ foreach row [$block getRows] {
 }
 puts "removed $removed_rows short row pieces"
 
-# Banks 1 and 2 stand back to back, macro_spacing apart. Cells placed in that gap can reach the channels only by
-# wires over the banks: on the third full pass they were the ends of 60% of the nets that overflowed over a
-# deskew macro, and 1,174 of them lay beyond the reach of a spare cluster. The rows there are cut over the
-# array's width, and the gap is left to the router.
-set gap_y0 [expr {round(($margin_y + $bank_y(2) + $deskew_height) * $dbu)}]
-set gap_y1 [expr {round(($margin_y + $bank_y(1)) * $dbu)}]
-set gap_x0 [expr {round(($margin_x + $array_x - $macro_halo) * $dbu)}]
-set gap_x1 [expr {round(($margin_x + $array_x + $array_width + $macro_halo) * $dbu)}]
-set gap_rows 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] < $gap_y0 || [$box yMax] > $gap_y1} continue
-  if {[$box xMax] <= $gap_x0 || [$box xMin] >= $gap_x1} continue
-  set site [$row getSite]
-  set site_dbu [$site getWidth]
-  set pieces {}
-  if {[$box xMin] < $gap_x0} {
-    lappend pieces [$box xMin] [expr {([$box xMin] + ($gap_x0 - [$box xMin]) / $site_dbu * $site_dbu)}]
-  }
-  if {[$box xMax] > $gap_x1} {
-    set start [expr {[$box xMin] + (($gap_x1 - [$box xMin] + $site_dbu - 1) / $site_dbu) * $site_dbu}]
-    lappend pieces $start [$box xMax]
-  }
-  set name [$row getName]
-  set orient [$row getOrient]
-  set direction [$row getDirection]
-  set y [$box yMin]
-  odb::dbRow_destroy $row
-  incr gap_rows
-  foreach {x0 x1} $pieces {
-    if {$x1 - $x0 < $min_row_length * $dbu} continue
-    odb::dbRow_create $block "${name}_$x0" $site $x0 $y $orient $direction [expr {($x1 - $x0) / $site_dbu}] $site_dbu
-  }
-}
-puts "cut $gap_rows rows in the gap between banks 1 and 2"
-
-# CHANNEL BLOCKAGES
-# On the third full pass the middle and south channels overflowed in the rows in front of the east bank column,
-# where the nets local to the channel meet those bound for the reader: the placer packs them to the same density
-# as open rows. A partial blockage caps the cell density over the east end of both channels.
-set channel_blockages 0
-if {$channel_max_density < 100} {
-  set x1 [expr {$margin_x + $array_x + $array_width}]
-  set x0 [expr {$x1 - $channel_blockage_length}]
-  foreach {y0 y1} [list $margin_y [expr {$margin_y + $bank_y(2)}] \
-                        [expr {$margin_y + $bank_y(1) + $deskew_height}] [expr {$margin_y + $bank_y(0)}]] {
-    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
-    $blockage setMaxDensity $channel_max_density
-    incr channel_blockages
-  }
-}
-puts "$channel_blockages channel blockages at $channel_max_density% density"
-
 # PINS
+# Pins stay clear of the macro rows: the rx_* pins and the east pins face the band, the APB pins the free
+# north-east corner, and the test pins the passage east of the south pointer pair.
 set pin_names {}
 foreach bterm [$block getBTerms] { lappend pin_names [$bterm getName] }
-array set edge_of {west left east right north top south bottom}
+set band_low [expr {$margin_y + $pair_height + $macro_spacing}]
+set band_high [expr {$margin_y + $core_height - $pair_height - $macro_spacing}]
+set pin_regions [list \
+  west  "left:$band_low-$band_high" \
+  east  "right:[expr {$margin_y + $deskew_height + $macro_spacing}]-[expr {$margin_y + $core_height}]" \
+  north "top:[expr {$margin_x + $row_end(north) + $macro_spacing}]-[expr {$margin_x + $core_width}]" \
+  south "bottom:[expr {$margin_x + $pair_end + $macro_halo}]-[expr {$margin_x + $deskew_x0(south) - $macro_halo}]"]
 foreach {side patterns} $pin_sides {
   set names {}
   foreach name $pin_names {
@@ -189,7 +152,7 @@ foreach {side patterns} $pin_sides {
       if {[string match $pattern $name]} { lappend names $name; break }
     }
   }
-  set_io_pin_constraint -pin_names $names -region $edge_of($side):*
+  set_io_pin_constraint -pin_names $names -region [dict get $pin_regions $side]
 }
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 

@@ -1,7 +1,7 @@
 # SETTINGS
 FLOW_DIR := build/flow
 FLOW_THREADS := 8
-FLOW_OPENROAD := openroad -no_init -threads $(FLOW_THREADS) -exit
+FLOW_OPENROAD := env FLOW_THREADS=$(FLOW_THREADS) openroad -no_init -threads $(FLOW_THREADS) -exit
 FLOW_PYTHON := openroad -python
 FLOW_RTL ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("files", [])))' 2>/dev/null),$(wildcard rtl/*.sv))
 FLOW_RTL_FOUND = $(wildcard $(FLOW_RTL))

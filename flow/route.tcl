@@ -3,7 +3,7 @@ set_thread_count $::env(BACKEND_THREADS)
 set stage_dir $::env(BACKEND_OUT)
 set reports $stage_dir/reports
 
-read_db $stage_dir/cts.odb
+read_db $stage_dir/route_global.odb
 set block [ord::get_db_block]
 set fast_libs [list \
   $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
@@ -18,56 +18,7 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl*}
 
-# GLOBAL ROUTING
-# Metal1 carries the rails and the pins, so signals start on Metal2. The layer adjustments are settings, with
-# the global routes that chose them.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations $global_route_iterations -allow_congestion \
-  -congestion_report_file $reports/route_congestion.rpt -verbose
-
-# REPAIR ON GLOBAL ROUTES
-estimate_parasitics -global_routing
-report_tns > $reports/route_global_timing.txt
-report_wns >> $reports/route_global_timing.txt
-report_worst_slack -min >> $reports/route_global_timing.txt
-# Slew and capacitance were repaired at placement and after the tree. repair_design on global-route
-# parasitics ran for over 45 minutes at 72,000 nets without a result, so only timing is repaired here.
-# Repair here is skipped while setup misses by more than a few ns: at -17.7 ns it made no progress in 25
-# minutes on the first full pass.
-if {$global_route_repair} {
-  global_route -start_incremental
-  repair_timing -setup -setup_margin 0.05 -repair_tns $setup_repair_tns -max_iterations $setup_repair_iterations
-  repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20
-  detailed_placement -max_displacement $legalise_reach
-  global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_repair.rpt
-  estimate_parasitics -global_routing
-  report_tns >> $reports/route_global_timing.txt
-  report_wns >> $reports/route_global_timing.txt
-  report_worst_slack -min >> $reports/route_global_timing.txt
-}
-
-# ANTENNAS ON GLOBAL ROUTES
-# The diodes' legalisation has no reach setting and stops on repeaters that stand far over the macros
-# (DPL-0036 on the first full pass), so this repair is a setting and the jumpers after routing remain.
-if {$global_antenna_repair} {
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-  check_placement -verbose
-}
-
-# DECAP
-# Every gap takes decap cells now, before detailed routing, so that Metal1 around them is routed clean. The
-# filler stops on a gap that its cells can't fill exactly (DPL-0002), so the one- and two-site fill cells
-# take the remainder of each gap.
-filler_placement -prefix DECAP_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
-
 # DETAILED ROUTING
-# The database with global routes, decap and repairs is kept, so that detailed routing can be restarted alone.
-write_db $stage_dir/route_global.odb
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
 
 # ANTENNAS AFTER ROUTING

@@ -13,7 +13,7 @@ set slow_libs [list \
   $sram_dir/lib/${pointer_macro}_slow_1p08V_125C.lib \
   $sram_dir/lib/${deskew_macro}_slow_1p08V_125C.lib]
 set out $::env(FLOW_OUT)
-set threads 8
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # FLOORPLAN
 set utilization 0.54                  ;# (cells + macros) / core
@@ -23,19 +23,11 @@ set site_width 0.48
 set row_height 3.78
 set pin_channel 150.0                 ;# least channel in front of a macro pin edge
 set macro_spacing 40.0                ;# least gap between macros, or between a macro and the core edge
-set bank_gap 60.0                     ;# between the macros of one deskew bank
-set pointer_channel 150.0             ;# between the two pointer macros at each end of the column
-set framer_width 300.0                ;# least width of the west framer zone
-set east_width 400.0                  ;# least width of the east reader zone
-set north_strip 130.0                 ;# least height of the APB strip
-# Of the height left over, the share of the south and of the middle channel; the north strip takes the rest. The
-# middle channel holds the pins of six macros and the south channel those of three: 0.25 and 0.55 in place of 0.3
-# and 0.4 took the overflow over the east bank column from 2,164 to 39 (run floorplan-channels).
-set channel_shares {0.25 0.55}
+set pointer_channel 150.0             ;# between the two pointer macros at each end of the west column
+set min_passage 60.0                  ;# least passage east of a pointer pair
+set band_height 1200.0                ;# least height of the central band between the north and south macro rows
 set macro_halo 10.0
 set min_row_length 80.0               ;# a TopMetal1 strap pitch and width, so that every row piece meets a VDD and a VSS strap
-set channel_max_density 100          ;# percent of the sites over the east end of the middle and south channels; 100 sets no blockage
-set channel_blockage_length 950.0     ;# um, west from the east edge of the deskew array
 
 # PINS
 set pin_sides {
@@ -61,21 +53,20 @@ set feed_points 5                     ;# per rail on each of the north and south
 # PLACEMENT AND ROUTING
 set min_routing_layer Metal2
 set max_routing_layer Metal5
-# The global router counts a macro as blocked on every layer, so wires that can't find room beside the deskew
-# banks cross them as overflow. The first full pass, with 0.65, 0.5, 0.15 and 0.15, overflowed by 354,257 after
-# the clock tree. On the placement of the frozen RTL, 0.3 and 0.2 on Metal2 and Metal3 with 0.05 above
-# overflowed by 39,831, and 0.05 on every layer, the value of the flow's platform scripts, by 21,079, 80% of it
-# over the two lower macros of the east bank.
-set layer_adjustments {Metal2 0.05 Metal3 0.05 Metal4 0.05 Metal5 0.05}
+set min_clock_layer Metal4              ;# clock nets on Metal4 and Metal5, a third of the resistance of Metal2
+# Share of each layer's tracks that global routing leaves to pin access and detailed routing. At 0.05 on every
+# layer the fourth full pass overflowed by only 1,262, but the detailed router's first pass left 336,973
+# violations, nine tenths of them Metal2 and Metal3 shorts: the global routes promised tracks that pin access
+# takes. With these values the placement on the macro rows overflowed by 100 at global routing.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # The router's extra iterations against overflow, each about a minute at this size. On the placement of run
 # floorplan-channels, 5 left 1,144 and 30 left none, in 30 minutes on 4 threads.
 set global_route_iterations 30
-set global_route_repair 0              ;# timing repair on global routes
+set global_route_repair 1              ;# timing repair on global routes
 set global_antenna_repair 0            ;# diodes on global routes
-# The number of the router's last pass, counted from 0. Its first pass alone took 2 h 57 min on 12 threads at
-# 180,000 cells and left 460,000 violations (run second-full-pass), so while global routing still overflows only
-# that pass runs and its violations are reported.
-set detail_route_iterations 0
+# The router's last pass, counted from 0. With only its first pass the fourth full pass kept 336,973
+# violations; 64, the router's default, lets its repair passes run until none is left.
+set detail_route_iterations 64
 set antenna_repair_drc_limit 1000     ;# jumpers only once the route has at most this many rule violations
 set place_density 0.60
 set place_timing_driven 0              ;# the placer also weights the nets of the worst paths

@@ -15,6 +15,7 @@ UTILIZATION_BELOW = 0.5               # the outline may not be oversized
 UTILIZATION_ABOVE = 6.0               # growth from repair, ties and buffers after the outline is fixed
 PIN_CHANNEL_UM = 150.0
 MACRO_SPACING_UM = 40.0
+NORTH_DESKEWS = 4
 POINTER_MACRO = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 DESKEW_MACRO = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 PIN_SIDES = {
@@ -189,28 +190,30 @@ def check_macros(block, results):
         if inst.getOrient() != expected:
             problems.append(f"pointer {index} is {inst.getOrient()}, {expected} expected")
     for index, inst in enumerate(deskews):
-        expected = "MX" if index // 3 == 1 else "R0"
+        expected = "R0" if index < NORTH_DESKEWS else "MX"
         if inst.getOrient() != expected:
             problems.append(f"deskew {index} is {inst.getOrient()}, {expected} expected")
     results.report("orientation", not problems,
-                   "; ".join(problems) if problems else "pointer 0 and 2 R0, 1 and 3 MX, bank 1 MX, banks 0 and 2 R0")
+                   "; ".join(problems) if problems else
+                   "pointer 0 and 2 R0, 1 and 3 MX, north deskew row R0, south deskew row MX")
 
     problems = []
     if len(pointers) == 4 and len(deskews) == 9:
         pointer_boxes = [boxes[inst.getName()] for inst in pointers]
         deskew_boxes = [boxes[inst.getName()] for inst in deskews]
         if max(box[2] for box in pointer_boxes) >= min(box[0] for box in deskew_boxes):
-            problems.append("pointer column is not west of the deskew array")
+            problems.append("pointer pairs are not west of the deskew rows")
         if min(pointer_boxes[0][1], pointer_boxes[2][1]) <= max(pointer_boxes[1][3], pointer_boxes[3][3]):
             problems.append("pointer macros 0 and 2 are not north of 1 and 3")
-        for bank in range(3):
-            row = deskew_boxes[3 * bank:3 * bank + 3]
-            if len({round(box[1], 3) for box in row}) != 1 or not row[0][0] < row[1][0] < row[2][0]:
-                problems.append(f"bank {bank} is not one row west to east")
-        if not deskew_boxes[0][1] > deskew_boxes[3][1] > deskew_boxes[6][1]:
-            problems.append("banks are not 0, 1, 2 from north to south")
+        if abs(pointer_boxes[0][3] - core[3]) > 1e-3 or abs(pointer_boxes[1][1] - core[1]) > 1e-3:
+            problems.append("pointer macros 0 and 1 are not against the north and south core edges")
+        for name, row, edge in (("north", deskew_boxes[:NORTH_DESKEWS], 3), ("south", deskew_boxes[NORTH_DESKEWS:], 1)):
+            if any(abs(box[edge] - core[edge]) > 1e-3 for box in row):
+                problems.append(f"{name} deskew row is not against the {name} core edge")
+            if any(first[0] >= second[0] for first, second in zip(row, row[1:])):
+                problems.append(f"{name} deskew row is not in index order west to east")
     results.report("arrangement", not problems, "; ".join(problems) if problems else
-                   "pointer column west of banks 0, 1, 2 (north to south)")
+                   "pointer pairs west, deskew macros 0 to 3 against the north edge, 4 to 8 against the south edge")
 
 
 # PINS

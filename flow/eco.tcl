@@ -1,0 +1,81 @@
+source flow/settings.tcl
+set_thread_count $::env(BACKEND_THREADS)
+set stage_dir $::env(BACKEND_OUT)
+set reports $stage_dir/reports
+
+read_db $stage_dir/route.odb
+set block [ord::get_db_block]
+set fast_libs [list \
+  $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $sram_dir/lib/${pointer_macro}_fast_1p32V_m55C.lib \
+  $sram_dir/lib/${deskew_macro}_fast_1p32V_m55C.lib]
+define_corners slow fast
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }
+set ::clock_tree_built 1
+read_sdc $::env(BACKEND_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl*}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+proc extracted_timing {title} {
+  extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+  write_spef $::stage_dir/eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::stage_dir/eco.spef
+  }
+  set handle [open $::reports/eco_timing.txt a]
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts $handle [format "%-14s %-5s setup worst %.3f ns, total %.3f ns, hold worst %.3f ns" $title $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+  close $handle
+}
+
+# TIMING OF THE ROUTE
+file delete $reports/eco_timing.txt
+extracted_timing "routed"
+
+# REPAIR ON EXTRACTED PARASITICS
+# Fill and decap cells give way to the new and resized cells, and come back after legalisation.
+set cells_before [llength [$block getInsts]]
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin 0.02 -repair_tns $setup_repair_tns -max_iterations $setup_repair_iterations
+repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
+detailed_placement -max_displacement $legalise_reach
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+filler_placement -prefix DECAP_ECO_ {sg13g2_decap_8 sg13g2_decap_4}
+filler_placement -prefix FILL_ECO_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# INCREMENTAL DETAILED ROUTING
+# The router keeps the wires that are still whole and routes the nets that repair changed.
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
+set drc_count [detailed_route_num_drvs]
+set antenna_count [check_antennas -report_file $reports/eco_antenna.rpt]
+if {$antenna_count > 0 && $drc_count <= $antenna_repair_drc_limit} {
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10 -jumper_only
+  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
+  set drc_count [detailed_route_num_drvs]
+  set antenna_count [check_antennas -report_file $reports/eco_antenna.rpt]
+}
+
+# TIMING AFTER THE ECO
+extracted_timing "after the eco"
+set handle [open $reports/eco_summary.txt w]
+puts $handle "instances before $cells_before, after [llength [$block getInsts]]"
+puts $handle "routing rule violations $drc_count"
+puts $handle "antenna violations $antenna_count"
+close $handle
+
+write_db $stage_dir/eco.odb
