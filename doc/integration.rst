@@ -1,0 +1,375 @@
+rxfp integration
+================
+
+rxfp is one flat hard block in IHP SG13G2, 4,568.64 x 2,309.58 um at run fourth-full-pass (RTL of commit
+ad87616), with 13 SRAM macros inside. It takes the line from the SFI-4 gearbox on its west edge, gives payload and
+the loopback line to the GFP decapsulator and the transmit framer on its east edge, and has its APB port on the
+north edge and its test pins on the south edge. The ports and registers are specified in the interface note (rxfp
+interface) and the function in the design specification (rxfp design specification).
+
+The floorplan, the power grid and the clock tree are being changed in the flow, so the pin positions, insertion
+delays and drop figures below will move. Each figure names the run that made it. The rules are those of the
+flow scripts and constraints.
+
+Pins
+----
+
+Signal pins sit on the die edge, 0.20 um wide and 0.72 um deep, on Metal3 on the west and east edges and on
+Metal2 on the north and south edges, at least two tracks apart. The pin placer orders them within each edge, so their
+positions come with the pin-order view. The spans below are those of run fourth-full-pass, measured along the edge
+from the south-west corner of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+     - span (um)
+   * - west
+     - Metal3
+     - ``rx_clk``, ``rx_rst_n``, ``rx_data[95:0]``
+     - y 1,132.32 to 1,212.96, ``rx_clk`` at 1,971.48
+   * - east
+     - Metal3
+     - ``gfp_data[95:0]``, ``gfp_group[2:0]``, ``gfp_valid``, ``gfp_ready``, ``lb_data[95:0]``, ``lb_frame``,
+       ``sys_clk``, ``sys_rst_n``
+     - y 1,010.52 to 1,176.84, ``sys_clk`` at 337.68
+   * - north
+     - Metal2
+     - ``pclk``, ``presetn``, ``paddr[11:0]``, ``psel``, ``penable``, ``pwrite``, ``pwdata[31:0]``,
+       ``prdata[31:0]``, ``pready``, ``pslverr``, ``irq``
+     - x 2,263.68 to 4,566.72
+   * - south
+     - Metal2
+     - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``, ``mbist_en``, ``mbist_done``,
+       ``mbist_fail``
+     - x 1.92 to 2,293.44 (``scan_in`` at 1.92 to 16.32)
+   * - north and south
+     - TopMetal2
+     - ``VDD``, ``VSS``, ten pins each
+     - see Power
+
+Every input is timed with an ``sg13g2_buf_4`` driver and every output with a load of 10 fF. A stronger load
+or a weaker driver must be buffered in the parent. Each switching port other than the clocks has a buffer of its
+own next to its pin.
+
+Clocks
+------
+
+The three clocks are asynchronous to each other. Each enters at its own edge and drives its own tree, with an
+``sg13g2_buf_16`` at the root. The insertion delay is the mean arrival at the block's registers after the port,
+taken from the tree stage of run fourth-full-pass (placement parasitics, before routing). It will change with
+the clock tree now being reworked and with a clean route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - edge
+     - period
+     - sinks
+     - insertion delay, slow (ns)
+     - insertion delay, fast (ns)
+   * - ``rx_clk``
+     - west
+     - 9.645 ns (103.68 MHz)
+     - 21,900
+     - mean 5.501, 4.930 to 6.777
+     - mean 2.921, 2.430 to 3.875
+   * - ``sys_clk``
+     - east
+     - 9.645 ns (103.68 MHz)
+     - 7,553
+     - mean 4.176, 3.485 to 4.584
+     - mean 2.312, 1.929 to 2.683
+   * - ``pclk``
+     - north
+     - 20 ns (50 MHz)
+     - 107
+     - mean 0.507, 0.490 to 0.521
+     - mean 0.237, 0.219 to 0.253
+
+In shift mode all three clocks run at 40 ns. The constraints carry a setup uncertainty of 289 ps on ``rx_clk``
+and ``sys_clk``, 600 ps on ``pclk`` and 1.2 ns on every clock in shift, and 50 ps of hold uncertainty. The
+jitter of the clocks that the parent delivers must fit within these.
+
+Port budgets
+------------
+
+A budget is measured at the block pin from the reference edge of its clock. The reference edge is the clock's
+mean arrival at the block's registers, so for the parent it lies one insertion delay after the edge at the clock
+port. An input budget is the latest arrival of the signal after that edge, and an output budget is the time that
+the parent needs after it, so the block delivers the output by the period less the budget. The earliest arrival
+is 0 on every port. The budgets are set in the SDC of each mode (``constraints/*.sdc``) and locked as minimums in
+the sign-off limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func and bist modes
+     - shift mode
+   * - ``rx_data``
+     - ``rx_clk``
+     - input 3.9 ns
+     - input 16 ns
+   * - ``lb_data``, ``lb_frame``
+     - ``rx_clk``
+     - output 4.3 ns
+     - output 16 ns
+   * - ``gfp_ready``
+     - ``sys_clk``
+     - input 4.3 ns
+     - input 16 ns
+   * - ``gfp_data``, ``gfp_group``, ``gfp_valid``
+     - ``sys_clk``
+     - output 4.3 ns
+     - output 16 ns
+   * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``
+     - ``pclk``
+     - input 10 ns
+     - input 16 ns
+   * - ``prdata``, ``pready``, ``pslverr``, ``irq``
+     - ``pclk``
+     - output 10 ns
+     - output 16 ns
+   * - ``scan_en``, ``test_mode``
+     - every clock
+     - input 40% of the period (3.858 ns, ``pclk`` 8 ns)
+     - input 16 ns
+   * - ``scan_in[i]``, ``scan_out[i]``
+     - the clock of chain ``i``
+     - 40% of the period
+     - 16 ns
+   * - ``mbist_en``
+     - ``sys_clk``
+     - input 3.858 ns
+     - synchronised, bounded by 9.645 ns
+   * - ``mbist_done``, ``mbist_fail``
+     - ``sys_clk``
+     - output 3.858 ns
+     - output 16 ns
+   * - ``rx_rst_n``, ``sys_rst_n``, ``presetn``
+     - own clock
+     - asynchronous, bounded by 9.645 ns
+     - asynchronous, bounded by 9.645 ns
+
+``gfp_ready`` also feeds clock gates, which latch their enable while ``sys_clk`` is low, so it must be stable
+from the falling edge of ``sys_clk`` at the block's registers. The 4.3 ns budget keeps it there.
+
+Every clock-domain crossing inside the block and every asynchronous input is bounded by one 9.645 ns period
+(``set_max_delay -ignore_clock_latency``) with no hold check.
+
+The constraint files source the sign-off tool's clock-arrival procedures to find the reference register of
+each clock, so they cannot be read in a parent session as they stand. The SDC of the hand-off set must carry
+those references resolved.
+
+Resets
+------
+
+``rx_rst_n``, ``sys_rst_n`` and ``presetn`` are active low. Each is asserted asynchronously and released through a
+two-stage synchroniser on its own clock. Each must be held low for at least 80 ns (four ``pclk`` periods) with all
+three clocks running. The resets need no order and may come alone or together at any time. At power-up each
+reset must be low for at least 80 ns with its clock running. The clock-gated register banks open their gates
+while in reset, so they take their reset values even when the reset was low from power-up.
+
+What each reset clears is specified in the interface note (rxfp interface, Resets). For the parent, note that
+``rx_rst_n`` returns MEMBER and LOF_FRAMES to their reset values, so software must configure the members again
+after it, while ``presetn`` alone keeps them.
+
+In shift mode ``test_mode`` bypasses the synchronisers, and the tester must hold every reset pin high while it
+shifts.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, which also supplies the SRAM arrays (VDDARRAY!). The grid
+(``flow/pdn.tcl``) is:
+
+- a core ring of two 5 um rings on TopMetal1 and TopMetal2 with 2 um spacing, 4.5 um from the core, the outer
+  (``VDD``) ring 1.26 um inside the west and east die edges and 2.4 um inside the north and south edges;
+- TopMetal1 vertical and TopMetal2 horizontal straps at a 75.6 um pitch over the whole core;
+- Metal5 straps over the core and over every macro, and Metal1 rails on every row.
+
+The parent feeds the block at its supply pins (``flow/supply_pins.tcl``). Each supply has ten TopMetal2 pins,
+10 um long and as wide as its ring, five on the north ring segment and five on the south one, centred at
+(i + 0.5) / 5 of the core width. At run fourth-full-pass the centres are at x = 471.072, 1,377.696, 2,284.320,
+3,190.944 and 4,097.568 um, with ``VDD`` at y = 4.9 and 2,304.68 um and ``VSS`` at y = 11.9 and 2,297.68 um.
+The west and east edges have no supply pins.
+
+The static drop inside the block may use 1.6% of the supply at peak power, measured from these pins. That is
+the drop allowance of 2% at 1.25 times peak power, because static drop is linear in current. The parent's own
+drop up to the pins comes on top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - power, func mode, slow_1p08V_125C, activity of the testbench's workload run on the final netlist
+     - 201.9 mW
+     - fourth-full-pass, sign-off power check
+   * - static drop on ``VDD``
+     - 1.747% (18.9 mV), 109% of the 1.6% allowed
+     - fourth-full-pass, sign-off ir check
+   * - static drop on ``VSS``
+     - 1.689%, 106% of the 1.6% allowed
+     - fourth-full-pass, sign-off ir check
+
+The worst drop lies in the west framer zone, far from every feed point.
+
+Keep-out
+--------
+
+The block uses every layer over its whole area. Signals and clocks are routed on Metal2 to Metal5 (Metal1 carries
+the rails and cell pins), and TopMetal1 and TopMetal2 carry the ring and the straps over the whole core. Metal fill
+covers Metal1 to TopMetal2. The parent must therefore route nothing over the block and treat its outline as
+blocked on Metal1 to TopMetal2. The flow sets no halo outside the die. The ring and the pins reach to within
+1.26 um of the die edge, so the parent's placement halo and its metal spacing to the block come from the parent's
+own rules.
+
+The 10 um halo in which the rows are cut around every macro lies inside the block and does not concern the
+parent.
+
+Scan
+----
+
+Synthesis maps every flop to ``sg13g2_sdfrbp_1``, and the scan stage stitches 16 chains by location, each holding
+the flops of one clock (``flow/scan.tcl``). ``scan_in[i]`` drives chain ``i`` through a buffer at the pin, and the
+last flop of the chain drives ``scan_out[i]`` through a buffer. The chain order is written to ``scan_chains.tsv``
+in the back-end build folder.
+
+.. list-table:: Chains at run fourth-full-pass (29,196 flops)
+   :header-rows: 1
+
+   * - clock
+     - chains
+     - length (flops)
+   * - ``rx_clk``
+     - 0, 1, 2, 6, 8, 10, 11, 12, 13, 14, 15
+     - 1,969 or 1,970
+   * - ``sys_clk``
+     - 3, 4, 5, 9
+     - 1,857 or 1,858
+   * - ``pclk``
+     - 7
+     - 104
+
+The chains are matched to the ``scan_in`` pins west to east by their first flop, so the clock of each chain can
+change with the placement. The sequence is:
+
+1. Hold ``mbist_en`` low and every reset pin high, and set ``test_mode`` high, which bypasses the reset
+   synchronisers and opens every clock gate.
+2. Shift with ``scan_en`` high at up to 25 MHz (40 ns) on all three clocks, each chain on its own clock.
+3. Capture with ``scan_en`` low. The shift mode times capture at 40 ns with ``test_mode`` high, and the func mode
+   (``test_mode`` and ``scan_en`` low) times it at the functional clocks.
+
+The scan shift simulation passes on the final netlist of run fourth-full-pass, all 16 chains. Sign-off's shift
+mode is open there (see Open items).
+
+Memory test
+-----------
+
+``mbist_ctrl`` runs March C- on all 13 macros through their BIST ports: an ``rx_clk`` engine for the four
+pointer macros and the nine A ports, then a ``sys_clk`` engine for the nine B ports. ``mbist_en`` is asynchronous
+and synchronised on ``sys_clk``, and ``mbist_done`` and ``mbist_fail`` come from ``sys_clk`` registers. The
+sequence is:
+
+1. Keep ``test_mode`` and ``scan_en`` low, run ``rx_clk`` and ``sys_clk``, release ``rx_rst_n`` and
+   ``sys_rst_n``, and stop the line traffic so that no group is aligned.
+2. Raise ``mbist_en`` and hold it high.
+3. Wait for ``mbist_done``, which must rise within 50,000 ``sys_clk`` cycles. The testbench's ``mbist`` run takes
+   20,526 cycles (commit ef39c49), and the unit testbench took 20,400.
+4. Read ``mbist_fail`` while ``mbist_done`` is high. A 1 means that a read miscompared.
+5. Drop ``mbist_en``. ``mbist_done`` and ``mbist_fail`` fall within five ``sys_clk`` cycles, and the macros return
+   to the functional ports.
+
+Dropping ``mbist_en`` early aborts the test. ``sys_rst_n`` aborts both sides and ``rx_rst_n`` restarts them, and a
+test still enabled after the release runs again from the start. The bist mode SDC times this with ``mbist_en``
+held at 1. The memory test passes on the final netlist of run fourth-full-pass under gate-level simulation.
+
+Estimated figures
+-----------------
+
+The SRAM timing rests on the kit's Liberty views of the two macros. Every figure that passes through a macro is
+therefore an estimate:
+
+- the macro read paths (2P CLK to DOUT about 7.9 ns of the 9.645 ns period with derate, 1P about 5.55 ns), and
+  with them the setup slack of every path from a macro;
+- the hold of the macro inputs (about 1 ns at the slow corner) and the hold repair built for it;
+- every fast-corner figure at the macros, because the kit ships the SRAMs' fast view at -55 C only and the flow
+  uses it for -40 C;
+- the power and static drop of the macros, and the clock insertion delays, in which the macro clock pins are
+  loads of the trees;
+- the Liberty model of the block in the hand-off set, which inherits all of the above.
+
+The memory-test cycle count comes from the kit's functional SRAM models and does not depend on their timing.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views under ``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - GDS
+     - the full layout with metal fill, streamed from the final DEF with the kit's cell and SRAM layouts
+   * - LEF
+     - abstract with the outline, the pins and the obstructions
+   * - Liberty
+     - timing model of the block at slow_1p08V_125C and fast_1p32V_m40C
+   * - netlists
+     - Verilog of the final database, with and without supply pins
+   * - SPEF
+     - extracted parasitics for each corner
+   * - SDC
+     - one per mode (func, shift, bist)
+   * - pin order
+     - each pin's edge, layer and position
+
+No set has been built from a clean route yet, and none of these views has been checked in a parent.
+
+Open items
+----------
+
+The block is not signed off. The open items of the sign-off list that matter to the parent, with the figures of
+run fourth-full-pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - routing
+     - the router ran its first pass only and left 336,973 violations; sign-off finds 132,487 shorts
+   * - antenna
+     - 1,824 nets over the antenna ratio, repair waits for a cleaner route
+   * - DRC
+     - 24 of 27 rule items fail, among them 64 TopMetal2 supply pin shapes off the 5 nm grid, metal density under
+       35% on Metal2, Metal4 and Metal5, and fill coverage under 25% in 32 windows
+   * - LVS
+     - 3,590 shorts (``VDD`` with ``VSS`` among them) and 49 wires at the macros' edges
+   * - IR drop
+     - 1.747% on ``VDD`` and 1.689% on ``VSS`` against 1.6%
+   * - timing
+     - func setup -21.88 ns and hold -3.30 ns at the slow corner on the extraction of the dirty route; shift hold
+       -6.03 ns from ``scan_en`` and recovery -8.20 ns from ``rx_rst_n``
+   * - clocks
+     - ``rx_clk`` port skew 3.08 ns against 0.5 ns at the ``lb_data[58]`` register, so the port budgets do not
+       hold there yet
+   * - electrical
+     - 2,890 pins over the slew limit and 989 over capacitance
+   * - RTL check
+     - 8,206 of 28,940 registers' next states differ between the RTL and the final netlist; the cause has not
+       been read
+   * - size
+     - 119,480 cells, listed against the earlier limit; the limits now carry 240,000 and the check has not run
+       since
+   * - utilization
+     - 62.9% after the back end against at most 60.0% in the project's floorplan check
