@@ -2390,52 +2390,41 @@ flop to the scan flop. At run fourth-full-pass the standard cells take 2,981,576
 x 2,271.78 um (10.30 mm2) at 54.0% utilization and the die 4,568.64 x 2,309.58 um. The sign-off goals hold the
 macro area to at least 2,579,000 um2 and the die to at most 10,560,000 um2.
 
-The script stops if the outline is too small for the macro columns below.
+The script stops if the outline is too small for the macro rows below.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
-Macros are found by master and ordered by instance name. Every macro keeps its signal pins on one long
-edge, which must face a channel of at least 150 um. Macros stand at least 40 um apart and from the core
-edge, on the site and row grid, which is also on the 5 nm manufacturing grid.
+Only Metal5 crosses a macro, and it runs west to east, so a net whose ends lie on both sides of a macro goes
+round it. Every macro therefore stands against the north or the south core edge with its pin edge facing a
+central band that no macro crosses, and all the logic lies in the band. Macros are found by master and
+ordered by instance name, and stand at least 40 um apart, or from a core edge unless flush with it, on the
+5 nm manufacturing grid.
 
 .. list-table::
    :header-rows: 1
 
-   * - zone (west to east)
-     - width
-     - contents
-   * - framer
-     - at least 300 um plus 40% of the spare width
-     - hunt, rotate, descramble, B1, B2, rx_* pins
-   * - pointer column
-     - 784.48 um
-     - pointer macros 0 and 2 (R0) at the north end, 1 and 3 (MX) at the south end, lane logic between
-   * - gap
-     - at least 40 um plus 20% of the spare width
-     - SPE and deskew write logic
-   * - deskew array
-     - 3 x 685.49 + 2 x 60 = 2,176.47 um
-     - banks 0 (north, R0), 1 (MX), 2 (south, R0), macros 3b to 3b+2 west to east
-   * - east
-     - at least 400 um plus 40% of the spare width
-     - dsk_read, gfp_* and lb_* pins
+   * - row
+     - macros, west to east
+     - orientation
+   * - north, against the north edge
+     - pointer pair (0 outer, 2 inner), a passage, deskew 0 to 3
+     - all R0, pins south
+   * - south, against the south edge
+     - pointer pair (1 outer, 3 inner), a passage, deskew 4 to 8
+     - all MX, pins north
 
-Vertically, bank 2 sits above the south channel with its pins facing it, bank 1 stands back to back with
-bank 2 (40 um), and its pins face bank 0's across the middle channel. The height left over after the three
-banks, two 150 um channels, the 40 um gap and a 130 um north strip for the APB logic is shared 25% south,
-55% middle and 20% north, because the middle channel holds the pins of six macros and the south channel those
-of three. The pointer column aligns its north macro with the top of bank 0 and its south macro with the bottom
-of bank 2. Each end pair is 150 um apart, so the outer macro faces that channel and the inner one faces the
-lane logic.
+Each pointer pair stands 40 um from the west edge. Its outer macro faces a 150 um channel that the inner one
+closes, so the outer macro's nets leave by the passages at both ends of that channel. The passage east of the
+pair is as wide as the row allows, up to 150 um: 150 um in the north row and about 78 um in the south row,
+which holds five deskew macros. The north row ends about 700 um short of the east edge, and that corner holds
+the APB logic. The band is 1,501 um high between the deskew rows and 1,714 um between the pointer pairs. The
+framer lies in the band's west end beside the rx_* pins, the pointer and SPE lanes east of it, the writer and
+the reader along the band between the rows, and the reader's output at the east edge.
 
-Rows are cut 10 um around every macro. The pieces left in the 60 um gaps between the macros of a bank
-are 40 um long, shorter than the 75.6 um pitch of the TopMetal1 straps, so no strap pair is sure to cross
-them and their rails would float. The floorplan removes every row piece shorter than 80 um (648 at run
-fourth-full-pass). Those gaps carry only routing.
-
-The rows in the 40 um gap between banks 1 and 2 are cut over the width of the array and 10 um beyond it, and
-the gap is left to the router. Cells placed there would reach the channels only by wires over the banks.
+Rows are cut 10 um around every macro, and every row piece shorter than 80 um is removed: the 40 um gaps
+between macros and the passages would keep pieces too short for a TopMetal1 strap pair to be sure to cross
+them, so their rails would float. Those gaps carry only routing.
 
 Pins
 ~~~~
@@ -2459,7 +2448,9 @@ Pins
      - test_mode, scan_*, mbist_*
      - Metal2
 
-The pin placer spreads the pins of each edge at least two tracks apart. The supply pins are described
+The pin placer spreads the pins of each edge at least two tracks apart, within a window clear of the
+macro rows: the west pins between the pointer pairs, the east pins above the south row, the APB pins in the
+north-east corner and the test pins in the south row's passage east of the pointer pair.
 under Power grid.
 
 Power grid
@@ -2522,7 +2513,7 @@ It writes ``gpl.odb``.
   sg13g2_buf_1.
 - repair_design then fixes slew with a margin of 40% on the Liberty limit of 2.5 ns (1.5 ns), capacitance
   with a 20% margin, and long wires. Legalization may move a cell up to 1,000 um in x and 500 um in y,
-  because repeaters on wires across the deskew banks land over the macros, up to 400 um from a row.
+  because repeaters on long wires can land over a macro, up to 400 um from a row.
 - repair_timing works on setup at slow_1p08V_125C with 5% OCV and the setup uncertainty, over every violating
   endpoint for at most 600 iterations, then detailed placement. Hold is reported, not repaired, since the clock
   trees change it.
@@ -2555,10 +2546,10 @@ Back end
 --------
 
 The back end takes the placed database of the front of the flow through scan stitching, spare cells and
-clock trees, routing with decap and fill, and the final views. Each stage is one OpenROAD script under
-``flow/`` that reads the previous checkpoint and writes its own under ``build/backend/``. The make targets
-``scan``, ``cts``, ``route``, ``finish`` and ``gds`` rerun a stage only when the content of its inputs
-changes.
+clock trees, global and detailed routing, an ECO on the routed database and the final views. Each stage is one
+OpenROAD script under ``flow/`` that reads the previous checkpoint and writes its own under ``build/backend/``.
+The make targets ``scan``, ``cts``, ``grt``, ``route``, ``eco``, ``finish`` and ``gds`` rerun a stage only when
+the content of its inputs changes.
 
 .. list-table::
    :header-rows: 1
@@ -2575,10 +2566,18 @@ changes.
      - ``flow/cts.tcl``
      - ``cts.odb``
      - spare cells, loopback trunk, clock trees, SDC read again, repair at both corners
+   * - grt
+     - ``flow/global_route.tcl``
+     - ``route_global.odb``
+     - clock trunk rule, global routing, timing repair on global routes, decap
    * - route
      - ``flow/route.tcl``
      - ``route.odb``
-     - global routing, repair, antennas, decap, detailed routing, fill cells
+     - detailed routing with its repair passes, antenna jumpers, fill cells
+   * - eco
+     - ``flow/eco.tcl``
+     - ``eco.odb``
+     - repair on extracted parasitics, incremental detailed routing, extraction again
    * - finish
      - ``flow/finish.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
@@ -2631,9 +2630,14 @@ leaves 10 um for the moves that legalization makes.
 Clock trees
 ~~~~~~~~~~~
 
-``rx_clk`` enters on the west edge, ``sys_clk`` on the east and ``pclk`` on the north. The trees are built
-with leaf clusters of at most 8 sinks and at most 60 um across, because the kit's fanout limit of 8 binds
-clock nets too, with ``sg13g2_buf_16`` at the root and buffers every 200 um.
+``rx_clk`` enters on the west edge, ``sys_clk`` on the east and ``pclk`` on the north. Before the trees are
+built, every clock gate moves to the centre of the registers it clocks, since the placer puts it by its enable
+logic. The trees are built with leaf clusters of at most 8 sinks and at most 60 um across, because the kit's
+fanout limit of 8 binds clock nets too, with ``sg13g2_buf_16`` at the root, buffers every 200 um and levels
+balanced across the gated branches. Clock nets are routed on Metal4 and Metal5, and the tree is estimated with
+those layers' resistance, a third of Metal2's. The nets between clock buffers get a rule of double width and
+spacing at global routing. A tree net that still drives more than 8 sinks (the first buffer of a small gated
+tree) is split into groups of 8 in order of position, each behind a buffer of its own.
 
 The loopback registers (the mid-die transport register and the east register before ``lb_data`` and
 ``lb_frame``) are found by tracing back from the ``lb_*`` pins. They stand far from the rest of ``rx_clk``,
@@ -2657,20 +2661,25 @@ the functional SDC also repairs hold on the shift paths.
 Routing
 ~~~~~~~
 
-Signals and clocks are routed on Metal2 to Metal5 (Metal1 carries the rails and the cell pins), on the 0.48 um and
-0.42 um tracks that the floorplan makes. TopMetal1 and TopMetal2 carry only the power grid. The router counts a
-macro as blocked on every layer. The global-route layer adjustments, the number of extra congestion iterations,
-timing repair and diode insertion on global routes, and the last pass of detailed routing are settings of the
-flow, each given there with the routes that chose it. Every gap of the rows gets ``sg13g2_decap_8`` or
-``sg13g2_decap_4`` cells, with one- and two-site fill cells for the remainder, before detailed routing, which
-keeps Metal1 around them clean. Antenna violations left after detailed routing are repaired with jumpers, which
-need no free sites, once the route has at most 1,000 rule violations. Plain fill cells (``sg13g2_fill_1`` to
-``sg13g2_fill_8``) close the remaining gaps after routing.
+Signals are routed on Metal2 to Metal5 (Metal1 carries the rails and the cell pins) and clocks on Metal4 and
+Metal5, on the 0.48 um and 0.42 um tracks that the floorplan makes. TopMetal1 and TopMetal2 carry only the power
+grid. The router counts a macro as blocked on every layer. Global routing leaves 65% of Metal2, 50% of Metal3 and
+15% of Metal4 and Metal5 to pin access and the detailed router. Timing is repaired on the global routes, then
+every gap of the rows gets ``sg13g2_decap_8`` or ``sg13g2_decap_4`` cells, with one- and two-site fill cells for
+the remainder, which keeps Metal1 around them clean, and the database is saved. Detailed routing starts from it
+in a stage of its own and runs its repair passes until no violation is left. Antenna violations left after it are
+repaired with jumpers, which need no free sites, once the route has at most 1,000 rule violations. Plain fill
+cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) close the remaining gaps.
+
+The ECO stage extracts the routed database, repairs slew, capacitance, setup and hold on those parasitics with
+the fill cells taken out, legalizes the new and resized cells, puts decap and fill back, and routes again. The
+detailed router keeps the wires that are still whole. The stage extracts once more and reports the timing
+before and after.
 
 Final views
 ~~~~~~~~~~~
 
-The finish stage adds metal fill to Metal1 to TopMetal2 in the database with the platform's fill rules, makes the
+The finish stage reads the ECO's database, adds metal fill to Metal1 to TopMetal2 in the database with the platform's fill rules, makes the
 supply pins again, then writes ``final.odb``, ``final.def``, ``final.v`` and ``final_power.v`` (with supply pins),
 and extracts parasitics with the platform's rules for ``final.spef``. The SPEF is read back into both corners
 before the timing summary per corner, because the extraction alone leaves the corners on ideal wires. The GDS is
