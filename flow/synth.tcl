@@ -42,7 +42,17 @@ foreach unit $units {
 }
 
 # GENERIC SYNTHESIS
-yosys synth -top $top -run :fine
+# Flops keep the names and bits of the RTL registers, because the RTL comparison pairs registers by name.
+# Arrays are mapped before any memory pass, since opt_mem_widen folds eight 3-bit entries into two 12-bit
+# words and numbers the bits anew. Every flop then gets keep, or registers with the same next state (the low
+# address bits of the two pointer-memory pairs, a march engine's read enable and check strobe) are merged
+# once their logic is mapped. Constant flops are still removed. FSM recoding is left out for the same reason.
+yosys synth -top $top -run :coarse
+yosys proc
+yosys memory_collect
+yosys memory_map
+yosys setattr -set keep 1 t:\$*dff*
+yosys synth -top $top -nofsm -nordff -run coarse:fine
 yosys flatten
 yosys synth -top $top -run fine:check
 yosys rename -wire -suffix _reg t:\$_*DFF*
