@@ -152,3 +152,51 @@ the testbench's ``+test=`` names.
      - serious
      - The commit also needs the group to have been in ACQUIRE since its visit began.
      - ``dr2 +groups=aug`` (second ``sys_rst_n`` soon after the restarts); ``resets +seed=3``
+
+Floorplan review
+----------------
+
+The macro rows of commit c35b8df, which replaced the plan's 3 x 3 deskew array, were reviewed once before
+their full run by a reader who had no part in them and saw only the requirements, the plan and a description
+of the change. The reader worked the SRAM read paths, macro input hold, the loopback path, both clock trees,
+the crossings, the APB fanout, scan and memory-test hookup, the passages, IR drop and spare-cell reach through
+the new floorplan, and reported the faults below. The read path, hold, loopback, tree, crossing, APB, scan and
+gap cases showed no fault. IR drop was not judged, for want of a power map of the new placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 32 8 31 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - FP-1
+     - Pointer macros 0 and 1 face a 150 um channel that macros 2 and 3 close. With a deskew macro 40 um east of
+       each pair, about 340 nets of a pointer macro (203 functional and 139 BIST pins) must leave through two
+       passages of 40 um, about 200 tracks, and a pin in the channel's middle is 1,046 um from the band by wire
+       against 224 um in a straight line.
+     - serious
+     - The passage east of each pair is as wide as the row allows, up to the 150 um channel: 150 um in the north
+       row and 77 um in the south row, which holds five deskew macros. The global route of run macro-rows, with
+       the 40 um passages, overflowed by 99 over pointer macro 2 and nowhere else of note.
+     - run macro-rows (before), run fifth-full-pass (after)
+   * - FP-2
+     - A cell in a pointer pair's inner channel is at least 214 um from the band, so with clusters only in the
+       band it can lie 334 um from the nearest spare cluster against the 250 um allowed.
+     - minor
+     - The cluster grid covers the core outside the macros and their halos, the inner channels included; the
+       project's spare-distance check measures every placed cell against the clusters that were placed.
+     - ``make own-spares`` on run fifth-full-pass
+   * - FP-3
+     - The pin windows that keep pins off the macro rows are computed in the floorplan script but are not among
+       the settings, so the CI floorplan check does not hold them.
+     - minor
+     - Open. The check holds the pin side of every pin; a pin inside a side's window but behind a macro would pass.
+     - not covered
+   * - FP-4
+     - The coordinates given with the change disagree with the gaps it states by up to 1.4 um.
+     - minor
+     - The figures now come from the floorplan report of the run (reports/floorplan.txt).
+     - run fifth-full-pass
