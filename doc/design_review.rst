@@ -186,8 +186,9 @@ gap cases showed no fault. IR drop was not judged, for want of a power map of th
      - A cell in a pointer pair's inner channel is at least 214 um from the band, so with clusters only in the
        band it can lie 334 um from the nearest spare cluster against the 250 um allowed.
      - minor
-     - The cluster grid covers the core outside the macros and their halos, the inner channels included; the
-       project's spare-distance check measures every placed cell against the clusters that were placed.
+     - No change yet. The cluster grid covers the core outside the macros and their halos, and a grid point
+       lands in an inner channel only where a grid row crosses it. The project's spare-distance check measures
+       every placed cell against the clusters that were placed, and decides.
      - ``make own-spares`` on run fifth-full-pass
    * - FP-3
      - The pin windows that keep pins off the macro rows are computed in the floorplan script but are not among
