@@ -89,6 +89,38 @@ filler_placement -prefix DECAP_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg1
 global_connect
 check_placement -verbose
 
+# GUIDES OVER MACROS
+# Over a macro only Metal5 is free, so a global route on Metal2 to Metal4 across a macro's interior is
+# overflow. The detailed router leaves it as shorts to the macro's supply pins, its grid straps and its inner
+# metal, which merged VDD with VSS on the fourth full pass, so the stage stops here.
+set margin [expr {round(8.0 * [$block getDbUnitsPerMicron])}]
+set interiors {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend interiors [list [$inst getName] [expr {[$box xMin] + $margin}] [expr {[$box yMin] + $margin}] \
+    [expr {[$box xMax] - $margin}] [expr {[$box yMax] - $margin}]]
+}
+set crossings {}
+foreach net [$block getNets] {
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getName] ni {Metal2 Metal3 Metal4}} continue
+    set box [$guide getBox]
+    foreach interior $interiors {
+      lassign $interior name x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        dict lappend crossings $name [$net getName]
+      }
+    }
+  }
+}
+if {[dict size $crossings]} {
+  dict for {name nets} $crossings {
+    puts "$name: [llength [lsort -unique $nets]] nets routed across it on Metal2 to Metal4"
+  }
+  error "global routes cross macros on Metal2 to Metal4"
+}
+
 # GLOBAL ROUTES
 # Detailed routing starts from this database in a stage of its own.
 write_db $stage_dir/route_global.odb
