@@ -25,9 +25,10 @@ foreach inst [$block getInsts] {
 # OUTLINE
 proc snap {value step} { expr {round(ceil($value / $step - 1e-9)) * $step} }
 proc snap_down {value step} { expr {round(floor($value / $step + 1e-9)) * $step} }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [snap [expr {sqrt($core_area / $aspect)}] $row_height]
-set core_width [snap [expr {$core_area / $core_height}] $site_width]
+# The outline was frozen with the RTL, at 54% of the netlist of that time. Synthesis that keeps every register
+# of the RTL has 142 flops more, and the derived outline would grow past the die area that the specification
+# allows, so the core keeps the frozen size.
+lassign $core_size core_width core_height
 set margin_x [snap $core_margin $site_width]
 set margin_y [snap $core_margin $row_height]
 set die_width [expr {$core_width + 2 * $margin_x}]

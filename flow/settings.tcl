@@ -16,8 +16,7 @@ set out $::env(FLOW_OUT)
 set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # FLOORPLAN
-set utilization 0.54                  ;# (cells + macros) / core
-set aspect 2.0                        ;# core width over height
+set core_size {4533.12 2271.78}       ;# the outline of the frozen RTL at 54% utilization
 set core_margin 17.5                  ;# room for the core ring outside the rows
 set site_width 0.48
 set row_height 3.78
