@@ -2374,9 +2374,9 @@ and hold buffers, spares and clock trees) are not counted.
 Outline
 ~~~~~~~
 
-The floorplan script measures the linked netlist and sizes the core from it:
+The outline was frozen with the RTL, when the floorplan script sized the core from the linked netlist:
 
-- cell area is the sum of the standard cells after synthesis, with the mapper's buffers dissolved, so
+- cell area was the sum of the standard cells after synthesis, with the mapper's buffers dissolved, so
   placement repair rebuffers from real loads;
 - macro area is 2,579,462 um2 (nine 2P 1024x32 at 685.49 x 385.37 um, four 1P 64x64 at
   784.48 x 64.36 um);
@@ -2386,9 +2386,11 @@ The floorplan script measures the linked netlist and sizes the core from it:
 - the die adds 17.76 um (x) and 18.90 um (y) on each side for the core ring.
 
 The cell area counts scan flops (68.9 um2 against 52.6 um2 for the plain flop), because synthesis maps every
-flop to the scan flop. At run fourth-full-pass the standard cells take 2,981,576 um2, so the core is 4,533.12
-x 2,271.78 um (10.30 mm2) at 54.0% utilization and the die 4,568.64 x 2,309.58 um. The sign-off goals hold the
-macro area to at least 2,579,000 um2 and the die to at most 10,560,000 um2.
+flop to the scan flop. At run fourth-full-pass the standard cells took 2,981,576 um2, so the core is 4,533.12
+x 2,271.78 um (10.30 mm2) at 54.0% utilization and the die 4,568.64 x 2,309.58 um. The script now keeps that
+core as a setting: synthesis that keeps every register of the RTL has 142 flops more (2,989,269 um2 of cells,
+54.1%), and a derived core would give a die over the limit. The sign-off goals hold the macro area to at least
+2,579,000 um2 and the die to at most 10,560,000 um2.
 
 The script stops if the outline is too small for the macro rows below.
 
