@@ -147,3 +147,13 @@ setup uncertainty; a dash means that the stage did not produce the figure.
      - 1,262
      - 336,973 (router's first pass)
      - 10.30
+   * - macro-rows
+     - c35b8df (flow, before the passages), ad87616 (RTL)
+     - global route of the placement
+     - 119,632 synthesized
+     - +0.115 / +0.016 (placement); -0.64 worst, global routes
+     - 0.0 (placement); -0.64, global routes
+     - -0.710 (placement, rx_clk)
+     - 100 (99 over pointer macro 2)
+     - -
+     - 10.30
