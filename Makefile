@@ -16,7 +16,7 @@ SIGNOFF_FULL_JOBS := 8
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-.PHONY: lint reference model bench function early ci
+.PHONY: lint reference model bench function early ci ci-function ci-flow
 
 # RTL LINT
 lint:
@@ -48,8 +48,30 @@ early: gpl
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/gpl.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # CONTINUOUS INTEGRATION
-ci: reference lint function gpl early
-	$(MAKE) flow-check-bad
+# The function checks and the flow share no file, so they run side by side on the CI machine's 15 cores. The
+# function checks take more than twice as long, so they get 13 sign-off jobs and the flow 2 threads. Each
+# part's wall time goes to build/ci/times.txt.
+CI_FUNCTION_JOBS := 13
+CI_FLOW_THREADS := 2
+ci_time = /usr/bin/time -a -o build/ci/times.txt -f "$(1) %e s"
+
+ci:
+	rm -rf build/ci && mkdir -p build/ci
+	$(call ci_time,reference) $(MAKE) reference
+	$(call ci_time,lint) $(MAKE) lint
+	status=0; $(MAKE) -j 2 --output-sync=target ci-function ci-flow || status=1; \
+	  cat build/ci/times.txt $(FLOW_DIR)/reports/times.txt; exit $$status
+
+build/ci:
+	mkdir -p $@
+
+ci-function: | build/ci
+	$(call ci_time,function) $(MAKE) function SIGNOFF_JOBS=$(CI_FUNCTION_JOBS)
+
+ci-flow: | build/ci
+	$(call ci_time,gpl) $(MAKE) gpl FLOW_THREADS=$(CI_FLOW_THREADS)
+	$(call ci_time,early) $(MAKE) early FLOW_THREADS=$(CI_FLOW_THREADS) SIGNOFF_JOBS=$(CI_FLOW_THREADS)
+	$(call ci_time,flow-check-bad) $(MAKE) flow-check-bad
 
 # WHOLE SIGN-OFF
 # Every stage to GDS, the sign-off command in every mode, then the project's own checks on the final views.

@@ -30,7 +30,7 @@ Checks in every run
 - Every APB access completes within 1,000 pclk cycles, and ``pslverr`` appears only where a run allows it.
 - A watchdog ends the run after 40 frames (5 ms).
 
-Errors found on every clock cycle (east words, loopback words, handshake) print the first 20 and are all counted.
+A run ends at its first error, with the same last lines. ``+max_errors=N`` lets it run on to the Nth error and ``+max_errors=0`` to its end, where errors found on every clock cycle (east words, loopback words, handshake) print the first 20 and are all counted.
 The last lines give the number of loopback words checked, the east words with a wrong byte, and the errors.
 
 Clocks are rx_clk at ``+period_ns``, sys_clk within 0.5% of it (equal in ``workload``) with a random phase, and

@@ -1422,6 +1422,24 @@ module rxfp_tb;
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(posedge pclk);
+    end_run();
+  end
+
+  // ERROR LIMIT
+  // The run ends at the first error, since a failing run otherwise waits out every later deadline and
+  // can take twice as long as a passing one. +max_errors=N runs on to the Nth error, 0 to the end.
+  int max_errors = 1;
+
+  initial begin
+    void'($value$plusargs("max_errors=%d", max_errors));
+    if (max_errors > 0) begin
+      wait (error_count >= max_errors);
+      $display("error limit of %0d reached", max_errors);
+      end_run();
+    end
+  end
+
+  task automatic end_run();
     $display("summary: %0d loopback words checked, %0d east words with a wrong byte, %0d errors", lb_words,
              u_east.mismatches, error_count);
     if (error_count == 0) begin
@@ -1431,6 +1449,6 @@ module rxfp_tb;
       $display("BENCH FAIL");
     end
     $finish;
-  end
+  endtask
 
 endmodule
