@@ -18,38 +18,12 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl*}
 
-# CLOCK TRUNKS
-# The long nets between clock buffers carry the tree's spans, and a rule of double width and spacing halves
-# their resistance and coupling. Short nets keep the default rule: with it on every net between buffers (3,943)
-# global routing spent three rounds of extra iterations taking it off again where the cells are dense
-# (GRT-0273), over 40 minutes.
-create_ndr -name clock_trunk -width {*2} -spacing {*2}
-set trunk_span [expr {round(400.0 * [$block getDbUnitsPerMicron])}]     ;# um of half-perimeter
-set trunk_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set trunk 1
-  set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && ![string match sg13g2_buf_* [$master getName]]} {
-      set trunk 0
-      break
-    }
-    set box [[$iterm getInst] getBBox]
-    set x0 [expr {min($x0, [$box xMin])}]; set x1 [expr {max($x1, [$box xMax])}]
-    set y0 [expr {min($y0, [$box yMin])}]; set y1 [expr {max($y1, [$box yMax])}]
-  }
-  if {$trunk && $x1 - $x0 + $y1 - $y0 > $trunk_span} {
-    $net setNonDefaultRule [[ord::get_db_block] findNonDefaultRule clock_trunk]
-    incr trunk_nets
-  }
-}
-puts "clock trunk nets with the double rule: $trunk_nets"
-
 # GLOBAL ROUTING
 # Metal1 carries the rails and the pins, so signals start on Metal2. The layer adjustments are settings, with
-# the global routes that chose them.
+# the global routes that chose them. Clock nets get no non-default rule: with a double rule on the 243 nets
+# between clock buffers that span over 400 um, the router disabled it net by net (GRT-0273) and ran another
+# 30 extra iterations after each, 30 minutes a round, and on all 3,943 nets between clock buffers or onto
+# clock gates it spent three rounds taking it off in the dense framer.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_wire_rc -clock -layers [list $min_clock_layer $max_routing_layer]
 foreach {layer adjustment} $layer_adjustments {
