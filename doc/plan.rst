@@ -2637,8 +2637,8 @@ built, every clock gate moves to the centre of the registers it clocks, since th
 logic. The trees are built with leaf clusters of at most 8 sinks and at most 60 um across, because the kit's
 fanout limit of 8 binds clock nets too, with ``sg13g2_buf_16`` at the root, buffers every 200 um and levels
 balanced across the gated branches. Clock nets are routed on Metal4 and Metal5, and the tree is estimated with
-those layers' resistance, a third of Metal2's. The nets between clock buffers that span over 400 um get a rule of
-double width and spacing at global routing. A tree net that still drives more than 8 sinks (the first buffer of a small gated
+those layers' resistance, a third of Metal2's. No clock net gets a non-default rule, because the global router takes it off again net by net where
+the cells are dense (GRT-0273), with a round of extra iterations after each. A tree net that still drives more than 8 sinks (the first buffer of a small gated
 tree) is split into groups of 8 in order of position, each behind a buffer of its own.
 
 The loopback registers (the mid-die transport register and the east register before ``lb_data`` and
