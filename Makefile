@@ -82,7 +82,7 @@ OWN_CHECKS_BAD := own-spares-bad own-decap-bad own-shift-bad own-xcheck-bad own-
 
 .PHONY: signoff own-checks own-checks-bad $(OWN_CHECKS) $(OWN_CHECKS_BAD)
 
-signoff: gds
+signoff: fill
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) --out build/signoff/full || status=1; \
 	  $(MAKE) -k own-checks own-checks-bad || status=1; exit $$status
 

@@ -19,7 +19,7 @@ backend_sum = mkdir -p $(BACKEND_DIR)/reports && sha256sum $(1) > $@.new && \
 backend_run = /usr/bin/time -a -o $(BACKEND_DIR)/reports/times.txt -f "$(1) %e s %M kB $(BACKEND_THREADS) threads" \
   $(BACKEND_OPENROAD) flow/$(1).tcl > $(BACKEND_DIR)/$(1).log 2>&1 || { tail -20 $(BACKEND_DIR)/$(1).log; exit 1; }
 
-.PHONY: scan cts grt route eco finish gds backend-check clock-sinks
+.PHONY: scan cts grt route eco finish gds fill backend-check clock-sinks
 
 scan: $(BACKEND_DIR)/scan.done
 cts: $(BACKEND_DIR)/cts.done
@@ -28,6 +28,7 @@ route: $(BACKEND_DIR)/route.done
 eco: $(BACKEND_DIR)/eco.done
 finish: $(BACKEND_DIR)/finish.done
 gds: $(BACKEND_DIR)/gds.done
+fill: $(BACKEND_DIR)/fill.done
 
 # SCAN STITCHING
 $(BACKEND_DIR)/scan.sum: $(FLOW_DIR)/place.done flow-always
@@ -101,8 +102,18 @@ $(BACKEND_DIR)/gds.done: $(BACKEND_DIR)/gds.sum
 	  -rd cell_gds="$(BACKEND_CELL_GDS)" > $(BACKEND_DIR)/gds.log 2>&1 || { tail -20 $(BACKEND_DIR)/gds.log; exit 1; }
 	touch $@
 
+# METAL FILL
+$(BACKEND_DIR)/fill.sum: $(BACKEND_DIR)/gds.done flow-always
+	@$(call backend_sum,flow/fill.py $(BACKEND_DIR)/final.gds)
+
+$(BACKEND_DIR)/fill.done: $(BACKEND_DIR)/fill.sum
+	/usr/bin/time -a -o $(BACKEND_DIR)/reports/times.txt -f "fill %e s %M kB 1 thread" \
+	  klayout -zz -r flow/fill.py -rd top=rxfp -rd gds_in=$(BACKEND_DIR)/final.gds \
+	  -rd gds_out=$(BACKEND_DIR)/final_filled.gds > $(BACKEND_DIR)/fill.log 2>&1 || { tail -20 $(BACKEND_DIR)/fill.log; exit 1; }
+	touch $@
+
 # CHECKS
-backend-check: $(BACKEND_DIR)/gds.done
+backend-check: $(BACKEND_DIR)/fill.done
 	$(FLOW_PYTHON) scripts/check_spares.py $(BACKEND_DIR)/final.odb
 	$(FLOW_PYTHON) scripts/check_decap.py $(BACKEND_DIR)/final.odb
 	python3 scripts/scan_shift_sim.py --netlist $(BACKEND_DIR)/final.v --chains $(BACKEND_DIR)/scan_chains.tsv

@@ -19,9 +19,9 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing \
   -core_offsets $ring_offset
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch -offset 13.6 \
+add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_strap_width -pitch $top_strap_pitch -offset 13.6 \
   -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width $top_strap_width -pitch $top_strap_pitch -offset 13.6 \
+add_pdn_stripe -grid core -layer TopMetal2 -width $topmetal2_strap_width -pitch $top_strap_pitch -offset 13.6 \
   -extend_to_core_ring
 # Each Metal5 strap lies midway between two rails, VDD strap and VSS strap one row apart. A strap over a
 # rail, or 2 um wide beside one, blocks that rail's via stack to TopMetal1, and pdngen then tries to repair
@@ -29,7 +29,9 @@ add_pdn_stripe -grid core -layer TopMetal2 -width $top_strap_width -pitch $top_s
 set core_strap_offset [expr {$row_height / 2}]            ;# pdngen takes the offset to the strap centre
 add_pdn_stripe -grid core -layer Metal5 -width $core_strap_width -spacing [expr {$row_height - $core_strap_width}] \
   -pitch $top_strap_pitch -offset $core_strap_offset -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The via stack from a rail to a TopMetal1 strap closes the Metal2 and Metal4 tracks under it. Its cuts are
+# capped to the count of a 2.2 um strap, so that a wider strap for the drop costs no routing tracks.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

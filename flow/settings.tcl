@@ -26,7 +26,7 @@ set pointer_channel 150.0             ;# between the two pointer macros at each 
 set min_passage 60.0                  ;# least passage east of a pointer pair
 set band_height 1200.0                ;# least height of the central band between the north and south macro rows
 set macro_halo 10.0
-set min_row_length 80.0               ;# a TopMetal1 strap pitch and width, so that every row piece meets a VDD and a VSS strap
+set min_row_length 82.0               ;# a TopMetal1 strap pitch and width, so that every row piece meets a VDD and a VSS strap
 
 # PINS
 set pin_sides {
@@ -42,7 +42,9 @@ set pin_layer_vertical Metal2
 set ring_width 5.0
 set ring_spacing 2.0
 set ring_offset 4.5
-set top_strap_width 2.2
+set topmetal1_strap_width 6.0
+set topmetal2_strap_width 6.0
+set rail_via_columns 5                ;# cuts across a rail-to-TopMetal1 stack, as under a 2.2 um strap
 set top_strap_pitch 75.6
 set core_strap_width 1.0              ;# Metal5, midway between two rails
 set macro_strap_width 2.0

@@ -4,6 +4,9 @@
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set pin_length [expr {round(10.0 * $dbu)}]
+# An even share of the core width puts most centres off the 5 nm grid (471.072 um on the fourth pass), and
+# both pin edges with them, so each centre is snapped to the manufacturing grid.
+set grid [[$block getTech] getManufacturingGrid]
 foreach {net_name sig_type} {VDD POWER VSS GROUND} {
   set net [$block findNet $net_name]
   set north ""
@@ -26,6 +29,7 @@ foreach {net_name sig_type} {VDD POWER VSS GROUND} {
   foreach ring [list $north $south] {
     for {set index 0} {$index < $feed_points} {incr index} {
       set x [expr {[$core xMin] + round(($index + 0.5) * [$core dx] / $feed_points)}]
+      set x [expr {round(double($x) / $grid) * $grid}]
       set pin [odb::dbBPin_create $bterm]
       $pin setPlacementStatus FIRM
       odb::dbBox_create $pin $layer [expr {$x - $pin_length / 2}] [$ring yMin] [expr {$x + $pin_length / 2}] [$ring yMax]

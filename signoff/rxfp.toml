@@ -5,7 +5,7 @@ patience = 6
 [files]
 synth = "build/flow/synth.v"
 odb = "build/backend/final.odb"
-gds = "build/backend/final.gds"
+gds = "build/backend/final_filled.gds"
 
 # MACROS
 [[macro]]
