@@ -157,3 +157,13 @@ setup uncertainty; a dash means that the stage did not produce the figure.
      - 100 (99 over pointer macro 2)
      - -
      - 10.30
+   * - register-names
+     - ea075ff (synthesis), ad87616 (RTL)
+     - synthesis and floorplan; sign-off rtl and equiv
+     - 118,890 synthesized
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 10.30
