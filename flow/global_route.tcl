@@ -37,11 +37,16 @@ estimate_parasitics -global_routing
 report_tns > $reports/route_global_timing.txt
 report_wns >> $reports/route_global_timing.txt
 report_worst_slack -min >> $reports/route_global_timing.txt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3 \
+  > $reports/route_global_paths.txt
 # Slew and capacitance were repaired at placement and after the tree. repair_design on global-route
-# parasitics ran for over 45 minutes at 72,000 nets without a result, so only timing is repaired here.
-# Repair here is skipped while setup misses by more than a few ns: at -17.7 ns it made no progress in 25
-# minutes on the first full pass.
-if {$global_route_repair} {
+# parasitics ran for over 45 minutes at 72,000 nets without a result, so only timing is repaired here, and only
+# within a nanosecond of closure: at -3.51 ns on the macro rows repair_timing spent 20 minutes in its first
+# iteration, and at -17.7 ns on the first full pass it made no progress in 25. The ECO stage repairs the rest
+# on extracted parasitics.
+set global_wns [sta::worst_slack -max]
+puts "worst setup slack on global routes $global_wns ns"
+if {$global_route_repair && $global_wns > -1.0} {
   global_route -start_incremental
   repair_timing -setup -setup_margin 0.05 -repair_tns $setup_repair_tns -max_iterations $setup_repair_iterations
   repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20
