@@ -112,6 +112,8 @@ $(BACKEND_DIR)/fill.done: $(BACKEND_DIR)/fill.sum
 	  -rd gds_out=$(BACKEND_DIR)/final_filled.gds > $(BACKEND_DIR)/fill.log 2>&1 || { tail -20 $(BACKEND_DIR)/fill.log; exit 1; }
 	touch $@
 
+$(BACKEND_DIR)/final_filled.gds: $(BACKEND_DIR)/fill.done ;
+
 # CHECKS
 backend-check: $(BACKEND_DIR)/fill.done
 	$(FLOW_PYTHON) scripts/check_spares.py $(BACKEND_DIR)/final.odb
