@@ -311,29 +311,56 @@ The memory-test cycle count comes from the kit's functional SRAM models and does
 Hand-off views
 --------------
 
-``make handoff`` writes the views under ``build/handoff/``.
+``make handoff`` writes the views under ``build/handoff/`` from the final database of the same run, and
+``make handoff-check`` takes them into a trial assembly.
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - file
      - contents
    * - GDS
-     - the full layout with metal fill, streamed from the final DEF with the kit's cell and SRAM layouts
+     - ``rxfp.gds``
+     - the filled layout that sign-off reads, with the kit's cell and SRAM layouts
    * - LEF
-     - abstract with the outline, the pins and the obstructions
+     - ``rxfp.lef``
+     - one CLASS BLOCK macro of the die outline: every signal pin with its layer and shape, VDD and VSS with ten
+       TopMetal2 pins each, and an obstruction over the whole drawn extent of each layer from Metal1 to
+       TopMetal2, with each pin cut out of its own layer
    * - Liberty
-     - timing model of the block at slow_1p08V_125C and fast_1p32V_m40C
+     - ``rxfp_<corner>.lib``, ``rxfp_<corner>_early.lib``
+     - timing models at slow_1p08V_125C and fast_1p32V_m40C: setup and hold at each input against each clock,
+       clock-to-output delays (late in the first library for max analysis, early in the second for min
+       analysis), pin capacitances, clock insertion and area
    * - netlists
-     - Verilog of the final database, with and without supply pins
+     - ``rxfp.v``, ``rxfp_power.v``
+     - the final netlist without and with supply ports
    * - SPEF
-     - extracted parasitics for each corner
+     - ``rxfp_<corner>.spef``
+     - extracted parasitics (the same extraction at both corners)
    * - SDC
-     - one per mode (func, shift, bist)
+     - ``rxfp_func.sdc``, ``rxfp_shift.sdc``, ``rxfp_bist.sdc``
+     - the block's constraints per mode with the port budgets it was closed against, the clock references
+       resolved to register pins
    * - pin order
-     - each pin's edge, layer and position
+     - ``rxfp_pins.tsv``
+     - each pin with its side, layer, position and clock
 
-No set has been built from a clean route yet, and none of these views has been checked in a parent.
+The models start from OpenROAD's ``write_timing_model``, one session a corner, which leaves out the 5% early and
+late derates. Every arc is therefore measured again on the block's own paths, with and without the derates, the
+underated figures must equal the tool's, and the derated ones are written into the models. Away from the
+block's own output load the output tables are the tool's scaled by one ratio, and the setup and hold figures
+are scalars measured with ``sg13g2_buf_4`` driving the input. A parent must read the early library for hold.
+The LEF carries no antenna values. VDD is the outer ring and VSS the inner, so a chip strap on TopMetal2 reaches
+the VSS pins across the VDD ring.
+
+The trial assembly instantiates the block in an empty top, reads the LEF and the models, checks the LEF's pins
+against the block's DEF and times every port path at both corners against the block's own timing. On the
+database of run fourth-full-pass the pins, views and GDS currency pass, and all 768 port checks agree within
+50 ps at the fast corner (largest 25.5 ps). At the slow corner 106 input hold checks (``rx_data``, ``scan_in``,
+``gfp_ready``) read 49 to 74 ps more slack at the top than in the block, and the cause has not been found. The
+reset pins carry ``set_max_delay -ignore_clock_latency``, which no model arc can hold, and are not compared.
 
 Open items
 ----------
