@@ -201,3 +201,97 @@ gap cases showed no fault. IR drop was not judged, for want of a power map of th
      - minor
      - The figures now come from the floorplan report of the run (reports/floorplan.txt).
      - run fifth-full-pass
+
+Closure review of run fourth-full-pass
+--------------------------------------
+
+The repository, the run records and the layout picture of run fourth-full-pass were read for the causes of its
+sign-off failures. Each item gives the failing case, the fix made at its cause and the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 32 8 31 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - F-1
+     - The rtl check failed: 8,206 of 28,940 registers and 26 macro inputs differed between the RTL and the
+       final netlist, 381 RTL registers had no partner.
+     - serious
+     - Synthesis merged equal flops after mapping, widened register arrays before mapping them back to flops and
+       recoded state machines, so flops lost their RTL names and bits. Arrays are mapped after ``proc``, every flop
+       gets ``keep`` and FSM recoding is off. The rtl check then proves all 29,386 registers and every macro input.
+     - run register-names
+   * - F-2
+     - Routed setup was -18.93 ns against -0.60 ns at placement, with 3,580 nets over 1 mm and detours of three
+       times the half-perimeter; nothing was repaired after placement.
+     - serious
+     - The global router removed its overflow by detours round the 3 x 3 deskew array, which only Metal5 crosses.
+       The macro rows (F-3) took the global-route estimate of the placement from -14.82 ns to -0.64 ns and the
+       global-route wirelength from 31.1 to 24.4 m. Global routes are repaired within 1 ns of closure, the 20
+       worst paths on global routes are reported, and an ECO stage repairs on extracted parasitics, routes
+       incrementally and extracts again.
+     - runs macro-rows and fifth-full-pass
+   * - F-3
+     - The deskew array spanned 2,075 um of the core width, and nets between the north strip and the channels
+       went round it.
+     - serious
+     - Every macro against the north or south core edge, pins facing a central band free of macros; reviewed
+       once (FP-1 to FP-4 above).
+     - run macro-rows
+   * - F-4
+     - rx_clk insertion 5.50 ns mean and 1.85 ns skew, sys_clk 4.18 and 1.10 ns; 16,800 hold buffers; eight
+       first buffers of small gated trees drove 16 loads.
+     - serious
+     - Clock gates move to their sinks before the tree, the tree is estimated and routed on Metal4 and Metal5,
+       levels are balanced across gated branches, and small trees are split to the fanout limit. rx_clk came to
+       4.08 ns and 1.14 ns, sys_clk to 3.24 and 0.77 ns, with 9,015 hold buffers and no fanout violation. A double
+       rule on clock nets stalled global routing (GRT-0273) and was dropped. The 3 ns and 0.3 ns aimed at are not
+       reached.
+     - run fifth-full-pass (tree stage)
+   * - F-5
+     - Detailed routing ran only its first pass and left 336,973 violations; 1,824 antenna nets.
+     - serious
+     - Detailed routing is a stage of its own from the saved global-route database and runs its repair passes
+       (64); the antenna jumpers follow once the route has at most 1,000 violations.
+     - run fifth-full-pass
+   * - F-6
+     - LVS: a VDD-to-VSS short and 3,590 short groups; 49 wires against the macros' inner metal.
+     - serious
+     - Routing shorts, not a grid fault: 118 nets had global routes across the south pointer macros on Metal2 to
+       Metal4, and 44 of the 62 nets that touch both supplies lie over them. The macro rows' passages remove the
+       closed channel, the global-route stage stops when a guide crosses a macro, and the detailed router's repair
+       passes clear the rest. The LEF already obstructs every touched shape, so no blockage was added.
+     - run fifth-full-pass
+   * - F-7
+     - 64 TopMetal2 supply pin shapes off the 5 nm grid; density under 35% on Metal2, Metal4 and Metal5 and 32
+       windows under 25%.
+     - serious
+     - Pin centres are snapped to the manufacturing grid. A fill stage after the GDS fills Metal2 to Metal5 in
+       tiles. On the fourth pass's GDS it cleared every window and Metal3 to Metal5, and left Metal2 at 34.25% for
+       want of free area. The three M1.b markers lie at Via1 pads inside logic cells, not at decap cells, and decap
+       takes 93% of the filler sites.
+     - fill on the fourth pass's GDS (estimate); run fifth-full-pass
+   * - F-8
+     - IR drop 1.747% on VDD and 1.689% on VSS against 1.6%.
+     - serious
+     - The drop sat in the 2.2 um TopMetal1 straps over the west framer. 6 um TopMetal1 and TopMetal2 straps, with
+       the rail via stacks capped at the narrow strap's cuts, give 0.951% and 0.857% in analyze_power_grid on the
+       fourth pass's placement with sign-off's powers and feed points (an estimate, not the sign-off check).
+     - run fifth-full-pass
+   * - F-9
+     - Shift-mode hold -6.03 ns from scan_en, recovery -8.20 ns from rx_rst_n, output setup -5.07 ns at
+       lb_data[58], 2,890 slew and 989 capacitance violations.
+     - serious
+     - Measured on the dirty route, whose clock nets were shorted (clock slew 4.14 ns). To be measured again on
+       the route of run fifth-full-pass.
+     - open
+   * - F-10
+     - ``make signoff`` must end within 6 hours on this machine.
+     - minor
+     - Stage times are in the run record. Global routing's extra iterations run on one thread (about 40 minutes
+       after the tree), and the whole sign-off took 2 h 45 min at 8 jobs on the dirty route.
+     - run fifth-full-pass (open)
