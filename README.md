@@ -7,12 +7,12 @@ eight VC-4-Xv groups in nine two-port SRAMs. Each group's payload leaves east on
 cycle under valid/ready, and the aligned line word goes back to the transmit framer with a fixed six-cycle latency.
 The block is one flat level in IHP SG13G2 at 103.68 MHz with 13 SRAM macros.
 
-![Routed layout: pointer macros west, three deskew banks in the middle, standard cells in blue, global-routing overflow in red](doc/layout.png)
+![Global routes of run fifth-full-pass: pointer pairs west, four deskew macros against the north edge and five against the south edge, standard cells in blue, global-routing overflow in red](doc/layout.png)
 
-Final database of the fourth full pass (run fourth-full-pass, RTL of commit ad87616, flow of e27ce05): the four
-pointer macros in the west column, the nine deskew macros in three banks, the standard cells on a core of
-4,533.12 x 2,271.78 µm, and in red the gcells where global routing overflowed (1,262 in all, nine tenths of it
-over the south pair of pointer macros).
+Global-route database of run fifth-full-pass (commit a8e710b, RTL of ad87616): the pointer pairs at the west
+end of both macro rows, deskew macros 0 to 3 against the north edge and 4 to 8 against the south edge, the
+standard cells in the central band of a core of 4,533.12 x 2,271.78 µm, and in red the 235 gcells where global
+routing overflowed after the tree, most of them in one column of Metal5 near x = 3,600 µm and at pointer macro 2.
 
 ## RTL freeze
 
@@ -35,7 +35,7 @@ are not in yet.
 | clock, rx_clk and sys_clk | 9.645 ns at slow_1p08V_125C, 5% OCV; at placement within -0.48 ns | setup +0.043 ns (rx_clk), -0.325 ns (sys_clk, one endpoint) after placement and repair | fifth-full-pass, a8e710b |
 | clock, pclk | 20 ns | +5.80 ns at placement | fifth-full-pass, a8e710b |
 | timing after the clock tree | 9.645 ns, 5% OCV | setup +0.072 ns (rx_clk), +0.052 ns (sys_clk); hold +0.033 ns (slow), -0.005 ns (fast), with 9,015 hold buffers (16,800 on the fourth pass) | fifth-full-pass, a8e710b |
-| timing on global routes | within 0.3 ns before detailed routing | setup -1.29 ns (TNS -38.8 ns), hold -0.80 ns; the worst paths are single long wires in the reader (0.5 to 0.66 pF behind small gates) | fifth-full-pass (start at 3201cc0) |
+| timing on global routes | within 0.3 ns before detailed routing | setup -1.29 ns (TNS -38.8 ns), hold -0.80 ns; the worst paths are single long wires in the reader (0.5 to 0.66 pF behind small gates) | fifth-full-pass, a8e710b |
 | routed timing | every mode and corner | fourth pass: sign-off setup -21.88 ns, hold -3.30 ns (slow), on a route with 336,973 violations | fourth-full-pass, ad87616 |
 | size | planned 120,000 cells; sign-off allows 1.5 x 240,000 | 118,890 cells synthesized, 29,338 scan flops | register-names, ea075ff |
 | RTL against the final netlist | proved | all 29,386 registers and 3,956 macro inputs proved on the synthesized netlist (8,206 registers and 26 inputs differed before) | register-names, ea075ff |
@@ -51,7 +51,7 @@ are not in yet.
 | macro area | at least 2,579,000 µm² | 2,579,462 µm² | placement-freeze, ef39c49 |
 | clock-domain crossings | every crossing listed with its scheme | 16 of 16 items pass on the final netlist, the reader's table copy listed as the scheme other | fourth-full-pass, ad87616 |
 | clock trees | ports near their mean arrival | rx_clk 4.08 ns mean insertion, 1.14 ns skew; sys_clk 3.24 ns and 0.77 ns (slow, placement parasitics); 5.50 / 1.85 and 4.18 / 1.10 ns on the fourth pass | fifth-full-pass, a8e710b |
-| global routing | no overflow | 235 gcells (189 on Metal5), 28.7 m; 3 nets across pointer macro 2 on Metal2 to Metal4 | fifth-full-pass (start at 3201cc0) |
+| global routing | no overflow | 235 gcells (189 on Metal5), 28.7 m; 3 nets across pointer macro 2 on Metal2 to Metal4 | fifth-full-pass, a8e710b |
 | IR drop | 1.6% at peak | 0.951% (VDD), 0.857% (VSS) estimated with analyze_power_grid on the fourth pass's placement and sign-off's powers; sign-off gave 1.747% on that pass's grid | fourth-full-pass database, ec3f0aa grid |
 | DRC, LVS, antenna, fill | as in the specification | fourth pass: 24 of 27 DRC items, 3,590 LVS short groups, 1,824 antenna nets; fill after the GDS takes Metal3 to Metal5 over 35% and clears every window on that pass's GDS, Metal2 34.25% | fourth-full-pass, ad87616; ec3f0aa fill |
 
