@@ -1,0 +1,191 @@
+Run fifth-full-pass
+===================
+
+The whole flow on the macro rows, from synthesis on, at 8 threads (detailed routing and the later stages at
+11). Three earlier starts of the same pass were stopped in the tree or global-route stage, and what they showed
+went into the flow before the run that counts. This record gives the starts in order.
+
+Starts that were stopped
+------------------------
+
+``ea075ff``, synthesis that keeps every RTL register: the derived outline grew by one column to 4,539.84 um,
+a die of 10,567,000 um2 against the specification's 10,560,000 um2. Stopped at the tree. From 7df2f3a the core
+keeps the frozen outline of 4,533.12 x 2,271.78 um (54.1% on the new netlist).
+
+``7df2f3a``, outline fixed: placement met setup (rx_clk +0.078 ns, sys_clk +0.010 ns), and the tree stage, with
+the clock gates moved to their sinks, the tree estimated on Metal4 and Metal5, levels balanced and 11 small gated
+trees split to the fanout limit, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (slow corner, placement parasitics)
+     - fourth-full-pass
+     - fifth-full-pass, start at 7df2f3a
+   * - rx_clk insertion, mean / max
+     - 5.501 / 6.777 ns
+     - 4.431 / 5.061 ns
+   * - rx_clk skew
+     - 1.847 ns
+     - 1.106 ns
+   * - sys_clk insertion, mean / max
+     - 4.176 / 4.584 ns
+     - 3.289 / 3.559 ns
+   * - sys_clk skew
+     - 1.099 ns
+     - 0.631 ns
+   * - hold buffers
+     - 16,800
+     - 9,149
+   * - after repair, setup rx_clk / sys_clk
+     - -0.468 / -0.576 ns
+     - +0.080 / +0.051 ns
+   * - after repair, hold slow / fast
+     - -1.180 / -
+     - +0.033 / +0.006 ns
+   * - clock buffers over the fanout limit
+     - 8 (16 loads)
+     - none
+
+Global routing then put a double-width, double-spacing rule on the 3,943 nets between clock buffers or onto
+clock gates, and spent three rounds of 30 extra iterations taking it off again net by net in the dense framer
+(``GRT-0273``). With the rule on the 243 nets between buffers that span over 400 um, it disabled the rule on one
+net after the first 30 iterations and began 30 more:
+
+::
+
+    [INFO GRT-0101] Running extra iterations to remove overflow.
+    [INFO GRT-0102] Start extra iteration 30/30
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_dsk_read.u_output.select_clock
+    [INFO GRT-0102] Start extra iteration 1/30
+
+Each round took about 30 minutes, because the extra iterations run on one thread whatever the thread count.
+From f75907e clock nets get no rule. That start routed with 328 gcells of overflow (276 on Metal5), and a global
+route of the same database with clocks on Metal2 to Metal5 gave 170:
+
+::
+
+    Metal2          697343        414034           59.37%             0 /  0 /  0
+    Metal3         1240526        866664           69.86%             1 /  0 / 43
+    Metal4         1731471        725448           41.90%             1 /  1 /  9
+    Metal5         2073549       1140194           54.99%             3 /  0 / 276
+    Total          5742889       3146340           54.79%             5 /  1 / 328
+
+On those routes setup was -3.51 ns (TNS -197 ns, 264 endpoints, worst at
+``u_dsk_read.u_output.gfp_data[57]_reg/D``) and hold -1.55 ns. repair_timing spent 20 minutes in its first
+iteration without a change and was stopped. From 3201cc0 global routes are repaired only within 1 ns of
+closure, and the ECO stage repairs on extracted parasitics.
+
+``3201cc0`` also carried the power grid of ec3f0aa (6 um TopMetal1 and TopMetal2 straps, supply pins on the
+5 nm grid), so it ran again from the floorplan. Its global routes overflowed by 235, and 3 nets crossed pointer
+macro 2 on Metal2 to Metal4, which stopped the stage at its guard after 25 minutes. From a8e710b the stage
+stops only when more than 20 nets cross a macro, and lists them.
+
+The run at a8e710b
+------------------
+
+Synthesis of ea075ff (118,890 cells, 29,338 flops), the macro rows, the wide grid, and the tree and
+global-route stages as above, at 8 threads; detailed routing and the later stages at 11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+     - fourth-full-pass
+     - fifth-full-pass
+   * - placement
+     - setup rx_clk / sys_clk, hold rx_clk
+     - -0.005 / -0.602, -0.708 ns
+     - +0.043 / -0.325 (one endpoint), -0.715 ns
+   * - placement
+     - utilization
+     - 54.0% synthesized
+     - 54.1% synthesized, 57.5% placed
+   * - tree
+     - rx_clk insertion mean / max, skew
+     - 5.501 / 6.777, 1.847 ns
+     - 4.083 / 4.806, 1.135 ns
+   * - tree
+     - sys_clk insertion mean / max, skew
+     - 4.176 / 4.584, 1.099 ns
+     - 3.238 / 3.646, 0.772 ns
+   * - tree, after repair
+     - setup rx_clk / sys_clk, hold slow / fast
+     - -0.468 / -0.576, -1.180 / - ns
+     - +0.072 / +0.052, +0.033 / -0.005 ns
+   * - tree
+     - hold buffers, spare clusters
+     - 16,800, 364
+     - 9,015, 378
+   * - global routes
+     - overflow, wirelength
+     - 1,262, 31.13 m
+     - 235 (189 on Metal5), 28.69 m
+   * - global routes
+     - setup, TNS, hold
+     - -14.82, -5,742, -5.18 ns
+     - -1.29, -38.8, -0.80 ns
+   * - global routes
+     - nets across a macro on Metal2 to Metal4
+     - 118
+     - 3 (pointer macro 2: ``_104998_``, ``clock_split_11_0_out``, ``net9054``)
+
+::
+
+    Metal2          699137        427440           61.14%             0 /  0 /  0
+    Metal3         1240526        898745           72.45%             1 /  0 / 12
+    Metal4         1736047        751914           43.31%             1 /  2 / 34
+    Metal5         2085810       1172890           56.23%             2 /  0 / 189
+    Total          5761520       3250989           56.43%             4 /  2 / 235
+    worst setup slack on global routes -1.289051568639707 ns
+
+The overflow lies in one column of Metal5 near x = 3,600 um across the band and at pointer macro 2
+(``doc/layout.png``). The 20 worst paths on global routes all end in the reader on sys_clk, and each runs
+through one long net behind a small gate. Their half-perimeter in the placement against the length of their
+global routes (the sum of their guides):
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - fanout, load
+     - half-perimeter
+     - global route
+   * - ``_034623_`` (``nand2_2``, fetch port 1 into the transposition columns)
+     - 8, 0.662 pF
+     - 1,153 um
+     - 6,242 um
+   * - ``_033575_`` (``a21oi_2``, into ``u_fetch.complete[9]``)
+     - 1, 0.509 pF
+     - 1,056 um
+     - 3,845 um
+   * - ``tree_12920_net``
+     - 8, 0.280 pF
+     - 1,648 um
+     - 2,441 um
+   * - ``tree_1537_net``
+     - 6, 0.283 pF
+     - 1,753 um
+     - 2,434 um
+   * - ``_033192_``
+     - 3, 0.226 pF
+     - 821 um
+     - 1,944 um
+   * - ``_029017_``
+     - 2, 0.203 pF
+     - 1,425 um
+     - 1,908 um
+   * - ``tree_2364_net``
+     - 7, 0.168 pF
+     - 501 um
+     - 972 um
+
+The two worst nets run west to east (``_034623_`` spans 1,153 um in x and 34 um in y) and are routed at four
+to five times their length. No macro lies in their way: in the band the data flows west to east, so the
+horizontal layers carry the load (Metal3 at 72%, Metal5 at 56% after their adjustments of 0.5 and 0.15,
+against Metal2 at 61% and Metal4 at 43%), and the router buys horizontal room with vertical detours. The
+placement's repair buffered these nets for their half-perimeter, so at their routed length the small gates
+drive 0.5 to 0.66 pF. Repair on global routes is skipped at -1.29 ns (its limit is 1 ns); the ECO stage
+repairs them on extracted parasitics. For the next pass the Metal3 adjustment is the first lever, since the
+vertical layers have room to spare.
