@@ -8,11 +8,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # LIBERTY, SLOW AND FAST
-# The kit ships the SRAMs' fast view at -55 C only. It stands in for -40 C.
-set fast_libs [list \
-  $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $sram_dir/lib/${pointer_macro}_fast_1p32V_m55C.lib \
-  $sram_dir/lib/${deskew_macro}_fast_1p32V_m55C.lib]
 define_corners slow fast
 foreach lib $slow_libs { read_liberty -corner slow $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }

@@ -22,17 +22,7 @@ write_verilog -include_pwr_gnd $stage_dir/final_power.v
 
 # FINAL TIMING
 # Parasitics come from the platform's extraction rules, one corner at a time to keep the views apart.
-set fast_libs [list \
-  $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $sram_dir/lib/${pointer_macro}_fast_1p32V_m55C.lib \
-  $sram_dir/lib/${deskew_macro}_fast_1p32V_m55C.lib]
-define_corners slow fast
-foreach lib $slow_libs { read_liberty -corner slow $lib }
-foreach lib $fast_libs { read_liberty -corner fast $lib }
-set ::clock_tree_built 1
-read_sdc $::env(BACKEND_SDC)
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+read_routed_views
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $stage_dir/final.spef
 # extract_parasitics alone leaves the two corners without parasitics here: on the fourth pass's database this

@@ -5,18 +5,7 @@ set reports $stage_dir/reports
 
 read_db $stage_dir/route_global.odb
 set block [ord::get_db_block]
-set fast_libs [list \
-  $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $sram_dir/lib/${pointer_macro}_fast_1p32V_m55C.lib \
-  $sram_dir/lib/${deskew_macro}_fast_1p32V_m55C.lib]
-define_corners slow fast
-foreach lib $slow_libs { read_liberty -corner slow $lib }
-foreach lib $fast_libs { read_liberty -corner fast $lib }
-set ::clock_tree_built 1
-read_sdc $::env(BACKEND_SDC)
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl*}
+read_routed_views
 
 # DETAILED ROUTING
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1

@@ -12,6 +12,11 @@ set slow_libs [list \
   $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $sram_dir/lib/${pointer_macro}_slow_1p08V_125C.lib \
   $sram_dir/lib/${deskew_macro}_slow_1p08V_125C.lib]
+# The kit ships the SRAMs' fast view at -55 C only. It stands in for -40 C.
+set fast_libs [list \
+  $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $sram_dir/lib/${pointer_macro}_fast_1p32V_m55C.lib \
+  $sram_dir/lib/${deskew_macro}_fast_1p32V_m55C.lib]
 set out $::env(FLOW_OUT)
 set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
@@ -91,4 +96,17 @@ proc read_placement_views {} {
   foreach {layer adjustment} $::layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
+}
+
+# Both corners, the mode's SDC with propagated clocks, and the platform's wire models, as the stages after the
+# clock tree read them.
+proc read_routed_views {} {
+  define_corners slow fast
+  foreach lib $::slow_libs { read_liberty -corner slow $lib }
+  foreach lib $::fast_libs { read_liberty -corner fast $lib }
+  set ::clock_tree_built 1
+  read_sdc $::env(BACKEND_SDC)
+  set_propagated_clock [all_clocks]
+  source $::platform/setRC.tcl
+  set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl*}
 }
