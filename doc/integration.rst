@@ -16,8 +16,11 @@ Pins
 
 Signal pins sit on the die edge, 0.20 um wide and 0.72 um deep, on Metal3 on the west and east edges and on
 Metal2 on the north and south edges, at least two tracks apart. The pin placer orders them within each edge, so their
-positions come with the pin-order view. The spans below are those of run fourth-full-pass, measured along the edge
-from the south-west corner of the die.
+positions come with the pin-order view. From run fifth-full-pass on, each edge's pins stay within a window clear
+of the macro rows: the west pins between the pointer pairs, the east pins above the south row, the APB pins in
+the north-east corner east of the north row, and the test pins in the south row's passage east of the pointer
+pair (about 77 um wide). The spans below are those of run fourth-full-pass, whose floorplan had no macro rows,
+measured along the edge from the south-west corner of the die.
 
 .. list-table::
    :header-rows: 1
@@ -190,13 +193,15 @@ The block has one supply pair, ``VDD`` and ``VSS``, which also supplies the SRAM
 
 - a core ring of two 5 um rings on TopMetal1 and TopMetal2 with 2 um spacing, 4.5 um from the core, the outer
   (``VDD``) ring 1.26 um inside the west and east die edges and 2.4 um inside the north and south edges;
-- TopMetal1 vertical and TopMetal2 horizontal straps at a 75.6 um pitch over the whole core;
+- TopMetal1 vertical and TopMetal2 horizontal straps at a 75.6 um pitch over the whole core, 6 um wide from
+  run fifth-full-pass on (2.2 um before);
 - Metal5 straps over the core and over every macro, and Metal1 rails on every row.
 
 The parent feeds the block at its supply pins (``flow/supply_pins.tcl``). Each supply has ten TopMetal2 pins,
 10 um long and as wide as its ring, five on the north ring segment and five on the south one, centred at
-(i + 0.5) / 5 of the core width. At run fourth-full-pass the centres are at x = 471.072, 1,377.696, 2,284.320,
-3,190.944 and 4,097.568 um, with ``VDD`` at y = 4.9 and 2,304.68 um and ``VSS`` at y = 11.9 and 2,297.68 um.
+(i + 0.5) / 5 of the core width and snapped to the 5 nm grid. At run fourth-full-pass the centres were at
+x = 471.072, 1,377.696, 2,284.320, 3,190.944 and 4,097.568 um, off that grid, with ``VDD`` at y = 4.9 and
+2,304.68 um and ``VSS`` at y = 11.9 and 2,297.68 um.
 The west and east edges have no supply pins.
 
 The static drop inside the block may use 1.6% of the supply at peak power, measured from these pins. That is
@@ -219,7 +224,9 @@ drop up to the pins comes on top.
      - 1.689%, 106% of the 1.6% allowed
      - fourth-full-pass, sign-off ir check
 
-The worst drop lies in the west framer zone, far from every feed point.
+The worst drop lay in the west framer zone, in the 2.2 um TopMetal1 straps. With 6 um straps, analyze_power_grid
+on the placement of run fourth-full-pass, with sign-off's instance powers and feed points, gives 0.951% on
+``VDD`` and 0.857% on ``VSS`` (an estimate, not the sign-off check).
 
 Keep-out
 --------
