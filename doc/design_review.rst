@@ -186,10 +186,10 @@ gap cases showed no fault. IR drop was not judged, for want of a power map of th
      - A cell in a pointer pair's inner channel is at least 214 um from the band, so with clusters only in the
        band it can lie 334 um from the nearest spare cluster against the 250 um allowed.
      - minor
-     - No change yet. The cluster grid covers the core outside the macros and their halos, and a grid point
-       lands in an inner channel only where a grid row crosses it. The project's spare-distance check measures
-       every placed cell against the clusters that were placed, and decides.
-     - ``make own-spares`` on run fifth-full-pass
+     - No change needed. The cluster grid covers the core outside the macros and their halos at a pitch of
+       146.3 um. On the tree database of run fifth-full-pass the project's spare check finds the farthest of
+       166,216 cells 167.9 um from a cluster, at (762, 221) um beside the south pointer pair.
+     - ``scripts/check_spares.py`` on the tree database of run fifth-full-pass
    * - FP-3
      - The pin windows that keep pins off the macro rows are computed in the floorplan script but are not among
        the settings, so the CI floorplan check does not hold them.
