@@ -189,3 +189,36 @@ placement's repair buffered these nets for their half-perimeter, so at their rou
 drive 0.5 to 0.66 pF. Repair on global routes is skipped at -1.29 ns (its limit is 1 ns); the ECO stage
 repairs them on extracted parasitics. For the next pass the Metal3 adjustment is the first lever, since the
 vertical layers have room to spare.
+
+Detailed routing
+----------------
+
+The router started from ``route_global.odb`` at 11 threads. Its passes so far (the run goes on):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations
+     - time
+     - fourth-full-pass
+   * - 0
+     - 75,902 (36,405 of them rechecks), wire 23.72 m
+     - 15 min
+     - 336,973 in 41 min at 14 threads, wire 26.58 m
+   * - 1
+     - 13,911
+     - 15 min
+     - not run
+
+::
+
+    [INFO DRT-0199]   Number of violations = 13911.
+    Viol/Layer        Via1 Metal2 Metal3 Metal4   Via4 Metal5
+    Metal Spacing        0   5206     70    407      0    173
+    Short                0   2593    565   1132      1   3719
+
+Metal5 holds a third of the shorts after the first repair pass, where global routing overflowed most.
+
+Not run yet on this pass: the rest of detailed routing, the antenna repair, the ECO stage, the final views,
+GDS, fill, the whole sign-off and the own checks.

@@ -52,6 +52,7 @@ are not in yet.
 | clock-domain crossings | every crossing listed with its scheme | 16 of 16 items pass on the final netlist, the reader's table copy listed as the scheme other | fourth-full-pass, ad87616 |
 | clock trees | ports near their mean arrival | rx_clk 4.08 ns mean insertion, 1.14 ns skew; sys_clk 3.24 ns and 0.77 ns (slow, placement parasitics); 5.50 / 1.85 and 4.18 / 1.10 ns on the fourth pass | fifth-full-pass, a8e710b |
 | global routing | no overflow | 235 gcells (189 on Metal5), 28.7 m; 3 nets across pointer macro 2 on Metal2 to Metal4 | fifth-full-pass, a8e710b |
+| detailed routing | no violation | 75,902 after the first pass (336,973 on the fourth pass), 13,911 after the first repair pass; still running | fifth-full-pass, a8e710b |
 | IR drop | 1.6% at peak | 0.951% (VDD), 0.857% (VSS) estimated with analyze_power_grid on the fourth pass's placement and sign-off's powers; sign-off gave 1.747% on that pass's grid | fourth-full-pass database, ec3f0aa grid |
 | DRC, LVS, antenna, fill | as in the specification | fourth pass: 24 of 27 DRC items, 3,590 LVS short groups, 1,824 antenna nets; fill after the GDS takes Metal3 to Metal5 over 35% and clears every window on that pass's GDS, Metal2 34.25% | fourth-full-pass, ad87616; ec3f0aa fill |
 
