@@ -193,7 +193,8 @@ vertical layers have room to spare.
 Detailed routing
 ----------------
 
-The router started from ``route_global.odb`` at 11 threads. Its passes so far (the run goes on):
+The router started from ``route_global.odb`` at 11 threads and reached no violation in its fifth pass, after
+50 min 45 s:
 
 .. list-table::
    :header-rows: 1
@@ -201,15 +202,23 @@ The router started from ``route_global.odb`` at 11 threads. Its passes so far (t
    * - pass
      - violations
      - time
-     - fourth-full-pass
    * - 0
      - 75,902 (36,405 of them rechecks), wire 23.72 m
      - 15 min
-     - 336,973 in 41 min at 14 threads, wire 26.58 m
    * - 1
      - 13,911
      - 15 min
-     - not run
+   * - 2
+     - 12,183
+     - 13 min
+   * - 3
+     - 130
+     - 7 min
+   * - 4
+     - 0, wire 23.66 m
+     - 22 s
+
+The fourth pass ran only its first pass: 336,973 violations in 41 minutes at 14 threads, wire 26.58 m.
 
 ::
 
@@ -217,8 +226,16 @@ The router started from ``route_global.odb`` at 11 threads. Its passes so far (t
     Viol/Layer        Via1 Metal2 Metal3 Metal4   Via4 Metal5
     Metal Spacing        0   5206     70    407      0    173
     Short                0   2593    565   1132      1   3719
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 08:42:38, elapsed time = 00:50:45, memory = 13277.69 (MB), peak = 14047.08 (MB)
+    [INFO ANT-0002] Found 1088 net violations.
+    [INFO ANT-0001] Found 1194 pin violations.
+    [WARNING GRT-0121] repair_antennas should perform only one iteration when the routing source is detailed routing.
 
-Metal5 holds a third of the shorts after the first repair pass, where global routing overflowed most.
+The clean route then had 1,088 nets over the antenna ratio (1,824 on the fourth pass), so the jumper repair
+ran, with three iterations where the router asks for one on detailed routes, and detailed routing started
+again on the touched nets. That was still running when this record was written.
 
 Not run yet on this pass: the rest of detailed routing, the antenna repair, the ECO stage, the final views,
 GDS, fill, the whole sign-off and the own checks.

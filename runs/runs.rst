@@ -169,11 +169,11 @@ setup uncertainty; a dash means that the stage did not produce the figure.
      - 10.30
    * - fifth-full-pass
      - a8e710b (flow), ad87616 (RTL)
-     - global routes; detailed routing running when recorded
+     - detailed routing clean; antenna repair running when recorded
      - 118,890 synthesized
      - +0.043 / -0.325 (placement); +0.072 / +0.052 (after the tree); -1.29 worst, global routes
      - -0.3 (placement); 0.0 (after the tree); -38.8, global routes
      - +0.033 slow, -0.005 fast (after the tree); -0.80, global routes
      - 235
-     - -
+     - 0 (fifth pass of the router); 1,088 antenna nets
      - 10.30

@@ -27,8 +27,8 @@ From here on an RTL change needs a reason from a report, a review item or a fail
 
 Figures name the run (see `runs/`) and the commit that made them. Nothing is signed off. The last whole
 sign-off run (run fourth-full-pass, on the 3 x 3 deskew array) gave SIGNOFF FAIL. Run fifth-full-pass, on the
-macro rows, had reached detailed routing when these figures were written, so its layout and sign-off figures
-are not in yet.
+macro rows, routed with no violation and was in its antenna repair when these figures were written, so its
+extracted timing and sign-off figures are not in yet.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -52,7 +52,7 @@ are not in yet.
 | clock-domain crossings | every crossing listed with its scheme | 16 of 16 items pass on the final netlist, the reader's table copy listed as the scheme other | fourth-full-pass, ad87616 |
 | clock trees | ports near their mean arrival | rx_clk 4.08 ns mean insertion, 1.14 ns skew; sys_clk 3.24 ns and 0.77 ns (slow, placement parasitics); 5.50 / 1.85 and 4.18 / 1.10 ns on the fourth pass | fifth-full-pass, a8e710b |
 | global routing | no overflow | 235 gcells (189 on Metal5), 28.7 m; 3 nets across pointer macro 2 on Metal2 to Metal4 | fifth-full-pass, a8e710b |
-| detailed routing | no violation | 75,902 after the first pass (336,973 on the fourth pass), 13,911 after the first repair pass; still running | fifth-full-pass, a8e710b |
+| detailed routing | no violation | 0 after five passes in 51 minutes at 11 threads (the fourth pass: 336,973 after its only pass); 1,088 antenna nets before the jumper repair, which was still running | fifth-full-pass, a8e710b |
 | IR drop | 1.6% at peak | 0.951% (VDD), 0.857% (VSS) estimated with analyze_power_grid on the fourth pass's placement and sign-off's powers; sign-off gave 1.747% on that pass's grid | fourth-full-pass database, ec3f0aa grid |
 | DRC, LVS, antenna, fill | as in the specification | fourth pass: 24 of 27 DRC items, 3,590 LVS short groups, 1,824 antenna nets; fill after the GDS takes Metal3 to Metal5 over 35% and clears every window on that pass's GDS, Metal2 34.25% | fourth-full-pass, ad87616; ec3f0aa fill |
 
@@ -81,9 +81,11 @@ Closed:
 
 Open (each listed in `signoff/pending` with its figure):
 
-- The sign-off of a clean route. Run fifth-full-pass was in detailed routing when this was written; its stage
-  figures are in `runs/fifth-full-pass.rst`, and the checks that depend on the route (routing, antenna, DRC, LVS,
-  slack, clocks, electrical, IR) still carry the fourth pass's figures in `signoff/pending`.
+- The sign-off of a clean route. Run fifth-full-pass routed with no violation in five passes and was repairing
+  1,088 antenna nets when this was written; the ECO stage, the final views, GDS, fill and the whole sign-off had
+  not run. Its stage figures are in `runs/fifth-full-pass.rst`, and the checks that depend on the route
+  (routing, antenna, DRC, LVS, slack, clocks, electrical, IR) still carry the fourth pass's figures in
+  `signoff/pending`.
 - Global routing after the tree overflows by 235 gcells and 3 nets cross pointer macro 2 on Metal2 to Metal4.
   The setup estimate on global routes is -1.29 ns, against the 0.3 ns wanted before detailed routing; repair on
   global routes is skipped beyond 1 ns because it stalled at -3.51 ns, and the ECO stage repairs on extracted
