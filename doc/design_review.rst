@@ -256,7 +256,9 @@ sign-off failures. Each item gives the failing case, the fix made at its cause a
      - Detailed routing ran only its first pass and left 336,973 violations; 1,824 antenna nets.
      - serious
      - Detailed routing is a stage of its own from the saved global-route database and runs its repair passes
-       (64); the antenna jumpers follow once the route has at most 1,000 violations.
+       (up to 64); the antenna jumpers follow once the route has at most 1,000 violations. On the macro rows the
+       router reached no violation in its fifth pass (51 minutes at 11 threads), with 1,088 antenna nets before
+       the jumpers. Sign-off's routing and antenna checks have not run on it yet.
      - run fifth-full-pass
    * - F-6
      - LVS: a VDD-to-VSS short and 3,590 short groups; 49 wires against the macros' inner metal.
