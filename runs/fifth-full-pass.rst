@@ -233,9 +233,40 @@ The fourth pass ran only its first pass: 336,973 violations in 41 minutes at 14 
     [INFO ANT-0001] Found 1194 pin violations.
     [WARNING GRT-0121] repair_antennas should perform only one iteration when the routing source is detailed routing.
 
-The clean route then had 1,088 nets over the antenna ratio (1,824 on the fourth pass), so the jumper repair
-ran, with three iterations where the router asks for one on detailed routes, and detailed routing started
-again on the touched nets. That was still running when this record was written.
+The clean route then had 1,088 nets over the antenna ratio (1,824 on the fourth pass). The jumper repair ran,
+with three iterations where the router asks for one on detailed routes, and detailed routing ran again with no
+violation, but 1,088 nets still broke the ratio: jumpers alone did not mend them, and the decap placed before
+routing leaves no site for a diode. The route stage took 73 minutes in all (17.4 GB).
 
-Not run yet on this pass: the rest of detailed routing, the antenna repair, the ECO stage, the final views,
-GDS, fill, the whole sign-off and the own checks.
+ECO stage
+---------
+
+The ECO stage extracted the route and read it into both corners:
+
+::
+
+    routed         slow  setup worst -3.917 ns, total -521.004 ns, hold worst -1.126 ns
+    routed         fast  setup worst 1.938 ns, total 0.000 ns, hold worst -1.017 ns
+
+against -18.93 ns setup and -2.96 ns hold (slow) on the fourth pass's extraction. On those parasitics
+repair_design mended 1,600 slew and 539 capacitance violations (918 buffers, 454 resized), and repair_timing
+brought setup from -3.917 to -0.555 ns (TNS -74.4 ns, 23 endpoints, worst at
+``u_dsk_read.u_fetch.complete[9]_reg/D``). Hold repair then found 3,380 endpoints, the worst a scan input
+(``u_frm_b2.snapshot[9][6]_reg/SCD``), inserted 8,491 buffers and stopped at its buffer limit of 5%:
+
+::
+
+    [WARNING EST-0027] no estimated parasitics. Using wire load models.
+    [INFO RSZ-0046] Found 3380 endpoints with hold violations.
+        final |       0 |    8491 |            0 |    +1.0% |  -0.913 | -145.520 | u_frm_b2.snapshot[9][6]_reg/SCD
+    [INFO RSZ-0032] Inserted 8491 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+The stage failed there, so the incremental route, the final views, GDS and fill did not run. Two faults of the
+stage script show: hold repair stops the stage instead of ending at its limit, and the nets that repair changed
+had no parasitics (EST-0027), because the stage reads the SPEF but does not estimate the changed nets from their
+incremental global routes. Hold at -1.1 ns on the route against +0.033 ns after the tree, with its worst on scan
+hops, is the next thing to read: the clock nets now route on Metal4 and Metal5 only.
+
+Not run on this pass: the rest of the ECO stage, the final views, GDS, fill, the whole sign-off and the own
+checks.

@@ -27,8 +27,8 @@ From here on an RTL change needs a reason from a report, a review item or a fail
 
 Figures name the run (see `runs/`) and the commit that made them. Nothing is signed off. The last whole
 sign-off run (run fourth-full-pass, on the 3 x 3 deskew array) gave SIGNOFF FAIL. Run fifth-full-pass, on the
-macro rows, routed with no violation and was in its antenna repair when these figures were written, so its
-extracted timing and sign-off figures are not in yet.
+macro rows, routed with no violation; its ECO stage stopped at the hold-buffer limit, so it has no final views
+and no sign-off figures yet.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -36,7 +36,7 @@ extracted timing and sign-off figures are not in yet.
 | clock, pclk | 20 ns | +5.80 ns at placement | fifth-full-pass, a8e710b |
 | timing after the clock tree | 9.645 ns, 5% OCV | setup +0.072 ns (rx_clk), +0.052 ns (sys_clk); hold +0.033 ns (slow), -0.005 ns (fast), with 9,015 hold buffers (16,800 on the fourth pass) | fifth-full-pass, a8e710b |
 | timing on global routes | within 0.3 ns before detailed routing | setup -1.29 ns (TNS -38.8 ns), hold -0.80 ns; the worst paths are single long wires in the reader (0.5 to 0.66 pF behind small gates) | fifth-full-pass, a8e710b |
-| routed timing | every mode and corner | fourth pass: sign-off setup -21.88 ns, hold -3.30 ns (slow), on a route with 336,973 violations | fourth-full-pass, ad87616 |
+| routed timing | every mode and corner | the flow's extraction of the clean route: setup -3.917 ns (TNS -521 ns), hold -1.126 ns (slow), setup +1.938 ns, hold -1.017 ns (fast); the ECO stage brought setup to -0.555 ns, then stopped at its hold-buffer limit after 8,491 buffers (the fourth pass: -18.93 ns) | fifth-full-pass, a8e710b |
 | size | planned 120,000 cells; sign-off allows 1.5 x 240,000 | 118,890 cells synthesized, 29,338 scan flops | register-names, ea075ff |
 | RTL against the final netlist | proved | all 29,386 registers and 3,956 macro inputs proved on the synthesized netlist (8,206 registers and 26 inputs differed before) | register-names, ea075ff |
 | members of the workload group | at least 32 | 64 | bench `+test=workload`, ef39c49; sign-off figures of fourth-full-pass, ad87616 |
@@ -52,7 +52,7 @@ extracted timing and sign-off figures are not in yet.
 | clock-domain crossings | every crossing listed with its scheme | 16 of 16 items pass on the final netlist, the reader's table copy listed as the scheme other | fourth-full-pass, ad87616 |
 | clock trees | ports near their mean arrival | rx_clk 4.08 ns mean insertion, 1.14 ns skew; sys_clk 3.24 ns and 0.77 ns (slow, placement parasitics); 5.50 / 1.85 and 4.18 / 1.10 ns on the fourth pass | fifth-full-pass, a8e710b |
 | global routing | no overflow | 235 gcells (189 on Metal5), 28.7 m; 3 nets across pointer macro 2 on Metal2 to Metal4 | fifth-full-pass, a8e710b |
-| detailed routing | no violation | 0 after five passes in 51 minutes at 11 threads (the fourth pass: 336,973 after its only pass); 1,088 antenna nets before the jumper repair, which was still running | fifth-full-pass, a8e710b |
+| detailed routing | no violation | 0 after five passes in 51 minutes at 11 threads (the fourth pass: 336,973 after its only pass); 1,088 antenna nets, which the jumper repair did not mend | fifth-full-pass, a8e710b |
 | IR drop | 1.6% at peak | 0.951% (VDD), 0.857% (VSS) estimated with analyze_power_grid on the fourth pass's placement and sign-off's powers; sign-off gave 1.747% on that pass's grid | fourth-full-pass database, ec3f0aa grid |
 | DRC, LVS, antenna, fill | as in the specification | fourth pass: 24 of 27 DRC items, 3,590 LVS short groups, 1,824 antenna nets; fill after the GDS takes Metal3 to Metal5 over 35% and clears every window on that pass's GDS, Metal2 34.25% | fourth-full-pass, ad87616; ec3f0aa fill |
 
@@ -81,9 +81,10 @@ Closed:
 
 Open (each listed in `signoff/pending` with its figure):
 
-- The sign-off of a clean route. Run fifth-full-pass routed with no violation in five passes and was repairing
-  1,088 antenna nets when this was written; the ECO stage, the final views, GDS, fill and the whole sign-off had
-  not run. Its stage figures are in `runs/fifth-full-pass.rst`, and the checks that depend on the route
+- The sign-off of a clean route. Run fifth-full-pass routed with no violation in five passes, with 1,088
+  antenna nets that the jumpers did not mend. Its ECO stage brought extracted setup from -3.92 to -0.56 ns and
+  then stopped at its hold-buffer limit (3,380 hold endpoints, -1.1 ns, worst on scan hops), so the final views,
+  GDS, fill and the whole sign-off did not run. Its stage figures are in `runs/fifth-full-pass.rst`, and the checks that depend on the route
   (routing, antenna, DRC, LVS, slack, clocks, electrical, IR) still carry the fourth pass's figures in
   `signoff/pending`.
 - Global routing after the tree overflows by 235 gcells and 3 nets cross pointer macro 2 on Metal2 to Metal4.
