@@ -33,14 +33,41 @@ file delete $reports/eco_timing.txt
 extracted_timing "routed"
 
 # REPAIR ON EXTRACTED PARASITICS
-# Fill and decap cells give way to the new and resized cells, and come back after legalisation.
+# Fill and decap cells give way to the new and resized cells, and come back after legalisation. Nets that repair
+# adds have no parasitics until they are routed (EST-0027), so the resizer times them on wire load models.
 set cells_before [llength [$block getInsts]]
 remove_fillers
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin 0.02 -repair_tns $setup_repair_tns -max_iterations $setup_repair_iterations
-repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
+# Hold repair on the route may need more buffers than the tree stage's limit. It stops with RSZ-0060 at its
+# limit, and the stage goes on with what it inserted, so that the count and the slack left are reported.
+set hold_stopped [catch {repair_timing -hold -hold_margin 0.02 -max_buffer_percent 20} hold_message]
 detailed_placement -max_displacement $legalise_reach
+
+# TOUCHED NETS
+# The router keeps a net's wires unless they are destroyed, so every net on a new, resized or moved cell is
+# routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "nets routed again: [dict size $touched]"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 filler_placement -prefix DECAP_ECO_ {sg13g2_decap_8 sg13g2_decap_4}
 filler_placement -prefix FILL_ECO_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -63,6 +90,8 @@ if {$antenna_count > 0 && $drc_count <= $antenna_repair_drc_limit} {
 extracted_timing "after the eco"
 set handle [open $reports/eco_summary.txt w]
 puts $handle "instances before $cells_before, after [llength [$block getInsts]]"
+puts $handle "nets routed again [dict size $touched]"
+puts $handle [expr {$hold_stopped ? "hold repair stopped: $hold_message" : "hold repair ended"}]
 puts $handle "routing rule violations $drc_count"
 puts $handle "antenna violations $antenna_count"
 close $handle
