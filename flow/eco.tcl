@@ -69,7 +69,7 @@ dict for {name net} $touched {
 }
 puts "nets routed again: [dict size $touched]"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
-filler_placement -prefix DECAP_ECO_ {sg13g2_decap_8 sg13g2_decap_4}
+filler_placement -prefix DECAP_ECO_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement -prefix FILL_ECO_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
