@@ -268,5 +268,11 @@ had no parasitics (EST-0027), because the stage reads the SPEF but does not esti
 incremental global routes. Hold at -1.1 ns on the route against +0.033 ns after the tree, with its worst on scan
 hops, is the next thing to read: the clock nets now route on Metal4 and Metal5 only.
 
+The stage of ef433c3 on the same route database, run by hand outside make into a folder of its own, ended hold
+repair at a 20% limit with 13,899 buffers and +0.020 ns (on wire load models for the new nets), and destroyed
+the wires of the 29,034 nets on new, resized or moved cells. Its decap step then stopped on a gap of 143 sites
+that decap cells alone cannot fill (DPL-0002); from a847c00 the step takes one- and two-site fill cells for the
+remainder, as the global-route stage does.
+
 Not run on this pass: the rest of the ECO stage, the final views, GDS, fill, the whole sign-off and the own
 checks.
