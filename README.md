@@ -101,9 +101,12 @@ Open (each listed in `signoff/pending` with its figure):
   route.
 - `make signoff` time: global routing's extra iterations run on one thread, about 40 minutes after the tree;
   the whole sign-off took 2 h 45 min on the dirty route.
-- CI takes about 39 minutes against the 20 aimed at; it now runs the function checks beside the flow and ends
-  each failing bench run at its first error, which a schedule model puts at about 28 minutes (not yet measured).
-  The mutants check dominates.
+- CI took about 39 minutes against the 20 aimed at, 31 of them in the mutants check at 12 jobs. It now runs the
+  function checks beside the flow and ends each failing bench run at its first error. On commit b47016f, in a
+  clean clone on 4 cores, the mutants check passed (27 of 30 and 15 of 20) in 3,893 s at 4
+  jobs, bench and coverage passed in 331 s at 4 jobs, and the flow part (gpl, early, the floorplan check's bad
+  case) passed in 739 s at 2 threads. A whole CI run at 13 and 2 jobs on 15 cores has not been timed; a
+  schedule model puts it at about 28 minutes.
 - The bench takes about 500 s of simulation in all against the 40 s aimed at, because the design simulates at
   about 25 µs of line time per second.
 
