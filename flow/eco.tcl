@@ -33,8 +33,9 @@ file delete $reports/eco_timing.txt
 extracted_timing "routed"
 
 # REPAIR ON EXTRACTED PARASITICS
-# Fill and decap cells give way to the new and resized cells, and come back after legalisation. Nets that repair
-# adds have no parasitics until they are routed (EST-0027), so the resizer times them on wire load models.
+# Fill and decap cells give way to the new and resized cells, and decap comes back after legalisation, with one-
+# and two-site fill cells for the remainder of each gap. Nets that repair adds have no parasitics until they are
+# routed (EST-0027), so the resizer times them on wire load models.
 set cells_before [llength [$block getInsts]]
 remove_fillers
 set placed {}
@@ -70,7 +71,6 @@ dict for {name net} $touched {
 puts "nets routed again: [dict size $touched]"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 filler_placement -prefix DECAP_ECO_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
-filler_placement -prefix FILL_ECO_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
