@@ -272,7 +272,9 @@ The stage of ef433c3 on the same route database, run by hand outside make into a
 repair at a 20% limit with 13,899 buffers and +0.020 ns (on wire load models for the new nets), and destroyed
 the wires of the 29,034 nets on new, resized or moved cells. Its decap step then stopped on a gap of 143 sites
 that decap cells alone cannot fill (DPL-0002); from a847c00 the step takes one- and two-site fill cells for the
-remainder, as the global-route stage does.
+remainder, as the global-route stage does. Run again, it stopped at check_placement, because a second pass of
+plain fill cells after the decap pass overlapped the new decap (DPL-0033); from cbba3f7 the stage has one filler
+pass.
 
 Not run on this pass: the rest of the ECO stage, the final views, GDS, fill, the whole sign-off and the own
 checks.
