@@ -235,7 +235,7 @@ sign-off failures. Each item gives the failing case, the fix made at its cause a
        worst paths on global routes are reported, and an ECO stage repairs on extracted parasitics, routes
        incrementally and extracts again. The clean route of run fifth-full-pass extracted to -3.92 ns, and the
        ECO's repair brought it to -0.56 ns before its hold repair stopped at the buffer limit. With a 20%
-       limit, hold repair ended at +0.020 ns, and the incremental route reported non-orthogonal Metal2 wires
+       limit, hold repair ended at +0.020 ns, and the incremental route stopped on non-orthogonal Metal2 wires
        (DRT-1010), not yet read (open).
      - runs macro-rows and fifth-full-pass
    * - F-3

@@ -277,15 +277,16 @@ plain fill cells after the decap pass overlapped the new decap (DPL-0033); from 
 pass.
 
 The third hand run of the stage on the route repaired, legalized and placed decap, and its incremental
-detailed routing reported non-orthogonal wires on nets near the pointer pairs and went on:
+detailed routing reported non-orthogonal Metal2 wires on nets across the die, went on, and then stopped with
+that error:
 
 ::
 
     [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(141.12, 83.16) end=(142.08, 187.2), layer Metal2 on net net6250
 
 Which step left that wire, and whether net6250 is among the nets the stage routes again, has not been read.
-That route had not ended when this record was written, so the ECO stage has not yet given a routed repair on
-this pass.
+The wires are short diagonal steps on Metal2 at cell pins (for example (4463.86, 404.14) to (4464, 404.88) on
+``tree_17894_net``), so the ECO stage has not yet given a routed repair on this pass.
 
 Not run on this pass: the rest of the ECO stage, the final views, GDS, fill, the whole sign-off and the own
 checks.

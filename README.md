@@ -85,8 +85,8 @@ Open (each listed in `signoff/pending` with its figure):
   antenna nets that the jumpers did not mend. Its ECO stage brought extracted setup from -3.92 to -0.56 ns and
   then stopped at its hold-buffer limit (3,380 hold endpoints, -1.1 ns, worst on scan hops), so the final views,
   GDS, fill and the whole sign-off did not run. Run by hand with a 20% limit, the stage ended hold repair at
-  +0.020 ns with 13,899 buffers, and its incremental route reported non-orthogonal Metal2 wires (DRT-1010),
-  whose origin has not been read, and had not ended when this was written. Its stage figures are in `runs/fifth-full-pass.rst`, and the checks that depend on the route
+  +0.020 ns with 13,899 buffers, and its incremental route stopped on non-orthogonal Metal2 wires (DRT-1010)
+  whose origin has not been read. Its stage figures are in `runs/fifth-full-pass.rst`, and the checks that depend on the route
   (routing, antenna, DRC, LVS, slack, clocks, electrical, IR) still carry the fourth pass's figures in
   `signoff/pending`.
 - Global routing after the tree overflows by 235 gcells and 3 nets cross pointer macro 2 on Metal2 to Metal4.
