@@ -43,6 +43,15 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 global_route -start_incremental
+
+# ANTENNA DIODES
+# Jumpers found no place on the route's antenna violations (run fifth-full-pass: 1,088 nets before and after), so
+# diodes go in here, while the fill and decap cells are out and their sites are free. The router's wires are the
+# source, which allows one iteration. A diode's net counts as touched below and is routed again.
+set antenna_before [check_antennas -report_file $reports/eco_antenna_route.rpt]
+if {$antenna_before > 0} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+}
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin 0.02 -repair_tns $setup_repair_tns -max_iterations $setup_repair_iterations
 # Hold repair on the route may need more buffers than the tree stage's limit. It stops with RSZ-0060 at its
@@ -64,11 +73,30 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
+# A wire that ends in an extended point (at an off-grid pin of a macro or a port) is written by the router but
+# not read back by it in a new session: it reports the joint to the next path as a non-orthogonal wire (DRT-1010)
+# and stops (run fifth-full-pass, 3,033 such nets). Those nets are routed again from their guides.
+set extended 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [dict exists $touched [$net getName]]} continue
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while 1 {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op == $odb::dbWireDecoder_POINT_EXT} {
+      dict set touched [$net getName] $net
+      incr extended
+      break
+    }
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "nets routed again: [dict size $touched]"
+puts "nets routed again: [dict size $touched], of which $extended for extended points"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 filler_placement -prefix DECAP_ECO_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
@@ -90,7 +118,8 @@ if {$antenna_count > 0 && $drc_count <= $antenna_repair_drc_limit} {
 extracted_timing "after the eco"
 set handle [open $reports/eco_summary.txt w]
 puts $handle "instances before $cells_before, after [llength [$block getInsts]]"
-puts $handle "nets routed again [dict size $touched]"
+puts $handle "antenna violations on the route $antenna_before"
+puts $handle "nets routed again [dict size $touched], of which $extended for extended points"
 puts $handle [expr {$hold_stopped ? "hold repair stopped: $hold_message" : "hold repair ended"}]
 puts $handle "routing rule violations $drc_count"
 puts $handle "antenna violations $antenna_count"
