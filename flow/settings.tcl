@@ -63,8 +63,11 @@ set min_clock_layer Metal4              ;# clock nets on Metal4 and Metal5, a th
 # Share of each layer's tracks that global routing leaves to pin access and detailed routing. At 0.05 on every
 # layer the fourth full pass overflowed by only 1,262, but the detailed router's first pass left 336,973
 # violations, nine tenths of them Metal2 and Metal3 shorts: the global routes promised tracks that pin access
-# takes. With these values the placement on the macro rows overflowed by 100 at global routing.
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# takes. With 0.5 on Metal3, the macro rows overflowed by 235 at global routing (run fifth-full-pass), 189 of it
+# on Metal5 in the reader's east end, with Metal3 72% used against 43% on Metal4: horizontal tracks were the
+# scarce ones, the worst paths' nets ran at 2 to 5 times their half-perimeter, and routed clock nets at up to
+# 1.9 times theirs, which put 0.4 to 1.1 ns into single clock stages. Metal3 now keeps 70% of its tracks.
+set layer_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 # The router's extra iterations against overflow, each about a minute at this size. On the placement of run
 # floorplan-channels, 5 left 1,144 and 30 left none, in 30 minutes on 4 threads.
 set global_route_iterations 30
