@@ -47,7 +47,7 @@ global_route -start_incremental
 # ANTENNA DIODES
 # Jumpers found no place on the route's antenna violations (run fifth-full-pass: 1,088 nets before and after), so
 # diodes go in here, while the fill and decap cells are out and their sites are free. The router's wires are the
-# source, which allows one iteration. A diode's net counts as touched below and is routed again.
+# source, which allows one iteration.
 set antenna_before [check_antennas -report_file $reports/eco_antenna_route.rpt]
 if {$antenna_before > 0} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
@@ -60,8 +60,7 @@ set hold_stopped [catch {repair_timing -hold -hold_margin 0.02 -max_buffer_perce
 detailed_placement -max_displacement $legalise_reach
 
 # TOUCHED NETS
-# The router keeps a net's wires unless they are destroyed, so every net on a new, resized or moved cell is
-# routed again.
+# Nets on a new, resized or moved cell, counted for the summary. Global routing gives them new guides.
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -73,37 +72,31 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
-# A wire that ends in an extended point (at an off-grid pin of a macro or a port) is written by the router but
-# not read back by it in a new session: it reports the joint to the next path as a non-orthogonal wire (DRT-1010)
-# and stops (run fifth-full-pass, 3,033 such nets). Those nets are routed again from their guides.
-set extended 0
+puts "nets on changed cells: [dict size $touched]"
+
+# WIRES
+# Every signal wire is destroyed and the whole block is routed again from its guides. The detailed router does not
+# take back its own wires in a new session: it reads an extended point at an off-grid macro or port pin as a
+# non-orthogonal wire and stops (DRT-1010, 3,033 nets of run fifth-full-pass). With those nets' wires destroyed
+# as well, its first pass over the kept wires of the same route ended with 3.8 million violations, shorts and
+# minimum areas on Metal2 to Metal5, where the route stage had ended with none. Guides of unchanged nets stay as
+# global routing left them.
+set destroyed 0
 foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
-  if {$wire eq "NULL" || [dict exists $touched [$net getName]]} continue
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while 1 {
-    set op [$decoder next]
-    if {$op == $odb::dbWireDecoder_END_DECODE} break
-    if {$op == $odb::dbWireDecoder_POINT_EXT} {
-      dict set touched [$net getName] $net
-      incr extended
-      break
-    }
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "nets routed again: [dict size $touched], of which $extended for extended points"
+puts "wires destroyed: $destroyed"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 filler_placement -prefix DECAP_ECO_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
-# INCREMENTAL DETAILED ROUTING
-# The router keeps the wires that are still whole and routes the nets that repair changed.
+# DETAILED ROUTING
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
 set drc_count [detailed_route_num_drvs]
 set antenna_count [check_antennas -report_file $reports/eco_antenna.rpt]
@@ -119,7 +112,7 @@ extracted_timing "after the eco"
 set handle [open $reports/eco_summary.txt w]
 puts $handle "instances before $cells_before, after [llength [$block getInsts]]"
 puts $handle "antenna violations on the route $antenna_before"
-puts $handle "nets routed again [dict size $touched], of which $extended for extended points"
+puts $handle "nets on changed cells [dict size $touched], wires destroyed and routed again $destroyed"
 puts $handle [expr {$hold_stopped ? "hold repair stopped: $hold_message" : "hold repair ended"}]
 puts $handle "routing rule violations $drc_count"
 puts $handle "antenna violations $antenna_count"
