@@ -194,8 +194,10 @@ gap cases showed no fault. IR drop was not judged, for want of a power map of th
      - The pin windows that keep pins off the macro rows are computed in the floorplan script but are not among
        the settings, so the CI floorplan check does not hold them.
      - minor
-     - Open. The check holds the pin side of every pin; a pin inside a side's window but behind a macro would pass.
-     - not covered
+     - The floorplan check has an item of its own, pin windows: every signal pin shape lies beside the macros
+       that stand against its edge (within the macro spacing of the core edge), read from the database and not
+       from the floorplan script. Its bad case puts pready on the north edge in front of deskew macro 0.
+     - make flow-check-bad; run sixth-full-pass (419 pin shapes pass on its placement)
    * - FP-4
      - The coordinates given with the change disagree with the gaps it states by up to 1.4 um.
      - minor

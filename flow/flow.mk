@@ -104,11 +104,13 @@ $(FLOW_DIR)/check.sum: flow-always
 flow-check: $(FLOW_DIR)/gpl.done
 	$(FLOW_PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/gpl.odb
 
-# The check must fail on a floorplan with a turned bank, a narrowed channel and a pin on the wrong edge.
+# The check must fail on a floorplan with a turned bank, a narrowed channel, a pin on the wrong edge and a pin on
+# its own edge but in front of a macro.
 flow-check-bad: $(FLOW_DIR)/floorplan.done
 	! $(FLOW_PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/floorplan.odb --apply tests/cases/floorplan_bad.json \
 	  > $(FLOW_DIR)/reports/floorplan_check_bad.txt 2>&1
 	grep -q 'FLOORPLAN CHECK FAIL' $(FLOW_DIR)/reports/floorplan_check_bad.txt
+	grep -q '^pin windows *FAIL .*pready at 1300' $(FLOW_DIR)/reports/floorplan_check_bad.txt
 
 flow-clean:
 	rm -rf $(FLOW_DIR)/*.done $(FLOW_DIR)/*.sum $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.log $(FLOW_DIR)/synth.v $(FLOW_DIR)/reports

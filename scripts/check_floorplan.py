@@ -82,6 +82,8 @@ def apply_edits(block, path):
                 width, height = box.getDX(), box.getDY()
                 odb.dbBox.destroy(box)
                 middle = (die.xMin() + die.xMax()) // 2
+                if "at_um" in edit:
+                    middle = die.xMin() + round(edit["at_um"] * dbu)
                 if edit["side"] == "south":
                     odb.dbBox.create(bpin, layer, middle, die.yMin(), middle + width, die.yMin() + height)
                 else:
@@ -245,6 +247,54 @@ def check_pins(block, results):
     results.report("pin sides", not problems,
                    "; ".join(problems[:8]) + (f" and {len(problems) - 8} more" if len(problems) > 8 else "")
                    if problems else f"{count} signal pins on their sides")
+
+
+# A pin in front of a macro that stands against the same edge would have to be routed round the macro, so
+# every signal pin lies beside the macros of its edge. A macro stands against an edge when its near side is
+# closer to the core's edge than the macro spacing.
+def check_pin_windows(block, results):
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    core = box_um(block.getCoreArea(), dbu)
+    fronts = {"north": [], "south": [], "west": [], "east": []}
+    for inst in macros_of(block, POINTER_MACRO) + macros_of(block, DESKEW_MACRO):
+        x0, y0, x1, y1 = box_um(inst.getBBox(), dbu)
+        if core[3] - y1 < MACRO_SPACING_UM:
+            fronts["north"].append((inst.getName(), x0, x1))
+        if y0 - core[1] < MACRO_SPACING_UM:
+            fronts["south"].append((inst.getName(), x0, x1))
+        if x0 - core[0] < MACRO_SPACING_UM:
+            fronts["west"].append((inst.getName(), y0, y1))
+        if core[2] - x1 < MACRO_SPACING_UM:
+            fronts["east"].append((inst.getName(), y0, y1))
+    problems = []
+    count = 0
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                x0, y0, x1, y1 = box_um(box, dbu)
+                sides = []
+                if box.yMax() >= die.yMax():
+                    sides.append(("north", x0, x1))
+                if box.yMin() <= die.yMin():
+                    sides.append(("south", x0, x1))
+                if box.xMin() <= die.xMin():
+                    sides.append(("west", y0, y1))
+                if box.xMax() >= die.xMax():
+                    sides.append(("east", y0, y1))
+                for side, low, high in sides:
+                    count += 1
+                    for name, start, end in fronts[side]:
+                        if low < end and high > start:
+                            problems.append(f"{bterm.getName()} at {low:.2f} um on the {side} edge, "
+                                            f"in front of {name} ({start:.2f} to {end:.2f} um)")
+    standing = ", ".join(f"{len(items)} {side}" for side, items in fronts.items() if items)
+    results.report("pin windows", not problems,
+                   "; ".join(problems[:8]) + (f" and {len(problems) - 8} more" if len(problems) > 8 else "")
+                   if problems else f"{count} signal pin shapes beside the macros against their edges "
+                                    f"({standing or 'none'})")
 
 
 # ROUTING LAYERS
@@ -428,6 +478,7 @@ def main():
     check_utilization(block, results)
     check_macros(block, results)
     check_pins(block, results)
+    check_pin_windows(block, results)
     check_layers(block, arguments.settings, arguments.limits, results)
     check_chains(block, results, arguments.require_chains)
 
