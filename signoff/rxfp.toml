@@ -37,14 +37,10 @@ reason = "scan chains are stitched by location after placement; the RTL ties sca
 # UNREAD INPUTS
 [[allow]]
 what = "unread_input"
-names = [
-  "penable", "paddr[0]", "paddr[1]", "pwdata[9]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]",
-  "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]",
-  "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]",
-  "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+names = ["penable", "paddr[0]", "paddr[1]"]
 reason = """an APB access starts on psel while the slave is idle, so penable is not used (design specification,
-Register access); registers are word-addressed by paddr[11:2]; the widest written field (IRQ_ENABLE and the
-ALARM clear) has nine bits, so pwdata[31:9] is not read"""
+Register access); registers are word-addressed by paddr[11:2]. pwdata[31:9], which no field reads, is held in
+the write-data register, whose every bit synthesis keeps, so those inputs are read"""
 
 # CROSSINGS
 # Resets are released through sync_reset in the functional and memory-test modes. In shift mode test_mode
