@@ -100,9 +100,8 @@ reason = "the reader samples the member table every cycle with no select, enable
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_dsk_align.g_group*.first_ring*", "u_dsk_align.g_group*.first_word*", "u_dsk_align.g_group*.size*",
-  "u_dsk_align.g_table*.sq_entry*"]
-reason = "a group's start word, size and member entries stay fixed from before its aligned flag rises until the writer has seen the reader idle again"
+from = ["u_dsk_align.g_group*.first_ring*", "u_dsk_align.g_group*.size*", "u_dsk_align.g_table*.sq_entry*"]
+reason = "a group's start ring word, size and member entries stay fixed from before its aligned flag rises until the writer has seen the reader idle again"
 
 # RULE DECKS
 # Over 10,000 cells the release bars leave the kit's extra rules out; a plain run does the same here. On the
