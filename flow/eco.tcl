@@ -14,6 +14,11 @@ foreach {layer adjustment} $layer_adjustments {
 proc extracted_timing {title} {
   extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
   write_spef $::stage_dir/eco.spef
+  # Placement estimates go in first and the extraction over them, so that the nets that repair adds or changes
+  # are estimated from their pins. Without them the resizer timed those nets on wire load models (EST-0027),
+  # with no wire at all: on the sixth full pass it put 297 fanout buffers in, 272 of them the smallest, which
+  # then drove up to 0.66 pF of routed wire, and setup went from -1.71 to -6.40 ns.
+  estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $::stage_dir/eco.spef
   }
@@ -34,8 +39,7 @@ extracted_timing "routed"
 
 # REPAIR ON EXTRACTED PARASITICS
 # Fill and decap cells give way to the new and resized cells, and decap comes back after legalisation, with one-
-# and two-site fill cells for the remainder of each gap. Nets that repair adds have no parasitics until they are
-# routed (EST-0027), so the resizer times them on wire load models.
+# and two-site fill cells for the remainder of each gap.
 set cells_before [llength [$block getInsts]]
 remove_fillers
 set placed {}
