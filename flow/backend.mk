@@ -104,11 +104,20 @@ $(BACKEND_DIR)/gds.done: $(BACKEND_DIR)/gds.sum
 
 # METAL FILL
 $(BACKEND_DIR)/fill.sum: $(BACKEND_DIR)/gds.done flow-always
-	@$(call backend_sum,flow/fill.py $(BACKEND_DIR)/final.gds)
+	@$(call backend_sum,flow/fill.py flow/fill_merge.py $(BACKEND_DIR)/final.gds)
 
+# One process a layer, side by side, then the fill of the four layers is added to the layout. One process for all
+# four took 28 minutes on the sixth full pass (6 to 8 minutes a layer).
+FILL_LAYERS := Metal2 Metal3 Metal4 Metal5
 $(BACKEND_DIR)/fill.done: $(BACKEND_DIR)/fill.sum
-	/usr/bin/time -a -o $(BACKEND_DIR)/reports/times.txt -f "fill %e s %M kB 1 thread" \
-	  klayout -zz -r flow/fill.py -rd top=rxfp -rd gds_in=$(BACKEND_DIR)/final.gds \
+	/usr/bin/time -a -o $(BACKEND_DIR)/reports/times.txt -f "fill %e s %M kB $(words $(FILL_LAYERS)) processes" \
+	  bash -c 'for layer in $(FILL_LAYERS); do \
+	    klayout -zz -r flow/fill.py -rd top=rxfp -rd layer=$$layer -rd gds_in=$(BACKEND_DIR)/final.gds \
+	      -rd gds_out=$(BACKEND_DIR)/fill_$$layer.gds > $(BACKEND_DIR)/fill_$$layer.log 2>&1 & \
+	  done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status' || \
+	  { tail -n 5 $(foreach layer,$(FILL_LAYERS),$(BACKEND_DIR)/fill_$(layer).log); exit 1; }
+	klayout -zz -r flow/fill_merge.py -rd gds_in=$(BACKEND_DIR)/final.gds \
+	  -rd fills="$(foreach layer,$(FILL_LAYERS),$(BACKEND_DIR)/fill_$(layer).gds)" \
 	  -rd gds_out=$(BACKEND_DIR)/final_filled.gds > $(BACKEND_DIR)/fill.log 2>&1 || { tail -20 $(BACKEND_DIR)/fill.log; exit 1; }
 	touch $@
 

@@ -4,11 +4,14 @@ import time
 import pya
 
 # INPUTS
-# Given with -rd: top, gds_in and gds_out, and optionally verbose.
+# Given with -rd: top, gds_in and gds_out, and optionally verbose. With layer, only that layer is filled and
+# gds_out holds only its fill, in a top cell of the same name, for flow/fill_merge.py to add to the layout: the
+# layers are independent, so the flow fills them in processes side by side.
 layout = pya.Layout()
 layout.read(gds_in)
 top_cell = layout.cell(top)
 verbose = "verbose" in globals()
+only = globals().get("layer")
 dbu = layout.dbu
 
 
@@ -23,6 +26,14 @@ def um(value):
 # routes, and squares of 1 um what is left.
 layers = {"Metal2": (10, "vertical"), "Metal3": (30, "horizontal"), "Metal4": (50, "vertical"),
           "Metal5": (67, "horizontal")}
+if only is not None:
+    if only not in layers:
+        print(f"ERROR: no fill rule for layer {only}")
+        sys.exit(1)
+    layers = {only: layers[only]}
+    fill_layout = pya.Layout()
+    fill_layout.dbu = dbu
+    fill_top = fill_layout.create_cell(top)
 drawing, pin, filler, no_fill = 0, 2, 22, 23
 box_sizes = [(um(2.0), um(2.0)), (um(1.0), um(4.8)), (um(1.0), um(1.0))]
 box_space = um(0.45)
@@ -61,7 +72,10 @@ scratch = layout.create_cell("FILL_SCRATCH")
 status = 0
 for name, (number, direction) in layers.items():
     start = time.time()
-    shapes = top_cell.shapes(layout.layer(number, filler))
+    if only is None:
+        shapes = top_cell.shapes(layout.layer(number, filler))
+    else:
+        shapes = fill_top.shapes(fill_layout.layer(number, filler))
     box_cells = []
     for width, length in box_sizes:
         box = pya.Box(0, 0, width, length) if direction == "vertical" else pya.Box(0, 0, length, width)
@@ -116,6 +130,6 @@ for name, (number, direction) in layers.items():
         status = 1
 scratch.delete()
 
-layout.write(gds_out)
+(layout if only is None else fill_layout).write(gds_out)
 print(f"wrote {gds_out}")
 sys.exit(status)
