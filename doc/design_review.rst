@@ -225,8 +225,9 @@ sign-off failures. Each item gives the failing case, the fix made at its cause a
      - serious
      - Synthesis merged equal flops after mapping, widened register arrays before mapping them back to flops and
        recoded state machines, so flops lost their RTL names and bits. Arrays are mapped after ``proc``, every flop
-       gets ``keep`` and FSM recoding is off. The rtl check then proves all 29,386 registers and every macro input.
-     - run register-names
+       gets ``keep`` and FSM recoding is off. The rtl check then proves all 29,386 registers and every macro input,
+       and on the final netlist of a routed database it passes 6 of 6 items.
+     - runs register-names and sixth-full-pass
    * - F-2
      - Routed setup was -18.93 ns against -0.60 ns at placement, with 3,580 nets over 1 mm and detours of three
        times the half-perimeter; nothing was repaired after placement.
@@ -234,12 +235,15 @@ sign-off failures. Each item gives the failing case, the fix made at its cause a
      - The global router removed its overflow by detours round the 3 x 3 deskew array, which only Metal5 crosses.
        The macro rows (F-3) took the global-route estimate of the placement from -14.82 ns to -0.64 ns and the
        global-route wirelength from 31.1 to 24.4 m. Global routes are repaired within 1 ns of closure, the 20
-       worst paths on global routes are reported, and an ECO stage repairs on extracted parasitics, routes
-       incrementally and extracts again. The clean route of run fifth-full-pass extracted to -3.92 ns, and the
-       ECO's repair brought it to -0.56 ns before its hold repair stopped at the buffer limit. With a 20%
-       limit, hold repair ended at +0.020 ns, and the incremental route stopped on non-orthogonal Metal2 wires
-       (DRT-1010), not yet read (open).
-     - runs macro-rows and fifth-full-pass
+       worst paths on global routes are reported, and an ECO stage repairs on extracted parasitics. With Metal3
+       keeping 70% of its tracks (run sixth-full-pass) global routing has no overflow and -0.06 ns after repair,
+       and the route extracts to -1.71 ns (flow) and -2.55 ns (sign-off), against -3.92 ns on the fifth pass.
+       The ECO's incremental route failed because the router does not take back its own wires in a new session
+       (DRT-1010 at extended points, then 3.8 million violations over kept wires), so it now routes the whole
+       block again from its guides; that route ended clean. Its extraction read -6.40 ns, from fanout buffers
+       of the smallest size that it had sized on nets with no wire (EST-0027); the stage now reads placement
+       estimates under the extraction, not yet run (open).
+     - runs macro-rows, fifth-full-pass and sixth-full-pass
    * - F-3
      - The deskew array spanned 2,075 um of the core width, and nets between the north strip and the channels
        went round it.
@@ -263,16 +267,21 @@ sign-off failures. Each item gives the failing case, the fix made at its cause a
      - Detailed routing is a stage of its own from the saved global-route database and runs its repair passes
        (up to 64); the antenna jumpers follow once the route has at most 1,000 violations. On the macro rows the
        router reached no violation in its fifth pass (51 minutes at 11 threads), with 1,088 antenna nets before
-       the jumpers. Sign-off's routing and antenna checks have not run on it yet.
-     - run fifth-full-pass
+       the jumpers. On the sixth pass it left two Metal5 shorts at pointer macro 2 after 64 passes, and the
+       jumpers mended none of 1,230 antenna nets; the ECO puts diodes on them while the fill sites are free,
+       and its new route had no violation and 360 antenna nets. Sign-off's routing check has not reported on
+       either database (open).
+     - runs fifth-full-pass and sixth-full-pass
    * - F-6
      - LVS: a VDD-to-VSS short and 3,590 short groups; 49 wires against the macros' inner metal.
      - serious
      - Routing shorts, not a grid fault: 118 nets had global routes across the south pointer macros on Metal2 to
        Metal4, and 44 of the 62 nets that touch both supplies lie over them. The macro rows' passages remove the
        closed channel, the global-route stage stops when a guide crosses a macro, and the detailed router's repair
-       passes clear the rest. The LEF already obstructs every touched shape, so no blockage was added.
-     - run fifth-full-pass
+       passes clear the rest. The LEF already obstructs every touched shape, so no blockage was added. On the
+       sixth pass's route LVS passes 10 of 11 items: the one short is the router's Metal5 short of net5250 with
+       VSS at pointer macro 2, which the ECO's route does not have (its LVS not yet run).
+     - runs fifth-full-pass and sixth-full-pass
    * - F-7
      - 64 TopMetal2 supply pin shapes off the 5 nm grid; density under 35% on Metal2, Metal4 and Metal5 and 32
        windows under 25%.
@@ -280,25 +289,32 @@ sign-off failures. Each item gives the failing case, the fix made at its cause a
      - Pin centres are snapped to the manufacturing grid. A fill stage after the GDS fills Metal2 to Metal5 in
        tiles. On the fourth pass's GDS it cleared every window and Metal3 to Metal5, and left Metal2 at 34.25% for
        want of free area. The three M1.b markers lie at Via1 pads inside logic cells, not at decap cells, and decap
-       takes 93% of the filler sites.
-     - fill on the fourth pass's GDS (estimate); run fifth-full-pass
+       takes 93% of the filler sites. Sign-off's DRC (main deck and density) passes every item on the filled
+       GDS of the sixth pass's route database, with decap in 93.8% of the empty sites.
+     - run sixth-full-pass (route database)
    * - F-8
      - IR drop 1.747% on VDD and 1.689% on VSS against 1.6%.
      - serious
      - The drop sat in the 2.2 um TopMetal1 straps over the west framer. 6 um TopMetal1 and TopMetal2 straps, with
        the rail via stacks capped at the narrow strap's cuts, give 0.951% and 0.857% in analyze_power_grid on the
-       fourth pass's placement with sign-off's powers and feed points (an estimate, not the sign-off check).
-     - run fifth-full-pass
+       fourth pass's placement with sign-off's powers and feed points. Sign-off's ir check on the sixth pass's
+       route database reads 0.83% on VDD and 0.79% on VSS, within the 1.4% aimed at.
+     - run sixth-full-pass (route database)
    * - F-9
      - Shift-mode hold -6.03 ns from scan_en, recovery -8.20 ns from rx_rst_n, output setup -5.07 ns at
        lb_data[58], 2,890 slew and 989 capacitance violations.
      - serious
-     - Measured on the dirty route, whose clock nets were shorted (clock slew 4.14 ns). To be measured again on
-       the route of run fifth-full-pass.
-     - open
+     - Measured again on the sixth pass's route database: shift hold -1.45 ns from scan_en to SCE pins,
+       recovery -2.64 ns and setup -2.98 ns from rx_rst_n, func setup -2.55 ns; 210 slew and 169 capacitance
+       misses at the slow corner, the worst at the pointer macros' own pin limits (A_BIST_WEN 1.865 ns against
+       0.595 ns, A_DOUT 222 fF against 64 fF). Not yet fixed (open).
+     - run sixth-full-pass (route database)
    * - F-10
      - ``make signoff`` must end within 6 hours on this machine.
      - minor
-     - Stage times are in the run record. Global routing's extra iterations run on one thread (about 40 minutes
-       after the tree), and the whole sign-off took 2 h 45 min at 8 jobs on the dirty route.
-     - run fifth-full-pass (open)
+     - Stage times are in the run records. With no overflow, global routing took 6 minutes (25 on the fifth
+       pass). Fill runs one process a layer (7 minutes against 28). The route stage took 83 minutes, the ECO
+       with its new route 120 at 7 threads. A whole sign-off at 8 jobs beside the ECO ran out of memory; the
+       checks run again at 5 jobs took 66 minutes to their last timing result. No whole ``make signoff`` has been
+       timed (open).
+     - runs fifth-full-pass and sixth-full-pass

@@ -2579,7 +2579,7 @@ the content of its inputs changes.
    * - eco
      - ``flow/eco.tcl``
      - ``eco.odb``
-     - repair on extracted parasitics, incremental detailed routing, extraction again
+     - diodes and repair on extracted parasitics, detailed routing again from the guides, extraction again
    * - finish
      - ``flow/finish.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
@@ -2588,6 +2588,10 @@ the content of its inputs changes.
      - ``flow/gds.py``
      - ``final.gds``
      - KLayout stream of the DEF with the kit's cell and SRAM layouts
+   * - fill
+     - ``flow/fill.py``, ``flow/fill_merge.py``
+     - ``final_filled.gds``
+     - metal fill of Metal2 to Metal5 in tiles, one process a layer, added to the GDS; sign-off reads this GDS
 
 Scan
 ~~~~
@@ -2665,7 +2669,7 @@ Routing
 
 Signals are routed on Metal2 to Metal5 (Metal1 carries the rails and the cell pins) and clocks on Metal4 and
 Metal5, on the 0.48 um and 0.42 um tracks that the floorplan makes. TopMetal1 and TopMetal2 carry only the power
-grid. The router counts a macro as blocked on every layer. Global routing leaves 65% of Metal2, 50% of Metal3 and
+grid. The router counts a macro as blocked on every layer. Global routing leaves 65% of Metal2, 30% of Metal3 and
 15% of Metal4 and Metal5 to pin access and the detailed router. Timing is repaired on the global routes, then
 every gap of the rows gets ``sg13g2_decap_8`` or ``sg13g2_decap_4`` cells, with one- and two-site fill cells for
 the remainder, which keeps Metal1 around them clean, and the database is saved. Detailed routing starts from it
@@ -2673,10 +2677,12 @@ in a stage of its own and runs its repair passes until no violation is left. Ant
 repaired with jumpers, which need no free sites, once the route has at most 1,000 rule violations. Plain fill
 cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) close the remaining gaps.
 
-The ECO stage extracts the routed database, repairs slew, capacitance, setup and hold on those parasitics with
-the fill cells taken out, legalizes the new and resized cells, puts decap and fill back, and routes again. The
-detailed router keeps the wires that are still whole. The stage extracts once more and reports the timing
-before and after.
+The ECO stage extracts the routed database and reads the extraction over placement estimates, so that the nets
+it adds are estimated from their pins. With the fill cells taken out it puts diodes on the route's antenna
+violations, repairs slew, capacitance, setup and hold, and legalizes the new and resized cells. It then
+destroys every signal wire, puts decap and fill back and routes the whole block again from its guides, which
+global routing renews for the changed nets: the detailed router does not take back its own wires in a new
+session. The stage extracts once more and reports the timing before and after.
 
 Final views
 ~~~~~~~~~~~

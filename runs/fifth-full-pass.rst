@@ -288,5 +288,64 @@ Which step left that wire, and whether net6250 is among the nets the stage route
 The wires are short diagonal steps on Metal2 at cell pins (for example (4463.86, 404.14) to (4464, 404.88) on
 ``tree_17894_net``), so the ECO stage has not yet given a routed repair on this pass.
 
-Not run on this pass: the rest of the ECO stage, the final views, GDS, fill, the whole sign-off and the own
-checks.
+The cause, read on ``route.odb`` of this pass with odb's wire decoder: the wire of ``tie_2262_net`` holds a
+Metal2 path from (115.2, 2226.0) to an extended point at (115.2, 2226.42), the pin edge of a north deskew macro,
+and a second path from (115.2, 2226.0) to (115.68, 2226.0). The router reported the joint of the extended point
+and the next path's second point as the diagonal (115.2, 2226.42) to (115.68, 2226.0). Every error lies at a
+macro pin edge (y = 404.14 south, 2226.42 north) or a port on the die edge. Of the route's 168,197 wired nets,
+3,033 hold an extended point: 2,617 reach a macro pin and 416 a port. The route stage's own second routing, in
+the same session, took these wires back without an error; a new session does not.
+
+The stage of aa4a908 destroyed the wires of those nets too (2,370 beyond the 30,139 nets on changed cells) and
+put diodes on the route's antenna violations while the fill sites were free (1,752 diodes on 1,088 nets, all
+legalized). Its detailed routing then ran without DRT-1010, but its first pass over the kept wires ended with
+3.8 million violations where the route stage had ended with none, and was stopped:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 3805770.
+    Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+    Metal Spacing        0      0  71275      0  10069      0  59282      0  13538
+    Min Area             0      0 472096      0 139354      0 114710      0   7263
+    Short                5     21 107270     421008402     71 593899    2551191648
+    Total wire length = 23994087 um.
+
+The wire length (23.99 m against the route's 23.66 m) shows that the kept wires stayed and the changed nets
+were added; the violations sit on the kept wires, so the router does not read its own wires back faithfully in
+a new session. From 6560f37 the ECO stage destroys every signal wire after repair and routes the whole block
+again from its guides, which global routing renews for the changed nets.
+
+Hold on the route. The extracted hold misses (-1.126 ns slow) are scan and loopback hops whose capture clock
+runs through a routed clock net far longer than its placement estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock net
+     - half-perimeter
+     - routed
+     - delay of the stage it feeds (slow)
+   * - ``loopback_east_clock_2_0_out``
+     - 1,833 um
+     - 3,052 um
+     - 1.140 ns
+   * - ``clknet_1_1_4_u_frm_b2.snapshot_clock``
+     - 684 um
+     - 1,300 um
+     - 0.408 ns
+   * - ``loopback_east_clock_1_0_out``
+     - 2,587 um
+     - 3,456 um
+     - 0.776 ns
+   * - ``clknet_5_19_0_u_frm_b2.snapshot_clock``
+     - 1,477 um
+     - 2,834 um
+     - 0.869 ns
+
+After the tree those stages were timed on their half-perimeter at Metal4 and Metal5 resistance, and hold was
+repaired to +0.033 ns on that estimate. Clock nets route on Metal4 and Metal5 only, and with Metal5 at 56% and
+its overflow in the reader, the long ones detour. The hold buffers of the ECO stage (13,892) make up the
+difference on the data side; the tree itself is F-4's open item.
+
+Not run on this pass: a routed ECO, the final views, GDS, fill, the whole sign-off and the own checks. The pass
+is not continued: the sixth pass starts from the same RTL with the Metal3 adjustment lowered.

@@ -169,11 +169,27 @@ setup uncertainty; a dash means that the stage did not produce the figure.
      - 10.30
    * - fifth-full-pass
      - a8e710b (flow), ad87616 (RTL)
-     - detailed routing clean; antenna repair running when recorded
+     - detailed routing clean; the ECO stage did not end (DRT-1010 on kept wires, then 3.8 million violations
+       over them)
      - 118,890 synthesized
-     - +0.043 / -0.325 (placement); +0.072 / +0.052 (after the tree); -1.29 worst, global routes
-     - -0.3 (placement); 0.0 (after the tree); -38.8, global routes
-     - +0.033 slow, -0.005 fast (after the tree); -0.80, global routes
+     - +0.043 / -0.325 (placement); +0.072 / +0.052 (after the tree); -1.29 worst, global routes; -3.917
+       worst, extracted route
+     - -0.3 (placement); 0.0 (after the tree); -38.8, global routes; -521.0, extracted route
+     - +0.033 slow, -0.005 fast (after the tree); -0.80, global routes; -1.126 slow, extracted route
      - 235
      - 0 (fifth pass of the router); 1,088 antenna nets
+     - 10.30
+   * - sixth-full-pass
+     - d98648c (flow to route), 6560f37 (ECO), ad87616 (RTL)
+     - route and ECO; sign-off of the route database without the ECO (all but routing, goals and the
+       function checks reported)
+     - 118,739 (sign-off size)
+     - +0.049 / -0.009 (placement); +0.080 / +0.032 (after the tree); -0.06 after repair on global routes;
+       -1.710 extracted route, -2.547 sign-off; -6.401 after the ECO
+     - -3.64 before repair, -0.06 after, global routes; -66.8 extracted route; -283.3 after the ECO
+     - +0.032 slow, +0.020 fast (after the tree); -0.366 extracted route, -0.492 sign-off; -0.004 after the
+       ECO
+     - 0
+     - route: 2 (Metal5 shorts at pointer macro 2), 1,230 antenna nets; ECO: 0, 360 antenna nets; sign-off
+       DRC passes on the route database
      - 10.30

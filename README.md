@@ -7,12 +7,12 @@ eight VC-4-Xv groups in nine two-port SRAMs. Each group's payload leaves east on
 cycle under valid/ready, and the aligned line word goes back to the transmit framer with a fixed six-cycle latency.
 The block is one flat level in IHP SG13G2 at 103.68 MHz with 13 SRAM macros.
 
-![Global routes of run fifth-full-pass: pointer pairs west, four deskew macros against the north edge and five against the south edge, standard cells in blue, global-routing overflow in red](doc/layout.png)
+![Detailed route of run sixth-full-pass: pointer pairs west, four deskew macros against the north edge and five against the south edge, standard cells in blue](doc/layout.png)
 
-Global-route database of run fifth-full-pass (commit a8e710b, RTL of ad87616): the pointer pairs at the west
-end of both macro rows, deskew macros 0 to 3 against the north edge and 4 to 8 against the south edge, the
-standard cells in the central band of a core of 4,533.12 x 2,271.78 µm, and in red the 235 gcells where global
-routing overflowed after the tree, most of them in one column of Metal5 near x = 3,600 µm and at pointer macro 2.
+Routed database of run sixth-full-pass (flow of d98648c, RTL of ad87616), before its ECO stage: the pointer
+pairs at the west end of both macro rows, deskew macros 0 to 3 against the north edge and 4 to 8 against the
+south edge, and the standard cells in the central band of a core of 4,533.12 x 2,271.78 µm. Global routing had
+no overflow on this pass.
 
 ## RTL freeze
 
@@ -26,19 +26,22 @@ From here on an RTL change needs a reason from a report, a review item or a fail
 ## Targets and results
 
 Figures name the run (see `runs/`) and the commit that made them. Nothing is signed off. The last whole
-sign-off run (run fourth-full-pass, on the 3 x 3 deskew array) gave SIGNOFF FAIL. Run fifth-full-pass, on the
-macro rows, routed with no violation; its ECO stage stopped at the hold-buffer limit, so it has no final views
-and no sign-off figures yet.
+sign-off run that ended (run fourth-full-pass, on the 3 x 3 deskew array) gave SIGNOFF FAIL. On run
+sixth-full-pass the sign-off checks ran on the routed database before its ECO stage, taken by hand as the
+ECO's output: DRC, IR drop, rtl, crossings (after a list fix), power and the constraint checks pass; slack,
+clocks, electrical, antenna and one LVS short are open, and the routing check had not reported when these
+figures were written. The ECO stage on that route ended clean but read -6.40 ns setup on its own extraction,
+for a cause now fixed in the stage and not yet run.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock, rx_clk and sys_clk | 9.645 ns at slow_1p08V_125C, 5% OCV; at placement within -0.48 ns | setup +0.043 ns (rx_clk), -0.325 ns (sys_clk, one endpoint) after placement and repair | fifth-full-pass, a8e710b |
-| clock, pclk | 20 ns | +5.80 ns at placement | fifth-full-pass, a8e710b |
-| timing after the clock tree | 9.645 ns, 5% OCV | setup +0.072 ns (rx_clk), +0.052 ns (sys_clk); hold +0.033 ns (slow), -0.005 ns (fast), with 9,015 hold buffers (16,800 on the fourth pass) | fifth-full-pass, a8e710b |
-| timing on global routes | within 0.3 ns before detailed routing | setup -1.29 ns (TNS -38.8 ns), hold -0.80 ns; the worst paths are single long wires in the reader (0.5 to 0.66 pF behind small gates) | fifth-full-pass, a8e710b |
-| routed timing | every mode and corner | the flow's extraction of the clean route: setup -3.917 ns (TNS -521 ns), hold -1.126 ns (slow), setup +1.938 ns, hold -1.017 ns (fast); the ECO stage brought setup to -0.555 ns, then stopped at its hold-buffer limit after 8,491 buffers (the fourth pass: -18.93 ns) | fifth-full-pass, a8e710b |
+| clock, rx_clk and sys_clk | 9.645 ns at slow_1p08V_125C, 5% OCV; at placement within -0.48 ns | setup +0.049 ns (rx_clk), -0.009 ns (sys_clk, one endpoint) after placement and repair | sixth-full-pass, d98648c |
+| clock, pclk | 20 ns | +6.28 ns at placement | sixth-full-pass, d98648c |
+| timing after the clock tree | 9.645 ns, 5% OCV | setup +0.080 ns (rx_clk), +0.032 ns (sys_clk); hold +0.032 ns (slow), +0.020 ns (fast), with 7,455 hold buffers (16,800 on the fourth pass) | sixth-full-pass, d98648c |
+| timing on global routes | within 0.3 ns before detailed routing | setup -0.640 ns (TNS -3.64 ns), hold -0.42 ns; after repair on global routes -0.06 ns and hold -0.02 ns | sixth-full-pass, d98648c |
+| routed timing | every mode and corner | route database, sign-off's extraction: func setup -2.55 ns (462 endpoints), hold -0.49 ns (slow), -0.12 ns (fast); shift hold -1.45 ns from scan_en, recovery -2.64 ns from rx_rst_n; 47 of 60 items pass. The flow's extraction: -1.71 ns. After the ECO stage -6.40 ns setup and -0.004 ns hold (slow), from undersized fanout buffers (cause fixed in 4f4f7fe, not yet run) | sixth-full-pass, d98648c and 6560f37 |
 | size | planned 120,000 cells; sign-off allows 1.5 x 240,000 | 118,890 cells synthesized, 29,338 scan flops | register-names, ea075ff |
-| RTL against the final netlist | proved | all 29,386 registers and 3,956 macro inputs proved on the synthesized netlist (8,206 registers and 26 inputs differed before) | register-names, ea075ff |
+| RTL against the final netlist | proved | the rtl check passes 6 of 6 items on the final netlist of a routed database (8,206 registers and 26 inputs differed on the fourth pass) | sixth-full-pass, d98648c |
 | members of the workload group | at least 32 | 64 | bench `+test=workload`, ef39c49; sign-off figures of fourth-full-pass, ad87616 |
 | throughput per member | at least 179.7 bytes per kcycle | 180.6 (11,556 at 64 members) | bench `+test=workload`, ef39c49; sign-off figures of fourth-full-pass, ad87616 |
 | loopback latency | at most 6 rx_clk cycles, fixed | 6 on every word of every run, every hunt offset | bench, ef39c49 |
@@ -47,14 +50,14 @@ and no sign-off figures yet.
 | memory BIST | all 13 macros within 50,000 cycles | 20,526 sys_clk cycles, pass on the RTL; passes on the final netlist under gatesim | bench `+test=mbist`, ef39c49; fourth-full-pass, ad87616 |
 | bench coverage | 90% of lines and branches | pass | signoff coverage, fourth-full-pass, ad87616 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 (90%) and 15 of 20 (75%), the same survivors as at 8c21a41 | signoff mutants, fourth-full-pass, ad87616 |
-| utilization, die area | 54%, about 2:1; die at most 10,560,000 µm² | 54.1% synthesized, 57.5% placed; die 4,568.64 x 2,309.58 µm = 10,551,640 µm² | fifth-full-pass, a8e710b |
+| utilization, die area | 54%, about 2:1; die at most 10,560,000 µm² | 54.1% synthesized, 57.7% placed, 62.2% routed (the floorplan check allows 60%); die 4,568.64 x 2,309.58 µm = 10,551,640 µm² | sixth-full-pass, d98648c |
 | macro area | at least 2,579,000 µm² | 2,579,462 µm² | placement-freeze, ef39c49 |
-| clock-domain crossings | every crossing listed with its scheme | 16 of 16 items pass on the final netlist, the reader's table copy listed as the scheme other | fourth-full-pass, ad87616 |
-| clock trees | ports near their mean arrival | rx_clk 4.08 ns mean insertion, 1.14 ns skew; sys_clk 3.24 ns and 0.77 ns (slow, placement parasitics); 5.50 / 1.85 and 4.18 / 1.10 ns on the fourth pass | fifth-full-pass, a8e710b |
-| global routing | no overflow | 235 gcells (189 on Metal5), 28.7 m; 3 nets across pointer macro 2 on Metal2 to Metal4 | fifth-full-pass, a8e710b |
-| detailed routing | no violation | 0 after five passes in 51 minutes at 11 threads (the fourth pass: 336,973 after its only pass); 1,088 antenna nets, which the jumper repair did not mend | fifth-full-pass, a8e710b |
-| IR drop | 1.6% at peak | 0.951% (VDD), 0.857% (VSS) estimated with analyze_power_grid on the fourth pass's placement and sign-off's powers; sign-off gave 1.747% on that pass's grid | fourth-full-pass database, ec3f0aa grid |
-| DRC, LVS, antenna, fill | as in the specification | fourth pass: 24 of 27 DRC items, 3,590 LVS short groups, 1,824 antenna nets; fill after the GDS takes Metal3 to Metal5 over 35% and clears every window on that pass's GDS, Metal2 34.25% | fourth-full-pass, ad87616; ec3f0aa fill |
+| clock-domain crossings | every crossing listed with its scheme | 16 of 16 items pass on the final netlist, the reader's table copy listed as the scheme other | sixth-full-pass netlist, list of a41be79 |
+| clock trees | ports near their mean arrival | rx_clk 3.87 ns mean insertion, 1.25 ns skew; sys_clk 3.26 ns and 0.70 ns (slow, placement parasitics); sign-off: rx_clk port skew 0.639 ns against 0.5 at lb_data[94], clock slew 859 ps against 150 (typical) on the loopback trunks | sixth-full-pass, d98648c |
+| global routing | no overflow | 0, 26.4 m, no net across a macro on Metal2 to Metal4 (235 gcells on the fifth pass) | sixth-full-pass, d98648c |
+| detailed routing | no violation | route stage: 2 Metal5 shorts at pointer macro 2 after 64 passes, 1,230 antenna nets; ECO stage's new route: 0 violations, 360 antenna nets (flow's counts) | sixth-full-pass, d98648c and 6560f37 |
+| IR drop | 1.6% at peak | sign-off: 0.83% (VDD), 0.79% (VSS) on the route database (1.747% on the fourth pass) | sixth-full-pass, d98648c |
+| DRC, LVS, antenna, fill | as in the specification | route database: DRC main deck and density pass; LVS one short (the router's Metal5 short); 1,230 antenna nets (fourth pass: 24 of 27 DRC items, 3,590 short groups, 1,824 antenna nets) | sixth-full-pass, d98648c |
 
 ## Status
 
@@ -71,44 +74,42 @@ Closed:
   B1 never changes), the BIST drain count (it needs a macro model with an injected fault) and the member 63 grant
   flag that is not reset.
 - The clock-domain crossings are listed in `signoff/rxfp.toml`, and the crossings check passes all 16 items on
-  the final netlist of run fourth-full-pass.
-- The RTL check: synthesis keeps every RTL register by name and bit (run register-names), and the check proves
-  the synthesized netlist equal to the RTL.
+  the final netlist of run sixth-full-pass.
+- The RTL check: synthesis keeps every RTL register by name and bit (run register-names), and the check passes
+  on the final netlist of a routed database (run sixth-full-pass).
 - The floorplan: every macro stands against the north or south core edge facing a central band (runs macro-rows
-  and fifth-full-pass, review FP-1 to FP-4 in `doc/design_review.rst`).
+  to sixth-full-pass, review FP-1 to FP-4 in `doc/design_review.rst`); the floorplan check holds every signal
+  pin beside the macros of its edge.
+- DRC and IR drop: on the route database of run sixth-full-pass sign-off's DRC (main deck and density, on the
+  filled GDS) and ir (0.83% and 0.79% against 1.6%) checks pass. They have not run on an ECO stage's database.
 - The hand-off views are built by `make handoff`, and `make handoff-check` takes them into a trial assembly
   (see Open). `doc/integration.rst` is written for the chip team.
 
 Open (each listed in `signoff/pending` with its figure):
 
-- The sign-off of a clean route. Run fifth-full-pass routed with no violation in five passes, with 1,088
-  antenna nets that the jumpers did not mend. Its ECO stage brought extracted setup from -3.92 to -0.56 ns and
-  then stopped at its hold-buffer limit (3,380 hold endpoints, -1.1 ns, worst on scan hops), so the final views,
-  GDS, fill and the whole sign-off did not run. Run by hand with a 20% limit, the stage ended hold repair at
-  +0.020 ns with 13,899 buffers, and its incremental route stopped on non-orthogonal Metal2 wires (DRT-1010)
-  whose origin has not been read. Its stage figures are in `runs/fifth-full-pass.rst`, and the checks that depend on the route
-  (routing, antenna, DRC, LVS, slack, clocks, electrical, IR) still carry the fourth pass's figures in
-  `signoff/pending`.
-- Global routing after the tree overflows by 235 gcells and 3 nets cross pointer macro 2 on Metal2 to Metal4.
-  The setup estimate on global routes is -1.29 ns, against the 0.3 ns wanted before detailed routing; repair on
-  global routes is skipped beyond 1 ns because it stalled at -3.51 ns, and the ECO stage repairs on extracted
-  parasitics instead.
-- Clock trees: 1.14 ns (rx_clk) and 0.77 ns (sys_clk) of skew and 4.08 and 3.24 ns of insertion against the
-  0.3 ns and 3 ns aimed at. A double rule on clock nets stalled global routing and was dropped.
-- IR drop and metal density: the wider grid and the fill stage are estimated on the fourth pass's database, not
-  yet measured by sign-off. Metal2 density stays about 0.75 points under 35% there.
+- Routed timing and the ECO stage. On the route of run sixth-full-pass sign-off reads func setup -2.55 ns and
+  hold -0.49 ns (slow). The ECO stage now routes the whole block again from its guides, because the detailed
+  router does not take back its own wires in a new session (DRT-1010, then 3.8 million violations over kept
+  wires on the fifth pass's route). On the sixth pass it repaired to +0.025 ns and +0.020 ns on its estimate and
+  routed clean, but its extraction read -6.40 ns: it had sized fanout buffers on nets with no wire
+  (EST-0027). From 4f4f7fe the stage reads placement estimates under the extraction; that stage has not run.
+- Antenna: 1,230 nets on the route; the ECO's diodes and new route left 360 in the flow's count.
+- LVS: one short on the route database, the router's Metal5 short of net5250 with VSS at pointer macro 2.
+- Shift mode: hold -1.45 ns from scan_en, recovery -2.64 ns and setup -2.98 ns from rx_rst_n.
+- Electrical: 210 slew and 169 capacitance misses (slow), the worst at the pointer macros' own pin limits.
+- Clock trees: rx_clk 1.25 ns and sys_clk 0.70 ns of skew and 3.87 and 3.26 ns of insertion against the 0.3 ns
+  and 3 ns aimed at; sign-off's rx_clk port skew is 0.639 ns against 0.5 and the loopback trunks' clock slew
+  859 ps against 150 at the typical corner.
+- Utilization: 62.2% on the routed database against the floorplan check's 60%.
+- The sign-off routing check has not reported on any route of the macro rows.
 - The hand-off trial: at the slow corner 106 input hold checks read 49 to 74 ps more slack at the top than in
-  the block, cause not found; the fast corner agrees within 26 ps.
-- The shift-mode and electrical misses of the fourth pass (F-9 in `doc/design_review.rst`) wait for the new
-  route.
-- `make signoff` time: global routing's extra iterations run on one thread, about 40 minutes after the tree;
-  the whole sign-off took 2 h 45 min on the dirty route.
-- CI took about 39 minutes against the 20 aimed at, 31 of them in the mutants check at 12 jobs. It now runs the
-  function checks beside the flow and ends each failing bench run at its first error. On commit b47016f, in a
-  clean clone on 4 cores, the mutants check passed (27 of 30 and 15 of 20) in 3,893 s at 4
-  jobs, bench and coverage passed in 331 s at 4 jobs, and the flow part (gpl, early, the floorplan check's bad
-  case) passed in 739 s at 2 threads. A whole CI run at 13 and 2 jobs on 15 cores has not been timed; a
-  schedule model puts it at about 28 minutes.
+  the block, cause not found; the fast corner agrees within 26 ps. The views were built only on the fourth
+  pass's database.
+- `make signoff` time: no whole run has been timed on the macro rows. Stage times of run sixth-full-pass: tree
+  11 minutes and global routing 18 at 4 threads, detailed routing 83 at 11, the ECO 120 at 7, fill 7 (one
+  process a layer); the sign-off checks at 5 jobs took 66 minutes to their last timing result.
+- CI passed in 1,686 s on this machine at the last landing (about 28 minutes against the 20 aimed at). Its
+  longest part is the mutants check, beside which the flow part runs at 2 threads.
 - The bench takes about 500 s of simulation in all against the 40 s aimed at, because the design simulates at
   about 25 µs of line time per second.
 
