@@ -269,8 +269,9 @@ sign-off failures. Each item gives the failing case, the fix made at its cause a
        router reached no violation in its fifth pass (51 minutes at 11 threads), with 1,088 antenna nets before
        the jumpers. On the sixth pass it left two Metal5 shorts at pointer macro 2 after 64 passes, and the
        jumpers mended none of 1,230 antenna nets; the ECO puts diodes on them while the fill sites are free,
-       and its new route had no violation and 360 antenna nets. Sign-off's routing check has not reported on
-       either database (open).
+       and its new route had no violation and 360 antenna nets. Sign-off's routing check, stopped before its
+       verdict on the route database, listed 231 markers in its first tiles, mostly Metal2 spacing, where the
+       router counted 2 (open).
      - runs fifth-full-pass and sixth-full-pass
    * - F-6
      - LVS: a VDD-to-VSS short and 3,590 short groups; 49 wires against the macros' inner metal.

@@ -244,6 +244,12 @@ A second run of the remaining checks at 5 jobs (``--only``, its own folder) repo
    * - power, parasitics, corners, macros, exceptions, constrained, sdc
      - pass
 
+The routing check (the router's rule checker over the database in tiles) had not given its verdict when the
+session's time ran out and it was stopped. The tiles it had finished listed 231 markers: 170 Metal2, 32 Metal3,
+23 Metal4 and 2 Metal1 spacing, one Metal2 minimum width and 3 Metal5 shorts, where the router's own count at
+the end of the route stage was 2. Some markers may repeat between a tile and its parts; they have not been
+read one by one.
+
 The project's own checks on the same database (from the first run's make, which went on after the kill):
 floorplan fails on utilization (62.2% against 53.5 to 60.0%); spares, decap (93.8% of the empty sites), scan
 shift (16 chains, no wrong bit), four-state and loopback pass; each fails on its bad input.

@@ -29,8 +29,8 @@ Figures name the run (see `runs/`) and the commit that made them. Nothing is sig
 sign-off run that ended (run fourth-full-pass, on the 3 x 3 deskew array) gave SIGNOFF FAIL. On run
 sixth-full-pass the sign-off checks ran on the routed database before its ECO stage, taken by hand as the
 ECO's output: DRC, IR drop, rtl, crossings (after a list fix), power and the constraint checks pass; slack,
-clocks, electrical, antenna and one LVS short are open, and the routing check had not reported when these
-figures were written. The ECO stage on that route ended clean but read -6.40 ns setup on its own extraction,
+clocks, electrical, antenna and one LVS short are open, and the routing check was stopped before its verdict,
+with 231 markers (mostly Metal2 spacing) in its first tiles. The ECO stage on that route ended clean but read -6.40 ns setup on its own extraction,
 for a cause now fixed in the stage and not yet run.
 
 | target | specification | measured | run, commit |
@@ -101,7 +101,8 @@ Open (each listed in `signoff/pending` with its figure):
   and 3 ns aimed at; sign-off's rx_clk port skew is 0.639 ns against 0.5 and the loopback trunks' clock slew
   859 ps against 150 at the typical corner.
 - Utilization: 62.2% on the routed database against the floorplan check's 60%.
-- The sign-off routing check has not reported on any route of the macro rows.
+- The sign-off routing check has not given a verdict on any route of the macro rows. Stopped early on the sixth
+  pass's route database, its first tiles listed 231 markers, mostly Metal2 spacing, where the router counted 2.
 - The hand-off trial: at the slow corner 106 input hold checks read 49 to 74 ps more slack at the top than in
   the block, cause not found; the fast corner agrees within 26 ps. The views were built only on the fourth
   pass's database.
