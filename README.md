@@ -110,7 +110,7 @@ Open (each listed in `signoff/pending` with its figure):
   11 minutes and global routing 18 at 4 threads, detailed routing 83 at 11, the ECO 120 at 7, fill 7 (one
   process a layer); the sign-off checks at 5 jobs took 66 minutes to their last timing result.
 - CI passed in 1,686 s on this machine at the previous landing, about 28 minutes against the 20 aimed at.
-  A clean clone of 940b27f passed `.ci/run` in 2,074 s while a sign-off run used 5 jobs beside it. Its
+  A clean clone of ec97bbd passed `.ci/run` in 2,074 s while a sign-off run used 5 jobs beside it. Its
   parts: reference 11 s and lint 7 s, then side by side the function checks, 2,055 s at 13 jobs (the mutants
   check ends them), and the flow part at 2 threads (placement 586 s, early sign-off 459 s, the floorplan
   check's bad case 5 s).
