@@ -61,7 +61,20 @@ repair_timing -setup -setup_margin 0.02 -repair_tns $setup_repair_tns -max_itera
 # Hold repair on the route may need more buffers than the tree stage's limit. It stops with RSZ-0060 at its
 # limit, and the stage goes on with what it inserted, so that the count and the slack left are reported.
 set hold_stopped [catch {repair_timing -hold -hold_margin 0.02 -max_buffer_percent 20} hold_message]
+# Cells that repair left as they were are locked while legalisation runs, so that only new and resized cells
+# move and the clock tree and the placement that the route was timed on stay where they were.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed $name]} continue
+  if {[lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement -max_displacement $legalise_reach
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # TOUCHED NETS
 # Nets on a new, resized or moved cell, counted for the summary. Global routing gives them new guides.
@@ -104,8 +117,14 @@ check_placement -verbose
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
 set drc_count [detailed_route_num_drvs]
 set antenna_count [check_antennas -report_file $reports/eco_antenna.rpt]
+# Antennas left by the new route get diodes as well: jumpers mended none of the route stage's 1,230 nets on the
+# sixth full pass. The fill and decap cells give way to them and come back before the router's repair passes.
 if {$antenna_count > 0 && $drc_count <= $antenna_repair_drc_limit} {
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10 -jumper_only
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+  filler_placement -prefix DECAP_ECO_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement -verbose
   detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
   set drc_count [detailed_route_num_drvs]
   set antenna_count [check_antennas -report_file $reports/eco_antenna.rpt]
