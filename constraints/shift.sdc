@@ -8,6 +8,8 @@ set delay(west) 16.0
 set delay(east) 16.0
 set delay(apb) 16.0
 set crossing_bound 9.645
+# The tester releases a reset like any other pin, 16 ns into the cycle, and the release has the rest of it.
+set reset_bound [expr {$period(rx_clk) - $delay(test,rx_clk)}]
 
 source constraints/clocks.tcl
 
@@ -17,6 +19,19 @@ source constraints/clocks.tcl
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/ports.tcl
+
+# SCAN ENABLE BETWEEN CLOCKS
+# The tester drives scan_en once for the three clocks, which the 40 ns waveforms align, so the pin's delays
+# against the three mean arrivals hold together. Timing each clock's flops against that clock's delay alone is
+# therefore never optimistic. From another clock's reference, scan_en would seem to change up to 3.3 ns before
+# the rx_clk flops' edge, which the rx_clk delay rules out.
+foreach launch {rx_clk sys_clk pclk} {
+  foreach capture {rx_clk sys_clk pclk} {
+    if {$launch eq $capture} continue
+    # scan_en from another clock's reference
+    set_false_path -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
+  }
+}
 
 # BIST ENABLE
 # mbist_en is free in shift. It is synchronised on sys_clk like a level flag, so a zero input delay ties it
