@@ -79,11 +79,6 @@ Units and pipeline
      - rx and sys
      - March C- on all 13 macros through their BIST ports
 
-The line word is on ``line_data`` four registers after ``rx_data``, with ``line_row`` and ``line_col``. The pointer
-outputs of a frame change only in row 3 between words 18 and 34, and those of a path are in force before its first
-H3 byte. The SPE gives each payload byte three cycles after its line word, and the deskew writer places it in its
-member's ring.
-
 Clocks, resets and modes
 ------------------------
 
@@ -126,14 +121,12 @@ Resets
 
 Each reset pin is asserted asynchronously and released through ``sync_reset`` (two stages) on its own clock. In
 ``test_mode`` the synchroniser is bypassed. A reset must be held for at least 80 ns (four pclk periods) with the
-clocks running. That covers the slowest observer: an alive flag falls within 60 ns of the pin and is seen by pclk
-at the next edge, and the writer must see ``rd_idle`` high over at least two rx_clk edges after ``sys_rst_n``.
+clocks running. That covers the slowest observers, which are the alive flags of the APB banks (APB registers,
+Reset behaviour at the APB) and ``rd_idle`` after ``sys_rst_n`` (Deskew protocol models, Rules the RTL must follow).
 
 - ``rx_rst_n`` alone clears the framer, pointers, SPE and deskew writer. Every aligned group loses alignment, the
   reader flushes and reports idle. MEMBER and LOF_FRAMES return to their reset values, so a group realigns once
-  its members are configured again and valid. The alignment unit's member table, start
-  word and size that the reader reads across are not reset, so the reader's view of a group holds until it has seen
-  the loss.
+  its members are configured again and valid.
 - ``sys_rst_n`` alone clears the reader and the east port. Its ``rd_idle`` rises while groups are aligned, which is
   a loss for each of them. The writer holds each loss until it has seen ``rd_idle`` and then restarts the group
   with a fresh start word.
@@ -168,7 +161,6 @@ Modes
 
 Clock gates (``sg13g2_slgcp_1`` behind ``clk_gate``) serve the B2 slot banks, the per-member and per-path state, the
 APB banks and the BIST capture registers. ``test_mode`` drives their test pin, so every gated flop shifts in scan.
-Each macro port's BIST_CLK shares the net of its CLK, because the Liberty times DOUT from CLK alone.
 
 Framer
 ------
@@ -268,7 +260,7 @@ high) and advances at each frame end (row 8 word 1439). When it reaches
 With ``cfg_lof_frames`` = N the frame in which the run began counts as one, so
 ``line_lof`` rises at the N-th frame end after OOF and falls at the N-th frame
 end after SYNC is regained. Because OOF and SYNC both begin at word 17, that is
-N frames less 17 words.
+N frames less 17 words, and ``line_lof`` changes with row 0 word 0 on ``line_data``.
 
 Descrambler
 ~~~~~~~~~~~
@@ -289,8 +281,8 @@ the 12-byte XOR of ``line_data`` and of its keystream (kept as an 8-bit parity
 one cycle behind the keystream), so the scrambled word is not stored. At row 8
 word 1439 the frame parity is held, and at row 1 word 0 of the next frame it is
 compared with lane 0 of ``line_data``. ``b1_errors`` carries the number of
-differing bits for one cycle (the cycle after row 1 word 0 is on ``line_data``)
-and is 0 in every other cycle.
+differing bits (0 to 8) for one cycle (the cycle after row 1 word 0 is on
+``line_data``) and is 0 in every other cycle.
 
 B2 is one BIP-8 per STS-1 over rows 3 to 8 of the descrambled frame. Sixteen
 slot banks of 96 bits (slot ``s`` = ``line_col[3:0]``, lane ``l`` is STS-1
@@ -299,8 +291,8 @@ slot banks of 96 bits (slot ``s`` = ``line_col[3:0]``, lane ``l`` is STS-1
 word 0 all banks are copied into a snapshot through a gated clock. In row 4
 words 0 to 15 of the next frame the snapshot of slot ``s`` is XORed with
 ``line_data`` and the differing bits are counted in three register stages (12
-lanes, 4 groups of three lanes, total), so the count for row 4 word ``w`` leaves
-on ``b2_errors`` four cycles later. ``b2_errors`` is 0 in every other cycle.
+lanes, 4 groups of three lanes, total), so the count (0 to 96) for row 4 word ``w``
+leaves on ``b2_errors`` four cycles later. ``b2_errors`` is 0 in every other cycle.
 
 The snapshot is needed because the sums of the next frame start in row 3,
 before the received B2 bytes arrive in row 4. B2 therefore holds 3,072 sum
@@ -310,31 +302,6 @@ Neither count is reported unless the checked frame was in frame from its row 0
 word 0 to its row 8 word 1439 and the frame carrying B1 or B2 is in frame at
 that word. After reset the first report comes in the third frame after the
 first boundary seen.
-
-Numbers for verification
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - value
-   * - ``rx_data`` (end of cycle ``t``) to ``line_data``, earliest bit
-     - cycle ``t+4``
-   * - ``rx_data`` to ``lb_data``, earliest bit, every offset
-     - cycle ``t+6``
-   * - ``line_inframe`` rises and falls
-     - with row 0 word 17 on ``line_data``
-   * - errored patterns for OOF
-     - 4 consecutive, good pattern clears the count
-   * - ``b1_errors``
-     - 0 to 8, the cycle after row 1 word 0 is on ``line_data``
-   * - ``b2_errors``
-     - 0 to 96, four cycles after row 4 words 0 to 15
-   * - ``line_lof``
-     - changes with row 0 word 0 on ``line_data``, ``cfg_lof_frames`` frame ends after the run began
-   * - flops
-     - 4,201 (B2 3,243)
 
 Pointer group
 -------------
@@ -781,13 +748,10 @@ Numbers for verification
 * A single errored H4 on a valid path gives one ``mfi_errors`` pulse, drops the path and brings
   it back at the next MFI1 = 1 that follows a clean MFI1 = 0. Its flipped bits are also counted
   by the next B3 check.
-* With ``ptr_just`` = 11 no byte of the path leaves after the H3 of that frame, and
-  ``spe_path_ok`` is low from cycle T+3 for the head H3 byte in word T. A path that was valid
-  leaves again at index 1300 of the first VC-4 at the new J1, with the MFI of the last VC-4
-  before the move plus one. The partial VC-4 before it gives no B3 count and a failed first H4
-  gives no ``mfi_errors`` pulse. After a failed first H4 the path needs the full acquisition.
-* A pointer move found by J1 or a ``ptr_valid`` that falls stops the path's payload at once.
-  After a move the SQ is kept, after a loss of ``ptr_valid`` it must be received again.
+* With ``ptr_just`` = 11, ``spe_path_ok`` is low from cycle T+3 for the head H3 byte in
+  word T. A path that was valid leaves again at index 1300 of the first VC-4 at the new J1.
+* The SQ is kept over a pointer move found by J1, and must be received again after a loss
+  of ``ptr_valid``.
 
 Deskew write side
 -----------------
@@ -979,10 +943,9 @@ sees the grant by ``a + 10``, for every member including 63, which leaves no spa
 cycle. The overrun assertion checks this in every run. The testbench drives the eight
 members of port 0 at the fastest legal pace with equal positions, so they complete
 together every 21 or 22 cycles. Eight words queue at port 0 and the longest wait from
-the word's completion to the decision is eight cycles, with no overrun. Member 63 must
-request in the cycle its word becomes pending, like the others. With a settle cycle
-before its request, its word could be decided at ``a + 10`` and seen at ``a + 11`` if the
-other seven slots requested in that cycle.
+the word's completion to the decision is eight cycles, with no overrun. A settle cycle
+before member 63's request would let its word be decided at ``a + 10`` and seen at
+``a + 11`` when the other seven slots request in that cycle.
 
 Multiframe check
 ^^^^^^^^^^^^^^^^
@@ -1342,7 +1305,7 @@ holds ``rd_count`` for ``S`` cycles. No write is suppressed when
 Pointer wander needs no allowance of its own, because the spread check also holds
 while the group is aligned. A decrement on the front member and an increment on the lag
 (6 bytes, 33 cycles) that take a group past 136 words make it lose alignment. At the
-maximum of 544 bytes (3,013 cycles, 29.06 µs) ``S`` is 94 cycles. The stated allowance is 66 cycles,
+maximum of 544 bytes (3,013 cycles) ``S`` is 94 cycles. The stated allowance is 66 cycles,
 which keeps 28 cycles (about 5 bytes) for a delay beyond 544 bytes that no sweep has
 reported yet, so the allowance holds up to 548 bytes (3,035 cycles, ``S`` = 72). At
 549 and 550 bytes, which a sweep reads as 136 words only while the byte phases are
@@ -1378,10 +1341,11 @@ at a time, and turns the member columns into each group's byte stream: row ``n``
 every member in SQ order, then row ``n + 1``. Words leave east 12 bytes at a time on
 ``gfp_data`` with valid/ready. Every word is full and carries one group.
 
-Bytes stay in member-indexed buffers, loaded straight from the pin registers. Instead
-of a lane table, every member tracks where its next byte falls in the current word of
-its group, and two 6-lane networks pick one byte per member each. The reader builds
-no tables and runs no sweep, so a group is served as soon as it runs.
+Bytes stay in buffers indexed by member and loaded straight from the pin registers, so
+that a B port serves any grouping of members (design review, DR-2). Every member tracks
+where its next byte falls in the current word of its group, and two 6-lane networks pick
+one byte per member each. The reader builds no tables and runs no sweep, so a group is
+served as soon as it runs.
 
 The unit is built from five modules:
 
@@ -1715,7 +1679,7 @@ Numbers for verification
    * - figure
      - value
    * - east capacity, any grouping
-     - 12 bytes a cycle (12,000 bytes per kcycle measured in catch-up)
+     - 12 bytes a cycle
    * - full rate, 64 members
      - 11,556 bytes per kcycle, shares in proportion to members
    * - slot budget per 11.08 cycles
@@ -1732,13 +1696,10 @@ Numbers for verification
      - about one word (22 cycles at full rate), from the two buffered blocks
    * - stall allowance with 64 rows of margin
      - 64 x 5.54 - 25 = 330 cycles
-   * - stall recovery, 64 members
-     - about 26 cycles per stalled cycle (12 against 11.56 bytes a cycle)
 
 A stall adds to the differential delay budget of the write side. With the write
 side's loop at 29 µs, the reader's 25 cycles against the 36 it assumes raise the
-stall allowance from 66 to about 77 cycles. Stalls add up until the backlog is
-worked off.
+stall allowance from 66 to about 77 cycles. Stall recovery is given under Ring margin.
 
 Size
 ~~~~
@@ -1807,31 +1768,11 @@ Results
      - about 9.1 million
      - 220 s
      - no safety error, liveness not finished in 5 minutes
-   * - handshake, writer flush 8 cycles
-     - up to 2 edges in a row
-     - 73,006
-     - 1 s
-     - ``rd_idle`` fell while the writer acquired
-   * - handshake, seeded fault (flush 1 cycle, no wait for ``rd_idle``)
-     - edges alternate
-     - 3,227
-     - 0 s
-     - start word replaced while the reader ran, 22 steps
    * - pipeline, cut as listed below
      - edges alternate
      - 1,396,093
      - 173 s (35 s search, the rest liveness)
      - no error, liveness proved
-   * - pipeline, seeded fault (sweep keeps the member furthest ahead)
-     - edges alternate
-     - 116,995
-     - 2 s
-     - reader finished a word one member never wrote, 54 steps
-   * - pipeline, seeded fault (fixed priority for slot 0 instead of oldest-first)
-     - edges alternate
-     - 1,276,643
-     - 162 s
-     - no error
 
 Cutting the pipeline model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1857,23 +1798,20 @@ The model that gates ``make -C model/murphi`` therefore leaves out:
   sampled old. Such a step is always taken new; multi-bit steps (the returns to 0) are
   still sampled bit by bit.
 
-A ring of 2 words or counts modulo 4 would be smaller still, but both fail. With a ring
-of 2 words the start word is overwritten by a word granted before the commit, and with
-counts modulo 4 a two-word distance between the members reads as one behind. The model
-therefore keeps 4 words and counts modulo 8. The RTL bounds the wait from the decision to
-the commit by the acquisition pass, which the model does not have, and a decision held
-over four words could in principle wrap the 4-word ring. The model therefore commits on
-the next edge or drops the decision.
+The ring stays at 4 words and the counts modulo 8. With a ring of 2 words the start word
+is overwritten by a word granted before the commit, and with counts modulo 4 a two-word
+distance between the members reads as one behind. The RTL bounds the wait from the
+decision to the commit by the acquisition pass, which the model does not have. A decision
+held over four words could wrap the 4-word ring, so the model commits on the next edge or
+drops the decision.
 
 Seeded fault
 ~~~~~~~~~~~~
 
-A copy changes the sweep to keep the member furthest ahead instead of the one
-furthest behind, so the limit can run ahead of the lagging member. The run stops after
-116,995 states in 2 s: member 0 had written words 0 and 1 and member 1 words 0 to 2,
-the limit reached 3, and the reader finished word 2 from member 0's cell that was never
-written ("reader finished a word that is stale, partial, overwritten or out of order").
-The fault is not kept.
+A copy of the pipeline model whose sweep keeps the member furthest ahead, instead of
+the one furthest behind, lets the limit run ahead of the lagging member. The model
+reports it as a word finished by the reader that one member never wrote. The fault is
+not kept in the model.
 
 A second copy grants slot 0 whenever it requests, in place of the oldest-first grant,
 and passes. With two members on one A port a member requests at most every second edge,
@@ -1911,8 +1849,7 @@ The models pass only with these rules, so they belong to the specification:
 Directed testbench cases
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-No counterexample was found against the rules as the RTL states them. The runs with
-shortened margins point at these cases:
+The narrowest margins that the models found are covered by these directed cases:
 
 * ``rx_rst_n`` asserted in the first ``rx_clk`` cycle after ``dsk_aligned`` rises, so
   the reader catches a one-cycle aligned pulse. Expected: no word leaves, the group
@@ -1984,9 +1921,7 @@ NDF_COUNT add the 4-bit count on ``ptr_*_events``, MFI_COUNT the number of bits 
 Clock domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every crossing is a ``sync_bit`` or a qualified word that is held stable while its
-flag is synchronised. The constraint writer should treat the qualified words as
-bounded by one rx_clk period, like the synchronisers.
+The APB crossings and their synchroniser instances are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -2145,8 +2080,8 @@ Memory BIST
 
 ``mbist_ctrl`` tests all 13 macros with March C- through their BIST ports. Each port is
 driven from the clock of its own ``CLK`` pin, because the Liberty times ``DOUT`` from
-``CLK`` alone. Three engines (``mbist_engine``, each with a ``mbist_march`` sequencer)
-do the work:
+``CLK`` alone (design review, DR-5). Three engines (``mbist_engine``, each with a
+``mbist_march`` sequencer) do the work:
 
 .. list-table::
    :header-rows: 1
@@ -2260,19 +2195,18 @@ Mode rules
 Floorplan and flow
 ------------------
 
-The block is one flat level. Data enters on the west edge, crosses the pointer column and the deskew array,
-and leaves on the east edge, so the core is a rectangle of about 2:1 with its long side west to east.
+Data enters on the west edge, crosses the pointer column and the deskew array, and leaves on the east edge,
+so the core is a rectangle of about 2:1 with its long side west to east.
 
 Planned size
 ~~~~~~~~~~~~
 
 The planned size is 120,000 cells at ``MEMBERS`` = 64. A cell here is a cell of the synthesized netlist with
 the mapper's buffers dissolved, which is also what the floorplan measures, and each macro counts as one cell.
-The figure replaces the estimate made before the RTL was written, which came to 42,800 cells by unit against
-the requirement of about 31,000. ``MEMBERS`` stays at 64, because fewer member entries break the ring position
-taken from MFI1 and leave groups on the higher paths unreceivable (design review, R2-2 and R2-3).
+``MEMBERS`` stays at 64, because fewer member entries break the ring position taken from MFI1 and leave groups
+on the higher paths unreceivable (design review, R2-2 and R2-3).
 
-The counts below are the synthesis script's per-unit report of run fourth-full-pass (RTL of commit ad87616,
+The planned size rests on the synthesis script's per-unit report of run fourth-full-pass (RTL of commit ad87616,
 Yosys 0.69, slow corner library). The units are counted before the block is flattened, and flattening removes
 32 flops, which leaves 29,196.
 
@@ -2281,102 +2215,60 @@ Yosys 0.69, slow corner library). The units are counted before the block is flat
 
    * - unit
      - modules
-     - estimate
      - cells
      - flops
    * - framer
      - ``frm_input``, ``frm_hunt``, ``frm_sync``, ``frm_rotate``, ``frm_descramble``, ``frm_b1``, ``frm_b2``
-     - 8,300
      - 12,710
      - 4,007
    * - pointer processor
      - ``ptr_state`` with 12 ``ptr_lane`` and 4 ``sram_ptr``
-     - 7,000
      - 9,164
      - 3,769
    * - path extractors
      - ``spe_extract`` (4)
-     - 5,500
      - 14,223
      - 4,456
    * - deskew writer
      - ``dsk_write``
-     - 7,500 with the aligner
      - 19,581
      - 5,662
    * - aligner
      - ``dsk_align``
-     - with the writer
      - 11,007
      - 2,438
    * - reader
      - ``dsk_read``
-     - 9,000
      - 46,719
      - 7,072
    * - APB
      - ``apb_regs`` with both banks
-     - 4,000
      - 3,944
      - 825
    * - memory test
      - ``mbist_ctrl``
-     - 1,500 with the others
      - 2,066
      - 799
    * - others
      - ``lb_transport``, ``sync_reset`` (3), ``sram_dsk`` (9)
-     - with the memory test
      - 218
      - 200
    * - total
      -
-     - 42,800
      - 119,632
      - 29,228
 
-The deskew units (writer, aligner and reader) hold 77,307 cells against the 16,500 estimated, which is 60,807
-of the 76,832 cells by which the block exceeds the estimate. The causes, unit by unit:
-
-- Framer. B2 alone takes 8,377 cells and 3,243 flops against 2,800 cells. The next frame's sums start in
-  row 3, before the received B2 bytes arrive in row 4, so the sums are kept twice (3,072 flops with the
-  snapshot bank) and the differing bits are counted in three register stages. The other framer units take
-  4,333 cells against their 5,500.
-- Pointer processor. The unit holds 3,769 flops against 2,800. The two-cycle decision that the 9.645 ns clock
-  needs accounts for about 750 of them, the comparison registers (564), the record registers that drive the
-  write data (120) and their control (Pointer group, Size).
-- Path extractors. The path state is a ring of 45 bits per path that moves three entries every cycle, with a
-  gated status bank of 10 bits per path, 3,520 flops in the four instances. Each of the twelve lanes selects its
-  path's pointer, justification and validity from 16 and has its own J1 compare, row and column counters,
-  BIP-8 and MFI check. The stop and resume at a new pointer in force (``ptr_just`` = 11) was added after the
-  estimate (design review, OWN-3).
-- Deskew writer and aligner. Both scale with the 64 members and hold 8,100 flops against 5,000. The writer
-  holds each member's word and byte banks (64 x 62 flops) and sequence comparator, sixteen feeds, twelve lane
-  position adders and nine A-port multiplexers of 53 bits from eight slots. The aligner holds the member table
-  (64 x 10), the sweep register with its 40-bit multiplexer over eight slices, the acquisition pass and the
-  limit, spread and state of eight groups.
-- Reader. The transposition is indexed by member (2,048 flops), so that a B port serves any grouping
-  (design review, DR-2). The two 6-lane networks and the member placement make up about half of the unit (Deskew
-  read, Size). The pipelining for the 9.645 ns clock adds the placement registers (768 flops), the table copy
-  with its second sample (512), the ring words (192) and three candidate addresses per B port. The unit holds
-  7,072 flops against the 3,300 budgeted.
-- APB. Within the estimate.
-- Memory test. Each macro port's BIST clock shares the net of its functional clock (design review, DR-5), so
-  the test has three engines on two clocks with a handshake between them, and 640 bits of capture registers.
-- Others. The loopback registers (194 flops), the reset synchronisers and the nine deskew macros in their
-  wrappers.
-
 The sign-off limits carry 240,000 cells, twice the planned size, as the block's cell setting. The sign-off
-size check counts the synthesized netlist without buffers and tie cells (119,480 at run fourth-full-pass) and
+size check counts the synthesized netlist without buffers and tie cells (118,739 at run sixth-full-pass) and
 accepts up to 1.5 times that setting. Cells that the flow adds after synthesis (ties, fanout trees, repair
 and hold buffers, spares and clock trees) are not counted.
 
 Outline
 ~~~~~~~
 
-The outline was frozen with the RTL, when the floorplan script sized the core from the linked netlist:
+The core is a setting of the floorplan script, derived from the linked netlist of run fourth-full-pass:
 
-- cell area was the sum of the standard cells after synthesis, with the mapper's buffers dissolved, so
+- cell area is the sum of the standard cells after synthesis, with the mapper's buffers dissolved, so
   placement repair rebuffers from real loads;
 - macro area is 2,579,462 um2 (nine 2P 1024x32 at 685.49 x 385.37 um, four 1P 64x64 at
   784.48 x 64.36 um);
@@ -2387,10 +2279,10 @@ The outline was frozen with the RTL, when the floorplan script sized the core fr
 
 The cell area counts scan flops (68.9 um2 against 52.6 um2 for the plain flop), because synthesis maps every
 flop to the scan flop. At run fourth-full-pass the standard cells took 2,981,576 um2, so the core is 4,533.12
-x 2,271.78 um (10.30 mm2) at 54.0% utilization and the die 4,568.64 x 2,309.58 um. The script now keeps that
-core as a setting: synthesis that keeps every register of the RTL has 142 flops more (2,989,269 um2 of cells,
-54.1%), and a derived core would give a die over the limit. The sign-off goals hold the macro area to at least
-2,579,000 um2 and the die to at most 10,560,000 um2.
+x 2,271.78 um (10.30 mm2) at 54.0% utilization and the die 4,568.64 x 2,309.58 um. The core is not derived
+again. Synthesis that keeps every register of the RTL has 142 flops more (2,989,269 um2 of cells, 54.1% in run
+fifth-full-pass), and a core derived from it would give a die over the limit. The sign-off goals hold the macro
+area to at least 2,579,000 um2 and the die to at most 10,560,000 um2.
 
 The script stops if the outline is too small for the macro rows below.
 
@@ -2452,8 +2344,8 @@ Pins
 
 The pin placer spreads the pins of each edge at least two tracks apart, within a window clear of the
 macro rows: the west pins between the pointer pairs, the east pins above the south row, the APB pins in the
-north-east corner and the test pins in the south row's passage east of the pointer pair.
-under Power grid.
+north-east corner and the test pins in the south row's passage east of the pointer pair. The supply pins are
+given under Power grid.
 
 Power grid
 ~~~~~~~~~~
@@ -2482,8 +2374,8 @@ Synthesis mapping
 ~~~~~~~~~~~~~~~~~
 
 Synthesis maps with ABC's own area-flow script (``abc -liberty``) and gives it no delay target, because Yosys
-passes a delay target to no step of that script. The delay script (``dch; map -B 0.9`` with sizing) was
-rejected, because its extra cells (mostly inverters and small gates) cost more wire and congestion than its
+passes a delay target to no step of that script. The delay script (``dch; map -B 0.9`` with sizing) is
+not used, because its extra cells (mostly inverters and small gates) cost more wire and congestion than its
 shorter logic gains once the block is placed and repaired. ``muxcover -mux4`` is not used either, because ABC
 already maps the Liberty's mux4 cells on its own. The comparison is in run placement-area-mapping.
 
@@ -2534,9 +2426,9 @@ Placed timing
 After placement and repair, setup on rx_clk and sys_clk must be within -0.48 ns (func mode, slow_1p08V_125C,
 placement parasitics, ideal clocks, 5% OCV and the setup uncertainty of 289 ps). pclk has its 20 ns period.
 
-Hold at the slow corner misses by about 0.7 ns on rx_clk at the SRAM data and address inputs written by
-dsk_write, which need about 1 ns of hold. It is left to hold repair after the clock trees (one delay cell per
-macro input pin) or to falling-edge launch in the RTL.
+Placed hold at the slow corner misses by about 0.7 ns on rx_clk at the SRAM data and address inputs written by
+dsk_write, which need about 1 ns of hold (-0.710 ns in run macro-rows). It is left to hold repair after the clock
+trees, with one delay cell per macro input pin.
 
 Not checked
 ~~~~~~~~~~~
@@ -2636,8 +2528,7 @@ leaves 10 um for the moves that legalization makes.
 Clock trees
 ~~~~~~~~~~~
 
-``rx_clk`` enters on the west edge, ``sys_clk`` on the east and ``pclk`` on the north. Before the trees are
-built, every clock gate moves to the centre of the registers it clocks, since the placer puts it by its enable
+Before the trees are built, every clock gate moves to the centre of the registers it clocks, since the placer puts it by its enable
 logic. The trees are built with leaf clusters of at most 8 sinks and at most 60 um across, because the kit's
 fanout limit of 8 binds clock nets too, with ``sg13g2_buf_16`` at the root, buffers every 200 um and levels
 balanced across the gated branches. Clock nets are routed on Metal4 and Metal5, and the tree is estimated with

@@ -650,3 +650,143 @@ Written into the specification at e4f90d1, measured on the development placement
 Detailed routing, antenna counts after it and density on a routed GDS were not reached then. On an unrouted
 GDS without decap or fill cells the kit's density deck read Activ 24.5%, GatPoly 10.5% and Metal1 28.0%, all
 below their minimums, and Metal2 to TopMetal2 above theirs.
+
+Framer
+------
+
+From fb7a3cb the framer section closed with a table of numbers for verification. Its timing rows repeated the
+text, and it gave the framer 4,201 flops, the framer units with the 194 loopback flops, of which ``frm_b2`` held
+3,243.
+
+Deskew protocol models
+----------------------
+
+Results
+~~~~~~~
+
+These runs were in the specification's results table from fb7a3cb. The flush of 8 cycles is the case behind the
+rule that the writer stays in FLUSH for 15. The seeded faults were made in copies of the models, and none is kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - clocks
+     - states
+     - time
+     - result
+   * - handshake, writer flush 8 cycles
+     - up to 2 edges in a row
+     - 73,006
+     - 1 s
+     - ``rd_idle`` fell while the writer acquired
+   * - handshake, seeded fault (flush 1 cycle, no wait for ``rd_idle``)
+     - edges alternate
+     - 3,227
+     - 0 s
+     - start word replaced while the reader ran, 22 steps
+   * - pipeline, seeded fault (sweep keeps the member furthest ahead)
+     - edges alternate
+     - 116,995
+     - 2 s
+     - reader finished a word one member never wrote, 54 steps
+   * - pipeline, seeded fault (fixed priority for slot 0 instead of oldest-first)
+     - edges alternate
+     - 1,276,643
+     - 162 s
+     - no error
+
+In the sweep fault's counterexample member 0 had written words 0 and 1 and member 1 words 0 to 2. The limit
+reached 3, and the reader finished word 2 from member 0's cell, which was never written. The model reported
+"reader finished a word that is stale, partial, overwritten or out of order".
+
+No counterexample was found against the rules as the RTL states them. The directed testbench cases came from the
+runs with shortened margins.
+
+Floorplan and flow
+------------------
+
+Planned size
+~~~~~~~~~~~~
+
+The specification at b562a7a set the planned size and compared the per-unit counts of run fourth-full-pass with
+the estimate made before the RTL (Size, above). The writer and the aligner shared one estimate, and the memory
+test shared its own with the loopback registers, the reset synchronisers and the macro wrappers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - estimate (cells)
+     - cells
+     - flops
+   * - framer
+     - 8,300
+     - 12,710
+     - 4,007
+   * - pointer processor
+     - 7,000
+     - 9,164
+     - 3,769
+   * - path extractors
+     - 5,500
+     - 14,223
+     - 4,456
+   * - deskew writer and aligner
+     - 7,500
+     - 30,588
+     - 8,100
+   * - reader
+     - 9,000
+     - 46,719
+     - 7,072
+   * - APB
+     - 4,000
+     - 3,944
+     - 825
+   * - memory test and others
+     - 1,500
+     - 2,284
+     - 999
+   * - total
+     - 42,800
+     - 119,632
+     - 29,228
+
+The deskew units held 77,307 cells against the 16,500 estimated, which was 60,807 of the 76,832 cells by which
+the block exceeded the estimate. The specification gave these causes:
+
+- Framer. B2 alone took 8,377 cells and 3,243 flops against 2,800 cells. Its sums are kept twice (3,072 flops
+  with the snapshot bank) and its differing bits are counted in three register stages. The other framer units
+  took 4,333 cells against 5,500.
+- Pointer processor. 3,769 flops against 2,800. The two-cycle decision for the 9.645 ns clock accounted for
+  about 750 of them, in the comparison registers (564), the record registers (120) and their control.
+- Path extractors. The ring of 45 bits per path and the gated status bank of 10 bits per path made 3,520 flops
+  in the four instances. Each of the twelve lanes selects its path's pointer, justification and validity from 16
+  and has its own J1 compare, counters, BIP-8 and MFI check. The stop and resume at a new pointer in force came
+  after the estimate (design review, OWN-3).
+- Deskew writer and aligner. 8,100 flops against 5,000, from the per-member word and byte banks, sequence
+  comparators, sixteen feeds, twelve lane position adders and nine A-port multiplexers in the writer, and the
+  member table, sweep register, acquisition pass and the state of eight groups in the aligner.
+- Reader. The transposition indexed by member (2,048 flops, design review, DR-2), the two networks and the
+  member placement made about half of the unit. The pipelining for the 9.645 ns clock added the placement
+  registers (768 flops), the table copy with its second sample (512), the ring words (192) and three candidate
+  addresses per B port, for 7,072 flops against the 3,300 budgeted.
+- APB. Within the estimate.
+- Memory test. Each BIST clock shares its functional clock net (design review, DR-5), which gave three engines
+  on two clocks with a handshake and 640 bits of capture registers.
+- Others. The loopback registers (194 flops), the reset synchronisers and the nine deskew macro wrappers.
+
+At run fourth-full-pass the sign-off size check counted 119,480 cells without buffers and tie cells.
+
+Outline
+~~~~~~~
+
+Until the outline was frozen (specification at cda9d73), the floorplan script derived the core from each linked
+netlist. The core of run fourth-full-pass has been a setting since.
+
+Placed timing
+~~~~~~~~~~~~~
+
+From a768f4f the specification also allowed falling-edge launch in the RTL in place of hold repair at the SRAM
+inputs written by ``dsk_write``.
