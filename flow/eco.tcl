@@ -11,17 +11,21 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-proc extracted_timing {title} {
-  extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
-  write_spef $::stage_dir/eco.spef
-  # Placement estimates go in first and the extraction over them, so that the nets that repair adds or changes
-  # are estimated from their pins. Without them the resizer timed those nets on wire load models (EST-0027),
-  # with no wire at all: on the sixth full pass it put 297 fanout buffers in, 272 of them the smallest, which
-  # then drove up to 0.66 pF of routed wire, and setup went from -1.71 to -6.40 ns.
+# Placement estimates go in first and the extraction over them, so that the nets that repair adds or changes
+# are estimated from their pins. Without them the resizer timed those nets on wire load models (EST-0027), with
+# no wire at all: on the sixth full pass it put 297 fanout buffers in, 272 of them the smallest, which then
+# drove up to 0.66 pF of routed wire, and setup went from -1.71 to -6.40 ns.
+proc read_extracted {} {
   estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $::stage_dir/eco.spef
   }
+}
+
+proc extracted_timing {title} {
+  extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+  write_spef $::stage_dir/eco.spef
+  read_extracted
   set handle [open $::reports/eco_timing.txt a]
   foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
@@ -56,6 +60,8 @@ set antenna_before [check_antennas -report_file $reports/eco_antenna_route.rpt]
 if {$antenna_before > 0} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
 }
+# The diodes leave the estimates out of step with the netlist, and repair_design then stops with EST-0104.
+read_extracted
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin 0.02 -repair_tns $setup_repair_tns -max_iterations $setup_repair_iterations
 # Hold repair on the route may need more buffers than the tree stage's limit. It stops with RSZ-0060 at its
