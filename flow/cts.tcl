@@ -210,29 +210,52 @@ proc new_buffer {name x y} {
   return $inst
 }
 
-# Loads are grouped by eight in order of position, one buffer a group, level by level up to one buffer.
+# Loads are split in two across the longer side of their spread, again and again, into groups of at most
+# eight, one buffer a group, level by level up to one buffer. A group of registers is also split while it
+# spans more than the reach, so that no leaf net runs far. Groups of eight taken in row order had mixed
+# registers up to 3 mm apart on the sixth full pass, and their leaf nets gave 0.86 ns of clock slew.
+set leaf_reach [expr {round(150.0 * $dbu)}]
+
+proc split_groups {items reach} {
+  set count [llength $items]
+  set xs {}
+  set ys {}
+  foreach item $items {
+    lappend xs [lindex $item 1]
+    lappend ys [lindex $item 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count <= 8 && ($count == 1 || $width + $height <= $reach)} { return [list $items] }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set first_count [expr {$count <= 8 ? $count / 2 : 8 * (($count + 7) / 8 / 2)}]
+  concat [split_groups [lrange $sorted 0 [expr {$first_count - 1}]] $reach] \
+    [split_groups [lrange $sorted $first_count end] $reach]
+}
+
 proc fanout_tree {name loads} {
   set level 0
   while {1} {
-    set sorted {}
+    set items {}
     foreach load $loads {
       lassign [centre_of [list [$load getInst]]] x y
-      lappend sorted [list $load [expr {wide($y) * 10000000 + $x}]]
+      lappend items [list $load $x $y]
     }
     set drivers {}
-    set sorted [lsort -integer -index 1 $sorted]
-    for {set first 0} {$first < [llength $sorted]} {incr first 8} {
-      set group {}
-      foreach entry [lrange $sorted $first [expr {$first + 7}]] { lappend group [lindex $entry 0] }
+    set index 0
+    set reach [expr {$level == 0 ? $::leaf_reach : 1 << 40}]
+    foreach group [split_groups $items $reach] {
       set insts {}
-      foreach load $group { lappend insts [$load getInst] }
+      foreach item $group { lappend insts [[lindex $item 0] getInst] }
       lassign [centre_of $insts] x y
-      set buffer [new_buffer "${name}_${level}_[expr {$first / 8}]" $x $y]
-      foreach load $group {
+      set buffer [new_buffer "${name}_${level}_$index" $x $y]
+      foreach item $group {
+        set load [lindex $item 0]
         $load disconnect
         $load connect [[$buffer findITerm X] getNet]
       }
       lappend drivers [$buffer findITerm A]
+      incr index
     }
     if {[llength $drivers] == 1} { return [lindex $drivers 0] }
     set loads $drivers
