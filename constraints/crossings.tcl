@@ -1,13 +1,13 @@
 # RESET PINS
 # The reset pins are asserted asynchronously and released through sync_reset. A zero input delay ties each
 # pin to its own clock so that it counts as constrained, and the bound keeps the release inside one period at
-# every flop that the pin reaches. In shift, test_mode bypasses the synchroniser and the bound is what the
-# 40 ns cycle leaves after the pin's 16 ns outside.
+# every flop that the pin reaches, including the whole domain in shift, where test_mode bypasses the
+# synchroniser.
 foreach {pin clock} {rx_rst_n rx_clk sys_rst_n sys_clk presetn pclk} {
   set_input_delay {*}$mean_arrival($clock) 0.0 [get_ports $pin]
 }
 set reset_pins [get_ports {rx_rst_n sys_rst_n presetn}]
-set_max_delay $reset_bound -ignore_clock_latency -from $reset_pins
+set_max_delay $crossing_bound -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
 
 # LEVEL FLAGS

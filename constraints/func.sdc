@@ -12,7 +12,6 @@ set delay(test,rx_clk) 3.858
 set delay(test,sys_clk) 3.858
 set delay(test,pclk) 8.0
 set crossing_bound 9.645
-set reset_bound 9.645
 
 source constraints/clocks.tcl
 

@@ -8,8 +8,6 @@ set delay(west) 16.0
 set delay(east) 16.0
 set delay(apb) 16.0
 set crossing_bound 9.645
-# The tester releases a reset like any other pin, 16 ns into the cycle, and the release has the rest of it.
-set reset_bound [expr {$period(rx_clk) - $delay(test,rx_clk)}]
 
 source constraints/clocks.tcl
 

@@ -6,6 +6,14 @@ set reports $stage_dir/reports
 read_db $stage_dir/route.odb
 set block [ord::get_db_block]
 read_routed_views
+
+# TEST BYPASS
+# In shift, test_mode takes each reset pin past its synchroniser to the whole domain, under the same 9.645 ns
+# bound as every asynchronous input, but the functional constraints hold test_mode at 0 and hide that path
+# (shift recovery -2.64 ns on the sixth full pass). test_mode is freed here so that repair sees the reset pins'
+# bypass. It is constant in every mode, so nothing is timed from it.
+unset_case_analysis [get_ports test_mode]
+set_false_path -from [get_ports test_mode]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
