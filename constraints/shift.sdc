@@ -20,14 +20,14 @@ source constraints/ports.tcl
 
 # SCAN ENABLE BETWEEN CLOCKS
 # The tester drives scan_en once for the three clocks, which the 40 ns waveforms align, so the pin's delays
-# against the three mean arrivals hold together. Timing each clock's flops against that clock's delay alone is
-# therefore never optimistic. From another clock's reference, scan_en would seem to change up to 3.3 ns before
-# the rx_clk flops' edge, which the rx_clk delay rules out.
+# against the three mean arrivals hold together. For hold, each clock's flops are timed against that clock's
+# delay alone, which is never optimistic. From another clock's reference, scan_en would seem to change up to
+# 3.3 ns before the rx_clk flops' edge, which the rx_clk delay rules out. Setup stays timed between clocks.
 foreach launch {rx_clk sys_clk pclk} {
   foreach capture {rx_clk sys_clk pclk} {
     if {$launch eq $capture} continue
-    # scan_en from another clock's reference
-    set_false_path -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
+    # scan_en hold from another clock's reference
+    set_false_path -hold -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
   }
 }
 
