@@ -144,6 +144,9 @@ if {$antenna_count > 0 && $drc_count <= $antenna_repair_drc_limit} {
   set antenna_count [check_antennas -report_file $reports/eco_antenna.rpt]
 }
 
+# The database is written before the extraction, which drops the router's patches.
+write_db $stage_dir/eco.odb
+
 # TIMING AFTER THE ECO
 extracted_timing "after the eco"
 set handle [open $reports/eco_summary.txt w]
@@ -154,5 +157,3 @@ puts $handle [expr {$hold_stopped ? "hold repair stopped: $hold_message" : "hold
 puts $handle "routing rule violations $drc_count"
 puts $handle "antenna violations $antenna_count"
 close $handle
-
-write_db $stage_dir/eco.odb
