@@ -241,9 +241,11 @@ sign-off failures. Each item gives the failing case, the fix made at its cause a
        The ECO's incremental route failed because the router does not take back its own wires in a new session
        (DRT-1010 at extended points, then 3.8 million violations over kept wires), so it now routes the whole
        block again from its guides; that route ended clean. Its extraction read -6.40 ns, from fanout buffers
-       of the smallest size that it had sized on nets with no wire (EST-0027); the stage now reads placement
-       estimates under the extraction, not yet run (open).
-     - runs macro-rows, fifth-full-pass and sixth-full-pass
+       of the smallest size that it had sized on nets with no wire (EST-0027). With placement estimates read
+       under the extraction (run sixth-pass-eco) the stage repaired the route from -2.26 ns to -0.43 ns on its
+       estimate, routed clean again, and the finish stage's extraction reads -0.645 ns (TNS -9.19 ns). The
+       reader's fetch ports still miss (open).
+     - runs macro-rows, fifth-full-pass, sixth-full-pass and sixth-pass-eco
    * - F-3
      - The deskew array spanned 2,075 um of the core width, and nets between the north strip and the channels
        went round it.
@@ -258,9 +260,13 @@ sign-off failures. Each item gives the failing case, the fix made at its cause a
      - Clock gates move to their sinks before the tree, the tree is estimated and routed on Metal4 and Metal5,
        levels are balanced across gated branches, and small trees are split to the fanout limit. rx_clk came to
        4.08 ns and 1.14 ns, sys_clk to 3.24 and 0.77 ns, with 9,015 hold buffers and no fanout violation. A double
-       rule on clock nets stalled global routing (GRT-0273) and was dropped. The 3 ns and 0.3 ns aimed at are not
-       reached.
-     - run fifth-full-pass (tree stage)
+       rule on clock nets stalled global routing (GRT-0273) and was dropped. The loopback registers' own trees
+       grouped them by eight in row order, which mixed registers up to 3 mm apart; they are now split by position
+       into leaf groups of at most 150 um, and on the sixth pass's placement the rx_clk spread fell from 1.254 to
+       0.976 ns (earliest register 3.404 to 3.683 ns). A tree of sg13g2_buf_8 in place of sg13g2_buf_16 saved
+       0.85 points of utilization but added 0.35 ns of insertion and 1,950 hold buffers, and was not taken. The
+       3 ns and 0.3 ns aimed at are not reached (open).
+     - runs fifth-full-pass (tree stage) and sixth-pass-eco (tree stage on the sixth pass's placement)
    * - F-5
      - Detailed routing ran only its first pass and left 336,973 violations; 1,824 antenna nets.
      - serious
@@ -271,8 +277,10 @@ sign-off failures. Each item gives the failing case, the fix made at its cause a
        jumpers mended none of 1,230 antenna nets; the ECO puts diodes on them while the fill sites are free,
        and its new route had no violation and 360 antenna nets. Sign-off's routing check, stopped before its
        verdict on the route database, listed 231 markers in its first tiles, mostly Metal2 spacing, where the
-       router counted 2 (open).
-     - runs fifth-full-pass and sixth-full-pass
+       router counted 2. The ECO now puts diodes, not jumpers, on what its new route leaves, and writes its
+       database before the last extraction drops the router's patches; sign-off then counts 20 antenna nets
+       (run sixth-pass-eco, open).
+     - runs fifth-full-pass, sixth-full-pass and sixth-pass-eco
    * - F-6
      - LVS: a VDD-to-VSS short and 3,590 short groups; 49 wires against the macros' inner metal.
      - serious
@@ -281,8 +289,8 @@ sign-off failures. Each item gives the failing case, the fix made at its cause a
        closed channel, the global-route stage stops when a guide crosses a macro, and the detailed router's repair
        passes clear the rest. The LEF already obstructs every touched shape, so no blockage was added. On the
        sixth pass's route LVS passes 10 of 11 items: the one short is the router's Metal5 short of net5250 with
-       VSS at pointer macro 2, which the ECO's route does not have (its LVS not yet run).
-     - runs fifth-full-pass and sixth-full-pass
+       VSS at pointer macro 2. On the ECO's new route LVS passes every item.
+     - runs fifth-full-pass, sixth-full-pass and sixth-pass-eco
    * - F-7
      - 64 TopMetal2 supply pin shapes off the 5 nm grid; density under 35% on Metal2, Metal4 and Metal5 and 32
        windows under 25%.
@@ -291,16 +299,17 @@ sign-off failures. Each item gives the failing case, the fix made at its cause a
        tiles. On the fourth pass's GDS it cleared every window and Metal3 to Metal5, and left Metal2 at 34.25% for
        want of free area. The three M1.b markers lie at Via1 pads inside logic cells, not at decap cells, and decap
        takes 93% of the filler sites. Sign-off's DRC (main deck and density) passes every item on the filled
-       GDS of the sixth pass's route database, with decap in 93.8% of the empty sites.
-     - run sixth-full-pass (route database)
+       GDS of the sixth pass's route database, with decap in 93.8% of the empty sites, and again after its ECO.
+     - runs sixth-full-pass (route database) and sixth-pass-eco
    * - F-8
      - IR drop 1.747% on VDD and 1.689% on VSS against 1.6%.
      - serious
      - The drop sat in the 2.2 um TopMetal1 straps over the west framer. 6 um TopMetal1 and TopMetal2 straps, with
        the rail via stacks capped at the narrow strap's cuts, give 0.951% and 0.857% in analyze_power_grid on the
        fourth pass's placement with sign-off's powers and feed points. Sign-off's ir check on the sixth pass's
-       route database reads 0.83% on VDD and 0.79% on VSS, within the 1.4% aimed at.
-     - run sixth-full-pass (route database)
+       route database reads 0.83% on VDD and 0.79% on VSS, within the 1.4% aimed at, and the same after its ECO
+       (186 mW).
+     - runs sixth-full-pass (route database) and sixth-pass-eco
    * - F-9
      - Shift-mode hold -6.03 ns from scan_en, recovery -8.20 ns from rx_rst_n, output setup -5.07 ns at
        lb_data[58], 2,890 slew and 989 capacitance violations.
@@ -308,8 +317,13 @@ sign-off failures. Each item gives the failing case, the fix made at its cause a
      - Measured again on the sixth pass's route database: shift hold -1.45 ns from scan_en to SCE pins,
        recovery -2.64 ns and setup -2.98 ns from rx_rst_n, func setup -2.55 ns; 210 slew and 169 capacitance
        misses at the slow corner, the worst at the pointer macros' own pin limits (A_BIST_WEN 1.865 ns against
-       0.595 ns, A_DOUT 222 fF against 64 fF). Not yet fixed (open).
-     - run sixth-full-pass (route database)
+       0.595 ns, A_DOUT 222 fF against 64 fF). The scan_en misses (10,440 endpoints) were timed from pclk's and
+       sys_clk's mean arrival at rx_clk flops, which the pin's own rx_clk delay rules out, so hold of scan_en is
+       no longer timed between clocks in shift; sign-off then shows no scan_en miss. The reset misses come from
+       the path past the synchroniser, which the functional constraints hide, so the flow never buffered it;
+       the ECO frees test_mode so that repair sees it (run sixth-pass-eco). The macro pin slews come from
+       chains of sg13g2_buf_1 hold buffers whose routed nets detour round pointer macro 2 (open).
+     - runs sixth-full-pass (route database) and sixth-pass-eco
    * - F-10
      - ``make signoff`` must end within 6 hours on this machine.
      - minor
