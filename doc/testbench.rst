@@ -72,11 +72,13 @@ Runs
        3 frames, the others valid with their pointers), LOP after 8, valid again after 3, group 0 without loss
        and byte-exact through the justifications
    * - ``+test=errors``
-     - a clean frame, then B1, B2 and B3 bytes corrupted by known masks, one MFI1 error and one line bit, then
-       eight single line bits, one in each bit position of a byte and each in another lane, in row 0 words 0 and
-       40, row 1 word 0, row 2 words 47 and 700, row 4 word 30, row 7 word 333 and row 8 word 1439
-     - no count moves and no alarm in the clean frame, then B1 +12, B2 +15, B3 +6 and MFI +1 exactly, ALARM
-       bits and ``irq``, W1C
+     - single B3 errors, one path at a time in pointer order and at least 12 steps apart, then a clean frame,
+       then B1, B2 and B3 bytes corrupted by known masks, one MFI1 error and one line bit, then eight single
+       line bits, one in each bit position of a byte and each in another lane, in row 0 words 0 and 40, row 1
+       word 0, row 2 words 47 and 700, row 4 word 30, row 7 word 333 and row 8 word 1439
+     - the B3 alarm of each single error, read and cleared before the next, and one count each, then no count
+       moves and no alarm in the clean frame, then B1 +12, B2 +15, B3 +6 and MFI +1 exactly, ALARM bits and
+       ``irq``, W1C
    * - ``+test=dr1 +pointer=557``, ``+pointer=331``
      - 64 members, all pointers 557 with path 56 at 606, or all 331
      - byte-exact payload, throughput, no loss of alignment
@@ -90,9 +92,10 @@ Runs
      - no loss after the increment, loss counted and a later restart after the NDF and the removal, byte-exact
        restart after ``rx_rst_n``
    * - ``+test=dr6``
-     - group 6 with path 37 at the maximum delay behind front member 60 (write port 6) at pointer 700, the other
-       members 24 to 80 steps behind the front; stalls of 66, 94 and 194 cycles, a stall of 400 cycles, then
-       increment on 37 and decrement on 60, a new pointer on 37 to 552 bytes, and back to the maximum
+     - group 6 with path 37 at the maximum delay behind front member 6 (slot 0 of write port 6) at pointer 700,
+       the other members 24 to 80 steps behind the front; stalls of 66, 94 and 194 cycles, a stall of 400
+       cycles, then increment on 37 and decrement on 6, a new pointer on 37 to 552 bytes, and back to the
+       maximum
      - no loss through the first three stalls, a loss and a fresh restart with no stale word after the fourth, loss
        reported 6 bytes beyond the maximum, never aligned at 552 bytes for a frame, restart and throughput at
        the maximum again
@@ -139,7 +142,7 @@ The constants below are localparams in ``tb/bench_pkg.sv``.
    * - ``READ_AHEAD_STALL_CYCLES``
      - 194
      - absorbed in ``dr6`` only because the two blocks that each member fetches ahead during a stall count as
-       read; there 200 cycles pass and 205 overrun, and without those blocks 188 already overrun
+       read; there 198 cycles pass and 199 overrun
    * - ``OVERRUN_CYCLES``
      - 400
      - 18 ring words, more than the 8 words a ring holds beyond the maximum delay
@@ -158,12 +161,32 @@ Mutants of the sign-off draw that no port-level run can catch, with the reason:
   input that the bench drives through a package. The pointer engine compares macro ``k`` in pass ``k``, so such a
   fault must sit in pointer macro 3, for example a coupling fault that sets a bit of word 63 when word 0 is
   written from 1 to 0, which only the last read of March C- finds.
+- ``BIST_EN`` of the pointer macros dropped in the first drain cycle of an aborted march instead of the fourth.
+  The pointer group counts every cycle with ``ptr_bist_en`` high as lost, so the lost cycles end three cycles
+  sooner. That changes a result only with the line in frame and the last lost cycle within three cycles of row 3
+  word 15, where it decides whether the window is complete. BIST is run with no line traffic, and the latency of
+  an abort through the synchronisers is not specified to the cycle.
 - Bit 86 of the keystream left out of the keystream parity behind B1. The exclusive OR of any keystream bit
-  over the 12,912 scrambled words of a frame is fixed by the frame structure, and for bit 86 it is 0, so B1 is
-  unchanged in every frame. Leaving out the frame's first word or a bit of the count shows (``errors``).
+  over the 12,912 scrambled words of a frame is fixed by the frame structure, and for bit 86 it is 0. B1 is
+  reported only for a frame that was in frame from its first word to its last, so B1 is unchanged in every
+  frame. Leaving out the frame's first word or a bit of the count shows (``errors``).
+- The reset of the reader's member 63 grant flag left out. No B port grants during reset, so the flag is 0
+  after the first ``sys_clk`` edge, and ``sync_reset`` holds the reader for two more edges after the pin rises.
+  Only a reset with no clock edge in it could leave the flag set, and resets are held for 80 ns with the clocks
+  running.
 - A read count of the reader that lags by one word while blocks are fetched ahead, in a group other than 6. It
   tightens the overwrite bound by one word, which only a stall within a word of the overrun shows, and ``dr6``
   makes that stall in group 6 alone.
+- The due flag of member 23 taken as 1 where the reader decides whether a member has a second byte in the word.
+  That decision applies only to groups of 6 to 11 members, and there every member's next byte lies within the
+  current word (its distance starts at its SQ and stays below the group size), so the flag is always 1.
 - The spread of the visited group taken as known in every sweep. It changes a decision only when no sweep of a
-  visit knows the spread, and the bound that starts at the lowest member of the pass and rises three words a
-  sweep knows it after a few sweeps for any legal set of members.
+  visit knows the spread. The bound starts at the lowest member of the pass and rises three words a sweep, so it
+  knows the spread after a few sweeps unless the group's lowest member jumps far ahead after the pass. A jump
+  comes with the first byte after a path outage, a few cycles after ``spe_path_ok`` rises, so the pass would have
+  to sample that member in those few cycles, which no run can place.
+- The jump flag of member 54 cleared by its next byte in sequence. In legal traffic every jump follows a reset
+  or a path outage of thousands of cycles, which the sweeps report as a loss in any case. The flag then decides
+  only whether a member that resumes between its clear and its pass sample is accepted in that visit or in the
+  next, 256 cycles later. Both give a fresh start word beyond every word the member wrote early, and the visit
+  phase is not visible at the ports.

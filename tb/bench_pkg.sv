@@ -23,8 +23,7 @@ package bench_pkg;
   localparam int OVERRUN_CYCLES = 400;
 
   // Stall that the ring absorbs at the delay of dr6 only because the two blocks that every member
-  // fetches ahead during a stall count as read. There 200 cycles pass and 205 overrun, and without
-  // the blocks 188 already overrun.
+  // fetches ahead during a stall count as read. There 198 cycles pass and 199 overrun.
   localparam int READ_AHEAD_STALL_CYCLES = 194;
 
   // Accepted maximum differential delay between members of a group.

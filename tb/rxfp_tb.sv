@@ -837,6 +837,41 @@ module rxfp_tb;
     check_throughput(1, 0);
   endtask
 
+  // SINGLE EVENTS
+  // Every B3 error is sent alone, and its alarm is read and cleared before the next B3 byte is
+  // corrupted. Paths are taken in pointer order at least 12 steps apart, so their B3 bytes come in
+  // that order within one frame, about 1.8 us apart. The wait after each byte covers the line
+  // pipeline and the 6 pclk cycles an event takes to reach ALARM.
+  localparam int SINGLE_EVENT_STEPS = 12;
+  localparam int SINGLE_EVENT_WAIT = 20;
+
+  task automatic check_single_events();
+    int paths[$];
+    int last;
+    logic [31:0] base;
+    last = -SINGLE_EVENT_STEPS;
+    for (int value = 0; value < 783; value++) begin
+      for (int p = 0; p < PATHS; p++) begin
+        if (u_source.pointer[p] == value && value >= last + SINGLE_EVENT_STEPS) begin
+          paths.push_back(p);
+          last = value;
+        end
+      end
+    end
+    apb_write(REG_ALARM, 32'h80);
+    apb_read(REG_B3_COUNT, base);
+    foreach (paths[k]) begin
+      apb_expect(REG_ALARM, 32'h0, 32'h80, "no B3 alarm before a single B3 error");
+      u_source.b3_error[paths[k]] = 8'h01;
+      wait (u_source.b3_error[paths[k]] == '0);
+      repeat (SINGLE_EVENT_WAIT) @(posedge pclk);
+      apb_expect(REG_ALARM, 32'h80, 32'h80, $sformatf("B3 alarm from a single B3 error on path %0d", paths[k]));
+      apb_write(REG_ALARM, 32'h80);
+    end
+    apb_expect(REG_B3_COUNT, base + 32'(paths.size()), '1, "one B3 error counted for each single error");
+    $display("errors: %0d single B3 errors, each seen in ALARM", paths.size());
+  endtask
+
   // PARITY AND MULTIFRAME ERRORS
   // Parity bytes are corrupted at the source, so every injected bit is exactly one counted error.
   // The second frame carries eight single line bits, one in each bit position of a byte, in eight
@@ -855,6 +890,7 @@ module rxfp_tb;
     end
     u_source.offset = $urandom_range(0, 95);
     start_traffic();
+    check_single_events();
     wait_frames(1);
     apb_write(REG_ALARM, 32'h1FF);
     apb_write(REG_IRQ_ENABLE, 32'h1E0);
@@ -1125,10 +1161,10 @@ module rxfp_tb;
   endtask
 
   // DR-6, MAXIMUM DIFFERENTIAL DELAY
-  // The group runs as group 6. Its front member 60 (write port 6) is at pointer 700, 24 steps
+  // The group runs as group 6. Its front member 6 (slot 0 of write port 6) is at pointer 700, 24 steps
   // (72 bytes) ahead of every other member, and path 37 trails it by one MFI and 783 -
   // MAX_DELAY_STEPS pointer steps, which puts it exactly MAX_DELAY_STEPS steps behind.
-  localparam int DR6_FRONT = 60;
+  localparam int DR6_FRONT = 6;
   localparam int DR6_LAG = 37;
 
   task automatic check_no_new_loss(input int group, input int previous, input string what);
