@@ -330,6 +330,8 @@ sign-off failures. Each item gives the failing case, the fix made at its cause a
      - Stage times are in the run records. With no overflow, global routing took 6 minutes (25 on the fifth
        pass). Fill runs one process a layer (7 minutes against 28). The route stage took 83 minutes, the ECO
        with its new route 120 at 7 threads. A whole sign-off at 8 jobs beside the ECO ran out of memory; the
-       checks run again at 5 jobs took 66 minutes to their last timing result. No whole ``make signoff`` has been
-       timed (open).
-     - runs fifth-full-pass and sixth-full-pass
+       checks run again at 5 jobs took 66 minutes to their last timing result. From the ECO on, ``make signoff``
+       took 103 minutes for the ECO at 11 threads, 12 for finish, GDS and fill and 2 h 19 min for the sign-off
+       command at 8 jobs, which reached 47.8 GB with 7.6 GB of swap. With the earlier stages a whole run comes
+       to about 6 h 40 min, and 8 jobs do not fit without swap (open).
+     - runs fifth-full-pass, sixth-full-pass and sixth-pass-eco

@@ -193,3 +193,15 @@ setup uncertainty; a dash means that the stage did not produce the figure.
      - route: 2 (Metal5 shorts at pointer macro 2), 1,230 antenna nets; ECO: 0, 360 antenna nets; sign-off
        DRC passes on the route database
      - 10.30
+   * - sixth-pass-eco
+     - 7487def (ECO to sign-off), d98648c (stages to route), ad87616 (RTL)
+     - ECO, finish, GDS, fill and a whole sign-off (SIGNOFF FAIL: 23 checks pass; slack, clocks, electrical
+       and antenna open; record and two stale pending rows fail)
+     - 118,739 (sign-off size)
+     - -2.263 routed with test_mode free; -0.434 ECO estimate; -0.806 ECO extraction; -0.645 finish
+       extraction; -1.402 sign-off
+     - -467.3 routed with test_mode free; -49.6 ECO extraction; -9.19 finish extraction; -109.1 sign-off
+     - +0.028 slow, -0.012 fast (finish extraction); -0.026 slow, -0.044 fast (sign-off)
+     - -
+     - 0 (router and sign-off's routing check); 20 antenna nets; DRC and LVS pass
+     - 10.30

@@ -113,6 +113,58 @@ channel (x = 1,267 to 4,521 um); split by position they span at most 146 um. Eve
 pass is sg13g2_buf_16 (8,539 of them, 3.8% of the core). The buf_8 tree is not taken: it adds insertion where
 less is wanted. Neither tree has been routed.
 
+Sign-off
+--------
+
+``make signoff`` ran at 7487def in the pass's build folder, so that finish, GDS and fill ran again and the
+sign-off command followed at 8 jobs (2 h 19 min). It gave SIGNOFF FAIL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - sixth-full-pass, route database
+     - sixth-pass-eco
+   * - lock, design, size, structure, bench, equiv, coverage, rtl, crossings, gatesim, mutants, placement,
+       grid, macros, power, parasitics, corners, drc, ir, sdc, constrained, exceptions, goals
+     - pass where run (the function checks and goals were not reported)
+     - pass (mutants 27 of 30 and 15 of 20; IR 0.83% and 0.79% at 186 mW)
+   * - lvs
+     - 10 of 11, one short (the router's Metal5 short)
+     - every item passes; only the stale pending row failed
+   * - routing
+     - stopped before its verdict
+     - every rule, opens, shorts and inside item passes; only the stale pending row failed. The markers of its
+       two tilings (116 and 82) share no position, so they are the tile-edge markers that it leaves out
+   * - antenna
+     - 1,230 nets
+     - 20 nets (worst ratio 431.9 against 200 on Metal3)
+   * - slack
+     - 47 of 60; func setup -2.547 ns, hold -0.492 ns (slow), -0.119 ns (fast); shift hold -1.450 ns (scan_en),
+       recovery -2.638 ns (rx_rst_n)
+     - 50 of 60; func setup -1.402 ns (275 endpoints, ``u_dsk_read.member_live[36]`` to
+       ``u_fetch.complete[2]``), hold -0.026 ns (slow, 2 endpoints), -0.044 ns (fast, 29, pointer macro
+       3's ``A_DIN``); shift recovery -1.371 ns (258 endpoints) and setup -0.265 ns from rx_rst_n
+   * - clocks
+     - 28 of 33; port skew 0.639 ns, clock slew 858.8 ps (typical)
+     - 28 of 33; port skew 0.604 ns at ``lb_data[91]``, clock slew 893.5 ps at ``middle_data[11]``
+   * - electrical
+     - 10 of 28; 210 slew, 169 capacitance misses (slow)
+     - 10 of 28; 194 slew, 51 capacitance misses (slow)
+   * - record
+     - not reported
+     - fails: the figures in ``runs/signoff.csv`` are still those of run fourth-full-pass
+
+The shift-mode recovery misses fell from 2,620 to 258 endpoints. The ECO's repair saw them but stopped at its
+iteration limit in the deskew reader's paths, and the new route of the reset nets came out slower than its
+estimate. One setup end is an antenna diode's input on the rx_rst_n net, which the bound from the pin reaches
+too.
+
+The hand-off views were built on the final database at 2 threads beside the sign-off (stopped once while
+memory was short, then run again, 23 minutes). Their trial assembly passes every pin, view and currency item
+and agrees with the block within 26 ps at the fast corner; at the slow corner 7 input hold checks read 50 to
+60 ps more slack at the top (106 on the fourth pass's database).
+
 Stage times
 -----------
 
@@ -131,3 +183,13 @@ Stage times
      - 296 s, 21 s, 430 s
      - 3.7, 1.5, 1.1 GB
      - 8, 1, 4 processes
+   * - sign-off command
+     - 8,351 s to its last check
+     - 47.8 GB with 7.6 GB of swap (machine total)
+     - 8 jobs
+
+The memory figure is the machine's, read every 20 seconds from 16:05 on. Only single bench simulations ran
+beside the sign-off at its peak, so at 8 jobs it does not fit the machine's 47 GB without swap. With the
+stages before the ECO (synthesis 530 s on an earlier pass, the flow stages to detailed routing 7,285 s on run
+sixth-full-pass, at 4 threads up to global routing) a whole ``make signoff`` from a clean checkout comes to
+about 6 h 40 min.
