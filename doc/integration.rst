@@ -1,26 +1,31 @@
 rxfp integration
 ================
 
-rxfp is one flat hard block in IHP SG13G2, 4,568.64 x 2,309.58 um at run fourth-full-pass (RTL of commit
+rxfp is one flat hard block in IHP SG13G2, 4,568.64 x 2,309.58 um at run sixth-pass-eco (RTL of commit
 ad87616), with 13 SRAM macros inside. It takes the line from the SFI-4 gearbox on its west edge, gives payload and
 the loopback line to the GFP decapsulator and the transmit framer on its east edge, and has its APB port on the
 north edge and its test pins on the south edge. The ports and registers are specified in the interface note (rxfp
 interface) and the function in the design specification (rxfp design specification).
 
-The floorplan, the power grid and the clock tree are being changed in the flow, so the pin positions, insertion
-delays and drop figures below will move. Each figure names the run that made it. The rules are those of the
-flow scripts and constraints.
+The figures below come from the final database of run sixth-pass-eco unless they name another run. Its core is
+4,533.12 x 2,271.78 um. The block is not signed off yet (see Open items), so the pin positions, insertion delays
+and drop figures can still move before release. The rules are those of the flow scripts and constraints.
 
 Pins
 ----
 
 Signal pins sit on the die edge, 0.20 um wide and 0.72 um deep, on Metal3 on the west and east edges and on
 Metal2 on the north and south edges, at least two tracks apart. The pin placer orders them within each edge, so their
-positions come with the pin-order view. From run fifth-full-pass on, each edge's pins stay within a window clear
-of the macro rows: the west pins between the pointer pairs, the east pins above the south row, the APB pins in
-the north-east corner east of the north row, and the test pins in the south row's passage east of the pointer
-pair (about 77 um wide). The spans below are those of run fourth-full-pass, whose floorplan had no macro rows,
-measured along the edge from the south-west corner of the die.
+positions come with the pin-order view.
+
+The macros are placed in two rows. The pointer pairs sit in the west corners (x 58.98 to 843.46 um, y 18.9 to
+297.62 um in the south and 2,011.96 to 2,290.68 um in the north), deskew macros 0 to 3 lie against the north
+edge (x 993.2 to 3,856.93 um, y 1,905.31 to 2,290.68 um) and deskew macros 4 to 8 against the south edge (x
+920.72 to 4,510.21 um, y 18.9 to 404.27 um). Each edge's pins stay within a window clear of these rows: the
+west pins between the pointer pairs, the east pins above the south row, the APB pins in the north-east corner
+east of the north row, and the test pins in the south row's passage between the pointer pair and deskew macro 4
+(77.26 um wide). The spans below are pin centres at run sixth-pass-eco, measured along the edge from the
+south-west corner of the die.
 
 .. list-table::
    :header-rows: 1
@@ -37,17 +42,17 @@ measured along the edge from the south-west corner of the die.
      - Metal3
      - ``gfp_data[95:0]``, ``gfp_group[2:0]``, ``gfp_valid``, ``gfp_ready``, ``lb_data[95:0]``, ``lb_frame``,
        ``sys_clk``, ``sys_rst_n``
-     - y 1,010.52 to 1,176.84, ``sys_clk`` at 337.68
+     - y 1,116.36 to 1,282.68, ``sys_clk`` at 444.36
    * - north
      - Metal2
      - ``pclk``, ``presetn``, ``paddr[11:0]``, ``psel``, ``penable``, ``pwrite``, ``pwdata[31:0]``,
        ``prdata[31:0]``, ``pready``, ``pslverr``, ``irq``
-     - x 2,263.68 to 4,566.72
+     - x 3,896.64 to 4,550.40, ``pclk`` at 3,906.24
    * - south
      - Metal2
      - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``, ``mbist_en``, ``mbist_done``,
        ``mbist_fail``
-     - x 1.92 to 2,293.44 (``scan_in`` at 1.92 to 16.32)
+     - x 853.44 to 910.08 (``scan_in`` at 853.44 to 867.84)
    * - north and south
      - TopMetal2
      - ``VDD``, ``VSS``, ten pins each
@@ -61,9 +66,11 @@ Clocks
 ------
 
 The three clocks are asynchronous to each other. Each enters at its own edge and drives its own tree, with an
-``sg13g2_buf_16`` at the root. The insertion delay is the mean arrival at the block's registers after the port,
-taken from the tree stage of run fourth-full-pass (placement parasitics, before routing). It will change with
-the clock tree now being reworked and with a clean route.
+``sg13g2_buf_16`` at the root. The insertion delay is the mean arrival at the block's registers after the
+block's clock pin, with the range of the models' clock tree paths, taken from the hand-off models of run
+sixth-pass-eco on the extraction of the final route. The models leave the port's driving cell out, because the
+parent's own tree ends at the pin. Sign-off counts it and gives larger means at the slow corner (``rx_clk``
+4.384 ns, ``sys_clk`` 3.914 ns, ``pclk`` 1.189 ns). The sink counts are those of run fourth-full-pass.
 
 .. list-table::
    :header-rows: 1
@@ -78,20 +85,20 @@ the clock tree now being reworked and with a clean route.
      - west
      - 9.645 ns (103.68 MHz)
      - 21,900
-     - mean 5.501, 4.930 to 6.777
-     - mean 2.921, 2.430 to 3.875
+     - mean 4.016, 3.585 to 4.890
+     - mean 1.958, 1.608 to 2.465
    * - ``sys_clk``
      - east
      - 9.645 ns (103.68 MHz)
      - 7,553
-     - mean 4.176, 3.485 to 4.584
-     - mean 2.312, 1.929 to 2.683
+     - mean 3.458, 2.921 to 3.917
+     - mean 1.714, 1.501 to 2.022
    * - ``pclk``
      - north
      - 20 ns (50 MHz)
      - 107
-     - mean 0.507, 0.490 to 0.521
-     - mean 0.237, 0.219 to 0.253
+     - mean 0.793, 0.731 to 0.909
+     - mean 0.429, 0.398 to 0.491
 
 In shift mode all three clocks run at 40 ns. The constraints carry a setup uncertainty of 289 ps on ``rx_clk``
 and ``sys_clk``, 600 ps on ``pclk`` and 1.2 ns on every clock in shift, and 50 ps of hold uncertainty. The
@@ -199,9 +206,9 @@ The block has one supply pair, ``VDD`` and ``VSS``, which also supplies the SRAM
 
 The parent feeds the block at its supply pins (``flow/supply_pins.tcl``). Each supply has ten TopMetal2 pins,
 10 um long and as wide as its ring, five on the north ring segment and five on the south one, centred at
-(i + 0.5) / 5 of the core width and snapped to the 5 nm grid. At run fourth-full-pass the centres were at
-x = 471.072, 1,377.696, 2,284.320, 3,190.944 and 4,097.568 um, off that grid, with ``VDD`` at y = 4.9 and
-2,304.68 um and ``VSS`` at y = 11.9 and 2,297.68 um.
+(i + 0.5) / 5 of the core width and snapped to the 5 nm grid. At run sixth-pass-eco the centres are at
+x = 471.070, 1,377.695, 2,284.320, 3,190.945 and 4,097.570 um, with ``VDD`` at y = 4.9 and 2,304.68 um and
+``VSS`` at y = 11.9 and 2,297.68 um.
 The west and east edges have no supply pins.
 
 The static drop inside the block may use 1.6% of the supply at peak power, measured from these pins. That is
@@ -215,18 +222,17 @@ drop up to the pins comes on top.
      - value
      - run
    * - power, func mode, slow_1p08V_125C, activity of the testbench's workload run on the final netlist
-     - 201.9 mW
-     - fourth-full-pass, sign-off power check
+     - 186.1 mW
+     - sixth-pass-eco, sign-off power check
    * - static drop on ``VDD``
-     - 1.747% (18.9 mV), 109% of the 1.6% allowed
-     - fourth-full-pass, sign-off ir check
+     - 0.83% (9.01 mV), 52% of the 1.6% allowed
+     - sixth-pass-eco, sign-off ir check
    * - static drop on ``VSS``
-     - 1.689%, 106% of the 1.6% allowed
-     - fourth-full-pass, sign-off ir check
+     - 0.79% (8.55 mV), 49% of the 1.6% allowed
+     - sixth-pass-eco, sign-off ir check
 
-The worst drop lay in the west framer zone, in the 2.2 um TopMetal1 straps. With 6 um straps, analyze_power_grid
-on the placement of run fourth-full-pass, with sign-off's instance powers and feed points, gives 0.951% on
-``VDD`` and 0.857% on ``VSS`` (an estimate, not the sign-off check).
+The worst drop on both supplies lies in the west framer zone, at (336.9, 1,338.6) um on ``VDD`` and
+(510.0, 1,326.8) um on ``VSS``.
 
 Keep-out
 --------
@@ -249,21 +255,21 @@ the flops of one clock (``flow/scan.tcl``). ``scan_in[i]`` drives chain ``i`` th
 last flop of the chain drives ``scan_out[i]`` through a buffer. The chain order is written to ``scan_chains.tsv``
 in the back-end build folder.
 
-.. list-table:: Chains at run fourth-full-pass (29,196 flops)
+.. list-table:: Chains at run sixth-pass-eco (29,338 flops)
    :header-rows: 1
 
    * - clock
      - chains
      - length (flops)
    * - ``rx_clk``
-     - 0, 1, 2, 6, 8, 10, 11, 12, 13, 14, 15
-     - 1,969 or 1,970
+     - 0, 1, 2, 4, 5, 7, 10, 11, 13, 14, 15
+     - 1,979 or 1,980
    * - ``sys_clk``
-     - 3, 4, 5, 9
-     - 1,857 or 1,858
+     - 3, 8, 9, 12
+     - 1,858 or 1,859
    * - ``pclk``
-     - 7
-     - 104
+     - 6
+     - 126
 
 The chains are matched to the ``scan_in`` pins west to east by their first flop, so the clock of each chain can
 change with the placement. The sequence is:
@@ -274,8 +280,8 @@ change with the placement. The sequence is:
 3. Capture with ``scan_en`` low. The shift mode times capture at 40 ns with ``test_mode`` high, and the func mode
    (``test_mode`` and ``scan_en`` low) times it at the functional clocks.
 
-The scan shift simulation passes on the final netlist of run fourth-full-pass, all 16 chains. Sign-off's shift
-mode is open there (see Open items).
+The scan shift simulation passes on the final netlist of run sixth-pass-eco, all 16 chains with no wrong bit.
+Sign-off's shift mode is open there (see Open items).
 
 Memory test
 -----------
@@ -296,7 +302,7 @@ sequence is:
 
 Dropping ``mbist_en`` early aborts the test. ``sys_rst_n`` aborts both sides and ``rx_rst_n`` restarts them, and a
 test still enabled after the release runs again from the start. The bist mode SDC times this with ``mbist_en``
-held at 1. The memory test passes on the final netlist of run fourth-full-pass under gate-level simulation.
+held at 1. The memory test passes on the final netlist of run sixth-pass-eco under gate-level simulation.
 
 Estimated figures
 -----------------
@@ -364,46 +370,37 @@ the VSS pins across the VDD ring.
 
 The trial assembly instantiates the block in an empty top, reads the LEF and the models, checks the LEF's pins
 against the block's DEF and times every port path at both corners against the block's own timing. On the
-database of run fourth-full-pass the pins, views and GDS currency pass, and all 768 port checks agree within
-50 ps at the fast corner (largest 25.5 ps). At the slow corner 106 input hold checks (``rx_data``, ``scan_in``,
-``gfp_ready``) read 49 to 74 ps more slack at the top than in the block, and the cause has not been found. The
+database of run sixth-pass-eco the pins, views and GDS currency pass, and all 814 port checks agree within
+50 ps at the fast corner (largest 26.4 ps). At the slow corner 7 input hold checks (``scan_in[6]``,
+``scan_in[3]``, ``scan_in[8]``, ``rx_data[36]``, ``rx_data[42]``, ``rx_data[6]``, ``rx_data[60]``) read 50 to
+60 ps more slack at the top than in the block, and the cause has not been found. The
 reset pins carry ``set_max_delay -ignore_clock_latency``, which no model arc can hold, and are not compared.
 
 Open items
 ----------
 
-The block is not signed off. The open items of the sign-off list that matter to the parent, with the figures of
-run fourth-full-pass:
+The block is not signed off. At run sixth-pass-eco the route, DRC, LVS, static drop and cell count pass, and
+the final netlist is proved equivalent to the RTL with ``scan_en`` and ``test_mode`` low. The route has no
+violations, shorts or opens, although the router's checker skips some LEF58_ENCLOSURE rules. DRC and LVS treat
+the SRAM macros as black boxes, and the kit's extra DRC rules were not run. The open items of the sign-off
+list that matter to the parent are:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - figure
-   * - routing
-     - the router ran its first pass only and left 336,973 violations; sign-off finds 132,487 shorts
    * - antenna
-     - 1,824 nets over the antenna ratio, repair waits for a cleaner route
-   * - DRC
-     - 24 of 27 rule items fail, among them 64 TopMetal2 supply pin shapes off the 5 nm grid, metal density under
-       35% on Metal2, Metal4 and Metal5, and fill coverage under 25% in 32 windows
-   * - LVS
-     - 3,590 shorts (``VDD`` with ``VSS`` among them) and 49 wires at the macros' edges
-   * - IR drop
-     - 1.747% on ``VDD`` and 1.689% on ``VSS`` against 1.6%
+     - 20 nets over the antenna ratio, the worst 431.93 against 200 on Metal3
    * - timing
-     - func setup -21.88 ns and hold -3.30 ns at the slow corner on the extraction of the dirty route; shift hold
-       -6.03 ns from ``scan_en`` and recovery -8.20 ns from ``rx_rst_n``
+     - func setup -1.402 ns (275 endpoints) and hold -0.026 ns at the slow corner, hold -0.044 ns at the fast
+       corner (29 endpoints, the worst at a pointer macro input), shift recovery -1.371 ns from ``rx_rst_n``
+       (258 endpoints)
    * - clocks
-     - ``rx_clk`` port skew 3.08 ns against 0.5 ns at the ``lb_data[58]`` register, so the port budgets do not
-       hold there yet
+     - ``rx_clk`` port skew 0.604 ns against 0.5 ns at the ``lb_data[91]`` register (7 of 215 port registers
+       over), so the port budgets do not hold there yet, and clock slew 893.5 ps against 150 ps at the typical
+       corner on 188 pins
    * - electrical
-     - 2,890 pins over the slew limit and 989 over capacitance
-   * - RTL check
-     - 8,206 of 28,940 registers' next states differ between the RTL and the final netlist; the cause has not
-       been read
-   * - size
-     - 119,480 cells, listed against the earlier limit; the limits now carry 240,000 and the check has not run
-       since
+     - 194 pins over the slew limit and 51 over capacitance at the slow corner, the worst at pointer macro 2
    * - utilization
-     - 62.9% after the back end against at most 60.0% in the project's floorplan check
+     - 62.7% after the back end against at most 60.0% in the project's floorplan check
