@@ -113,10 +113,10 @@ Open (each listed in `signoff/pending` with its figure):
   with nothing beside it but single bench simulations, so 8 jobs do not fit this machine without swap. With the
   stages before the ECO (2 h 10 min on run sixth-full-pass, at 4 threads up to global routing) a whole run from
   a clean checkout comes to about 6 h 40 min, over the 6 hours aimed at.
-- CI: a clean clone of ec97bbd passed `.ci/run` in 2,074 s while a sign-off run used 5 jobs beside it, about
-  35 minutes against the 20 aimed at. Its parts: reference 11 s and lint 7 s, then side by side the function
-  checks, 2,055 s at 13 jobs (the mutants check ends them), and the flow part at 2 threads (placement 586 s,
-  early sign-off 459 s, the floorplan check's bad case 5 s). Shortening the bench's runs does not reach the aim:
+- CI: a clean clone of 2959189 passed `.ci/run` in 1,744 s, about 29 minutes against the 20 aimed at (2,074 s
+  at ec97bbd). Its parts: reference 8 s and lint 8 s, then side by side the function checks, 1,726 s at 13 jobs
+  (the mutants check ends them), and the flow part at 2 threads (placement 514 s, early sign-off 398 s, the
+  floorplan check's bad case 2 s). Shortening the bench's runs does not reach the aim:
   every run with traffic first spends 1.0 to 1.2 ms of line time on framing, pointer and multiframe
   acquisition, and a shortened set of runs saved about 6% of simulated time. Each surviving mutant repeats all
   twelve runs; two fewer survivors is the gain of 8b3fb50.
