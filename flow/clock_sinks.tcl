@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 define_corners slow
 foreach lib $slow_libs { read_liberty -corner slow $lib }
-source $platform/setRC.tcl
+read_wire_models {slow}
 # Latencies are wanted with placement parasitics in place before the SDC computes its port budgets.
 estimate_parasitics -placement
 set ::clock_tree_built 1

@@ -12,7 +12,7 @@ define_corners slow fast
 foreach lib $slow_libs { read_liberty -corner slow $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }
 read_sdc $::env(BACKEND_SDC)
-source $platform/setRC.tcl
+read_wire_models {slow fast}
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl*}
 
 # SPARE CELLS
@@ -322,7 +322,7 @@ detailed_placement -max_displacement $legalise_reach
 # routed on Metal4 and Metal5 only, where their resistance is a third of Metal2's, so the tree is estimated
 # on those layers. The builder gets no non-default rule, because repair after the tree stops on it
 # (ODB-0445); global routing puts one on the trunk nets.
-set_wire_rc -clock -layers {Metal4 Metal5}
+read_clock_wire_models {Metal4 Metal5} {slow fast}
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \

@@ -14,6 +14,12 @@ read_routed_views
 # bypass. It is constant in every mode, so nothing is timed from it.
 unset_case_analysis [get_ports test_mode]
 set_false_path -from [get_ports test_mode]
+
+# FLOP SIZES
+# The scan flops stay out of synthesis and placement, which would otherwise map plain registers to them, but
+# here they may be resized to their stronger twins: on the final database of run sixth-pass-eco the worst setup
+# path started at an sg13g2_sdfrbp_1 whose Q drove 0.23 pF at a 1.18 ns slew, which repair could only buffer.
+unset_dont_use {sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -25,9 +31,7 @@ foreach {layer adjustment} $layer_adjustments {
 # drove up to 0.66 pF of routed wire, and setup went from -1.71 to -6.40 ns.
 proc read_extracted {} {
   estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::stage_dir/eco.spef
-  }
+  read_corner_spef $::stage_dir/eco.spef {slow fast}
 }
 
 proc extracted_timing {title} {
@@ -74,7 +78,15 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin 0.02 -repair_tns $setup_repair_tns -max_iterations $setup_repair_iterations
 # Hold repair on the route may need more buffers than the tree stage's limit. It stops with RSZ-0060 at its
 # limit, and the stage goes on with what it inserted, so that the count and the slack left are reported.
-set hold_stopped [catch {repair_timing -hold -hold_margin 0.02 -max_buffer_percent 20} hold_message]
+set hold_first [catch {repair_timing -hold -hold_margin 0.02 -max_buffer_percent 20} hold_message]
+# Hold repair inserts the smallest buffers, and on run sixth-pass-eco chains of sg13g2_buf_1 drove pointer macro
+# 2's data inputs at up to 1.83 ns against the macro's 0.60 ns limit, with nets that run round the macro; the
+# stage's repair_design had run before them. It runs again on what hold repair left, and hold once more on the
+# paths that its resizing sped up.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set hold_second [catch {repair_timing -hold -hold_margin 0.02 -max_buffer_percent 20} hold_again]
+set hold_stopped [expr {$hold_first || $hold_second}]
+if {$hold_second} { set hold_message $hold_again }
 # Cells that repair left as they were are locked while legalisation runs, so that only new and resized cells
 # move and the clock tree and the placement that the route was timed on stay where they were.
 set locked {}
@@ -135,7 +147,8 @@ set antenna_count [check_antennas -report_file $reports/eco_antenna.rpt]
 # sixth full pass. The fill and decap cells give way to them and come back before the router's repair passes.
 if {$antenna_count > 0 && $drc_count <= $antenna_repair_drc_limit} {
   remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+  # The first ECO left 20 nets after this round at a margin of 10, up to a ratio of 431.9 against 200.
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
   filler_placement -prefix DECAP_ECO_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement -verbose

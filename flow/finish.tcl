@@ -28,9 +28,7 @@ write_spef $stage_dir/final.spef
 # extract_parasitics alone leaves the two corners without parasitics here: on the fourth pass's database this
 # report then gave the timing of ideal wires (setup -0.365 ns), where the same database with its SPEF read gives
 # -18.93 ns at the slow corner. The written SPEF is therefore read back into each corner before the reports.
-foreach corner {slow fast} {
-  read_spef -corner $corner $stage_dir/final.spef
-}
+read_corner_spef $stage_dir/final.spef {slow fast}
 set handle [open $reports/finish_timing.txt w]
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]

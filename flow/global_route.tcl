@@ -14,7 +14,7 @@ read_routed_views
 # 30 extra iterations after each, 30 minutes a round, and on all 3,943 nets between clock buffers or onto
 # clock gates it spent three rounds taking it off in the dense framer.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set_wire_rc -clock -layers [list $min_clock_layer $max_routing_layer]
+read_clock_wire_models [list $min_clock_layer $max_routing_layer] {slow fast}
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -5,7 +5,7 @@ set stage_dir $::env(BACKEND_OUT)
 read_db $out/place.odb
 foreach lib $slow_libs { read_liberty $lib }
 read_sdc $::env(BACKEND_SDC)
-source $platform/setRC.tcl
+read_wire_models
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -89,12 +89,82 @@ set setup_repair_tns 100               ;# every violating endpoint: with thousan
 set setup_repair_iterations 600        ;# WNS stopped improving after about 650 on the first full run
 set timing_corner slow_1p08V_125C
 
+# INTERCONNECT CORNERS
+# Sign-off times the slow corner on maximum RC and the fast corner on minimum RC: the extraction with its
+# capacitance scaled by 1.12 and 0.88 (the C_UNIT of each corner's SPEF), resistance as extracted. The flow had
+# timed both corners on the nominal extraction and on the platform's nominal wire models, and so read the final
+# database of run sixth-pass-eco at -0.645 ns where sign-off read -1.402 ns: the worst path's nets carry 11% more
+# capacitance there, and its slews of about 1 ns grow with it. Every wire estimate and every read of an
+# extraction now takes its corner's scale; with one corner loaded, that corner is the slow one.
+set rc_scale {slow 1.12 fast 0.88}
+
+# The platform's wire models, each -capacitance scaled for each corner named (none: the one loaded, as slow).
+proc read_wire_models {{corners {}}} {
+  set ::rc_corners $corners
+  rename ::set_layer_rc ::kit_set_layer_rc
+  rename ::set_wire_rc ::kit_set_wire_rc
+  proc ::set_layer_rc {args} { corner_rc kit_set_layer_rc $args }
+  proc ::set_wire_rc {args} { corner_rc kit_set_wire_rc $args }
+  try {
+    source $::platform/setRC.tcl
+  } finally {
+    rename ::set_layer_rc {}
+    rename ::set_wire_rc {}
+    rename ::kit_set_layer_rc ::set_layer_rc
+    rename ::kit_set_wire_rc ::set_wire_rc
+  }
+}
+
+proc corner_rc {command arguments} {
+  foreach corner [expr {[llength $::rc_corners] ? $::rc_corners : {slow}}] {
+    set scaled $arguments
+    set at [lsearch -exact $scaled -capacitance]
+    if {$at >= 0} {
+      incr at
+      lset scaled $at [expr {[lindex $scaled $at] * [dict get $::rc_scale $corner]}]
+    }
+    if {[llength $::rc_corners]} { lappend scaled -corner $corner }
+    $command {*}$scaled
+  }
+}
+
+# Clock wires estimated on the given layers (the kit's figures for them, averaged), with each corner's scale.
+proc read_clock_wire_models {layers {corners {}}} {
+  set_wire_rc -clock -layers $layers
+  foreach corner [expr {[llength $corners] ? $corners : {slow}}] {
+    set scene [expr {[llength $corners] ? [sta::find_scene $corner] : [sta::cmd_scene]}]
+    # Ohm and farad per metre into the command's kilo-ohm and picofarad per micrometre.
+    set resistance [expr {[est::wire_clk_resistance $scene] * 1e-9}]
+    set capacitance [expr {[est::wire_clk_capacitance $scene] * 1e6 * [dict get $::rc_scale $corner]}]
+    set_wire_rc -clock -resistance $resistance -capacitance $capacitance \
+      {*}[expr {[llength $corners] ? [list -corner $corner] : {}}]
+  }
+}
+
+# A nominal extraction read into each loaded corner (none: the one loaded, as slow) with the corner's
+# capacitance unit, as sign-off writes it. The scaled copies stand beside the SPEF.
+proc read_corner_spef {spef {corners {}}} {
+  foreach corner [expr {[llength $corners] ? $corners : {slow}}] {
+    set scale [dict get $::rc_scale $corner]
+    set copy [file rootname $spef].$corner.spef
+    exec sed -e "0,/^\\*C_UNIT 1 PF\$/s//*C_UNIT $scale PF/" $spef > $copy
+    if {![string match "*\n*C_UNIT $scale PF\n*" [exec head -c 65536 $copy]]} {
+      error "$spef has no nominal C_UNIT line to scale"
+    }
+    if {[llength $corners]} {
+      read_spef -corner $corner $copy
+    } else {
+      read_spef $copy
+    }
+  }
+}
+
 # The slow corner's views, the functional SDC, the platform's wire models and the routing layers, as the
 # placement stages and the placement's global routing read them.
 proc read_placement_views {} {
   foreach lib $::slow_libs { read_liberty $lib }
   read_sdc constraints/func.sdc
-  source $::platform/setRC.tcl
+  read_wire_models
   set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
   foreach {layer adjustment} $::layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -110,6 +180,6 @@ proc read_routed_views {} {
   set ::clock_tree_built 1
   read_sdc $::env(BACKEND_SDC)
   set_propagated_clock [all_clocks]
-  source $::platform/setRC.tcl
+  read_wire_models {slow fast}
   set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl*}
 }
