@@ -43,12 +43,15 @@ $(HANDOFF_DIR)/rxfp.v: $(BACKEND_DIR)/finish.done $(BACKEND_DIR)/final.v | $(HAN
 $(HANDOFF_DIR)/rxfp_power.v: $(BACKEND_DIR)/finish.done $(BACKEND_DIR)/final_power.v | $(HANDOFF_DIR)/logs
 	cp $(BACKEND_DIR)/final_power.v $@
 
-# The flow extracts with one rule set, so both corners get the same parasitics.
-$(HANDOFF_DIR)/rxfp_%.spef: $(HANDOFF_FINAL) | $(HANDOFF_DIR)/logs
-	cp $(BACKEND_DIR)/final.spef $@
+# The flow extracts with one rule set at nominal; each corner's copy carries the corner's capacitance unit.
+$(HANDOFF_DIR)/rxfp_%.spef: $(HANDOFF_FINAL) flow/handoff_spef.tcl $(HANDOFF_TCL) | $(HANDOFF_DIR)/logs
+	$(call handoff_run,handoff_spef,spef_$*,HANDOFF_CORNER=$(call handoff_short,$*) HANDOFF_SPEF=$@)
 
 # CONSTRAINTS
-$(HANDOFF_DIR)/rxfp_%.sdc: $(HANDOFF_FINAL) $(BACKEND_SDC) flow/handoff_sdc.tcl $(HANDOFF_TCL) | $(HANDOFF_DIR)/logs
+HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rxfp_$(corner).spef)
+
+$(HANDOFF_DIR)/rxfp_%.sdc: $(HANDOFF_FINAL) $(HANDOFF_SPEFS) $(BACKEND_SDC) flow/handoff_sdc.tcl $(HANDOFF_TCL) \
+  | $(HANDOFF_DIR)/logs
 	$(call handoff_run,handoff_sdc,sdc_$*,HANDOFF_MODE=$*)
 
 # ABSTRACT
@@ -60,8 +63,8 @@ $(HANDOFF_DIR)/rxfp.lef: $(HANDOFF_DIR)/rxfp.raw.lef scripts/handoff_lef.py
 
 # TIMING MODELS
 # One OpenROAD session a corner. The reference pins of the functional SDC are measured there too.
-$(HANDOFF_DIR)/rxfp_%.raw.lib: $(HANDOFF_FINAL) $(BACKEND_SDC) $(HANDOFF_DIR)/rxfp_func.sdc flow/handoff_model.tcl \
-  $(HANDOFF_TCL) | $(HANDOFF_DIR)/logs
+$(HANDOFF_DIR)/rxfp_%.raw.lib: $(HANDOFF_FINAL) $(HANDOFF_DIR)/rxfp_%.spef $(BACKEND_SDC) $(HANDOFF_DIR)/rxfp_func.sdc \
+  flow/handoff_model.tcl $(HANDOFF_TCL) | $(HANDOFF_DIR)/logs
 	$(call handoff_run,handoff_model,model_$*,HANDOFF_CORNER=$(call handoff_short,$*))
 
 # The tool leaves out the derates, so every arc is replaced by the block's derated time measured in the same session.
@@ -82,8 +85,8 @@ $(HANDOFF_DIR)/rxfp_pins.tsv: $(HANDOFF_FINAL) $(HANDOFF_DIR)/rxfp_func.sdc scri
 
 # TRIAL ASSEMBLY
 # The block's own timing of its port paths, from its constraints on the final database, one session a corner.
-$(HANDOFF_TRIAL)/block_%.tsv: $(HANDOFF_FINAL) $(BACKEND_SDC) flow/handoff_block.tcl $(HANDOFF_TCL) | $(HANDOFF_TRIAL) \
-  $(HANDOFF_DIR)/logs
+$(HANDOFF_TRIAL)/block_%.tsv: $(HANDOFF_FINAL) $(HANDOFF_SPEFS) $(BACKEND_SDC) flow/handoff_block.tcl $(HANDOFF_TCL) \
+  | $(HANDOFF_TRIAL) $(HANDOFF_DIR)/logs
 	$(call handoff_run,handoff_block,block_$*,HANDOFF_CORNER=$*)
 
 $(HANDOFF_TRIAL)/top.v: $(HANDOFF_DIR)/rxfp.lef $(HANDOFF_DIR)/rxfp_func.sdc \

@@ -5,11 +5,11 @@ set final $::env(BACKEND_OUT)
 
 read_db $final/final.odb
 foreach lib $corner_libs($corner) { read_liberty $lib }
-read_spef $final/final.spef
+read_spef $::env(HANDOFF_OUT)/rxfp_$corner_name($corner).spef
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 # A load set after the parasitics is timed wrongly until they are read again.
-read_spef $final/final.spef
+read_spef $::env(HANDOFF_OUT)/rxfp_$corner_name($corner).spef
 
 write_port_slacks $::env(HANDOFF_TRIAL)/block_$corner.tsv

@@ -7,7 +7,7 @@ set handoff $::env(HANDOFF_OUT)
 # One corner a session: with several loaded, write_timing_model gives the fast view the slow delays.
 read_db $final/final.odb
 foreach lib $corner_libs($corner) { read_liberty $lib }
-read_spef $final/final.spef
+read_spef $::env(HANDOFF_OUT)/rxfp_$corner_name($corner).spef
 
 # CONSTRAINTS
 # write_timing_model counts a clock port's driving cell into every arc, so the clock ports are left without one
@@ -24,12 +24,12 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 # A load set after the parasitics is timed wrongly until they are read again.
-read_spef $final/final.spef
+read_spef $::env(HANDOFF_OUT)/rxfp_$corner_name($corner).spef
 
 # MODEL
 write_timing_model -library_name rxfp_$corner_name($corner) -cell_name rxfp $handoff/rxfp_$corner_name($corner).raw.lib
 # Outputs timed after write_timing_model have lost their load until the parasitics are read again.
-read_spef $final/final.spef
+read_spef $::env(HANDOFF_OUT)/rxfp_$corner_name($corner).spef
 
 # CLOCK ARRIVALS
 # The early and late arrival at the reference pin of each clock in the hand-off SDC turn its budgets into

@@ -10,7 +10,7 @@ foreach corner {slow fast} {
   foreach lib $corner_libs($corner) { read_liberty -corner $corner $lib }
 }
 foreach corner {slow fast} {
-  read_spef -corner $corner $final/final.spef
+  read_spef -corner $corner $::env(HANDOFF_OUT)/rxfp_$corner_name($corner).spef
 }
 
 # CONSTRAINTS

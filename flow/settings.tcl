@@ -129,28 +129,32 @@ proc corner_rc {command arguments} {
 }
 
 # Clock wires estimated on the given layers (the kit's figures for them, averaged), with each corner's scale.
-proc read_clock_wire_models {layers {corners {}}} {
+proc read_clock_wire_models {layers corners} {
   set_wire_rc -clock -layers $layers
-  foreach corner [expr {[llength $corners] ? $corners : {slow}}] {
-    set scene [expr {[llength $corners] ? [sta::find_scene $corner] : [sta::cmd_scene]}]
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
     # Ohm and farad per metre into the command's kilo-ohm and picofarad per micrometre.
     set resistance [expr {[est::wire_clk_resistance $scene] * 1e-9}]
     set capacitance [expr {[est::wire_clk_capacitance $scene] * 1e6 * [dict get $::rc_scale $corner]}]
-    set_wire_rc -clock -resistance $resistance -capacitance $capacitance \
-      {*}[expr {[llength $corners] ? [list -corner $corner] : {}}]
+    set_wire_rc -clock -resistance $resistance -capacitance $capacitance -corner $corner
   }
 }
 
+# A copy of a nominal extraction with the corner's capacitance unit, as sign-off writes each corner's SPEF.
+proc write_corner_spef {spef corner copy} {
+  set scale [dict get $::rc_scale $corner]
+  exec sed -e "0,/^\\*C_UNIT 1 PF\$/s//*C_UNIT $scale PF/" $spef > $copy
+  if {![string match "*\n*C_UNIT $scale PF\n*" [exec head -c 65536 $copy]]} {
+    error "$spef has no nominal C_UNIT line to scale"
+  }
+  return $copy
+}
+
 # A nominal extraction read into each loaded corner (none: the one loaded, as slow) with the corner's
-# capacitance unit, as sign-off writes it. The scaled copies stand beside the SPEF.
+# capacitance unit. The scaled copies stand beside the SPEF.
 proc read_corner_spef {spef {corners {}}} {
   foreach corner [expr {[llength $corners] ? $corners : {slow}}] {
-    set scale [dict get $::rc_scale $corner]
-    set copy [file rootname $spef].$corner.spef
-    exec sed -e "0,/^\\*C_UNIT 1 PF\$/s//*C_UNIT $scale PF/" $spef > $copy
-    if {![string match "*\n*C_UNIT $scale PF\n*" [exec head -c 65536 $copy]]} {
-      error "$spef has no nominal C_UNIT line to scale"
-    }
+    set copy [write_corner_spef $spef $corner [file rootname $spef].$corner.spef]
     if {[llength $corners]} {
       read_spef -corner $corner $copy
     } else {
