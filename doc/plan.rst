@@ -2290,10 +2290,10 @@ Macro placement
 ~~~~~~~~~~~~~~~
 
 Only Metal5 crosses a macro, and it runs west to east, so a net whose ends lie on both sides of a macro goes
-round it. Every macro therefore stands against the north or the south core edge with its pin edge facing a
-central band that no macro crosses, and all the logic lies in the band. Macros are found by master and
-ordered by instance name, and stand at least 40 um apart, or from a core edge unless flush with it, on the
-5 nm manufacturing grid.
+round it. The macros therefore stand in a north and a south row with their pin edges facing a central band
+that no macro crosses, or the channel inside a pointer pair, and the logic lies there. Macros are found by
+master and ordered by instance name, and stand at least 40 um apart, or from a core edge unless flush with it,
+on the 5 nm manufacturing grid.
 
 .. list-table::
    :header-rows: 1
@@ -2303,18 +2303,19 @@ ordered by instance name, and stand at least 40 um apart, or from a core edge un
      - orientation
    * - north, against the north edge
      - pointer pair (0 outer, 2 inner), a passage, deskew 0 to 3
-     - all R0, pins south
+     - R0 with pins south, except pointer 2: MX, pins north
    * - south, against the south edge
      - pointer pair (1 outer, 3 inner), a passage, deskew 4 to 8
-     - all MX, pins north
+     - MX with pins north, except pointer 3: R0, pins south
 
-Each pointer pair stands 40 um from the west edge. Its outer macro faces a 150 um channel that the inner one
-closes, so the outer macro's nets leave by the passages at both ends of that channel. The passage east of the
-pair is as wide as the row allows, up to 150 um: 150 um in the north row and about 78 um in the south row,
-which holds five deskew macros. The north row ends about 700 um short of the east edge, and that corner holds
-the APB logic. The band is 1,501 um high between the deskew rows and 1,714 um between the pointer pairs. The
-framer lies in the band's west end beside the rx_* pins, the pointer and SPE lanes east of it, the writer and
-the reader along the band between the rows, and the reader's output at the east edge.
+Each pointer pair stands 40 um from the west edge, its two macros facing each other across a 150 um channel.
+Both macros of a pair take the same write word, and all four the same memory-test address and data, so these
+nets meet both pin edges in the channel. The pair's nets leave by the passages at both ends of it. The passage
+east of the pair is as wide as the row allows, up to 150 um: 150 um in the north row and about 78 um in the
+south row, which holds five deskew macros. The north row ends about 700 um short of the east edge, and that
+corner holds the APB logic. The band is 1,501 um high between the deskew rows and 1,714 um between the pointer
+pairs. The framer lies in the band's west end beside the rx_* pins, the pointer and SPE lanes east of it, the
+writer and the reader along the band between the rows, and the reader's output at the east edge.
 
 Rows are cut 10 um around every macro, and every row piece shorter than 80 um is removed: the 40 um gaps
 between macros and the passages would keep pieces too short for a TopMetal1 strap pair to be sure to cross

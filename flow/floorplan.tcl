@@ -66,14 +66,16 @@ set deskew_width [expr {double([$master getWidth]) / $dbu}]
 set deskew_height [expr {double([$master getHeight]) / $dbu}]
 
 # MACRO ROWS
-# Every macro stands against the north or the south core edge with its pin edge facing the central band, so
-# that no connection between the units has to cross a macro: over a macro only Metal5 is free, and it runs
-# west to east. The pointer pairs take the west end of both rows, the framer lies between them at the rx_*
-# pins, and the deskew macros fill the rest, four in the north row and five in the south row. The north-east
-# corner is left to the APB pins and the reader.
-# The outer macro of each pointer pair faces a channel that the inner one closes, so its nets leave through
-# the passages at the channel's ends: east of the pair the passage is as wide as the row allows, up to the
-# pointer channel. place_macro moves a macro by up to a site onto the tracks, so every gap gets a site more.
+# The macros stand in a north and a south row, with every pin edge facing the central band or a pointer channel,
+# so that no connection between the units has to cross a macro: over a macro only Metal5 is free, and it runs
+# west to east. The pointer pairs take the west end of both rows, the framer lies between them at the rx_* pins,
+# and the deskew macros fill the rest, four in the north row and five in the south row. The north-east corner is
+# left to the APB pins and the reader.
+# The two macros of a pointer pair face each other across the pointer channel, so that the write word that both
+# take reaches them there. With both pin edges facing south, each bit to the outer macro went round the 785 um
+# inner one (run sixth-pass-eco). The nets leave through the passages at the channel's ends: east of the pair the
+# passage is as wide as the row allows, up to the pointer channel. place_macro moves a macro by up to a site onto
+# the tracks, so every gap gets a site more.
 set gap [expr {$macro_spacing + $site_width}]
 set pointer_x [snap $gap $site_width]
 set pointer_y(0) [snap_down [expr {$core_height - $pointer_height}] 0.005]
@@ -117,7 +119,7 @@ foreach name $deskew_macros index {0 1 2 3 4 5 6 7 8} {
   place_at $name $x $y $orientation
 }
 foreach name $pointer_macros index {0 1 2 3} {
-  place_at $name $pointer_x $pointer_y($index) [expr {$index % 2 ? "MX" : "R0"}]
+  place_at $name $pointer_x $pointer_y($index) [expr {$index in {1 2} ? "MX" : "R0"}]
 }
 
 # ROWS

@@ -188,7 +188,7 @@ def check_macros(block, results):
 
     problems = []
     for index, inst in enumerate(pointers):
-        expected = "MX" if index % 2 else "R0"
+        expected = "MX" if index in (1, 2) else "R0"
         if inst.getOrient() != expected:
             problems.append(f"pointer {index} is {inst.getOrient()}, {expected} expected")
     for index, inst in enumerate(deskews):
@@ -197,7 +197,7 @@ def check_macros(block, results):
             problems.append(f"deskew {index} is {inst.getOrient()}, {expected} expected")
     results.report("orientation", not problems,
                    "; ".join(problems) if problems else
-                   "pointer 0 and 2 R0, 1 and 3 MX, north deskew row R0, south deskew row MX")
+                   "pointer 0 and 3 R0, 1 and 2 MX, north deskew row R0, south deskew row MX")
 
     problems = []
     if len(pointers) == 4 and len(deskews) == 9:
