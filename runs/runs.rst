@@ -205,3 +205,14 @@ setup uncertainty; a dash means that the stage did not produce the figure.
      - -
      - 0 (router and sign-off's routing check); 20 antenna nets; DRC and LVS pass
      - 10.30
+   * - pointer-channels
+     - a02b757 (flow), 75f194d (pointer floorplan), ad87616 (RTL)
+     - global routing and its repair; wire estimates on sign-off's corner capacitance
+     - 118,890 synthesized
+     - -0.523 / -0.222 (placement); +0.064 / +0.047 (after the tree); -0.47 before repair, 0.00 after,
+       global routes
+     - -2.94 before repair, 0.00 after, global routes
+     - +0.033 slow, +0.026 fast (after the tree); -0.46 before repair, +0.02 after, global routes
+     - 0
+     - -
+     - 10.30
