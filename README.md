@@ -119,7 +119,13 @@ Open (each listed in `signoff/pending` with its figure):
   floorplan check's bad case 2 s). Shortening the bench's runs does not reach the aim:
   every run with traffic first spends 1.0 to 1.2 ms of line time on framing, pointer and multiframe
   acquisition, and a shortened set of runs saved about 6% of simulated time. Each surviving mutant repeats all
-  twelve runs; two fewer survivors is the gain of 8b3fb50.
+  twelve runs; two fewer survivors is the gain of 8b3fb50. A profile of the sign-off's own Verilator build of
+  the bench (gprof and perf on the workload run, at 914cc92) puts about two thirds of the simulation time in the
+  725 clock gates (sg13g2_slgcp_1): the latch model that the sign-off command writes for them, and the
+  scheduler's calls into it. The testbench takes under 1%, and every run simulates at 53 to 58 µs of line time
+  a second whatever it checks. A scratch build with a one-line latch of the same function ran the twelve runs
+  in 246.5 s against 394.5 s, with every log equal apart from its times. That model is the sign-off command's,
+  and fewer clock gates would change the frozen RTL for CI's sake, so neither is done.
 
 ## Layout of the repository
 
