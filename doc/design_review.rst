@@ -243,16 +243,23 @@ sign-off failures. Each item gives the failing case, the fix made at its cause a
        block again from its guides; that route ended clean. Its extraction read -6.40 ns, from fanout buffers
        of the smallest size that it had sized on nets with no wire (EST-0027). With placement estimates read
        under the extraction (run sixth-pass-eco) the stage repaired the route from -2.26 ns to -0.43 ns on its
-       estimate, routed clean again, and the finish stage's extraction reads -0.645 ns (TNS -9.19 ns). The
-       reader's fetch ports still miss (open).
-     - runs macro-rows, fifth-full-pass, sixth-full-pass and sixth-pass-eco
+       estimate, routed clean again, and the finish stage's extraction reads -0.645 ns (TNS -9.19 ns), where
+       sign-off read -1.402 ns. The gap was the interconnect corner: sign-off scales the extracted capacitance
+       by 1.12 at the slow corner and 0.88 at the fast one, and the flow had read its nominal extraction and
+       nominal wire models into both. Every estimate and extraction read now takes the corner's scale, and on
+       the sixth pass's route the ECO then reads sign-off's hold figures exactly (-0.492 and -0.119 ns). With
+       it the ECO ends at -1.152 ns (TNS -58.2 ns) in the flow's extraction (run corner-rc-eco). The deskew
+       reader's output and fetch paths still miss (open).
+     - runs macro-rows, fifth-full-pass, sixth-full-pass, sixth-pass-eco and corner-rc-eco
    * - F-3
      - The deskew array spanned 2,075 um of the core width, and nets between the north strip and the channels
        went round it.
      - serious
      - Every macro against the north or south core edge, pins facing a central band free of macros; reviewed
-       once (FP-1 to FP-4 above).
-     - run macro-rows
+       once (FP-1 to FP-4 above). The pointer pairs now face each other across their channel, reviewed once
+       (PP-1 to PP-5 below): the shared write word leaves the detour, but the inner macros' other nets take it
+       until placement follows the pin edges (open).
+     - runs macro-rows and pointer-channels
    * - F-4
      - rx_clk insertion 5.50 ns mean and 1.85 ns skew, sys_clk 4.18 and 1.10 ns; 16,800 hold buffers; eight
        first buffers of small gated trees drove 16 loads.
@@ -322,8 +329,11 @@ sign-off failures. Each item gives the failing case, the fix made at its cause a
        no longer timed between clocks in shift; sign-off then shows no scan_en miss. The reset misses come from
        the path past the synchroniser, which the functional constraints hide, so the flow never buffered it;
        the ECO frees test_mode so that repair sees it (run sixth-pass-eco). The macro pin slews come from
-       chains of sg13g2_buf_1 hold buffers whose routed nets detour round pointer macro 2 (open).
-     - runs sixth-full-pass (route database) and sixth-pass-eco
+       chains of sg13g2_buf_1 hold buffers whose routed nets detour round pointer macro 2: a hold buffer south
+       of the macro drives its A_DIN pin and a buffer in the channel north of it over 0.21 pF. repair_design
+       after hold repair does not see it, because a new net is estimated straight across the macro. The pointer
+       pairs now face each other across their channel (run pointer-channels, to global routing; open).
+     - runs sixth-full-pass (route database), sixth-pass-eco, corner-rc-eco and pointer-channels
    * - F-10
      - ``make signoff`` must end within 6 hours on this machine.
      - minor
@@ -335,3 +345,61 @@ sign-off failures. Each item gives the failing case, the fix made at its cause a
        command at 8 jobs, which reached 47.8 GB with 7.6 GB of swap. With the earlier stages a whole run comes
        to about 6 h 40 min, and 8 jobs do not fit without swap (open).
      - runs fifth-full-pass, sixth-full-pass and sixth-pass-eco
+
+Pointer pair review
+-------------------
+
+The facing pointer pairs of commit 75f194d were reviewed once on the databases of run pointer-channels (to
+global routing) by a reader who had no part in the change and saw the requirements, the plan, the RTL of the
+pointer state and a description of the change. The reader timed the pointer macros' pins on global-route
+parasitics at both corners, against the sixth pass's global-route database, and worked the read path, hold at
+the macro inputs, the address and enables shared across the pairs, the memory-test hookup, the channel and
+passage capacity, pin access, the macro supply straps, spare reach, decap and the floorplan check. Hold, the
+north pair's read path, the clock to the macros, the channel and passage capacity, spares, decap and the
+straps showed no fault. Memory-test timing and IR drop on VDDARRAY! were not judged, and the route, ECO and
+sign-off of this floorplan had not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 32 8 31 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - PP-1
+     - The placer left the drivers and loads of the inner macros' address, enable, memory-test and read-data
+       pins in the band behind the macro (99 pins of macro 2 and 105 of macro 3), so those nets now go round it:
+       macro 2's A_ADDR reads 1.38 to 1.98 ns of slew behind sg13g2_buf_1 hold buffers, and 119 A_DOUT pins
+       exceed their capacitance limit, against 48 misses before.
+     - serious
+     - Open. The cells that serve a pin edge (hold and repeater buffers on address, enable and write, and the
+       first load of each A_DOUT bit) are to be placed in that edge's channel after global placement, and slew
+       repaired after hold repair on global-route parasitics for the pointer macros' nets.
+     - run pointer-channels (global routes)
+   * - PP-2
+     - The run record said that the picture showed the write word crossing the channel; the picture holds cells
+       only, and 23 of the 54 live write bits of the south pair still go round macro 3.
+     - minor
+     - The record is corrected. The placement of PP-1 covers the cause.
+     - run pointer-channels
+   * - PP-3
+     - The read_odd registers lie 1.1 to 1.9 mm from pointer macros 1 and 3, and the setup slack from A_DOUT to
+       them fell from 0.68 and 0.90 ns to 0.48 and 0.57 ns on global routes.
+     - minor
+     - Open, with PP-1: the registers that take a pair's read data are to be placed beside that pair.
+     - run pointer-channels (global routes)
+   * - PP-4
+     - The plan named VDD! (39 um) as the pointer macros' shortest supply band, but VDDARRAY! is 18.9 um and
+       gets one strap.
+     - minor
+     - The plan and the grid script are corrected. The band is connected in both orientations by one VDD strap
+       with 64 to 68 vias.
+     - run pointer-channels (floorplan database)
+   * - PP-5
+     - The floorplan check sees neither the old detour nor the new one: its channel item passes at 150 um for
+       each pin edge, and nothing counts pins whose nets reach behind the macro (278 of 1,368 on this run).
+     - minor
+     - Open. An item at global placement that counts such pins is proposed, once PP-1 gives a figure to hold.
+     - none yet

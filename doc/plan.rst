@@ -2356,8 +2356,8 @@ Power grid
 - Metal5 horizontal straps over the core, 1 um wide at the same 75.6 um pitch, the VSS strap midway
   between the first two rails and the VDD strap one row above it. TopMetal1 picks them up.
 - Over every macro, Metal5 straps 2 um wide at a 15 um pitch cross the VDD!, VDDARRAY! and VSS! pins on
-  Metal4 and are picked up by TopMetal1. The pitch puts at least two strap pairs over the shortest pin band
-  (VDD! of the pointer macros, 39 um) in either orientation.
+  Metal4 and are picked up by TopMetal1. The shortest pin band, VDDARRAY! of the pointer macros (18.9 um),
+  gets one VDD strap in either orientation, with 64 to 68 vias in its row; every other band gets at least two.
 - Each supply has ten block pins on the TopMetal2 ring, 10 um long, five on the north segment and five on the
   south one, centred at (i + 0.5) / 5 of the core width. They are where the chip grid feeds the block, and
   the static drop analysis feeds the grid there too.

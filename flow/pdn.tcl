@@ -36,9 +36,9 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # MACRO GRID
-# The macros' VDD!, VDDARRAY! and VSS! pins run upright on Metal4. Metal5 straps cross them at a pitch that
-# puts at least two pairs over the shortest pin band (VDD!, 39 um on the pointer macros), whatever the
-# orientation, and TopMetal1 picks the straps up from above.
+# The macros' VDD!, VDDARRAY! and VSS! pins run upright on Metal4. Metal5 straps cross them, and TopMetal1
+# picks the straps up from above. The pointer macros' VDDARRAY! band (18.9 um) gets one VDD strap in either
+# orientation, every other band at least two.
 define_pdn_grid -name sram -macro -cells [list $pointer_macro $deskew_macro] -halo 2.0 -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width $macro_strap_width -pitch $macro_strap_pitch -offset 4.0 \
   -spacing 2.0

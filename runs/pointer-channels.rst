@@ -51,8 +51,38 @@ Results
 The placement's worst path runs from the APB bank in the rx domain (``u_apb_regs.u_bank_rx.read_address[5]``)
 through a chain of ten sg13g2_buf_4 wire buffers to ``path_word[19]``; with the larger capacitance it lost
 0.57 ns against the sixth pass, and the tree stage's repair took it back. The picture
-(``runs/pointer-channels.png``, from the global-route database) shows the pointer channels almost empty: the
-shared write word now runs straight across each channel between the two pin edges.
+(``runs/pointer-channels.png``, from the global-route database) shows cells only, so it says nothing of the
+routes.
+
+Review
+------
+
+The change was reviewed on this run's databases (rows PP-1 to PP-5 in the design review). Timed on global-route
+parasitics against the sixth pass's global-route database, the write word is largely off the detour (slew
+misses at macro 2's A_DIN fell from 45 to 4, at A_BIST_DIN from 68 to 0). But the placer, which sees only the
+half-perimeter of each net, left the drivers and loads of the inner macros' other pins in the band behind the
+macro. Their address, enable and read data now take the detour instead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pointer macro pins, global routes
+     - sixth-full-pass
+     - pointer-channels
+   * - slew misses, worst
+     - 138 pins, 1.65 ns
+     - 35 pins, 1.98 ns (macro 2's A_ADDR, behind sg13g2_buf_1 hold buffers in the band)
+   * - capacitance misses
+     - 48 pins (macros 0 and 2)
+     - 119 pins (105 of them A_DOUT of macros 2 and 3, up to 0.21 pF)
+   * - macro 2 A_ADDR, estimated route length, mean / maximum
+     - 166 / 338 um (routed)
+     - 709 / 1,094 um
+
+In the south pair 23 of the 54 live write bits to macros 1 and 3 are still driven from the band and go round
+macro 3. Hold is met at every macro input on global routes (at least +0.03 ns). The change is kept, because
+global-route timing is better with it and the channel's routing capacity holds both pin edges, but it is not
+complete until the cells that serve a pin edge are placed in front of it (open).
 
 The tree stage left 14 slew misses on clock-gate SCE pins (the memory-test capture gates up to 4.70 ns
 against 2.51 ns), against one on the sixth pass; they lie on the test-enable nets, which the routed stages
