@@ -216,3 +216,15 @@ setup uncertainty; a dash means that the stage did not produce the figure.
      - 0
      - -
      - 10.30
+   * - corner-rc-eco
+     - a02b757 (ECO to sign-off), d98648c (stages to route), ad87616 (RTL)
+     - ECO on sign-off's corner capacitance, finish, GDS, fill and sign-off without the function group
+       (SIGNOFF FAIL: 20 checks pass; slack, clocks, electrical, antenna and record open; goals without its
+       bench figures)
+     - 118,739 (sign-off size)
+     - -2.997 routed with test_mode free; -0.655 ECO estimate; -1.152 ECO, finish and sign-off extraction
+     - -1,683.6 routed with test_mode free; -123.4 ECO extraction; -58.2 finish; -60.0 sign-off
+     - -0.0004 slow, -0.019 fast (finish and sign-off)
+     - -
+     - 0 (router and sign-off's routing check); 34 antenna nets; DRC and LVS pass
+     - 10.30

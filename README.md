@@ -30,15 +30,18 @@ sign-off run (`make signoff` at 7487def on the ECO of the sixth pass's route, ru
 FAIL: 23 checks pass, among them DRC, LVS, IR drop, the routing check, rtl, crossings, gatesim and mutants;
 slack, clocks, electrical and antenna are open with their figures in `signoff/pending`; routing and lvs failed
 only on their pending rows, which no longer had anything under them and are removed, and record failed because
-`runs/signoff.csv` still holds the fourth pass's figures (now a pending row).
+`runs/signoff.csv` still holds the fourth pass's figures (now a pending row). The flow now times each corner on
+sign-off's interconnect corner (1.12 and 0.88 of the extracted capacitance), and the ECO of a02b757 on the same
+route (run corner-rc-eco) was signed off without the function group, whose inputs had not changed: its flow and
+sign-off timing agree to the picosecond, and the figures below marked corner-rc-eco come from it.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | clock, rx_clk and sys_clk | 9.645 ns at slow_1p08V_125C, 5% OCV; at placement within -0.48 ns | setup +0.049 ns (rx_clk), -0.009 ns (sys_clk, one endpoint) after placement and repair | sixth-full-pass, d98648c |
 | clock, pclk | 20 ns | +6.28 ns at placement | sixth-full-pass, d98648c |
 | timing after the clock tree | 9.645 ns, 5% OCV | setup +0.080 ns (rx_clk), +0.032 ns (sys_clk); hold +0.032 ns (slow), +0.020 ns (fast), with 7,455 hold buffers (16,800 on the fourth pass) | sixth-full-pass, d98648c |
-| timing on global routes | within 0.3 ns before detailed routing | setup -0.640 ns (TNS -3.64 ns), hold -0.42 ns; after repair on global routes -0.06 ns and hold -0.02 ns | sixth-full-pass, d98648c |
-| routed timing | every mode and corner | after the ECO, sign-off's extraction: func setup -1.40 ns (275 endpoints, the deskew reader's fetch ports), hold -0.026 ns (slow, 2 endpoints) and -0.044 ns (fast, 29); shift recovery -1.37 ns from rx_rst_n (258 endpoints); 50 of 60 items pass (47 on the route before the ECO, with func setup -2.55 ns and 10,440 shift hold misses from scan_en). The flow's extraction: -0.645 ns | sixth-pass-eco, 7487def |
+| timing on global routes | within 0.3 ns before detailed routing | setup -0.47 ns (TNS -2.94 ns), hold -0.46 ns, on corner-scaled estimates with the facing pointer pairs; after repair on global routes 0.00 ns and hold +0.02 ns, no overflow (sixth-full-pass: -0.64 ns before repair, -0.06 ns after) | pointer-channels, a02b757 and 75f194d |
+| routed timing | every mode and corner | after the ECO, sign-off's extraction: func setup -1.152 ns (210 endpoints, TNS -60.0 ns; the deskew aligner's group start gates and the reader's fetch and output paths), hold -0.0004 ns (slow, 1 endpoint) and -0.019 ns (fast, 4); shift recovery -0.927 ns from rx_rst_n (120 endpoints); 51 of 60 items pass. The flow's extraction reads the same. Run sixth-pass-eco, on nominal parasitics in the flow: -1.402 ns, 50 of 60 | corner-rc-eco, a02b757 |
 | size | planned 120,000 cells; sign-off allows 1.5 x 240,000 | 118,890 cells synthesized, 29,338 scan flops | register-names, ea075ff |
 | RTL against the final netlist | proved | the rtl check passes 6 of 6 items on the final netlist of a routed database (8,206 registers and 26 inputs differed on the fourth pass) | sixth-full-pass, d98648c |
 | members of the workload group | at least 32 | 64 | bench `+test=workload`, ef39c49; sign-off figures of fourth-full-pass, ad87616 |
@@ -49,14 +52,14 @@ only on their pending rows, which no longer had anything under them and are remo
 | memory BIST | all 13 macros within 50,000 cycles | 20,526 sys_clk cycles, pass on the RTL; passes on the final netlist under gatesim | bench `+test=mbist`, ef39c49; fourth-full-pass, ad87616 |
 | bench coverage | 90% of lines and branches | pass | signoff coverage, fourth-full-pass, ad87616 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 (90%) and 17 of 20 (85%), two survivors caught by new checks; the six left cannot be seen at the ports (see the testbench note) | signoff mutants on the bench of 8b3fb50 (function checks only; the whole run at 7487def had 15 of 20) |
-| utilization, die area | 54%, about 2:1; die at most 10,560,000 µm² | 54.1% synthesized, 57.7% placed, 62.2% routed, 62.7% after the ECO (the floorplan check allows 60%); die 4,568.64 x 2,309.58 µm = 10,551,640 µm² | sixth-full-pass, d98648c; sixth-pass-eco, 7487def |
+| utilization, die area | 54%, about 2:1; die at most 10,560,000 µm² | 54.1% synthesized, 57.7% placed, 62.2% routed, 62.8% after the ECO (the floorplan check allows 60%); die 4,568.64 x 2,309.58 µm = 10,551,640 µm² | sixth-full-pass, d98648c; corner-rc-eco, a02b757 |
 | macro area | at least 2,579,000 µm² | 2,579,462 µm² | placement-freeze, ef39c49 |
 | clock-domain crossings | every crossing listed with its scheme | 16 of 16 items pass on the final netlist, the reader's table copy listed as the scheme other | sixth-full-pass netlist, list of a41be79 |
-| clock trees | ports near their mean arrival | rx_clk 3.87 ns mean insertion, 1.25 ns skew; sys_clk 3.26 ns and 0.70 ns (slow, placement parasitics); sign-off after the ECO: rx_clk port skew 0.604 ns against 0.5 at lb_data[91], clock slew 894 ps against 150 (typical) on the loopback registers' own trees. Grouped by position (3084b38), the tree stage gives rx_clk 0.976 ns of skew on the same placement, not yet routed | sixth-full-pass, d98648c; sixth-pass-eco, 3084b38 |
+| clock trees | ports near their mean arrival | rx_clk 3.87 ns mean insertion, 1.25 ns skew; sys_clk 3.26 ns and 0.70 ns (slow, placement parasitics); sign-off after the ECO: rx_clk port skew 0.645 ns against 0.5 at lb_data[91], clock slew 792 ps against 150 (typical) on the loopback registers' own trees. With the loopback registers grouped by position and corner-scaled estimates, the tree stage of run pointer-channels gives rx_clk 4.27 ns and 0.77 ns, sys_clk 3.50 ns and 0.91 ns | sixth-full-pass, d98648c; corner-rc-eco, a02b757; pointer-channels, a02b757 |
 | global routing | no overflow | 0, 26.4 m, no net across a macro on Metal2 to Metal4 (235 gcells on the fifth pass) | sixth-full-pass, d98648c |
-| detailed routing | no violation | ECO stage's new route: no violation, and sign-off's routing check passes every rule, opens, shorts and inside item; 20 antenna nets (1,230 on the route stage's database) | sixth-pass-eco, 7487def |
+| detailed routing | no violation | ECO stage's new route: no violation, and sign-off's routing check passes every rule, opens, shorts and inside item; 34 antenna nets after the ECO of corner-rc-eco (20 in sixth-pass-eco, 1,230 on the route stage's database) | sixth-pass-eco, 7487def; corner-rc-eco, a02b757 |
 | IR drop | 1.6% at peak | sign-off: 0.83% (VDD), 0.79% (VSS) at 186 mW (1.747% on the fourth pass) | sixth-pass-eco, 7487def |
-| DRC, LVS, antenna, fill | as in the specification | DRC main deck and density pass on the filled GDS; LVS passes; 20 antenna nets (fourth pass: 24 of 27 DRC items, 3,590 short groups, 1,824 antenna nets) | sixth-pass-eco, 7487def |
+| DRC, LVS, antenna, fill | as in the specification | DRC main deck and density pass on the filled GDS; LVS passes; 34 antenna nets (fourth pass: 24 of 27 DRC items, 3,590 short groups, 1,824 antenna nets) | corner-rc-eco, a02b757 |
 
 ## Status
 
@@ -87,29 +90,37 @@ Closed:
 
 Open (each listed in `signoff/pending` with its figure):
 
-- Routed timing. After the ECO (run sixth-pass-eco) sign-off reads func setup -1.40 ns at the slow corner, in
-  the deskew reader's paths from `member_live` to its fetch ports (275 endpoints), where the ECO's repair
-  stopped at -0.43 ns on its estimate. Hold is -0.026 ns (slow) and -0.044 ns (fast) on 31 endpoints.
-- Shift mode: recovery -1.37 ns from rx_rst_n (258 endpoints, 2,620 before). The reset pins' path past their
-  synchronisers is now repaired in the ECO, which frees test_mode for it. The scan_en hold misses are gone:
-  hold of scan_en is no longer timed between clocks, whose three delays on that pin hold together.
-- Electrical: 194 slew and 51 capacitance misses (slow), the worst at pointer macro 2's data pins. The pointer
-  pair's lower macro faces its pins away from its partner, so the shared write data goes round it, and the
-  hold buffers (sg13g2_buf_1) that drive it cannot. A change of the pair's arrangement is the next floorplan
-  step.
-- Antenna: 20 nets after the ECO's two rounds of diodes.
-- Clock trees: rx_clk 1.25 ns and sys_clk 0.70 ns of skew and 3.87 and 3.26 ns of insertion against the 0.3 ns
-  and 3 ns aimed at; sign-off's rx_clk port skew is 0.604 ns against 0.5 and the loopback registers' clock slew
-  894 ps against 150 at the typical corner. The tree stage now groups the loopback registers by position
-  (0.976 ns of rx_clk skew on the same placement); it has not been routed.
-- Utilization: 62.7% after the ECO against the floorplan check's 60%. Clock buffers take 3.8% of the core, all
+- Routed timing. The flow had timed both corners on nominal parasitics, where sign-off takes 1.12 times the
+  extracted capacitance at the slow corner and 0.88 at the fast one, and so read -0.645 ns where sign-off read
+  -1.402 ns. Every wire estimate and extraction read in the flow now takes the corner's scale. The ECO of
+  a02b757 on the sixth pass's route (run corner-rc-eco) ends at func setup -1.152 ns (210 endpoints) in both
+  the flow and sign-off, in the deskew aligner's paths from `step_q` to its group start gates and in the
+  reader's fetch and output paths. The ECO's setup repair stopped at -0.655 ns on its estimate, and the new
+  route of the whole block cost another 0.5 ns. Hold is -0.0004 ns (slow) and -0.019 ns (fast) on 5 endpoints.
+- Shift mode: recovery -0.927 ns from rx_rst_n (120 endpoints; 258 in run sixth-pass-eco, 2,620 before the
+  ECO frees test_mode so that repair sees the reset pins' path past their synchronisers).
+- Electrical: 127 slew and 24 capacitance misses (slow), the worst at pointer macro 2's pins. Each bit of the
+  write word that pointer macros 0 and 2 share went round macro 2, behind sg13g2_buf_1 hold buffers, and
+  repair after hold repair does not see it because a new net is estimated straight across the macro. The
+  pointer pairs now face each other across their channel (75f194d, run pointer-channels to global routing),
+  which takes the write word off the detour; its review (PP-1 to PP-5) found that the inner macros' address,
+  enable and read data take the detour instead until placement puts the cells that serve a pin edge in front
+  of it.
+- Antenna: 34 nets after the ECO's two rounds of diodes (20 in run sixth-pass-eco).
+- Clock trees: rx_clk 1.25 ns and sys_clk 0.70 ns of skew and 3.87 and 3.26 ns of insertion on the routed
+  pass, against the 0.3 ns and 3 ns aimed at; sign-off's rx_clk port skew is 0.645 ns against 0.5 and the
+  loopback registers' clock slew 792 ps against 150 at the typical corner. With the loopback registers grouped
+  by position, the tree stage of run pointer-channels gives rx_clk 0.77 ns of skew at 4.27 ns of insertion; its
+  route was running when this was written.
+- Utilization: 62.8% after the ECO against the floorplan check's 60%. Clock buffers take 3.8% of the core, all
   sg13g2_buf_16; a tree of sg13g2_buf_8 saved 0.85 points but added 0.35 ns of insertion.
 - Sign-off's record check: `runs/signoff.csv` holds the fourth pass's figures until a whole run writes them
   again with `--record`.
 - The hand-off trial: at the slow corner 7 input hold checks read 50 to 60 ps more slack at the top than in
   the block, cause not found; the fast corner agrees within 26 ps.
-- `make signoff` time and memory: the ECO took 103 minutes at 11 threads (20.3 GB), finish, GDS and fill 12
-  minutes, and the sign-off command 2 h 19 min at 8 jobs. Memory reached 47.8 GB with 7.6 GB of swap in use,
+- `make signoff` time and memory: the ECO took 96 to 103 minutes at 11 threads (about 20 GB), finish, GDS and
+  fill 11 to 12 minutes, and the sign-off command 2 h 19 min at 8 jobs (2 h 25 min at 6 jobs without the
+  function group in run corner-rc-eco, when available memory still fell under 1 GB). Memory reached 47.8 GB with 7.6 GB of swap in use,
   with nothing beside it but single bench simulations, so 8 jobs do not fit this machine without swap. With the
   stages before the ECO (2 h 10 min on run sixth-full-pass, at 4 threads up to global routing) a whole run from
   a clean checkout comes to about 6 h 40 min, over the 6 hours aimed at.
