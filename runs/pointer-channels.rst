@@ -88,8 +88,29 @@ The tree stage left 14 slew misses on clock-gate SCE pins (the memory-test captu
 against 2.51 ns), against one on the sixth pass; they lie on the test-enable nets, which the routed stages
 repair.
 
+Detailed route
+--------------
+
+The route stage ran at 4 threads beside other work (11,651 s, stopped for 18 minutes while the sign-off of run
+corner-rc-eco needed the memory). The router reached no violation in its fourth pass, where the sixth pass had
+kept two Metal5 shorts at pointer macro 2 after 64, and left 1,072 antenna nets (1,230). An extraction of the
+route database with the corner scales, in a session of its own, reads:
+
+::
+
+    slow  setup worst -1.702 ns, total -87.517 ns, hold worst -0.190 ns
+    fast  setup worst 3.138 ns, total 0.000 ns, hold worst -0.128 ns
+
+The worst paths are the deskew reader's fetch paths (``u_fetch.g_port[5].u_port.grant_group[2]`` to its
+``b_addr[1]``, and ``member_live`` to ``complete``). On the sixth pass's route the same reading with test_mode
+held was -2.547 ns on nominal parasitics, so the new route is better by more than 0.85 ns before its ECO, and
+hold is -0.190 ns against -0.492 ns. The electrical report of that session lists 96 slew misses, 31 of them at
+pointer macro pins (up to 2.14 ns at the memory-test address of macros 0 and 2), and 178 capacitance misses,
+130 of them at pointer macro pins, A_DOUT of macros 2 and 3 above all (57 each). That is review item PP-1 on
+the detailed route: the write data misses are gone, and the read data of the inner macros now carry the
+detour.
+
 Not run
 -------
 
-Detailed routing, the ECO and sign-off had not run on this placement when this record was written, so whether
-the pointer macros' slew and capacitance misses are gone is not yet known.
+The ECO and sign-off have not run on this route.

@@ -207,14 +207,15 @@ setup uncertainty; a dash means that the stage did not produce the figure.
      - 10.30
    * - pointer-channels
      - a02b757 (flow), 75f194d (pointer floorplan), ad87616 (RTL)
-     - global routing and its repair; wire estimates on sign-off's corner capacitance
+     - detailed routing; wire estimates on sign-off's corner capacitance
      - 118,890 synthesized
      - -0.523 / -0.222 (placement); +0.064 / +0.047 (after the tree); -0.47 before repair, 0.00 after,
-       global routes
-     - -2.94 before repair, 0.00 after, global routes
-     - +0.033 slow, +0.026 fast (after the tree); -0.46 before repair, +0.02 after, global routes
+       global routes; -1.702 extracted route
+     - -2.94 before repair, 0.00 after, global routes; -87.5 extracted route
+     - +0.033 slow, +0.026 fast (after the tree); -0.46 before repair, +0.02 after, global routes; -0.190
+       slow, -0.128 fast, extracted route
      - 0
-     - -
+     - 0 (router's fourth pass); 1,072 antenna nets
      - 10.30
    * - corner-rc-eco
      - a02b757 (ECO to sign-off), d98648c (stages to route), ad87616 (RTL)
