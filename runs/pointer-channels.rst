@@ -103,7 +103,7 @@ route database with the corner scales, in a session of its own, reads:
 
 The worst paths are the deskew reader's fetch paths (``u_fetch.g_port[5].u_port.grant_group[2]`` to its
 ``b_addr[1]``, and ``member_live`` to ``complete``). On the sixth pass's route the same reading with test_mode
-held was -2.547 ns on nominal parasitics, so the new route is better by more than 0.85 ns before its ECO, and
+held was -2.547 ns on nominal parasitics, so the new route is better by more than 0.84 ns before its ECO, and
 hold is -0.190 ns against -0.492 ns. The electrical report of that session lists 96 slew misses, 31 of them at
 pointer macro pins (up to 2.14 ns at the memory-test address of macros 0 and 2), and 178 capacitance misses,
 130 of them at pointer macro pins, A_DOUT of macros 2 and 3 above all (57 each). That is review item PP-1 on
