@@ -351,7 +351,8 @@ Hand-off views
      - the final netlist without and with supply ports
    * - SPEF
      - ``rxfp_<corner>.spef``
-     - extracted parasitics (the same extraction at both corners)
+     - extracted parasitics: one extraction, with a capacitance unit of 1.12 pF at the slow corner and 0.88 pF at
+       the fast one, as the block was signed off
    * - SDC
      - ``rxfp_func.sdc``, ``rxfp_shift.sdc``, ``rxfp_bist.sdc``
      - the block's constraints per mode with the port budgets it was closed against, the clock references

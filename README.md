@@ -75,15 +75,16 @@ Closed:
   whose single-event check in the `errors` run and overrun on write port 6 in `dr6` catch two former survivors.
   The six survivors left cannot be seen at the ports; the testbench note gives the reason for each.
 - The clock-domain crossings are listed in `signoff/rxfp.toml`, and the crossings check passes all 16 items on
-  the final netlist of run sixth-pass-eco.
+  the final netlists of runs sixth-pass-eco and corner-rc-eco.
 - The RTL check: synthesis keeps every RTL register by name and bit (run register-names), and the check passes
-  on the final netlist (run sixth-pass-eco), as do equiv and gatesim.
+  on the final netlists (runs sixth-pass-eco and corner-rc-eco), as do equiv and gatesim.
 - The floorplan: every macro stands against the north or south core edge facing a central band (runs macro-rows
   to sixth-full-pass, review FP-1 to FP-4 in `doc/design_review.rst`); the floorplan check holds every signal
-  pin beside the macros of its edge.
-- Layout checks on the final database of run sixth-pass-eco: DRC (main deck and density, on the filled GDS),
-  LVS, the routing check (rules, opens, shorts), the grid, placement, macros and IR drop (0.83% and 0.79%
-  against 1.6%) pass. The ECO writes its database before its last extraction, which would drop the router's
+  pin beside the macros of its edge. From 75f194d the two macros of each pointer pair face each other across
+  their channel (run pointer-channels, review PP-1 to PP-5, which leaves PP-1 open).
+- Layout checks on the final databases of runs sixth-pass-eco and corner-rc-eco: DRC (main deck and density,
+  on the filled GDS), LVS, the routing check (rules, opens, shorts), the grid, placement, macros and IR drop
+  (0.83% against 1.6%) pass. The ECO writes its database before its last extraction, which would drop the router's
   patches.
 - The hand-off views are built by `make handoff` on that database, and `make handoff-check` takes them into a
   trial assembly (see Open). `doc/integration.rst` is written for the chip team.
@@ -116,8 +117,12 @@ Open (each listed in `signoff/pending` with its figure):
   sg13g2_buf_16; a tree of sg13g2_buf_8 saved 0.85 points but added 0.35 ns of insertion.
 - Sign-off's record check: `runs/signoff.csv` holds the fourth pass's figures until a whole run writes them
   again with `--record`.
-- The hand-off trial: at the slow corner 7 input hold checks read 50 to 60 ps more slack at the top than in
-  the block, cause not found; the fast corner agrees within 26 ps.
+- The hand-off trial: each corner's SPEF and timing model now carry the corner's capacitance scale. On the final
+  database of run corner-rc-eco (views of 799b8c7), at the slow corner 32 input hold checks read 50 to 64 ps
+  more slack at the top than in the block (7 checks up to 60 ps on nominal parasitics); the fast corner agrees
+  within 23 ps. The gap grew with the capacitance, and the top also reads input setup up to 19 ps better
+  (gfp_ready), which points at a delay outside the model that the top times without the block's 5% derate. This
+  is not proven.
 - `make signoff` time and memory: the ECO took 96 to 103 minutes at 11 threads (about 20 GB), finish, GDS and
   fill 11 to 12 minutes, and the sign-off command 2 h 19 min at 8 jobs (2 h 25 min at 6 jobs without the
   function group in run corner-rc-eco, when available memory still fell under 1 GB). Memory reached 47.8 GB with 7.6 GB of swap in use,
