@@ -286,8 +286,9 @@ sign-off failures. Each item gives the failing case, the fix made at its cause a
        verdict on the route database, listed 231 markers in its first tiles, mostly Metal2 spacing, where the
        router counted 2. The ECO now puts diodes, not jumpers, on what its new route leaves, and writes its
        database before the last extraction drops the router's patches; sign-off then counts 20 antenna nets
-       (run sixth-pass-eco, open).
-     - runs fifth-full-pass, sixth-full-pass and sixth-pass-eco
+       (run sixth-pass-eco), and 34 with a ratio margin of 30 in its second round (run corner-rc-eco, open). On
+       the facing pointer pairs the route stage reached no violation in four passes (run pointer-channels).
+     - runs fifth-full-pass, sixth-full-pass, sixth-pass-eco, corner-rc-eco and pointer-channels
    * - F-6
      - LVS: a VDD-to-VSS short and 3,590 short groups; 49 wires against the macros' inner metal.
      - serious
@@ -343,8 +344,10 @@ sign-off failures. Each item gives the failing case, the fix made at its cause a
        checks run again at 5 jobs took 66 minutes to their last timing result. From the ECO on, ``make signoff``
        took 103 minutes for the ECO at 11 threads, 12 for finish, GDS and fill and 2 h 19 min for the sign-off
        command at 8 jobs, which reached 47.8 GB with 7.6 GB of swap. With the earlier stages a whole run comes
-       to about 6 h 40 min, and 8 jobs do not fit without swap (open).
-     - runs fifth-full-pass, sixth-full-pass and sixth-pass-eco
+       to about 6 h 40 min, and 8 jobs do not fit without swap. In run corner-rc-eco the ECO took 96 minutes
+       and the sign-off command without its function group 2 h 25 min at 6 jobs, and available memory still
+       fell under 1 GB (open).
+     - runs fifth-full-pass, sixth-full-pass, sixth-pass-eco and corner-rc-eco
 
 Pointer pair review
 -------------------
