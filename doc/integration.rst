@@ -369,13 +369,37 @@ are scalars measured with ``sg13g2_buf_4`` driving the input. A parent must read
 The LEF carries no antenna values. VDD is the outer ring and VSS the inner, so a chip strap on TopMetal2 reaches
 the VSS pins across the VDD ring.
 
+The models take each clock at the block's pin with a sharp edge, where the parent's tree ends; the block's
+own constraints drive every input port, the clock ports too, with ``sg13g2_buf_4``. Through the 0.25 pF of a
+clock port's net that cell adds about 0.31 ns and a 0.41 ns edge at the slow corner, and the 5% late derate on
+that part of the clock path costs input hold slack that no model arc holds: on the final database of run
+corner-rc-eco, timed both ways in one session, ``gfp_ready`` hold read 0.258 ns with the cell and 0.295 ns
+without it, ``scan_in[3]`` 0.471 and 0.506 ns, ``rx_data[48]`` 0.294 and 0.321 ns, and ``gfp_ready`` setup
+-0.578 and -0.541 ns. A parent that delivers a slow edge to a clock pin keeps up to about 40 ps of margin at
+the inputs for it.
+
 The trial assembly instantiates the block in an empty top, reads the LEF and the models, checks the LEF's pins
-against the block's DEF and times every port path at both corners against the block's own timing. On the
-database of run sixth-pass-eco the pins, views and GDS currency pass, and all 814 port checks agree within
-50 ps at the fast corner (largest 26.4 ps). At the slow corner 7 input hold checks (``scan_in[6]``,
-``scan_in[3]``, ``scan_in[8]``, ``rx_data[36]``, ``rx_data[42]``, ``rx_data[6]``, ``rx_data[60]``) read 50 to
-60 ps more slack at the top than in the block, and the cause has not been found. The
-reset pins carry ``set_max_delay -ignore_clock_latency``, which no model arc can hold, and are not compared.
+against the block's DEF and times every port path at both corners against the block's own timing, with the
+clock pins driven as in the models. On the final database of run corner-rc-eco (``make handoff-check``, report
+excerpt below) the pins, views and GDS currency pass, and all 814 port checks agree within 50 ps at both
+corners. The reset pins carry ``set_max_delay -ignore_clock_latency``, which no model arc can hold, and are not
+compared.
+
+::
+
+    PORT TIMING, slow corner (trial top against the block on its final database, clock pins without a
+    driving cell as in the models)
+         worst setup: block -0.541 ns (gfp_ready), top -0.559 ns (gfp_ready)
+         worst hold: block 0.188 ns (rx_data[21]), top 0.200 ns (rx_data[21])
+    PASS 814 port checks compared, 0 differ by more than 50 ps; largest -33.2 ps at rx_data[48] setup
+    PORT TIMING, fast corner (...)
+         worst setup: block 2.944 ns (gfp_ready), top 2.938 ns (gfp_ready)
+         worst hold: block 0.028 ns (rx_data[12]), top 0.032 ns (rx_data[12])
+    PASS 814 port checks compared, 0 differ by more than 50 ps; largest -16.0 ps at scan_in[6] setup
+    HANDOFF CHECK PASS
+
+With the cell on the clock ports, as the trial ran before, 32 slow-corner input hold checks read 50 to 64 ps
+more slack at the top than in the block; that difference is the one above.
 
 Open items
 ----------

@@ -10,18 +10,8 @@ foreach lib $corner_libs($corner) { read_liberty $lib }
 read_spef $::env(HANDOFF_OUT)/rxfp_$corner_name($corner).spef
 
 # CONSTRAINTS
-# write_timing_model counts a clock port's driving cell into every arc, so the clock ports are left without one
-# here. The latencies then start at the block's clock pin, where the top's own tree ends.
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {
-  set ports {}
-  foreach port [lindex $args end] {
-    if {[get_full_name $port] ni {rx_clk sys_clk pclk}} { lappend ports $port }
-  }
-  sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
-}
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc_without_clock_drivers constraints/func.sdc
 set_propagated_clock [all_clocks]
 # A load set after the parasitics is timed wrongly until they are read again.
 read_spef $::env(HANDOFF_OUT)/rxfp_$corner_name($corner).spef

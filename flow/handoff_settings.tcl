@@ -36,3 +36,21 @@ proc write_port_slacks {file} {
   }
   close $handle
 }
+
+# CLOCK PORTS
+# The models' clock arcs start at the block's clock pins, where the top's own tree ends, and write_timing_model
+# counts a clock port's driving cell into every arc. The models are therefore made, and the block timed against
+# them, with no driving cell on the clock ports; the block's own constraints keep sg13g2_buf_4 on every input.
+proc read_sdc_without_clock_drivers {file} {
+  rename ::set_driving_cell ::sdc_set_driving_cell
+  proc ::set_driving_cell {args} {
+    set ports {}
+    foreach port [lindex $args end] {
+      if {[get_full_name $port] ni {rx_clk sys_clk pclk}} { lappend ports $port }
+    }
+    ::sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
+  }
+  read_sdc $file
+  rename ::set_driving_cell {}
+  rename ::sdc_set_driving_cell ::set_driving_cell
+}

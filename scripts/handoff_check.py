@@ -313,7 +313,8 @@ def bounded_ports(sdc):
 
 
 def check_timing(report, corner, block_path, top_path, bound, excluded):
-    report.section(f"PORT TIMING, {corner} corner (trial top against the block on its final database)")
+    report.section(f"PORT TIMING, {corner} corner (trial top against the block on its final database, "
+                   "clock pins without a driving cell as in the models)")
     block, top = read_slacks(block_path), read_slacks(top_path)
     rows = sorted(key for key in set(block) | set(top) if key[0] not in excluded)
     if excluded:

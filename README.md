@@ -87,7 +87,11 @@ Closed:
   (0.83% against 1.6%) pass. The ECO writes its database before its last extraction, which would drop the router's
   patches.
 - The hand-off views are built by `make handoff` on that database, and `make handoff-check` takes them into a
-  trial assembly (see Open). `doc/integration.rst` is written for the chip team.
+  trial assembly. On the final database of run corner-rc-eco all 814 port checks agree within 50 ps at both
+  corners (largest 33.2 ps at the slow corner). The block is timed there as the models are made, with no
+  driving cell on its clock ports; with the sign-off's sg13g2_buf_4 on them, 32 slow-corner input hold checks
+  had read 50 to 64 ps apart, the late derate on that cell's 0.31 ns and on the slower edge behind it.
+  `doc/integration.rst` is written for the chip team and gives that margin.
 
 Open (each listed in `signoff/pending` with its figure):
 
@@ -117,12 +121,6 @@ Open (each listed in `signoff/pending` with its figure):
   sg13g2_buf_16; a tree of sg13g2_buf_8 saved 0.85 points but added 0.35 ns of insertion.
 - Sign-off's record check: `runs/signoff.csv` holds the fourth pass's figures until a whole run writes them
   again with `--record`.
-- The hand-off trial: each corner's SPEF and timing model now carry the corner's capacitance scale. On the final
-  database of run corner-rc-eco (views of 799b8c7), at the slow corner 32 input hold checks read 50 to 64 ps
-  more slack at the top than in the block (7 checks up to 60 ps on nominal parasitics); the fast corner agrees
-  within 23 ps. The gap grew with the capacitance, and the top also reads input setup up to 19 ps better
-  (gfp_ready), which points at a delay outside the model that the top times without the block's 5% derate. This
-  is not proven.
 - `make signoff` time and memory: the ECO took 96 to 103 minutes at 11 threads (about 20 GB), finish, GDS and
   fill 11 to 12 minutes, and the sign-off command 2 h 19 min at 8 jobs (2 h 25 min at 6 jobs without the
   function group in run corner-rc-eco, when available memory still fell under 1 GB). Memory reached 47.8 GB with 7.6 GB of swap in use,
