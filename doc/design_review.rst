@@ -257,9 +257,10 @@ sign-off failures. Each item gives the failing case, the fix made at its cause a
      - serious
      - Every macro against the north or south core edge, pins facing a central band free of macros; reviewed
        once (FP-1 to FP-4 above). The pointer pairs now face each other across their channel, reviewed once
-       (PP-1 to PP-5 below): the shared write word leaves the detour, but the inner macros' other nets take it
-       until placement follows the pin edges (open).
-     - runs macro-rows and pointer-channels
+       (PP-1 to PP-5 below): the shared write word leaves the detour, but the inner macros' other nets took
+       it until placement set the cells that serve a pin edge in front of it; no pointer macro pin's net then
+       reaches behind its macro (run pointer-cells, to global routes; its route is open).
+     - runs macro-rows, pointer-channels and pointer-cells
    * - F-4
      - rx_clk insertion 5.50 ns mean and 1.85 ns skew, sys_clk 4.18 and 1.10 ns; 16,800 hold buffers; eight
        first buffers of small gated trees drove 16 loads.
@@ -377,21 +378,28 @@ sign-off of this floorplan had not run.
        macro 2's A_ADDR reads 1.38 to 1.98 ns of slew behind sg13g2_buf_1 hold buffers, and 119 A_DOUT pins
        exceed their capacitance limit, against 48 misses before.
      - serious
-     - Open. The cells that serve a pin edge (hold and repeater buffers on address, enable and write, and the
-       first load of each A_DOUT bit) are to be placed in that edge's channel after global placement, and slew
-       repaired after hold repair on global-route parasitics for the pointer macros' nets.
-     - run pointer-channels (global routes)
+     - Before global placement the flow sets the cell on the far side of each pointer macro pin's net (the
+       driver of an input, the loads of an output) in the pair's channel in front of the pin, if it reaches no
+       other macro, and holds it there while the rest is placed; where it does (the address, enable and write
+       strobe that one register gives a north and a south macro, the memory-test nets of all four, the read
+       multiplexers over all four), a buffer in front of the pins takes the net into the channel. 324 cells and
+       330 buffers; on global routes no pointer macro pin misses slew or capacitance (35 and 119 before).
+       Detailed route, ECO and sign-off not yet run.
+     - run pointer-cells (global routes)
    * - PP-2
      - The run record said that the picture showed the write word crossing the channel; the picture holds cells
        only, and 23 of the 54 live write bits of the south pair still go round macro 3.
      - minor
-     - The record is corrected. The placement of PP-1 covers the cause.
-     - run pointer-channels
+     - The record is corrected. The placement of PP-1 covers the cause: no write bit's net reaches behind a
+       macro on run pointer-cells.
+     - runs pointer-channels and pointer-cells
    * - PP-3
      - The read_odd registers lie 1.1 to 1.9 mm from pointer macros 1 and 3, and the setup slack from A_DOUT to
        them fell from 0.68 and 0.90 ns to 0.48 and 0.57 ns on global routes.
      - minor
-     - Open, with PP-1: the registers that take a pair's read data are to be placed beside that pair.
+     - Open. The read multiplexers take all four macros, so no one channel suits them; with PP-1 each A_DOUT
+       bit that reaches one is buffered in front of its pin, and the long wire is the buffer's. The read path's
+       slack has not been read on run pointer-cells.
      - run pointer-channels (global routes)
    * - PP-4
      - The plan named VDD! (39 um) as the pointer macros' shortest supply band, but VDDARRAY! is 18.9 um and
@@ -404,5 +412,8 @@ sign-off of this floorplan had not run.
      - The floorplan check sees neither the old detour nor the new one: its channel item passes at 150 um for
        each pin edge, and nothing counts pins whose nets reach behind the macro (278 of 1,368 on this run).
      - minor
-     - Open. An item at global placement that counts such pins is proposed, once PP-1 gives a figure to hold.
-     - none yet
+     - The floorplan check's ``pin fronts`` item counts the macro signal pins whose net reaches a placed cell
+       behind the macro, within its width (clock pins and tie nets aside), and fails on any: 350 of 2,704 at
+       global placement and 197 on global routes of run pointer-channels, 0 at placement and on global routes
+       of run pointer-cells. It fails on a placement with one channel cell moved behind macro 2.
+     - run pointer-cells; ``make flow-check-bad``

@@ -2310,7 +2310,11 @@ on the 5 nm manufacturing grid.
 
 Each pointer pair stands 40 um from the west edge, its two macros facing each other across a 150 um channel.
 Both macros of a pair take the same write word, and all four the same memory-test address and data, so these
-nets meet both pin edges in the channel. The pair's nets leave by the passages at both ends of it. The passage
+nets meet both pin edges in the channel. The pair's nets leave by the passages at both ends of it. The cells
+that serve a pin edge stand in that channel: before global placement, the cell on the far side of each pointer
+macro pin's net (the driver of an input, the loads of an output) is set in front of its pins and held there,
+and a net whose far cell also reaches another macro or logic elsewhere gets a buffer in front of the pins
+instead, so that no pin's net runs behind its macro (the floorplan check's ``pin fronts`` item). The passage
 east of the pair is as wide as the row allows, up to 150 um: 150 um in the north row and about 78 um in the
 south row, which holds five deskew macros. The north row ends about 700 um short of the east edge, and that
 corner holds the APB logic. The band is 1,501 um high between the deskew rows and 1,714 um between the pointer

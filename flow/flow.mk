@@ -105,12 +105,15 @@ flow-check: $(FLOW_DIR)/gpl.done
 	$(FLOW_PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/gpl.odb
 
 # The check must fail on a floorplan with a turned bank, a narrowed channel, a pin on the wrong edge and a pin on
-# its own edge but in front of a macro.
-flow-check-bad: $(FLOW_DIR)/floorplan.done
+# its own edge but in front of a macro, and on a placement with one cell of a pointer macro's pin behind it.
+flow-check-bad: $(FLOW_DIR)/floorplan.done $(FLOW_DIR)/gpl.done
 	! $(FLOW_PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/floorplan.odb --apply tests/cases/floorplan_bad.json \
 	  > $(FLOW_DIR)/reports/floorplan_check_bad.txt 2>&1
 	grep -q 'FLOORPLAN CHECK FAIL' $(FLOW_DIR)/reports/floorplan_check_bad.txt
 	grep -q '^pin windows *FAIL .*pready at 1300' $(FLOW_DIR)/reports/floorplan_check_bad.txt
+	! $(FLOW_PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/gpl.odb --apply tests/cases/pin_fronts_bad.json \
+	  > $(FLOW_DIR)/reports/gpl_check_bad.txt 2>&1
+	grep -q '^pin fronts *FAIL  1 of ' $(FLOW_DIR)/reports/gpl_check_bad.txt
 
 flow-clean:
 	rm -rf $(FLOW_DIR)/*.done $(FLOW_DIR)/*.sum $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.log $(FLOW_DIR)/synth.v $(FLOW_DIR)/reports

@@ -47,11 +47,18 @@ if {$global_route_repair && $global_wns > -1.0} {
   report_worst_slack -min >> $reports/route_global_timing.txt
 }
 
+# Slew and capacitance on global-route parasitics, at the macro pins above all, where a net that goes round a
+# macro shows first.
+report_check_types -max_slew -max_capacitance -violators > $reports/route_global_electrical.txt
+
 # ANTENNAS ON GLOBAL ROUTES
-# The diodes' legalisation has no reach setting and stops on repeaters that stand far over the macros
-# (DPL-0036 on the first full pass), so this repair is a setting and the jumpers after routing remain.
+# Diodes go in here, where legalising them moves nothing else far, so that the route starts with few antenna
+# nets (1,072 on the route of run pointer-channels, which the ECO then mended in two rounds of diodes and
+# detailed routing, leaving 35). On the first full pass this legalisation stopped on repeaters that stood far
+# over the macros (DPL-0036); since the macro rows every cell is legalised into a row before this stage. The
+# margin is the ECO's second round's.
 if {$global_antenna_repair} {
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
   check_placement -verbose
 }
 

@@ -12,6 +12,221 @@ read_placement_views
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# POINTER PAIR CELLS
+# Both macros of a pointer pair face the pair's channel, and over a macro no signal layer runs north to south, so a
+# net between a pointer macro's pin and a cell behind the inner macro goes round that macro (pointer pair review,
+# PP-1). Before global placement, the cell on the far side of each pin's net (the driver of an input pin, the
+# loads of an output pin) is therefore set in the pair's channel in front of its pins, if it reaches no other
+# macro. Where it does (the address, enable and write strobe that one register gives a north and a south macro,
+# the memory-test nets of all four, the read multiplexers over all four), a buffer in front of the pins takes
+# the net into the channel instead. The cells are held there (FIRM) while the rest is placed round them. A cell
+# on both macros of the pair (the shared write word) starts mid-channel, a cell on one macro in front of it. Each
+# row of the channel is filled to a third, left to right, so that later legalisation moves the cells little.
+# Returns the cells set.
+proc place_pointer_cells {report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set clock_pins {A_CLK A_BIST_CLK}
+  set pointers {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::pointer_macro} { lappend pointers $inst }
+  }
+  # The pin edge of each macro and the side that it faces.
+  foreach macro $pointers {
+    set box [$macro getBBox]
+    set sum 0.0
+    set count 0
+    foreach iterm [$macro getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+      lassign [$iterm getAvgXY] found x y
+      if {$found} { set sum [expr {$sum + $y}]; incr count }
+    }
+    set centre [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set faces($macro) [expr {$sum / $count > $centre ? 1 : -1}]
+    set edge($macro) [expr {$faces($macro) > 0 ? [$box yMax] : [$box yMin]}]
+  }
+  # A pair is two macros whose pin edges face each other across the nearest gap.
+  foreach macro $pointers {
+    set partner($macro) ""
+    foreach other $pointers {
+      if {$faces($other) == $faces($macro)} continue
+      set gap [expr {($edge($other) - $edge($macro)) * $faces($macro)}]
+      if {$gap > 0 && ($partner($macro) eq "" || $gap < $channel_gap)} {
+        set partner($macro) $other
+        set channel_gap $gap
+      }
+    }
+    if {$partner($macro) eq ""} { error "pointer macro [$macro getName] faces no other pointer macro" }
+  }
+  foreach macro $pointers {
+    if {$partner($partner($macro)) ne $macro} { error "pointer macro [$macro getName] is in no pair" }
+    set pair($macro) [lsort [list $macro $partner($macro)]]
+  }
+
+  # Each net of a pointer macro's signal pin, with the cells on its other side: the driver of an input pin, the
+  # loads of an output pin. Nets of tie cells are left out.
+  set nets {}
+  set candidates {}
+  foreach macro $pointers {
+    foreach iterm [$macro getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ne "SIGNAL" || [$mterm getName] in $clock_pins} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      # A tie net reaches thousands of pins, so it is searched once.
+      if {[info exists tie_net([$net getName])]} continue
+      set input [$iterm isInputSignal]
+      set cells {}
+      set tied 0
+      set shared 0
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        set master [$inst getMaster]
+        if {[$master getName] in {sg13g2_tiehi sg13g2_tielo}} { set tied 1; break }
+        if {[$master isBlock]} {
+          if {$inst ni $pair($macro)} { set shared 1 }
+        } elseif {$input ? [$other isOutputSignal] : [$other isInputSignal]} {
+          lappend cells $inst
+        } else {
+          set shared 1
+        }
+      }
+      if {$tied} { set tie_net([$net getName]) 1; continue }
+      # An input net that also reaches other cells or macros keeps its driver where the placer puts it.
+      if {$input && $shared} { set cells {} }
+      lassign [$iterm getAvgXY] found x y
+      foreach inst $cells { dict lappend candidates $inst [list $macro $x] }
+      dict set nets [$net getName] [list $net $input $cells]
+      dict lappend net_pins [$net getName] [list $iterm $macro $x]
+    }
+  }
+
+  # A cell that reaches no macro but those of its pair is moved. The macros on each net are found once: the nets
+  # of reset, scan and test reach thousands of cells.
+  set placed {}
+  dict for {inst pins} $candidates {
+    set macros [lsort -unique [lmap pin $pins { lindex $pin 0 }]]
+    set own $pair([lindex $macros 0])
+    set alone 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set name [$net getName]
+      if {![info exists net_macros($name)]} {
+        set net_macros($name) {}
+        foreach other [$net getITerms] {
+          set far [$other getInst]
+          set master [$far getMaster]
+          if {[$master getName] in {sg13g2_tiehi sg13g2_tielo}} { set net_macros($name) {}; break }
+          if {[$master isBlock] && [[$other getMTerm] getName] ni $clock_pins} { lappend net_macros($name) $far }
+        }
+      }
+      foreach far $net_macros($name) {
+        if {$far ni $own} { set alone 0; break }
+      }
+      if {!$alone} break
+    }
+    if {!$alone} continue
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [lindex $pin 1]}] }
+    lappend placed [list $inst [expr {$sum / [llength $pins]}] $macros]
+    set moved_cell($inst) 1
+  }
+  set cell_count [llength $placed]
+
+  # Where the cell on the far side of a net stays behind, a buffer in front of the pins takes the net into the
+  # channel: on an input net one for each pair's pins, driven by the net; on an output net one driven by the
+  # macro, driving the net.
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+  set buffer_count 0
+  dict for {name entry} $nets {
+    lassign $entry net input cells
+    set kept [expr {[llength $cells] == 0}]
+    foreach inst $cells { if {![info exists moved_cell($inst)]} { set kept 1 } }
+    if {!$kept} continue
+    set groups {}
+    foreach pin [dict get $net_pins $name] {
+      dict lappend groups [expr {$input ? $pair([lindex $pin 1]) : [lindex $pin 0]}] $pin
+    }
+    dict for {key pins} $groups {
+      set buffer_name pointer_pin_buffer_${buffer_count}
+      incr buffer_count
+      set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
+      set inner [odb::dbNet_create $block ${buffer_name}_net]
+      set sum 0.0
+      foreach pin $pins {
+        [lindex $pin 0] disconnect
+        [lindex $pin 0] connect $inner
+        set sum [expr {$sum + [lindex $pin 2]}]
+      }
+      [$buffer findITerm A] connect [expr {$input ? $net : $inner}]
+      [$buffer findITerm X] connect [expr {$input ? $inner : $net}]
+      set macros [lsort -unique [lmap pin $pins { lindex $pin 1 }]]
+      lappend placed [list $buffer [expr {$sum / [llength $pins]}] $macros]
+    }
+  }
+  global_connect
+
+  # The rows of each channel half, and the cells' positions in them.
+  set handle [open $report w]
+  puts $handle "cell	master	macros	x_um	y_um"
+  set moved {}
+  foreach macro $pointers {
+    set low [expr {min($edge($macro), $edge($partner($macro)))}]
+    set high [expr {max($edge($macro), $edge($partner($macro)))}]
+    set middle [expr {($low + $high) / 2.0}]
+    set box [$macro getBBox]
+    set macro_x0 [$box xMin]
+    set macro_x1 [$box xMax]
+    set rows {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] < $low || [$box yMax] > $high || [$box xMax] <= $macro_x0 || [$box xMin] >= $macro_x1} continue
+      lappend rows [list [$box yMin] [$box xMin] [$box xMax]]
+    }
+    if {![llength $rows]} { error "no rows between pointer macro [$macro getName] and its partner" }
+    # This macro's cells are those on it alone; those on both macros go with the pair's first macro.
+    set cells {}
+    foreach item $placed {
+      lassign $item inst x macros
+      if {[llength $macros] == 1 && [lindex $macros 0] eq $macro} {
+        lappend cells [list $inst $x $edge($macro) 1]
+      } elseif {[lsort $macros] eq $pair($macro) && $macro eq [lindex $pair($macro) 0]} {
+        lappend cells [list $inst $x $middle 2]
+      }
+    }
+    foreach row $rows { set cursor([lrange $row 0 1]) [lindex $row 1] }
+    foreach cell [lsort -real -index 1 $cells] {
+      lassign $cell inst x wanted reached
+      set width [[$inst getMaster] getWidth]
+      set site [expr {round($::site_width * $dbu)}]
+      set chosen ""
+      foreach row [lsort -real -index 1 [lmap row $rows { list $row [expr {abs([lindex $row 0] - $wanted)}] }]] {
+        lassign [lindex $row 0] y x0 x1
+        set key [list $y $x0]
+        set at [expr {int(max($cursor($key), $x - $width / 2))}]
+        set at [expr {$x0 + (($at - $x0 + $site - 1) / $site) * $site}]
+        if {$at + $width > $x1} continue
+        if {$cursor($key) <= $x - $width / 2 + 20 * $dbu} { set chosen [list $key $at]; break }
+        if {$chosen eq ""} { set chosen [list $key $at] }
+      }
+      if {$chosen eq ""} { error "no room in the channel of pointer macro [$macro getName] for [$inst getName]" }
+      lassign $chosen key at
+      set y [lindex $key 0]
+      if {[$inst getPlacementStatus] eq "FIRM"} { error "pointer pair cell [$inst getName] is set twice" }
+      set cursor($key) [expr {$at + 3 * $width}]
+      $inst setLocation $at $y
+      $inst setPlacementStatus FIRM
+      lappend moved $inst
+      puts $handle [join [list [$inst getName] [[$inst getMaster] getName] $reached \
+        [format %.2f [expr {double($at) / $dbu}]] [format %.2f [expr {double($y) / $dbu}]]] \t]
+    }
+  }
+  close $handle
+  puts "pointer pair cells: $cell_count cells and $buffer_count new buffers set in the channels"
+  return $moved
+}
+
 if {$step eq "global"} {
 
   # GLOBAL PLACEMENT
@@ -19,7 +234,15 @@ if {$step eq "global"} {
   # middle and east banks that the wires crossing them need.
   set placement_modes {-routability_driven}
   if {$place_timing_driven} { lappend placement_modes -timing_driven }
+  set pointer_cells [place_pointer_cells $reports/gpl_pointer_cells.txt]
+  foreach inst $pointer_cells { set held($inst) [$inst getLocation] }
   global_placement -density $place_density -pad_left 1 -pad_right 1 {*}$placement_modes
+  set shifted 0
+  foreach inst $pointer_cells {
+    if {[$inst getLocation] ne $held($inst)} { incr shifted }
+    $inst setPlacementStatus PLACED
+  }
+  if {$shifted} { error "global placement moved $shifted of the pointer pair cells that it was to hold" }
   detailed_placement
   check_placement -verbose
 

@@ -72,7 +72,7 @@ set layer_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 # floorplan-channels, 5 left 1,144 and 30 left none, in 30 minutes on 4 threads.
 set global_route_iterations 30
 set global_route_repair 1              ;# timing repair on global routes
-set global_antenna_repair 0            ;# diodes on global routes
+set global_antenna_repair 1            ;# diodes on global routes
 # The router's last pass, counted from 0. With only its first pass the fourth full pass kept 336,973
 # violations; 64, the router's default, lets its repair passes run until none is left.
 set detail_route_iterations 64

@@ -229,3 +229,14 @@ setup uncertainty; a dash means that the stage did not produce the figure.
      - -
      - 0 (router and sign-off's routing check); 34 antenna nets; DRC and LVS pass
      - 10.30
+   * - pointer-cells
+     - the commit of its record (flow), ad87616 (RTL)
+     - global routing; detailed route started
+     - 118,890 synthesized
+     - -0.205 / -0.311 (placement); +0.062 / -0.355 (after the tree); -0.93 before repair, 0.00 after,
+       global routes
+     - -3.1 (after the tree); -10.30 before repair, 0.00 after, global routes
+     - +0.032 slow, +0.026 fast (after the tree); -0.36 before repair, -0.11 after, global routes
+     - 0
+     - -
+     - 10.30

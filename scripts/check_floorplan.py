@@ -73,6 +73,27 @@ def apply_edits(block, path):
                 x, y = inst.getLocation()
                 inst.setLocation(x + round(edit["move_um"][0] * dbu), y + round(edit["move_um"][1] * dbu))
             inst.setPlacementStatus(status)
+        if "cell_behind" in edit:
+            # The first standard cell on a signal pin's net of that pointer macro goes 50 um behind the macro.
+            inst = groups["pointer"][edit["cell_behind"]]
+            box = inst.getBBox()
+            north = "north" in pin_edges(inst, dbu)
+            moved = None
+            for iterm in inst.getITerms():
+                net = iterm.getNet()
+                if iterm.getSigType() in ("POWER", "GROUND") or net is None:
+                    continue
+                for other in net.getITerms():
+                    far = other.getInst()
+                    if not far.getMaster().isBlock() and far.isPlaced():
+                        moved = far
+                        break
+                if moved:
+                    break
+            x = (box.xMin() + box.xMax()) // 2
+            y = box.yMin() - 50 * dbu if north else box.yMax() + 50 * dbu
+            moved.setLocation(x, y)
+            edit = dict(edit, cell=moved.getName())
         if "port" in edit:
             die = block.getDieArea()
             bterm = block.findBTerm(edit["port"])
@@ -216,6 +237,67 @@ def check_macros(block, results):
                 problems.append(f"{name} deskew row is not in index order west to east")
     results.report("arrangement", not problems, "; ".join(problems) if problems else
                    "pointer pairs west, deskew macros 0 to 3 against the north edge, 4 to 8 against the south edge")
+
+
+# PIN FRONTS
+CLOCK_PINS = {"A_CLK", "B_CLK", "A_BIST_CLK", "B_BIST_CLK"}
+
+
+def check_pin_fronts(block, results):
+    """A macro's signal pin whose net reaches a placed cell behind the macro, within the macro's width, takes a
+    wire round it: over a macro no signal layer runs north to south. Clock pins are left to the tree, and nets
+    of tie cells aside, since the repair step gives each cluster of tied pins its own tie cell beside them."""
+    dbu = block.getDbUnitsPerMicron()
+    macros = macros_of(block, POINTER_MACRO) + macros_of(block, DESKEW_MACRO)
+    if not any(inst.isPlaced() for inst in block.getInsts() if not inst.getMaster().isBlock()
+               and inst.getMaster().getType() == "CORE"):
+        results.skip("pin fronts", "no standard cell is placed yet")
+        return
+    # The placed cells on each net, with their centres, found once: a tie net reaches thousands of pins.
+    cells = {}
+
+    def far_cells(net):
+        key = net.getName()
+        if key not in cells:
+            found = []
+            for other in net.getITerms():
+                far = other.getInst()
+                if far.getMaster().getName().startswith(("sg13g2_tiehi", "sg13g2_tielo")):
+                    found = None
+                    break
+                if far.isPlaced():
+                    x0, y0, x1, y1 = box_um(far.getBBox(), dbu)
+                    found.append((far.getName(), (x0 + x1) / 2, (y0 + y1) / 2))
+            cells[key] = found
+        return cells[key]
+
+    pins = 0
+    tied = 0
+    behind = []
+    for inst in macros:
+        x0, y0, x1, y1 = box_um(inst.getBBox(), dbu)
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND") or iterm.getMTerm().getName() in CLOCK_PINS:
+                continue
+            net = iterm.getNet()
+            if net is None:
+                continue
+            found = far_cells(net)
+            if found is None:
+                tied += 1
+                continue
+            px0, py0, px1, py1 = box_um(iterm.getBBox(), dbu)
+            north = y1 - py1 < py0 - y0
+            pins += 1
+            for name, fx, fy in found:
+                if name != inst.getName() and x0 <= fx <= x1 and (fy < y0 if north else fy > y1):
+                    behind.append(f"{inst.getName()}/{iterm.getMTerm().getName()} ({name})")
+                    break
+    behind.sort(key=natural_key)
+    shown = "; ".join(behind[:5]) + (" ..." if len(behind) > 5 else "")
+    results.report("pin fronts", not behind,
+                   f"{len(behind)} of {pins} macro signal pins reach a cell behind their macro (clock pins and "
+                   f"{tied} tied pins aside)" + (f": {shown}" if behind else ""))
 
 
 # PINS
@@ -477,6 +559,7 @@ def main():
     results = Results()
     check_utilization(block, results)
     check_macros(block, results)
+    check_pin_fronts(block, results)
     check_pins(block, results)
     check_pin_windows(block, results)
     check_layers(block, arguments.settings, arguments.limits, results)

@@ -81,7 +81,10 @@ Closed:
 - The floorplan: every macro stands against the north or south core edge facing a central band (runs macro-rows
   to sixth-full-pass, review FP-1 to FP-4 in `doc/design_review.rst`); the floorplan check holds every signal
   pin beside the macros of its edge. From 75f194d the two macros of each pointer pair face each other across
-  their channel (run pointer-channels, review PP-1 to PP-5, which leaves PP-1 open).
+  their channel (run pointer-channels, review PP-1 to PP-5), and placement sets the cells that serve a pin edge
+  in that channel, with a buffer in front of the pins where a net also reaches elsewhere: on global routes no
+  pointer macro pin then misses slew or capacitance (run pointer-cells; its route, ECO and sign-off are open).
+  The floorplan check's `pin fronts` item fails on any macro pin whose net reaches behind its macro.
 - Layout checks on the final databases of runs sixth-pass-eco and corner-rc-eco: DRC (main deck and density,
   on the filled GDS), LVS, the routing check (rules, opens, shorts), the grid, placement, macros and IR drop
   (0.83% against 1.6%) pass. The ECO writes its database before its last extraction, which would drop the router's
