@@ -240,3 +240,14 @@ setup uncertainty; a dash means that the stage did not produce the figure.
      - 0
      - -
      - 10.30
+   * - pointer-channels-eco
+     - a02b757 (flow), 75f194d (pointer floorplan), ad87616 (RTL)
+     - ECO, finish, GDS, fill and sign-off without the function group (SIGNOFF FAIL: 20 checks pass; slack,
+       clocks, electrical, antenna and record open; goals without its bench figures)
+     - 118,739 (sign-off size)
+     - -2.086 routed with test_mode free; -0.498 ECO estimate; -0.892 ECO, finish and sign-off extraction
+     - -372.2 routed with test_mode free; -27.9 ECO extraction; -27.8 finish and sign-off
+     - +0.056 slow, -0.017 fast (finish and sign-off)
+     - -
+     - 0 (router and sign-off's routing check); 35 antenna nets; DRC and LVS pass
+     - 10.30

@@ -7,12 +7,12 @@ eight VC-4-Xv groups in nine two-port SRAMs. Each group's payload leaves east on
 cycle under valid/ready, and the aligned line word goes back to the transmit framer with a fixed six-cycle latency.
 The block is one flat level in IHP SG13G2 at 103.68 MHz with 13 SRAM macros.
 
-![Final database of run sixth-pass-eco: pointer pairs west, four deskew macros against the north edge and five against the south edge, standard cells in blue](doc/layout.png)
+![Final database of run pointer-channels-eco: pointer pairs west, four deskew macros against the north edge and five against the south edge, standard cells in blue](doc/layout.png)
 
-Final database of run sixth-pass-eco (the ECO of 7487def on the route of run sixth-full-pass, flow of d98648c,
-RTL of ad87616): the pointer pairs at the west end of both macro rows, deskew macros 0 to 3 against the north
-edge and 4 to 8 against the south edge, and the standard cells in the central band of a core of 4,533.12 x
-2,271.78 µm.
+Final database of run pointer-channels-eco (the ECO of a02b757 on the route of run pointer-channels, pointer
+floorplan of 75f194d, RTL of ad87616): the pointer pairs at the west end of both macro rows, each pair's macros
+facing each other across a channel, deskew macros 0 to 3 against the north edge and 4 to 8 against the south
+edge, and the standard cells in the central band of a core of 4,533.12 x 2,271.78 µm.
 
 ## RTL freeze
 
@@ -33,7 +33,9 @@ only on their pending rows, which no longer had anything under them and are remo
 `runs/signoff.csv` still holds the fourth pass's figures (now a pending row). The flow now times each corner on
 sign-off's interconnect corner (1.12 and 0.88 of the extracted capacitance), and the ECO of a02b757 on the same
 route (run corner-rc-eco) was signed off without the function group, whose inputs had not changed: its flow and
-sign-off timing agree to the picosecond, and the figures below marked corner-rc-eco come from it.
+sign-off timing agree to the picosecond. The facing pointer pairs of 75f194d were routed, repaired and signed
+off the same way (run pointer-channels-eco, SIGNOFF FAIL with 20 checks passing and slack, clocks, electrical,
+antenna and record open); the figures below marked with it are the best so far.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -41,7 +43,7 @@ sign-off timing agree to the picosecond, and the figures below marked corner-rc-
 | clock, pclk | 20 ns | +6.28 ns at placement | sixth-full-pass, d98648c |
 | timing after the clock tree | 9.645 ns, 5% OCV | setup +0.080 ns (rx_clk), +0.032 ns (sys_clk); hold +0.032 ns (slow), +0.020 ns (fast), with 7,455 hold buffers (16,800 on the fourth pass) | sixth-full-pass, d98648c |
 | timing on global routes | within 0.3 ns before detailed routing | setup -0.47 ns (TNS -2.94 ns), hold -0.46 ns, on corner-scaled estimates with the facing pointer pairs; after repair on global routes 0.00 ns and hold +0.02 ns, no overflow (sixth-full-pass: -0.64 ns before repair, -0.06 ns after) | pointer-channels, a02b757 and 75f194d |
-| routed timing | every mode and corner | after the ECO, sign-off's extraction: func setup -1.152 ns (210 endpoints, TNS -60.0 ns; the deskew aligner's group start gates and the reader's fetch and output paths), hold -0.0004 ns (slow, 1 endpoint) and -0.019 ns (fast, 4); shift recovery -0.927 ns from rx_rst_n (120 endpoints); 51 of 60 items pass. The flow's extraction reads the same. Run sixth-pass-eco, on nominal parasitics in the flow: -1.402 ns, 50 of 60 | corner-rc-eco, a02b757 |
+| routed timing | every mode and corner | after the ECO, sign-off's extraction: func setup -0.892 ns (122 endpoints, TNS -27.8 ns; the deskew reader's fetch and output paths), hold met (slow) and -0.017 ns (fast, 85 scan endpoints); shift recovery -0.138 ns from sys_rst_n (8 endpoints); 54 of 60 items pass. The flow's extraction reads the same. Run corner-rc-eco: -1.152 ns, 51 of 60 | pointer-channels-eco, a02b757 and 75f194d |
 | size | planned 120,000 cells; sign-off allows 1.5 x 240,000 | 118,890 cells synthesized, 29,338 scan flops | register-names, ea075ff |
 | RTL against the final netlist | proved | the rtl check passes 6 of 6 items on the final netlist of a routed database (8,206 registers and 26 inputs differed on the fourth pass) | sixth-full-pass, d98648c |
 | members of the workload group | at least 32 | 64 | bench `+test=workload`, ef39c49; sign-off figures of fourth-full-pass, ad87616 |
@@ -52,14 +54,14 @@ sign-off timing agree to the picosecond, and the figures below marked corner-rc-
 | memory BIST | all 13 macros within 50,000 cycles | 20,526 sys_clk cycles, pass on the RTL; passes on the final netlist under gatesim | bench `+test=mbist`, ef39c49; fourth-full-pass, ad87616 |
 | bench coverage | 90% of lines and branches | pass | signoff coverage, fourth-full-pass, ad87616 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 (90%) and 17 of 20 (85%), two survivors caught by new checks; the six left cannot be seen at the ports (see the testbench note) | signoff mutants on the bench of 8b3fb50 (function checks only; the whole run at 7487def had 15 of 20) |
-| utilization, die area | 54%, about 2:1; die at most 10,560,000 µm² | 54.1% synthesized, 57.7% placed, 62.2% routed, 62.8% after the ECO (the floorplan check allows 60%); die 4,568.64 x 2,309.58 µm = 10,551,640 µm² | sixth-full-pass, d98648c; corner-rc-eco, a02b757 |
+| utilization, die area | 54%, about 2:1; die at most 10,560,000 µm² | 54.1% synthesized, 57.9% placed, 62.6% on global routes, 63.0% after the ECO (the floorplan check allows 60%); die 4,568.64 x 2,309.58 µm = 10,551,640 µm² | pointer-channels and pointer-channels-eco, a02b757 and 75f194d |
 | macro area | at least 2,579,000 µm² | 2,579,462 µm² | placement-freeze, ef39c49 |
 | clock-domain crossings | every crossing listed with its scheme | 16 of 16 items pass on the final netlist, the reader's table copy listed as the scheme other | sixth-full-pass netlist, list of a41be79 |
-| clock trees | ports near their mean arrival | rx_clk 3.87 ns mean insertion, 1.25 ns skew; sys_clk 3.26 ns and 0.70 ns (slow, placement parasitics); sign-off after the ECO: rx_clk port skew 0.645 ns against 0.5 at lb_data[91], clock slew 792 ps against 150 (typical) on the loopback registers' own trees. With the loopback registers grouped by position and corner-scaled estimates, the tree stage of run pointer-channels gives rx_clk 4.27 ns and 0.77 ns, sys_clk 3.50 ns and 0.91 ns | sixth-full-pass, d98648c; corner-rc-eco, a02b757; pointer-channels, a02b757 |
+| clock trees | ports near their mean arrival | tree stage, corner-scaled estimates: rx_clk 4.27 ns mean insertion, 0.77 ns skew; sys_clk 3.50 ns and 0.91 ns. Sign-off after the ECO: every port skew passes (rx_clk 0.126 ns, sys_clk 0.239 ns at the slow corner, means 4.50 and 3.77 ns); clock slew 305 ps against 150 (typical) at 46 of 29,716 pins | pointer-channels and pointer-channels-eco, a02b757 and 75f194d |
 | global routing | no overflow | 0, 26.4 m, no net across a macro on Metal2 to Metal4 (235 gcells on the fifth pass) | sixth-full-pass, d98648c |
-| detailed routing | no violation | ECO stage's new route: no violation, and sign-off's routing check passes every rule, opens, shorts and inside item; 34 antenna nets after the ECO of corner-rc-eco (20 in sixth-pass-eco, 1,230 on the route stage's database) | sixth-pass-eco, 7487def; corner-rc-eco, a02b757 |
-| IR drop | 1.6% at peak | sign-off: 0.83% (VDD), 0.79% (VSS) at 186 mW (1.747% on the fourth pass) | sixth-pass-eco, 7487def |
-| DRC, LVS, antenna, fill | as in the specification | DRC main deck and density pass on the filled GDS; LVS passes; 34 antenna nets (fourth pass: 24 of 27 DRC items, 3,590 short groups, 1,824 antenna nets) | corner-rc-eco, a02b757 |
+| detailed routing | no violation | ECO stage's new route: no violation, and sign-off's routing check passes every rule, opens, shorts and inside item; 35 antenna nets after the ECO (1,069 on the route stage's database) | pointer-channels-eco, a02b757 and 75f194d |
+| IR drop | 1.6% at peak | sign-off: 0.81% (VDD), 0.79% (VSS) at 186.3 mW (1.747% on the fourth pass) | pointer-channels-eco, a02b757 and 75f194d |
+| DRC, LVS, antenna, fill | as in the specification | DRC main deck and density pass on the filled GDS; LVS passes; 35 antenna nets (fourth pass: 24 of 27 DRC items, 3,590 short groups, 1,824 antenna nets) | pointer-channels-eco, a02b757 and 75f194d |
 
 ## Status
 
@@ -85,9 +87,9 @@ Closed:
   in that channel, with a buffer in front of the pins where a net also reaches elsewhere: on global routes no
   pointer macro pin then misses slew or capacitance (run pointer-cells; its route, ECO and sign-off are open).
   The floorplan check's `pin fronts` item fails on any macro pin whose net reaches behind its macro.
-- Layout checks on the final databases of runs sixth-pass-eco and corner-rc-eco: DRC (main deck and density,
-  on the filled GDS), LVS, the routing check (rules, opens, shorts), the grid, placement, macros and IR drop
-  (0.83% against 1.6%) pass. The ECO writes its database before its last extraction, which would drop the router's
+- Layout checks on the final databases of runs sixth-pass-eco, corner-rc-eco and pointer-channels-eco: DRC
+  (main deck and density, on the filled GDS), LVS, the routing check (rules, opens, shorts), the grid,
+  placement, macros and IR drop (0.81% against 1.6%) pass. The ECO writes its database before its last extraction, which would drop the router's
   patches.
 - The hand-off views are built by `make handoff` on that database, and `make handoff-check` takes them into a
   trial assembly. On the final database of run corner-rc-eco all 814 port checks agree within 50 ps at both
@@ -98,29 +100,30 @@ Closed:
 
 Open (each listed in `signoff/pending` with its figure):
 
-- Routed timing. The flow had timed both corners on nominal parasitics, where sign-off takes 1.12 times the
-  extracted capacitance at the slow corner and 0.88 at the fast one, and so read -0.645 ns where sign-off read
-  -1.402 ns. Every wire estimate and extraction read in the flow now takes the corner's scale. The ECO of
-  a02b757 on the sixth pass's route (run corner-rc-eco) ends at func setup -1.152 ns (210 endpoints) in both
-  the flow and sign-off, in the deskew aligner's paths from `step_q` to its group start gates and in the
-  reader's fetch and output paths. The ECO's setup repair stopped at -0.655 ns on its estimate, and the new
-  route of the whole block cost another 0.5 ns. Hold is -0.0004 ns (slow) and -0.019 ns (fast) on 5 endpoints.
-- Shift mode: recovery -0.927 ns from rx_rst_n (120 endpoints; 258 in run sixth-pass-eco, 2,620 before the
-  ECO frees test_mode so that repair sees the reset pins' path past their synchronisers).
-- Electrical: 127 slew and 24 capacitance misses (slow), the worst at pointer macro 2's pins. Each bit of the
-  write word that pointer macros 0 and 2 share went round macro 2, behind sg13g2_buf_1 hold buffers, and
-  repair after hold repair does not see it because a new net is estimated straight across the macro. The
-  pointer pairs now face each other across their channel (75f194d, run pointer-channels to global routing),
-  which takes the write word off the detour; its review (PP-1 to PP-5) found that the inner macros' address,
-  enable and read data take the detour instead until placement puts the cells that serve a pin edge in front
-  of it.
-- Antenna: 34 nets after the ECO's two rounds of diodes (20 in run sixth-pass-eco).
-- Clock trees: rx_clk 1.25 ns and sys_clk 0.70 ns of skew and 3.87 and 3.26 ns of insertion on the routed
-  pass, against the 0.3 ns and 3 ns aimed at; sign-off's rx_clk port skew is 0.645 ns against 0.5 and the
-  loopback registers' clock slew 792 ps against 150 at the typical corner. With the loopback registers grouped
-  by position, the tree stage of run pointer-channels gives rx_clk 0.77 ns of skew at 4.27 ns of insertion; its
-  route was running when this was written.
-- Utilization: 62.8% after the ECO against the floorplan check's 60%. Clock buffers take 3.8% of the core, all
+- Routed timing. Every wire estimate and extraction read in the flow takes the corner's scale of sign-off's
+  interconnect corner (from a02b757). On the facing pointer pairs the ECO ends at func setup -0.892 ns (122
+  endpoints, TNS -27.8 ns) in both the flow and sign-off (run pointer-channels-eco; -1.152 ns in run
+  corner-rc-eco), in the deskew reader's fetch and output paths, where small cells drive long wires (an
+  sg13g2_nand3_1 at 0.103 pF and 1.77 ns of delay). Global routing had read 0.00 ns after its repair: on the 20
+  worst routed paths the global-route estimate was a median 0.69 of the extracted capacitance, chiefly because
+  the kit's Metal5 figure (0.086 fF/µm) is 0.42 of what this design's extraction gives (0.203 fF/µm, fitted to
+  the routed lengths and extracted capacitance of 159,226 nets). The ECO's setup repair stopped at -0.498 ns on its estimate, and
+  the new route of the whole block cost another 0.39 ns. Hold is met at the slow corner and -0.017 ns at the
+  fast one (85 scan endpoints).
+- Shift mode: recovery -0.138 ns from sys_rst_n (8 endpoints; -0.927 ns from rx_rst_n in run corner-rc-eco).
+- Electrical: 27 slew and 126 capacitance misses (slow), all but 11 at pointer macro pins, A_DOUT of the
+  inner macros up to 240.6 fF against 64 fF (review item PP-1: their nets run behind the macros). Placement now
+  sets those pins' cells in the channels (run pointer-cells: no pointer pin over on global routes); its route,
+  ECO and sign-off have not run. Ten cells in the pointer lanes exceed the Liberty slew limit (3.85 ns against
+  2.51 ns), and the ECO's repair_design after hold repair finds such misses but changes nothing (also in run
+  corner-rc-eco); the cause is not found.
+- Antenna: 35 nets after the ECO's two rounds of diodes. Diodes now also go in on global routes (run
+  pointer-cells: 1,302 violations there, none left), which should leave the route fewer.
+- Clock trees: every port skew passes (rx_clk 0.126 ns against 0.645 ns before the loopback registers were
+  grouped by position); clock slew 305 ps against 150 at the typical corner at 46 pins, the worst in the APB
+  rx bank. Insertion is 4.27 ns (rx_clk) and 3.50 ns (sys_clk) at the tree stage, against the 3 ns aimed at. In
+  run pointer-cells every sys_clk sink came out about 0.9 ns later, for a cause not yet found.
+- Utilization: 63.0% after the ECO against the floorplan check's 60%. Clock buffers take 3.8% of the core, all
   sg13g2_buf_16; a tree of sg13g2_buf_8 saved 0.85 points but added 0.35 ns of insertion.
 - Sign-off's record check: `runs/signoff.csv` holds the fourth pass's figures until a whole run writes them
   again with `--record`.
