@@ -248,9 +248,14 @@ sign-off failures. Each item gives the failing case, the fix made at its cause a
        by 1.12 at the slow corner and 0.88 at the fast one, and the flow had read its nominal extraction and
        nominal wire models into both. Every estimate and extraction read now takes the corner's scale, and on
        the sixth pass's route the ECO then reads sign-off's hold figures exactly (-0.492 and -0.119 ns). With
-       it the ECO ends at -1.152 ns (TNS -58.2 ns) in the flow's extraction (run corner-rc-eco). The deskew
-       reader's output and fetch paths still miss (open).
-     - runs macro-rows, fifth-full-pass, sixth-full-pass, sixth-pass-eco and corner-rc-eco
+       it the ECO ends at -1.152 ns (TNS -58.2 ns) in the flow's extraction (run corner-rc-eco), and at
+       -0.892 ns (TNS -27.8 ns) on the facing pointer pairs (run pointer-channels-eco), equal to sign-off's.
+       Global routing had read 0.00 ns after its repair there: on the 20 worst routed paths the global-route
+       estimate was a median 0.69 of each net's extracted capacitance, and a fit of the design's own extraction
+       gives Metal5 0.203 fF/um where the kit's wire model has 0.086. The deskew reader's output and fetch paths
+       still miss (open).
+     - runs macro-rows, fifth-full-pass, sixth-full-pass, sixth-pass-eco, corner-rc-eco and
+       pointer-channels-eco
    * - F-3
      - The deskew array spanned 2,075 um of the core width, and nets between the north strip and the channels
        went round it.
@@ -272,9 +277,14 @@ sign-off failures. Each item gives the failing case, the fix made at its cause a
        grouped them by eight in row order, which mixed registers up to 3 mm apart; they are now split by position
        into leaf groups of at most 150 um, and on the sixth pass's placement the rx_clk spread fell from 1.254 to
        0.976 ns (earliest register 3.404 to 3.683 ns). A tree of sg13g2_buf_8 in place of sg13g2_buf_16 saved
-       0.85 points of utilization but added 0.35 ns of insertion and 1,950 hold buffers, and was not taken. The
-       3 ns and 0.3 ns aimed at are not reached (open).
-     - runs fifth-full-pass (tree stage) and sixth-pass-eco (tree stage on the sixth pass's placement)
+       0.85 points of utilization but added 0.35 ns of insertion and 1,950 hold buffers, and was not taken. On
+       the facing pointer pairs, routed and repaired, every port skew passes at sign-off (rx_clk 0.126 ns, against
+       0.645 ns before the position groups were routed) and clock slew is 305 ps at 46 pins against 792 ps at
+       194. The 3 ns and 0.3 ns aimed at are not reached (tree stage: rx_clk 4.27 and 0.77 ns, sys_clk 3.50 and
+       0.91 ns), and in run pointer-cells every sys_clk sink came out about 0.9 ns later for a cause not found
+       (open).
+     - runs fifth-full-pass (tree stage), sixth-pass-eco (tree stage on the sixth pass's placement),
+       pointer-channels-eco and pointer-cells
    * - F-5
      - Detailed routing ran only its first pass and left 336,973 violations; 1,824 antenna nets.
      - serious
@@ -287,9 +297,13 @@ sign-off failures. Each item gives the failing case, the fix made at its cause a
        verdict on the route database, listed 231 markers in its first tiles, mostly Metal2 spacing, where the
        router counted 2. The ECO now puts diodes, not jumpers, on what its new route leaves, and writes its
        database before the last extraction drops the router's patches; sign-off then counts 20 antenna nets
-       (run sixth-pass-eco), and 34 with a ratio margin of 30 in its second round (run corner-rc-eco, open). On
-       the facing pointer pairs the route stage reached no violation in four passes (run pointer-channels).
-     - runs fifth-full-pass, sixth-full-pass, sixth-pass-eco, corner-rc-eco and pointer-channels
+       (run sixth-pass-eco), and 34 with a ratio margin of 30 in its second round (run corner-rc-eco). On
+       the facing pointer pairs the route stage reached no violation in four passes (run pointer-channels), and
+       35 nets are left after the ECO (run pointer-channels-eco). Diodes now also go in on global routes at a
+       margin of 30, where the first full pass's repeaters over the macros had stopped them: 1,302 violations
+       there and none left (run pointer-cells, whose route has not ended; open).
+     - runs fifth-full-pass, sixth-full-pass, sixth-pass-eco, corner-rc-eco, pointer-channels,
+       pointer-channels-eco and pointer-cells
    * - F-6
      - LVS: a VDD-to-VSS short and 3,590 short groups; 49 wires against the macros' inner metal.
      - serious
@@ -333,9 +347,13 @@ sign-off failures. Each item gives the failing case, the fix made at its cause a
        the ECO frees test_mode so that repair sees it (run sixth-pass-eco). The macro pin slews come from
        chains of sg13g2_buf_1 hold buffers whose routed nets detour round pointer macro 2: a hold buffer south
        of the macro drives its A_DIN pin and a buffer in the channel north of it over 0.21 pF. repair_design
-       after hold repair does not see it, because a new net is estimated straight across the macro. The pointer
-       pairs now face each other across their channel (run pointer-channels, to global routing; open).
-     - runs sixth-full-pass (route database), sixth-pass-eco, corner-rc-eco and pointer-channels
+       after hold repair does not see it, because a new net is estimated straight across the macro. With the
+       pointer pairs facing each other (run pointer-channels-eco) shift recovery is -0.138 ns from sys_rst_n
+       (8 endpoints) and no scan_en or func output miss is left; the macro pins' misses moved to the inner
+       macros' read data and address (126 capacitance and 17 slew pins), which the placement of PP-1 takes
+       into the channels (run pointer-cells, to global routes; open).
+     - runs sixth-full-pass (route database), sixth-pass-eco, corner-rc-eco, pointer-channels,
+       pointer-channels-eco and pointer-cells
    * - F-10
      - ``make signoff`` must end within 6 hours on this machine.
      - minor
