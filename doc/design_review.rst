@@ -252,10 +252,12 @@ sign-off failures. Each item gives the failing case, the fix made at its cause a
        -0.892 ns (TNS -27.8 ns) on the facing pointer pairs (run pointer-channels-eco), equal to sign-off's.
        Global routing had read 0.00 ns after its repair there: on the 20 worst routed paths the global-route
        estimate was a median 0.69 of each net's extracted capacitance, and a fit of the design's own extraction
-       gives Metal5 0.203 fF/um where the kit's wire model has 0.086. The deskew reader's output and fetch paths
-       still miss (open).
-     - runs macro-rows, fifth-full-pass, sixth-full-pass, sixth-pass-eco, corner-rc-eco and
-       pointer-channels-eco
+       gives Metal5 0.203 fF/um where the kit's wire model has 0.086. The wire models now take the design's
+       layer capacitances, and global routes are repaired within 2 ns: the same placement then reads -1.40 ns
+       before repair and -0.12 ns after, where the kit's figures read -0.93 and 0.00 ns (run layer-capacitance;
+       its route has not run). The deskew reader's output and fetch paths still miss (open).
+     - runs macro-rows, fifth-full-pass, sixth-full-pass, sixth-pass-eco, corner-rc-eco,
+       pointer-channels-eco and layer-capacitance
    * - F-3
      - The deskew array spanned 2,075 um of the core width, and nets between the north strip and the channels
        went round it.

@@ -19,7 +19,7 @@ backend_sum = mkdir -p $(BACKEND_DIR)/reports && sha256sum $(1) > $@.new && \
 backend_run = /usr/bin/time -a -o $(BACKEND_DIR)/reports/times.txt -f "$(1) %e s %M kB $(BACKEND_THREADS) threads" \
   $(BACKEND_OPENROAD) flow/$(1).tcl > $(BACKEND_DIR)/$(1).log 2>&1 || { tail -20 $(BACKEND_DIR)/$(1).log; exit 1; }
 
-.PHONY: scan cts grt route eco finish gds fill backend-check clock-sinks
+.PHONY: scan cts grt route eco finish gds fill backend-check clock-sinks layer-capacitance
 
 scan: $(BACKEND_DIR)/scan.done
 cts: $(BACKEND_DIR)/cts.done
@@ -122,6 +122,13 @@ $(BACKEND_DIR)/fill.done: $(BACKEND_DIR)/fill.sum
 	touch $@
 
 $(BACKEND_DIR)/final_filled.gds: $(BACKEND_DIR)/fill.done ;
+
+# LAYER CAPACITANCE
+# Each routing layer's capacitance fitted to the final database's extraction, the source of layer_capacitance in
+# the settings.
+layer-capacitance: $(BACKEND_DIR)/finish.done
+	$(FLOW_PYTHON) scripts/fit_layer_capacitance.py $(BACKEND_DIR)/final.odb $(BACKEND_DIR)/final.spef \
+	  | tee $(BACKEND_DIR)/reports/layer_capacitance.txt
 
 # CHECKS
 backend-check: $(BACKEND_DIR)/fill.done

@@ -30,12 +30,13 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -field
   > $reports/route_global_paths.txt
 # Slew and capacitance were repaired at placement and after the tree. repair_design on global-route
 # parasitics ran for over 45 minutes at 72,000 nets without a result, so only timing is repaired here, and only
-# within a nanosecond of closure: at -3.51 ns on the macro rows repair_timing spent 20 minutes in its first
-# iteration, and at -17.7 ns on the first full pass it made no progress in 25. The ECO stage repairs the rest
-# on extracted parasitics.
+# within two nanoseconds of closure: at -3.51 ns on the macro rows repair_timing spent 20 minutes in its first
+# iteration, and at -17.7 ns on the first full pass it made no progress in 25. With the design's own layer
+# capacitances the same placement reads about 0.5 ns worse here than on the kit's (-1.40 against -0.93 ns,
+# runs layer-capacitance and pointer-cells). The ECO stage repairs the rest on extracted parasitics.
 set global_wns [sta::worst_slack -max]
 puts "worst setup slack on global routes $global_wns ns"
-if {$global_route_repair && $global_wns > -1.0} {
+if {$global_route_repair && $global_wns > -2.0} {
   global_route -start_incremental
   repair_timing -setup -setup_margin 0.05 -repair_tns $setup_repair_tns -max_iterations $setup_repair_iterations
   repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20

@@ -98,7 +98,20 @@ set timing_corner slow_1p08V_125C
 # extraction now takes its corner's scale; with one corner loaded, that corner is the slow one.
 set rc_scale {slow 1.12 fast 0.88}
 
-# The platform's wire models, each -capacitance scaled for each corner named (none: the one loaded, as slow).
+# LAYER CAPACITANCE
+# The kit's layer capacitances come from small designs. Fitted to this design's own extraction by least squares
+# (scripts/fit_layer_capacitance.py, make layer-capacitance), each net's extracted capacitance against its
+# routed length on each layer (159,226 nets of the detailed route of run pointer-channels), Metal5 carries
+# 0.203 fF/um against the kit's 0.086 and Metal2 0.119 against 0.169; Metal3 and Metal4 agree with the kit within
+# 5%. The final databases of runs pointer-channels (after its ECO) and sixth-pass-eco, the latter on the earlier
+# pointer floorplan, give each layer within 0.008 fF/um of these. On the kit's figures the global-route estimate
+# of the 20 worst routed paths' nets was a median 0.69 of their extracted capacitance, and the kit's Metal5
+# figure is 0.42 of the fitted one. Vias carry about 0.19 fF each there, which the estimates leave out. In pF/um,
+# replacing the kit's figure for those layers before each corner's scale.
+set layer_capacitance {Metal2 1.19e-04 Metal3 1.87e-04 Metal4 1.59e-04 Metal5 2.03e-04}
+
+# The platform's wire models, each -capacitance scaled for each corner named (none: the one loaded, as slow), and
+# each routing layer's capacitance that of the design.
 proc read_wire_models {{corners {}}} {
   set ::rc_corners $corners
   rename ::set_layer_rc ::kit_set_layer_rc
@@ -116,6 +129,11 @@ proc read_wire_models {{corners {}}} {
 }
 
 proc corner_rc {command arguments} {
+  set layer_at [lsearch -exact $arguments -layer]
+  set at [lsearch -exact $arguments -capacitance]
+  if {$layer_at >= 0 && $at >= 0 && [dict exists $::layer_capacitance [lindex $arguments $layer_at+1]]} {
+    lset arguments $at+1 [dict get $::layer_capacitance [lindex $arguments $layer_at+1]]
+  }
   foreach corner [expr {[llength $::rc_corners] ? $::rc_corners : {slow}}] {
     set scaled $arguments
     set at [lsearch -exact $scaled -capacitance]

@@ -251,3 +251,14 @@ setup uncertainty; a dash means that the stage did not produce the figure.
      - -
      - 0 (router and sign-off's routing check); 35 antenna nets; DRC and LVS pass
      - 10.30
+   * - layer-capacitance
+     - the commit of its record (flow), ad87616 (RTL)
+     - global routing on the design's own layer capacitances
+     - 118,890 synthesized
+     - -0.205 / -0.311 (placement); +0.073 / -0.418 (after the tree); -1.40 before repair, -0.12 after,
+       global routes
+     - -4.3 (after the tree); -56.58 before repair, -0.20 after, global routes
+     - +0.033 slow, +0.019 fast (after the tree); -0.61 before repair, -0.21 after, global routes
+     - 0
+     - -
+     - 10.30

@@ -42,7 +42,7 @@ antenna and record open); the figures below marked with it are the best so far.
 | clock, rx_clk and sys_clk | 9.645 ns at slow_1p08V_125C, 5% OCV; at placement within -0.48 ns | setup +0.049 ns (rx_clk), -0.009 ns (sys_clk, one endpoint) after placement and repair | sixth-full-pass, d98648c |
 | clock, pclk | 20 ns | +6.28 ns at placement | sixth-full-pass, d98648c |
 | timing after the clock tree | 9.645 ns, 5% OCV | setup +0.080 ns (rx_clk), +0.032 ns (sys_clk); hold +0.032 ns (slow), +0.020 ns (fast), with 7,455 hold buffers (16,800 on the fourth pass) | sixth-full-pass, d98648c |
-| timing on global routes | within 0.3 ns before detailed routing | setup -0.47 ns (TNS -2.94 ns), hold -0.46 ns, on corner-scaled estimates with the facing pointer pairs; after repair on global routes 0.00 ns and hold +0.02 ns, no overflow (sixth-full-pass: -0.64 ns before repair, -0.06 ns after) | pointer-channels, a02b757 and 75f194d |
+| timing on global routes | within 0.3 ns before detailed routing | on the design's own layer capacitances, with the pointer pair cells in their channels: setup -1.40 ns (TNS -56.6 ns) and hold -0.61 ns before repair, -0.12 ns and -0.21 ns after, no overflow. On the kit's capacitances the same placement read 0.00 ns after repair (run pointer-cells), and run pointer-channels 0.00 ns, whose route then extracted to -1.70 ns | layer-capacitance, the commit of its record |
 | routed timing | every mode and corner | after the ECO, sign-off's extraction: func setup -0.892 ns (122 endpoints, TNS -27.8 ns; the deskew reader's fetch and output paths), hold met (slow) and -0.017 ns (fast, 85 scan endpoints); shift recovery -0.138 ns from sys_rst_n (8 endpoints); 54 of 60 items pass. The flow's extraction reads the same. Run corner-rc-eco: -1.152 ns, 51 of 60 | pointer-channels-eco, a02b757 and 75f194d |
 | size | planned 120,000 cells; sign-off allows 1.5 x 240,000 | 118,890 cells synthesized, 29,338 scan flops | register-names, ea075ff |
 | RTL against the final netlist | proved | the rtl check passes 6 of 6 items on the final netlist of a routed database (8,206 registers and 26 inputs differed on the fourth pass) | sixth-full-pass, d98648c |
@@ -107,7 +107,9 @@ Open (each listed in `signoff/pending` with its figure):
   sg13g2_nand3_1 at 0.103 pF and 1.77 ns of delay). Global routing had read 0.00 ns after its repair: on the 20
   worst routed paths the global-route estimate was a median 0.69 of the extracted capacitance, chiefly because
   the kit's Metal5 figure (0.086 fF/µm) is 0.42 of what this design's extraction gives (0.203 fF/µm, fitted to
-  the routed lengths and extracted capacitance of 159,226 nets). The ECO's setup repair stopped at -0.498 ns on its estimate, and
+  the routed lengths and extracted capacitance of 159,226 nets). The wire models now take the design's layer
+  capacitances (run layer-capacitance: global routes read -1.40 ns before repair and -0.12 ns after, where the
+  kit's figures read -0.93 and 0.00 on the same placement); its route has not run. The ECO's setup repair stopped at -0.498 ns on its estimate, and
   the new route of the whole block cost another 0.39 ns. Hold is met at the slow corner and -0.017 ns at the
   fast one (85 scan endpoints).
 - Shift mode: recovery -0.138 ns from sys_rst_n (8 endpoints; -0.927 ns from rx_rst_n in run corner-rc-eco).
@@ -180,6 +182,7 @@ needs Debian's `rumur`.
 | `make scan cts grt route eco finish gds fill` | the back-end stages (scan, spares and trees, global routing, detailed routing, ECO on extracted parasitics, final views, GDS, metal fill), on 8 threads pinned to CPUs 0 to 7 by default |
 | `make handoff handoff-check handoff-check-bad` | the hand-off views under `build/handoff/`, the trial assembly, and the trial on bad inputs that must fail |
 | `make signoff` | every stage to the filled GDS, then the whole sign-off (8 jobs, 2 h 19 min on run sixth-pass-eco; it reached 47.8 GB and 7.6 GB of swap on this machine of 47 GB) and the own checks (`make own-checks`, each also run once on an input that must fail by `make own-checks-bad`); every check runs whatever the others give, and the target fails if any failed |
+| `make layer-capacitance` | each routing layer's capacitance fitted to the final database's extraction (`scripts/fit_layer_capacitance.py`), the source of `layer_capacitance` in `flow/settings.tcl` |
 | `make picture` | `doc/layout.png` from a database (`PICTURE_DB`), with the overflowing gcells of a global router's congestion report (`PICTURE_CONGESTION`, empty for none) |
 
 `build/` holds every product; it may be a link to a cache folder.
