@@ -138,7 +138,11 @@ Open (each listed in `signoff/pending` with its figure):
 - CI: a clean clone of 2959189 passed `.ci/run` in 1,744 s, about 29 minutes against the 20 aimed at (2,074 s
   at ec97bbd). Its parts: reference 8 s and lint 8 s, then side by side the function checks, 1,726 s at 13 jobs
   (the mutants check ends them), and the flow part at 2 threads (placement 514 s, early sign-off 398 s, the
-  floorplan check's bad case 2 s). Shortening the bench's runs does not reach the aim:
+  floorplan check's bad case 2 s). At 3653c25, whose function inputs are those of 2959189, a clean clone ran
+  the reference tests (15 s), lint (12 s) and the flow part (1,384 s on three cores shared with two routes:
+  synthesis 372 s, global placement 398 s with the pointer pair cells, the early sign-off and both bad cases of
+  the floorplan check), all passing; the function part was not run again. Shortening the bench's runs does not
+  reach the aim:
   every run with traffic first spends 1.0 to 1.2 ms of line time on framing, pointer and multiframe
   acquisition, and a shortened set of runs saved about 6% of simulated time. Each surviving mutant repeats all
   twelve runs; two fewer survivors is the gain of 8b3fb50. A profile of the sign-off's own Verilator build of
