@@ -262,3 +262,13 @@ setup uncertainty; a dash means that the stage did not produce the figure.
      - 0
      - -
      - 10.30
+   * - second-eco
+     - a02b757 (ECO), on the ECO database of pointer-channels-eco
+     - a second ECO round: repair done, new route not ended when recorded
+     - 118,739 (sign-off size)
+     - -0.892 before; +0.020 on the ECO's estimate after setup repair
+     - -27.9 before
+     - -0.017 fast before; +0.020 on the estimate after hold repair
+     - -
+     - route not ended
+     - 10.30
