@@ -109,7 +109,9 @@ Open (each listed in `signoff/pending` with its figure):
   the kit's Metal5 figure (0.086 fF/µm) is 0.42 of what this design's extraction gives (0.203 fF/µm, fitted to
   the routed lengths and extracted capacitance of 159,226 nets). The wire models now take the design's layer
   capacitances (run layer-capacitance: global routes read -1.40 ns before repair and -0.12 ns after, where the
-  kit's figures read -0.93 and 0.00 on the same placement); its route has not run. The ECO's setup repair stopped at -0.498 ns on its estimate, and
+  kit's figures read -0.93 and 0.00 on the same placement); its route has not ended. A second ECO round on the
+  pointer-channels-eco database repaired setup to +0.020 ns on its estimate (run second-eco); its new route had
+  not ended either. The ECO's setup repair stopped at -0.498 ns on its estimate, and
   the new route of the whole block cost another 0.39 ns. Hold is met at the slow corner and -0.017 ns at the
   fast one (85 scan endpoints).
 - Shift mode: recovery -0.138 ns from sys_rst_n (8 endpoints; -0.927 ns from rx_rst_n in run corner-rc-eco).
