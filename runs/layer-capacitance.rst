@@ -98,5 +98,6 @@ byte for byte), and global routing was run a second time with the wider repair w
 Not run
 -------
 
-Detailed routing, the ECO and sign-off on the design's capacitances, so whether the routed timing now comes
-closer to the global-route estimate is not shown.
+Detailed routing (started at 4 threads and stopped unfinished when the session ended, the router was in its first
+pass), the ECO and sign-off on the design's capacitances, so whether the routed timing now comes closer to the
+global-route estimate is not shown.

@@ -3,8 +3,9 @@ Run pointer-cells
 
 The flow of the commit that brought this record, from the floorplan to global routing at 4 threads, on the
 synthesis of the sixth full pass (RTL ad87616), against run pointer-channels (flow a02b757 with the pointer
-floorplan of 75f194d). Its detailed route was started at 4 threads and had not ended when this was written.
-Three changes meet here:
+floorplan of 75f194d). Its detailed route ran at 4 threads and was stopped unfinished when the session ended (the
+router reached no violation in its fifth pass, after about 3 h 25 min beside the other runs, with 210 antenna nets
+against 1,072 on run pointer-channels' route, and was stopped in its jumper round). Three changes meet here:
 
 - Pointer pair cells (review item PP-1). Before global placement the placement script sets the cell on the far
   side of each pointer macro pin's net (the driver of an input pin, the loads of an output pin) in the pair's
@@ -66,6 +67,9 @@ Results
    * - antenna violations on global routes
      - not repaired there (1,072 nets on the route)
      - 1,302, then 0 after five rounds of diodes
+   * - detailed route (4 threads)
+     - no violation in four passes, 1,072 antenna nets
+     - no violation in five passes, 210 antenna nets; stopped in its jumper round
    * - pointer macro pins over slew / capacitance, global routes
      - 35 / 119
      - 0 / 0
@@ -95,4 +99,5 @@ the placement of everything else, and it is not proven.
 Not run
 -------
 
-The detailed route, ECO and sign-off of this run, and the read path's slack from A_DOUT through the new buffers.
+The end of the detailed route, the ECO and sign-off of this run, and the read path's slack from A_DOUT through the
+new buffers.

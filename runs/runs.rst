@@ -231,14 +231,15 @@ setup uncertainty; a dash means that the stage did not produce the figure.
      - 10.30
    * - pointer-cells
      - the commit of its record (flow), ad87616 (RTL)
-     - global routing; detailed route started
+     - global routing; detailed route without violation in five passes with 210 antenna nets, stopped in its
+       jumper round
      - 118,890 synthesized
      - -0.205 / -0.311 (placement); +0.062 / -0.355 (after the tree); -0.93 before repair, 0.00 after,
        global routes
      - -3.1 (after the tree); -10.30 before repair, 0.00 after, global routes
      - +0.032 slow, +0.026 fast (after the tree); -0.36 before repair, -0.11 after, global routes
      - 0
-     - -
+     - 0 (router's fifth pass); 210 antenna nets before jumpers
      - 10.30
    * - pointer-channels-eco
      - a02b757 (flow), 75f194d (pointer floorplan), ad87616 (RTL)
@@ -264,11 +265,12 @@ setup uncertainty; a dash means that the stage did not produce the figure.
      - 10.30
    * - second-eco
      - a02b757 (ECO), on the ECO database of pointer-channels-eco
-     - a second ECO round: repair done, new route not ended when recorded
+     - a second ECO round: repair and first new route done (no violation); stopped in the router's run after
+       the antenna diodes
      - 118,739 (sign-off size)
      - -0.892 before; +0.020 on the ECO's estimate after setup repair
      - -27.9 before
      - -0.017 fast before; +0.020 on the estimate after hold repair
      - -
-     - route not ended
+     - 0 after the first new route; 129 antenna nets, diodes in; second route stopped
      - 10.30

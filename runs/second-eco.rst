@@ -2,9 +2,9 @@ Run second-eco
 ==============
 
 A second round of the ECO stage (flow a02b757, 11 threads) on the ECO database of run pointer-channels-eco,
-which it read as its route database: does the stage close when it starts near closure? The run had not ended
-when this was written, so only its repair on estimates is recorded; its new route, extraction and sign-off are
-not.
+which it read as its route database: does the stage close when it starts near closure? The run was stopped when
+the session ended, during the router's run after the antenna diodes, so only its repair on estimates and its
+first route are recorded.
 
 ::
 
@@ -19,8 +19,9 @@ not.
   endpoints, most of them the test_mode bypass to reset pins, with 128 cells sized up.
 - Hold repair: 567 endpoints from -0.017 ns to +0.020 ns with 50 buffers.
 - The second repair_design found 74 slew and 160 capacitance violations and again changed nothing.
-- The whole block was being routed again from its guides: 78,899 violations after the router's first pass
-  (24 minutes) and 17,224 after its second (23 minutes).
+- The whole block was routed again from its guides and reached no violation in its seventh pass (78,899 after the
+  first, 17,224 after the second, each about 24 minutes); 129 antenna nets then got 237 diodes and 6 jumpers, and
+  the router's second run was stopped in its first pass when the session ended (4,472 violations at 90%).
 
 So the setup repair itself can reach closure on this database once fewer endpoints compete for its
 iterations; whether the new route keeps it is the open question, as the first round lost 0.39 ns there.
@@ -28,4 +29,4 @@ iterations; whether the new route keeps it is the open question, as the first ro
 Not run
 -------
 
-The end of the detailed route, the antenna round, the extraction after the ECO, finish and sign-off.
+The router's run after the antenna diodes, the extraction after the ECO, finish and sign-off.

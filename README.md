@@ -87,10 +87,10 @@ Closed:
   in that channel, with a buffer in front of the pins where a net also reaches elsewhere: on global routes no
   pointer macro pin then misses slew or capacitance (run pointer-cells; its route, ECO and sign-off are open).
   The floorplan check's `pin fronts` item fails on any macro pin whose net reaches behind its macro.
-- Layout checks on the final databases of runs sixth-pass-eco, corner-rc-eco and pointer-channels-eco: DRC
-  (main deck and density, on the filled GDS), LVS, the routing check (rules, opens, shorts), the grid,
-  placement, macros and IR drop (0.81% against 1.6%) pass. The ECO writes its database before its last extraction, which would drop the router's
-  patches.
+- Layout checks on the final databases of runs sixth-pass-eco, corner-rc-eco and pointer-channels-eco: DRC (main
+  deck and density, on the filled GDS), LVS, the routing check (rules, opens, shorts), the grid, placement,
+  macros and IR drop (0.81% against 1.6%) pass. The ECO writes its database before its last extraction, which
+  would drop the router's patches.
 - The hand-off views are built by `make handoff` on that database, and `make handoff-check` takes them into a
   trial assembly. On the final database of run corner-rc-eco all 814 port checks agree within 50 ps at both
   corners (largest 33.2 ps at the slow corner). The block is timed there as the models are made, with no
@@ -109,11 +109,11 @@ Open (each listed in `signoff/pending` with its figure):
   the kit's Metal5 figure (0.086 fF/µm) is 0.42 of what this design's extraction gives (0.203 fF/µm, fitted to
   the routed lengths and extracted capacitance of 159,226 nets). The wire models now take the design's layer
   capacitances (run layer-capacitance: global routes read -1.40 ns before repair and -0.12 ns after, where the
-  kit's figures read -0.93 and 0.00 on the same placement); its route has not ended. A second ECO round on the
-  pointer-channels-eco database repaired setup to +0.020 ns on its estimate (run second-eco); its new route had
-  not ended either. The ECO's setup repair stopped at -0.498 ns on its estimate, and
-  the new route of the whole block cost another 0.39 ns. Hold is met at the slow corner and -0.017 ns at the
-  fast one (85 scan endpoints).
+  kit's figures read -0.93 and 0.00 on the same placement); its route was stopped unfinished. A second ECO round
+  on the pointer-channels-eco database repaired setup to +0.020 ns on its estimate (run second-eco); its new
+  route was stopped too. The ECO's setup repair stopped at -0.498 ns on its estimate, and the new route of the
+  whole block cost another 0.39 ns. Hold is met at the slow corner and -0.017 ns at the fast one (85 scan
+  endpoints).
 - Shift mode: recovery -0.138 ns from sys_rst_n (8 endpoints; -0.927 ns from rx_rst_n in run corner-rc-eco).
 - Electrical: 27 slew and 126 capacitance misses (slow), all but 11 at pointer macro pins, A_DOUT of the
   inner macros up to 240.6 fF against 64 fF (review item PP-1: their nets run behind the macros). Placement now
