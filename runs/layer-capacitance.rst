@@ -1,7 +1,7 @@
 Run layer-capacitance
 =====================
 
-The flow of the commit that brought this record, from the floorplan to global routing at 4 threads, on the
+The flow of 3653c25, from the floorplan to global routing at 4 threads, on the
 synthesis of the sixth full pass (RTL ad87616), against run pointer-cells, whose flow it extends by the
 design's own layer capacitances and a wider window for repair on global routes.
 

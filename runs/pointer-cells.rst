@@ -1,7 +1,7 @@
 Run pointer-cells
 =================
 
-The flow of the commit that brought this record, from the floorplan to global routing at 4 threads, on the
+The flow of 19d1bcb, from the floorplan to global routing at 4 threads, on the
 synthesis of the sixth full pass (RTL ad87616), against run pointer-channels (flow a02b757 with the pointer
 floorplan of 75f194d). Its detailed route ran at 4 threads and was stopped unfinished when the session ended (the
 router reached no violation in its fifth pass, after about 3 h 25 min beside the other runs, with 210 antenna nets

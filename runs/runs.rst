@@ -230,7 +230,7 @@ setup uncertainty; a dash means that the stage did not produce the figure.
      - 0 (router and sign-off's routing check); 34 antenna nets; DRC and LVS pass
      - 10.30
    * - pointer-cells
-     - the commit of its record (flow), ad87616 (RTL)
+     - 19d1bcb (flow), ad87616 (RTL)
      - global routing; detailed route without violation in five passes with 210 antenna nets, stopped in its
        jumper round
      - 118,890 synthesized
@@ -253,7 +253,7 @@ setup uncertainty; a dash means that the stage did not produce the figure.
      - 0 (router and sign-off's routing check); 35 antenna nets; DRC and LVS pass
      - 10.30
    * - layer-capacitance
-     - the commit of its record (flow), ad87616 (RTL)
+     - 3653c25 (flow), ad87616 (RTL)
      - global routing on the design's own layer capacitances
      - 118,890 synthesized
      - -0.205 / -0.311 (placement); +0.073 / -0.418 (after the tree); -1.40 before repair, -0.12 after,

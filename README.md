@@ -42,7 +42,7 @@ antenna and record open); the figures below marked with it are the best so far.
 | clock, rx_clk and sys_clk | 9.645 ns at slow_1p08V_125C, 5% OCV; at placement within -0.48 ns | setup +0.049 ns (rx_clk), -0.009 ns (sys_clk, one endpoint) after placement and repair | sixth-full-pass, d98648c |
 | clock, pclk | 20 ns | +6.28 ns at placement | sixth-full-pass, d98648c |
 | timing after the clock tree | 9.645 ns, 5% OCV | setup +0.080 ns (rx_clk), +0.032 ns (sys_clk); hold +0.032 ns (slow), +0.020 ns (fast), with 7,455 hold buffers (16,800 on the fourth pass) | sixth-full-pass, d98648c |
-| timing on global routes | within 0.3 ns before detailed routing | on the design's own layer capacitances, with the pointer pair cells in their channels: setup -1.40 ns (TNS -56.6 ns) and hold -0.61 ns before repair, -0.12 ns and -0.21 ns after, no overflow. On the kit's capacitances the same placement read 0.00 ns after repair (run pointer-cells), and run pointer-channels 0.00 ns, whose route then extracted to -1.70 ns | layer-capacitance, the commit of its record |
+| timing on global routes | within 0.3 ns before detailed routing | on the design's own layer capacitances, with the pointer pair cells in their channels: setup -1.40 ns (TNS -56.6 ns) and hold -0.61 ns before repair, -0.12 ns and -0.21 ns after, no overflow. On the kit's capacitances the same placement read 0.00 ns after repair (run pointer-cells), and run pointer-channels 0.00 ns, whose route then extracted to -1.70 ns | layer-capacitance, 3653c25 |
 | routed timing | every mode and corner | after the ECO, sign-off's extraction: func setup -0.892 ns (122 endpoints, TNS -27.8 ns; the deskew reader's fetch and output paths), hold met (slow) and -0.017 ns (fast, 85 scan endpoints); shift recovery -0.138 ns from sys_rst_n (8 endpoints); 54 of 60 items pass. The flow's extraction reads the same. Run corner-rc-eco: -1.152 ns, 51 of 60 | pointer-channels-eco, a02b757 and 75f194d |
 | size | planned 120,000 cells; sign-off allows 1.5 x 240,000 | 118,890 cells synthesized, 29,338 scan flops | register-names, ea075ff |
 | RTL against the final netlist | proved | the rtl check passes 6 of 6 items on the final netlist of a routed database (8,206 registers and 26 inputs differed on the fourth pass) | sixth-full-pass, d98648c |
