@@ -75,7 +75,27 @@ if {$antenna_before > 0} {
 # The diodes leave the estimates out of step with the netlist, and repair_design then stops with EST-0104.
 read_extracted
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin 0.02 -repair_tns $setup_repair_tns -max_iterations $setup_repair_iterations
+# Setup repair runs in rounds while a round gains. On run pointer-channels-eco one call met 2,136 endpoints, most of
+# them the test_mode bypass into reset pins (-3.346 ns at a RESET_B), and stopped at -0.498 ns after 1,400
+# iterations with 67 left; the same call on that ECO's database (run second-eco) took its 238 endpoints from
+# -1.278 ns to +0.020 ns in 354.
+proc worst_setup {} {
+  set worst 1e9
+  foreach corner {slow fast} {
+    set worst [expr {min($worst, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]])}]
+  }
+  return $worst
+}
+set setup_rounds {}
+for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
+  set before [worst_setup]
+  if {$before >= 0.02} break
+  repair_timing -setup -setup_margin 0.02 -repair_tns $setup_repair_tns -max_iterations $setup_repair_iterations
+  set after [worst_setup]
+  lappend setup_rounds [format "setup repair round %d: %.3f ns to %.3f ns on the estimate" $round $before $after]
+  puts [lindex $setup_rounds end]
+  if {$after < $before + 0.005} break
+}
 # Hold repair on the route may need more buffers than the tree stage's limit. It stops with RSZ-0060 at its
 # limit, and the stage goes on with what it inserted, so that the count and the slack left are reported.
 set hold_first [catch {repair_timing -hold -hold_margin 0.02 -max_buffer_percent 20} hold_message]
@@ -165,6 +185,7 @@ extracted_timing "after the eco"
 set handle [open $reports/eco_summary.txt w]
 puts $handle "instances before $cells_before, after [llength [$block getInsts]]"
 puts $handle "antenna violations on the route $antenna_before"
+foreach line $setup_rounds { puts $handle $line }
 puts $handle "nets on changed cells [dict size $touched], wires destroyed and routed again $destroyed"
 puts $handle [expr {$hold_stopped ? "hold repair stopped: $hold_message" : "hold repair ended"}]
 puts $handle "routing rule violations $drc_count"

@@ -76,7 +76,7 @@ set global_antenna_repair 1            ;# diodes on global routes
 # The router's last pass, counted from 0. With only its first pass the fourth full pass kept 336,973
 # violations; 64, the router's default, lets its repair passes run until none is left.
 set detail_route_iterations 64
-set antenna_repair_drc_limit 1000     ;# jumpers only once the route has at most this many rule violations
+set antenna_repair_drc_limit 1000     ;# ECO antenna diodes only once its route has at most this many rule violations
 set place_density 0.60
 set place_timing_driven 0              ;# the placer also weights the nets of the worst paths
 set max_fanout 8                       ;# the Liberty limit, also for tie cells and fanout trees
@@ -87,6 +87,7 @@ set cap_margin 20
 set legalise_reach {1000 500}          ;# um in x and y
 set setup_repair_tns 100               ;# every violating endpoint: with thousands of them the first full runs took over 20 minutes, so only the worst was repaired then
 set setup_repair_iterations 600        ;# WNS stopped improving after about 650 on the first full run
+set eco_setup_rounds 3                 ;# the ECO repeats setup repair while a round gains, at most this often
 set timing_corner slow_1p08V_125C
 
 # INTERCONNECT CORNERS

@@ -274,3 +274,13 @@ setup uncertainty; a dash means that the stage did not produce the figure.
      - -
      - 0 after the first new route; 129 antenna nets, diodes in; second route stopped
      - 10.30
+   * - eco-rounds
+     - ECO with setup repair in rounds, on the route database of pointer-channels (a02b757, 75f194d)
+     - the ECO's repair up to setup repair, on its estimate; no new route
+     - 118,739 (sign-off size)
+     - -2.086 routed with test_mode free; -0.498 after the first round, +0.021 after the second, ECO estimate
+     - -372.2 routed with test_mode free; 0.0 at the endpoints after the second round
+     - -0.190 slow, -0.128 fast routed; hold repair not run
+     - -
+     - -
+     - 10.30
