@@ -283,10 +283,18 @@ sign-off failures. Each item gives the failing case, the fix made at its cause a
        the facing pointer pairs, routed and repaired, every port skew passes at sign-off (rx_clk 0.126 ns, against
        0.645 ns before the position groups were routed) and clock slew is 305 ps at 46 pins against 792 ps at
        194. The 3 ns and 0.3 ns aimed at are not reached (tree stage: rx_clk 4.27 and 0.77 ns, sys_clk 3.50 and
-       0.91 ns), and in run pointer-cells every sys_clk sink came out about 0.9 ns later for a cause not found
-       (open).
+       0.91 ns). The cause of the depth: the builder balances each clock to its latest gated subtree, and
+       gates whose registers spread over the die (the B2 snapshot gate, 1,536 registers over 4,360 µm; the deskew
+       B capture gate, 288 over 4,575 µm) got subtrees as wide as the die, so 13 to 20 of the 30 to 37 cells in
+       front of most sinks were delay buffers; buffers every 200 µm along the trunks added single-load stages. In
+       run pointer-cells that capture gate was no longer split in two by placement repair, and every sys_clk sink
+       came out 0.9 ns later. Gates are now split by place (at most 64 registers within 600 µm a copy) and clock
+       buffers stand 600 µm apart: on the placement of run layer-capacitance the tree stage gives rx_clk 3.23 ns
+       and 1.25 ns, sys_clk 2.85 and 0.81 ns (4.93/1.20 and 4.84/0.90 before), with 4,716 hold buffers against
+       13,404, and global routes repair to 0.00 ns setup. Skew is still over 0.3 ns (late APB rx bank registers
+       in the north-east); the tree has not been routed (open).
      - runs fifth-full-pass (tree stage), sixth-pass-eco (tree stage on the sixth pass's placement),
-       pointer-channels-eco and pointer-cells
+       pointer-channels-eco, pointer-cells and clock-gate-copies (tree stage and global routes)
    * - F-5
      - Detailed routing ran only its first pass and left 336,973 violations; 1,824 antenna nets.
      - serious

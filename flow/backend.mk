@@ -19,7 +19,7 @@ backend_sum = mkdir -p $(BACKEND_DIR)/reports && sha256sum $(1) > $@.new && \
 backend_run = /usr/bin/time -a -o $(BACKEND_DIR)/reports/times.txt -f "$(1) %e s %M kB $(BACKEND_THREADS) threads" \
   $(BACKEND_OPENROAD) flow/$(1).tcl > $(BACKEND_DIR)/$(1).log 2>&1 || { tail -20 $(BACKEND_DIR)/$(1).log; exit 1; }
 
-.PHONY: scan cts grt route eco finish gds fill backend-check clock-sinks layer-capacitance
+.PHONY: scan cts grt route eco finish gds fill backend-check clock-sinks clock-depth layer-capacitance
 
 scan: $(BACKEND_DIR)/scan.done
 cts: $(BACKEND_DIR)/cts.done
@@ -40,7 +40,7 @@ $(BACKEND_DIR)/scan.done: $(BACKEND_DIR)/scan.sum
 
 # SPARE CELLS AND CLOCK TREES
 $(BACKEND_DIR)/cts.sum: $(BACKEND_DIR)/scan.done flow-always
-	@$(call backend_sum,flow/settings.tcl flow/cts.tcl $(BACKEND_SDC) $(BACKEND_DIR)/scan.odb)
+	@$(call backend_sum,flow/settings.tcl flow/fanout.tcl flow/cts.tcl $(BACKEND_SDC) $(BACKEND_DIR)/scan.odb)
 
 $(BACKEND_DIR)/cts.done: $(BACKEND_DIR)/cts.sum
 	$(call backend_run,cts)
@@ -51,6 +51,12 @@ clock-sinks: $(BACKEND_DIR)/cts.done
 	$(BACKEND_OPENROAD) flow/clock_sinks.tcl > $(BACKEND_DIR)/clock_sinks.log 2>&1 || \
 	  { tail -20 $(BACKEND_DIR)/clock_sinks.log; exit 1; }
 	python3 flow/clock_sinks.py $(BACKEND_DIR)/reports/clock_sinks.tsv | tee $(BACKEND_DIR)/reports/clock_sinks.txt
+
+# Cells and delay buffers between each clock pin and its sinks, and the gates over the sinks that set the latency.
+clock-depth: $(BACKEND_DIR)/cts.done
+	openroad -python scripts/clock_depth.py $(BACKEND_DIR)/cts.odb > $(BACKEND_DIR)/reports/clock_depth.txt 2>&1 || \
+	  { tail -20 $(BACKEND_DIR)/reports/clock_depth.txt; exit 1; }
+	grep -v '^\[' $(BACKEND_DIR)/reports/clock_depth.txt
 
 # GLOBAL ROUTING, REPAIR AND DECAP
 $(BACKEND_DIR)/grt.sum: $(BACKEND_DIR)/cts.done flow-always

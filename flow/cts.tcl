@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/fanout.tcl
 set_thread_count $::env(BACKEND_THREADS)
 set stage_dir $::env(BACKEND_OUT)
 set reports $stage_dir/reports
@@ -170,7 +171,7 @@ close $spare_report
 # padded to the tree's mean latency once the tree is built. Until then its input is left open, so the tree
 # builder does not see it.
 set trunk_master [[ord::get_db] findMaster sg13g2_buf_8]
-set trunk_spacing [expr {round(250.0 * $dbu)}]
+set trunk_spacing [expr {round($clock_buffer_distance * $dbu)}]
 
 proc driver_of {net} {
   if {$net eq "NULL"} { return "" }
@@ -216,7 +217,7 @@ proc new_buffer {name x y} {
 # registers up to 3 mm apart on the sixth full pass, and their leaf nets gave 0.86 ns of clock slew.
 set leaf_reach [expr {round(150.0 * $dbu)}]
 
-proc split_groups {items reach} {
+proc split_groups {items reach {size 8}} {
   set count [llength $items]
   set xs {}
   set ys {}
@@ -226,11 +227,11 @@ proc split_groups {items reach} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$count <= 8 && ($count == 1 || $width + $height <= $reach)} { return [list $items] }
+  if {$count <= $size && ($count == 1 || $width + $height <= $reach)} { return [list $items] }
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
-  set first_count [expr {$count <= 8 ? $count / 2 : 8 * (($count + 7) / 8 / 2)}]
-  concat [split_groups [lrange $sorted 0 [expr {$first_count - 1}]] $reach] \
-    [split_groups [lrange $sorted $first_count end] $reach]
+  set first_count [expr {$count <= $size ? $count / 2 : $size * (($count + $size - 1) / $size / 2)}]
+  concat [split_groups [lrange $sorted 0 [expr {$first_count - 1}]] $reach $size] \
+    [split_groups [lrange $sorted $first_count end] $reach $size]
 }
 
 proc fanout_tree {name loads} {
@@ -297,6 +298,61 @@ foreach {group registers} [list mid [lsort -unique $mid_registers] east [lsort -
   dict set trunk_starts $group [list $next $registers]
 }
 
+# CLOCK GATES SPLIT BY PLACE
+# A gate whose registers are spread over the die gets a subtree as wide as the die, and the tree builder pads
+# every other branch of its clock with delay buffers to that subtree's latency. In run layer-capacitance the
+# frame B2 snapshot gate (1,536 registers over 4,360 um) set rx_clk's latency, and the memory test capture gate
+# of the deskew B ports (288 over 4,575 um) set sys_clk's: on most register paths 13 to 16 of rx_clk's 34 cells
+# and 18 to 20 of sys_clk's 35 were delay buffers (run clock-gate-copies, make clock-depth). Such a gate is
+# copied, with the same clock, enable and test enable, and its registers are split across the longer side of
+# their spread into groups of at most gate_group_sinks within gate_group_reach, one copy a group.
+set gate_groups_made 0
+set gate_split 0
+set enable_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [centre_of [list [$iterm getInst]]] x y
+    lappend items [list $iterm $x $y]
+  }
+  if {[llength $items] <= $gate_group_sinks} {
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    if {![llength $items] || [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= round($gate_group_reach * $dbu)} continue
+  }
+  set groups [split_groups $items [expr {round($gate_group_reach * $dbu)}] $gate_group_sinks]
+  if {[llength $groups] < 2} continue
+  incr gate_split
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_part$index"]
+    $copy setLocation {*}[$inst getLocation]
+    $copy setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+      set input_net [$iterm getNet]
+      if {$input_net eq "NULL" || [[$iterm getMTerm] getName] eq "GCLK"} continue
+      [$copy findITerm [[$iterm getMTerm] getName]] connect $input_net
+      if {[[$iterm getMTerm] getName] ne "CLK"} { dict set enable_nets [$input_net getName] $input_net }
+    }
+    set copy_net [odb::dbNet_create $block "[$net getName]_part$index"]
+    $copy_net setSigType [$net getSigType]
+    [$copy findITerm GCLK] connect $copy_net
+    foreach item $group {
+      set load [lindex $item 0]
+      $load disconnect
+      $load connect $copy_net
+    }
+    incr gate_groups_made
+  }
+}
+puts "clock gates split: $gate_split, copies made: $gate_groups_made"
+
 # CLOCK GATES AMONG THEIR SINKS
 # The placer puts a clock gate by its enable logic, up to a millimetre from the registers it clocks, and the
 # tree builder then hangs a whole subtree off that point. Each gate moves to the centre of its sinks.
@@ -315,6 +371,16 @@ foreach inst [$block getInsts] {
   incr moved_gates
 }
 puts "clock gates moved to their sinks: $moved_gates"
+# The copies share their original's enable and test enable nets, which placement had cut to the fanout limit:
+# with a tree's leaf net reaching 85 copies, test enables had up to 8.1 ns of slew on global routes, which
+# repair left as it was (run clock-gate-copies). Once the copies stand among their registers, those nets get
+# fanout trees of their own again.
+set gate_tree_buffers 0
+dict for {name input_net} $enable_nets {
+  incr gate_tree_buffers [fanout_tree_of $input_net gate_tree_ $gate_tree_buffers]
+}
+puts "enable tree buffers for clock gate copies: $gate_tree_buffers"
+global_connect
 detailed_placement -max_displacement $legalise_reach
 
 # CLOCK TREES
@@ -326,7 +392,8 @@ read_clock_wire_models {Metal4 Metal5} {slow fast}
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 200 -balance_levels -repair_clock_nets -dont_use_dummy_load -apply_ndr none
+  -distance_between_buffers $clock_buffer_distance -balance_levels -repair_clock_nets -dont_use_dummy_load \
+  -apply_ndr none
 set_propagated_clock [all_clocks]
 detailed_placement -max_displacement $legalise_reach
 
@@ -459,6 +526,10 @@ report_stage $reports/cts_timing.txt "after the tree"
 
 # TIMING REPAIR
 # Scan inputs have unconditional hold checks, so the functional constraints also repair the shift paths.
+# repair_design leaves a net under case analysis as it is, and test_mode is held at 0 here, so test enable nets
+# over the slew limit stay as they are until the ECO, which frees test_mode (run clock-gate-copies: 15 pins up to
+# 5.47 ns on this stage's report). Freeing it here as well repaired them, but global routing's repair then
+# stopped with GRT-0228 on that netlist.
 repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns $setup_repair_tns -max_iterations $setup_repair_iterations
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20

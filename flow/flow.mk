@@ -60,7 +60,7 @@ $(FLOW_DIR)/pdn.done: $(FLOW_DIR)/pdn.sum
 
 # GLOBAL PLACEMENT AND LEGALISATION
 $(FLOW_DIR)/gpl.sum: $(FLOW_DIR)/pdn.done flow-always
-	@$(call flow_sum,flow/settings.tcl flow/place.tcl $(FLOW_SDC) $(FLOW_DIR)/pdn.odb)
+	@$(call flow_sum,flow/settings.tcl flow/fanout.tcl flow/place.tcl $(FLOW_SDC) $(FLOW_DIR)/pdn.odb)
 
 $(FLOW_DIR)/gpl.done: $(FLOW_DIR)/gpl.sum $(FLOW_DIR)/check.sum
 	$(call flow_time,gpl) env FLOW_OUT=$(FLOW_DIR) PLACE_STEP=global $(FLOW_OPENROAD) flow/place.tcl \
@@ -72,7 +72,7 @@ $(FLOW_DIR)/gpl.done: $(FLOW_DIR)/gpl.sum $(FLOW_DIR)/check.sum
 
 # REPAIR, TIMING AND DETAILED PLACEMENT
 $(FLOW_DIR)/place.sum: $(FLOW_DIR)/gpl.done flow-always
-	@$(call flow_sum,flow/settings.tcl flow/place.tcl $(FLOW_SDC) $(FLOW_DIR)/gpl.odb)
+	@$(call flow_sum,flow/settings.tcl flow/fanout.tcl flow/place.tcl $(FLOW_SDC) $(FLOW_DIR)/gpl.odb)
 
 $(FLOW_DIR)/place.done: $(FLOW_DIR)/place.sum
 	$(call flow_time,place) env FLOW_OUT=$(FLOW_DIR) PLACE_STEP=repair $(FLOW_OPENROAD) flow/place.tcl \

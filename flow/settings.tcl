@@ -60,6 +60,13 @@ set feed_points 5                     ;# per rail on each of the north and south
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 set min_clock_layer Metal4              ;# clock nets on Metal4 and Metal5, a third of the resistance of Metal2
+set gate_group_sinks 64                ;# registers under one clock gate copy at most
+set gate_group_reach 600.0             ;# um, width plus height of one clock gate copy's registers
+# Clock buffers along a long wire, in the tree and the loopback trunks. At 200 um (250 in the trunks) the
+# rx_clk path from its pin to a west register passed 19 sg13g2_buf_16, most of them repeaters driving one
+# load; at 600 um the mean insertion fell from 4.19 to 3.23 ns (rx_clk) and from 3.52 to 2.85 ns (sys_clk),
+# with clock gates split (run clock-gate-copies).
+set clock_buffer_distance 600.0
 # Share of each layer's tracks that global routing leaves to pin access and detailed routing. At 0.05 on every
 # layer the fourth full pass overflowed by only 1,262, but the detailed router's first pass left 336,973
 # violations, nine tenths of them Metal2 and Metal3 shorts: the global routes promised tracks that pin access

@@ -188,6 +188,7 @@ needs Debian's `rumur`.
 | `make scan cts grt route eco finish gds fill` | the back-end stages (scan, spares and trees, global routing, detailed routing, ECO on extracted parasitics, final views, GDS, metal fill), on 8 threads pinned to CPUs 0 to 7 by default |
 | `make handoff handoff-check handoff-check-bad` | the hand-off views under `build/handoff/`, the trial assembly, and the trial on bad inputs that must fail |
 | `make signoff` | every stage to the filled GDS, then the whole sign-off (8 jobs, 2 h 19 min on run sixth-pass-eco; it reached 47.8 GB and 7.6 GB of swap on this machine of 47 GB) and the own checks (`make own-checks`, each also run once on an input that must fail by `make own-checks-bad`); every check runs whatever the others give, and the target fails if any failed |
+| `make clock-sinks clock-depth` | on the tree stage's database: each register's clock latency, place and gate with the early and late tails (`flow/clock_sinks.py`), and the cells and delay buffers between each clock pin and its sinks with the gates that set each clock's latency (`scripts/clock_depth.py`) |
 | `make layer-capacitance` | each routing layer's capacitance fitted to the final database's extraction (`scripts/fit_layer_capacitance.py`), the source of `layer_capacitance` in `flow/settings.tcl` |
 | `make picture` | `doc/layout.png` from a database (`PICTURE_DB`), with the overflowing gcells of a global router's congestion report (`PICTURE_CONGESTION`, empty for none) |
 
