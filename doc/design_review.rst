@@ -291,8 +291,8 @@ sign-off failures. Each item gives the failing case, the fix made at its cause a
        came out 0.9 ns later. Gates are now split by place (at most 64 registers within 600 µm a copy) and clock
        buffers stand 600 µm apart: on the placement of run layer-capacitance the tree stage gives rx_clk 3.23 ns
        and 1.25 ns, sys_clk 2.85 and 0.81 ns (4.93/1.20 and 4.84/0.90 before), with 4,716 hold buffers against
-       13,404, and global routes repair to 0.00 ns setup. Skew is still over 0.3 ns (late APB rx bank registers
-       in the north-east); the tree has not been routed (open).
+       13,404, and global routes repair to 0.00 ns setup (hold -0.26 ns). Skew is still over 0.3 ns (late APB rx
+       bank registers in the north-east), and the tree has not been routed in detail (open).
      - runs fifth-full-pass (tree stage), sixth-pass-eco (tree stage on the sixth pass's placement),
        pointer-channels-eco, pointer-cells and clock-gate-copies (tree stage and global routes)
    * - F-5

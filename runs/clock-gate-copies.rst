@@ -87,7 +87,15 @@ global routes before and after global routing's repair.
      - 732
      - 4,716
      - +0.053 / -0.239, -1.54
-     - see below
+     - -1.60, -43.21, -0.51 before; 0.00, 0.00, -0.24 after
+   * - as committed: the same, and fanout trees on the copies' enable nets
+     - 3.229, 1.247
+     - 2.851, 0.805
+     - 9-18, 10-16
+     - 732
+     - 4,716
+     - +0.053 / -0.234, -1.56
+     - -1.47, -42.44, -0.53 before; 0.00, 0.00, -0.26 after (140 hold buffers, 26.64 m, no overflow)
 
 With the trunks still at 250 µm the loopback registers arrived 0.58 ns after the rx_clk mean (3.737 against
 3.154 ns), since the trunk's own stages were then the slowest path; at 600 µm they arrive 0.10 ns before it,
@@ -129,5 +137,7 @@ Open
   north-east, 4.2 to 4.8 ns against a median of 3.7 ns; the early ones 148 registers near mid-die.
 - 595 delay buffers remain on rx_clk: its latency is now set by the pointer lanes' H1 gates (64 registers each,
   9 cells from the pin).
-- The tree of the last row has not been routed; its global route ran after this record was first written (see
-  below when present).
+- None of these trees has been routed in detail, repaired by the ECO or signed off.
+- On global routes the committed tree has 152 pins over the slew or capacitance limits (120 in run
+  layer-capacitance): 48 enable (GATE) pins of the copies and 35 pins of the new enable trees among them.
+  Global routing runs no repair_design; these are left to the ECO's repair on extracted parasitics.

@@ -284,3 +284,23 @@ setup uncertainty; a dash means that the stage did not produce the figure.
      - -
      - -
      - 10.30
+   * - layer-capacitance-eco
+     - 31ccbd5 (route and ECO), 3653c25 (stages to global routing), ad87616 (RTL)
+     - route, ECO with three setup rounds, finish, GDS and fill; a sign-off subset
+     - 118,890 synthesized
+     - -2.101 routed with test_mode free; -0.451 ECO estimate; -0.601 ECO and finish extraction
+     - -735.5 routed with test_mode free; -12.36 finish
+     - +0.040 slow, -0.023 fast (finish)
+     - 0
+     - 0 (router, route and ECO); 14 antenna nets (flow)
+     - 10.30
+   * - clock-gate-copies
+     - c93f3f3 (tree stage), on the scan database of layer-capacitance (3653c25, ad87616)
+     - tree stage and global routing, four trees
+     - 118,890 synthesized
+     - +0.053 / -0.234 (after the tree); -1.47 before repair, 0.00 after, global routes
+     - -1.56 (after the tree); -42.44 before repair, 0.00 after, global routes
+     - +0.031 slow, +0.027 fast (after the tree); -0.53 before repair, -0.26 after, global routes
+     - 0
+     - -
+     - 10.30
