@@ -7,12 +7,12 @@ eight VC-4-Xv groups in nine two-port SRAMs. Each group's payload leaves east on
 cycle under valid/ready, and the aligned line word goes back to the transmit framer with a fixed six-cycle latency.
 The block is one flat level in IHP SG13G2 at 103.68 MHz with 13 SRAM macros.
 
-![Final database of run pointer-channels-eco: pointer pairs west, four deskew macros against the north edge and five against the south edge, standard cells in blue](doc/layout.png)
+![Final database of run layer-capacitance-eco: pointer pairs west, four deskew macros against the north edge and five against the south edge, standard cells in blue](doc/layout.png)
 
-Final database of run pointer-channels-eco (the ECO of a02b757 on the route of run pointer-channels, pointer
-floorplan of 75f194d, RTL of ad87616): the pointer pairs at the west end of both macro rows, each pair's macros
-facing each other across a channel, deskew macros 0 to 3 against the north edge and 4 to 8 against the south
-edge, and the standard cells in the central band of a core of 4,533.12 x 2,271.78 µm.
+Final database of run layer-capacitance-eco (the route and ECO of 31ccbd5 on the global routes of flow 3653c25,
+RTL of ad87616): the pointer pairs at the west end of both macro rows, each pair's macros facing each other
+across a channel with the cells that serve their pins in it, deskew macros 0 to 3 against the north edge and 4
+to 8 against the south edge, and the standard cells in the central band of a core of 4,533.12 x 2,271.78 µm.
 
 ## RTL freeze
 
@@ -35,14 +35,19 @@ sign-off's interconnect corner (1.12 and 0.88 of the extracted capacitance), and
 route (run corner-rc-eco) was signed off without the function group, whose inputs had not changed: its flow and
 sign-off timing agree to the picosecond. The facing pointer pairs of 75f194d were routed, repaired and signed
 off the same way (run pointer-channels-eco, SIGNOFF FAIL with 20 checks passing and slack, clocks, electrical,
-antenna and record open); the figures below marked with it are the best so far.
+antenna and record open); the figures below marked with it are the best signed-off so far. The pointer pair cells
+in their channels and the wire models on the design's own layer capacitances were then routed, repaired and
+taken to the filled GDS (run layer-capacitance-eco, 31ccbd5 on the global routes of 3653c25), with part of the
+sign-off run on it; and the clock tree stage now splits spread clock gates and spaces its buffers wider (run
+clock-gate-copies, c93f3f3), judged at global routing but not yet routed in detail.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | clock, rx_clk and sys_clk | 9.645 ns at slow_1p08V_125C, 5% OCV; at placement within -0.48 ns | setup +0.049 ns (rx_clk), -0.009 ns (sys_clk, one endpoint) after placement and repair | sixth-full-pass, d98648c |
 | clock, pclk | 20 ns | +6.28 ns at placement | sixth-full-pass, d98648c |
 | timing after the clock tree | 9.645 ns, 5% OCV | setup +0.080 ns (rx_clk), +0.032 ns (sys_clk); hold +0.032 ns (slow), +0.020 ns (fast), with 7,455 hold buffers (16,800 on the fourth pass) | sixth-full-pass, d98648c |
-| timing on global routes | within 0.3 ns before detailed routing | on the design's own layer capacitances, with the pointer pair cells in their channels: setup -1.40 ns (TNS -56.6 ns) and hold -0.61 ns before repair, -0.12 ns and -0.21 ns after, no overflow. On the kit's capacitances the same placement read 0.00 ns after repair (run pointer-cells), and run pointer-channels 0.00 ns, whose route then extracted to -1.70 ns | layer-capacitance, 3653c25 |
+| timing on global routes | within 0.3 ns before detailed routing | on the design's own layer capacitances, with the pointer pair cells in their channels and the split clock gates: setup -1.47 ns (TNS -42.4 ns) and hold -0.53 ns before repair, 0.00 ns and -0.26 ns after, no overflow, 26.64 m (run layer-capacitance, with the earlier tree: -1.40 ns and -0.61 ns before, -0.12 ns and -0.21 ns after) | clock-gate-copies, c93f3f3 |
+| routed timing, flow | every mode and corner | after the ECO, the flow's extraction at the finish stage: func setup -0.601 ns (TNS -12.4 ns), hold +0.040 ns (slow) and -0.023 ns (fast); the ECO's three setup rounds reached -0.451 ns on its estimate | layer-capacitance-eco, 31ccbd5 and 3653c25 |
 | routed timing | every mode and corner | after the ECO, sign-off's extraction: func setup -0.892 ns (122 endpoints, TNS -27.8 ns; the deskew reader's fetch and output paths), hold met (slow) and -0.017 ns (fast, 85 scan endpoints); shift recovery -0.138 ns from sys_rst_n (8 endpoints); 54 of 60 items pass. The flow's extraction reads the same. Run corner-rc-eco: -1.152 ns, 51 of 60 | pointer-channels-eco, a02b757 and 75f194d |
 | size | planned 120,000 cells; sign-off allows 1.5 x 240,000 | 118,890 cells synthesized, 29,338 scan flops | register-names, ea075ff |
 | RTL against the final netlist | proved | the rtl check passes 6 of 6 items on the final netlist of a routed database (8,206 registers and 26 inputs differed on the fourth pass) | sixth-full-pass, d98648c |
@@ -54,12 +59,13 @@ antenna and record open); the figures below marked with it are the best so far.
 | memory BIST | all 13 macros within 50,000 cycles | 20,526 sys_clk cycles, pass on the RTL; passes on the final netlist under gatesim | bench `+test=mbist`, ef39c49; fourth-full-pass, ad87616 |
 | bench coverage | 90% of lines and branches | pass | signoff coverage, fourth-full-pass, ad87616 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 (90%) and 17 of 20 (85%), two survivors caught by new checks; the six left cannot be seen at the ports (see the testbench note) | signoff mutants on the bench of 8b3fb50 (function checks only; the whole run at 7487def had 15 of 20) |
-| utilization, die area | 54%, about 2:1; die at most 10,560,000 µm² | 54.1% synthesized, 57.9% placed, 62.6% on global routes, 63.0% after the ECO (the floorplan check allows 60%); die 4,568.64 x 2,309.58 µm = 10,551,640 µm² | pointer-channels and pointer-channels-eco, a02b757 and 75f194d |
+| utilization, die area | 54%, about 2:1; die at most 10,560,000 µm² | 54.1% synthesized, 57.9% placed, 62.6% on global routes, 63.0% after the ECO (the floorplan check allows 60%), 63.6% after the ECO of run layer-capacitance-eco; die 4,568.64 x 2,309.58 µm = 10,551,640 µm² | pointer-channels and pointer-channels-eco, a02b757 and 75f194d; layer-capacitance-eco |
 | macro area | at least 2,579,000 µm² | 2,579,462 µm² | placement-freeze, ef39c49 |
 | clock-domain crossings | every crossing listed with its scheme | 16 of 16 items pass on the final netlist, the reader's table copy listed as the scheme other | sixth-full-pass netlist, list of a41be79 |
-| clock trees | ports near their mean arrival | tree stage, corner-scaled estimates: rx_clk 4.27 ns mean insertion, 0.77 ns skew; sys_clk 3.50 ns and 0.91 ns. Sign-off after the ECO: every port skew passes (rx_clk 0.126 ns, sys_clk 0.239 ns at the slow corner, means 4.50 and 3.77 ns); clock slew 305 ps against 150 (typical) at 46 of 29,716 pins | pointer-channels and pointer-channels-eco, a02b757 and 75f194d |
+| clock trees | ports near their mean arrival | tree stage, corner-scaled estimates, with spread clock gates split and clock buffers 600 µm apart: rx_clk 3.23 ns mean insertion, 1.25 ns skew; sys_clk 2.85 ns and 0.81 ns; 4,716 hold buffers (run clock-gate-copies, c93f3f3; run layer-capacitance's tree: 4.93 and 1.20 ns, 4.84 and 0.90 ns, 13,404). Earlier tree, routed: rx_clk 4.27 ns mean insertion, 0.77 ns skew; sys_clk 3.50 ns and 0.91 ns at the tree stage. Sign-off after the ECO: every port skew passes (rx_clk 0.126 ns, sys_clk 0.239 ns at the slow corner, means 4.50 and 3.77 ns); clock slew 305 ps against 150 (typical) at 46 of 29,716 pins | pointer-channels and pointer-channels-eco, a02b757 and 75f194d |
 | global routing | no overflow | 0, 26.4 m, no net across a macro on Metal2 to Metal4 (235 gcells on the fifth pass) | sixth-full-pass, d98648c |
 | detailed routing | no violation | ECO stage's new route: no violation, and sign-off's routing check passes every rule, opens, shorts and inside item; 35 antenna nets after the ECO (1,069 on the route stage's database) | pointer-channels-eco, a02b757 and 75f194d |
+| detailed routing, pointer pair cells | no violation | route and ECO's new route: no violation (the router's own count; sign-off's routing check not run); sign-off's antenna check: 14 nets after the ECO (183 on the route, 185 by the route stage's count), up to a ratio of 536.79 against 200 on Metal3 | layer-capacitance-eco, 31ccbd5 and 3653c25 |
 | IR drop | 1.6% at peak | sign-off: 0.81% (VDD), 0.79% (VSS) at 186.3 mW (1.747% on the fourth pass) | pointer-channels-eco, a02b757 and 75f194d |
 | DRC, LVS, antenna, fill | as in the specification | DRC main deck and density pass on the filled GDS; LVS passes; 35 antenna nets (fourth pass: 24 of 27 DRC items, 3,590 short groups, 1,824 antenna nets) | pointer-channels-eco, a02b757 and 75f194d |
 
@@ -101,38 +107,46 @@ Closed:
 Open (each listed in `signoff/pending` with its figure):
 
 - Routed timing. Every wire estimate and extraction read in the flow takes the corner's scale of sign-off's
-  interconnect corner (from a02b757). On the facing pointer pairs the ECO ends at func setup -0.892 ns (122
-  endpoints, TNS -27.8 ns) in both the flow and sign-off (run pointer-channels-eco; -1.152 ns in run
-  corner-rc-eco), in the deskew reader's fetch and output paths, where small cells drive long wires (an
-  sg13g2_nand3_1 at 0.103 pF and 1.77 ns of delay). Global routing had read 0.00 ns after its repair: on the 20
-  worst routed paths the global-route estimate was a median 0.69 of the extracted capacitance, chiefly because
-  the kit's Metal5 figure (0.086 fF/µm) is 0.42 of what this design's extraction gives (0.203 fF/µm, fitted to
-  the routed lengths and extracted capacitance of 159,226 nets). The wire models now take the design's layer
-  capacitances (run layer-capacitance: global routes read -1.40 ns before repair and -0.12 ns after, where the
-  kit's figures read -0.93 and 0.00 on the same placement); its route was stopped unfinished. A second ECO round
-  on the pointer-channels-eco database repaired setup to +0.020 ns on its estimate (run second-eco); its new
-  route was stopped too. The ECO's setup repair stopped at -0.498 ns on its estimate, and the new route of the
-  whole block cost another 0.39 ns. Hold is met at the slow corner and -0.017 ns at the fast one (85 scan
-  endpoints).
-- Shift mode: recovery -0.138 ns from sys_rst_n (8 endpoints; -0.927 ns from rx_rst_n in run corner-rc-eco).
-- Electrical: 27 slew and 126 capacitance misses (slow), all but 11 at pointer macro pins, A_DOUT of the
-  inner macros up to 240.6 fF against 64 fF (review item PP-1: their nets run behind the macros). Placement now
-  sets those pins' cells in the channels (run pointer-cells: no pointer pin over on global routes); its route,
-  ECO and sign-off have not run. Ten cells in the pointer lanes exceed the Liberty slew limit (3.85 ns against
-  2.51 ns), and the ECO's repair_design after hold repair finds such misses but changes nothing (also in run
-  corner-rc-eco); the cause is not found.
-- Antenna: 35 nets after the ECO's two rounds of diodes. Diodes now also go in on global routes (run
-  pointer-cells: 1,302 violations there, none left), which should leave the route fewer.
-- Clock trees: every port skew passes (rx_clk 0.126 ns against 0.645 ns before the loopback registers were
-  grouped by position); clock slew 305 ps against 150 at the typical corner at 46 pins, the worst in the APB
-  rx bank. Insertion is 4.27 ns (rx_clk) and 3.50 ns (sys_clk) at the tree stage, against the 3 ns aimed at. In
-  run pointer-cells every sys_clk sink came out about 0.9 ns later, for a cause not yet found.
-- Utilization: 63.0% after the ECO against the floorplan check's 60%. Clock buffers take 3.8% of the core, all
-  sg13g2_buf_16; a tree of sg13g2_buf_8 saved 0.85 points but added 0.35 ns of insertion.
+  interconnect corner (from a02b757), and the wire models take the design's own layer capacitances (3653c25:
+  the kit's Metal5 figure is 0.42 of what this design's extraction gives, which had put global routes at 0.00 ns
+  where the route extracted to -1.70 ns). With those and the pointer pair cells in their channels, the ECO ends
+  at func setup -0.601 ns (TNS -12.4 ns) at the finish stage (run layer-capacitance-eco), against -0.892 ns and
+  -27.8 ns in run pointer-channels-eco, where sign-off's extraction read the same to the picosecond. The ECO now
+  repeats setup repair while a round gains: three rounds took 3,853 endpoints, most of them reset pins reached
+  through the test_mode bypass, from -2.690 ns to -0.451 ns on its estimate, and the new route of the whole block
+  cost 0.15 ns more (0.39 ns before). Hold: +0.040 ns slow, -0.023 ns fast.
+- Shift mode: recovery -0.138 ns from sys_rst_n in run pointer-channels-eco (8 endpoints; -0.927 ns from
+  rx_rst_n in run corner-rc-eco); not yet read by sign-off on run layer-capacitance-eco.
+- Electrical: in run pointer-channels-eco 27 slew and 126 capacitance misses (slow), all but 11 at pointer macro
+  pins, A_DOUT of the inner macros up to 240.6 fF against 64 fF (review item PP-1: their nets ran behind the
+  macros). Placement now sets those pins' cells in the channels: on the routed database of run
+  layer-capacitance-eco the floorplan check's pin fronts item counts no pointer macro pin reaching behind its
+  macro (189 of 2,704 before). repair_design leaves nets under case analysis as they are, and test_mode is held at
+  0 in the tree stage, so test enable nets over the slew limit wait for the ECO, which frees test_mode (run
+  clock-gate-copies). The ECO's second repair_design, after hold repair, still finds misses that it does not
+  change (43 slew and 34 capacitance in run layer-capacitance-eco); whether they are of that kind is not checked.
+- Antenna: 14 nets after the ECO of run layer-capacitance-eco (35 in run pointer-channels-eco), up to a ratio of
+  536.79 against 200 on Metal3, after 325 diodes on the route's 183 nets and 555 diodes and 27 jumpers on the new
+  route's 247.
+- Clock trees: every port skew passes on run pointer-channels-eco (rx_clk 0.126 ns); clock slew 305 ps against
+  150 at the typical corner at 46 pins, the worst in the APB rx bank. The cause of the deep trees is found (run
+  clock-gate-copies): the tree builder balances each clock to its latest gated subtree, and gates whose registers
+  spread over the die (the B2 snapshot gate, 1,536 registers over 4,360 µm; the deskew B capture gate, 288 over
+  4,575 µm) got subtrees as wide as the die, so 13 to 20 of the 30 to 37 cells before most sinks were delay
+  buffers, and buffers every 200 µm added single-load stages. The same capture gate, no longer split by placement
+  repair, made every sys_clk sink 0.9 ns later in runs pointer-cells and layer-capacitance. With gates split and
+  buffers 600 µm apart the tree stage gives rx_clk 3.23 ns and sys_clk 2.85 ns of mean insertion (4.93 and 4.84
+  before) and 4,716 hold buffers (13,404); skew is 1.25 ns and 0.81 ns, the late rx_clk sinks being 136 APB rx
+  bank registers in the north-east. That tree has not been routed in detail.
+- Utilization: 63.6% after the ECO of run layer-capacitance-eco (63.0% in run pointer-channels-eco) against the
+  floorplan check's 60%. The split clock gates' tree has 63,000 µm² less of hold buffers on the same placement,
+  not yet carried to a routed database. Clock buffers are all sg13g2_buf_16; a tree of sg13g2_buf_8 saved 0.85
+  points but added 0.35 ns of insertion on an earlier tree.
 - Sign-off's record check: `runs/signoff.csv` holds the fourth pass's figures until a whole run writes them
   again with `--record`.
-- `make signoff` time and memory: the ECO took 96 to 103 minutes at 11 threads (about 20 GB), finish, GDS and
-  fill 11 to 12 minutes, and the sign-off command 2 h 19 min at 8 jobs (2 h 25 min at 6 jobs without the
+- `make signoff` time and memory: in run layer-capacitance-eco the route took 72 minutes and the ECO 142 minutes
+  at 11 threads (14.9 and 20.3 GB; its three setup rounds and two router runs), finish, GDS and fill 16 minutes;
+  earlier ECOs took 96 to 103 minutes, and the sign-off command 2 h 19 min at 8 jobs (2 h 25 min at 6 jobs without the
   function group in run corner-rc-eco, when available memory still fell under 1 GB). Memory reached 47.8 GB with 7.6 GB of swap in use,
   with nothing beside it but single bench simulations, so 8 jobs do not fit this machine without swap. With the
   stages before the ECO (2 h 10 min on run sixth-full-pass, at 4 threads up to global routing) a whole run from
