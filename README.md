@@ -157,8 +157,13 @@ Open (each listed in `signoff/pending` with its figure):
   floorplan check's bad case 2 s). At 3653c25, whose function inputs are those of 2959189, a clean clone ran
   the reference tests (15 s), lint (12 s) and the flow part (1,384 s on three cores shared with two routes:
   synthesis 372 s, global placement 398 s with the pointer pair cells, the early sign-off and both bad cases of
-  the floorplan check), all passing; the function part was not run again. Shortening the bench's runs does not
-  reach the aim:
+  the floorplan check), all passing; the function part was not run again. CI's own run at the end of that
+  session took 2,062 s. At c93f3f3, with the fanout trees moved to flow/fanout.tcl, a clean clone ran the
+  reference tests, lint and the flow part in 1,043 s on five cores shared with a sign-off run (synthesis and
+  global placement 496 s, the early sign-off 516 s, both bad cases of the floorplan check 9 s), all passing; the
+  placement step that builds the fanout trees, which CI does not run, gave the same tie cell and tree buffer
+  counts and the same timing and electrical reports as before on run layer-capacitance's global placement. Shortening the bench's runs does not reach the
+  aim:
   every run with traffic first spends 1.0 to 1.2 ms of line time on framing, pointer and multiframe
   acquisition, and a shortened set of runs saved about 6% of simulated time. Each surviving mutant repeats all
   twelve runs; two fewer survivors is the gain of 8b3fb50. A profile of the sign-off's own Verilator build of
