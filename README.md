@@ -47,7 +47,7 @@ clock-gate-copies, c93f3f3), judged at global routing but not yet routed in deta
 | clock, pclk | 20 ns | +6.28 ns at placement | sixth-full-pass, d98648c |
 | timing after the clock tree | 9.645 ns, 5% OCV | setup +0.080 ns (rx_clk), +0.032 ns (sys_clk); hold +0.032 ns (slow), +0.020 ns (fast), with 7,455 hold buffers (16,800 on the fourth pass) | sixth-full-pass, d98648c |
 | timing on global routes | within 0.3 ns before detailed routing | on the design's own layer capacitances, with the pointer pair cells in their channels and the split clock gates: setup -1.47 ns (TNS -42.4 ns) and hold -0.53 ns before repair, 0.00 ns and -0.26 ns after, no overflow, 26.64 m (run layer-capacitance, with the earlier tree: -1.40 ns and -0.61 ns before, -0.12 ns and -0.21 ns after) | clock-gate-copies, c93f3f3 |
-| routed timing, flow | every mode and corner | after the ECO, the flow's extraction at the finish stage: func setup -0.601 ns (TNS -12.4 ns), hold +0.040 ns (slow) and -0.023 ns (fast); the ECO's three setup rounds reached -0.451 ns on its estimate | layer-capacitance-eco, 31ccbd5 and 3653c25 |
+| routed timing, pointer pair cells | every mode and corner | after the ECO, sign-off's extraction (a sign-off subset): func setup -0.601 ns (75 endpoints, TNS -11.94 ns; worst u_frm_sync.line_col[0] to u_frm_b2.difference[66]), hold met (slow) and -0.023 ns (fast, 15 scan endpoints); shift recovery -0.255 ns from rx_rst_n (20 endpoints); 54 of 60 items pass. The flow's extraction at finish reads -0.601 ns, TNS -12.4 ns, and the ECO's three setup rounds reached -0.451 ns on its estimate | layer-capacitance-eco, 31ccbd5 and 3653c25 |
 | routed timing | every mode and corner | after the ECO, sign-off's extraction: func setup -0.892 ns (122 endpoints, TNS -27.8 ns; the deskew reader's fetch and output paths), hold met (slow) and -0.017 ns (fast, 85 scan endpoints); shift recovery -0.138 ns from sys_rst_n (8 endpoints); 54 of 60 items pass. The flow's extraction reads the same. Run corner-rc-eco: -1.152 ns, 51 of 60 | pointer-channels-eco, a02b757 and 75f194d |
 | size | planned 120,000 cells; sign-off allows 1.5 x 240,000 | 118,890 cells synthesized, 29,338 scan flops | register-names, ea075ff |
 | RTL against the final netlist | proved | the rtl check passes 6 of 6 items on the final netlist of a routed database (8,206 registers and 26 inputs differed on the fourth pass) | sixth-full-pass, d98648c |
@@ -110,18 +110,22 @@ Open (each listed in `signoff/pending` with its figure):
   interconnect corner (from a02b757), and the wire models take the design's own layer capacitances (3653c25:
   the kit's Metal5 figure is 0.42 of what this design's extraction gives, which had put global routes at 0.00 ns
   where the route extracted to -1.70 ns). With those and the pointer pair cells in their channels, the ECO ends
-  at func setup -0.601 ns (TNS -12.4 ns) at the finish stage (run layer-capacitance-eco), against -0.892 ns and
-  -27.8 ns in run pointer-channels-eco, where sign-off's extraction read the same to the picosecond. The ECO now
+  at func setup -0.601 ns (75 endpoints, TNS -11.9 ns at sign-off, -12.4 ns in the flow) in both the flow and
+  sign-off (run layer-capacitance-eco), against -0.892 ns and -27.8 ns in run pointer-channels-eco. The worst
+  path is now the framer's B2 (u_frm_sync.line_col[0] to u_frm_b2.difference[66]). The ECO now
   repeats setup repair while a round gains: three rounds took 3,853 endpoints, most of them reset pins reached
   through the test_mode bypass, from -2.690 ns to -0.451 ns on its estimate, and the new route of the whole block
-  cost 0.15 ns more (0.39 ns before). Hold: +0.040 ns slow, -0.023 ns fast.
-- Shift mode: recovery -0.138 ns from sys_rst_n in run pointer-channels-eco (8 endpoints; -0.927 ns from
-  rx_rst_n in run corner-rc-eco); not yet read by sign-off on run layer-capacitance-eco.
-- Electrical: in run pointer-channels-eco 27 slew and 126 capacitance misses (slow), all but 11 at pointer macro
-  pins, A_DOUT of the inner macros up to 240.6 fF against 64 fF (review item PP-1: their nets ran behind the
-  macros). Placement now sets those pins' cells in the channels: on the routed database of run
-  layer-capacitance-eco the floorplan check's pin fronts item counts no pointer macro pin reaching behind its
-  macro (189 of 2,704 before). repair_design leaves nets under case analysis as they are, and test_mode is held at
+  cost 0.15 ns more (0.39 ns before). Hold: met at the slow corner, -0.023 ns at the fast one (15 scan
+  endpoints, from u_lb_transport.lb_data into SCD pins of the path extractors' rings).
+- Shift mode: recovery -0.255 ns from rx_rst_n in run layer-capacitance-eco (20 endpoints; the worst are reset
+  pins of the APB rx bank and of the B2 sums); -0.138 ns from sys_rst_n in run pointer-channels-eco.
+- Electrical: in run layer-capacitance-eco 23 slew and 2 capacitance misses at the slow corner (worst an antenna
+  diode's pin and _196391_/A at 3.186 ns against 2.507 ns; deskew macro 3's B_DOUT[24] at 66.5 fF against 64),
+  and in shift mode a test tree buffer at 800 fF against 600; 20 of 28 items pass. In run pointer-channels-eco
+  there were 27 slew and 126 capacitance misses, all but 11 at pointer macro pins, A_DOUT of the inner macros up
+  to 240.6 fF (review item PP-1: their nets ran behind the macros). Placement now sets those pins' cells in the
+  channels: on the routed database the floorplan check's pin fronts item counts no pointer macro pin reaching
+  behind its macro (189 of 2,704 before), and no pointer macro pin is over a limit. repair_design leaves nets under case analysis as they are, and test_mode is held at
   0 in the tree stage, so test enable nets over the slew limit wait for the ECO, which frees test_mode (run
   clock-gate-copies). The ECO's second repair_design, after hold repair, still finds misses that it does not
   change (43 slew and 34 capacitance in run layer-capacitance-eco); whether they are of that kind is not checked.
