@@ -70,7 +70,26 @@ differ by 0.15 ns, against 0.39 ns in run pointer-channels-eco.
 Sign-off
 --------
 
-A subset of the sign-off ran on the filled database (placement, parasitics, corners, slack, clocks, electrical,
-antenna, sdc, constrained and exceptions, 6 jobs); its figures are in the README and signoff/pending when it
-ended before this record was last written, and are otherwise not reported. DRC, LVS, the routing check, IR drop,
-power, the logic checks and the function group were not run on this database.
+A subset of the sign-off ran on the filled database (signoff 1.6d, placement, parasitics, corners, slack,
+clocks, electrical, antenna, sdc, constrained and exceptions, 6 jobs):
+
+- placement, parasitics and corners pass.
+- slack, 54 of 60 items: func setup -0.601 ns at the slow corner (75 of 61,251 endpoints, TNS -11.94 ns; worst
+  u_frm_sync.line_col[0]_reg to u_frm_b2.difference[66]_reg), the same in bist; hold -0.023 ns at the fast
+  corner in func, shift and bist (15 endpoints, u_lb_transport.lb_data[79]_reg to
+  g_spe[1].u_spe_extract.ring[84]_reg/SCD); shift recovery -0.255 ns from rx_rst_n (20 endpoints, worst
+  u_apb_regs.u_bank_rx.b1_count[18]_reg, then u_frm_b2.difference sums).
+- electrical, 20 of 28 items: at the slow corner 23 pins over the slew limit (worst ANTENNA_1573/A and
+  _196391_/A at 3.186 ns against 2.507 ns; one macro pin, deskew macro 2's A_DIN[6], 0.720 ns against 0.595 ns)
+  and 2 over capacitance (deskew macro 3's B_DOUT[24] and B_DOUT[15], 66.5 and 66.2 fF against 64 fF); in shift
+  mode tree_11490/X at 800.2 fF against 600 fF. No pointer macro pin is over a limit (126 capacitance misses at
+  them in run pointer-channels-eco).
+- antenna: 14 nets, up to a ratio of 536.79 against 200 on Metal3.
+
+The own checks on the final database: the floorplan check fails on utilization only (63.6% against 53.5 to
+60.0%), with its pin fronts item passing (no pointer macro pin reaches a cell behind its macro); spares (farthest
+cell 170.6 µm from a cluster), decap (93.2% of empty sites under decap) and the scan shift simulation (16
+chains, 0 wrong bits) pass.
+
+Not run on this database: DRC, LVS, the routing check, grid, macros, IR drop, power, the logic checks, the
+function group, the four-state and loopback checks and the own checks' bad inputs.
