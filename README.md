@@ -148,13 +148,15 @@ Open (each listed in `signoff/pending` with its figure):
   points but added 0.35 ns of insertion on an earlier tree.
 - Sign-off's record check: `runs/signoff.csv` holds the fourth pass's figures until a whole run writes them
   again with `--record`.
-- `make signoff` time and memory: in run layer-capacitance-eco the route took 72 minutes and the ECO 142 minutes
-  at 11 threads (14.9 and 20.3 GB; its three setup rounds and two router runs), finish, GDS and fill 16 minutes;
-  earlier ECOs took 96 to 103 minutes, and the sign-off command 2 h 19 min at 8 jobs (2 h 25 min at 6 jobs without the
-  function group in run corner-rc-eco, when available memory still fell under 1 GB). Memory reached 47.8 GB with 7.6 GB of swap in use,
-  with nothing beside it but single bench simulations, so 8 jobs do not fit this machine without swap. With the
-  stages before the ECO (2 h 10 min on run sixth-full-pass, at 4 threads up to global routing) a whole run from
-  a clean checkout comes to about 6 h 40 min, over the 6 hours aimed at.
+- `make signoff` time and memory: in run layer-capacitance-eco synthesis to placement took about 22 minutes,
+  scan and the tree stage 24 minutes and global routing with its repair 53 minutes (at 4 and 8 threads), the
+  route 72 minutes and the ECO 142 minutes at 11 threads (14.9 and 20.3 GB; its three setup rounds and two
+  router runs over the whole block), finish, GDS and fill 16 minutes: about 5 h 30 min to the filled GDS. The
+  sign-off command took 2 h 19 min at 8 jobs on run sixth-pass-eco (2 h 25 min at 6 jobs without the function
+  group in run corner-rc-eco, when available memory still fell under 1 GB; memory reached 47.8 GB with 7.6 GB
+  of swap in use at 8 jobs, so 8 jobs do not fit this machine without swap). A whole run from a clean checkout
+  thus comes to about 8 hours, over the 6 hours aimed at; the ECO's new route of every wire is its largest
+  part.
 - CI: a clean clone of 2959189 passed `.ci/run` in 1,744 s, about 29 minutes against the 20 aimed at (2,074 s
   at ec97bbd). Its parts: reference 8 s and lint 8 s, then side by side the function checks, 1,726 s at 13 jobs
   (the mutants check ends them), and the flow part at 2 threads (placement 514 s, early sign-off 398 s, the
