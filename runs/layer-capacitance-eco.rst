@@ -85,6 +85,11 @@ clocks, electrical, antenna, sdc, constrained and exceptions, 6 jobs):
   mode tree_11490/X at 800.2 fF against 600 fF. No pointer macro pin is over a limit (126 capacitance misses at
   them in run pointer-channels-eco).
 - antenna: 14 nets, up to a ratio of 536.79 against 200 on Metal3.
+- clocks, 30 of 33 items, every port skew among them: clock slew 933.7 ps against 150 ps at the typical corner
+  at u_frm_b2.g_slot[8].sum[83]_reg/CLK, 423 of 29,716 clock pins over (46 at up to 304.9 ps in run
+  pointer-channels-eco), under the B2 slot gates whose registers spread over the die, which the tree stage of
+  run clock-gate-copies splits.
+- sdc, constrained and exceptions pass.
 
 The own checks on the final database: the floorplan check fails on utilization only (63.6% against 53.5 to
 60.0%), with its pin fronts item passing (no pointer macro pin reaches a cell behind its macro); spares (farthest

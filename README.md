@@ -132,8 +132,10 @@ Open (each listed in `signoff/pending` with its figure):
 - Antenna: 14 nets after the ECO of run layer-capacitance-eco (35 in run pointer-channels-eco), up to a ratio of
   536.79 against 200 on Metal3, after 325 diodes on the route's 183 nets and 555 diodes and 27 jumpers on the new
   route's 247.
-- Clock trees: every port skew passes on run pointer-channels-eco (rx_clk 0.126 ns); clock slew 305 ps against
-  150 at the typical corner at 46 pins, the worst in the APB rx bank. The cause of the deep trees is found (run
+- Clock trees: every port skew passes on runs pointer-channels-eco (rx_clk 0.126 ns) and layer-capacitance-eco.
+  Clock slew: 933.7 ps against 150 at the typical corner at 423 pins in run layer-capacitance-eco, the worst
+  under a B2 slot gate whose 96 registers spread over 4,300 µm (305 ps at 46 pins in run pointer-channels-eco).
+  The cause of the deep trees is found (run
   clock-gate-copies): the tree builder balances each clock to its latest gated subtree, and gates whose registers
   spread over the die (the B2 snapshot gate, 1,536 registers over 4,360 µm; the deskew B capture gate, 288 over
   4,575 µm) got subtrees as wide as the die, so 13 to 20 of the 30 to 37 cells before most sinks were delay
