@@ -91,8 +91,9 @@ Closed:
   pin beside the macros of its edge. From 75f194d the two macros of each pointer pair face each other across
   their channel (run pointer-channels, review PP-1 to PP-5), and placement sets the cells that serve a pin edge
   in that channel, with a buffer in front of the pins where a net also reaches elsewhere: on global routes no
-  pointer macro pin then misses slew or capacitance (run pointer-cells; its route, ECO and sign-off are open).
-  The floorplan check's `pin fronts` item fails on any macro pin whose net reaches behind its macro.
+  pointer macro pin then misses slew or capacitance (run pointer-cells), and after route and ECO sign-off finds
+  none over a limit (run layer-capacitance-eco, 126 capacitance misses there before). The floorplan check's
+  `pin fronts` item fails on any macro pin whose net reaches behind its macro, and passes on that database.
 - Layout checks on the final databases of runs sixth-pass-eco, corner-rc-eco and pointer-channels-eco: DRC (main
   deck and density, on the filled GDS), LVS, the routing check (rules, opens, shorts), the grid, placement,
   macros and IR drop (0.81% against 1.6%) pass. The ECO writes its database before its last extraction, which
