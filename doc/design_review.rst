@@ -361,9 +361,10 @@ sign-off failures. Each item gives the failing case, the fix made at its cause a
        pointer pairs facing each other (run pointer-channels-eco) shift recovery is -0.138 ns from sys_rst_n
        (8 endpoints) and no scan_en or func output miss is left; the macro pins' misses moved to the inner
        macros' read data and address (126 capacitance and 17 slew pins), which the placement of PP-1 takes
-       into the channels (run pointer-cells, to global routes; open).
+       into the channels. After its route and ECO (run layer-capacitance-eco) 23 slew and 2 capacitance misses
+       are left, none at a pointer macro, and shift recovery reads -0.255 ns from rx_rst_n (20 endpoints; open).
      - runs sixth-full-pass (route database), sixth-pass-eco, corner-rc-eco, pointer-channels,
-       pointer-channels-eco and pointer-cells
+       pointer-channels-eco, pointer-cells and layer-capacitance-eco
    * - F-10
      - ``make signoff`` must end within 6 hours on this machine.
      - minor
@@ -411,9 +412,10 @@ sign-off of this floorplan had not run.
        other macro, and holds it there while the rest is placed; where it does (the address, enable and write
        strobe that one register gives a north and a south macro, the memory-test nets of all four, the read
        multiplexers over all four), a buffer in front of the pins takes the net into the channel. 324 cells and
-       330 buffers; on global routes no pointer macro pin misses slew or capacitance (35 and 119 before).
-       Detailed route, ECO and sign-off not yet run.
-     - run pointer-cells (global routes)
+       330 buffers; on global routes no pointer macro pin misses slew or capacitance (35 and 119 before). After
+       route and ECO, sign-off's electrical check finds no pointer macro pin over a limit (126 capacitance and 17
+       slew misses in run pointer-channels-eco), and the floorplan check's pin fronts item passes.
+     - runs pointer-cells (global routes) and layer-capacitance-eco (route, ECO, sign-off subset)
    * - PP-2
      - The run record said that the picture showed the write word crossing the channel; the picture holds cells
        only, and 23 of the 54 live write bits of the south pair still go round macro 3.
