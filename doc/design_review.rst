@@ -376,8 +376,11 @@ sign-off failures. Each item gives the failing case, the fix made at its cause a
        command at 8 jobs, which reached 47.8 GB with 7.6 GB of swap. With the earlier stages a whole run comes
        to about 6 h 40 min, and 8 jobs do not fit without swap. In run corner-rc-eco the ECO took 96 minutes
        and the sign-off command without its function group 2 h 25 min at 6 jobs, and available memory still
-       fell under 1 GB (open).
-     - runs fifth-full-pass, sixth-full-pass, sixth-pass-eco and corner-rc-eco
+       fell under 1 GB. The route stage no longer runs a jumper round, whose wires the ECO threw away; in run
+       layer-capacitance-eco the route took 72 minutes and the ECO 142 at 11 threads (three setup rounds and two
+       router runs over every wire), about 5 h 30 min from synthesis to the filled GDS, so a whole run with the
+       sign-off comes to about 8 hours (open).
+     - runs fifth-full-pass, sixth-full-pass, sixth-pass-eco, corner-rc-eco and layer-capacitance-eco
 
 Pointer pair review
 -------------------
