@@ -171,7 +171,8 @@ Open (each listed in `signoff/pending` with its figure):
   reference tests, lint and the flow part in 1,043 s on five cores shared with a sign-off run (synthesis and
   global placement 496 s, the early sign-off 516 s, both bad cases of the floorplan check 9 s), all passing; the
   placement step that builds the fanout trees, which CI does not run, gave the same tie cell and tree buffer
-  counts and the same timing and electrical reports as before on run layer-capacitance's global placement. Shortening the bench's runs does not reach the
+  counts and the same timing and electrical reports as before on run layer-capacitance's global placement. A
+  clean clone of 4cafd81 (records and open items only since) passed the same parts again in 1,326 s. Shortening the bench's runs does not reach the
   aim:
   every run with traffic first spends 1.0 to 1.2 ms of line time on framing, pointer and multiframe
   acquisition, and a shortened set of runs saved about 6% of simulated time. Each surviving mutant repeats all
