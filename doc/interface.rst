@@ -177,14 +177,15 @@ Loopback
 --------
 
 ``lb_data`` carries the line word that ``rx_data`` carried, aligned to the frame and descrambled. Its latency is
-fixed. When ``rx_data`` holds a line word in cycle t, the loopback word that contains the earliest bit of that word
-is on ``lb_data`` in cycle t + 6, at every bit offset. Row 1 words 0 to 47 are not scrambled on the line and come out
+fixed. The loopback word whose earliest bit was on ``rx_data`` in cycle t is on ``lb_data`` in cycle t + 6, at every
+bit offset. Row 1 words 0 to 47 are not scrambled on the line and come out
 as received. ``lb_data`` and ``lb_frame`` are meaningful while the framer is in frame (FRAMER bit 0).
 
 Registers
 ---------
 
-Addresses are byte addresses on ``paddr``. Unlisted addresses read 0 and ignore writes without an error.
+Addresses are byte addresses on ``paddr``, and ``paddr[1:0]`` is ignored. Unlisted addresses read 0 and ignore
+writes without an error. Bits outside the listed fields read 0 and ignore writes.
 The FRAMER, counter, group, member and path registers sit in the line-side bank (rx_clk) and the group reader
 bit in the system-side bank (sys_clk); the others are local to pclk.
 
@@ -257,7 +258,8 @@ bit in the system-side bank (sys_clk); the others are local to pclk.
    * - 0x200 + 4p
      - PATH_STATUS p
      - RO
-     - p = 0 to 63. [0] path valid, [1] AIS, [2] LOP, [3] MFI valid, [4] SQ valid, [15:8] SQ, [25:16] pointer.
+     - p = 0 to 63. [0] path valid, [1] AIS, [2] LOP, [3] MFI valid, [4] SQ valid, [15:8] SQ, [25:16] pointer
+       (0 after rx reset until the head first reaches NORM, then the last active pointer).
 
 Counters count from reset and wrap. Software takes differences between reads. A counter is never cleared by a read.
 
@@ -285,7 +287,10 @@ Resets may come alone or together, at any time.
    * - reset
      - what the ports do while it is asserted, and after
    * - ``rx_rst_n``
-     - ``lb_data`` and ``lb_frame`` are 0. The framer hunts afresh after release. Every aligned group loses alignment;
+     - ``lb_data`` and ``lb_frame`` are 0. The framer hunts afresh after release: a boundary is found when its last A1
+       word begins in the ``rx_data`` word of the first rx_clk cycle after the release (the first rising edge that
+       sees ``rx_rst_n`` high) or of a later cycle. The out-of-frame run that LOF_FRAMES counts starts at the release.
+       Every aligned group loses alignment;
        the reader stops sending its words and flushes. MEMBER, LOF_FRAMES and the counters return to their reset
        values. APB accesses to the line-side bank end with ``pslverr``.
    * - ``sys_rst_n``
@@ -293,5 +298,6 @@ Resets may come alone or together, at any time.
        loses alignment; the writer waits for the reader to report idle and then restarts the group with a fresh
        start word. APB accesses to the system-side bank end with ``pslverr``.
    * - ``presetn``
-     - ``prdata``, ``pslverr`` and ``irq`` are 0. Configuration held in the line-side bank is kept. An access that
-       starts in the first cycle after release waits until the APB logic is out of reset, then completes.
+     - ``prdata``, ``pslverr`` and ``irq`` are 0. Configuration held in the line-side bank is kept. A bank write in
+       progress when ``presetn`` falls may or may not take effect. An access that starts in the first cycle after
+       release waits until the APB logic is out of reset, then completes.

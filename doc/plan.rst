@@ -253,7 +253,9 @@ reset the group hunts, and a clean stream is in frame from word 17 of the
 frame after the first boundary seen.
 
 Loss of frame uses the row and column counters, which run free in every state
-and are only reloaded by a find in HUNT. A count is cleared in every cycle that
+and are only reloaded by a find in HUNT. The rx reset starts them at row 0 word 0
+and the framer in HUNT, so the out-of-frame run counts from the release, and a
+frame end of the free-running counters before the first find counts in it. A count is cleared in every cycle that
 breaks the run (in frame while ``line_lof`` is low, out of frame while it is
 high) and advances at each frame end (row 8 word 1439). When it reaches
 ``cfg_lof_frames`` (0 counts as 1) ``line_lof`` toggles and the count restarts.
