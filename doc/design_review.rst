@@ -109,8 +109,9 @@ the testbench's ``+test=`` names.
        correction in the run records instead.
      - ``dr2`` (groups on every path)
    * - OWN-1
-     - B2 needs the sums of two frames at once: the next frame's sums restart in row 4 (G.707 numbering) before the
-       previous frame's B2 bytes arrive in row 5. The plan counted one bank of 1,536 bits.
+     - B2 needs the sums of two frames at once: the next frame's sums restart in row 1 (G.707 numbering), after the
+       regenerator section overhead, before the previous frame's B2 bytes arrive in row 5. The plan counted one
+       bank of 1,536 bits.
      - minor
      - A clock-gated snapshot bank holds the finished sums from row 1 to row 5. The size estimate is corrected.
      - ``errors`` (exact B2 counts); first synthesis record

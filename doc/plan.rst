@@ -284,18 +284,20 @@ compared with lane 0 of ``line_data``. ``b1_errors`` carries the number of
 differing bits (0 to 8) for one cycle (the cycle after row 1 word 0 is on
 ``line_data``) and is 0 in every other cycle.
 
-B2 is one BIP-8 per STS-1 over rows 3 to 8 of the descrambled frame. Sixteen
-slot banks of 96 bits (slot ``s`` = ``line_col[3:0]``, lane ``l`` is STS-1
-``12s + l``) are each clocked by their own clock gate in their own slot of rows
-3 to 8. The first visit in row 3 loads the word, later visits XOR it. At row 0
-word 0 all banks are copied into a snapshot through a gated clock. In row 4
-words 0 to 15 of the next frame the snapshot of slot ``s`` is XORed with
-``line_data`` and the differing bits are counted in three register stages (12
-lanes, 4 groups of three lanes, total), so the count (0 to 96) for row 4 word ``w``
-leaves on ``b2_errors`` four cycles later. ``b2_errors`` is 0 in every other cycle.
+B2 is one BIP-8 per STS-1 over the descrambled frame less the regenerator
+section overhead (rows 0 to 2, words 0 to 47), so its window is rows 0 to 2
+from word 48 and the whole of rows 3 to 8. Sixteen slot banks of 96 bits (slot
+``s`` = ``line_col[3:0]``, lane ``l`` is STS-1 ``12s + l``) are each clocked by
+their own clock gate in their own slot of the window. The first visit, in row 0
+words 48 to 63, loads the word, and later visits XOR it. At row 0 word 0 all
+banks are copied into a snapshot through a gated clock. In row 4 words 0 to 15
+of the next frame the snapshot of slot ``s`` is XORed with ``line_data`` and
+the differing bits are counted in three register stages (12 lanes, 4 groups of
+three lanes, total), so the count (0 to 96) for row 4 word ``w`` leaves on
+``b2_errors`` four cycles later. ``b2_errors`` is 0 in every other cycle.
 
-The snapshot is needed because the sums of the next frame start in row 3,
-before the received B2 bytes arrive in row 4. B2 therefore holds 3,072 sum
+The snapshot is needed because the sums of the next frame start in row 0 word
+48, before the received B2 bytes arrive in row 4. B2 therefore holds 3,072 sum
 flops, not 1,536.
 
 Neither count is reported unless the checked frame was in frame from its row 0

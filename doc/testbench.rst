@@ -5,7 +5,8 @@ The testbench ``rxfp_tb`` drives rxfp from a line source model and checks every 
 written from the interface note and the plan, and it never looks inside the design.
 
 The line source (``oc192_source``) builds real OC-192 frames of 64 STS-3c paths: A1/A2 and J0, the frame-synchronous
-scrambler, B1, 192 B2 bytes, H1/H2 with NDF, justification, invalid pointers, AIS and concatenation indications,
+scrambler, B1, 192 B2 bytes over all but the regenerator section overhead (rows 0 to 2, words 0 to 47), H1/H2 with
+NDF, justification, invalid pointers, AIS and concatenation indications,
 and per path a VC-4 with B3, C2 and H4 (MFI1, MFI2 and SQ). Every C-4 byte is a hash of its group, its SQ and its
 absolute position ``2340 * MFI + i``, so the east checker computes the expected stream without storing it. Member
 delays are set by each path's pointer and MFI phase. The line word is shifted by the run's bit offset before it
@@ -77,8 +78,8 @@ Runs
        line bits, one in each bit position of a byte and each in another lane, in row 0 words 0 and 40, row 1
        word 0, row 2 words 47 and 700, row 4 word 30, row 7 word 333 and row 8 word 1439
      - the B3 alarm of each single error, read and cleared before the next, and one count each, then no count
-       moves and no alarm in the clean frame, then B1 +12, B2 +15, B3 +6 and MFI +1 exactly, ALARM bits and
-       ``irq``, W1C
+       moves and no alarm in the clean frame, then B1 +12, B2 +16 (row 2 word 700 counts, row 2 word 47 does
+       not), B3 +6 and MFI +1 exactly, ALARM bits and ``irq``, W1C
    * - ``+test=dr1 +pointer=557``, ``+pointer=331``
      - 64 members, all pointers 557 with path 56 at 606, or all 331
      - byte-exact payload, throughput, no loss of alignment

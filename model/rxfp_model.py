@@ -231,11 +231,12 @@ class Transmitter:
 
 
 def b2_parity(frame):
-    """BIP-8 of each STS-1 over rows 4 to 9 (G.707 numbering) of an unscrambled frame."""
+    """BIP-8 of each STS-1 over an unscrambled frame less the regenerator section overhead (rows 1 to 3 of the
+    overhead columns in G.707 numbering)."""
     parity = [0] * STS1
-    for row in range(3, ROWS):
+    for row in range(ROWS):
         base = row * ROW_BYTES
-        for column in range(ROW_BYTES):
+        for column in range(TOH_BYTES if row < 3 else 0, ROW_BYTES):
             parity[column % STS1] ^= frame[base + column]
     return parity
 

@@ -1,4 +1,4 @@
-// B2 check, one BIP-8 per STS-1 over rows 3 to 8, compared in row 4 of the next frame.
+// B2 check, one BIP-8 per STS-1 outside the regenerator section overhead, checked in row 4 of the next frame.
 module frm_b2 (
   input  logic        rx_clk,
   input  logic        rst_n,
@@ -19,20 +19,20 @@ module frm_b2 (
   endfunction
 
   logic [3:0] slot;
-  logic       in_window;    // rows 3 to 8
-  logic       window_first; // row 3 words 0 to 15 start a new sum
+  logic       in_window;    // rows 0 to 2 from word 48, rows 3 to 8
+  logic       window_first; // row 0 words 48 to 63 start a new sum
   logic       frame_first;
   logic       at_b2;
 
   assign slot         = line_col[3:0];
-  assign in_window    = line_row >= 4'd3;
-  assign window_first = line_row == 4'd3 && line_col < 11'd16;
+  assign in_window    = line_row >= 4'd3 || line_col >= 11'd48;
+  assign window_first = line_row == 4'd0 && line_col >= 11'd48 && line_col < 11'd64;
   assign frame_first  = line_row == 4'd0 && line_col == 11'd0;
   assign at_b2        = line_row == 4'd4 && line_col < 11'd16;
 
   // SLOT SUMS
   // Slot s holds the 12 STS-1s 12s to 12s+11, lane l at [95-8l -: 8]. Each bank
-  // is clocked only in its own word slot of rows 3 to 8.
+  // is clocked only in its own word slot of the window.
   logic [95:0] slot_sum [16];
   logic [15:0] slot_clock;
 
@@ -54,8 +54,9 @@ module frm_b2 (
   end
 
   // SNAPSHOT
-  // The sums of the next frame restart in row 3, before its B2 bytes arrive in
-  // row 4, so the finished sums are copied at row 0 word 0 and held until then.
+  // The sums of the next frame restart in row 0 word 48, before its B2 bytes
+  // arrive in row 4, so the finished sums are copied at row 0 word 0 and held
+  // until then.
   logic [95:0] snapshot [16];
   logic        snapshot_clock;
 

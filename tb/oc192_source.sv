@@ -56,7 +56,7 @@ module oc192_source
   logic [15:0] h1h2[PATHS];
   logic [7:0] b3_sum[PATHS];
   logic [7:0] b3_value[PATHS];
-  logic [7:0] b2_sum[STS1S];
+  logic [7:0] b2_sum[STS1S];                 // all but rows 0 to 2 words 0 to 47
   logic [7:0] b2_value[STS1S];
   logic [7:0] b1_sum = '0;
   logic [7:0] b1_value = '0;
@@ -299,7 +299,7 @@ module oc192_source
         value = ais[p] ? 8'hFF : 8'h00;
       end
     end
-    if (row >= 3) begin
+    if (row >= 3 || k >= 3) begin
       b2_sum[j] ^= value;
     end
     return value;

@@ -875,9 +875,9 @@ module rxfp_tb;
   // PARITY AND MULTIFRAME ERRORS
   // Parity bytes are corrupted at the source, so every injected bit is exactly one counted error.
   // The second frame carries eight single line bits, one in each bit position of a byte, in eight
-  // lanes and from the first word of the frame to the last. Each is one B1 error. Those in rows 3 to
-  // 8 are B2 errors too, and those in a VC-4 byte of a valid path B3 errors. None of the paths hit
-  // (24, 38 and 53) is a member.
+  // lanes and from the first word of the frame to the last. Each is one B1 error. Those outside the
+  // regenerator section overhead (rows 0 to 2, words 0 to 47) are B2 errors too, and those in a VC-4
+  // byte of a valid path B3 errors. None of the paths hit (24, 38 and 53) is a member.
   task automatic run_errors();
     logic [31:0] base_b1;
     logic [31:0] base_b2;
@@ -932,7 +932,7 @@ module rxfp_tb;
     wait_frame(first + 3);
     wait_row(5);
     apb_expect(REG_B1_COUNT, base_b1 + 12, '1, "B1 errors: 3 in B1 bytes, 9 on the line");
-    apb_expect(REG_B2_COUNT, base_b2 + 15, '1, "B2 errors: 11 in B2 bytes, 4 on the line");
+    apb_expect(REG_B2_COUNT, base_b2 + 16, '1, "B2 errors: 11 in B2 bytes, 5 on the line");
     apb_expect(REG_B3_COUNT, base_b3 + 6, '1, "B3 errors: 3 in B3 bytes, 3 on the line");
     apb_expect(REG_MFI_COUNT, base_mfi + 1, '1, "one MFI mismatch");
     apb_expect(REG_ALARM, 32'h1E0, 32'h1E0, "B1, B2, B3 and MFI alarms");

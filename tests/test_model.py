@@ -75,6 +75,17 @@ def test_parity_errors_are_counted_exactly():
     assert sum(sink.b3_errors for sink in receiver.paths) == 2
 
 
+def test_b2_leaves_out_only_the_regenerator_section_overhead():
+    frame = bytearray(model.ROWS * model.ROW_BYTES)
+    clean = model.b2_parity(frame)
+    for row, column, counted in ((0, 0, False), (2, model.TOH_BYTES - 1, False), (0, model.TOH_BYTES, True),
+                                 (2, model.ROW_BYTES - 1, True), (3, 0, True), (8, model.ROW_BYTES - 1, True)):
+        hit = bytearray(frame)
+        hit[model.byte_address(row, column)] = 0x01
+        changed = [sts1 for sts1 in range(model.STS1) if model.b2_parity(hit)[sts1] != clean[sts1]]
+        assert changed == ([column % model.STS1] if counted else [])
+
+
 def test_justification_keeps_payload_continuous():
     paths = group_paths([200] * model.PATHS)
     paths[3].events = {4: "inc"}
