@@ -373,9 +373,12 @@ Every count below is of consecutive frames. Any other event of the STS-1 ends th
      - none
    * - ``inc_ind``, ``dec_ind``
      - active pointer plus or minus one (782 wraps to 0, 0 to 782), ``ptr_just`` 01 or 10, hold-off 3
-   * - ``NDF_enable``, first to seventh
+   * - ``NDF_enable`` in NORM or AIS, first to seventh
      - NORM with the received pointer, hold-off 3, ``ptr_just`` 11 unless the head was in NORM on the same
        pointer
+   * - ``NDF_enable`` in LOP
+     - none, the head stays in LOP and the pointer is not loaded (the hold-off is set to 3 but has run out
+       before a third equal ``new_point``)
    * - ``NDF_enable``, eighth or later
      - LOP
    * - third equal ``new_point``
@@ -512,8 +515,9 @@ until the window of the next frame. The SPE extractor reads them one cycle after
      - 17 to 22
      - 18 to 23, one cycle each, 0 to 12 heads a cycle
 
-An ``ndf`` event is an ``NDF_enable`` that loaded the active pointer (not the eighth or later one). ``ptr_value`` is
-the active pointer, and it keeps its last value while the head is in AIS or LOP.
+An ``ndf`` event is an ``NDF_enable`` that loaded the active pointer, that is one received in NORM or AIS and not
+the eighth or later one. ``ptr_value`` is the active pointer, and it keeps its last value while the head is in AIS
+or LOP.
 
 ``ptr_just`` tells the SPE extractor how the bytes after this frame's H3 relate to the previous frame.
 
@@ -550,8 +554,8 @@ After reset and after every lost cycle the next window is fresh: it reads zeros 
 every candidate count as zero, so every STS-1 starts in LOP or LOP-C with its counts cleared. A window that did not
 run from slot 0 to slot 15 in frame leaves the next one fresh too, because its pair was not written in full. The
 window counts as complete when the write of slot 15 is set up in word 32 with no lost cycle since word 15. After
-a fresh window a head reaches NORM in the same frame on an ``NDF_enable``, or in the third frame on three equal
-pointers. A concatenation STS-1 reaches CONC on its first ``conc_ind``.
+a fresh window a head reaches NORM in the third frame on three equal new pointers, since an ``NDF_enable`` in LOP
+is refused. A concatenation STS-1 reaches CONC on its first ``conc_ind``.
 
 ``ptr_value`` and ``ptr_just`` are not cleared by a loss of frame. ``ptr_bist_*`` drive the BIST pins of all four
 macros, and ``ptr_bist_dout[64k +: 64]`` returns A_DOUT of macro ``k``.

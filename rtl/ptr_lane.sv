@@ -214,7 +214,8 @@ module ptr_lane #(
     compared_count     <= head_candidate_count;
   end
 
-  // The events leave from the comparison, so their timing does not depend on the update.
+  // The events leave from the comparison, so their timing does not depend on the update. A head in LOP refuses
+  // an NDF, because G.707 lets it leave LOP only on three equal new pointers or three AIS indications.
   always_ff @(posedge rx_clk or negedge rst_n) begin
     if (!rst_n) begin
       inc_event <= 1'b0;
@@ -223,7 +224,7 @@ module ptr_lane #(
     end else begin
       inc_event <= inc_ind;
       dec_event <= dec_ind;
-      ndf_event <= head_compare & ndf_enable & ~run_eight_ndf;
+      ndf_event <= head_compare & ndf_enable & ~run_eight_ndf & (state != STATE_LOP);
     end
   end
 

@@ -815,16 +815,26 @@ module rxfp_tb;
     apb_expect(REG_ALARM, 32'h4, 32'h4, "LOP alarm");
 
     // RECOVERY
+    // Path 36 leaves its invalid pointers with an NDF to a new pointer. A head in LOP must refuse the NDF,
+    // so the path stays in LOP until the third frame that repeats the new pointer with a normal NDF.
     wait_frames(1);
     u_source.invalid_pointer[36] = 0;
+    u_source.new_pointer[36] = (u_source.pointer[36] + 200) % 783;
+    u_source.action[36] = ACTION_NEW_POINTER;
     u_source.ais[37] = 0;
     u_source.concatenation_error[38] = 0;
     for (int k = 0; k < 4; k++) begin
       u_source.ais_pointer[AIS_STS1[k]] = 0;
     end
-    wait_frames(3);
     wait_row(5);
-    check_path(36, {6'd0, 10'(u_source.pointer[36]), 16'h0001}, 32'h03FF_0007, "valid again");
+    check_path(36, 32'h4, 32'h7, "in LOP after an NDF");
+    apb_expect(REG_NDF_COUNT, new_data_flags + 1, '1, "no NDF counted in LOP");
+    wait_frames(2);
+    wait_row(5);
+    check_path(36, 32'h4, 32'h7, "in LOP after two equal new pointers");
+    wait_frames(1);
+    wait_row(5);
+    check_path(36, {6'd0, 10'(u_source.pointer[36]), 16'h0001}, 32'h03FF_0007, "valid on the third equal pointer");
     check_path(38, {6'd0, 10'(u_source.pointer[38]), 16'h0001}, 32'h03FF_0007, "valid again");
     check_every_path(0, 0, "after recovery");
     apb_expect(REG_INC_COUNT, increments + 5, '1, "no further increments");
