@@ -293,5 +293,7 @@ Resets may come alone or together, at any time.
        loses alignment; the writer waits for the reader to report idle and then restarts the group with a fresh
        start word. APB accesses to the system-side bank end with ``pslverr``.
    * - ``presetn``
-     - ``prdata``, ``pslverr`` and ``irq`` are 0. Configuration held in the line-side bank is kept. An access that
-       starts in the first cycle after release waits until the APB logic is out of reset, then completes.
+     - ``prdata``, ``pslverr`` and ``irq`` are 0, and ALARM and IRQ_ENABLE are cleared. Configuration held in the
+       line-side bank is kept. An alarm event that reaches the line-side bank from 30 ns after presetn falls is
+       reported in ALARM after release, and none from before presetn is reported again. An access that starts in
+       the first cycle after release waits until the APB logic is out of reset, then completes.

@@ -1972,6 +1972,10 @@ The APB crossings and their synchroniser instances are listed below.
      - pclk
      - rx_clk
      - ``sync_bit`` (``u_bank_rx/u_event_acknowledge``)
+   * - ``event_ready``
+     - pclk
+     - rx_clk
+     - ``sync_bit`` (``u_bank_rx/u_event_ready``)
 
 Reset behaviour at the APB
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2009,7 +2013,8 @@ bank perform the abandoned access after its release. The bus never hangs in eith
      - GROUP_STATUS refused with ``pslverr``. Everything else is unaffected.
    * - ``presetn``
      - ``prdata``, ``pslverr``, ``pready`` and ``irq`` are 0. ALARM and IRQ_ENABLE are
-       cleared. The bank registers, including MEMBER and LOF_FRAMES, are kept.
+       cleared. The bank registers, including MEMBER and LOF_FRAMES, are kept, and so are
+       the bank's event toggle, held word and pending set.
 
 Alarms and interrupt
 ~~~~~~~~~~~~~~~~~~~~
@@ -2064,11 +2069,21 @@ cause has gone.
      - event
 
 Levels are registered in the bank and synchronised. Events are collected in a pending
-set in the bank. When the previous word has been acknowledged, the pending set is copied
-to ``event_held`` and ``event_request`` toggles. The pclk side ORs ``event_held`` into
-ALARM in the cycle it sees the toggle and returns the toggle as ``event_acknowledge``.
-Single-cycle events of any kind, in any cycles, are never lost, and an event reaches
-ALARM within about 6 pclk cycles.
+set in the bank. When the previous word has been acknowledged and the synchronised
+``event_ready`` is high, the pending set is copied to ``event_held`` and ``event_request``
+toggles. The pclk side ORs ``event_held`` into ALARM in the cycle it sees the toggle and
+returns the toggle as ``event_acknowledge``. Single-cycle events of any kind, in any
+cycles, are never lost, and an event reaches ALARM within about 6 pclk cycles.
+
+After ``prst_n`` the pclk side cannot tell whether a toggle that differs from its cleared
+acknowledge is a new word or one it delivered before the reset. For the 7 cycles of the
+settling window it therefore copies the synchronised toggle into the acknowledge without
+setting ALARM. ``event_ready`` is a pclk flop that is cleared by ``prst_n`` and rises at
+the end of the window, and while its synchronised copy is low the bank sends no word.
+An event that reaches the bank while presetn is low thus waits in the pending set and
+sets ALARM after the release. A word that the bank sent shortly before presetn fell, or
+in the first three rx_clk cycles after it while its synchroniser still shows
+``event_ready`` high, is dropped, as if it had set ALARM just before the reset cleared it.
 
 ``irq`` is a register: the OR of ALARM and IRQ_ENABLE, one pclk cycle after ALARM. Both
 reset to 0 with presetn.

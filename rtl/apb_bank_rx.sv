@@ -16,6 +16,7 @@ module apb_bank_rx (
   output logic         event_request,     // toggles when event_held is new
   output logic [4:0]   event_held,        // loss of alignment, B1, B2, B3, MFI
   input  logic         event_acknowledge,
+  input  logic         event_ready,       // pclk side takes event words
   // STATUS
   input  logic         line_inframe,
   input  logic         line_lof,
@@ -164,10 +165,11 @@ module apb_bank_rx (
 
   // ALARM EVENTS
   // Events are merged into one pending set and sent as a held word with a toggle, so a burst shorter than a
-  // pclk period is never lost.
+  // pclk period is never lost. While the pclk side is in reset or settling they wait in the pending set.
   logic [4:0] event_new;
   logic [4:0] event_pending;
   logic       event_ack_sync;
+  logic       event_ready_sync;
 
   assign event_new = {mfi_sum != 3'd0, b3_sum != 7'd0, b2_q != 7'd0, b1_q != 4'd0, loss_q != 8'd0};
 
@@ -178,12 +180,19 @@ module apb_bank_rx (
     .q     (event_ack_sync)
   );
 
+  sync_bit u_event_ready (
+    .clk   (rx_clk),
+    .rst_n (rst_n),
+    .d     (event_ready),
+    .q     (event_ready_sync)
+  );
+
   always_ff @(posedge rx_clk or negedge rst_n) begin
     if (!rst_n) begin
       event_pending <= '0;
       event_held    <= '0;
       event_request <= 1'b0;
-    end else if (event_request == event_ack_sync && event_pending != 5'd0) begin
+    end else if (event_ready_sync && event_request == event_ack_sync && event_pending != 5'd0) begin
       event_held    <= event_pending;
       event_pending <= event_new;
       event_request <= !event_request;

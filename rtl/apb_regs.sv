@@ -73,6 +73,7 @@ module apb_regs (
   logic        event_request;
   logic [4:0]  event_held;
   logic        event_acknowledge;
+  logic        event_ready;
 
   // BANKS
   apb_bank_rx u_bank_rx (
@@ -90,6 +91,7 @@ module apb_regs (
     .event_request     (event_request),
     .event_held        (event_held),
     .event_acknowledge (event_acknowledge),
+    .event_ready       (event_ready),
     .line_inframe      (line_inframe),
     .line_lof          (line_lof),
     .frm_offset        (frm_offset),
@@ -240,7 +242,7 @@ module apb_regs (
   assign start         = psel && state == IDLE && !pready;
   assign local_write   = start && pwrite && !need_rx && !need_sys;
   assign alarm_clear   = (local_write && select_alarm) ? pwdata[8:0] : 9'd0;
-  assign event_arrived = event_request_sync ^ event_acknowledge_q;
+  assign event_arrived = event_ready && (event_request_sync ^ event_acknowledge_q);
   assign alarm_set     = {event_arrived ? event_held : 5'd0, alarm_level_sync};
   assign event_acknowledge = event_acknowledge_q;
 
@@ -257,16 +259,21 @@ module apb_regs (
 
   // A cause that is present in the same cycle as a clear wins, so a level alarm can only be cleared once
   // its cause has gone.
+  // The bank keeps its event toggle through prst_n, so after a reset here a toggle that differs from the
+  // acknowledge may be a word that was already delivered. Until the settling window is over the toggle is
+  // acknowledged without setting ALARM, and event_ready holds new events in the bank until then.
   always_ff @(posedge pclk or negedge prst_n) begin
     if (!prst_n) begin
       alarm               <= '0;
       irq_enable          <= '0;
       irq                 <= 1'b0;
       event_acknowledge_q <= 1'b0;
+      event_ready         <= 1'b0;
     end else begin
       alarm               <= (alarm & ~alarm_clear) | alarm_set;
       irq                 <= |(alarm & irq_enable);
       event_acknowledge_q <= event_request_sync;
+      event_ready         <= settled;
       if (local_write && select_irq_enable) begin
         irq_enable <= pwdata[8:0];
       end

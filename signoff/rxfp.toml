@@ -69,11 +69,11 @@ reason = "the memory-test enable is a static tester input, taken through a two-s
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.event_acknowledge_q_reg", "u_apb_regs.rx_request_reg", "u_apb_regs.sys_request_reg",
-  "u_apb_regs.u_bank_rx.acknowledge_reg", "u_apb_regs.u_bank_rx.alarm_level*", "u_apb_regs.u_bank_rx.event_request_reg",
-  "u_apb_regs.u_bank_sys.acknowledge_reg", "u_dsk_align.aligned_q*", "u_dsk_align.g_group*.limit_gray*",
+from = ["u_apb_regs.event_acknowledge_q_reg", "u_apb_regs.event_ready_reg", "u_apb_regs.rx_request_reg",
+  "u_apb_regs.sys_request_reg", "u_apb_regs.u_bank_rx.acknowledge_reg", "u_apb_regs.u_bank_rx.alarm_level*",
+  "u_apb_regs.u_bank_rx.event_request_reg", "u_apb_regs.u_bank_sys.acknowledge_reg", "u_dsk_align.aligned_q*", "u_dsk_align.g_group*.limit_gray*",
   "u_dsk_read.rd_count*", "u_dsk_read.rd_idle*", "u_mbist_ctrl.a_request_reg", "u_mbist_ctrl.rx_done_reg"]
-reason = "request and acknowledge toggles, alarm levels and the deskew handshake flags are single bits through sync_bit; the safe read limit and the read count are Gray counts through sync_gray"
+reason = "request and acknowledge toggles, the event-ready flag, alarm levels and the deskew handshake flags are single bits through sync_bit; the safe read limit and the read count are Gray counts through sync_gray"
 
 # Held words. Each is loaded before the toggle or flag that announces it and stays fixed until that has been
 # answered, so the receiving side samples it directly once the synchronised flag has arrived.

@@ -1346,6 +1346,66 @@ module rxfp_tb;
     end
   endtask
 
+  // ALARM ACROSS PRESETN
+  // An event is either delivered and cleared before presetn, and must not show in ALARM after it, or
+  // reaches the line-side bank while presetn is low, and must show after the release. Each case is run
+  // with a B1 and then a B2 error, which are one event word each, so the event toggle is left at both
+  // parities.
+  task automatic single_parity_error(input bit b2);
+    if (b2) begin
+      u_source.b2_error[0] = 8'h01;
+      wait (u_source.b2_error[0] == '0);
+    end else begin
+      u_source.b1_error = 8'h01;
+      wait (u_source.b1_error == '0);
+    end
+  endtask
+
+  task automatic cleared_alarm_across_presetn(input bit b2);
+    logic [31:0] expected;
+    string name;
+    expected = b2 ? 32'h40 : 32'h20;
+    name = b2 ? "B2" : "B1";
+    apb_write(REG_ALARM, 32'h1FF);
+    single_parity_error(b2);
+    repeat (SINGLE_EVENT_WAIT) @(posedge pclk);
+    apb_expect(REG_ALARM, expected, 32'h1FF, {name, " alarm from a single error"});
+    apb_write(REG_ALARM, 32'h1FF);
+    apb_expect(REG_ALARM, 32'h0, 32'h1FF, {name, " alarm cleared by writing one"});
+    $display("resets: presetn alone after a cleared %s alarm at %t", name, $realtime);
+    presetn = 0;
+    #100ns;
+    presetn = 1;
+    repeat (SINGLE_EVENT_WAIT) @(posedge pclk);
+    apb_expect(REG_ALARM, 32'h0, 32'h1FF, {"no alarm after presetn alone, ", name, " alarm cleared before it"});
+    apb_write(REG_IRQ_ENABLE, 32'h1FF);
+    repeat (10) @(posedge pclk);
+    if (irq) begin
+      report_error({"irq high after presetn alone, ", name, " alarm cleared before it"});
+    end
+  endtask
+
+  // presetn falls ten words before the errored byte leaves the source and is held about 400 ns, so the
+  // event reaches the line-side bank while presetn is low.
+  task automatic alarm_during_presetn(input bit b2);
+    logic [31:0] expected;
+    string name;
+    expected = b2 ? 32'h40 : 32'h20;
+    name = b2 ? "B2" : "B1";
+    apb_write(REG_ALARM, 32'h1FF);
+    apb_expect(REG_ALARM, 32'h0, 32'h1FF, "no alarm before presetn");
+    while (!(u_source.row == (b2 ? 3 : 0) && u_source.word == WORDS_PER_ROW - 10)) begin
+      @(posedge rx_clk);
+    end
+    $display("resets: presetn while a %s error reaches the line-side bank at %t", name, $realtime);
+    presetn = 0;
+    single_parity_error(b2);
+    #300ns;
+    presetn = 1;
+    repeat (SINGLE_EVENT_WAIT) @(posedge pclk);
+    apb_expect(REG_ALARM, expected, 32'h1FF, {name, " alarm from an error while presetn was low"});
+  endtask
+
   task automatic run_resets();
     int paths[$];
     int sizes[3] = '{12, 20, 8};
@@ -1393,6 +1453,12 @@ module rxfp_tb;
     apb_expect(REG_ID, ID_VALUE, '1, "ID in the first cycle after presetn");
     apb_expect(REG_IRQ_ENABLE, 32'h0, 32'h1FF, "IRQ_ENABLE reset by presetn");
     wait_frames(1);
+    check_groups_aligned();
+    cleared_alarm_across_presetn(0);
+    cleared_alarm_across_presetn(1);
+    alarm_during_presetn(0);
+    alarm_during_presetn(1);
+    apb_write(REG_ALARM, 32'h1FF);
     check_groups_aligned();
 
     // RX_RST_N ALONE
