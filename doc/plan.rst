@@ -286,18 +286,20 @@ compared with lane 0 of ``line_data``. ``b1_errors`` carries the number of
 differing bits (0 to 8) for one cycle (the cycle after row 1 word 0 is on
 ``line_data``) and is 0 in every other cycle.
 
-B2 is one BIP-8 per STS-1 over rows 3 to 8 of the descrambled frame. Sixteen
-slot banks of 96 bits (slot ``s`` = ``line_col[3:0]``, lane ``l`` is STS-1
-``12s + l``) are each clocked by their own clock gate in their own slot of rows
-3 to 8. The first visit in row 3 loads the word, later visits XOR it. At row 0
-word 0 all banks are copied into a snapshot through a gated clock. In row 4
-words 0 to 15 of the next frame the snapshot of slot ``s`` is XORed with
-``line_data`` and the differing bits are counted in three register stages (12
-lanes, 4 groups of three lanes, total), so the count (0 to 96) for row 4 word ``w``
-leaves on ``b2_errors`` four cycles later. ``b2_errors`` is 0 in every other cycle.
+B2 is one BIP-8 per STS-1 over the descrambled frame less the regenerator
+section overhead (rows 0 to 2, words 0 to 47), so its window is rows 0 to 2
+from word 48 and the whole of rows 3 to 8. Sixteen slot banks of 96 bits (slot
+``s`` = ``line_col[3:0]``, lane ``l`` is STS-1 ``12s + l``) are each clocked by
+their own clock gate in their own slot of the window. The first visit, in row 0
+words 48 to 63, loads the word, and later visits XOR it. At row 0 word 0 all
+banks are copied into a snapshot through a gated clock. In row 4 words 0 to 15
+of the next frame the snapshot of slot ``s`` is XORed with ``line_data`` and
+the differing bits are counted in three register stages (12 lanes, 4 groups of
+three lanes, total), so the count (0 to 96) for row 4 word ``w`` leaves on
+``b2_errors`` four cycles later. ``b2_errors`` is 0 in every other cycle.
 
-The snapshot is needed because the sums of the next frame start in row 3,
-before the received B2 bytes arrive in row 4. B2 therefore holds 3,072 sum
+The snapshot is needed because the sums of the next frame start in row 0 word
+48, before the received B2 bytes arrive in row 4. B2 therefore holds 3,072 sum
 flops, not 1,536.
 
 Neither count is reported unless the checked frame was in frame from its row 0
@@ -373,9 +375,12 @@ Every count below is of consecutive frames. Any other event of the STS-1 ends th
      - none
    * - ``inc_ind``, ``dec_ind``
      - active pointer plus or minus one (782 wraps to 0, 0 to 782), ``ptr_just`` 01 or 10, hold-off 3
-   * - ``NDF_enable``, first to seventh
+   * - ``NDF_enable`` in NORM or AIS, first to seventh
      - NORM with the received pointer, hold-off 3, ``ptr_just`` 11 unless the head was in NORM on the same
        pointer
+   * - ``NDF_enable`` in LOP
+     - none, the head stays in LOP and the pointer is not loaded (the hold-off is set to 3 but has run out
+       before a third equal ``new_point``)
    * - ``NDF_enable``, eighth or later
      - LOP
    * - third equal ``new_point``
@@ -512,8 +517,9 @@ until the window of the next frame. The SPE extractor reads them one cycle after
      - 17 to 22
      - 18 to 23, one cycle each, 0 to 12 heads a cycle
 
-An ``ndf`` event is an ``NDF_enable`` that loaded the active pointer (not the eighth or later one). ``ptr_value`` is
-the active pointer, and it keeps its last value while the head is in AIS or LOP.
+An ``ndf`` event is an ``NDF_enable`` that loaded the active pointer, that is one received in NORM or AIS and not
+the eighth or later one. ``ptr_value`` is the active pointer, and it keeps its last value while the head is in AIS
+or LOP.
 
 ``ptr_just`` tells the SPE extractor how the bytes after this frame's H3 relate to the previous frame.
 
@@ -550,8 +556,8 @@ After reset and after every lost cycle the next window is fresh: it reads zeros 
 every candidate count as zero, so every STS-1 starts in LOP or LOP-C with its counts cleared. A window that did not
 run from slot 0 to slot 15 in frame leaves the next one fresh too, because its pair was not written in full. The
 window counts as complete when the write of slot 15 is set up in word 32 with no lost cycle since word 15. After
-a fresh window a head reaches NORM in the same frame on an ``NDF_enable``, or in the third frame on three equal
-pointers. A concatenation STS-1 reaches CONC on its first ``conc_ind``.
+a fresh window a head reaches NORM in the third frame on three equal new pointers, since an ``NDF_enable`` in LOP
+is refused. A concatenation STS-1 reaches CONC on its first ``conc_ind``.
 
 ``ptr_value`` and ``ptr_just`` are not cleared by a loss of frame. ``ptr_bist_*`` drive the BIST pins of all four
 macros, and ``ptr_bist_dout[64k +: 64]`` returns A_DOUT of macro ``k``.
@@ -1968,6 +1974,10 @@ The APB crossings and their synchroniser instances are listed below.
      - pclk
      - rx_clk
      - ``sync_bit`` (``u_bank_rx/u_event_acknowledge``)
+   * - ``event_ready``
+     - pclk
+     - rx_clk
+     - ``sync_bit`` (``u_bank_rx/u_event_ready``)
 
 Reset behaviour at the APB
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2005,7 +2015,8 @@ bank perform the abandoned access after its release. The bus never hangs in eith
      - GROUP_STATUS refused with ``pslverr``. Everything else is unaffected.
    * - ``presetn``
      - ``prdata``, ``pslverr``, ``pready`` and ``irq`` are 0. ALARM and IRQ_ENABLE are
-       cleared. The bank registers, including MEMBER and LOF_FRAMES, are kept.
+       cleared. The bank registers, including MEMBER and LOF_FRAMES, are kept, and so are
+       the bank's event toggle, held word and pending set.
 
 Alarms and interrupt
 ~~~~~~~~~~~~~~~~~~~~
@@ -2060,11 +2071,21 @@ cause has gone.
      - event
 
 Levels are registered in the bank and synchronised. Events are collected in a pending
-set in the bank. When the previous word has been acknowledged, the pending set is copied
-to ``event_held`` and ``event_request`` toggles. The pclk side ORs ``event_held`` into
-ALARM in the cycle it sees the toggle and returns the toggle as ``event_acknowledge``.
-Single-cycle events of any kind, in any cycles, are never lost, and an event reaches
-ALARM within about 6 pclk cycles.
+set in the bank. When the previous word has been acknowledged and the synchronised
+``event_ready`` is high, the pending set is copied to ``event_held`` and ``event_request``
+toggles. The pclk side ORs ``event_held`` into ALARM in the cycle it sees the toggle and
+returns the toggle as ``event_acknowledge``. Single-cycle events of any kind, in any
+cycles, are never lost, and an event reaches ALARM within about 6 pclk cycles.
+
+After ``prst_n`` the pclk side cannot tell whether a toggle that differs from its cleared
+acknowledge is a new word or one it delivered before the reset. For the 7 cycles of the
+settling window it therefore copies the synchronised toggle into the acknowledge without
+setting ALARM. ``event_ready`` is a pclk flop that is cleared by ``prst_n`` and rises at
+the end of the window, and while its synchronised copy is low the bank sends no word.
+An event that reaches the bank while presetn is low thus waits in the pending set and
+sets ALARM after the release. A word that the bank sent shortly before presetn fell, or
+in the first three rx_clk cycles after it while its synchroniser still shows
+``event_ready`` high, is dropped, as if it had set ALARM just before the reset cleared it.
 
 ``irq`` is a register: the OR of ALARM and IRQ_ENABLE, one pclk cycle after ALARM. Both
 reset to 0 with presetn.

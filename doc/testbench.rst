@@ -5,7 +5,8 @@ The testbench ``rxfp_tb`` drives rxfp from a line source model and checks every 
 written from the interface note and the plan, and it never looks inside the design.
 
 The line source (``oc192_source``) builds real OC-192 frames of 64 STS-3c paths: A1/A2 and J0, the frame-synchronous
-scrambler, B1, 192 B2 bytes, H1/H2 with NDF, justification, invalid pointers, AIS and concatenation indications,
+scrambler, B1, 192 B2 bytes over all but the regenerator section overhead (rows 0 to 2, words 0 to 47), H1/H2 with
+NDF, justification, invalid pointers, AIS and concatenation indications,
 and per path a VC-4 with B3, C2 and H4 (MFI1, MFI2 and SQ). Every C-4 byte is a hash of its group, its SQ and its
 absolute position ``2340 * MFI + i``, so the east checker computes the expected stream without storing it. Member
 delays are set by each path's pointer and MFI phase. The line word is shifted by the run's bit offset before it
@@ -67,18 +68,19 @@ Runs
        62, 19 and 4, 9, 54, 63) and on paths 33, 34, NDF on 35, AIS on the whole of path 37, on the pointer of
        head 24 alone, on the first concatenation STS-1 of path 45 and on the second of paths 2 and 43, invalid
        pointers on 36 (an offset above 782 that inverts at most two I and two D bits), concatenation errors on
-       38, then recovery
+       38, then recovery, where path 36 sends an NDF to a new pointer and then that pointer with a normal NDF
      - INC, DEC and NDF counts exact, PATH_STATUS of all 64 paths while AIS is due and after recovery (AIS after
-       3 frames, the others valid with their pointers), LOP after 8, valid again after 3, group 0 without loss
-       and byte-exact through the justifications
+       3 frames, the others valid with their pointers), LOP after 8, valid again after 3, path 36 in LOP after
+       its NDF (not counted) and after two equal new pointers and valid on the third, group 0 without loss and
+       byte-exact through the justifications
    * - ``+test=errors``
      - single B3 errors, one path at a time in pointer order and at least 12 steps apart, then a clean frame,
        then B1, B2 and B3 bytes corrupted by known masks, one MFI1 error and one line bit, then eight single
        line bits, one in each bit position of a byte and each in another lane, in row 0 words 0 and 40, row 1
        word 0, row 2 words 47 and 700, row 4 word 30, row 7 word 333 and row 8 word 1439
      - the B3 alarm of each single error, read and cleared before the next, and one count each, then no count
-       moves and no alarm in the clean frame, then B1 +12, B2 +15, B3 +6 and MFI +1 exactly, ALARM bits and
-       ``irq``, W1C
+       moves and no alarm in the clean frame, then B1 +12, B2 +16 (row 2 word 700 counts, row 2 word 47 does
+       not), B3 +6 and MFI +1 exactly, ALARM bits and ``irq``, W1C
    * - ``+test=dr1 +pointer=557``, ``+pointer=331``
      - 64 members, all pointers 557 with path 56 at 606, or all 331
      - byte-exact payload, throughput, no loss of alignment
@@ -101,10 +103,14 @@ Runs
        the maximum again
    * - ``+test=resets``
      - three groups (12, 20, 8 members) under random ``gfp_ready`` (70%), register accesses of every type,
-       each reset alone for 80 ns, all three together from a random state, a reset in each cycle of a transfer
-       to each bank
+       each reset alone for 80 ns, then ``presetn`` alone for 100 ns after a single B1 error and after a single
+       B2 error, each delivered to ALARM and cleared, and for about 400 ns while a single B1 and then a single B2
+       error reach the line-side bank, all three resets together from a random state, a reset in each cycle of a
+       transfer to each bank
      - register access rules, every group loses alignment exactly once and restarts fresh after ``sys_rst_n``,
-       traffic untouched by ``presetn``, first-cycle accesses, ``pslverr`` only with read data 0, no hang
+       traffic untouched by ``presetn``, ALARM 0 and ``irq`` low after ``presetn`` when the event was cleared
+       before it, the B1 or B2 alarm set after the release when the error came during it, first-cycle
+       accesses, ``pslverr`` only with read data 0, no hang
 
 For measurements ``dr6`` also takes ``+group``, ``+stall``, ``+ahead`` and ``+overrun``, which set its group and
 the lengths of its second, third and fourth stall (0 leaves a stall out).

@@ -815,16 +815,26 @@ module rxfp_tb;
     apb_expect(REG_ALARM, 32'h4, 32'h4, "LOP alarm");
 
     // RECOVERY
+    // Path 36 leaves its invalid pointers with an NDF to a new pointer. A head in LOP must refuse the NDF,
+    // so the path stays in LOP until the third frame that repeats the new pointer with a normal NDF.
     wait_frames(1);
     u_source.invalid_pointer[36] = 0;
+    u_source.new_pointer[36] = (u_source.pointer[36] + 200) % 783;
+    u_source.action[36] = ACTION_NEW_POINTER;
     u_source.ais[37] = 0;
     u_source.concatenation_error[38] = 0;
     for (int k = 0; k < 4; k++) begin
       u_source.ais_pointer[AIS_STS1[k]] = 0;
     end
-    wait_frames(3);
     wait_row(5);
-    check_path(36, {6'd0, 10'(u_source.pointer[36]), 16'h0001}, 32'h03FF_0007, "valid again");
+    check_path(36, 32'h4, 32'h7, "in LOP after an NDF");
+    apb_expect(REG_NDF_COUNT, new_data_flags + 1, '1, "no NDF counted in LOP");
+    wait_frames(2);
+    wait_row(5);
+    check_path(36, 32'h4, 32'h7, "in LOP after two equal new pointers");
+    wait_frames(1);
+    wait_row(5);
+    check_path(36, {6'd0, 10'(u_source.pointer[36]), 16'h0001}, 32'h03FF_0007, "valid on the third equal pointer");
     check_path(38, {6'd0, 10'(u_source.pointer[38]), 16'h0001}, 32'h03FF_0007, "valid again");
     check_every_path(0, 0, "after recovery");
     apb_expect(REG_INC_COUNT, increments + 5, '1, "no further increments");
@@ -875,9 +885,9 @@ module rxfp_tb;
   // PARITY AND MULTIFRAME ERRORS
   // Parity bytes are corrupted at the source, so every injected bit is exactly one counted error.
   // The second frame carries eight single line bits, one in each bit position of a byte, in eight
-  // lanes and from the first word of the frame to the last. Each is one B1 error. Those in rows 3 to
-  // 8 are B2 errors too, and those in a VC-4 byte of a valid path B3 errors. None of the paths hit
-  // (24, 38 and 53) is a member.
+  // lanes and from the first word of the frame to the last. Each is one B1 error. Those outside the
+  // regenerator section overhead (rows 0 to 2, words 0 to 47) are B2 errors too, and those in a VC-4
+  // byte of a valid path B3 errors. None of the paths hit (24, 38 and 53) is a member.
   task automatic run_errors();
     logic [31:0] base_b1;
     logic [31:0] base_b2;
@@ -932,7 +942,7 @@ module rxfp_tb;
     wait_frame(first + 3);
     wait_row(5);
     apb_expect(REG_B1_COUNT, base_b1 + 12, '1, "B1 errors: 3 in B1 bytes, 9 on the line");
-    apb_expect(REG_B2_COUNT, base_b2 + 15, '1, "B2 errors: 11 in B2 bytes, 4 on the line");
+    apb_expect(REG_B2_COUNT, base_b2 + 16, '1, "B2 errors: 11 in B2 bytes, 5 on the line");
     apb_expect(REG_B3_COUNT, base_b3 + 6, '1, "B3 errors: 3 in B3 bytes, 3 on the line");
     apb_expect(REG_MFI_COUNT, base_mfi + 1, '1, "one MFI mismatch");
     apb_expect(REG_ALARM, 32'h1E0, 32'h1E0, "B1, B2, B3 and MFI alarms");
@@ -1336,6 +1346,66 @@ module rxfp_tb;
     end
   endtask
 
+  // ALARM ACROSS PRESETN
+  // An event is either delivered and cleared before presetn, and must not show in ALARM after it, or
+  // reaches the line-side bank while presetn is low, and must show after the release. Each case is run
+  // with a B1 and then a B2 error, which are one event word each, so the event toggle is left at both
+  // parities.
+  task automatic single_parity_error(input bit b2);
+    if (b2) begin
+      u_source.b2_error[0] = 8'h01;
+      wait (u_source.b2_error[0] == '0);
+    end else begin
+      u_source.b1_error = 8'h01;
+      wait (u_source.b1_error == '0);
+    end
+  endtask
+
+  task automatic cleared_alarm_across_presetn(input bit b2);
+    logic [31:0] expected;
+    string name;
+    expected = b2 ? 32'h40 : 32'h20;
+    name = b2 ? "B2" : "B1";
+    apb_write(REG_ALARM, 32'h1FF);
+    single_parity_error(b2);
+    repeat (SINGLE_EVENT_WAIT) @(posedge pclk);
+    apb_expect(REG_ALARM, expected, 32'h1FF, {name, " alarm from a single error"});
+    apb_write(REG_ALARM, 32'h1FF);
+    apb_expect(REG_ALARM, 32'h0, 32'h1FF, {name, " alarm cleared by writing one"});
+    $display("resets: presetn alone after a cleared %s alarm at %t", name, $realtime);
+    presetn = 0;
+    #100ns;
+    presetn = 1;
+    repeat (SINGLE_EVENT_WAIT) @(posedge pclk);
+    apb_expect(REG_ALARM, 32'h0, 32'h1FF, {"no alarm after presetn alone, ", name, " alarm cleared before it"});
+    apb_write(REG_IRQ_ENABLE, 32'h1FF);
+    repeat (10) @(posedge pclk);
+    if (irq) begin
+      report_error({"irq high after presetn alone, ", name, " alarm cleared before it"});
+    end
+  endtask
+
+  // presetn falls ten words before the errored byte leaves the source and is held about 400 ns, so the
+  // event reaches the line-side bank while presetn is low.
+  task automatic alarm_during_presetn(input bit b2);
+    logic [31:0] expected;
+    string name;
+    expected = b2 ? 32'h40 : 32'h20;
+    name = b2 ? "B2" : "B1";
+    apb_write(REG_ALARM, 32'h1FF);
+    apb_expect(REG_ALARM, 32'h0, 32'h1FF, "no alarm before presetn");
+    while (!(u_source.row == (b2 ? 3 : 0) && u_source.word == WORDS_PER_ROW - 10)) begin
+      @(posedge rx_clk);
+    end
+    $display("resets: presetn while a %s error reaches the line-side bank at %t", name, $realtime);
+    presetn = 0;
+    single_parity_error(b2);
+    #300ns;
+    presetn = 1;
+    repeat (SINGLE_EVENT_WAIT) @(posedge pclk);
+    apb_expect(REG_ALARM, expected, 32'h1FF, {name, " alarm from an error while presetn was low"});
+  endtask
+
   task automatic run_resets();
     int paths[$];
     int sizes[3] = '{12, 20, 8};
@@ -1383,6 +1453,12 @@ module rxfp_tb;
     apb_expect(REG_ID, ID_VALUE, '1, "ID in the first cycle after presetn");
     apb_expect(REG_IRQ_ENABLE, 32'h0, 32'h1FF, "IRQ_ENABLE reset by presetn");
     wait_frames(1);
+    check_groups_aligned();
+    cleared_alarm_across_presetn(0);
+    cleared_alarm_across_presetn(1);
+    alarm_during_presetn(0);
+    alarm_during_presetn(1);
+    apb_write(REG_ALARM, 32'h1FF);
     check_groups_aligned();
 
     // RX_RST_N ALONE
