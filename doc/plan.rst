@@ -2075,7 +2075,35 @@ set in the bank. When the previous word has been acknowledged and the synchronis
 ``event_ready`` is high, the pending set is copied to ``event_held`` and ``event_request``
 toggles. The pclk side ORs ``event_held`` into ALARM in the cycle it sees the toggle and
 returns the toggle as ``event_acknowledge``. Single-cycle events of any kind, in any
-cycles, are never lost, and an event reaches ALARM within about 6 pclk cycles.
+cycles, are never lost.
+
+The longest times from the rx_clk edge that registers a cause in its unit to its ALARM bit
+are given below, each synchroniser taking one edge more than it needs at best. A read that
+starts at the next pclk edge returns the bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - rx_clk cycles
+     - pclk cycles
+     - time
+   * - an event (ALARM[8:4])
+     - 3
+     - 4
+     - 109 ns
+   * - an event while the previous event word waits for its acknowledge
+     - 2
+     - 9
+     - 199 ns
+   * - a level (ALARM[3:0])
+     - 1
+     - 4
+     - 90 ns
+   * - an event held in the bank while presetn was low, from the release
+     -
+     - 14
+     - 280 ns
 
 After ``prst_n`` the pclk side cannot tell whether a toggle that differs from its cleared
 acknowledge is a new word or one it delivered before the reset. For the 7 cycles of the
