@@ -13,6 +13,42 @@ read_placement_views
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# ROWS IN FRONT OF MACRO PINS
+# Sets each cell {inst x wanted reached} in the row nearest to the wanted height that has room at its x, fills each
+# row to a third, left to right, so that later legalisation moves the cells little, and holds the cells there
+# (FIRM). Returns the cells set.
+proc set_in_rows {rows cells handle place} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set site [expr {round($::site_width * $dbu)}]
+  set moved {}
+  foreach row $rows { set cursor([lrange $row 0 1]) [lindex $row 1] }
+  foreach cell [lsort -real -index 1 $cells] {
+    lassign $cell inst x wanted reached
+    set width [[$inst getMaster] getWidth]
+    set chosen ""
+    foreach row [lsort -real -index 1 [lmap row $rows { list $row [expr {abs([lindex $row 0] - $wanted)}] }]] {
+      lassign [lindex $row 0] y x0 x1
+      set key [list $y $x0]
+      set at [expr {int(max($cursor($key), $x - $width / 2))}]
+      set at [expr {$x0 + (($at - $x0 + $site - 1) / $site) * $site}]
+      if {$at + $width > $x1} continue
+      if {$cursor($key) <= $x - $width / 2 + 20 * $dbu} { set chosen [list $key $at]; break }
+      if {$chosen eq ""} { set chosen [list $key $at] }
+    }
+    if {$chosen eq ""} { error "no room in $place for [$inst getName]" }
+    lassign $chosen key at
+    set y [lindex $key 0]
+    if {[$inst getPlacementStatus] eq "FIRM"} { error "cell [$inst getName] is set twice in front of macro pins" }
+    set cursor($key) [expr {$at + 3 * $width}]
+    $inst setLocation $at $y
+    $inst setPlacementStatus FIRM
+    lappend moved $inst
+    puts $handle [join [list [$inst getName] [[$inst getMaster] getName] $reached \
+      [format %.2f [expr {double($at) / $dbu}]] [format %.2f [expr {double($y) / $dbu}]]] \t]
+  }
+  return $moved
+}
+
 # POINTER PAIR CELLS
 # Both macros of a pointer pair face the pair's channel, and over a macro no signal layer runs north to south, so a
 # net between a pointer macro's pin and a cell behind the inner macro goes round that macro (pointer pair review,
@@ -196,35 +232,57 @@ proc place_pointer_cells {report} {
         lappend cells [list $inst $x $middle 2]
       }
     }
-    foreach row $rows { set cursor([lrange $row 0 1]) [lindex $row 1] }
-    foreach cell [lsort -real -index 1 $cells] {
-      lassign $cell inst x wanted reached
-      set width [[$inst getMaster] getWidth]
-      set site [expr {round($::site_width * $dbu)}]
-      set chosen ""
-      foreach row [lsort -real -index 1 [lmap row $rows { list $row [expr {abs([lindex $row 0] - $wanted)}] }]] {
-        lassign [lindex $row 0] y x0 x1
-        set key [list $y $x0]
-        set at [expr {int(max($cursor($key), $x - $width / 2))}]
-        set at [expr {$x0 + (($at - $x0 + $site - 1) / $site) * $site}]
-        if {$at + $width > $x1} continue
-        if {$cursor($key) <= $x - $width / 2 + 20 * $dbu} { set chosen [list $key $at]; break }
-        if {$chosen eq ""} { set chosen [list $key $at] }
-      }
-      if {$chosen eq ""} { error "no room in the channel of pointer macro [$macro getName] for [$inst getName]" }
-      lassign $chosen key at
-      set y [lindex $key 0]
-      if {[$inst getPlacementStatus] eq "FIRM"} { error "pointer pair cell [$inst getName] is set twice" }
-      set cursor($key) [expr {$at + 3 * $width}]
-      $inst setLocation $at $y
-      $inst setPlacementStatus FIRM
-      lappend moved $inst
-      puts $handle [join [list [$inst getName] [[$inst getMaster] getName] $reached \
-        [format %.2f [expr {double($at) / $dbu}]] [format %.2f [expr {double($y) / $dbu}]]] \t]
-    }
+    set moved [concat $moved [set_in_rows $rows $cells $handle "the channel of pointer macro [$macro getName]"]]
   }
   close $handle
   puts "pointer pair cells: $cell_count cells and $buffer_count new buffers set in the channels"
+  return $moved
+}
+
+# DESKEW READ CAPTURES
+# Read data leaves a deskew macro's A_DOUT and B_DOUT pins 7.9 ns into the 9.645 ns cycle at the slow corner, so
+# the registers that take it (the reader's pin register on the B port, the memory test's captures on both ports)
+# must stand at the pins. Each reader pin register drives the columns of seven members in the reader's east block,
+# and global placement pulled it there, up to 2.5 mm from the west macros. Before global placement every register
+# on a read data net is therefore set in the rows in front of its pin and held there.
+proc place_read_captures {report} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set middle [expr {([$core yMin] + [$core yMax]) / 2.0}]
+  set handle [open $report w]
+  puts $handle "cell\tmaster\tpin\tx_um\ty_um"
+  set moved {}
+  foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ne $::deskew_macro} continue
+    set box [$macro getBBox]
+    set faces [expr {[$box yMax] < $middle ? 1 : -1}]
+    set edge [expr {$faces > 0 ? [$box yMax] : [$box yMin]}]
+    set rows {}
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} continue
+      if {($faces > 0 && [$row_box yMin] < $edge) || ($faces < 0 && [$row_box yMax] > $edge)} continue
+      if {abs([$row_box yMin] - $edge) > 100 * [$block getDbUnitsPerMicron]} continue
+      lappend rows [list [$row_box yMin] [$row_box xMin] [$row_box xMax]]
+    }
+    set cells {}
+    foreach iterm [$macro getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![string match {[AB]_DOUT*} $pin]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      lassign [$iterm getAvgXY] found x y
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {$inst eq $macro || ![[$inst getMaster] isSequential]} continue
+        lappend cells [list $inst $x $edge "[$macro getName]/$pin"]
+      }
+    }
+    if {![llength $rows]} { error "no rows in front of deskew macro [$macro getName]" }
+    set moved [concat $moved [set_in_rows $rows $cells $handle "front of deskew macro [$macro getName]"]]
+  }
+  close $handle
+  puts "deskew read captures: [llength $moved] registers set in front of their macro pins"
   return $moved
 }
 
@@ -236,6 +294,7 @@ if {$step eq "global"} {
   set placement_modes {-routability_driven}
   if {$place_timing_driven} { lappend placement_modes -timing_driven }
   set pointer_cells [place_pointer_cells $reports/gpl_pointer_cells.txt]
+  lappend pointer_cells {*}[place_read_captures $reports/gpl_read_captures.txt]
   foreach inst $pointer_cells { set held($inst) [$inst getLocation] }
   global_placement -density $place_density -pad_left 1 -pad_right 1 {*}$placement_modes
   set shifted 0
