@@ -17,6 +17,9 @@ package bench_pkg;
   // Longest gfp_ready stall that a group at the maximum differential delay survives, in sys_clk cycles.
   localparam int STALL_CYCLES = 66;
 
+  // Shortest time that gfp_ready stays high between two stalls of STALL_CYCLES.
+  localparam int STALL_GAP_CYCLES = 1800;
+
   // Stall that the ring margin still absorbs at 544 bytes of delay (3,107 less 3,013 cycles), and
   // one that must overrun the ring.
   localparam int RING_STALL_CYCLES = 94;

@@ -967,6 +967,83 @@ module rxfp_tb;
     check_throughput(2, 0);
     check_groups_aligned();
     apb_expect(REG_GROUP_STATUS, 32'h0000_0003, 32'h0000_FF03, "no loss of alignment");
+    if (value == 331) begin
+      in_phase_groups();
+    end
+  endtask
+
+  // NEW SQS
+  // Polls PATH_STATUS until every member shows MFI and SQ valid with the SQ that the bench now sends.
+  task automatic wait_new_sq(input int frames);
+    int deadline;
+    bit waiting;
+    logic [31:0] data;
+    deadline = u_source.frame + frames;
+    do begin
+      repeat (500) @(posedge pclk);
+      waiting = 0;
+      for (int p = 0; p < PATHS && !waiting; p++) begin
+        if (member_enable[p]) begin
+          apb_read(REG_PATH_STATUS + 12'(4 * p), data);
+          waiting = (data & 32'h0000_FF18) != {16'd0, 8'(member_sq[p]), 8'h18};
+        end
+      end
+    end while (waiting && u_source.frame < deadline);
+    if (waiting) begin
+      report_error($sformatf("members without their new SQ and MFI by frame %0d", deadline));
+    end
+  endtask
+
+  // IN-PHASE GROUPS
+  // Paths 0 to 61 are dealt in turn to groups 1 to 3 of 18, 14 and 30 members (slot need 10.33), each with SQs
+  // from 0. All members stand at one pointer, so the blocks of the three groups become readable at the same
+  // limit step, and ports 2 and 5 each serve seven members of the largest group. The far end starts its
+  // multiframes afresh at MFI1 = 13, so that the new SQs arrive within two VC-4s instead of a whole multiframe.
+  localparam int IN_PHASE_SIZES[3] = '{18, 14, 30};
+
+  task automatic in_phase_groups();
+    int losses[MAX_GROUPS];
+    int next;
+    int step;
+    logic [31:0] data;
+
+    // EMPTY GROUP 0
+    for (int p = 0; p < PATHS; p++) begin
+      apb_write(REG_MEMBER + 12'(4 * p), 32'h0);
+    end
+    do begin
+      repeat (200) @(posedge pclk);
+      apb_read(REG_GROUP_STATUS, data);
+    end while (data[1:0] != 2'b00);
+    repeat (200) @(posedge pclk);
+
+    // REGROUP
+    clear_groups();
+    next = 0;
+    for (int p = 0; p < 62; p++) begin
+      while (group_size[next + 1] == IN_PHASE_SIZES[next]) begin
+        next = (next + 1) % 3;
+      end
+      add_member(p, next + 1);
+      next = (next + 1) % 3;
+    end
+    wait_row(4);
+    step = (13 - (u_source.mfi_base[0] + u_source.pointer_frame)) & 15;
+    for (int p = 0; p < PATHS; p++) begin
+      u_source.mfi_base[p] += step;
+    end
+    wait_new_sq(8);
+    program_members();
+    $display("dr1: groups of 18, 14 and 30 members in phase from frame %0d", u_source.frame);
+    wait_east_locked(u_source.frame + 2);
+
+    // FULL RATE
+    read_loss_counts(losses);
+    check_throughput(2, 0);
+    check_groups_aligned();
+    for (int g = 1; g <= 3; g++) begin
+      check_no_new_loss(g, losses[g], $sformatf("in-phase group %0d without loss of alignment", g));
+    end
   endtask
 
   // SYS_RST_N IN TRAFFIC
@@ -1060,6 +1137,48 @@ module rxfp_tb;
       if (group_size[g] > 0) begin
         check_no_new_loss(g, losses[g], $sformatf("group %0d without loss of alignment after its restart", g));
       end
+    end
+    if (layout == "split") begin
+      one_port_stalls();
+    end
+  endtask
+
+  // ONE B PORT UNDER STALLS
+  // Group 0 gives up member 63 and keeps the seven members of B port 0. Path 0 moves to the front and path 54 to
+  // the maximum delay behind it. gfp_ready then falls for the stall allowance again and again, high between
+  // stalls for the shortest time that the interface allows.
+  localparam int ONE_PORT_STALLS = 12;
+
+  task automatic one_port_stalls();
+    int losses[MAX_GROUPS];
+    int front;
+    read_loss_counts(losses);
+    front = 299;
+    u_source.new_pointer[0] = front;
+    u_source.new_pointer[54] = front + MAX_DELAY_STEPS;
+    u_source.action[0] = ACTION_NEW_POINTER;
+    u_source.action[54] = ACTION_NEW_POINTER;
+    // Member 63 leaves once the new pointers are on the line, so that one restart covers both changes.
+    wait (u_source.action[54] == ACTION_NONE);
+    u_east.allow_relock[0] = 1;
+    u_east.next_size[0] = 7;
+    member_enable[63] = 0;
+    apb_write(REG_MEMBER + 12'(4 * 63), 32'h0);
+    $display("dr2: group 0 on B port 0 with path 54 %0d steps behind path 0 in frame %0d", MAX_DELAY_STEPS,
+             u_source.frame);
+    wait_restart(0, 3);
+    expect_loss(0, losses[0]);
+    allow_relock(0);
+    read_loss_counts(losses);
+
+    // STALLS
+    repeat (ONE_PORT_STALLS) begin
+      stall_cycles = STALL_CYCLES;
+      repeat (STALL_CYCLES + STALL_GAP_CYCLES) @(posedge sys_clk);
+    end
+    check_groups_aligned();
+    for (int g = 0; g < 2; g++) begin
+      check_no_new_loss(g, losses[g], $sformatf("group %0d without loss of alignment under stalls", g));
     end
   endtask
 
