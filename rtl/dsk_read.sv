@@ -141,7 +141,6 @@ module dsk_read #(
   logic [7:0]      out_advanced;
   logic [63:0]     release_row0;
   logic [63:0]     release_row1;
-  logic [8:0]      pin_half;
   logic [127:0]    column_load;
   logic [3:0]      member63_port;
   logic [63:0]     parity_row0;
@@ -164,7 +163,6 @@ module dsk_read #(
     .release_row1    (release_row1),
     .b_read          (dsk_b_read),
     .b_addr          (dsk_b_addr),
-    .pin_half        (pin_half),
     .column_load     (column_load),
     .member63_port   (member63_port),
     .parity_row0     (parity_row0),
@@ -183,7 +181,6 @@ module dsk_read #(
     .clk           (sys_clk),
     .test_mode     (test_mode),
     .b_data        (dsk_b_data),
-    .pin_half      (pin_half),
     .column_load   (column_load),
     .member63_port (member63_port),
     .parity_row0   (net_parity_row0),
@@ -226,7 +223,7 @@ module dsk_read #(
   // READ COUNT
   // A word is finished once every member has read both its halves out of the ring. The completion
   // flags describe the output block of the previous cycle, so the count takes the block from then.
-  // The count moves by one word at most per cycle, because a member reads one block per cycle.
+  // The count moves by one word at most per cycle, because a member reads one ring word at most per cycle.
   for (genvar g = 0; g < 8; g++) begin : g_count
     logic [12:0] flagged_block;
     logic [1:0]  blocks_read;

@@ -3,7 +3,6 @@ module dsk_read_columns (
   input  logic            clk,
   input  logic            test_mode,
   input  logic [9*32-1:0] b_data,
-  input  logic [8:0]      pin_half,
   input  logic [127:0]    column_load,
   input  logic [3:0]      member63_port,
   input  logic [63:0]     parity_row0,
@@ -20,24 +19,20 @@ module dsk_read_columns (
     pin_data <= b_data;
   end
 
-  logic [9*16-1:0] pin_half_word;
-
-  for (genvar p = 0; p < 9; p++) begin : g_half
-    assign pin_half_word[16*p +: 16] = pin_half[p] ? pin_data[32*p +: 16] : pin_data[32*p + 16 +: 16];
-  end
-
   // MEMBER COLUMNS
+  // Block i sits in bits [31:16] of its ring word for even i and in [15:0] for odd i, and buffer i mod 2 takes it,
+  // so each buffer always loads the same half of the pin register.
   for (genvar m = 0; m < 64; m++) begin : g_column
-    logic [15:0] source;
+    logic [31:0] source;
     logic [15:0] buffer0;
     logic [15:0] buffer1;
     logic        clock0;
     logic        clock1;
 
     if (m == 63) begin : g_striped
-      assign source = pin_half_word[16*member63_port +: 16];
+      assign source = pin_data[32*member63_port +: 32];
     end else begin : g_fixed
-      assign source = pin_half_word[16*(m % 9) +: 16];
+      assign source = pin_data[32*(m % 9) +: 32];
     end
 
     clk_gate u_gate0 (
@@ -55,11 +50,11 @@ module dsk_read_columns (
     );
 
     always_ff @(posedge clock0) begin
-      buffer0 <= source;
+      buffer0 <= source[31:16];
     end
 
     always_ff @(posedge clock1) begin
-      buffer1 <= source;
+      buffer1 <= source[15:0];
     end
 
     // Row 0 is the upper byte of a half-word.

@@ -5,6 +5,7 @@ module dsk_read_port (
   input  logic [7:0]      request,          // slot s < 7 is member PORT + 9s, slot 7 is member 63
   input  logic [8*3-1:0]  request_group,
   input  logic [8*2-1:0]  request_block,    // block to read, counted from the output block
+  input  logic [7:0]      request_pair,     // both blocks of the block's ring word
   input  logic [7:0]      group_run,
   input  logic [8*13-1:0] out_block,
   input  logic [7:0]      out_advanced,
@@ -14,11 +15,10 @@ module dsk_read_port (
   output logic [7:0]      grant,
   output logic            b_read,
   output logic [9:0]      b_addr,
-  output logic            granted_valid,    // a grant is registered this cycle
-  output logic [2:0]      granted_slot,
   output logic            pin_valid,        // the pin register holds a read this cycle
   output logic [2:0]      pin_slot,
-  output logic            pin_half
+  output logic            pin_half,
+  output logic            pin_pair
 );
 
   // AGE ORDER
@@ -68,19 +68,23 @@ module dsk_read_port (
   logic [2:0] grant_slot;
   logic [2:0] grant_group;
   logic [1:0] grant_block;
+  logic       grant_pair;
   logic [2:0] chosen_slot;
   logic [2:0] chosen_group;
   logic [1:0] chosen_block;
+  logic       chosen_pair;
 
   always_comb begin
     chosen_slot  = '0;
     chosen_group = '0;
     chosen_block = '0;
+    chosen_pair  = 1'b0;
     for (int s = 0; s < 8; s++) begin
       if (grant[s]) begin
         chosen_slot  = chosen_slot | 3'(s);
         chosen_group = chosen_group | request_group[3*s +: 3];
         chosen_block = chosen_block | request_block[2*s +: 2];
+        chosen_pair  = chosen_pair | request_pair[s];
       end
     end
   end
@@ -91,11 +95,13 @@ module dsk_read_port (
       grant_slot  <= '0;
       grant_group <= '0;
       grant_block <= '0;
+      grant_pair  <= 1'b0;
     end else begin
       grant_valid <= |grant;
       grant_slot  <= chosen_slot;
       grant_group <= chosen_group;
       grant_block <= chosen_block;
+      grant_pair  <= chosen_pair;
     end
   end
 
@@ -150,32 +156,37 @@ module dsk_read_port (
   logic       macro_valid;
   logic [2:0] macro_slot;
   logic       macro_half;
+  logic       macro_pair;
   logic [2:0] address_slot;
   logic       address_half;
+  logic       address_pair;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       address_slot <= '0;
       address_half <= 1'b0;
+      address_pair <= 1'b0;
       macro_valid  <= 1'b0;
       macro_slot   <= '0;
       macro_half   <= 1'b0;
+      macro_pair   <= 1'b0;
       pin_valid    <= 1'b0;
       pin_slot     <= '0;
       pin_half     <= 1'b0;
+      pin_pair     <= 1'b0;
     end else begin
       address_slot <= grant_slot;
       address_half <= half_words[0];
+      address_pair <= grant_pair;
       macro_valid  <= b_read;
       macro_slot   <= address_slot;
       macro_half   <= address_half;
+      macro_pair   <= address_pair;
       pin_valid    <= macro_valid;
       pin_slot     <= macro_slot;
       pin_half     <= macro_half;
+      pin_pair     <= macro_pair;
     end
   end
-
-  assign granted_valid = grant_valid;
-  assign granted_slot  = grant_slot;
 
 endmodule
