@@ -141,11 +141,10 @@ module dsk_read #(
   logic [7:0]      out_advanced;
   logic [63:0]     release_row0;
   logic [63:0]     release_row1;
-  logic [8:0]      pin_half;
-  logic [191:0]    column_load;
+  logic [127:0]    column_load;
   logic [3:0]      member63_port;
-  logic [64*2-1:0] buffer_row0;
-  logic [64*2-1:0] buffer_row1;
+  logic [63:0]     parity_row0;
+  logic [63:0]     parity_row1;
   logic [8*3-1:0]  complete;
 
   dsk_read_fetch u_fetch (
@@ -164,30 +163,28 @@ module dsk_read #(
     .release_row1    (release_row1),
     .b_read          (dsk_b_read),
     .b_addr          (dsk_b_addr),
-    .pin_half        (pin_half),
     .column_load     (column_load),
     .member63_port   (member63_port),
-    .buffer_row0     (buffer_row0),
-    .buffer_row1     (buffer_row1),
+    .parity_row0     (parity_row0),
+    .parity_row1     (parity_row1),
     .complete        (complete)
   );
 
   // TRANSPOSITION
-  // The row bytes are read in the network stage, a cycle after the capture, with the row buffers of then.
+  // The row bytes are read in the network stage, a cycle after the capture, with the parities of then.
   logic [64*8-1:0] row0_byte;
   logic [64*8-1:0] row1_byte;
-  logic [64*2-1:0] net_buffer_row0;
-  logic [64*2-1:0] net_buffer_row1;
+  logic [63:0]     net_parity_row0;
+  logic [63:0]     net_parity_row1;
 
   dsk_read_columns u_columns (
     .clk           (sys_clk),
     .test_mode     (test_mode),
     .b_data        (dsk_b_data),
-    .pin_half      (pin_half),
     .column_load   (column_load),
     .member63_port (member63_port),
-    .buffer_row0   (net_buffer_row0),
-    .buffer_row1   (net_buffer_row1),
+    .parity_row0   (net_parity_row0),
+    .parity_row1   (net_parity_row1),
     .row0_byte     (row0_byte),
     .row1_byte     (row1_byte)
   );
@@ -204,8 +201,8 @@ module dsk_read #(
     .member_sq       (dsk_member_sq),
     .member_live     (member_live),
     .complete        (complete),
-    .buffer_row0     (buffer_row0),
-    .buffer_row1     (buffer_row1),
+    .parity_row0     (parity_row0),
+    .parity_row1     (parity_row1),
     .row0_byte       (row0_byte),
     .row1_byte       (row1_byte),
     .out_block       (out_block),
@@ -215,8 +212,8 @@ module dsk_read #(
     .out_stripe_word (out_stripe_word),
     .release_row0    (release_row0),
     .release_row1    (release_row1),
-    .net_buffer_row0 (net_buffer_row0),
-    .net_buffer_row1 (net_buffer_row1),
+    .net_parity_row0 (net_parity_row0),
+    .net_parity_row1 (net_parity_row1),
     .gfp_data        (gfp_data),
     .gfp_group       (gfp_group),
     .gfp_valid       (gfp_valid),

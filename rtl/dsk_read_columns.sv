@@ -1,13 +1,12 @@
-// Deskew read transposition block: pin registers of the nine B ports and three half-word buffers per member.
+// Deskew read transposition block: pin registers of the nine B ports and two half-word buffers per member.
 module dsk_read_columns (
   input  logic            clk,
   input  logic            test_mode,
   input  logic [9*32-1:0] b_data,
-  input  logic [8:0]      pin_half,
-  input  logic [191:0]    column_load,     // member m, buffer b at [3m+b]
+  input  logic [127:0]    column_load,
   input  logic [3:0]      member63_port,
-  input  logic [64*2-1:0] buffer_row0,     // buffer of each member's row 0 byte
-  input  logic [64*2-1:0] buffer_row1,
+  input  logic [63:0]     parity_row0,
+  input  logic [63:0]     parity_row1,
   output logic [64*8-1:0] row0_byte,
   output logic [64*8-1:0] row1_byte
 );
@@ -20,46 +19,47 @@ module dsk_read_columns (
     pin_data <= b_data;
   end
 
-  logic [9*16-1:0] pin_half_word;
-
-  for (genvar p = 0; p < 9; p++) begin : g_half
-    assign pin_half_word[16*p +: 16] = pin_half[p] ? pin_data[32*p +: 16] : pin_data[32*p + 16 +: 16];
-  end
-
   // MEMBER COLUMNS
+  // Block i sits in bits [31:16] of its ring word for even i and in [15:0] for odd i, and buffer i mod 2 takes it,
+  // so each buffer always loads the same half of the pin register.
   for (genvar m = 0; m < 64; m++) begin : g_column
-    logic [15:0] source;
-    logic [15:0] buffer [3];
+    logic [31:0] source;
+    logic [15:0] buffer0;
+    logic [15:0] buffer1;
+    logic        clock0;
+    logic        clock1;
 
     if (m == 63) begin : g_striped
-      assign source = pin_half_word[16*member63_port +: 16];
+      assign source = pin_data[32*member63_port +: 32];
     end else begin : g_fixed
-      assign source = pin_half_word[16*(m % 9) +: 16];
+      assign source = pin_data[32*(m % 9) +: 32];
     end
 
-    for (genvar b = 0; b < 3; b++) begin : g_buffer
-      logic        clock;
-      logic [15:0] stored;
+    clk_gate u_gate0 (
+      .clk       (clk),
+      .enable    (column_load[2*m]),
+      .test_mode (test_mode),
+      .gclk      (clock0)
+    );
 
-      clk_gate u_gate (
-        .clk       (clk),
-        .enable    (column_load[3*m + b]),
-        .test_mode (test_mode),
-        .gclk      (clock)
-      );
+    clk_gate u_gate1 (
+      .clk       (clk),
+      .enable    (column_load[2*m+1]),
+      .test_mode (test_mode),
+      .gclk      (clock1)
+    );
 
-      always_ff @(posedge clock) begin
-        stored <= source;
-      end
+    always_ff @(posedge clock0) begin
+      buffer0 <= source[31:16];
+    end
 
-      assign buffer[b] = stored;
+    always_ff @(posedge clock1) begin
+      buffer1 <= source[15:0];
     end
 
     // Row 0 is the upper byte of a half-word.
-    assign row0_byte[8*m +: 8] = buffer_row0[2*m + 1] ? buffer[2][15:8]
-                               : buffer_row0[2*m] ? buffer[1][15:8] : buffer[0][15:8];
-    assign row1_byte[8*m +: 8] = buffer_row1[2*m + 1] ? buffer[2][7:0]
-                               : buffer_row1[2*m] ? buffer[1][7:0] : buffer[0][7:0];
+    assign row0_byte[8*m +: 8] = parity_row0[m] ? buffer1[15:8] : buffer0[15:8];
+    assign row1_byte[8*m +: 8] = parity_row1[m] ? buffer1[7:0] : buffer0[7:0];
   end
 
 endmodule

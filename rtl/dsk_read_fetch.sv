@@ -15,11 +15,10 @@ module dsk_read_fetch (
   input  logic [63:0]      release_row1,
   output logic [8:0]       b_read,
   output logic [9*10-1:0]  b_addr,
-  output logic [8:0]       pin_half,
-  output logic [191:0]     column_load,     // member m, buffer b at [3m+b]
+  output logic [127:0]     column_load,     // member m, buffer b at [2m+b]
   output logic [3:0]       member63_port,
-  output logic [64*2-1:0]  buffer_row0,     // buffer of each member's next row 0 byte
-  output logic [64*2-1:0]  buffer_row1,
+  output logic [63:0]      parity_row0,
+  output logic [63:0]      parity_row1,
   output logic [8*3-1:0]   complete         // [3g+k]: blocks up to out_block + k have arrived for every member
 );
 
@@ -47,30 +46,26 @@ module dsk_read_fetch (
   // MEMBER COUNTERS
   // Blocks are counted modulo 4 from the output block of the previous cycle: next to grant and next whose
   // row 1 is released. A counter takes off one when out_advanced shows that the output block moved on, so
-  // no counter waits for gfp_ready. A member asks while it holds fewer than three blocks and the grant count
-  // is below 3, so the count never reaches 4. The release count can trail the output block by one while a
-  // slot waits at the east port, and the held count, taken modulo 4, allows for that. Block i of a group
-  // goes into buffer i mod 3, and each member steps the buffers of its next row 0 and row 1 byte as it
-  // releases them. The buffer of the next grant is the row 1 buffer plus the held count.
+  // no counter waits for gfp_ready. A member asks only while it holds fewer than two blocks, which keeps the
+  // grant count below 4. The release count can trail the output block by one while a slot waits at the east
+  // port, and the held count, taken modulo 4, allows for that. The row parities are absolute because they
+  // select buffers. A member that holds nothing and stands at an even block asks for the whole ring word,
+  // which its port reads once into both buffers.
   logic [63:0]     granted;
   logic [63:0]     request;
-  logic [64*2-1:0] request_buffer;
+  logic [63:0]     request_pair;
   logic [64*2-1:0] grant_now;
   logic [64*4-1:0] lag;
-
-  function automatic logic [1:0] next_buffer(input logic [1:0] buffer);
-    return (buffer == 2'd2) ? 2'd0 : buffer + 2'd1;
-  endfunction
 
   for (genvar m = 0; m < 64; m++) begin : g_member
     logic [2:0] group;
     logic       advanced;
     logic [1:0] grant_count;
+    logic [1:0] grant_step;
     logic [1:0] release_count;
-    logic [1:0] row0_buffer;
-    logic [1:0] row1_buffer;
+    logic       row0_parity;
+    logic       row1_parity;
     logic [1:0] held;
-    logic [2:0] buffer_sum;
 
     // Both release outcomes are kept as wires, so that the capture, which waits for gfp_ready, only
     // selects between them instead of entering the counter's carry.
@@ -82,45 +77,42 @@ module dsk_read_fetch (
     assign release_kept  = release_count - {1'b0, advanced};
     assign release_taken = release_count + 2'd1 - {1'b0, advanced};
 
+    assign grant_step = granted[m] ? {request_pair[m], ~request_pair[m]} : 2'd0;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         grant_count   <= '0;
         release_count <= '0;
-        row0_buffer   <= '0;
-        row1_buffer   <= '0;
+        row0_parity   <= 1'b0;
+        row1_parity   <= 1'b0;
       end else if (!member_live[m]) begin
         grant_count   <= '0;
         release_count <= '0;
-        row0_buffer   <= '0;
-        row1_buffer   <= '0;
+        row0_parity   <= 1'b0;
+        row1_parity   <= 1'b0;
       end else begin
-        grant_count   <= grant_count + {1'b0, granted[m]} - {1'b0, advanced};
+        grant_count   <= grant_count + grant_step - {1'b0, advanced};
         release_count <= release_row1[m] ? release_taken : release_kept;
-        if (release_row0[m]) begin
-          row0_buffer <= next_buffer(row0_buffer);
-        end
-        if (release_row1[m]) begin
-          row1_buffer <= next_buffer(row1_buffer);
-        end
+        row0_parity   <= row0_parity ^ release_row0[m];
+        row1_parity   <= row1_parity ^ release_row1[m];
       end
     end
 
     always @(posedge clk) begin
-      assert (!member_live[m] || !granted[m] || advanced || grant_count != 2'd3)
+      assert (!member_live[m] || {1'b0, grant_count} + {1'b0, grant_step} <= 3'd3 + {2'd0, advanced})
         else $error("dsk_read_fetch: member %0d granted four blocks ahead", m);
       assert (!member_live[m] || !advanced || grant_count != 2'd0)
         else $error("dsk_read_fetch: member %0d behind the output block", m);
     end
 
-    assign held       = grant_count - release_count;
-    assign request[m] = member_live[m] & (held != 2'd3) & (grant_count != 2'd3)
-                      & allowed[4*group + 3'(grant_count)];
-    assign buffer_sum = {1'b0, row1_buffer} + {1'b0, held};
+    // The pair's second block shares its word with the first, so the allowance of the first covers both.
+    assign held            = grant_count - release_count;
+    assign request[m]      = member_live[m] & (held < 2'd2) & allowed[4*group + 3'(grant_count)];
+    assign request_pair[m] = (held == 2'd0) & ~row1_parity;
 
-    assign request_buffer[2*m +: 2] = (buffer_sum >= 3'd3) ? 2'(buffer_sum - 3'd3) : buffer_sum[1:0];
-    assign grant_now[2*m +: 2]      = grant_count - {1'b0, advanced};
-    assign buffer_row0[2*m +: 2]    = row0_buffer;
-    assign buffer_row1[2*m +: 2]    = row1_buffer;
+    assign grant_now[2*m +: 2] = grant_count - {1'b0, advanced};
+    assign parity_row0[m]      = row0_parity;
+    assign parity_row1[m]      = row1_parity;
 
     // [4m+j]: the block j on from the previous output block has not been granted
     assign lag[4*m]     = member_live[m] & (grant_count == 2'd0);
@@ -179,24 +171,25 @@ module dsk_read_fetch (
   logic [9*8-1:0] port_grant;
   logic [8:0]     pin_valid;
   logic [9*3-1:0] pin_slot;
-  logic [9*2-1:0] pin_buffer;
+  logic [8:0]     pin_half;
+  logic [8:0]     pin_pair;
 
   for (genvar p = 0; p < 9; p++) begin : g_port
     logic [7:0]     slot_request;
     logic [8*3-1:0] slot_group;
     logic [8*2-1:0] slot_block;
-    logic [8*2-1:0] slot_buffer;
+    logic [7:0]     slot_pair;
 
     for (genvar s = 0; s < 7; s++) begin : g_slot
       assign slot_request[s]      = request[p + 9*s];
       assign slot_group[3*s +: 3] = member_group[3*(p + 9*s) +: 3];
       assign slot_block[2*s +: 2] = grant_now[2*(p + 9*s) +: 2];
-      assign slot_buffer[2*s +: 2] = request_buffer[2*(p + 9*s) +: 2];
+      assign slot_pair[s]         = request_pair[p + 9*s];
     end
     assign slot_request[7]     = request[63] & ~granted63_last & (request63_port == 4'(p));
     assign slot_group[21 +: 3] = member_group[3*63 +: 3];
     assign slot_block[14 +: 2] = grant_now[2*63 +: 2];
-    assign slot_buffer[14 +: 2] = request_buffer[2*63 +: 2];
+    assign slot_pair[7]        = request_pair[63];
 
     dsk_read_port u_port (
       .clk             (clk),
@@ -204,7 +197,7 @@ module dsk_read_fetch (
       .request         (slot_request),
       .request_group   (slot_group),
       .request_block   (slot_block),
-      .request_buffer  (slot_buffer),
+      .request_pair    (slot_pair),
       .group_run       (group_run),
       .out_block       (out_block),
       .out_advanced    (out_advanced),
@@ -217,7 +210,7 @@ module dsk_read_fetch (
       .pin_valid       (pin_valid[p]),
       .pin_slot        (pin_slot[3*p +: 3]),
       .pin_half        (pin_half[p]),
-      .pin_buffer      (pin_buffer[2*p +: 2])
+      .pin_pair        (pin_pair[p])
     );
   end
 
@@ -233,15 +226,17 @@ module dsk_read_fetch (
       for (int s = 0; s < 7; s++) begin
         granted[p + 9*s] = port_grant[8*p + s];
         if (pin_valid[p] && pin_slot[3*p +: 3] == 3'(s)) begin
-          column_load[3*(p + 9*s) + int'(pin_buffer[2*p +: 2])] = 1'b1;
+          column_load[2*(p + 9*s) + pin_half[p]] = 1'b1;
+          column_load[2*(p + 9*s) + 1]           = column_load[2*(p + 9*s) + 1] | pin_pair[p];
         end
       end
       if (port_grant[8*p + 7]) begin
         granted[63] = 1'b1;
       end
       if (pin_valid[p] && pin_slot[3*p +: 3] == 3'd7) begin
-        column_load[3*63 + int'(pin_buffer[2*p +: 2])] = 1'b1;
-        member63_port                                  = 4'(p);
+        column_load[2*63 + pin_half[p]] = 1'b1;
+        column_load[2*63 + 1]           = column_load[2*63 + 1] | pin_pair[p];
+        member63_port                   = 4'(p);
       end
     end
   end

@@ -11,8 +11,8 @@ module dsk_read_output (
   input  logic [64*6-1:0] member_sq,
   input  logic [63:0]     member_live,
   input  logic [8*3-1:0]  complete,
-  input  logic [64*2-1:0] buffer_row0,
-  input  logic [64*2-1:0] buffer_row1,
+  input  logic [63:0]     parity_row0,
+  input  logic [63:0]     parity_row1,
   input  logic [64*8-1:0] row0_byte,
   input  logic [64*8-1:0] row1_byte,
   output logic [8*13-1:0] out_block,
@@ -22,8 +22,8 @@ module dsk_read_output (
   output logic [8*4-1:0]  out_stripe_word, // ring word div 9
   output logic [63:0]     release_row0,
   output logic [63:0]     release_row1,
-  output logic [64*2-1:0] net_buffer_row0, // row buffers of the captured slot, for the network stage
-  output logic [64*2-1:0] net_buffer_row1,
+  output logic [63:0]     net_parity_row0, // parities of the captured slot, for the row bytes of the network stage
+  output logic [63:0]     net_parity_row1,
   output logic [95:0]     gfp_data,
   output logic [2:0]      gfp_group,
   output logic            gfp_valid,
@@ -415,7 +415,7 @@ module dsk_read_output (
     assign high_index   = second_valid ? second_index : first_index;
 
     // The first byte is row 0 while both rows of the member stand at the same block.
-    assign first_row0 = buffer_row0[2*m +: 2] == buffer_row1[2*m +: 2];
+    assign first_row0 = parity_row0[m] == parity_row1[m];
     assign high_row0  = first_row0 ^ second_valid;
 
     assign take_low[m]        = capture & mine & first_valid & ~first_high;
@@ -484,7 +484,7 @@ module dsk_read_output (
   // NETWORK STAGE
   // The network stage takes every captured slot in the next cycle and never waits, so it reads the member
   // buffers before any released buffer can be reloaded (five edges after the capture at the earliest).
-  // The row bytes come from the row buffers of the capture cycle.
+  // The row bytes come from the parities of the capture cycle.
   logic             net_valid;
   logic [2:0]       net_group;
   logic             net_emit;
@@ -520,8 +520,8 @@ module dsk_read_output (
     net_high_index  <= take_high_index;
     net_low_row0    <= take_low_row0;
     net_high_row0   <= take_high_row0;
-    net_buffer_row0 <= buffer_row0;
-    net_buffer_row1 <= buffer_row1;
+    net_parity_row0 <= parity_row0;
+    net_parity_row1 <= parity_row1;
   end
 
   // BYTE LANES

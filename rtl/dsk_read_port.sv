@@ -5,7 +5,7 @@ module dsk_read_port (
   input  logic [7:0]      request,          // slot s < 7 is member PORT + 9s, slot 7 is member 63
   input  logic [8*3-1:0]  request_group,
   input  logic [8*2-1:0]  request_block,    // block to read, counted from the output block
-  input  logic [8*2-1:0]  request_buffer,   // member buffer that takes the block
+  input  logic [7:0]      request_pair,     // both blocks of the block's ring word
   input  logic [7:0]      group_run,
   input  logic [8*13-1:0] out_block,
   input  logic [7:0]      out_advanced,
@@ -18,7 +18,7 @@ module dsk_read_port (
   output logic            pin_valid,        // the pin register holds a read this cycle
   output logic [2:0]      pin_slot,
   output logic            pin_half,
-  output logic [1:0]      pin_buffer
+  output logic            pin_pair
 );
 
   // AGE ORDER
@@ -68,40 +68,40 @@ module dsk_read_port (
   logic [2:0] grant_slot;
   logic [2:0] grant_group;
   logic [1:0] grant_block;
-  logic [1:0] grant_buffer;
+  logic       grant_pair;
   logic [2:0] chosen_slot;
   logic [2:0] chosen_group;
   logic [1:0] chosen_block;
-  logic [1:0] chosen_buffer;
+  logic       chosen_pair;
 
   always_comb begin
-    chosen_slot   = '0;
-    chosen_group  = '0;
-    chosen_block  = '0;
-    chosen_buffer = '0;
+    chosen_slot  = '0;
+    chosen_group = '0;
+    chosen_block = '0;
+    chosen_pair  = 1'b0;
     for (int s = 0; s < 8; s++) begin
       if (grant[s]) begin
-        chosen_slot   = chosen_slot | 3'(s);
-        chosen_group  = chosen_group | request_group[3*s +: 3];
-        chosen_block  = chosen_block | request_block[2*s +: 2];
-        chosen_buffer = chosen_buffer | request_buffer[2*s +: 2];
+        chosen_slot  = chosen_slot | 3'(s);
+        chosen_group = chosen_group | request_group[3*s +: 3];
+        chosen_block = chosen_block | request_block[2*s +: 2];
+        chosen_pair  = chosen_pair | request_pair[s];
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      grant_valid  <= 1'b0;
-      grant_slot   <= '0;
-      grant_group  <= '0;
-      grant_block  <= '0;
-      grant_buffer <= '0;
+      grant_valid <= 1'b0;
+      grant_slot  <= '0;
+      grant_group <= '0;
+      grant_block <= '0;
+      grant_pair  <= 1'b0;
     end else begin
-      grant_valid  <= |grant;
-      grant_slot   <= chosen_slot;
-      grant_group  <= chosen_group;
-      grant_block  <= chosen_block;
-      grant_buffer <= chosen_buffer;
+      grant_valid <= |grant;
+      grant_slot  <= chosen_slot;
+      grant_group <= chosen_group;
+      grant_block <= chosen_block;
+      grant_pair  <= chosen_pair;
     end
   end
 
@@ -156,36 +156,36 @@ module dsk_read_port (
   logic       macro_valid;
   logic [2:0] macro_slot;
   logic       macro_half;
-  logic [1:0] macro_buffer;
+  logic       macro_pair;
   logic [2:0] address_slot;
   logic       address_half;
-  logic [1:0] address_buffer;
+  logic       address_pair;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      address_slot   <= '0;
-      address_half   <= 1'b0;
-      address_buffer <= '0;
-      macro_valid    <= 1'b0;
-      macro_slot     <= '0;
-      macro_half     <= 1'b0;
-      macro_buffer   <= '0;
-      pin_valid      <= 1'b0;
-      pin_slot       <= '0;
-      pin_half       <= 1'b0;
-      pin_buffer     <= '0;
+      address_slot <= '0;
+      address_half <= 1'b0;
+      address_pair <= 1'b0;
+      macro_valid  <= 1'b0;
+      macro_slot   <= '0;
+      macro_half   <= 1'b0;
+      macro_pair   <= 1'b0;
+      pin_valid    <= 1'b0;
+      pin_slot     <= '0;
+      pin_half     <= 1'b0;
+      pin_pair     <= 1'b0;
     end else begin
-      address_slot   <= grant_slot;
-      address_half   <= half_words[0];
-      address_buffer <= grant_buffer;
-      macro_valid    <= b_read;
-      macro_slot     <= address_slot;
-      macro_half     <= address_half;
-      macro_buffer   <= address_buffer;
-      pin_valid      <= macro_valid;
-      pin_slot       <= macro_slot;
-      pin_half       <= macro_half;
-      pin_buffer     <= macro_buffer;
+      address_slot <= grant_slot;
+      address_half <= half_words[0];
+      address_pair <= grant_pair;
+      macro_valid  <= b_read;
+      macro_slot   <= address_slot;
+      macro_half   <= address_half;
+      macro_pair   <= address_pair;
+      pin_valid    <= macro_valid;
+      pin_slot     <= macro_slot;
+      pin_half     <= macro_half;
+      pin_pair     <= macro_pair;
     end
   end
 
