@@ -17,7 +17,7 @@ package bench_pkg;
   // Longest gfp_ready stall that a group at the maximum differential delay survives, in sys_clk cycles.
   localparam int STALL_CYCLES = 66;
 
-  // Shortest time that gfp_ready stays high between two stalls of STALL_CYCLES.
+  // Time that gfp_ready stays high between two stalls of STALL_CYCLES in the one-port phase of dr2.
   localparam int STALL_GAP_CYCLES = 1800;
 
   // Stall that the ring margin still absorbs at 544 bytes of delay (3,107 less 3,013 cycles), and
@@ -26,7 +26,7 @@ package bench_pkg;
   localparam int OVERRUN_CYCLES = 400;
 
   // Stall that the ring absorbs at the delay of dr6 only because the two blocks that every member
-  // fetches ahead during a stall count as read. There 198 cycles pass and 199 overrun.
+  // fetches ahead during a stall count as read. There 200 cycles pass and 201 overrun.
   localparam int READ_AHEAD_STALL_CYCLES = 194;
 
   // Accepted maximum differential delay between members of a group.
