@@ -1314,10 +1314,60 @@ last step of the loop counts the grant register, which delays the front member's
 earliest write by one cycle. A longer stall there ends in an overwrite loss, with no
 stale word read.
 
-Every cycle that the reader takes beyond 36 to finish a word comes off ``S``. Stalls
-add up until the reader has worked off its backlog. A 64-member group arrives at 11.56
-bytes a cycle against 12 sent, so a backlog of ``n`` cycles takes about ``26 n`` cycles
-to clear.
+Every cycle that the reader takes beyond 36 to finish a word comes off ``S``. The
+blocks that each member fetches during a stall count as read, so at 181 pointer steps
+``dr6`` passes a single stall of 200 cycles and overruns at 201.
+
+Stalls add up until the reader has worked off its backlog, so ``gfp_ready`` must stay
+high between two stalls for as long as the slowest group of the grouping takes to
+clear one. A 64-member group arrives at 11.56 bytes a cycle against 12 sent, so a
+backlog of ``n`` cycles takes about ``26 n`` cycles. A grouping whose groups need ``N``
+slots per 11.08 cycles (see Schedule) takes at least ``66 N / (11.08 - N)`` cycles for a
+stall of 66. A group with seven members on one B port is also limited by its fetch
+(see Port load bound), and a large group beside smaller ones by the round robin. We
+measured repeated stalls of 66 cycles at equal clocks, with every group spread over
+181 pointer steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grouping
+     - ``N``
+     - high between stalls, no loss
+     - loss
+   * - one group of 64
+     - 10.67
+     - 1,800
+     - 1,500
+   * - eight groups of eight, paths dealt in turn
+     - 10.67
+     - 1,800
+     -
+   * - one-port VC-4-7v alone
+     - 1.17
+     - 300
+     -
+   * - one-port VC-4-7v beside 57 members
+     - 10.67
+     - 1,800
+     - 1,500
+   * - 18, 14 and 30 members, dealt in turn
+     - 10.33
+     - 3,000
+     - 2,500
+   * - 60 and 4 members
+     - 11.0
+     - 9,500
+     - 6,000
+   * - seven one-port groups beside 15 members on ports 7 and 8
+     - 10.67
+     - none (one stall only)
+     - 7,000
+
+In the last grouping the 15-member group has seven members on each of two ports and
+gets one eighth of the slots while the one-port groups catch up, so it keeps full
+rate but never works off a stall. A single stall of 66 cycles passes in every grouping
+of the table.
 
 Acquisition takes the spread from the sweeps and not from the pass, because the pass
 samples the members over 64 cycles, in which a member gains up to 12 bytes, and would
@@ -1428,17 +1478,18 @@ A block is one half-word of every member of the group: block ``i`` holds rows
 member, so the buffer number equals the half-word number. Row ``2i`` is the upper
 byte of the half-word.
 
-Each member keeps three block counters modulo 4, counted from its group's output
-block of the previous cycle: the next block to grant, the next block counted as
-arrived, and the next block whose row 1 is released. All three step back by one in
-the edge after the output block moves on, as shown by the registered
-``out_advanced``, so a member never needs its group's block number and no counter
-depends on ``gfp_ready``. The grant count never reaches 4, because a member asks
-only while it holds fewer than two blocks and the next block whose row 1 it releases
-is at most one ahead of the output block. The release count can trail the output
-block by one while a captured slot waits at the east port, and the held count (grant
-less release, modulo 4) allows for that. A member also keeps the buffer parity of its
-next row 0 byte and of its next row 1 byte. A member asks for its next block when:
+Each member keeps two block counters modulo 4, counted from its group's output
+block of the previous cycle: the next block to grant and the next block whose row 1
+is released. Both step back by one in the edge after the output block moves on, as
+shown by the registered ``out_advanced``, so a member never needs its group's block
+number and no counter depends on ``gfp_ready``. A block counts as arrived in the edge
+of its grant, so the grant count is also the arrival count. The grant count never
+reaches 4, because a member asks only while it holds fewer than two blocks and the
+next block whose row 1 it releases is at most one ahead of the output block. The
+release count can trail the output block by one while a captured slot waits at the
+east port, and the held count (grant less release, modulo 4) allows for that. A
+member also keeps the buffer parity of its next row 0 byte and of its next row 1
+byte. A member asks for its next block when:
 
 * it is live (enabled in the table and its group runs),
 * it holds fewer than two blocks (granted but not released), and
@@ -1447,8 +1498,14 @@ next row 0 byte and of its next row 1 byte. A member asks for its next block whe
   it lie below the limit, and the member's grant count selects one. The compare is
   therefore exact and at most one cycle late.
 
+A member that holds no block and stands at an even block asks for the whole ring
+word. Its port reads the word once and loads both buffers, and the grant count moves
+on by two. The second block lies in the same word, so the limit flag of the first
+covers it. Groups that wait at their limit therefore refill both blocks of a word
+with one read per member.
+
 The completion flags of a group are the OR over its live members of "block ``k``
-not yet arrived", worked out from the arrival counts for ``k`` = 0 to 3 blocks after
+not yet granted", worked out from the grant counts for ``k`` = 0 to 3 blocks after
 the previous output block, and taken one place up when ``out_advanced`` is set.
 
 A member releases a buffer when its row 1 byte of that block is captured for the
@@ -1473,15 +1530,17 @@ The read pipeline is fixed, counted in ``sys_clk`` edges from the grant:
    * - edge
      - event
    * - 1
-     - grant registered
+     - grant registered, block counted as arrived
    * - 2
-     - block counted as arrived, ``dsk_b_read`` and ``dsk_b_addr`` registered
+     - ``dsk_b_read`` and ``dsk_b_addr`` registered, completion flags registered
    * - 3
-     - macro samples the address, completion flags registered
+     - macro samples the address, next group picked
    * - 4
-     - data in the pin register, next group picked
+     - data in the pin register, select registers loaded (the slot is captured in
+       the cycle after this edge at the earliest)
    * - 5
-     - data in the member buffer, select registers loaded
+     - data in the member buffer, network stage registered (it reads the buffer in
+       the cycle after this edge)
 
 The address of member ``m < 63`` is ``144 * (m div 9) + a``, of member 63
 ``1008 + a div 9``, with ``a = (start + word) mod 144``. The grant carries the block
@@ -1491,8 +1550,9 @@ word of the output block or in one of the next two. The output keeps these three
 ring words for each group, with the first divided by 9 into quotient and remainder,
 and steps them with the cursor. The port forms the three candidate addresses and the
 block picks one, and member 63's port is the remainder plus 0, 1 or 2, modulo 9. The
-arrival count runs three cycles ahead of the data on purpose, so that the lanes read
-a buffer in the cycle after it is loaded.
+completion flags run three edges ahead of the data, because the network stage reads
+the member buffers a cycle after the capture, which is the cycle after the buffer is
+loaded.
 
 Port load bound
 ~~~~~~~~~~~~~~~
@@ -1506,16 +1566,23 @@ seven cycles behind the other slots of its port, and member 63 one cycle more.
 
 The slowest case is a group whose members share one port (a VC-4-7v on paths 0, 9,
 ..., 54). Its members release a block within one or two words and refetch it through
-one port, so its catch-up rate is 1,308 to 1,320 bytes per kcycle against the 1,264
-it needs at full rate.
+one port, one grant a cycle, and the group waits for the last of the seven. After a
+stall of 1,500 cycles it drains at 1,440 to 1,620 bytes per kcycle in 200-cycle
+windows (1,560 on average) against the 1,264 it needs at full rate, so a backlog of
+``n`` cycles takes about ``4 n`` cycles to clear. Seven members of a larger group on
+one port refill more slowly. The 30-member group of three in-phase groups of 18, 14
+and 30 members, seven of whose members sit on each of ports 2 and 5, drains at 5,660
+bytes per kcycle on average against 5,417 once the two smaller groups have caught up.
+All figures were measured at equal clocks.
 
 Transposition
 ~~~~~~~~~~~~~
 
 Each member has two 16-bit buffers, 2,048 flops in all, loaded from its port's pin
-register (member 63 from whichever port read it). Each buffer has its own
-``clk_gate`` with ``test_mode`` on the test pin, so the buffers carry no enable
-multiplexers. Per member, the row 0 byte and the row 1 byte are taken from the buffer
+register (member 63 from whichever port read it). Buffer 0 always takes bits
+``[31:16]`` and buffer 1 bits ``[15:0]``, so a whole-word read loads both at once.
+Each buffer has its own ``clk_gate`` with ``test_mode`` on the test pin, so the
+buffers carry no enable multiplexers. Per member, the row 0 byte and the row 1 byte are taken from the buffer
 given by the member's parities.
 
 Output order and member placement
@@ -1599,6 +1666,11 @@ of eight need 10.67, the VC-4-7v beside a 57-member group needs 10.67. A 62-memb
 group beside a 2-member group needs 11.33 and falls behind, which ends in an
 overwrite loss on the write side.
 
+After a stall every group with a backlog is eligible more often, and round robin
+gives each of them the same share of the slots. A group that needs more than that
+share falls further behind until the others have caught up, so the largest group of
+a grouping works off its backlog last (see Ring margin).
+
 Valid and ready
 ~~~~~~~~~~~~~~~
 
@@ -1645,8 +1717,10 @@ Read count
 ``rd_count`` counts words whose two blocks have been read out of the ring by every
 member, from the completion flags and the output block of the previous cycle. It
 moves by at most one word a cycle and never back while the group runs, since a
-member reads at most one block a cycle and in order. The macro read of the last
-block of a counted word happens two edges before ``rd_count`` is registered.
+member reads at most one ring word a cycle and in order. ``rd_count`` is registered
+in the edge in which the macro takes the address of the last block of a counted
+word, and the writer sees it at least two ``rx_clk`` edges later, through
+``sync_gray``.
 
 Timing
 ~~~~~~
@@ -1693,7 +1767,9 @@ Numbers for verification
    * - flush
      - ``rd_idle`` 9 cycles after the synchronised ``dsk_aligned`` falls
    * - stall allowance beyond the ring margin
-     - about one word (22 cycles at full rate), from the two buffered blocks
+     - the blocks fetched during the stall; ``dr6`` passes 200 cycles and overruns at 201
+   * - drain of a one-port VC-4-7v after a stall
+     - 1,440 to 1,620 bytes per kcycle in 200-cycle windows, against 1,264
    * - stall allowance with 64 rows of margin
      - 64 x 5.54 - 25 = 330 cycles
 

@@ -80,13 +80,18 @@ Runs
        moves and no alarm in the clean frame, then B1 +12, B2 +15, B3 +6 and MFI +1 exactly, ALARM bits and
        ``irq``, W1C
    * - ``+test=dr1 +pointer=557``, ``+pointer=331``
-     - 64 members, all pointers 557 with path 56 at 606, or all 331
-     - byte-exact payload, throughput, no loss of alignment
+     - 64 members, all pointers 557 with path 56 at 606, or all 331; at 331 the group is then emptied, paths 0 to
+       61 are dealt in turn to groups 1 to 3 of 18, 14 and 30 members with new SQs, and the far end restarts its
+       multiframes at MFI1 = 13 so that the new SQs arrive within two VC-4s
+     - byte-exact payload, throughput, no loss of alignment; at 331 also two frames of throughput of the three
+       in-phase groups and no loss
    * - ``+test=dr2 +groups=aug``, ``+groups=split``
-     - eight VC-4-8v in AUG order, or a VC-4-7v on paths 0, 9, ..., 54 beside a 57-member group; ``sys_rst_n``
-       at a random time and again soon after the restarts, while no ring has been written a lap past its start
+     - eight VC-4-8v in AUG order, or paths 0, 9, ..., 63 (member 63 included) beside a 56-member group;
+       ``sys_rst_n`` at a random time and again soon after the restarts, while no ring has been written a lap past
+       its start. ``split`` then removes member 63, moves path 0 to pointer 299 and path 54 to 181 steps behind it,
+       and drops ``gfp_ready`` for ``STALL_CYCLES`` 12 times, ``STALL_GAP_CYCLES`` apart
      - each reset costs every group exactly one loss and a fresh restart, then throughput of every group and no
-       further loss
+       further loss; ``split`` then one restart with seven members and no loss through the stalls
    * - ``+test=dr3``
      - 64 tied members, increment on member 62, NDF on member 10, member 63 removed by APB, ``rx_rst_n`` alone
      - no loss after the increment, loss counted and a later restart after the NDF and the removal, byte-exact
@@ -136,13 +141,17 @@ The constants below are localparams in ``tb/bench_pkg.sv``.
    * - ``STALL_CYCLES``
      - 66
      - stall allowance at the maximum delay
+   * - ``STALL_GAP_CYCLES``
+     - 1,800
+     - ``gfp_ready`` high between the stalls of ``dr2 +groups=split``, below the 3,000 cycles that the interface
+       gives for a group with seven members on one B port beside other groups
    * - ``RING_STALL_CYCLES``
      - 94
      - ring margin at 544 bytes, 3,107 less 3,013 cycles (design specification, Ring margin)
    * - ``READ_AHEAD_STALL_CYCLES``
      - 194
      - absorbed in ``dr6`` only because the two blocks that each member fetches ahead during a stall count as
-       read; there 198 cycles pass and 199 overrun
+       read; there 200 cycles pass and 201 overrun
    * - ``OVERRUN_CYCLES``
      - 400
      - 18 ring words, more than the 8 words a ring holds beyond the maximum delay
