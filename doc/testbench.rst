@@ -89,9 +89,14 @@ Runs
      - eight VC-4-8v in AUG order, or paths 0, 9, ..., 63 (member 63 included) beside a 56-member group;
        ``sys_rst_n`` at a random time and again soon after the restarts, while no ring has been written a lap past
        its start. ``split`` then removes member 63, moves path 0 to pointer 299 and path 54 to 181 steps behind it,
-       and drops ``gfp_ready`` for ``STALL_CYCLES`` 12 times, ``STALL_GAP_CYCLES`` apart
+       and drops ``gfp_ready`` for ``STALL_CYCLES`` 12 times, ``STALL_GAP_CYCLES`` apart. It then empties both
+       groups and forms one group per B port: groups 0 to 6 take the seven members of ports 0 to 6 and group 7
+       the 15 members of ports 7 and 8 with member 63, paths 1 to 7 move to pointer 299 and paths 55 to 60 and 62
+       to 181 steps behind, new SQs arrive as in ``dr1``, and ``gfp_ready`` falls for ``STALL_CYCLES`` 6 times,
+       ``PORT_GROUP_GAP_CYCLES`` apart
      - each reset costs every group exactly one loss and a fresh restart, then throughput of every group and no
-       further loss; ``split`` then one restart with seven members and no loss through the stalls
+       further loss; ``split`` then one restart with seven members and no loss through the stalls, then a start
+       of all eight groups (a fresh one for groups 0 and 1) and no loss through the stalls
    * - ``+test=dr3``
      - 64 tied members, increment on member 62, NDF on member 10, member 63 removed by APB, ``rx_rst_n`` alone
      - no loss after the increment, loss counted and a later restart after the NDF and the removal, byte-exact
@@ -145,6 +150,10 @@ The constants below are localparams in ``tb/bench_pkg.sv``.
      - 1,800
      - ``gfp_ready`` high between the stalls of ``dr2 +groups=split``, below the 3,000 cycles that the interface
        gives for a group with seven members on one B port beside other groups
+   * - ``PORT_GROUP_GAP_CYCLES``
+     - 2,000
+     - ``gfp_ready`` high between the stalls of the phase of ``dr2 +groups=split`` with one group per B port,
+       the time that the interface gives for that grouping
    * - ``RING_STALL_CYCLES``
      - 94
      - ring margin at 544 bytes, 3,107 less 3,013 cycles (design specification, Ring margin)

@@ -17,8 +17,10 @@ package bench_pkg;
   // Longest gfp_ready stall that a group at the maximum differential delay survives, in sys_clk cycles.
   localparam int STALL_CYCLES = 66;
 
-  // Time that gfp_ready stays high between two stalls of STALL_CYCLES in the one-port phase of dr2.
+  // Time that gfp_ready stays high between two stalls of STALL_CYCLES in the one-port phase of dr2, and in
+  // its phase with one group per B port.
   localparam int STALL_GAP_CYCLES = 1800;
+  localparam int PORT_GROUP_GAP_CYCLES = 2000;
 
   // Stall that the ring margin still absorbs at 544 bytes of delay (3,107 less 3,013 cycles), and
   // one that must overrun the ring.

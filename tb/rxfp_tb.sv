@@ -994,28 +994,48 @@ module rxfp_tb;
     end
   endtask
 
+  // REGROUPING
+  // Every member leaves its group, and the bench waits until each running group has gone idle.
+  task automatic empty_groups();
+    logic [31:0] data;
+    for (int p = 0; p < PATHS; p++) begin
+      apb_write(REG_MEMBER + 12'(4 * p), 32'h0);
+    end
+    for (int g = 0; g < MAX_GROUPS; g++) begin
+      if (group_size[g] > 0) begin
+        do begin
+          repeat (200) @(posedge pclk);
+          apb_read(REG_GROUP_STATUS + 12'(4 * g), data);
+        end while (data[1:0] != 2'b00);
+      end
+    end
+    repeat (200) @(posedge pclk);
+  endtask
+
+  // The far end starts its multiframes afresh at MFI1 = 13, so that the SQs of the new groups arrive within two
+  // VC-4s instead of a whole multiframe, and the members are programmed once PATH_STATUS shows them.
+  task automatic send_new_sqs();
+    int step;
+    wait_row(4);
+    step = (13 - (u_source.mfi_base[0] + u_source.pointer_frame)) & 15;
+    for (int p = 0; p < PATHS; p++) begin
+      u_source.mfi_base[p] += step;
+    end
+    wait_new_sq(8);
+    program_members();
+  endtask
+
   // IN-PHASE GROUPS
   // Paths 0 to 61 are dealt in turn to groups 1 to 3 of 18, 14 and 30 members (slot need 10.33), each with SQs
   // from 0. All members stand at one pointer, so the blocks of the three groups become readable at the same
-  // limit step, and ports 2 and 5 each serve seven members of the largest group. The far end starts its
-  // multiframes afresh at MFI1 = 13, so that the new SQs arrive within two VC-4s instead of a whole multiframe.
+  // limit step, and ports 2 and 5 each serve seven members of the largest group.
   localparam int IN_PHASE_SIZES[3] = '{18, 14, 30};
 
   task automatic in_phase_groups();
     int losses[MAX_GROUPS];
     int next;
-    int step;
-    logic [31:0] data;
 
-    // EMPTY GROUP 0
-    for (int p = 0; p < PATHS; p++) begin
-      apb_write(REG_MEMBER + 12'(4 * p), 32'h0);
-    end
-    do begin
-      repeat (200) @(posedge pclk);
-      apb_read(REG_GROUP_STATUS, data);
-    end while (data[1:0] != 2'b00);
-    repeat (200) @(posedge pclk);
+    empty_groups();
 
     // REGROUP
     clear_groups();
@@ -1027,13 +1047,7 @@ module rxfp_tb;
       add_member(p, next + 1);
       next = (next + 1) % 3;
     end
-    wait_row(4);
-    step = (13 - (u_source.mfi_base[0] + u_source.pointer_frame)) & 15;
-    for (int p = 0; p < PATHS; p++) begin
-      u_source.mfi_base[p] += step;
-    end
-    wait_new_sq(8);
-    program_members();
+    send_new_sqs();
     $display("dr1: groups of 18, 14 and 30 members in phase from frame %0d", u_source.frame);
     wait_east_locked(u_source.frame + 2);
 
@@ -1140,6 +1154,7 @@ module rxfp_tb;
     end
     if (layout == "split") begin
       one_port_stalls();
+      port_group_stalls();
     end
   endtask
 
@@ -1179,6 +1194,76 @@ module rxfp_tb;
     check_groups_aligned();
     for (int g = 0; g < 2; g++) begin
       check_no_new_loss(g, losses[g], $sformatf("group %0d without loss of alignment under stalls", g));
+    end
+  endtask
+
+  // ONE GROUP PER B PORT UNDER STALLS
+  // Groups 0 to 6 take the seven members of B ports 0 to 6, and group 7 the 15 members of ports 7 and 8 with
+  // member 63 (slot need 10.67). In every group the member on the lowest path moves to the front and one member
+  // to the maximum delay behind it. gfp_ready then falls for the stall allowance again and again, high between
+  // stalls for the time that the interface gives for this grouping.
+  localparam int PORT_GROUP_STALLS = 6;
+
+  task automatic port_group_stalls();
+    int losses[MAX_GROUPS];
+    int locks[MAX_GROUPS];
+    int front;
+    int lag;
+    int deadline;
+    bit waiting;
+
+    // Groups 0 and 1 come back with other members, and their first word must lie beyond their old streams.
+    empty_groups();
+    for (int g = 0; g < MAX_GROUPS; g++) begin
+      locks[g] = u_east.locks[g];
+      u_east.allow_relock[g] = 1;
+      u_east.fresh_after[g] = (group_size[g] > 0) ? group_position[g] : -1;
+    end
+
+    // FRONT AND LAG MEMBERS
+    front = 299;
+    for (int k = 1; k < 8; k++) begin
+      lag = (k < 7) ? k + 54 : 62;
+      u_source.new_pointer[k] = front;
+      u_source.new_pointer[lag] = front + MAX_DELAY_STEPS;
+      u_source.action[k] = ACTION_NEW_POINTER;
+      u_source.action[lag] = ACTION_NEW_POINTER;
+    end
+    wait (u_source.action[62] == ACTION_NONE);
+
+    // REGROUP
+    clear_groups();
+    for (int p = 0; p < PATHS; p++) begin
+      add_member(p, (p % 9 < 7 && p != 63) ? p % 9 : 7);
+    end
+    send_new_sqs();
+    $display("dr2: one group per B port from frame %0d", u_source.frame);
+
+    // STARTS
+    deadline = u_source.frame + 2;
+    do begin
+      repeat (64) @(posedge sys_clk);
+      waiting = 0;
+      for (int g = 0; g < MAX_GROUPS; g++) begin
+        waiting |= u_east.locks[g] == locks[g];
+      end
+    end while (waiting && u_source.frame < deadline);
+    for (int g = 0; g < MAX_GROUPS; g++) begin
+      if (u_east.locks[g] == locks[g]) begin
+        report_error($sformatf("port group %0d sends nothing east by frame %0d", g, deadline));
+      end
+    end
+    allow_relock(0);
+    read_loss_counts(losses);
+
+    // STALLS
+    repeat (PORT_GROUP_STALLS) begin
+      stall_cycles = STALL_CYCLES;
+      repeat (STALL_CYCLES + PORT_GROUP_GAP_CYCLES) @(posedge sys_clk);
+    end
+    check_groups_aligned();
+    for (int g = 0; g < MAX_GROUPS; g++) begin
+      check_no_new_loss(g, losses[g], $sformatf("port group %0d without loss of alignment under stalls", g));
     end
   endtask
 
