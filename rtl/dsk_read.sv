@@ -146,6 +146,7 @@ module dsk_read #(
   logic [63:0]     parity_row0;
   logic [63:0]     parity_row1;
   logic [8*3-1:0]  complete;
+  logic [8*4-1:0]  backlog;
 
   dsk_read_fetch u_fetch (
     .clk             (sys_clk),
@@ -167,7 +168,8 @@ module dsk_read #(
     .member63_port   (member63_port),
     .parity_row0     (parity_row0),
     .parity_row1     (parity_row1),
-    .complete        (complete)
+    .complete        (complete),
+    .backlog         (backlog)
   );
 
   // TRANSPOSITION
@@ -197,6 +199,7 @@ module dsk_read #(
     .group_run       (group_live),
     .group_size      (dsk_size),
     .group_start     (dsk_start),
+    .group_backlog   (backlog),
     .member_group    (member_group_copy),
     .member_sq       (dsk_member_sq),
     .member_live     (member_live),

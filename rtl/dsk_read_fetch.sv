@@ -19,12 +19,14 @@ module dsk_read_fetch (
   output logic [3:0]       member63_port,
   output logic [63:0]      parity_row0,
   output logic [63:0]      parity_row1,
-  output logic [8*3-1:0]   complete         // [3g+k]: blocks up to out_block + k have arrived for every member
+  output logic [8*3-1:0]   complete,        // [3g+k]: blocks up to out_block + k have arrived for every member
+  output logic [8*4-1:0]   backlog          // blocks below the limit, up to 15, 0 while stopped
 );
 
   // READ ALLOWANCE
   // Flag v of a group is set when at least v + 1 blocks from the output block lie below the limit. The
   // flags are registered from the output block of the previous cycle, the base of the member counters.
+  // The schedule takes the same count, up to 15, as the group's backlog.
   logic [8*4-1:0] allowed;
 
   for (genvar g = 0; g < 8; g++) begin : g_allow
@@ -35,10 +37,12 @@ module dsk_read_fetch (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         allowed[4*g +: 4] <= '0;
+        backlog[4*g +: 4] <= '0;
       end else begin
         for (int v = 0; v < 4; v++) begin
           allowed[4*g + v] <= room > 13'(v);
         end
+        backlog[4*g +: 4] <= ~group_run[g] ? 4'd0 : (room > 13'd15) ? 4'd15 : room[3:0];
       end
     end
   end

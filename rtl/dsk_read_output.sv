@@ -1,4 +1,4 @@
-// Deskew read output: fair group schedule, member byte placement in sequence order, byte-lane networks, tails and the
+// Deskew read output: group schedule, member byte placement in sequence order, byte-lane networks, tails and the
 // east valid/ready port with its skid entry.
 module dsk_read_output (
   input  logic            clk,
@@ -7,6 +7,7 @@ module dsk_read_output (
   input  logic [7:0]      group_run,       // running
   input  logic [8*7-1:0]  group_size,
   input  logic [8*8-1:0]  group_start,
+  input  logic [8*4-1:0]  group_backlog,   // blocks below the limit, up to 15
   input  logic [64*3-1:0] member_group,    // sys_clk copy of the member table
   input  logic [64*6-1:0] member_sq,
   input  logic [63:0]     member_live,
@@ -120,12 +121,43 @@ module dsk_read_output (
     assign stripe_word_next[g] = (stripe_port[g] == 4'd8) ? stripe_word[g] + 4'd1 : stripe_word[g];
   end
 
+  // LEAD
+  // Every group receives a block each 11.08 cycles, so the blocks waiting below a group's limit tell how
+  // long its oldest data has waited, and at equal delays the group with the most is the nearest to
+  // overrunning its ring. The scan compares one group's backlog a cycle with the lead's. The lead passes
+  // only to a group with strictly more, so that equal backlogs keep one lead instead of the lowest group.
+  logic [2:0] scan;
+  logic [3:0] scan_level;
+  logic [2:0] lead;
+  logic [3:0] lead_level;
+  logic [7:0] lead_one;
+
+  assign scan_level = group_backlog[4*scan +: 4];
+  assign lead_one   = 8'd1 << lead;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan       <= '0;
+      lead       <= '0;
+      lead_level <= '0;
+    end else begin
+      scan <= scan + 3'd1;
+      if (scan == lead) begin
+        lead_level <= scan_level;
+      end else if (scan_level > lead_level) begin
+        lead       <= scan;
+        lead_level <= scan_level;
+      end
+    end
+  end
+
   // SCHEDULE
   // The group for the next cycle is chosen one cycle ahead, from the state that each group will have
   // then, to keep the selection out of the lane path. Both outcomes of this cycle's launch are worked
   // out, and gfp_ready only selects between them at the end. Completion flags are a cycle old and are
   // read from the block they describe, up to two blocks behind the cursor. The pick is also kept one-hot
   // for the per-group decodes, which keeps the binary pick's load down.
+  // The lead takes the next slot whenever it is eligible, and round robin shares the rest.
   logic       advance;
   logic       launch_ready;
   logic       launch;
@@ -177,6 +209,12 @@ module dsk_read_output (
       if (eligible_launch[3'(pick + 3'(k))]) begin
         pick_launch = 3'(pick + 3'(k));
       end
+    end
+    if (|(lead_one & eligible_hold)) begin
+      pick_hold = lead;
+    end
+    if (|(lead_one & eligible_launch)) begin
+      pick_launch = lead;
     end
   end
 
