@@ -126,6 +126,8 @@ module dsk_read_output (
   // long its oldest data has waited, and at equal delays the group with the most is the nearest to
   // overrunning its ring. The scan compares one group's backlog a cycle with the lead's. The lead passes
   // only to a group with strictly more, so that equal backlogs keep one lead instead of the lowest group.
+  // A backlog of 15 can stand for any amount, so a lead there takes no precedence. After a stall far
+  // beyond the allowance round robin then serves every group, instead of one group at a time.
   logic [2:0] scan;
   logic [3:0] scan_level;
   logic [2:0] lead;
@@ -133,7 +135,7 @@ module dsk_read_output (
   logic [7:0] lead_one;
 
   assign scan_level = group_backlog[4*scan +: 4];
-  assign lead_one   = 8'd1 << lead;
+  assign lead_one   = (lead_level == 4'd15) ? 8'd0 : 8'd1 << lead;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
