@@ -178,7 +178,8 @@ depends on the grouping. Its slot need ``N`` is the sum of ``s / 6`` over the gr
 for each smaller group, at most 11.08. No grouping needs less than ``66 N / (11.08 - N)`` cycles, and over a long
 time ``gfp_ready`` may be low for at most ``(11.08 - N) / 11.08`` of the cycles. A group with seven members on one or
 two B ports can need longer, because it refills each block through one port. With every group at the maximum
-delay and sys_clk at the rate of rx_clk we measured:
+delay and sys_clk at the rate of rx_clk, ``gfp_ready`` must stay high between two stalls of 66 cycles for the time
+below, and it is then low for the share given:
 
 .. list-table::
    :header-rows: 1
@@ -190,19 +191,18 @@ delay and sys_clk at the rate of rx_clk we measured:
    * - one group of 64, eight groups of eight, or paths 0, 9, ..., 54 beside the other 57 members (``N`` = 10.67)
      - 1,800 cycles
      - 3.5 %
+   * - seven groups of paths k, k + 9, ..., k + 54 (k = 0 to 6) beside the other 15 members (``N`` = 10.67)
+     - 2,000 cycles
+     - 3.2 %
    * - 18, 14 and 30 members dealt to the paths in turn (``N`` = 10.33)
-     - 3,000 cycles
-     - 2.2 %
+     - 1,200 cycles
+     - 5.2 %
    * - 60 and 4 members (``N`` = 11.0)
      - 9,500 cycles
      - 0.7 %
    * - paths 0, 9, ..., 54 alone (``N`` = 1.17)
-     - 300 cycles
-     - 18 %
-
-A grouping of seven groups that each have their seven members on one B port, beside a group of the other 15
-members, takes one stall of 66 cycles but not a second one at the maximum delay, however long ``gfp_ready`` stays
-high in between.
+     - 200 cycles
+     - 25 %
 
 Loopback
 --------

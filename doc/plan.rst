@@ -1324,9 +1324,8 @@ clear one. A 64-member group arrives at 11.56 bytes a cycle against 12 sent, so 
 backlog of ``n`` cycles takes about ``26 n`` cycles. A grouping whose groups need ``N``
 slots per 11.08 cycles (see Schedule) takes at least ``66 N / (11.08 - N)`` cycles for a
 stall of 66. A group with seven members on one B port is also limited by its fetch
-(see Port load bound), and a large group beside smaller ones by the round robin. We
-measured repeated stalls of 66 cycles at equal clocks, with every group spread over
-181 pointer steps:
+(see Port load bound). We measured repeated stalls of 66 cycles at equal clocks, with
+the members of every group spread evenly over 181 pointer steps:
 
 .. list-table::
    :header-rows: 1
@@ -1342,32 +1341,33 @@ measured repeated stalls of 66 cycles at equal clocks, with every group spread o
    * - eight groups of eight, paths dealt in turn
      - 10.67
      - 1,800
-     -
+     - 1,500
    * - one-port VC-4-7v alone
      - 1.17
-     - 300
-     -
+     - 200
+     - 150
    * - one-port VC-4-7v beside 57 members
      - 10.67
      - 1,800
      - 1,500
+   * - seven one-port groups beside 15 members on ports 7 and 8 and path 63
+     - 10.67
+     - 2,000
+     - 1,800
    * - 18, 14 and 30 members, dealt in turn
      - 10.33
-     - 3,000
-     - 2,500
+     - 1,200
+     - 900
    * - 60 and 4 members
      - 11.0
      - 9,500
-     - 6,000
-   * - seven one-port groups beside 15 members on ports 7 and 8
-     - 10.67
-     - none (one stall only)
-     - 7,000
+     - 8,000
 
-In the last grouping the 15-member group has seven members on each of two ports and
-gets one eighth of the slots while the one-port groups catch up, so it keeps full
-rate but never works off a stall. A single stall of 66 cycles passes in every grouping
-of the table.
+The schedule serves the group furthest behind first (see Schedule), so the groups of
+a grouping work off a stall together. Every high time in the table lies 5% to 32%
+above the bound, except that of the one-port group alone, which its fetch limits. The
+one-port groups of the seven-group grouping take slots only as their fetch allows,
+which costs that grouping 200 cycles more than the others with the same ``N``.
 
 Acquisition takes the spread from the sweeps and not from the pass, because the pass
 samples the members over 64 cycles, in which a member gains up to 12 bytes, and would
@@ -1408,14 +1408,14 @@ The unit is built from five modules:
      - synchronisers, copy of the member table, group state (idle, running, flushing),
        ``member_live``, ``rd_count``, ``rd_idle``
    * - ``dsk_read_fetch``
-     - per-member block counters, requests, block completion, member 63 routing
+     - per-member block counters, requests, block completion, group backlogs, member 63 routing
    * - ``dsk_read_port``
      - one per B port: oldest-first grant, address, read tags
    * - ``dsk_read_columns``
      - B port pin registers, two half-word buffers per member, clock gates
    * - ``dsk_read_output``
-     - schedule, group cursors with their ring words, member placement, network stage,
-       byte-lane networks, tails, east register and skid entry
+     - schedule with its lead group, group cursors with their ring words, member placement,
+       network stage, byte-lane networks, tails, east register and skid entry
 
 Ports
 ~~~~~
@@ -1571,9 +1571,9 @@ stall of 1,500 cycles it drains at 1,440 to 1,620 bytes per kcycle in 200-cycle
 windows (1,560 on average) against the 1,264 it needs at full rate, so a backlog of
 ``n`` cycles takes about ``4 n`` cycles to clear. Seven members of a larger group on
 one port refill more slowly. The 30-member group of three in-phase groups of 18, 14
-and 30 members, seven of whose members sit on each of ports 2 and 5, drains at 5,660
-bytes per kcycle on average against 5,417 once the two smaller groups have caught up.
-All figures were measured at equal clocks.
+and 30 members, seven of whose members sit on each of ports 2 and 5, drains at 5,650
+bytes per kcycle on average against 5,417 after a stall of 1,500 cycles, once the two
+smaller groups have caught up. All figures were measured at equal clocks.
 
 Transposition
 ~~~~~~~~~~~~~
@@ -1653,11 +1653,23 @@ Schedule
 The output takes at most one slot a cycle. A group is eligible when it runs and the
 blocks its next slot needs have arrived for every member (block completion is the OR
 of per-member lag flags, registered). The group for the next cycle is chosen one
-cycle ahead, round robin among eligible groups, from the state each group will have
-after the current slot, so the selection is not in series with the lane logic. Both
-outcomes of the current slot (sent or held) are worked out, and ``gfp_ready`` only
-selects between the two picks. The placement has the cycle of the select registers,
-and the networks a cycle of their own between the placement and the east port.
+cycle ahead, from the state each group will have after the current slot, so the
+selection is not in series with the lane logic. It is the lead group when the lead is
+eligible, and otherwise the next eligible group in round robin order. Both outcomes
+of the current slot (sent or held) are worked out, and ``gfp_ready`` only selects
+between the two picks. The placement has the cycle of the select registers, and the
+networks a cycle of their own between the placement and the east port.
+
+Every group receives a block each 11.08 cycles whatever its size, so the blocks that
+wait below a group's limit (its backlog) tell how long its oldest bytes have waited.
+Among groups at equal delay, the one with the largest backlog is the nearest to
+overrunning its ring. The fetch registers each group's backlog, up to 15 blocks, from
+the subtraction that also gives its read flags. A scan compares one group's backlog a
+cycle with the lead's and makes that group the lead when it has strictly more, so
+groups with equal backlogs keep one lead. A lead at 15 takes no precedence, because
+15 stands for any larger backlog. After a stall far beyond the allowance every group
+then reads 15 and round robin serves them all. The lead costs 42 flops: four backlog
+bits per group, and the scan, the lead and its level.
 
 Per block time (11.08 cycles at full rate) a group of ``s >= 6`` members needs
 ``s / 6`` slots and a smaller group needs one. Every group keeps full rate when the
@@ -1666,10 +1678,13 @@ of eight need 10.67, the VC-4-7v beside a 57-member group needs 10.67. A 62-memb
 group beside a 2-member group needs 11.33 and falls behind, which ends in an
 overwrite loss on the write side.
 
-After a stall every group with a backlog is eligible more often, and round robin
-gives each of them the same share of the slots. A group that needs more than that
-share falls further behind until the others have caught up, so the largest group of
-a grouping works off its backlog last (see Ring margin).
+After a stall of the allowance every group is behind by about the same time. A share
+of the slots per group, or per block of each group, does not keep the groups
+together, because the one-port groups take slots only as often as their fetch lets
+them (see Port load bound). Serving the group furthest behind first keeps the
+backlogs within four blocks of each other (sampled every 200 cycles, seven one-port
+groups beside 15 members, stalls 2,000 cycles apart), and they come down together at
+the rate that the grouping's surplus ``11.08 - N`` allows (see Ring margin).
 
 Valid and ready
 ~~~~~~~~~~~~~~~
@@ -1741,6 +1756,11 @@ through deep logic:
 * A B port ORs the one-hot grant into its grant register and picks one of three
   addresses formed beforehand. The pick is also kept one-hot, which keeps the decode
   of the picked group's size and tail out of the binary pick's load.
+* The lead is a register, and the backlogs it is found from are registered beside the
+  read flags, so the lead adds one select at the end of the pick. A yosys mapping to
+  generic gates of ``dsk_read_output`` alone gives the same longest path (23 gates,
+  into the pick) with and without the lead, and the backlog takes 24 gates from the
+  limit and the output block against 25 for the read flags.
 * The Gray limit is converted by a four-level prefix of XORs, kept as wires, because
   synthesis otherwise shares it into a chain of eleven.
 

@@ -148,8 +148,8 @@ The constants below are localparams in ``tb/bench_pkg.sv``.
      - stall allowance at the maximum delay
    * - ``STALL_GAP_CYCLES``
      - 1,800
-     - ``gfp_ready`` high between the stalls of ``dr2 +groups=split``, below the 3,000 cycles that the interface
-       gives for a group with seven members on one B port beside other groups
+     - ``gfp_ready`` high between the one-port stalls of ``dr2 +groups=split``, the time that the interface gives
+       for paths 0, 9, ..., 54 beside the other members
    * - ``PORT_GROUP_GAP_CYCLES``
      - 2,000
      - ``gfp_ready`` high between the stalls of the phase of ``dr2 +groups=split`` with one group per B port,

@@ -55,7 +55,7 @@ clock-gate-copies, c93f3f3), judged at global routing but not yet routed in deta
 | throughput per member | at least 179.7 bytes per kcycle | 180.6 (11,556 at 64 members) | bench `+test=workload`, ef39c49; sign-off figures of fourth-full-pass, ad87616 |
 | loopback latency | at most 6 rx_clk cycles, fixed | 6 on every word of every run, every hunt offset | bench, ef39c49 |
 | maximum differential delay | at least 29 µs at 64 members | 29.06 µs (136 ring words), enforced while aligned | bench `+test=dr6`, ef39c49 |
-| `gfp_ready` stall allowance | stated | 66 sys_clk cycles at the maximum delay in every grouping measured (a single stall of 200 passes `dr6`); `gfp_ready` then high for 1,800 cycles before the next stall for one 64-member group, 3,000 for groups of 18, 14 and 30 members, 9,500 for 60 and 4 members; seven one-port groups beside 15 members take one stall only | bench `+test=dr6` and `+test=dr2 +groups=split`, b8a627b; the other groupings in runs of the bench's sources outside the twelve, 6b12810 |
+| `gfp_ready` stall allowance | stated | 66 sys_clk cycles at the maximum delay in every grouping measured (a single stall of 200 passes `dr6`); `gfp_ready` then high for 1,800 cycles before the next stall for one 64-member group, 2,000 for seven one-port groups beside 15 members, 1,200 for groups of 18, 14 and 30 members, 9,500 for 60 and 4 members | bench `+test=dr6` and `+test=dr2 +groups=split` (one-port groups at 2,000 cycles), 0220425; the other groupings in runs of the bench's sources outside the twelve, 0220425 |
 | memory BIST | all 13 macros within 50,000 cycles | 20,526 sys_clk cycles, pass on the RTL; passes on the final netlist under gatesim | bench `+test=mbist`, ef39c49; fourth-full-pass, ad87616 |
 | bench coverage | 90% of lines and branches | pass | signoff coverage, fourth-full-pass, ad87616 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 (90%) and 17 of 20 (85%), two survivors caught by new checks; the six left cannot be seen at the ports (see the testbench note) | signoff mutants on the bench of 8b3fb50 (function checks only; the whole run at 7487def had 15 of 20) |
