@@ -58,9 +58,9 @@ the testbench's ``+test=`` names.
    * - DR-6
      - With the ring used to 30 µs, a 45-cycle ``gfp_ready`` stall lets the lead member overwrite unread rows.
      - serious
-     - The specification derives the accepted maximum differential delay (136 words, 544 bytes, 29.06 µs) and the
-       ``gfp_ready`` stall allowance (66 sys_clk cycles) from the ring's overheads. The maximum is enforced at
-       acquisition and while aligned. The ring stays at 144 words for every member count (see R2-2).
+     - The specification derives the accepted maximum differential delay (always kept up to 541 C-4 bytes, 28.9
+       µs; never from 551 bytes) and the ``gfp_ready`` stall allowance (66 sys_clk cycles) from the ring's
+       overheads. The maximum is enforced at acquisition and while aligned. The ring stays at 144 words for every member count (see R2-2).
      - ``dr6`` (136 words with a 66-cycle stall, no loss; six bytes beyond, loss counted and recovered)
    * - DR-7
      - The reader as planned needs 3,236 flops and about 4,000 mux4 cells in a 250 µm zone.

@@ -168,17 +168,35 @@ A word moves east in every sys_clk cycle in which ``gfp_valid`` and ``gfp_ready`
 it holds 12 bytes of one group. Within a group, bytes leave in row order across the members in sequence (SQ) order,
 so byte ``n`` of member SQ 0 is followed by byte ``n`` of SQ 1 and so on to the last member, then byte ``n + 1`` of
 SQ 0. Words of different groups may interleave in any order, and the group of each word is given on ``gfp_group``.
-The decapsulator may hold ``gfp_ready`` low for up to 66 sys_clk cycles at a time without loss, for groups whose
-members differ in delay by up to the accepted maximum of 136 ring words (544 bytes, 29.06 µs). A longer stall can
-overrun the deskew ring of a group at that delay, which then loses alignment and restarts. A group whose spread
-exceeds the maximum is never aligned, and an aligned group whose spread grows past it loses alignment.
+Groups are configured in MEMBER. The slot need ``N`` of a grouping is the sum of ``s / 6`` over its groups of
+``s >= 6`` members plus one for each smaller group. Every grouping with ``N`` at most 11.08 keeps full rate, each
+member's 2,340 C-4 bytes a frame, with its members in phase or spread up to the maximum below. A grouping beyond
+11.08 (62 members beside 2 need 11.33) cannot keep up: its groups fall behind their members, and a group that falls
+a ring behind loses alignment by overwrite and restarts, again for as long as the grouping stands. Each loss is
+counted.
+
+The spread of a group is the delay between its latest and its earliest member in C-4 bytes. Members in the same
+multiframe whose AU-4 pointers differ by ``P`` are ``3P`` VC-4 bytes apart, which is about ``3P x 260 / 261`` C-4
+bytes. A group whose spread is at most 541 bytes (181 pointer units, 28.9 µs) is always aligned and stays aligned.
+A group whose spread is 551 bytes (185 pointer units) or more is never aligned, and an aligned group whose spread
+grows to that loses alignment. From 542 to 550 bytes the result depends on the members' byte phases, which change
+every few cycles: such a group may be refused, aligned and dropped within a few sweeps, or kept.
+
+A group's first word goes east at most 5,500 sys_clk cycles (53 µs) after the last of its members is enabled in
+MEMBER and reads path valid, MFI valid and SQ valid in PATH_STATUS. Of that, up to 2,300 cycles pass before its
+acquisition visit ends when all eight groups acquire, up to 3,100 before its latest member has written the start
+word at the largest spread, and about 60 in the pipeline. We measured 3,250 to 5,070 cycles with eight groups at
+181 pointer units.
+
+The decapsulator may hold ``gfp_ready`` low for up to 66 sys_clk cycles at a time without loss, for every group
+whose spread is at most 541 bytes. A longer stall can overrun the deskew ring of a group at that spread, which then
+loses alignment and restarts, and may lose alignment again while the stall lasts. Each loss is counted.
 
 Between two such stalls ``gfp_ready`` must stay high until every group has worked off the first one, and the time
-depends on the grouping. Its slot need ``N`` is the sum of ``s / 6`` over the groups of ``s >= 6`` members plus one
-for each smaller group, at most 11.08. No grouping needs less than ``66 N / (11.08 - N)`` cycles, and over a long
+depends on the grouping. No grouping needs less than ``66 N / (11.08 - N)`` cycles, and over a long
 time ``gfp_ready`` may be low for at most ``(11.08 - N) / 11.08`` of the cycles. A group with seven members on one or
-two B ports can need longer, because it refills each block through one port. With every group at the maximum
-delay and sys_clk at the rate of rx_clk, ``gfp_ready`` must stay high between two stalls of 66 cycles for the time
+two B ports can need longer, because it refills each block through one port. With every group spread over 181
+pointer units and sys_clk at the rate of rx_clk, ``gfp_ready`` must stay high between two stalls of 66 cycles for the time
 below, and it is then low for the share given:
 
 .. list-table::

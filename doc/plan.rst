@@ -771,10 +771,11 @@ feed logic, the member words and the nine A-port arbiters. ``dsk_align`` holds t
 member table, the group state, the safe read limit and the crossings to the reader.
 Both run on ``rx_clk``.
 
-The accepted maximum differential delay is a spread of 136 words between the members
-of a group (544 bytes of a member, 29.06 µs). It holds in acquisition and while the
-group is aligned. The ``gfp_ready`` stall allowance at that delay is 66 ``sys_clk``
-cycles. The ring is 144 words for every value of ``MEMBERS``.
+The spread check (below) measures a group in whole words against a limit of 136 words.
+A spread of at most 541 C-4 bytes (181 pointer units, 28.9 µs) is always accepted and
+kept, one of 551 bytes or more never, and in between the result depends on the
+members' byte phases. It holds in acquisition and while the group is aligned. The
+``gfp_ready`` stall allowance up to 541 bytes is 66 ``sys_clk`` cycles. The ring is 144 words for every value of ``MEMBERS``.
 
 Write organisation
 ~~~~~~~~~~~~~~~~~~
@@ -1134,8 +1135,8 @@ bytes, and two members' byte counts differ by up to one byte more than their del
 depending on where their columns fall. With whole words, a delay of 541 bytes or less
 is never read as more than 136 words, and a delay of 551 bytes or more always is once
 the spread is known. In between the result depends on the members' byte phases, which
-change every few cycles, so such a group is refused or dropped within a few sweeps
-(at 547 bytes the spread reads 137 words in 83% of cycles). The 15 sweeps of a visit
+change every few cycles, so such a group may be refused, aligned and dropped within a
+few sweeps, or kept (at 547 bytes the spread reads 137 words in 83% of cycles). The 15 sweeps of a visit
 cover 120 cycles, longer than the 48 cycles of transport overhead in which no payload
 byte arrives and the phases stand still.
 
@@ -1780,8 +1781,8 @@ Numbers for verification
 
    * - figure
      - value
-   * - east capacity, any grouping
-     - 12 bytes a cycle
+   * - east capacity
+     - one 12-byte word a cycle; full rate for every grouping whose slot need is at most 11.08, less beyond it
    * - full rate, 64 members
      - 11,556 bytes per kcycle, shares in proportion to members
    * - slot budget per 11.08 cycles
