@@ -1313,10 +1313,11 @@ holds ``rd_count`` for ``S`` cycles. No write is suppressed when
 
 Pointer wander needs no allowance of its own, because the spread check also holds
 while the group is aligned. A decrement on the front member and an increment on the lag
-(6 bytes, 33 cycles) that take a group past 136 words make it lose alignment. At the
-maximum of 544 bytes (3,013 cycles) ``S`` is 94 cycles. The stated allowance is 66 cycles,
-which keeps 28 cycles (about 5 bytes) for a delay beyond 544 bytes that no sweep has
-reported yet, so the allowance holds up to 548 bytes (3,035 cycles, ``S`` = 72). At
+(6 bytes, 33 cycles) that take a group past 136 words make it lose alignment. At 541
+bytes (2,997 cycles), the largest spread that is always kept, ``S`` is 110 cycles, and at
+544 bytes (3,013 cycles) it is 94. The stated allowance is 66 cycles, which holds up to
+548 bytes (3,035 cycles, ``S`` = 72), so it covers every group that is always kept and
+keeps 44 cycles (8 bytes) for a delay beyond 541 bytes that no sweep has reported yet. At
 549 and 550 bytes, which a sweep reads as 136 words only while the byte phases are
 against it, ``S`` is 66 and 61 cycles until the spread check drops the group. The
 last step of the loop counts the grant register, which delays the front member's
