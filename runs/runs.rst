@@ -304,3 +304,13 @@ setup uncertainty; a dash means that the stage did not produce the figure.
      - 0
      - -
      - 10.30
+   * - read-captures
+     - 9ffc08a (placement), on the RTL of 6b12810 and 78c1465
+     - placement and the tree stage; stopped in global routing
+     - 119,020 synthesized
+     - -0.254 / -0.607 (placement; -0.029 / -0.945 before the read captures were set); -0.626 / -0.142 after the tree
+     - -1.9 (placement); -1.83 after the tree
+     - +0.032 slow, +0.015 fast (after the tree)
+     - -
+     - -
+     - 10.30
