@@ -153,6 +153,42 @@ the testbench's ``+test=`` names.
      - serious
      - The commit also needs the group to have been in ACQUIRE since its visit began.
      - ``dr2 +groups=aug`` (second ``sys_rst_n`` soon after the restarts); ``resets +seed=3``
+   * - OWN-8
+     - A clean line whose B2 bytes follow G.707 (every byte outside the regenerator section overhead) raised B2
+       errors in every frame: the sums covered rows 3 to 8 only, and the line source and the reference model summed
+       the same window.
+     - serious
+     - The sums cover rows 0 to 2 from word 48 as well, in the RTL, the line source and the reference model.
+     - ``errors`` (exact B2 count; no B2 error in clean frames)
+   * - OWN-9
+     - A head in LOP went to NORM and counted the NDF on a single NDF_enable with a valid pointer, where G.707
+       Annex C leaves LOP only on three equal new pointers or three AIS indications.
+     - serious
+     - A head in LOP refuses an NDF.
+     - ``pointers`` (path 36: LOP after the NDF and after two equal pointers, valid on the third)
+   * - OWN-10
+     - ``presetn`` alone, after an event word had been delivered and cleared, set that event's ALARM bit again,
+       because the line-side bank kept its event toggle through ``presetn``.
+     - moderate
+     - The pclk side acknowledges without setting ALARM during its settling window, and the bank sends nothing
+       until it sees the pclk side ready, so events during ``presetn`` are reported after release.
+     - ``resets`` (a cleared B1 and a cleared B2 alarm across ``presetn``; B1 and B2 errors during it)
+   * - OWN-11
+     - Groups whose members meet at one B port (a VC-4-7v on paths 0, 9, ..., 54), and a 30-member group beside
+       in-phase groups of 18 and 14, drained near their arrival rate, because each member held at most two blocks
+       and the last block of a port's burst arrived about four cycles after its grant. Repeated 66-cycle stalls, or
+       no stall at all for the 30-member group, ended in overwrite losses.
+     - serious
+     - A block counts at its grant, and a member that holds no block reads its next ring word whole into both
+       buffers. Registers set in front of the macro pins keep the read path short (run read-captures).
+     - ``dr2 +groups=split`` (stalls on a one-port group), ``dr1 +pointer=331`` (groups of 18, 14 and 30)
+   * - OWN-12
+     - Seven groups each on one B port beside a group of the other 15 members took one 66-cycle stall but lost
+       alignment at a second, however long ``gfp_ready`` stayed high between them: round robin gave every group
+       an equal share of the slots, less than the 15-member group needs to work off a stall.
+     - serious
+     - The group furthest behind its limit takes the next slot when eligible, and round robin shares the rest.
+     - ``dr2 +groups=split`` (a phase with one group per B port and stalls 2,000 cycles apart)
 
 Floorplan review
 ----------------
