@@ -23,6 +23,14 @@ RTL is 4,568.64 x 2,309.58 µm (10.55 mm²), with a core of 4,533.12 x 2,271.78 
 keeps it: synthesis that keeps every RTL register (run register-names) has 142 flops more, 54.1% of that core.
 From here on an RTL change needs a reason from a report, a review item or a failing test.
 
+Four defects found by directed cases against the specification, the interface and G.707 were then mended, each
+with a bench check that fails on the RTL before it: the B2 sums cover rows 0 to 2 from word 48 (002009b), a
+head in LOP refuses an NDF (67d6d5d), `presetn` alone no longer brings back an alarm event
+already delivered (78c1465), and the deskew reader counts a block at its grant, reads an empty member's ring word
+whole and serves the group furthest behind its limit first (6b12810, 638b31e, 0220425). The RTL of 4d47ef8 holds
+all four. It has been synthesized and placed (run rtl-mends) but not routed or signed off: every routed,
+extracted and signed-off figure below is of the RTL of ad87616.
+
 ## Targets and results
 
 Figures name the run (see `runs/`) and the commit that made them. Nothing is signed off. The last whole
@@ -54,11 +62,11 @@ clock-gate-copies, c93f3f3), judged at global routing but not yet routed in deta
 | members of the workload group | at least 32 | 64 | bench `+test=workload`, ef39c49; sign-off figures of fourth-full-pass, ad87616 |
 | throughput per member | at least 179.7 bytes per kcycle | 180.6 (11,556 at 64 members) | bench `+test=workload`, ef39c49; sign-off figures of fourth-full-pass, ad87616 |
 | loopback latency | at most 6 rx_clk cycles, fixed | 6 on every word of every run, every hunt offset | bench, ef39c49 |
-| maximum differential delay | at least 29 µs at 64 members | 29.06 µs (136 ring words), enforced while aligned | bench `+test=dr6`, ef39c49 |
+| maximum differential delay | at least 29 µs at 64 members | always aligned and kept up to 541 C-4 bytes (181 pointer units, 28.9 µs); from 542 to 550 bytes the result depends on the byte phases, so 29 µs (about 543 bytes) is not held in every phase; never aligned from 551 bytes; enforced while aligned | bench `+test=dr6` at 181 pointer units, 4d47ef8; the band from the specification's Spread check |
 | `gfp_ready` stall allowance | stated | 66 sys_clk cycles at the maximum delay in every grouping measured (a single stall of 200 passes `dr6`); `gfp_ready` then high for 1,800 cycles before the next stall for one 64-member group, 2,000 for seven one-port groups beside 15 members, 1,200 for groups of 18, 14 and 30 members, 9,500 for 60 and 4 members | bench `+test=dr6` and `+test=dr2 +groups=split` (one-port groups at 2,000 cycles), 0220425; the other groupings in runs of the bench's sources outside the twelve, 0220425 |
 | memory BIST | all 13 macros within 50,000 cycles | 20,526 sys_clk cycles, pass on the RTL; passes on the final netlist under gatesim | bench `+test=mbist`, ef39c49; fourth-full-pass, ad87616 |
-| bench coverage | 90% of lines and branches | pass | signoff coverage, fourth-full-pass, ad87616 |
-| mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 (90%) and 17 of 20 (85%), two survivors caught by new checks; the six left cannot be seen at the ports (see the testbench note) | signoff mutants on the bench of 8b3fb50 (function checks only; the whole run at 7487def had 15 of 20) |
+| bench coverage | 90% of lines and branches | pass | signoff coverage on the RTL and bench of 4d47ef8 |
+| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 (93%) and 17 of 20 (85%); the five survivors cannot be seen at the ports (see the testbench note) | signoff mutants on the RTL and bench of 4d47ef8 (function checks only; 27 and 17 with the bench of 8b3fb50; the whole run at 7487def had 15 of 20) |
 | utilization, die area | 54%, about 2:1; die at most 10,560,000 µm² | 54.1% synthesized, 57.9% placed, 62.6% on global routes, 63.0% after the ECO (the floorplan check allows 60%), 63.6% after the ECO of run layer-capacitance-eco; die 4,568.64 x 2,309.58 µm = 10,551,640 µm² | pointer-channels and pointer-channels-eco, a02b757 and 75f194d; layer-capacitance-eco |
 | macro area | at least 2,579,000 µm² | 2,579,462 µm² | placement-freeze, ef39c49 |
 | clock-domain crossings | every crossing listed with its scheme | 16 of 16 items pass on the final netlist, the reader's table copy listed as the scheme other | sixth-full-pass netlist, list of a41be79 |
@@ -75,13 +83,14 @@ Closed:
 
 - The whole RTL at full size (`MEMBERS` = 64, 13 macros), the specification, interface and review table, the Python
   reference model and the Murphi models of the deskew protocol. The RTL is frozen (above).
-- The testbench: all twelve runs pass under sign-off at ad87616. They also cover every hunt offset, single B1 bits
+- The testbench: all twelve runs pass under sign-off at 4d47ef8, with coverage (3 of 3 items). They also cover every hunt offset, single B1 bits
   with exact counts, justifications on every lane group, AIS on every STS-1 of a concatenation, `sys_rst_n`
   restarts with a fresh start word, a ring overrun and the spread refusal. One of them found a real fault in the
   alignment unit's commit (review item OWN-7), now fixed. A run ends at its first error (`+max_errors=N` to go on).
-- Mutants pass both draws: 27 of 30 over all modules and 17 of 20 in control logic with the bench of 8b3fb50,
-  whose single-event check in the `errors` run and overrun on write port 6 in `dr6` catch two former survivors.
-  The six survivors left cannot be seen at the ports; the testbench note gives the reason for each.
+- Mutants pass both draws: 28 of 30 over all modules and 17 of 20 in control logic on the RTL and bench of
+  4d47ef8 (27 and 17 with the bench of 8b3fb50, whose single-event check in the `errors` run and overrun on write
+  port 6 in `dr6` caught two former survivors). The five survivors cannot be seen at the ports; the testbench
+  note gives the reason for each.
 - The clock-domain crossings are listed in `signoff/rxfp.toml`, and the crossings check passes all 16 items on
   the final netlists of runs sixth-pass-eco and corner-rc-eco.
 - The RTL check: synthesis keeps every RTL register by name and bit (run register-names), and the check passes
@@ -106,6 +115,22 @@ Closed:
   `doc/integration.rst` is written for the chip team and gives that margin.
 
 Open (each listed in `signoff/pending` with its figure):
+
+- The RTL of 4d47ef8 (the four mends above) has not been routed or signed off. Its synthesis has 119,224 cells
+  (118,890 before) and placement, with the registers on the deskew macros' read data pins set in front of those
+  pins (run read-captures), gives rx_clk +0.047 ns and sys_clk -0.267 ns (4 endpoints, the reader's output
+  network into `gfp_data`) at 57.9% utilization (run rtl-mends).
+- Left from those mends, found while making them and not changed: the reference model's pointer interpretation
+  does not clear its count of equal new pointers on an NDF, an AIS indication or an out-of-range pointer, where
+  the RTL and G.707 need consecutive pointers; no bench case gives an NDF in the frame after a fresh window, or
+  an alarm event during the seven pclk cycles of settling after `presetn`; the reader's lead schedule ranks groups
+  by blocks behind their limit and not by spread, so with seven one-port groups in phase beside a group of the
+  other 15 members at 181 pointer units, repeated 66-cycle stalls needed 2,500 cycles of `gfp_ready` high between them (before the schedule change: lost
+  at that gap), more than the interface's table gives for groupings whose groups all share one spread. The
+  stall figures per grouping come from runs of the bench's sources outside the twelve runs, which the repository
+  does not hold.
+- The accepted maximum differential delay is always held up to 541 C-4 bytes (28.9 µs); 29 µs, about 543 bytes,
+  lies in the band in which the spread check's result depends on the byte phases (interface, East transfers).
 
 - Routed timing. Every wire estimate and extraction read in the flow takes the corner's scale of sign-off's
   interconnect corner (from a02b757), and the wire models take the design's own layer capacitances (3653c25:
