@@ -36,12 +36,15 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -field
 # runs layer-capacitance and pointer-cells). The ECO stage repairs the rest on extracted parasitics.
 set global_wns [sta::worst_slack -max]
 puts "worst setup slack on global routes $global_wns ns"
+# The router's incremental mode is not used: on run rtl-mends it stopped in repair's first iteration with
+# GRT-0229 (a vertical edge's usage of 65,533, an underflow), as it had with GRT-0228 when the tree stage freed
+# test_mode. Repair works on the first global routes' parasitics, and the block is routed again after it.
 if {$global_route_repair && $global_wns > -2.0} {
-  global_route -start_incremental
   repair_timing -setup -setup_margin 0.05 -repair_tns $setup_repair_tns -max_iterations $setup_repair_iterations
   repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20
   detailed_placement -max_displacement $legalise_reach
-  global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_repair.rpt
+  global_route -congestion_iterations $global_route_iterations -allow_congestion \
+    -congestion_report_file $reports/route_congestion_repair.rpt -verbose
   estimate_parasitics -global_routing
   report_tns >> $reports/route_global_timing.txt
   report_wns >> $reports/route_global_timing.txt
