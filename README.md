@@ -119,7 +119,10 @@ Open (each listed in `signoff/pending` with its figure):
 - The RTL of 4d47ef8 (the four mends above) has not been routed or signed off. Its synthesis has 119,224 cells
   (118,890 before) and placement, with the registers on the deskew macros' read data pins set in front of those
   pins (run read-captures), gives rx_clk +0.047 ns and sys_clk -0.267 ns (4 endpoints, the reader's output
-  network into `gfp_data`) at 57.9% utilization (run rtl-mends).
+  network into `gfp_data`) at 57.9% utilization (run rtl-mends). After the tree stage rx_clk reads -0.896 ns at
+  the enable of a split clock gate copy in the alignment unit, and on global routes, which now repair without
+  the router's incremental mode (it stopped with an edge usage underflow, GRT-0229), setup is -0.80 ns (TNS
+  -16.5 ns) and hold -0.33 ns with no overflow and 216 slew or capacitance misses for the ECO.
 - Left from those mends, found while making them and not changed: the reference model's pointer interpretation
   does not clear its count of equal new pointers on an NDF, an AIS indication or an out-of-range pointer, where
   the RTL and G.707 need consecutive pointers; no bench case gives an NDF in the frame after a fresh window, or
