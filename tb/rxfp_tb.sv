@@ -1196,15 +1196,7 @@ module rxfp_tb;
     allow_relock(0);
     read_loss_counts(losses);
 
-    // STALLS
-    repeat (ONE_PORT_STALLS) begin
-      stall_cycles = STALL_CYCLES;
-      repeat (STALL_CYCLES + STALL_GAP_CYCLES) @(posedge sys_clk);
-    end
-    check_groups_aligned();
-    for (int g = 0; g < 2; g++) begin
-      check_no_new_loss(g, losses[g], $sformatf("group %0d without loss of alignment under stalls", g));
-    end
+    stalls_without_loss(ONE_PORT_STALLS, STALL_GAP_CYCLES, 2, "group", losses);
   endtask
 
   // ONE GROUP PER B PORT UNDER STALLS
@@ -1266,15 +1258,7 @@ module rxfp_tb;
     allow_relock(0);
     read_loss_counts(losses);
 
-    // STALLS
-    repeat (PORT_GROUP_STALLS) begin
-      stall_cycles = STALL_CYCLES;
-      repeat (STALL_CYCLES + PORT_GROUP_GAP_CYCLES) @(posedge sys_clk);
-    end
-    check_groups_aligned();
-    for (int g = 0; g < MAX_GROUPS; g++) begin
-      check_no_new_loss(g, losses[g], $sformatf("port group %0d without loss of alignment under stalls", g));
-    end
+    stalls_without_loss(PORT_GROUP_STALLS, PORT_GROUP_GAP_CYCLES, MAX_GROUPS, "port group", losses);
   endtask
 
   // DR-3, READ LIMIT HAZARDS
@@ -1383,6 +1367,20 @@ module rxfp_tb;
 
   task automatic check_no_new_loss(input int group, input int previous, input string what);
     apb_expect(REG_GROUP_STATUS + 12'(4 * group), {16'd0, 8'(previous), 8'h03}, 32'h0000_FF03, what);
+  endtask
+
+  // Stalls of the allowance with gfp_ready high for gap cycles between them, then no group may have lost
+  // alignment.
+  task automatic stalls_without_loss(input int stalls, input int gap, input int groups, input string name,
+                                     input int losses[MAX_GROUPS]);
+    repeat (stalls) begin
+      stall_cycles = STALL_CYCLES;
+      repeat (STALL_CYCLES + gap) @(posedge sys_clk);
+    end
+    check_groups_aligned();
+    for (int g = 0; g < groups; g++) begin
+      check_no_new_loss(g, losses[g], $sformatf("%s %0d without loss of alignment under stalls", name, g));
+    end
   endtask
 
   task automatic run_dr6();

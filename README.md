@@ -200,7 +200,11 @@ Open (each listed in `signoff/pending` with its figure):
   global placement 496 s, the early sign-off 516 s, both bad cases of the floorplan check 9 s), all passing; the
   placement step that builds the fanout trees, which CI does not run, gave the same tie cell and tree buffer
   counts and the same timing and electrical reports as before on run layer-capacitance's global placement. A
-  clean clone of 4cafd81 (records and open items only since) passed the same parts again in 1,326 s. Shortening the bench's runs does not reach the
+  clean clone of 4cafd81 (records and open items only since) passed the same parts again in 1,326 s. The mends
+  of 4d47ef8 lengthened the twelve runs from about 450 s to 609 s together (the reader's cases are further
+  phases of `dr1 +pointer=331` and `dr2 +groups=split`); its function checks passed at 6 jobs beside a layout
+  run in 65 minutes (mutants 52), and a clean clone of cf6d7ed passed reference, lint and the flow part in 18
+  minutes on six cores. Shortening the bench's runs does not reach the
   aim:
   every run with traffic first spends 1.0 to 1.2 ms of line time on framing, pointer and multiframe
   acquisition, and a shortened set of runs saved about 6% of simulated time. Each surviving mutant repeats all
