@@ -59,8 +59,8 @@ clock-gate-copies, c93f3f3), judged at global routing but not yet routed in deta
 | routed timing | every mode and corner | after the ECO, sign-off's extraction: func setup -0.892 ns (122 endpoints, TNS -27.8 ns; the deskew reader's fetch and output paths), hold met (slow) and -0.017 ns (fast, 85 scan endpoints); shift recovery -0.138 ns from sys_rst_n (8 endpoints); 54 of 60 items pass. The flow's extraction reads the same. Run corner-rc-eco: -1.152 ns, 51 of 60 | pointer-channels-eco, a02b757 and 75f194d |
 | size | planned 120,000 cells; sign-off allows 1.5 x 240,000 | 118,890 cells synthesized, 29,338 scan flops | register-names, ea075ff |
 | RTL against the final netlist | proved | the rtl check passes 6 of 6 items on the final netlist of a routed database (8,206 registers and 26 inputs differed on the fourth pass) | sixth-full-pass, d98648c |
-| members of the workload group | at least 32 | 64 | bench `+test=workload`, ef39c49; sign-off figures of fourth-full-pass, ad87616 |
-| throughput per member | at least 179.7 bytes per kcycle | 180.6 (11,556 at 64 members) | bench `+test=workload`, ef39c49; sign-off figures of fourth-full-pass, ad87616 |
+| members of the workload group | at least 32 | 64 | bench `+test=workload`, ef39c49 and 4d47ef8; sign-off figures of fourth-full-pass, ad87616 |
+| throughput per member | at least 179.7 bytes per kcycle | 180.6 (11,556 at 64 members) | bench `+test=workload`, ef39c49 and 4d47ef8 (sign-off bench figure); sign-off figures of fourth-full-pass, ad87616 |
 | loopback latency | at most 6 rx_clk cycles, fixed | 6 on every word of every run, every hunt offset | bench, ef39c49 |
 | maximum differential delay | at least 29 µs at 64 members | always aligned and kept up to 541 C-4 bytes (181 pointer units, 28.9 µs); from 542 to 550 bytes the result depends on the byte phases, so 29 µs (about 543 bytes) is not held in every phase; never aligned from 551 bytes; enforced while aligned | bench `+test=dr6` at 181 pointer units, 4d47ef8; the band from the specification's Spread check |
 | `gfp_ready` stall allowance | stated | 66 sys_clk cycles at the maximum delay in every grouping measured (a single stall of 200 passes `dr6`); `gfp_ready` then high for 1,800 cycles before the next stall for one 64-member group, 2,000 for seven one-port groups beside 15 members, 1,200 for groups of 18, 14 and 30 members, 9,500 for 60 and 4 members | bench `+test=dr6` and `+test=dr2 +groups=split` (one-port groups at 2,000 cycles), 0220425; the other groupings in runs of the bench's sources outside the twelve, 0220425 |
@@ -82,7 +82,7 @@ clock-gate-copies, c93f3f3), judged at global routing but not yet routed in deta
 Closed:
 
 - The whole RTL at full size (`MEMBERS` = 64, 13 macros), the specification, interface and review table, the Python
-  reference model and the Murphi models of the deskew protocol. The RTL is frozen (above).
+  reference model and the Murphi models of the deskew protocol. The RTL was frozen and has since had four mends (above).
 - The testbench: all twelve runs pass under sign-off at 4d47ef8, with coverage (3 of 3 items). They also cover every hunt offset, single B1 bits
   with exact counts, justifications on every lane group, AIS on every STS-1 of a concatenation, `sys_rst_n`
   restarts with a fresh start word, a ring overrun and the spread refusal. One of them found a real fault in the
