@@ -71,4 +71,5 @@ Not run
 -------
 
 The ECO, finish, GDS, fill and sign-off were not run on this RTL. Detailed routing was started from this
-database at 11 threads; its result is not part of this record.
+database at 11 threads and stopped unfinished in its third pass, after 66 minutes: its first two passes left
+80,719 and 16,448 violations, against 81,113 and 16,831 in run layer-capacitance-eco.

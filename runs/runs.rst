@@ -316,7 +316,7 @@ setup uncertainty; a dash means that the stage did not produce the figure.
      - 10.30
    * - rtl-mends
      - 758061f (global routing), 9ffc08a (placement), RTL of 4d47ef8
-     - global routing with repair; detailed routing started
+     - global routing with repair; detailed routing stopped in its third pass
      - 119,224 synthesized
      - +0.047 / -0.267 (placement); -0.896 / -0.042 after the tree; -1.594 before repair, -0.80 after, global routes
      - -0.7 (placement); -6.36 after the tree; -120.4 before repair, -16.5 after, global routes
