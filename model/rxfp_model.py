@@ -271,6 +271,10 @@ class PointerInterpreter:
         hold = self.hold_off
         self.hold_off = max(0, self.hold_off - 1)
 
+        # Any event other than a new_point ends the run of equal new pointers.
+        counted = self.candidate_count
+        self.candidate_count = 0
+
         if (h1, h2) == AIS:
             self.ais_count += 1
             self.invalid_count = 0
@@ -315,9 +319,8 @@ class PointerInterpreter:
         if kind == "disabled" and value <= POINTER_MAX:
             self.invalid_count = 0
             if self.state == "NORM" and value == self.active:
-                self.candidate_count = 0
                 return None
-            self.candidate_count = self.candidate_count + 1 if value == self.candidate else 1
+            self.candidate_count = counted + 1 if value == self.candidate else 1
             self.candidate = value
             if self.candidate_count >= 3:
                 self.state = "NORM"

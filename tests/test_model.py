@@ -132,6 +132,45 @@ def test_three_ais_frames_give_ais():
     assert interpreter.state == "AIS"
 
 
+def acquired(pointer):
+    interpreter = model.PointerInterpreter()
+    for _ in range(3):
+        interpreter.frame(*model.pointer_bytes(pointer))
+    assert (interpreter.state, interpreter.active) == ("NORM", pointer)
+    return interpreter
+
+
+INTERRUPTIONS = {
+    "NDF": model.pointer_bytes(500, ndf=True),
+    "AIS": model.AIS,
+    "pointer out of range": model.pointer_bytes(900),
+    "undefined NDF": (0x0A, 0xF4),
+}
+
+
+@pytest.mark.parametrize("interruption", INTERRUPTIONS, ids=list(INTERRUPTIONS))
+def test_equal_new_pointers_must_be_consecutive(interruption):
+    interpreter = model.PointerInterpreter()
+    states = []
+    for h1h2 in [model.pointer_bytes(500)] * 2 + [INTERRUPTIONS[interruption]] + [model.pointer_bytes(500)] * 3:
+        interpreter.frame(*h1h2)
+        states.append(interpreter.state)
+    assert states == ["LOP"] * 5 + ["NORM"]
+    assert interpreter.active == 500
+
+
+def test_justification_ends_a_run_of_new_pointers():
+    interpreter = acquired(100)
+    for _ in range(2):
+        interpreter.frame(*model.pointer_bytes(500))
+    assert interpreter.frame(*model.pointer_bytes(100, invert_i=True)) == "inc"
+    interpreter.frame(*model.pointer_bytes(500))
+    assert (interpreter.state, interpreter.active) == ("NORM", 101)
+    for _ in range(2):
+        interpreter.frame(*model.pointer_bytes(500))
+    assert (interpreter.state, interpreter.active) == ("NORM", 500)
+
+
 def test_ring_position_is_continuous_across_frames():
     previous = None
     for mfi in range(40):
