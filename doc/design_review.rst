@@ -165,7 +165,8 @@ the testbench's ``+test=`` names.
        Annex C leaves LOP only on three equal new pointers or three AIS indications.
      - serious
      - A head in LOP refuses an NDF.
-     - ``pointers`` (path 36: LOP after the NDF and after two equal pointers, valid on the third)
+     - ``pointers`` (path 36: LOP after the NDF and after two equal pointers, valid on the third; paths 21 and 42:
+       an NDF in the first and in the second window after reset)
    * - OWN-10
      - ``presetn`` alone, after an event word had been delivered and cleared, set that event's ALARM bit again,
        because the line-side bank kept its event toggle through ``presetn``.

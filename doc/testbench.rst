@@ -64,15 +64,18 @@ Runs
        offset moves and in LOP in the frame after it, loopback at each offset, FRAMER offset at every offset as
        soon as it is found, and the last offset in frame with its loopback
    * - ``+test=pointers``
-     - a group of paths 4 to 19 and 48 to 63; an increment and a decrement on a member of each lane group (48, 5,
-       62, 19 and 4, 9, 54, 63) and on paths 33, 34, NDF on 35, AIS on the whole of path 37, on the pointer of
-       head 24 alone, on the first concatenation STS-1 of path 45 and on the second of paths 2 and 43, invalid
-       pointers on 36 (an offset above 782 that inverts at most two I and two D bits), concatenation errors on
-       38, then recovery, where path 36 sends an NDF to a new pointer and then that pointer with a normal NDF
-     - INC, DEC and NDF counts exact, PATH_STATUS of all 64 paths while AIS is due and after recovery (AIS after
-       3 frames, the others valid with their pointers), LOP after 8, valid again after 3, path 36 in LOP after
-       its NDF (not counted) and after two equal new pointers and valid on the third, group 0 without loss and
-       byte-exact through the justifications
+     - a group of paths 4 to 19 and 48 to 63; after reset an NDF on path 21 to a new pointer in the first window
+       (frame 1, fresh) and on path 42 to its own pointer in the second; an increment and a decrement on a
+       member of each lane group (48, 5, 62, 19 and 4, 9, 54, 63) and on paths 33, 34, NDF on 35, AIS on the
+       whole of path 37, on the pointer of head 24 alone, on the first concatenation STS-1 of path 45 and on the
+       second of paths 2 and 43, invalid pointers on 36 (an offset above 782 that inverts at most two I and two
+       D bits), concatenation errors on 38, then recovery, where path 36 sends an NDF to a new pointer and then
+       that pointer with a normal NDF
+     - after reset, paths 21 and 42 in LOP with pointer 0 in frame 3 while path 20 is valid, path 21 valid in
+       frame 4 and path 42 in frame 5, NDF_COUNT 0 throughout; INC, DEC and NDF counts exact, PATH_STATUS of all
+       64 paths while AIS is due and after recovery (AIS after 3 frames, the others valid with their pointers),
+       LOP after 8, valid again after 3, path 36 in LOP after its NDF (not counted) and after two equal new
+       pointers and valid on the third, group 0 without loss and byte-exact through the justifications
    * - ``+test=errors``
      - single B3 errors, one path at a time in pointer order and at least 12 steps apart, then a clean frame,
        then B1, B2 and B3 bytes corrupted by known masks, one MFI1 error and one line bit, then eight single

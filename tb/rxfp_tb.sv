@@ -728,6 +728,42 @@ module rxfp_tb;
     return path == 37;
   endfunction
 
+  // NDF AFTER A FRESH WINDOW
+  // The first window after reset is that of frame 1 and starts every head in LOP. Path 21 sends an NDF to a
+  // new pointer in that window and path 42 an NDF to its own pointer in the next one. A head in LOP refuses
+  // the NDF, which also ends its run of equal new pointers, so path 21 is valid in frame 4 and path 42 in
+  // frame 5, a frame and two frames after path 20. PATH_STATUS shows pointer 0 until the first NORM.
+  localparam int FRESH_NDF_PATH = 21;
+  localparam int NEXT_NDF_PATH = 42;
+
+  task automatic send_fresh_window_ndfs();
+    wait_frame(1);
+    u_source.new_pointer[FRESH_NDF_PATH] = (u_source.pointer[FRESH_NDF_PATH] + 200) % 783;
+    u_source.action[FRESH_NDF_PATH] = ACTION_NEW_POINTER;
+    wait_frame(2);
+    u_source.new_pointer[NEXT_NDF_PATH] = u_source.pointer[NEXT_NDF_PATH];
+    u_source.action[NEXT_NDF_PATH] = ACTION_NEW_POINTER;
+  endtask
+
+  task automatic check_fresh_window_ndfs();
+    wait_frame(3);
+    wait_row(5);
+    check_path(20, {6'd0, 10'(u_source.pointer[20]), 16'h0001}, 32'h03FF_0007, "valid three frames after reset");
+    check_path(FRESH_NDF_PATH, 32'h4, 32'h03FF_0007, "in LOP after an NDF in the first window");
+    check_path(NEXT_NDF_PATH, 32'h4, 32'h03FF_0007, "in LOP after an NDF in the second window");
+    apb_expect(REG_NDF_COUNT, 32'h0, '1, "no NDF counted in LOP after reset");
+    wait_frame(4);
+    wait_row(5);
+    check_path(FRESH_NDF_PATH, {6'd0, 10'(u_source.pointer[FRESH_NDF_PATH]), 16'h0001}, 32'h03FF_0007,
+               "valid on the third equal new pointer after its NDF");
+    check_path(NEXT_NDF_PATH, 32'h4, 32'h03FF_0007, "in LOP after two equal new pointers that followed its NDF");
+    wait_frame(5);
+    wait_row(5);
+    check_path(NEXT_NDF_PATH, {6'd0, 10'(u_source.pointer[NEXT_NDF_PATH]), 16'h0001}, 32'h03FF_0007,
+               "valid on the third equal new pointer after its NDF");
+    apb_expect(REG_NDF_COUNT, 32'h0, '1, "no NDF counted in the first frames after reset");
+  endtask
+
   // Members are checked with their MFI and SQ, other paths for state and pointer. Paths 36 and 38
   // are left out until their LOP is due.
   task automatic check_every_path(input bit ais_due, input bit lop_due, input string when);
@@ -763,13 +799,19 @@ module rxfp_tb;
     shuffle_sq(0);
     u_source.offset = $urandom_range(0, 95);
     fork
+      send_fresh_window_ndfs();
       begin
         wait_frame(SQ_FRAME + 1);
         u_source.invalid_pointer[36] = 1;
         u_source.concatenation_error[38] = 1;
       end
     join_none
-    start_traffic();
+    release_resets();
+    program_members();
+    arm_loopback();
+    wait_loopback_locked(4);
+    check_fresh_window_ndfs();
+    wait_east_locked(SQ_FRAME + 9);
     check_members_valid();
     read_loss_counts(losses);
     apb_read(REG_INC_COUNT, increments);
