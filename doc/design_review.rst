@@ -173,7 +173,8 @@ the testbench's ``+test=`` names.
      - moderate
      - The pclk side acknowledges without setting ALARM during its settling window, and the bank sends nothing
        until it sees the pclk side ready, so events during ``presetn`` are reported after release.
-     - ``resets`` (a cleared B1 and a cleared B2 alarm across ``presetn``; B1 and B2 errors during it)
+     - ``resets`` (a cleared B1 and a cleared B2 alarm across ``presetn``; B1 and B2 errors during it and while
+       the pclk side settles after it)
    * - OWN-11
      - Groups whose members meet at one B port (a VC-4-7v on paths 0, 9, ..., 54), and a 30-member group beside
        in-phase groups of 18 and 14, drained near their arrival rate, because each member held at most two blocks

@@ -117,13 +117,15 @@ Runs
    * - ``+test=resets``
      - three groups (12, 20, 8 members) under random ``gfp_ready`` (70%), register accesses of every type,
        each reset alone for 80 ns, then ``presetn`` alone for 100 ns after a single B1 error and after a single
-       B2 error, each delivered to ALARM and cleared, and for about 400 ns while a single B1 and then a single B2
-       error reach the line-side bank, all three resets together from a random state, a reset in each cycle of a
-       transfer to each bank
+       B2 error, each delivered to ALARM and cleared, for about 400 ns while a single B1 and then a single B2
+       error reach the line-side bank, and for about 100 ns up to the cycle in which a single B1 and then a
+       single B2 error leave the source, so that the event reaches the bank while the pclk side settles, all
+       three resets together from a random state, a reset in each cycle of a transfer to each bank
      - register access rules, every group loses alignment exactly once and restarts fresh after ``sys_rst_n``,
        traffic untouched by ``presetn``, ALARM 0 and ``irq`` low after ``presetn`` when the event was cleared
-       before it, the B1 or B2 alarm set after the release when the error came during it, first-cycle
-       accesses, ``pslverr`` only with read data 0, no hang
+       before it, the B1 or B2 alarm set after the release when the error came during it or while the pclk side
+       settled, and in the second case not set again once cleared and counted once, first-cycle accesses,
+       ``pslverr`` only with read data 0, no hang
 
 For measurements ``dr6`` also takes ``+group``, ``+stall``, ``+ahead`` and ``+overrun``, which set its group and
 the lengths of its second, third and fourth stall (0 leaves a stall out).

@@ -1650,6 +1650,35 @@ module rxfp_tb;
     apb_expect(REG_ALARM, expected, 32'h1FF, {name, " alarm from an error while presetn was low"});
   endtask
 
+  // presetn is released in the cycle in which the errored byte leaves the source, so the event reaches the
+  // line-side bank while the pclk side settles after the release. The alarm must be set once and the count move
+  // by one.
+  task automatic alarm_while_settling(input bit b2);
+    logic [31:0] expected;
+    logic [31:0] count;
+    logic [11:0] counter;
+    string name;
+    expected = b2 ? 32'h40 : 32'h20;
+    counter = b2 ? REG_B2_COUNT : REG_B1_COUNT;
+    name = b2 ? "B2" : "B1";
+    apb_write(REG_ALARM, 32'h1FF);
+    apb_expect(REG_ALARM, 32'h0, 32'h1FF, "no alarm before presetn");
+    apb_read(counter, count);
+    while (!(u_source.row == (b2 ? 3 : 0) && u_source.word == WORDS_PER_ROW - 10)) begin
+      @(posedge rx_clk);
+    end
+    $display("resets: presetn released as a %s error leaves the source at %t", name, $realtime);
+    presetn = 0;
+    single_parity_error(b2);
+    presetn = 1;
+    repeat (SINGLE_EVENT_WAIT) @(posedge pclk);
+    apb_expect(REG_ALARM, expected, 32'h1FF, {name, " alarm from an error just after presetn"});
+    apb_write(REG_ALARM, 32'h1FF);
+    repeat (SINGLE_EVENT_WAIT) @(posedge pclk);
+    apb_expect(REG_ALARM, 32'h0, 32'h1FF, {name, " alarm from an error just after presetn reported once"});
+    apb_expect(counter, count + 1, '1, {"one ", name, " error counted just after presetn"});
+  endtask
+
   task automatic run_resets();
     int paths[$];
     int sizes[3] = '{12, 20, 8};
@@ -1702,6 +1731,8 @@ module rxfp_tb;
     cleared_alarm_across_presetn(1);
     alarm_during_presetn(0);
     alarm_during_presetn(1);
+    alarm_while_settling(0);
+    alarm_while_settling(1);
     apb_write(REG_ALARM, 32'h1FF);
     check_groups_aligned();
 
