@@ -165,14 +165,16 @@ the testbench's ``+test=`` names.
        Annex C leaves LOP only on three equal new pointers or three AIS indications.
      - serious
      - A head in LOP refuses an NDF.
-     - ``pointers`` (path 36: LOP after the NDF and after two equal pointers, valid on the third)
+     - ``pointers`` (path 36: LOP after the NDF and after two equal pointers, valid on the third; paths 21 and 42:
+       an NDF in the first and in the second window after reset)
    * - OWN-10
      - ``presetn`` alone, after an event word had been delivered and cleared, set that event's ALARM bit again,
        because the line-side bank kept its event toggle through ``presetn``.
      - moderate
      - The pclk side acknowledges without setting ALARM during its settling window, and the bank sends nothing
        until it sees the pclk side ready, so events during ``presetn`` are reported after release.
-     - ``resets`` (a cleared B1 and a cleared B2 alarm across ``presetn``; B1 and B2 errors during it)
+     - ``resets`` (a cleared B1 and a cleared B2 alarm across ``presetn``; B1 and B2 errors during it and while
+       the pclk side settles after it)
    * - OWN-11
      - Groups whose members meet at one B port (a VC-4-7v on paths 0, 9, ..., 54), and a 30-member group beside
        in-phase groups of 18 and 14, drained near their arrival rate, because each member held at most two blocks
