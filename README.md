@@ -123,15 +123,19 @@ Open (each listed in `signoff/pending` with its figure):
   the enable of a split clock gate copy in the alignment unit, and on global routes, which now repair without
   the router's incremental mode (it stopped with an edge usage underflow, GRT-0229), setup is -0.80 ns (TNS
   -16.5 ns) and hold -0.33 ns with no overflow and 216 slew or capacitance misses for the ECO.
-- Left from those mends, found while making them and not changed: the reference model's pointer interpretation
-  does not clear its count of equal new pointers on an NDF, an AIS indication or an out-of-range pointer, where
-  the RTL and G.707 need consecutive pointers; no bench case gives an NDF in the frame after a fresh window, or
-  an alarm event during the seven pclk cycles of settling after `presetn`; the reader's lead schedule ranks groups
-  by blocks behind their limit and not by spread, so with seven one-port groups in phase beside a group of the
-  other 15 members at 181 pointer units, repeated 66-cycle stalls needed 2,500 cycles of `gfp_ready` high between them (before the schedule change: lost
-  at that gap), more than the interface's table gives for groupings whose groups all share one spread. The
-  stall figures per grouping come from runs of the bench's sources outside the twelve runs, which the repository
-  does not hold.
+- Left from those mends and not changed: the reader's lead schedule ranks groups by blocks behind their limit
+  and not by spread, so with seven one-port groups in phase beside a group of the other 15 members at 181
+  pointer units, repeated 66-cycle stalls needed 2,500 cycles of `gfp_ready` high between them (before the
+  schedule change: lost at that gap), more than the interface's table gives for groupings whose groups all share
+  one spread. The stall figures per grouping come from runs of the bench's sources outside the twelve runs,
+  which the repository does not hold.
+- The reference model resets its `inv_point` count on every in-range pointer with a disabled NDF, where the
+  specification (Pointer group, Pointer events) and the RTL count a `new_point` as an `inv_point`: after three equal
+  new pointers bring a head to NORM, the RTL reaches LOP on the fifth invalid pointer that follows and the model
+  on the eighth (a scratch run of the bench's sources, not among the twelve). The model's own test of LOP after
+  eight invalid pointers expects its present reading, so the model is not changed.
+- The bench gives an NDF in the first and second windows after reset only; a fresh window after a loss of frame
+  or a lost cycle is not given one.
 - The accepted maximum differential delay is always held up to 541 C-4 bytes (28.9 µs); 29 µs, about 543 bytes,
   lies in the band in which the spread check's result depends on the byte phases (interface, East transfers).
 
