@@ -65,8 +65,8 @@ clock-gate-copies, c93f3f3), judged at global routing but not yet routed in deta
 | maximum differential delay | at least 29 µs at 64 members | always aligned and kept up to 541 C-4 bytes (181 pointer units, 28.9 µs); from 542 to 550 bytes the result depends on the byte phases, so 29 µs (about 543 bytes) is not held in every phase; never aligned from 551 bytes; enforced while aligned | bench `+test=dr6` at 181 pointer units, 4d47ef8; the band from the specification's Spread check |
 | `gfp_ready` stall allowance | stated | 66 sys_clk cycles at the maximum delay in every grouping measured (a single stall of 200 passes `dr6`); `gfp_ready` then high for 1,800 cycles before the next stall for one 64-member group, 2,000 for seven one-port groups beside 15 members, 1,200 for groups of 18, 14 and 30 members, 9,500 for 60 and 4 members | bench `+test=dr6` and `+test=dr2 +groups=split` (one-port groups at 2,000 cycles), 0220425; the other groupings in runs of the bench's sources outside the twelve, 0220425 |
 | memory BIST | all 13 macros within 50,000 cycles | 20,526 sys_clk cycles, pass on the RTL; passes on the final netlist under gatesim | bench `+test=mbist`, ef39c49; fourth-full-pass, ad87616 |
-| bench coverage | 90% of lines and branches | pass | signoff coverage on the RTL and bench of 4d47ef8 |
-| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 (93%) and 17 of 20 (85%); the five survivors cannot be seen at the ports (see the testbench note) | signoff mutants on the RTL and bench of 4d47ef8 (function checks only; 27 and 17 with the bench of 8b3fb50; the whole run at 7487def had 15 of 20) |
+| bench coverage | 90% of lines and branches | pass | signoff coverage on the RTL of 4d47ef8 with the bench of 4d9aba7 |
+| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 (93%) and 17 of 20 (85%); the five survivors cannot be seen at the ports (see the testbench note) | signoff mutants on the RTL of 4d47ef8 with the bench of 4d9aba7 (function checks only, the same survivors with the bench of 4d47ef8; 27 and 17 with the bench of 8b3fb50; the whole run at 7487def had 15 of 20) |
 | utilization, die area | 54%, about 2:1; die at most 10,560,000 µm² | 54.1% synthesized, 57.9% placed, 62.6% on global routes, 63.0% after the ECO (the floorplan check allows 60%), 63.6% after the ECO of run layer-capacitance-eco; die 4,568.64 x 2,309.58 µm = 10,551,640 µm² | pointer-channels and pointer-channels-eco, a02b757 and 75f194d; layer-capacitance-eco |
 | macro area | at least 2,579,000 µm² | 2,579,462 µm² | placement-freeze, ef39c49 |
 | clock-domain crossings | every crossing listed with its scheme | 16 of 16 items pass on the final netlist, the reader's table copy listed as the scheme other | sixth-full-pass netlist, list of a41be79 |
@@ -83,12 +83,12 @@ Closed:
 
 - The whole RTL at full size (`MEMBERS` = 64, 13 macros), the specification, interface and review table, the Python
   reference model and the Murphi models of the deskew protocol. The RTL was frozen and has since had four mends (above).
-- The testbench: all twelve runs pass under sign-off at 4d47ef8, with coverage (3 of 3 items). They also cover every hunt offset, single B1 bits
+- The testbench: all twelve runs pass under sign-off at 4d9aba7 (462 s together), with coverage (3 of 3 items). They also cover every hunt offset, single B1 bits
   with exact counts, justifications on every lane group, AIS on every STS-1 of a concatenation, `sys_rst_n`
   restarts with a fresh start word, a ring overrun and the spread refusal. One of them found a real fault in the
   alignment unit's commit (review item OWN-7), now fixed. A run ends at its first error (`+max_errors=N` to go on).
-- Mutants pass both draws: 28 of 30 over all modules and 17 of 20 in control logic on the RTL and bench of
-  4d47ef8 (27 and 17 with the bench of 8b3fb50, whose single-event check in the `errors` run and overrun on write
+- Mutants pass both draws: 28 of 30 over all modules and 17 of 20 in control logic on the RTL of 4d47ef8
+  with the bench of 4d9aba7 (27 and 17 with the bench of 8b3fb50, whose single-event check in the `errors` run and overrun on write
   port 6 in `dr6` caught two former survivors). The five survivors cannot be seen at the ports; the testbench
   note gives the reason for each.
 - The clock-domain crossings are listed in `signoff/rxfp.toml`, and the crossings check passes all 16 items on
