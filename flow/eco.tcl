@@ -163,25 +163,39 @@ check_placement -verbose
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
 set drc_count [detailed_route_num_drvs]
 set antenna_count [check_antennas -report_file $reports/eco_antenna.rpt]
+# The routed block is kept before the antenna round, so that a round that stops still leaves a whole database.
+write_db $stage_dir/eco_routed.odb
+
 # Antennas left by the new route get diodes as well: jumpers mended none of the route stage's 1,230 nets on the
 # sixth full pass. The fill and decap cells give way to them and come back before the router's repair passes.
+# The round takes one iteration, since the router's wires are its source (GRT-0121). On run rtl-mends three
+# iterations added jumpers, and the detailed router then refused the guides as congested (DRT-0352).
+set antenna_round "not needed"
 if {$antenna_count > 0 && $drc_count <= $antenna_repair_drc_limit} {
   remove_fillers
-  # The first ECO left 20 nets after this round at a margin of 10, up to a ratio of 431.9 against 200.
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
   filler_placement -prefix DECAP_ECO_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement -verbose
-  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
-  set drc_count [detailed_route_num_drvs]
-  set antenna_count [check_antennas -report_file $reports/eco_antenna.rpt]
+  if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $detail_route_iterations \
+      -verbose 1} route_message]} {
+    set antenna_round "stopped, the routed block before it kept: $route_message"
+  } else {
+    set antenna_round "routed"
+    set drc_count [detailed_route_num_drvs]
+    set antenna_count [check_antennas -report_file $reports/eco_antenna.rpt]
+  }
 }
 
-# The database is written before the extraction, which drops the router's patches.
-write_db $stage_dir/eco.odb
-
 # TIMING AFTER THE ECO
-extracted_timing "after the eco"
+# The database is written before the extraction, which drops the router's patches. A stopped antenna round
+# leaves the routed block from before it, which the finish stage times.
+if {$antenna_round eq "routed" || $antenna_round eq "not needed"} {
+  write_db $stage_dir/eco.odb
+  extracted_timing "after the eco"
+} else {
+  file copy -force $stage_dir/eco_routed.odb $stage_dir/eco.odb
+}
 set handle [open $reports/eco_summary.txt w]
 puts $handle "instances before $cells_before, after [llength [$block getInsts]]"
 puts $handle "antenna violations on the route $antenna_before"
@@ -189,5 +203,6 @@ foreach line $setup_rounds { puts $handle $line }
 puts $handle "nets on changed cells [dict size $touched], wires destroyed and routed again $destroyed"
 puts $handle [expr {$hold_stopped ? "hold repair stopped: $hold_message" : "hold repair ended"}]
 puts $handle "routing rule violations $drc_count"
+puts $handle "antenna round $antenna_round"
 puts $handle "antenna violations $antenna_count"
 close $handle
