@@ -67,9 +67,56 @@ enables (gate_tree_77/A at 4.67 ns against 2.51 ns); the tree stage's repair lea
 and the ECO's repair_design takes the rest. No net crosses a macro on Metal2 to Metal4, and global routing's
 antenna repair left no violation after 3 jumpers. The stage took 2,569 s, with two global routes.
 
+Detailed routing
+----------------
+
+The route stage of 758061f ran at 11 threads in 4,732 s (14.1 GB) and ended without a violation after eight
+passes (80,719, 16,448, 15,171, 214, 3, 2, 2, 0), with 23.10 m of wire and 229 antenna nets left to the ECO.
+
+ECO, first attempt
+------------------
+
+The ECO of 758061f (11 threads) stopped after 5,637 s, in its antenna round::
+
+    routed         slow  setup worst -1.598 ns, total -113.590 ns, hold worst -0.186 ns
+    routed         fast  setup worst 2.980 ns, total 0.000 ns, hold worst -0.318 ns
+
+- 436 diodes on the route's 229 antenna nets; repair_design found 1,005 slew, 168 fanout and 70 capacitance
+  violations (573 cells resized, 701 buffers).
+- Setup repair in two rounds on the stage's estimate: 409 endpoints from -1.952 ns to -0.084 ns, then 0.021 ns.
+  Hold repair: 870 endpoints, 328 buffers.
+- 6,399 nets on changed cells; all 168,699 signal wires were routed again from their guides without a violation
+  (85,453, 17,512 and 15,903 in the first three passes; 69 minutes, 18.9 GB), leaving 268 antenna nets.
+- The antenna round's three iterations put in 602 diodes, then 15 jumpers on 10 nets, then 2 diodes. The
+  detailed router then refused to start::
+
+      [ERROR DRT-0352] Input route guides are congested.
+
+  The stage had written nothing after its new route, so the route was lost.
+
+The router warns that one iteration should run when its wires are the source (GRT-0121), and only the later
+iterations added jumpers. From 75f731f the round takes one iteration, the stage writes the routed block
+(``eco_routed.odb``) before the round, and a round whose route stops leaves that block as the stage's database.
+
+ECO, second attempt
+-------------------
+
+The ECO of 75f731f ran at 14 threads in 4,988 s. Its repair gave the same figures as the first attempt, and its
+new route the same first three pass counts (85,453, 17,512, 15,903, 348, 6, 3, 3, 0; 55 minutes,
+20.6 GB), again with 268 antenna nets. The round's one iteration put in 602 diodes, and the detailed router
+refused the guides once more (DRT-0352), so jumpers were not the cause. The stage kept the routed block from
+before the round as its database, as 75f731f provides::
+
+    routing rule violations 0
+    antenna round stopped, the routed block before it kept: DRT-0352
+    antenna violations 268
+
+Why the guides come out congested after diode insertion on this database, when 555 diodes on 247 nets routed in
+run layer-capacitance-eco, is not known. The congestion report of the round's incremental global route was not
+written, and the gcells it flagged were not read.
+
 Not run
 -------
 
-The ECO, finish, GDS, fill and sign-off were not run on this RTL. Detailed routing was started from this
-database at 11 threads and stopped unfinished in its third pass, after 66 minutes: its first two passes left
-80,719 and 16,448 violations, against 81,113 and 16,831 in run layer-capacitance-eco.
+The antenna round on the routed block, and sign-off on this RTL. Finish, GDS and fill were started on the
+second attempt's database at the end of the session; their results are not part of this record.

@@ -28,8 +28,8 @@ with a bench check that fails on the RTL before it: the B2 sums cover rows 0 to 
 head in LOP refuses an NDF (67d6d5d), `presetn` alone no longer brings back an alarm event
 already delivered (78c1465), and the deskew reader counts a block at its grant, reads an empty member's ring word
 whole and serves the group furthest behind its limit first (6b12810, 638b31e, 0220425). The RTL of 4d47ef8 holds
-all four. It has been synthesized and placed (run rtl-mends) but not routed or signed off: every routed,
-extracted and signed-off figure below is of the RTL of ad87616.
+all four. It has been routed and repaired (run rtl-mends, with 268 antenna nets left) but not signed off:
+every signed-off figure below is of the RTL of ad87616.
 
 ## Targets and results
 
@@ -116,13 +116,16 @@ Closed:
 
 Open (each listed in `signoff/pending` with its figure):
 
-- The RTL of 4d47ef8 (the four mends above) has not been routed or signed off. Its synthesis has 119,224 cells
-  (118,890 before) and placement, with the registers on the deskew macros' read data pins set in front of those
-  pins (run read-captures), gives rx_clk +0.047 ns and sys_clk -0.267 ns (4 endpoints, the reader's output
-  network into `gfp_data`) at 57.9% utilization (run rtl-mends). After the tree stage rx_clk reads -0.896 ns at
-  the enable of a split clock gate copy in the alignment unit, and on global routes, which now repair without
-  the router's incremental mode (it stopped with an edge usage underflow, GRT-0229), setup is -0.80 ns (TNS
-  -16.5 ns) and hold -0.33 ns with no overflow and 216 slew or capacitance misses for the ECO.
+- The RTL of 4d47ef8 (the four mends above) has been routed and repaired but not signed off (run rtl-mends).
+  Synthesis has 119,224 cells (118,890 before); placement gives rx_clk +0.047 ns and sys_clk -0.267 ns at
+  57.9%; global routes, which now repair without the router's incremental mode (GRT-0229), -0.80 ns and hold
+  -0.33 ns with no overflow. The route ends without a violation; routed, before the ECO, setup is -1.598 ns
+  (TNS -113.6 ns) and hold -0.186 ns slow and -0.318 ns fast. The ECO's repair reaches +0.021 ns on its estimate
+  and its new route of the whole block ends without a violation, but its antenna round stopped twice: after 602
+  diodes on the new route's 268 antenna nets the detailed router refused the guides as congested (DRT-0352),
+  with three iterations and with one. The stage now keeps the routed block from before the round (75f731f), so
+  its database has 268 antenna nets and its timing after the new route has not been extracted. Finish, GDS, fill
+  and sign-off on it are still to run.
 - Left from those mends and not changed: the reader's lead schedule ranks groups by blocks behind their limit
   and not by spread, so with seven one-port groups in phase beside a group of the other 15 members at 181
   pointer units, repeated 66-cycle stalls needed 2,500 cycles of `gfp_ready` high between them (before the
