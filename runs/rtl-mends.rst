@@ -115,8 +115,22 @@ Why the guides come out congested after diode insertion on this database, when 5
 run layer-capacitance-eco, is not known. The congestion report of the round's incremental global route was not
 written, and the gcells it flagged were not read.
 
+Finish
+------
+
+The finish stage (14 threads) extracted the second attempt's database, with the functional constraints alone::
+
+    slow  setup worst -4.107 ns, total -38.463 ns, hold worst 0.067 ns
+    fast  setup worst 3.138 ns, total 0.000 ns, hold worst -0.003 ns
+
+The worst slews are on the loads of fanout tree buffers, for example tree_3721 (sg13g2_buf_4, 9 loads) at 5.66
+ns on _187785_/B1 against 2.51 ns, on split B2 slot gate enables (4.58 ns) and on pointer macro 0's
+A_BIST_BM[63] (2.42 ns against 0.60 ns). The worst setup paths were not reported, so whether the -4.107 ns path
+runs through those nets is not known.
+
 Not run
 -------
 
-The antenna round on the routed block, and sign-off on this RTL. Finish, GDS and fill were started on the
-second attempt's database at the end of the session; their results are not part of this record.
+The antenna round on the routed block, the worst paths after finish, and sign-off on this RTL. GDS and fill
+were started on the finish stage's database at the end of the session; their results are not part of this
+record.

@@ -124,8 +124,9 @@ Open (each listed in `signoff/pending` with its figure):
   and its new route of the whole block ends without a violation, but its antenna round stopped twice: after 602
   diodes on the new route's 268 antenna nets the detailed router refused the guides as congested (DRT-0352),
   with three iterations and with one. The stage now keeps the routed block from before the round (75f731f), so
-  its database has 268 antenna nets and its timing after the new route has not been extracted. Finish, GDS, fill
-  and sign-off on it are still to run.
+  its database has 268 antenna nets. Extracted at finish it reads setup -4.107 ns (TNS -38.5 ns) and hold
+  +0.067 ns slow and -0.003 ns fast, with slews up to 5.66 ns at the loads of fanout tree buffers; the worst
+  paths have not been read. Sign-off on it has not run.
 - Left from those mends and not changed: the reader's lead schedule ranks groups by blocks behind their limit
   and not by spread, so with seven one-port groups in phase beside a group of the other 15 members at 181
   pointer units, repeated 66-cycle stalls needed 2,500 cycles of `gfp_ready` high between them (before the
