@@ -132,5 +132,4 @@ Not run
 -------
 
 The antenna round on the routed block, the worst paths after finish, and sign-off on this RTL. GDS and fill
-were started on the finish stage's database at the end of the session; their results are not part of this
-record.
+ran on the finish stage's database and wrote the filled GDS, which no check has read.
