@@ -75,7 +75,7 @@ $(BACKEND_DIR)/route.done: $(BACKEND_DIR)/route.sum
 	touch $@
 
 # ECO ON THE ROUTED DATABASE
-# Repair on extracted parasitics, incremental detailed routing and extraction again.
+# Repair on extracted parasitics, a new global and detailed route of the whole block, and extraction again.
 $(BACKEND_DIR)/eco.sum: $(BACKEND_DIR)/route.done flow-always
 	@$(call backend_sum,flow/settings.tcl flow/eco.tcl $(BACKEND_SDC) $(BACKEND_DIR)/route.odb)
 

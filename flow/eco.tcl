@@ -62,23 +62,19 @@ set placed {}
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
-global_route -start_incremental
-
-# ANTENNA DIODES
-# Jumpers found no place on the route's antenna violations (run fifth-full-pass: 1,088 nets before and after), so
-# diodes go in here, while the fill and decap cells are out and their sites are free. The router's wires are the
-# source, which allows one iteration.
+# The route's antenna nets are counted. They get no diodes here, since every wire is routed again below and the
+# new route has antenna nets of its own.
 set antenna_before [check_antennas -report_file $reports/eco_antenna_route.rpt]
-if {$antenna_before > 0} {
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-}
-# The diodes leave the estimates out of step with the netlist, and repair_design then stops with EST-0104.
-read_extracted
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 # Setup repair runs in rounds while a round gains. On run pointer-channels-eco one call met 2,136 endpoints, most of
 # them the test_mode bypass into reset pins (-3.346 ns at a RESET_B), and stopped at -0.498 ns after 1,400
 # iterations with 67 left; the same call on that ECO's database (run second-eco) took its 238 endpoints from
 # -1.278 ns to +0.020 ns in 354.
+# The margins are those of this stage alone. Setup keeps 0.1 ns for the new route against the placement
+# estimates of the nets that repair adds; hold keeps 0.04 ns, since the fast corner read -0.003 ns at finish on
+# run rtl-mends with 0.02.
+set eco_setup_margin 0.1
+set eco_hold_margin 0.04
 proc worst_setup {} {
   set worst 1e9
   foreach corner {slow fast} {
@@ -89,8 +85,8 @@ proc worst_setup {} {
 set setup_rounds {}
 for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
   set before [worst_setup]
-  if {$before >= 0.02} break
-  repair_timing -setup -setup_margin 0.02 -repair_tns $setup_repair_tns -max_iterations $setup_repair_iterations
+  if {$before >= $eco_setup_margin} break
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $setup_repair_tns -max_iterations $setup_repair_iterations
   set after [worst_setup]
   lappend setup_rounds [format "setup repair round %d: %.3f ns to %.3f ns on the estimate" $round $before $after]
   puts [lindex $setup_rounds end]
@@ -98,13 +94,13 @@ for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
 }
 # Hold repair on the route may need more buffers than the tree stage's limit. It stops with RSZ-0060 at its
 # limit, and the stage goes on with what it inserted, so that the count and the slack left are reported.
-set hold_first [catch {repair_timing -hold -hold_margin 0.02 -max_buffer_percent 20} hold_message]
+set hold_first [catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 20} hold_message]
 # Hold repair inserts the smallest buffers, and on run sixth-pass-eco chains of sg13g2_buf_1 drove pointer macro
 # 2's data inputs at up to 1.83 ns against the macro's 0.60 ns limit, with nets that run round the macro; the
 # stage's repair_design had run before them. It runs again on what hold repair left, and hold once more on the
 # paths that its resizing sped up.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-set hold_second [catch {repair_timing -hold -hold_margin 0.02 -max_buffer_percent 20} hold_again]
+set hold_second [catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 20} hold_again]
 set hold_stopped [expr {$hold_first || $hold_second}]
 if {$hold_second} { set hold_message $hold_again }
 # Cells that repair left as they were are locked while legalisation runs, so that only new and resized cells
@@ -137,13 +133,18 @@ foreach inst [$block getInsts] {
 }
 puts "nets on changed cells: [dict size $touched]"
 
-# WIRES
-# Every signal wire is destroyed and the whole block is routed again from its guides. The detailed router does not
-# take back its own wires in a new session: it reads an extended point at an off-grid macro or port pin as a
-# non-orthogonal wire and stops (DRT-1010, 3,033 nets of run fifth-full-pass). With those nets' wires destroyed
-# as well, its first pass over the kept wires of the same route ended with 3.8 million violations, shorts and
-# minimum areas on Metal2 to Metal5, where the route stage had ended with none. Guides of unchanged nets stay as
-# global routing left them.
+# WIRES AND GUIDES
+# Every signal wire is destroyed and the whole block is routed again. The detailed router does not take back its
+# own wires in a new session: it reads an extended point at an off-grid macro or port pin as a non-orthogonal
+# wire and stops (DRT-1010, 3,033 nets of run fifth-full-pass). With those nets' wires destroyed as well, its
+# first pass over the kept wires of the same route ended with 3.8 million violations, shorts and minimum areas
+# on Metal2 to Metal5, where the route stage had ended with none.
+# The global route is a new one of the whole block, as in the global route stage. On run rtl-mends the
+# router's incremental mode, started on the route's guides in this session, ended with congestion (GRT-0115)
+# where the global route stage had ended with no overflow. At finish a repair buffer's net then had 0.88 pF and
+# a fanout tree net 1.24 pF, with a 5.66 ns slew at loads that had none over the limit after the route stage,
+# and setup read -4.107 ns against +0.021 ns on the repair's estimate. The antenna round's own incremental route
+# then marked guides congested, which the detailed router refused (DRT-0352).
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
@@ -154,7 +155,12 @@ foreach net [$block getNets] {
   }
 }
 puts "wires destroyed: $destroyed"
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+global_route -congestion_iterations $global_route_iterations -allow_congestion \
+  -congestion_report_file $reports/eco_congestion.rpt -verbose
+# Diodes on the new global routes, with the global route stage's margin, so that the detailed route starts with
+# few antenna nets.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
 filler_placement -prefix DECAP_ECO_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
@@ -177,6 +183,13 @@ if {$antenna_count > 0 && $drc_count <= $antenna_repair_drc_limit} {
   filler_placement -prefix DECAP_ECO_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement -verbose
+  set congested_guides 0
+  foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+      if {[$guide isCongested]} { incr congested_guides }
+    }
+  }
+  puts "guides marked congested before the antenna round's route: $congested_guides"
   if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $detail_route_iterations \
       -verbose 1} route_message]} {
     set antenna_round "stopped, the routed block before it kept: $route_message"
@@ -204,5 +217,6 @@ puts $handle "nets on changed cells [dict size $touched], wires destroyed and ro
 puts $handle [expr {$hold_stopped ? "hold repair stopped: $hold_message" : "hold repair ended"}]
 puts $handle "routing rule violations $drc_count"
 puts $handle "antenna round $antenna_round"
+if {[info exists congested_guides]} { puts $handle "guides marked congested before the antenna round's route $congested_guides" }
 puts $handle "antenna violations $antenna_count"
 close $handle
