@@ -65,6 +65,9 @@ foreach inst [$block getInsts] {
 # The route's antenna nets are counted. They get no diodes here, since every wire is routed again below and the
 # new route has antenna nets of its own.
 set antenna_before [check_antennas -report_file $reports/eco_antenna_route.rpt]
+# Once the fill and decap cells are out, repair_design stops with EST-0104 (inconsistent parasitics) unless the
+# estimates and the extraction are read again.
+read_extracted
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 # Setup repair runs in rounds while a round gains. On run pointer-channels-eco one call met 2,136 endpoints, most of
 # them the test_mode bypass into reset pins (-3.346 ns at a RESET_B), and stopped at -0.498 ns after 1,400
