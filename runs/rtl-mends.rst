@@ -128,8 +128,25 @@ ns on _187785_/B1 against 2.51 ns, on split B2 slot gate enables (4.58 ns) and o
 A_BIST_BM[63] (2.42 ns against 0.60 ns). The worst setup paths were not reported, so whether the -4.107 ns path
 runs through those nets is not known.
 
+Finish, paths read
+------------------
+
+The finish database was timed again with its SPEF read into both corners (an OpenROAD session outside the flow,
+slow corner). The worst path, -4.107 ns, runs from ``u_frm_sync.line_col[3]`` through three repair buffers
+(``wire4907`` to ``wire4909``), ``fanout16723`` and ``wire16724`` to ``tree_3721``, whose net has 1.24 pF
+(1.22 pF of wire) for eight loads between x = 2,600 and 3,978 µm; the wire alone takes 2.96 ns to
+``_187785_/B1`` (slew 5.66 ns), and the path ends at ``u_frm_b2.difference[0]``. The next rx_clk paths end at
+``difference[2]`` (-3.194 ns), ``difference[71]`` (-1.900 ns) and ``difference[18]`` (-1.294 ns). The worst
+sys_clk path (-1.284 ns) runs from ``u_dsk_read.u_output.net_parity_row1[42]`` through the repair buffer
+``wire16684``, whose net has 0.877 pF to one load (1.67 ns of wire), to ``gfp_data[80]``. The nets of the
+repair buffers ``load_slew17249`` (1.12 pF, two loads) and ``wire17014`` (1.09 pF, two loads) are as heavy.
+The loads of ``tree_3721`` had no slew over the limit after the route stage.
+
+The ECO's incremental global route had ended with congestion (GRT-0115), where the global route stage had
+ended with no overflow (51% usage). A new global route of the whole block replaces it from 1731236.
+
 Not run
 -------
 
-The antenna round on the routed block, the worst paths after finish, and sign-off on this RTL. GDS and fill
+The antenna round on the routed block and sign-off on this database. GDS and fill
 ran on the finish stage's database and wrote the filled GDS, which no check has read.
