@@ -338,7 +338,9 @@ Resets may come alone or together, at any time.
    * - ``rx_rst_n``
      - ``lb_data`` and ``lb_frame`` are 0. The framer hunts afresh after release: a boundary is found when its last A1
        word begins in the ``rx_data`` word of the first rx_clk cycle after the release (the first rising edge that
-       sees ``rx_rst_n`` high) or of a later cycle. The out-of-frame run that LOF_FRAMES counts starts at the release.
+       sees ``rx_rst_n`` high) or of a later cycle. The boundary one word earlier, whose last A1 word is in the
+       ``rx_data`` word sampled at the last rising edge that sees ``rx_rst_n`` low, may also be found, and none before
+       it. The out-of-frame run that LOF_FRAMES counts starts at the release.
        Every aligned group loses alignment;
        the reader stops sending its words and flushes. MEMBER, LOF_FRAMES and the counters return to their reset
        values. APB accesses to the line-side bank end with ``pslverr``.
