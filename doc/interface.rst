@@ -193,11 +193,14 @@ whose spread is at most 541 bytes. A longer stall can overrun the deskew ring of
 loses alignment and restarts, and may lose alignment again while the stall lasts. Each loss is counted.
 
 Between two such stalls ``gfp_ready`` must stay high until every group has worked off the first one, and the time
-depends on the grouping. No grouping needs less than ``66 N / (11.08 - N)`` cycles, and over a long
-time ``gfp_ready`` may be low for at most ``(11.08 - N) / 11.08`` of the cycles. A group with seven members on one or
-two B ports can need longer, because it refills each block through one port. With every group spread over 181
-pointer units and sys_clk at the rate of rx_clk, ``gfp_ready`` must stay high between two stalls of 66 cycles for the time
-below, and it is then low for the share given:
+depends on the grouping. No grouping needs less than ``66 N / (11.08 - N)`` cycles, and over a long time
+``gfp_ready`` may be low for at most ``(11.08 - N) / 11.08`` of the cycles; these bounds are necessary, and they do
+not suffice. A group with seven members on one or two B ports can need longer, because it refills each block
+through one port, and how long it needs follows the phase of the stall period against its block fetches. With
+every group spread over 181 pointer units and sys_clk at the rate of rx_clk, ``gfp_ready`` must stay high between
+two stalls of 66 cycles for the time below or longer, and it is then low for at most the share given. Each time
+held in every phase of the stall period that was tried and at every longer spacing that was tried (see the
+specification, Ring margin):
 
 .. list-table::
    :header-rows: 1
@@ -210,8 +213,8 @@ below, and it is then low for the share given:
      - 1,800 cycles
      - 3.5 %
    * - seven groups of paths k, k + 9, ..., k + 54 (k = 0 to 6) beside the other 15 members (``N`` = 10.67)
-     - 2,000 cycles
-     - 3.2 %
+     - 2,350 cycles
+     - 2.7 %
    * - 18, 14 and 30 members dealt to the paths in turn (``N`` = 10.33)
      - 1,200 cycles
      - 5.2 %
@@ -219,8 +222,10 @@ below, and it is then low for the share given:
      - 9,500 cycles
      - 0.7 %
    * - paths 0, 9, ..., 54 alone (``N`` = 1.17)
-     - 200 cycles
-     - 25 %
+     - 300 cycles
+     - 18 %
+
+No spacing is given for a grouping that the table does not list.
 
 Loopback
 --------

@@ -1335,7 +1335,16 @@ backlog of ``n`` cycles takes about ``26 n`` cycles. A grouping whose groups nee
 slots per 11.08 cycles (see Schedule) takes at least ``66 N / (11.08 - N)`` cycles for a
 stall of 66. A group with seven members on one B port is also limited by its fetch
 (see Port load bound). We measured repeated stalls of 66 cycles at equal clocks, with
-the members of every group spread evenly over 181 pointer steps:
+the members of every group spread evenly over 181 pointer steps in a random order,
+random SQ orders and a random base pointer, from about 1,000 cycles after the groups'
+first words for six frames, eight runs for each high time. Whether a stall is worked
+off in time follows the phase of the stall period (high time plus 66) against the
+block time (11.08 cycles): a period close to a whole number of block times meets the
+fetches in the same phase at every stall. Each high time below was therefore tried
+with the periods next to whole numbers of block times in the 25 cycles above it, and
+at longer spacings, with no loss in any run (run stall-spacing). The last column
+gives a high time that lost alignment, for the one-port rows in those runs and for the
+others in earlier runs on the RTL of 0220425:
 
 .. list-table::
    :header-rows: 1
@@ -1354,16 +1363,16 @@ the members of every group spread evenly over 181 pointer steps:
      - 1,500
    * - one-port VC-4-7v alone
      - 1.17
-     - 200
-     - 150
+     - 300
+     - 270
    * - one-port VC-4-7v beside 57 members
      - 10.67
      - 1,800
      - 1,500
    * - seven one-port groups beside 15 members on ports 7 and 8 and path 63
      - 10.67
-     - 2,000
-     - 1,800
+     - 2,350
+     - 2,200
    * - 18, 14 and 30 members, dealt in turn
      - 10.33
      - 1,200
@@ -1373,11 +1382,15 @@ the members of every group spread evenly over 181 pointer steps:
      - 9,500
      - 8,000
 
-The schedule serves the group furthest behind first (see Schedule), so the groups of
-a grouping work off a stall together. Every high time in the table lies 5% to 32%
-above the bound, except that of the one-port group alone, which its fetch limits. The
-one-port groups of the seven-group grouping take slots only as their fetch allows,
-which costs that grouping 200 cycles more than the others with the same ``N``.
+The one-port group alone lost alignment at high times of 210 to 270 cycles, and not at
+200 or from 277 to 311 cycles (600 the longest tried): with a high time in that band
+its backlog grows in some phases and not in others. The schedule serves the group
+furthest behind first (see Schedule), so the groups of a grouping work off a stall
+together. Every high time in the table lies 5% to 37% above the bound, except that of
+the one-port group alone, which its fetch limits. The one-port groups of the
+seven-group grouping take slots only as their fetch allows, which costs that grouping
+550 cycles more than the others with the same ``N``. No spacing is given for a
+grouping that the table does not list.
 
 Acquisition takes the spread from the sweeps and not from the pass, because the pass
 samples the members over 64 cycles, in which a member gains up to 12 bytes, and would
@@ -1579,7 +1592,9 @@ The slowest case is a group whose members share one port (a VC-4-7v on paths 0, 
 one port, one grant a cycle, and the group waits for the last of the seven. After a
 stall of 1,500 cycles it drains at 1,440 to 1,620 bytes per kcycle in 200-cycle
 windows (1,560 on average) against the 1,264 it needs at full rate, so a backlog of
-``n`` cycles takes about ``4 n`` cycles to clear. Seven members of a larger group on
+``n`` cycles takes about ``4 n`` cycles to clear, more in some phases of the stall
+against the block fetches: repeated stalls of 66 cycles needed up to 277 cycles of
+``gfp_ready`` high between them (see Ring margin). Seven members of a larger group on
 one port refill more slowly. The 30-member group of three in-phase groups of 18, 14
 and 30 members, seven of whose members sit on each of ports 2 and 5, drains at 5,650
 bytes per kcycle on average against 5,417 after a stall of 1,500 cycles, once the two
