@@ -21,14 +21,27 @@ module frm_b2 (
   logic [3:0] slot;
   logic       in_window;    // rows 0 to 2 from word 48, rows 3 to 8
   logic       window_first; // row 0 words 48 to 63 start a new sum
-  logic       frame_first;
-  logic       at_b2;
+  logic       frame_first;  // row 0 word 0
+  logic       at_b2;        // row 4 words 0 to 15
 
   assign slot         = line_col[3:0];
   assign in_window    = line_row >= 4'd3 || line_col >= 11'd48;
   assign window_first = line_row == 4'd0 && line_col >= 11'd48 && line_col < 11'd64;
-  assign frame_first  = line_row == 4'd0 && line_col == 11'd0;
-  assign at_b2        = line_row == 4'd4 && line_col < 11'd16;
+
+  // POSITION FLAGS
+  // Decoded from the word before so that the snapshot selects and the compare
+  // see only flops. The counters step one word a cycle and jump only on a
+  // relock, to row 0 word 17 while out of frame, which no flag reads. The reset
+  // values are those of row 0 word 0, where the counters restart.
+  always_ff @(posedge rx_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_first <= 1'b1;
+      at_b2       <= 1'b0;
+    end else begin
+      frame_first <= line_row == 4'd8 && line_col == 11'd1439;
+      at_b2       <= (line_row == 4'd3 && line_col == 11'd1439) || (line_row == 4'd4 && line_col < 11'd15);
+    end
+  end
 
   // SLOT SUMS
   // Slot s holds the 12 STS-1s 12s to 12s+11, lane l at [95-8l -: 8]. Each bank
@@ -56,21 +69,24 @@ module frm_b2 (
   // SNAPSHOT
   // The sums of the next frame restart in row 0 word 48, before its B2 bytes
   // arrive in row 4, so the finished sums are copied at row 0 word 0 and held
-  // until then.
+  // until then. In row 4 words 0 to 15 the banks shift down by one bank a
+  // cycle, so the compare reads bank 0 only. Bank 15 takes its slot sum on
+  // every shift because nothing reads it before the next copy.
   logic [95:0] snapshot [16];
   logic        snapshot_clock;
 
   clk_gate u_snapshot_gate (
     .clk       (rx_clk),
-    .enable    (frame_first),
+    .enable    (frame_first || at_b2),
     .test_mode (test_mode),
     .gclk      (snapshot_clock)
   );
 
   always_ff @(posedge snapshot_clock) begin
-    for (int s = 0; s < 16; s++) begin
-      snapshot[s] <= slot_sum[s];
+    for (int s = 0; s < 15; s++) begin
+      snapshot[s] <= frame_first ? slot_sum[s] : snapshot[s+1];
     end
+    snapshot[15] <= slot_sum[15];
   end
 
   // COMPARE AND COUNT
@@ -89,7 +105,7 @@ module frm_b2 (
       end
       b2_errors <= '0;
     end else begin
-      difference <= (at_b2 && line_inframe && frame_whole) ? snapshot[slot] ^ line_data : '0;
+      difference <= (at_b2 && line_inframe && frame_whole) ? snapshot[0] ^ line_data : '0;
       for (int lane = 0; lane < 12; lane++) begin
         lane_count[lane] <= popcount(difference[95-8*lane -: 8]);
       end
