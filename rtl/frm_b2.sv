@@ -24,22 +24,25 @@ module frm_b2 (
   logic       frame_first;  // row 0 word 0
   logic       at_b2;        // row 4 words 0 to 15
 
-  assign slot         = line_col[3:0];
-  assign in_window    = line_row >= 4'd3 || line_col >= 11'd48;
-  assign window_first = line_row == 4'd0 && line_col >= 11'd48 && line_col < 11'd64;
+  assign slot      = line_col[3:0];
+  assign in_window = line_row >= 4'd3 || line_col >= 11'd48;
 
   // POSITION FLAGS
-  // Decoded from the word before so that the snapshot selects and the compare
-  // see only flops. The counters step one word a cycle and jump only on a
-  // relock, to row 0 word 17 while out of frame, which no flag reads. The reset
-  // values are those of row 0 word 0, where the counters restart.
+  // Decoded one word ahead, so the wide selects of the slot sums, the snapshot
+  // and the compare are driven by flops. This relies on the counters stepping
+  // one word a cycle. Their only jump is a relock to row 0 word 17 while out of
+  // frame, and a stray flag after it at most disturbs the snapshot, which is
+  // copied again at row 0 word 0 before its next compare. The reset values are
+  // those of row 0 word 0.
   always_ff @(posedge rx_clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_first <= 1'b1;
-      at_b2       <= 1'b0;
+      window_first <= 1'b0;
+      frame_first  <= 1'b1;
+      at_b2        <= 1'b0;
     end else begin
-      frame_first <= line_row == 4'd8 && line_col == 11'd1439;
-      at_b2       <= (line_row == 4'd3 && line_col == 11'd1439) || (line_row == 4'd4 && line_col < 11'd15);
+      window_first <= line_row == 4'd0 && line_col >= 11'd47 && line_col < 11'd63;
+      frame_first  <= line_row == 4'd8 && line_col == 11'd1439;
+      at_b2        <= (line_row == 4'd3 && line_col == 11'd1439) || (line_row == 4'd4 && line_col < 11'd15);
     end
   end
 
