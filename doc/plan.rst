@@ -292,15 +292,26 @@ from word 48 and the whole of rows 3 to 8. Sixteen slot banks of 96 bits (slot
 ``s`` = ``line_col[3:0]``, lane ``l`` is STS-1 ``12s + l``) are each clocked by
 their own clock gate in their own slot of the window. The first visit, in row 0
 words 48 to 63, loads the word, and later visits XOR it. At row 0 word 0 all
-banks are copied into a snapshot through a gated clock. In row 4 words 0 to 15
-of the next frame the snapshot of slot ``s`` is XORed with ``line_data`` and
-the differing bits are counted in three register stages (12 lanes, 4 groups of
-three lanes, total), so the count (0 to 96) for row 4 word ``w`` leaves on
-``b2_errors`` four cycles later. ``b2_errors`` is 0 in every other cycle.
+banks are copied into sixteen snapshot banks behind one gated clock. In row 4
+words 0 to 15 of the next frame the snapshot shifts down by one bank a cycle
+(bank ``s`` takes bank ``s + 1``), so at row 4 word ``w`` bank 0 holds the sum
+of slot ``w``. Bank 0 is XORed with ``line_data`` and the differing bits are
+counted in three register stages (12 lanes, 4 groups of three lanes, total), so
+the count (0 to 96) for row 4 word ``w`` leaves on ``b2_errors`` four cycles
+later. ``b2_errors`` is 0 in every other cycle.
 
 The snapshot is needed because the sums of the next frame start in row 0 word
 48, before the received B2 bytes arrive in row 4. B2 therefore holds 3,072 sum
 flops, not 1,536.
+
+The first-visit select, the snapshot's copy select and the compare's enable
+(which also shifts the snapshot) are flops decoded from the word before (row 0
+words 47 to 62, row 8 word 1439, and row 3 word 1439 with row 4 words 0 to 14).
+No wide select is therefore decoded from ``line_col`` in the cycle that uses
+it. This relies on the counters stepping one word a cycle. Their only jump, a
+relock to row 0 word 17, happens out of frame, and a flag raised by the word
+before it can only disturb the snapshot, which is copied again at row 0 word 0
+before its next compare.
 
 Neither count is reported unless the checked frame was in frame from its row 0
 word 0 to its row 8 word 1439 and the frame carrying B1 or B2 is in frame at
