@@ -145,8 +145,43 @@ The loads of ``tree_3721`` had no slew over the limit after the route stage.
 The ECO's incremental global route had ended with congestion (GRT-0115), where the global route stage had
 ended with no overflow (51% usage). A new global route of the whole block replaces it from 1731236.
 
+ECO, third attempt
+------------------
+
+The ECO of 1f1f831 ran at 12 threads in 6,896 s (20.8 GB) on the same route. It leaves the route's 229 antenna
+nets to the new route, repairs with 0.1 ns of setup and 0.04 ns of hold margin, and routes the whole block
+globally afresh in place of the incremental mode. Repair: 1,008 slew, 105 fanout and 69 capacitance misses (558
+resized, 619 buffers); setup from -1.952 to -0.140 ns and then +0.095 ns on the estimate (70 buffers, 175
+resized), a third round gaining nothing; 1,503 hold endpoints and 410 hold buffers; 7,905 nets on changed cells,
+168,928 wires destroyed. The new global route ended with no overflow (51.35% usage, 28.06 m), and 602 diodes in
+three rounds left no antenna net on it. The detailed route took 51 minutes to no violation (80,919, 17,422,
+16,015, 315, 18, 6, 6, 2, 0; 23.29 m), with 221 antenna nets. The antenna round found no guide marked congested,
+put in 373 diodes and routed again in 22 minutes to no violation (10,966, 1,185, 888, 7, 0), leaving 11 antenna
+nets::
+
+    routing rule violations 0
+    antenna round routed
+    guides marked congested before the antenna round's route 0
+    antenna violations 11
+
+The stage's extraction and the finish stage's agree on setup::
+
+    after the eco  slow  setup worst -2.134 ns, total -59.325 ns, hold worst -0.077 ns
+    after the eco  fast  setup worst 2.991 ns, total 0.000 ns, hold worst -0.340 ns
+    finish         slow  setup worst -2.134 ns, total -55.002 ns, hold worst -0.077 ns
+    finish         fast  setup worst 3.095 ns, total 0.000 ns, hold worst -0.340 ns
+
+The worst path (read on the stage's database with its extraction) is again the B2 window decode:
+``u_frm_sync.line_col[3]`` through three repair buffers to ``tree_3712`` (0.868 pF, 1.88 ns slew at its load),
+``tree_3706`` and ``fanout16684`` into the a21oi, nor4, o21ai and a21oi before ``u_frm_b2.difference[0]``. The
+next ones are sys_clk paths from ``u_dsk_read.u_output.net_parity_row1[21]`` to ``gfp_data[52]`` (-1.363 ns) and
+``skid_data[52]`` (-1.336 ns), and rx_clk paths to ``difference[50]`` (-0.907 ns) and ``difference[69]``
+(-0.676 ns). The repair's estimate missed the routed block by 2.2 ns on setup and 0.38 ns on fast hold, more than
+its margins; hold paths were not read. Finish, GDS and fill ran on this database, and the sign-off run on it is
+recorded below.
+
 Not run
 -------
 
-The antenna round on the routed block and sign-off on this database. GDS and fill
+The antenna round on the second attempt's routed block, and sign-off on it. GDS and fill
 ran on the finish stage's database and wrote the filled GDS, which no check has read.

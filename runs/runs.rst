@@ -315,13 +315,13 @@ setup uncertainty; a dash means that the stage did not produce the figure.
      - -
      - 10.30
    * - rtl-mends
-     - 75f731f (ECO), 758061f (global and detailed routing), 9ffc08a (placement), RTL of 4d47ef8
-     - route and ECO without its antenna round (stopped twice with DRT-0352)
+     - 1f1f831 (ECO), 758061f (global and detailed routing), 9ffc08a (placement), RTL of 4d47ef8
+     - ECO, finish, GDS and fill; sign-off's layout checks
      - 119,224 synthesized
-     - +0.047 / -0.267 (placement); -0.896 / -0.042 after the tree; -1.594 before repair, -0.80 after, global routes; -1.598 routed before the ECO, +0.021 on the ECO's estimate after repair
-     - -0.7 (placement); -6.36 after the tree; -120.4 before repair, -16.5 after, global routes; -113.6 routed before the ECO
+     - +0.047 / -0.267 (placement); -0.896 / -0.042 after the tree; -1.594 before repair, -0.80 after, global routes; -1.598 routed before the ECO, +0.095 on the ECO's estimate after repair; -2.134 / -1.363 after the ECO (the stage's extraction; sign-off reads -2.134)
+     - -0.7 (placement); -6.36 after the tree; -120.4 before repair, -16.5 after, global routes; -113.6 routed before the ECO; -55 after the ECO
      - +0.037 (rx) and +0.033 (sys) slow, after the tree; -0.36 before repair, -0.33 after, global routes;
-       -0.186 slow and -0.318 fast, routed before the ECO
-     - 0
-     - 0 by the router after route and ECO; 268 antenna nets
+       -0.186 slow and -0.318 fast, routed before the ECO; -0.077 slow and -0.340 fast after the ECO
+     - 0 (ECO's new global route)
+     - 0 by the router after route and ECO; 11 antenna nets; DRC decks pass on the filled GDS
      - 10.30
