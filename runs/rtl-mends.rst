@@ -180,6 +180,40 @@ next ones are sys_clk paths from ``u_dsk_read.u_output.net_parity_row1[21]`` to 
 its margins; hold paths were not read. Finish, GDS and fill ran on this database, and the sign-off run on it is
 recorded below.
 
+Sign-off
+--------
+
+`signoff run` of every check but bench, coverage and mutants (-j 6, --record) started at 18:53 on the final
+database and the filled GDS, and ended in 2 h 51 min with SIGNOFF FAIL::
+
+    SIGNOFF FAIL rxfp (not signed off): 21 passed; failed: goals; open: antenna, slack, clocks, electrical;
+    not applicable: frozen, rebuilt, levels, faults, record; not run: bench, coverage, mutants
+
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - checks
+   * - pass
+     - lock, design, size, placement, structure, equiv (6 of 6), rtl (6 of 6), lvs (11 of 11), gatesim (24 of
+       24), crossings (16 of 16), power, drc (3 of 3, the kit's extra rules not run), parasitics, corners, grid,
+       exceptions, constrained (26 of 26), sdc (34 of 34), ir (0.87%), macros (11 of 11), routing (6 of 6)
+   * - open (pending row)
+     - antenna (11 nets), electrical (10 of 28), slack (48 of 60), clocks (28 of 33)
+   * - fail
+     - goals: the run left the bench out, so the goals had no ``bench_members`` figure to judge
+   * - not applicable
+     - frozen, rebuilt, levels, faults, record (13 figures written to ``runs/signoff.csv``: setup -2.134 ns, hold
+       -0.340 ns, 191.0 mW, 23.29 m of wire)
+
+Slack: func setup -2.134 ns (155 of 61,916 endpoints, 55 ns in all), hold -0.077 ns slow, -0.283 ns typical and
+-0.340 ns fast (64 endpoints, the worst on the scan path ``u_lb_transport.middle_data[10]`` to
+``middle_data[47]/SCD``), shift recovery -0.314 ns from ``rx_rst_n`` (14 endpoints). Clocks: 1,002.6 ps of
+clock slew at the typical corner (16 pins) and rx_clk port skew of 0.607 ns (21 of 215 port registers).
+The routing check took 2 h 51 min, most of it on two tiles whose markers it examined again in smaller
+tiles, and passed.
+
 Not run
 -------
 

@@ -28,12 +28,18 @@ with a bench check that fails on the RTL before it: the B2 sums cover rows 0 to 
 head in LOP refuses an NDF (67d6d5d), `presetn` alone no longer brings back an alarm event
 already delivered (78c1465), and the deskew reader counts a block at its grant, reads an empty member's ring word
 whole and serves the group furthest behind its limit first (6b12810, 638b31e, 0220425). The RTL of 4d47ef8 holds
-all four. It has been routed and repaired (run rtl-mends, with 268 antenna nets left) but not signed off:
-every signed-off figure below is of the RTL of ad87616.
+all four. It has been routed, repaired and taken through the layout checks of sign-off (run rtl-mends), which
+it does not pass on timing. The worst path of that run ran from the framer's column counter through the B2
+compare multiplexer, so the compare was then restructured (42ae95a): the snapshot banks shift down one bank a
+cycle in row 4 and the compare reads bank 0, with its selects from flops decoded a word ahead. The bench,
+coverage and mutants pass on it, and a side-by-side simulation of the old and new B2 unit over 100 million
+cycles found no difference, but the RTL of 42ae95a has not been laid out.
 
 ## Targets and results
 
-Figures name the run (see `runs/`) and the commit that made them. Nothing is signed off. The last whole
+Figures name the run (see `runs/`) and the commit that made them. Nothing is signed off. The latest sign-off
+run, of every check but bench, coverage and mutants, is that of run rtl-mends on the RTL of 4d47ef8 (SIGNOFF
+FAIL, 21 checks passing; see Open below), whose figures are in `runs/signoff.csv`. The last whole
 sign-off run (`make signoff` at 7487def on the ECO of the sixth pass's route, run sixth-pass-eco) gave SIGNOFF
 FAIL: 23 checks pass, among them DRC, LVS, IR drop, the routing check, rtl, crossings, gatesim and mutants;
 slack, clocks, electrical and antenna are open with their figures in `signoff/pending`; routing and lvs failed
@@ -65,8 +71,8 @@ clock-gate-copies, c93f3f3), judged at global routing but not yet routed in deta
 | maximum differential delay | at least 29 µs at 64 members | always aligned and kept up to 541 C-4 bytes (181 pointer units, 28.9 µs); from 542 to 550 bytes the result depends on the byte phases, so 29 µs (about 543 bytes) is not held in every phase; never aligned from 551 bytes; enforced while aligned | bench `+test=dr6` at 181 pointer units, 4d47ef8; the band from the specification's Spread check |
 | `gfp_ready` stall allowance | stated | 66 sys_clk cycles at the maximum delay in every grouping measured (a single stall of 200 passes `dr6`); `gfp_ready` then high for 1,800 cycles before the next stall for one 64-member group, eight groups of eight or a one-port group beside 57 members, 2,350 for seven one-port groups beside 15 members, 1,200 for groups of 18, 14 and 30 members, 9,500 for 60 and 4 members and 300 for a one-port group alone, each with no loss in every phase of the stall period tried; no spacing is given for other groupings | bench `+test=dr6` and `+test=dr2 +groups=split` (one-port groups at 1,800 and 2,350 cycles), c8af102; every row in runs of the bench's sources outside the twelve (run stall-spacing), 4d47ef8 |
 | memory BIST | all 13 macros within 50,000 cycles | 20,526 sys_clk cycles, pass on the RTL; passes on the final netlist under gatesim | bench `+test=mbist`, ef39c49; fourth-full-pass, ad87616 |
-| bench coverage | 90% of lines and branches | pass | signoff coverage on the RTL of 4d47ef8 with the bench of 4d9aba7 |
-| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 (93%) and 17 of 20 (85%); the five survivors cannot be seen at the ports (see the testbench note) | signoff mutants on the RTL of 4d47ef8 with the bench of 4d9aba7 (function checks only, the same survivors with the bench of 4d47ef8; 27 and 17 with the bench of 8b3fb50; the whole run at 7487def had 15 of 20) |
+| bench coverage | 90% of lines and branches | pass | signoff coverage on the RTL of 42ae95a with the bench of c8af102 (and on 4d47ef8 with the bench of 4d9aba7) |
+| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 (93%) and 17 of 20 (85%); the five survivors cannot be seen at the ports (see the testbench note) | signoff mutants on the RTL of 42ae95a with the bench of c8af102 (function checks only; the same figures and survivors on 4d47ef8 with the benches of 4d9aba7 and 4d47ef8; 27 and 17 with the bench of 8b3fb50; the whole run at 7487def had 15 of 20) |
 | utilization, die area | 54%, about 2:1; die at most 10,560,000 µm² | 54.1% synthesized, 57.9% placed, 62.6% on global routes, 63.0% after the ECO (the floorplan check allows 60%), 63.6% after the ECO of run layer-capacitance-eco; die 4,568.64 x 2,309.58 µm = 10,551,640 µm² | pointer-channels and pointer-channels-eco, a02b757 and 75f194d; layer-capacitance-eco |
 | macro area | at least 2,579,000 µm² | 2,579,462 µm² | placement-freeze, ef39c49 |
 | clock-domain crossings | every crossing listed with its scheme | 16 of 16 items pass on the final netlist, the reader's table copy listed as the scheme other | sixth-full-pass netlist, list of a41be79 |
@@ -83,12 +89,12 @@ Closed:
 
 - The whole RTL at full size (`MEMBERS` = 64, 13 macros), the specification, interface and review table, the Python
   reference model and the Murphi models of the deskew protocol. The RTL was frozen and has since had four mends (above).
-- The testbench: all twelve runs pass under sign-off at 4d9aba7 (462 s together), with coverage (3 of 3 items). They also cover every hunt offset, single B1 bits
+- The testbench: all twelve runs pass under sign-off at c8af102 (481 s together) and on the RTL of 42ae95a (457 s), with coverage (3 of 3 items). They also cover every hunt offset, single B1 bits
   with exact counts, justifications on every lane group, AIS on every STS-1 of a concatenation, `sys_rst_n`
   restarts with a fresh start word, a ring overrun and the spread refusal. One of them found a real fault in the
   alignment unit's commit (review item OWN-7), now fixed. A run ends at its first error (`+max_errors=N` to go on).
-- Mutants pass both draws: 28 of 30 over all modules and 17 of 20 in control logic on the RTL of 4d47ef8
-  with the bench of 4d9aba7 (27 and 17 with the bench of 8b3fb50, whose single-event check in the `errors` run and overrun on write
+- Mutants pass both draws: 28 of 30 over all modules and 17 of 20 in control logic on the RTL of 42ae95a
+  with the bench of c8af102, as on the RTL of 4d47ef8 with the bench of 4d9aba7 (27 and 17 with the bench of 8b3fb50, whose single-event check in the `errors` run and overrun on write
   port 6 in `dr6` caught two former survivors). The five survivors cannot be seen at the ports; the testbench
   note gives the reason for each.
 - The clock-domain crossings are listed in `signoff/rxfp.toml`, and the crossings check passes all 16 items on
@@ -116,17 +122,22 @@ Closed:
 
 Open (each listed in `signoff/pending` with its figure):
 
-- The RTL of 4d47ef8 (the four mends above) has been routed and repaired but not signed off (run rtl-mends).
-  Synthesis has 119,224 cells (118,890 before); placement gives rx_clk +0.047 ns and sys_clk -0.267 ns at
-  57.9%; global routes, which now repair without the router's incremental mode (GRT-0229), -0.80 ns and hold
-  -0.33 ns with no overflow. The route ends without a violation; routed, before the ECO, setup is -1.598 ns
-  (TNS -113.6 ns) and hold -0.186 ns slow and -0.318 ns fast. The ECO's repair reaches +0.021 ns on its estimate
-  and its new route of the whole block ends without a violation, but its antenna round stopped twice: after 602
-  diodes on the new route's 268 antenna nets the detailed router refused the guides as congested (DRT-0352),
-  with three iterations and with one. The stage now keeps the routed block from before the round (75f731f), so
-  its database has 268 antenna nets. Extracted at finish it reads setup -4.107 ns (TNS -38.5 ns) and hold
-  +0.067 ns slow and -0.003 ns fast, with slews up to 5.66 ns at the loads of fanout tree buffers; the worst
-  paths have not been read. Sign-off on it has not run.
+- The RTL of 4d47ef8 (the four mends above) has been routed, repaired and taken through sign-off's layout checks
+  (run rtl-mends), and misses timing. Synthesis has 119,224 cells (118,890 before); placement gives rx_clk
+  +0.047 ns and sys_clk -0.267 ns at 57.9%; global routes -0.80 ns and hold -0.33 ns with no overflow. The route
+  ends without a violation; routed, before the ECO, setup is -1.598 ns (TNS -113.6 ns) and hold -0.186 ns slow
+  and -0.318 ns fast. The ECO of 1f1f831 routes the whole block globally afresh (the router's incremental mode had
+  ended congested, and its guides were then refused in the antenna round, DRT-0352), repairs to +0.095 ns on its
+  estimate, and routes to no violation with 11 antenna nets. Sign-off's layout checks on its final database (--record, bench left out) gave SIGNOFF FAIL
+  with 21 checks passing, among them DRC, LVS, the routing check, IR drop (0.87%), rtl, equiv, gatesim and
+  crossings; goals failed only because the run had no bench figure; slack, clocks, electrical and antenna are
+  open.
+  Setup is -2.134 ns (155 endpoints, TNS -55 ns; the B2 compare multiplexer from `line_col`, which 42ae95a
+  removes, then the deskew reader's output from `net_parity_row1` to `gfp_data` at -1.363 ns), hold -0.340 ns at
+  the fast corner (64 endpoints, scan paths into `u_lb_transport.middle_data`), shift recovery -0.314 ns (14
+  endpoints); 64 slew and 17 capacitance misses at the slow corner, pointer macro 0's `A_BIST_BM[63]` the worst
+  (2.43 ns against 0.595 ns: its tie cell also serves reset pins 3 mm away). The repair's estimate missed the
+  routed block by 2.2 ns on setup and 0.38 ns on fast hold. Next: the RTL of 42ae95a through the whole flow.
 - Left from those mends and not changed: the reader's lead schedule ranks groups by blocks behind their limit
   and not by spread, so with seven one-port groups in phase beside a group of the other 15 members at 181
   pointer units, repeated 66-cycle stalls needed 2,500 cycles of `gfp_ready` high between them (before the
