@@ -224,7 +224,8 @@ Open (each listed in `signoff/pending` with its figure):
   of 4d47ef8 lengthened the twelve runs from about 450 s to 609 s together (the reader's cases are further
   phases of `dr1 +pointer=331` and `dr2 +groups=split`); its function checks passed at 6 jobs beside a layout
   run in 65 minutes (mutants 52), and a clean clone of cf6d7ed passed reference, lint and the flow part in 18
-  minutes on six cores. Shortening the bench's runs does not reach the
+  minutes on six cores; a clean clone of 42ae95a (the B2 restructure) passed the same parts, with 22 reference
+  tests, beside a sign-off run. Shortening the bench's runs does not reach the
   aim:
   every run with traffic first spends 1.0 to 1.2 ms of line time on framing, pointer and multiframe
   acquisition, and a shortened set of runs saved about 6% of simulated time. Each surviving mutant repeats all
