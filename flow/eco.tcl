@@ -1,139 +1,39 @@
 source flow/settings.tcl
+source flow/repair.tcl
 set_thread_count $::env(BACKEND_THREADS)
 set stage_dir $::env(BACKEND_OUT)
 set reports $stage_dir/reports
 
 read_db $stage_dir/route.odb
 set block [ord::get_db_block]
-read_routed_views
-
-# TEST BYPASS
-# In shift, test_mode takes each reset pin past its synchroniser to the whole domain, under the same 9.645 ns
-# bound as every asynchronous input, but the functional constraints hold test_mode at 0 and hide that path
-# (shift recovery -2.64 ns on the sixth full pass). test_mode is freed here so that repair sees the reset pins'
-# bypass. It is constant in every mode, so nothing is timed from it.
-unset_case_analysis [get_ports test_mode]
-set_false_path -from [get_ports test_mode]
-
-# FLOP SIZES
-# The scan flops stay out of synthesis and placement, which would otherwise map plain registers to them, but
-# here they may be resized to their stronger twins: on the final database of run sixth-pass-eco the worst setup
-# path started at an sg13g2_sdfrbp_1 whose Q drove 0.23 pF at a 1.18 ns slew, which repair could only buffer.
-unset_dont_use {sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2}
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
-# Placement estimates go in first and the extraction over them, so that the nets that repair adds or changes
-# are estimated from their pins. Without them the resizer timed those nets on wire load models (EST-0027), with
-# no wire at all: on the sixth full pass it put 297 fanout buffers in, 272 of them the smallest, which then
-# drove up to 0.66 pF of routed wire, and setup went from -1.71 to -6.40 ns.
-proc read_extracted {} {
-  estimate_parasitics -placement
-  read_corner_spef $::stage_dir/eco.spef {slow fast}
-}
-
-proc extracted_timing {title} {
-  extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
-  write_spef $::stage_dir/eco.spef
-  read_extracted
-  set handle [open $::reports/eco_timing.txt a]
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    puts $handle [format "%-14s %-5s setup worst %.3f ns, total %.3f ns, hold worst %.3f ns" $title $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-  }
-  close $handle
-}
+read_repair_views
 
 # TIMING OF THE ROUTE
+set spef $stage_dir/eco.spef
 file delete $reports/eco_timing.txt
-extracted_timing "routed"
+extracted_timing "routed" $spef $reports/eco_timing.txt
 
 # REPAIR ON EXTRACTED PARASITICS
 # Fill and decap cells give way to the new and resized cells, and decap comes back after legalisation, with one-
 # and two-site fill cells for the remainder of each gap.
 set cells_before [llength [$block getInsts]]
 remove_fillers
-set placed {}
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
+set placed [placement_record $block]
 # The route's antenna nets are counted. They get no diodes here, since every wire is routed again below and the
 # new route has antenna nets of its own.
 set antenna_before [check_antennas -report_file $reports/eco_antenna_route.rpt]
 # Once the fill and decap cells are out, repair_design stops with EST-0104 (inconsistent parasitics) unless the
 # estimates and the extraction are read again.
-read_extracted
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-# Setup repair runs in rounds while a round gains. On run pointer-channels-eco one call met 2,136 endpoints, most of
-# them the test_mode bypass into reset pins (-3.346 ns at a RESET_B), and stopped at -0.498 ns after 1,400
-# iterations with 67 left; the same call on that ECO's database (run second-eco) took its 238 endpoints from
-# -1.278 ns to +0.020 ns in 354.
+read_extracted $spef
 # The margins are those of this stage alone. Setup keeps 0.1 ns for the new route against the placement
 # estimates of the nets that repair adds; hold keeps 0.04 ns, since the fast corner read -0.003 ns at finish on
 # run rtl-mends with 0.02.
-set eco_setup_margin 0.1
-set eco_hold_margin 0.04
-proc worst_setup {} {
-  set worst 1e9
-  foreach corner {slow fast} {
-    set worst [expr {min($worst, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]])}]
-  }
-  return $worst
-}
-set setup_rounds {}
-for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
-  set before [worst_setup]
-  if {$before >= $eco_setup_margin} break
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $setup_repair_tns -max_iterations $setup_repair_iterations
-  set after [worst_setup]
-  lappend setup_rounds [format "setup repair round %d: %.3f ns to %.3f ns on the estimate" $round $before $after]
-  puts [lindex $setup_rounds end]
-  if {$after < $before + 0.005} break
-}
-# Hold repair on the route may need more buffers than the tree stage's limit. It stops with RSZ-0060 at its
-# limit, and the stage goes on with what it inserted, so that the count and the slack left are reported.
-set hold_first [catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 20} hold_message]
-# Hold repair inserts the smallest buffers, and on run sixth-pass-eco chains of sg13g2_buf_1 drove pointer macro
-# 2's data inputs at up to 1.83 ns against the macro's 0.60 ns limit, with nets that run round the macro; the
-# stage's repair_design had run before them. It runs again on what hold repair left, and hold once more on the
-# paths that its resizing sped up.
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-set hold_second [catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 20} hold_again]
-set hold_stopped [expr {$hold_first || $hold_second}]
-if {$hold_second} { set hold_message $hold_again }
-# Cells that repair left as they were are locked while legalisation runs, so that only new and resized cells
-# move and the clock tree and the placement that the route was timed on stay where they were.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed $name]} continue
-  if {[lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement -max_displacement $legalise_reach
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+set repair_lines [repair_routed 0.1 0.04]
+legalise_changed $block $placed
 
 # TOUCHED NETS
 # Nets on a new, resized or moved cell, counted for the summary. Global routing gives them new guides.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set touched [$net getName] $net
-  }
-}
+set touched [changed_nets $block $placed]
 puts "nets on changed cells: [dict size $touched]"
 
 # WIRES AND GUIDES
@@ -203,23 +103,66 @@ if {$antenna_count > 0 && $drc_count <= $antenna_repair_drc_limit} {
   }
 }
 
-# TIMING AFTER THE ECO
+# TIMING AFTER THE NEW ROUTE
 # The database is written before the extraction, which drops the router's patches. A stopped antenna round
 # leaves the routed block from before it, which the finish stage times.
+set post_round "not run, since the antenna round stopped"
 if {$antenna_round eq "routed" || $antenna_round eq "not needed"} {
   write_db $stage_dir/eco.odb
-  extracted_timing "after the eco"
+  extracted_timing "rerouted" $spef $reports/eco_timing.txt
+  set post_round "to run"
 } else {
   file copy -force $stage_dir/eco_routed.odb $stage_dir/eco.odb
+}
+
+# REPAIR ON THE NEW ROUTE
+# The repair above is timed on the route stage's wires, and the new route lays every net again. On run
+# rtl-mends it left setup at -2.134 ns at finish against +0.095 ns on its estimate: nets of the worst paths
+# came out at 0.55 to 0.87 pF behind drivers sized for less (17 capacitance misses, the worst 0.89 pF), and a
+# loopback clock stage ran 0.65 ns slower at the fast corner than its sibling, so that scan paths under it that
+# hold repair had mended missed hold by 0.340 ns. Repair therefore runs once more on the extraction of the new
+# route, in this session, where the global router still holds its routes, so that only the nets of new,
+# resized or moved cells are routed again. A new session's detailed router does not take back the wires
+# (DRT-1010, see above). Setup keeps 0.05 ns here, since the other nets keep their wires.
+if {$post_round eq "to run"} {
+  remove_fillers
+  set placed_again [placement_record $block]
+  read_extracted $spef
+  global_route -start_incremental
+  set post_lines [repair_routed 0.05 0.04]
+  legalise_changed $block $placed_again
+  set post_touched [changed_nets $block $placed_again]
+  dict for {name net} $post_touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental -congestion_report_file $reports/eco_post_congestion.rpt
+  filler_placement -prefix DECAP_POST_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement -verbose
+  if {[catch {detailed_route -output_drc $reports/eco_post_drc.rpt -droute_end_iter $detail_route_iterations \
+      -verbose 1} route_message]} {
+    set post_round "stopped, the rerouted block before it kept: $route_message"
+  } else {
+    set post_round "routed"
+    set drc_count [detailed_route_num_drvs]
+    set antenna_count [check_antennas -report_file $reports/eco_antenna.rpt]
+    write_db $stage_dir/eco.odb
+    extracted_timing "repaired again" $spef $reports/eco_timing.txt
+  }
 }
 set handle [open $reports/eco_summary.txt w]
 puts $handle "instances before $cells_before, after [llength [$block getInsts]]"
 puts $handle "antenna violations on the route $antenna_before"
-foreach line $setup_rounds { puts $handle $line }
+foreach line $repair_lines { puts $handle $line }
 puts $handle "nets on changed cells [dict size $touched], wires destroyed and routed again $destroyed"
-puts $handle [expr {$hold_stopped ? "hold repair stopped: $hold_message" : "hold repair ended"}]
 puts $handle "routing rule violations $drc_count"
 puts $handle "antenna round $antenna_round"
 if {[info exists congested_guides]} { puts $handle "guides marked congested before the antenna round's route $congested_guides" }
+puts $handle "repair on the new route $post_round"
+if {[info exists post_lines]} {
+  foreach line $post_lines { puts $handle "  $line" }
+  puts $handle "  nets on changed cells [dict size $post_touched], routed again"
+}
 puts $handle "antenna violations $antenna_count"
 close $handle

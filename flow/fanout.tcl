@@ -3,8 +3,9 @@
 
 # LOAD CLUSTERS
 # Loads are ordered along a serpentine of horizontal bands and cut into runs of at most $size, so each run
-# stays within about one band height. Items are {object x y}.
-proc clusters {items size} {
+# stays within about one band height. Items are {object x y}. With a reach (database units), a run also ends
+# before an item farther than that from the run's first item, across x and y.
+proc clusters {items size {reach 0}} {
   set x0 1e30; set y0 1e30; set x1 -1e30; set y1 -1e30
   foreach item $items {
     lassign $item object x y
@@ -24,7 +25,15 @@ proc clusters {items size} {
   set groups {}
   set group {}
   foreach entry [lsort -integer -index 1 $keyed] {
-    lappend group [lindex $entry 0]
+    set item [lindex $entry 0]
+    if {$reach > 0 && [llength $group]} {
+      lassign [lindex $group 0] first first_x first_y
+      if {abs([lindex $item 1] - $first_x) + abs([lindex $item 2] - $first_y) > $reach} {
+        lappend groups $group
+        set group {}
+      }
+    }
+    lappend group $item
     if {[llength $group] == $size} {
       lappend groups $group
       set group {}

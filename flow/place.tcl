@@ -364,7 +364,10 @@ if {$step eq "global"} {
 # SHARED TIE CELLS
 # Synthesis leaves one tie-high cell (reset pins of flops without a reset, A_DLY and B_DLY) and one tie-low
 # cell (SCD of every scan flop until stitching) for the whole block. Each is replaced by a tie cell for
-# every cluster of eight neighbouring pins, the Liberty fanout limit, in place of one cell per pin.
+# every cluster of eight neighbouring pins, the Liberty fanout limit, in place of one cell per pin. A cluster
+# spans at most $tie_reach um across x and y: on run rtl-mends one tie cell drove pointer macro 0's A_BIST_BM[63]
+# and reset pins 3 mm away, at a 2.43 ns slew against the macro's limit.
+set tie_reach 200.0
 set tie_count 0
 foreach {cell_name output} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
   set master [[ord::get_db] findMaster $cell_name]
@@ -372,7 +375,8 @@ foreach {cell_name output} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
     if {[$inst getMaster] ne $master} continue
     set net [[$inst findITerm $output] getNet]
     if {$net eq "NULL"} continue
-    foreach group [clusters [load_items $net] $max_fanout] {
+    set reach [expr {round($tie_reach * [$block getDbUnitsPerMicron])}]
+    foreach group [clusters [load_items $net] $max_fanout $reach] {
       drive_group $group $master "" $output tie_${tie_count}
       incr tie_count
     }

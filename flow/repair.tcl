@@ -1,0 +1,133 @@
+# Procedures that the two ECO stages share: the views and limits of repair on a routed block, timing on its
+# extraction, the repair itself, and legalisation of the cells that repair changed.
+
+# The routed views with the test bypass timed, the stronger scan flops allowed, and the routing layers of the
+# global route stage.
+proc read_repair_views {} {
+  read_routed_views
+  # TEST BYPASS
+  # In shift, test_mode takes each reset pin past its synchroniser to the whole domain, under the same 9.645 ns
+  # bound as every asynchronous input, but the functional constraints hold test_mode at 0 and hide that path
+  # (shift recovery -2.64 ns on the sixth full pass). test_mode is freed here so that repair sees the reset
+  # pins' bypass. It is constant in every mode, so nothing is timed from it.
+  unset_case_analysis [get_ports test_mode]
+  set_false_path -from [get_ports test_mode]
+  # FLOP SIZES
+  # The scan flops stay out of synthesis and placement, which would otherwise map plain registers to them, but
+  # here they may be resized to their stronger twins: on the final database of run sixth-pass-eco the worst
+  # setup path started at an sg13g2_sdfrbp_1 whose Q drove 0.23 pF at a 1.18 ns slew, which repair could only
+  # buffer.
+  unset_dont_use {sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2}
+  set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
+    -clock $::min_clock_layer-$::max_routing_layer
+  foreach {layer adjustment} $::layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+# Placement estimates go in first and the extraction over them, so that the nets that repair adds or changes
+# are estimated from their pins. Without them the resizer timed those nets on wire load models (EST-0027), with
+# no wire at all: on the sixth full pass it put 297 fanout buffers in, 272 of them the smallest, which then
+# drove up to 0.66 pF of routed wire, and setup went from -1.71 to -6.40 ns.
+proc read_extracted {spef} {
+  estimate_parasitics -placement
+  read_corner_spef $spef {slow fast}
+}
+
+# Extraction of the routed block into the given SPEF, read back, and each corner's slack appended to a report.
+proc extracted_timing {title spef report} {
+  extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+  write_spef $spef
+  read_extracted $spef
+  set handle [open $report a]
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts $handle [format "%-14s %-5s setup worst %.3f ns, total %.3f ns, hold worst %.3f ns" $title $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+  close $handle
+}
+
+proc worst_setup {} {
+  set worst 1e9
+  foreach corner {slow fast} {
+    set worst [expr {min($worst, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]])}]
+  }
+  return $worst
+}
+
+# Master, place and orientation of every cell, by name.
+proc placement_record {block} {
+  set placed {}
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $placed
+}
+
+# Slew and capacitance repair, setup repair in rounds while a round gains, and hold repair, with the given
+# margins. Returns the summary lines. On run pointer-channels-eco one setup call met 2,136 endpoints, most of
+# them the test_mode bypass into reset pins (-3.346 ns at a RESET_B), and stopped at -0.498 ns after 1,400
+# iterations with 67 left; the same call on that ECO's database (run second-eco) took its 238 endpoints from
+# -1.278 ns to +0.020 ns in 354.
+proc repair_routed {setup_margin hold_margin} {
+  set lines {}
+  repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+  for {set round 1} {$round <= $::eco_setup_rounds} {incr round} {
+    set before [worst_setup]
+    if {$before >= $setup_margin} break
+    repair_timing -setup -setup_margin $setup_margin -repair_tns $::setup_repair_tns \
+      -max_iterations $::setup_repair_iterations
+    set after [worst_setup]
+    lappend lines [format "setup repair round %d: %.3f ns to %.3f ns on the estimate" $round $before $after]
+    puts [lindex $lines end]
+    if {$after < $before + 0.005} break
+  }
+  # Hold repair on the route may need more buffers than the tree stage's limit. It stops with RSZ-0060 at its
+  # limit, and the stage goes on with what it inserted, so that the count and the slack left are reported.
+  set hold_first [catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20} hold_message]
+  # Hold repair inserts the smallest buffers, and on run sixth-pass-eco chains of sg13g2_buf_1 drove pointer
+  # macro 2's data inputs at up to 1.83 ns against the macro's 0.60 ns limit, with nets that run round the
+  # macro; the stage's repair_design had run before them. It runs again on what hold repair left, and hold once
+  # more on the paths that its resizing sped up.
+  repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+  set hold_second [catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20} hold_again]
+  if {$hold_second} { set hold_message $hold_again }
+  lappend lines [expr {$hold_first || $hold_second ? "hold repair stopped: $hold_message" : "hold repair ended"}]
+  return $lines
+}
+
+# Cells that repair left as they were are locked while legalisation runs, so that only new and resized cells
+# move and the clock tree and the placement that the route was timed on stay where they were.
+proc legalise_changed {block placed} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed $name]} continue
+    if {[lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement -max_displacement $::legalise_reach
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Signal nets on a new, resized or moved cell, by name.
+proc changed_nets {block placed} {
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  return $touched
+}
