@@ -124,8 +124,14 @@ if {$antenna_round eq "routed" || $antenna_round eq "not needed"} {
 # route, in this session, where the global router still holds its routes, so that only the nets of new,
 # resized or moved cells are routed again. A new session's detailed router does not take back the wires
 # (DRT-1010, see above). Setup keeps 0.05 ns here, since the other nets keep their wires.
+# Antenna nets that the antenna round left get one more iteration of diodes here, routed with the repair.
 if {$post_round eq "to run"} {
   remove_fillers
+  set post_antenna "none left"
+  if {$antenna_count > 0} {
+    set post_antenna [expr {[catch {repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30} message] ? \
+      "diodes stopped: $message" : "diodes on $antenna_count nets"}]
+  }
   set placed_again [placement_record $block]
   read_extracted $spef
   global_route -start_incremental
@@ -163,6 +169,7 @@ puts $handle "repair on the new route $post_round"
 if {[info exists post_lines]} {
   foreach line $post_lines { puts $handle "  $line" }
   puts $handle "  nets on changed cells [dict size $post_touched], routed again"
+  puts $handle "  antenna nets before it: $post_antenna"
 }
 puts $handle "antenna violations $antenna_count"
 close $handle
