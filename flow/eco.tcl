@@ -22,6 +22,7 @@ set placed [placement_record $block]
 # The route's antenna nets are counted. They get no diodes here, since every wire is routed again below and the
 # new route has antenna nets of its own.
 set antenna_before [check_antennas -report_file $reports/eco_antenna_route.rpt]
+set far_sinks [buffer_far_clock_sinks $block 400.0 sg13g2_buf_4]
 # Once the fill and decap cells are out, repair_design stops with EST-0104 (inconsistent parasitics) unless the
 # estimates and the extraction are read again.
 read_extracted $spef
@@ -160,6 +161,7 @@ if {$post_round eq "to run"} {
 set handle [open $reports/eco_summary.txt w]
 puts $handle "instances before $cells_before, after [llength [$block getInsts]]"
 puts $handle "antenna violations on the route $antenna_before"
+puts $handle "clock sinks over 400 um from their driver, each given a buffer: $far_sinks"
 foreach line $repair_lines { puts $handle $line }
 puts $handle "nets on changed cells [dict size $touched], wires destroyed and routed again $destroyed"
 puts $handle "routing rule violations $drc_count"

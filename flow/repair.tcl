@@ -131,3 +131,46 @@ proc changed_nets {block placed} {
   }
   return $touched
 }
+
+# CLOCK SINKS FAR FROM THEIR DRIVER
+# The tree builder hangs a few registers straight on an upper-level net, up to 1.2 mm from its buffer (35 sinks
+# over 400 um on the tree of run b2-readout). At the end of such a wire the edge is slow: on run rtl-mends
+# sign-off read 1,002.6 ps of clock slew against 150 ps at the typical corner at a register 1.05 mm from its
+# driver. Each such sink gets a buffer of its own beside it, which the repair that follows times and the new
+# route lays; the new nets are clock nets, as the one they leave. The tool appends a number to each name.
+# Returns the number of buffers.
+proc buffer_far_clock_sinks {block reach master} {
+  set micron [$block getDbUnitsPerMicron]
+  set far {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {!$found} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+      set master_name [[[$iterm getInst] getMaster] getName]
+      if {![string match sg13g2_*df* $master_name] && ![string match sg13g2_dl* $master_name] && \
+          [[[$iterm getInst] getMaster] getType] ne "BLOCK"} continue
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} continue
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $reach * $micron} {
+        lappend far [list [$iterm getInst] [[$iterm getMTerm] getName] $x $y]
+      }
+    }
+  }
+  set count 0
+  foreach sink $far {
+    lassign $sink inst pin x y
+    set pin_name "[$inst getName]/$pin"
+    insert_buffer -buffer_cell $master -load_pins [get_pins $pin_name] \
+      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+      -buffer_name far_sink -net_name far_sink_clock
+    incr count
+  }
+  return $count
+}
