@@ -22,9 +22,11 @@ set placed [placement_record $block]
 # The route's antenna nets are counted. They get no diodes here, since every wire is routed again below and the
 # new route has antenna nets of its own.
 set antenna_before [check_antennas -report_file $reports/eco_antenna_route.rpt]
-set far_sinks [buffer_far_clock_sinks $block 400.0 sg13g2_buf_4]
 # Once the fill and decap cells are out, repair_design stops with EST-0104 (inconsistent parasitics) unless the
-# estimates and the extraction are read again.
+# estimates and the extraction are read again, and so does insert_buffer; after the clock sinks' buffers they are
+# read once more.
+read_extracted $spef
+set far_sinks [buffer_far_clock_sinks $block 400.0 sg13g2_buf_4]
 read_extracted $spef
 # The margins are those of this stage alone. Setup keeps 0.1 ns for the new route against the placement
 # estimates of the nets that repair adds; hold keeps 0.04 ns, since the fast corner read -0.003 ns at finish on
@@ -94,14 +96,9 @@ if {$antenna_count > 0 && $drc_count <= $antenna_repair_drc_limit} {
     }
   }
   puts "guides marked congested before the antenna round's route: $congested_guides"
-  if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $detail_route_iterations \
-      -verbose 1} route_message]} {
-    set antenna_round "stopped, the routed block before it kept: $route_message"
-  } else {
-    set antenna_round "routed"
-    set drc_count [detailed_route_num_drvs]
-    set antenna_count [check_antennas -report_file $reports/eco_antenna.rpt]
-  }
+  set route_message [route_round $reports/eco_drc.rpt $reports/eco_antenna.rpt]
+  set antenna_round [expr {$route_message eq "" ? "routed" : \
+    "stopped, the routed block before it kept: $route_message"}]
 }
 
 # TIMING AFTER THE NEW ROUTE
@@ -128,6 +125,7 @@ if {$antenna_round eq "routed" || $antenna_round eq "not needed"} {
 # Antenna nets that the antenna round left get one more iteration of diodes here, routed with the repair.
 if {$post_round eq "to run"} {
   remove_fillers
+  read_extracted $spef
   set post_antenna "none left"
   if {$antenna_count > 0} {
     set post_antenna [expr {[catch {repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30} message] ? \
@@ -147,13 +145,11 @@ if {$post_round eq "to run"} {
   filler_placement -prefix DECAP_POST_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement -verbose
-  if {[catch {detailed_route -output_drc $reports/eco_post_drc.rpt -droute_end_iter $detail_route_iterations \
-      -verbose 1} route_message]} {
+  set route_message [route_round $reports/eco_post_drc.rpt $reports/eco_antenna.rpt]
+  if {$route_message ne ""} {
     set post_round "stopped, the rerouted block before it kept: $route_message"
   } else {
     set post_round "routed"
-    set drc_count [detailed_route_num_drvs]
-    set antenna_count [check_antennas -report_file $reports/eco_antenna.rpt]
     write_db $stage_dir/eco.odb
     extracted_timing "repaired again" $spef $reports/eco_timing.txt
   }

@@ -174,3 +174,16 @@ proc buffer_far_clock_sinks {block reach master} {
   }
   return $count
 }
+
+# A detailed route in this session of the nets that have no wires, after a round of changes. Returns an empty
+# string when the router ends, with its rule violations and the antenna nets in ::drc_count and
+# ::antenna_count, or the router's message when it stops.
+proc route_round {drc_report antenna_report} {
+  if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $::detail_route_iterations -verbose 1} \
+      message]} {
+    return $message
+  }
+  set ::drc_count [detailed_route_num_drvs]
+  set ::antenna_count [check_antennas -report_file $antenna_report]
+  return ""
+}
