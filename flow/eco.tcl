@@ -103,57 +103,14 @@ if {$antenna_count > 0 && $drc_count <= $antenna_repair_drc_limit} {
 
 # TIMING AFTER THE NEW ROUTE
 # The database is written before the extraction, which drops the router's patches. A stopped antenna round
-# leaves the routed block from before it, which the finish stage times.
-set post_round "not run, since the antenna round stopped"
+# leaves the routed block from before it, which the post-route stage takes.
 if {$antenna_round eq "routed" || $antenna_round eq "not needed"} {
   write_db $stage_dir/eco.odb
-  extracted_timing "rerouted" $spef $reports/eco_timing.txt
-  set post_round "to run"
+  extracted_timing "after the eco" $spef $reports/eco_timing.txt
 } else {
   file copy -force $stage_dir/eco_routed.odb $stage_dir/eco.odb
 }
 
-# REPAIR ON THE NEW ROUTE
-# The repair above is timed on the route stage's wires, and the new route lays every net again. On run
-# rtl-mends it left setup at -2.134 ns at finish against +0.095 ns on its estimate: nets of the worst paths
-# came out at 0.55 to 0.87 pF behind drivers sized for less (17 capacitance misses, the worst 0.89 pF), and a
-# loopback clock stage ran 0.65 ns slower at the fast corner than its sibling, so that scan paths under it that
-# hold repair had mended missed hold by 0.340 ns. Repair therefore runs once more on the extraction of the new
-# route, in this session, where the global router still holds its routes, so that only the nets of new,
-# resized or moved cells are routed again. A new session's detailed router does not take back the wires
-# (DRT-1010, see above). Setup keeps 0.05 ns here, since the other nets keep their wires.
-# Antenna nets that the antenna round left get one more iteration of diodes here, routed with the repair.
-if {$post_round eq "to run"} {
-  remove_fillers
-  read_extracted $spef
-  set post_antenna "none left"
-  if {$antenna_count > 0} {
-    set post_antenna [expr {[catch {repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30} message] ? \
-      "diodes stopped: $message" : "diodes on $antenna_count nets"}]
-  }
-  set placed_again [placement_record $block]
-  read_extracted $spef
-  global_route -start_incremental
-  set post_lines [repair_routed 0.05 0.04]
-  legalise_changed $block $placed_again
-  set post_touched [changed_nets $block $placed_again]
-  dict for {name net} $post_touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  global_route -end_incremental -congestion_report_file $reports/eco_post_congestion.rpt
-  filler_placement -prefix DECAP_POST_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  check_placement -verbose
-  set route_message [route_round $reports/eco_post_drc.rpt $reports/eco_antenna.rpt]
-  if {$route_message ne ""} {
-    set post_round "stopped, the rerouted block before it kept: $route_message"
-  } else {
-    set post_round "routed"
-    write_db $stage_dir/eco.odb
-    extracted_timing "repaired again" $spef $reports/eco_timing.txt
-  }
-}
 set handle [open $reports/eco_summary.txt w]
 puts $handle "instances before $cells_before, after [llength [$block getInsts]]"
 puts $handle "antenna violations on the route $antenna_before"
@@ -163,11 +120,5 @@ puts $handle "nets on changed cells [dict size $touched], wires destroyed and ro
 puts $handle "routing rule violations $drc_count"
 puts $handle "antenna round $antenna_round"
 if {[info exists congested_guides]} { puts $handle "guides marked congested before the antenna round's route $congested_guides" }
-puts $handle "repair on the new route $post_round"
-if {[info exists post_lines]} {
-  foreach line $post_lines { puts $handle "  $line" }
-  puts $handle "  nets on changed cells [dict size $post_touched], routed again"
-  puts $handle "  antenna nets before it: $post_antenna"
-}
 puts $handle "antenna violations $antenna_count"
 close $handle
