@@ -22,10 +22,13 @@ extracted_timing "after the eco" $spef $reports/postroute_timing.txt
 
 set cells_before [llength [$block getInsts]]
 remove_fillers
+# Repair times the changed nets on placement estimates and every other net on the extraction. With the global
+# router holding routes in this session, repair takes its parasitics from them instead, and it stopped in its
+# first iteration (GRT-0703: no segment that reaches a pin position) on run b2-readout, both with the router
+# started on the database's guides and after a global_route call at the start of the session.
 # Estimates and extraction are read again once the fill and decap cells are out (EST-0104 otherwise).
 read_extracted $spef
 set placed [placement_record $block]
-global_route -start_incremental
 # Setup keeps 0.05 ns and hold 0.04 ns, since the other nets keep their wires.
 set repair_lines [repair_routed 0.05 0.04]
 legalise_changed $block $placed
@@ -34,7 +37,10 @@ dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-global_route -end_incremental -congestion_report_file $reports/postroute_congestion.rpt
+# A global route of the whole block gives the changed nets their guides; the detailed router keeps the wires of
+# the others.
+global_route -congestion_iterations $global_route_iterations -allow_congestion \
+  -congestion_report_file $reports/postroute_congestion.rpt -verbose
 filler_placement -prefix DECAP_POST_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
