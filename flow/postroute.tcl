@@ -1,3 +1,6 @@
+# NOT PART OF THE FLOW. A repair on the extraction of the ECO's route in a session of its own, kept as it ran on
+# run b2-readout (commit 8a5f434, then as a make stage between eco and finish): its detailed route stopped on the
+# kept wires (DRT-1010), so no database came of it, and the make rules no longer run it.
 source flow/settings.tcl
 source flow/repair.tcl
 set_thread_count $::env(BACKEND_THREADS)
