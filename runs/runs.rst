@@ -325,3 +325,13 @@ setup uncertainty; a dash means that the stage did not produce the figure.
      - 0 (ECO's new global route)
      - 0 by the router after route and ECO; 11 antenna nets; DRC decks pass on the filled GDS
      - 10.30
+   * - b2-readout
+     - 5dd24a7 (ECO, marked done for e5bd714), 9595f2d (placement), RTL of 42ae95a
+     - ECO, finish, GDS and fill; no sign-off
+     - 119,573 synthesized
+     - -0.831 / -0.446 (placement); -0.005 / -0.090 after the tree; -4.349 on global routes, not repaired; -2.525 routed before the ECO, +0.101 on the ECO's estimate after repair; -1.538 after the ECO (the stage's and the finish stage's extraction)
+     - -4.3 (placement); -0.25 after the tree; -269.6 on global routes; -339.1 routed before the ECO; -79.3 after the ECO (finish)
+     - +0.030 slow, +0.026 fast after the tree; -0.74 on global routes; -0.571 slow and -0.457 fast, routed before the ECO; -0.215 slow and -0.463 fast after the ECO
+     - 0 (global route and the ECO's new global route)
+     - 0 by the router after route and ECO; DRC and antenna checks not run
+     - 10.30

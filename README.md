@@ -7,12 +7,12 @@ eight VC-4-Xv groups in nine two-port SRAMs. Each group's payload leaves east on
 cycle under valid/ready, and the aligned line word goes back to the transmit framer with a fixed six-cycle latency.
 The block is one flat level in IHP SG13G2 at 103.68 MHz with 13 SRAM macros.
 
-![Final database of run rtl-mends: pointer pairs west, four deskew macros against the north edge and five against the south edge, standard cells in blue](doc/layout.png)
+![Final database of run b2-readout: pointer pairs west, four deskew macros against the north edge and five against the south edge, standard cells in blue](doc/layout.png)
 
-Final database of run rtl-mends (the ECO of 1f1f831 on the route of flow 758061f, RTL of 4d47ef8): the pointer
-pairs at the west end of both macro rows, each pair's macros facing each other across a channel with the cells
-that serve their pins in it, deskew macros 0 to 3 against the north edge and 4 to 8 against the south edge, and
-the standard cells in the central band of a core of 4,533.12 x 2,271.78 µm.
+Final database of run b2-readout (the ECO of 5dd24a7 on the route of the flow of 9595f2d, RTL of 42ae95a): the
+pointer pairs at the west end of both macro rows, each pair's macros facing each other across a channel with the
+cells that serve their pins in it, deskew macros 0 to 3 against the north edge and 4 to 8 against the south edge,
+and the standard cells in the central band of a core of 4,533.12 x 2,271.78 µm.
 
 ## RTL freeze
 
@@ -33,7 +33,9 @@ it does not pass on timing. The worst path of that run ran from the framer's col
 compare multiplexer, so the compare was then restructured (42ae95a): the snapshot banks shift down one bank a
 cycle in row 4 and the compare reads bank 0, with its selects from flops decoded a word ahead. The bench,
 coverage and mutants pass on it, and a side-by-side simulation of the old and new B2 unit over 100 million
-cycles found no difference, but the RTL of 42ae95a has not been laid out.
+cycles found no difference. The RTL of 42ae95a has been routed and repaired to the filled GDS (run b2-readout):
+no B2 path is among its worst, and it misses setup by 1.538 ns at the deskew reader's output; it has not been
+through sign-off.
 
 ## Targets and results
 
@@ -62,6 +64,7 @@ clock-gate-copies, c93f3f3), judged at global routing but not yet routed in deta
 | timing after the clock tree | 9.645 ns, 5% OCV | setup +0.080 ns (rx_clk), +0.032 ns (sys_clk); hold +0.032 ns (slow), +0.020 ns (fast), with 7,455 hold buffers (16,800 on the fourth pass) | sixth-full-pass, d98648c |
 | timing on global routes | within 0.3 ns before detailed routing | on the design's own layer capacitances, with the pointer pair cells in their channels and the split clock gates: setup -1.47 ns (TNS -42.4 ns) and hold -0.53 ns before repair, 0.00 ns and -0.26 ns after, no overflow, 26.64 m (run layer-capacitance, with the earlier tree: -1.40 ns and -0.61 ns before, -0.12 ns and -0.21 ns after) | clock-gate-copies, c93f3f3 |
 | routed timing, pointer pair cells | every mode and corner | after the ECO, sign-off's extraction (a sign-off subset): func setup -0.601 ns (75 endpoints, TNS -11.94 ns; worst u_frm_sync.line_col[0] to u_frm_b2.difference[66]), hold met (slow) and -0.023 ns (fast, 15 scan endpoints); shift recovery -0.255 ns from rx_rst_n (20 endpoints); 54 of 60 items pass. The flow's extraction at finish reads -0.601 ns, TNS -12.4 ns, and the ECO's three setup rounds reached -0.451 ns on its estimate | layer-capacitance-eco, 31ccbd5 and 3653c25 |
+| routed timing, RTL of 42ae95a | every mode and corner | after the ECO, the flow's extraction at finish (no sign-off run): func setup -1.538 ns (TNS -79.3 ns; the deskew reader's output into `gfp_data`), hold -0.215 ns slow and -0.463 ns fast (scan paths into SCD pins); 166 slew and capacitance misses at the slow corner | b2-readout, e5bd714 (ECO of 5dd24a7) |
 | routed timing | every mode and corner | after the ECO, sign-off's extraction: func setup -0.892 ns (122 endpoints, TNS -27.8 ns; the deskew reader's fetch and output paths), hold met (slow) and -0.017 ns (fast, 85 scan endpoints); shift recovery -0.138 ns from sys_rst_n (8 endpoints); 54 of 60 items pass. The flow's extraction reads the same. Run corner-rc-eco: -1.152 ns, 51 of 60 | pointer-channels-eco, a02b757 and 75f194d |
 | size | planned 120,000 cells; sign-off allows 1.5 x 240,000 | 118,890 cells synthesized, 29,338 scan flops | register-names, ea075ff |
 | RTL against the final netlist | proved | the rtl check passes 6 of 6 items on the final netlist of a routed database (8,206 registers and 26 inputs differed on the fourth pass) | sixth-full-pass, d98648c |
@@ -122,6 +125,20 @@ Closed:
 
 Open (each listed in `signoff/pending` with its figure):
 
+- The RTL of 42ae95a (the four mends and the B2 restructure) has been routed and repaired to the filled GDS
+  with the flow of e5bd714 (run b2-readout, ECO of 5dd24a7), and misses timing; sign-off has not been run on
+  it. Placement: 58.0%, rx_clk -0.831 ns (the APB rx bank's read multiplexer) and sys_clk -0.446 ns (the deskew
+  reader's output into `gfp_data`); no B2 path among the worst. The global routes read -4.349 ns from one
+  net of the pointer macros' BIST compare (a nand4_1 driving 0.54 pF), so the global route stage, which repairs
+  only within 2 ns of closure, did not repair. Route: no violation, 229 antenna nets. ECO: routed -2.525 ns,
+  repaired to +0.101 ns on its estimate, new route without a violation (477 diodes in its antenna round), and
+  then setup -1.538 ns (TNS -79.3 ns at finish), hold -0.215 ns slow and -0.463 ns fast, the worst endpoint
+  `u_dsk_read.u_output.gfp_data[54]`. The ECO's estimate missed its new route by 1.64 ns (2.2 ns on run
+  rtl-mends). A second repair on the new route's extraction reached -0.231 ns on its estimate, but could not be
+  routed: in the ECO's session OpenROAD stopped on signal 11 before the incremental global route, and in a new
+  session the detailed router refused the kept wires (DRT-1010); `flow/postroute.tcl` stays in the tree outside
+  the make rules as it ran at 8a5f434. Next: the deskew reader's output network, the ECO's estimate gap, and
+  a repair after the new route that can be routed.
 - The RTL of 4d47ef8 (the four mends above) has been routed, repaired and taken through sign-off's layout checks
   (run rtl-mends), and misses timing. Synthesis has 119,224 cells (118,890 before); placement gives rx_clk
   +0.047 ns and sys_clk -0.267 ns at 57.9%; global routes -0.80 ns and hold -0.33 ns with no overflow. The route
@@ -136,8 +153,9 @@ Open (each listed in `signoff/pending` with its figure):
   removes, then the deskew reader's output from `net_parity_row1` to `gfp_data` at -1.363 ns), hold -0.340 ns at
   the fast corner (64 endpoints, scan paths into `u_lb_transport.middle_data`), shift recovery -0.314 ns (14
   endpoints); 64 slew and 17 capacitance misses at the slow corner, pointer macro 0's `A_BIST_BM[63]` the worst
-  (2.43 ns against 0.595 ns: its tie cell also serves reset pins 3 mm away). The repair's estimate missed the
-  routed block by 2.2 ns on setup and 0.38 ns on fast hold. Next: the RTL of 42ae95a through the whole flow.
+  (2.43 ns against 0.595 ns: its tie cell also served reset pins 3 mm away; from 9595f2d a shared tie cell
+  serves pins within 200 µm). The repair's estimate missed the routed block by 2.2 ns on setup and 0.38 ns on
+  fast hold.
 - Left from those mends and not changed: the reader's lead schedule ranks groups by blocks behind their limit
   and not by spread, so with seven one-port groups in phase beside a group of the other 15 members at 181
   pointer units, repeated 66-cycle stalls needed 2,500 cycles of `gfp_ready` high between them (before the
