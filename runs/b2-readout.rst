@@ -118,6 +118,11 @@ Read again on the final database with its SPEF in both corners (an OpenROAD sess
   2.51 ns). They are read on the new route, which came after the ECO's last repair_design.
 - 35 clock sink buffers (``far_sink*``) in the final netlist.
 
+Sign-off's antenna check, run alone on this database (``signoff run --only
+lock,design,parasitics,corners,slack,clocks,electrical,antenna,drc,lvs``, started at the end of the session; only
+lock, design and antenna had ended when this was written), finds 31 nets over the rule, the worst at a ratio
+of 223.34 against 200 (``dsk_jumped[20]`` on Metal4). The rest of that run is not recorded here.
+
 The layout picture ``doc/layout.png`` is drawn from this database (``make picture PICTURE_CONGESTION=/dev/null``).
 
 Post-route repair

@@ -243,7 +243,9 @@ Open (each listed in `signoff/pending` with its figure):
   phases of `dr1 +pointer=331` and `dr2 +groups=split`); its function checks passed at 6 jobs beside a layout
   run in 65 minutes (mutants 52), and a clean clone of cf6d7ed passed reference, lint and the flow part in 18
   minutes on six cores; a clean clone of 42ae95a (the B2 restructure) passed the same parts, with 22 reference
-  tests, beside a sign-off run. Shortening the bench's runs does not reach the
+  tests, beside a sign-off run. A clean clone of e5bd714 (the flow changes of run b2-readout) passed the same
+  parts in 17 minutes on three cores; the function part was not run again, its inputs unchanged since 42ae95a.
+  Shortening the bench's runs does not reach the
   aim:
   every run with traffic first spends 1.0 to 1.2 ms of line time on framing, pointer and multiframe
   acquisition, and a shortened set of runs saved about 6% of simulated time. Each surviving mutant repeats all
