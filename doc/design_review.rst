@@ -190,7 +190,7 @@ the testbench's ``+test=`` names.
        an equal share of the slots, less than the 15-member group needs to work off a stall.
      - serious
      - The group furthest behind its limit takes the next slot when eligible, and round robin shares the rest.
-     - ``dr2 +groups=split`` (a phase with one group per B port and stalls 2,350 cycles apart)
+     - ``dr2 +groups=split`` (a phase with one group per B port and stalls 3,000 cycles apart)
 
 Floorplan review
 ----------------

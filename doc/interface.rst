@@ -213,8 +213,8 @@ specification, Ring margin):
      - 1,800 cycles
      - 3.5 %
    * - seven groups of paths k, k + 9, ..., k + 54 (k = 0 to 6) beside the other 15 members (``N`` = 10.67)
-     - 2,350 cycles
-     - 2.7 %
+     - 3,000 cycles
+     - 2.1 %
    * - 18, 14 and 30 members dealt to the paths in turn (``N`` = 10.33)
      - 1,200 cycles
      - 5.2 %
@@ -225,7 +225,9 @@ specification, Ring margin):
      - 300 cycles
      - 18 %
 
-No spacing is given for a grouping that the table does not list.
+The times are measured, not derived. The one for the seven one-port groups stands well above the longest high
+time at which an arrangement of that grouping lost alignment (2,380 cycles, in some phases of the stall period),
+since the arrangements and phases that were tried did not show where that grouping's losses end. No spacing is given for a grouping that the table does not list.
 
 Loopback
 --------

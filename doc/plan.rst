@@ -1351,11 +1351,16 @@ random SQ orders and a random base pointer, from about 1,000 cycles after the gr
 first words for six frames, eight runs for each high time. Whether a stall is worked
 off in time follows the phase of the stall period (high time plus 66) against the
 block time (11.08 cycles): a period close to a whole number of block times meets the
-fetches in the same phase at every stall. Each high time below was therefore tried
-with the periods next to whole numbers of block times in the 25 cycles above it, and
-at longer spacings, with no loss in any run (run stall-spacing). The last column
-gives a high time that lost alignment, for the one-port rows in those runs and for the
-others in earlier runs on the RTL of 0220425:
+fetches in the same phase at every stall. Each high time below except that of the
+seven one-port groups was therefore tried with the periods next to whole numbers of
+block times in the 25 cycles above it, and at longer spacings, with no loss in any run
+(run stall-spacing). In later runs with arrangements drawn at random (run
+stall-arrangements), the one-port group alone held at every high time from 273 to 345
+cycles (280 runs), and the rows of ``N`` = 10.67 other than the seven one-port groups,
+and those of 18, 14 and 30 and of 60 and 4 members, held from their figure to about 250
+cycles above it (120 runs each). The last column gives a high time that lost
+alignment: the longest seen for the one-port group alone and for the seven one-port
+groups, and for the others one from earlier runs on the RTL of 0220425:
 
 .. list-table::
    :header-rows: 1
@@ -1375,15 +1380,15 @@ others in earlier runs on the RTL of 0220425:
    * - one-port VC-4-7v alone
      - 1.17
      - 300
-     - 270
+     - 272
    * - one-port VC-4-7v beside 57 members
      - 10.67
      - 1,800
      - 1,500
    * - seven one-port groups beside 15 members on ports 7 and 8 and path 63
      - 10.67
-     - 2,350
-     - 2,200
+     - 3,000
+     - 2,380
    * - 18, 14 and 30 members, dealt in turn
      - 10.33
      - 1,200
@@ -1393,14 +1398,22 @@ others in earlier runs on the RTL of 0220425:
      - 9,500
      - 8,000
 
-The one-port group alone lost alignment at high times of 210 to 270 cycles, and not at
-200 or from 277 to 311 cycles (600 the longest tried): with a high time in that band
-its backlog grows in some phases and not in others. The schedule serves the group
+The one-port group alone lost alignment at high times of 210 to 272 cycles, and not at
+200 or from 273 to 345 cycles (280 runs between 271 and 345; 600 the longest tried):
+with a high time in that band its backlog grows in some phases and not in others. The
+seven one-port groups beside 15 members lose alignment in a band too, and where it
+ends is not known: one arrangement (run stall-arrangements) lost alignment at 2,367,
+2,369 and 2,380 cycles in some phases of the stall period and not at 2,390, 2,400,
+2,450, 2,500, 3,000 or 4,000 in one phase; 296 runs of random arrangements between
+2,350 and 2,600 cycles found that loss at 2,367 and no other, and random arrangements
+held at 2,700 and 3,290 (run stall-spacing). The table gives 3,000 cycles, which lies 620 cycles above the longest loss seen and was
+not tried in every phase within 25 cycles above it. The schedule serves the group
 furthest behind first (see Schedule), so the groups of a grouping work off a stall
-together. Every high time in the table lies 5% to 37% above the bound, except that of
-the one-port group alone, which its fetch limits. The one-port groups of the
-seven-group grouping take slots only as their fetch allows, which costs that grouping
-550 cycles more than the others with the same ``N``. No spacing is given for a
+together. Every high time in the table lies 5% to 32% above the bound, except those of
+the one-port group alone, which its fetch limits, and of the seven one-port groups
+(75% above). The one-port groups of the seven-group grouping take slots only as their
+fetch allows, which costs that grouping more than the others with the same ``N``: it
+lost alignment at 2,380 cycles, where the others hold at 1,800. No spacing is given for a
 grouping that the table does not list.
 
 Acquisition takes the spread from the sweeps and not from the pass, because the pass
@@ -1604,7 +1617,7 @@ one port, one grant a cycle, and the group waits for the last of the seven. Afte
 stall of 1,500 cycles it drains at 1,440 to 1,620 bytes per kcycle in 200-cycle
 windows (1,560 on average) against the 1,264 it needs at full rate, so a backlog of
 ``n`` cycles takes about ``4 n`` cycles to clear, more in some phases of the stall
-against the block fetches: repeated stalls of 66 cycles needed up to 277 cycles of
+against the block fetches: repeated stalls of 66 cycles needed up to 273 cycles of
 ``gfp_ready`` high between them (see Ring margin). Seven members of a larger group on
 one port refill more slowly. The 30-member group of three in-phase groups of 18, 14
 and 30 members, seven of whose members sit on each of ports 2 and 5, drains at 5,650

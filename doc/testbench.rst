@@ -162,7 +162,7 @@ The constants below are localparams in ``tb/bench_pkg.sv``.
      - ``gfp_ready`` high between the one-port stalls of ``dr2 +groups=split``, the time that the interface gives
        for paths 0, 9, ..., 54 beside the other members
    * - ``PORT_GROUP_GAP_CYCLES``
-     - 2,350
+     - 3,000
      - ``gfp_ready`` high between the stalls of the phase of ``dr2 +groups=split`` with one group per B port,
        the time that the interface gives for that grouping
    * - ``RING_STALL_CYCLES``

@@ -20,7 +20,7 @@ package bench_pkg;
   // Time that gfp_ready stays high between two stalls of STALL_CYCLES in the one-port phase of dr2, and in
   // its phase with one group per B port.
   localparam int STALL_GAP_CYCLES = 1800;
-  localparam int PORT_GROUP_GAP_CYCLES = 2350;
+  localparam int PORT_GROUP_GAP_CYCLES = 3000;
 
   // Stall that the ring margin still absorbs at 544 bytes of delay (3,107 less 3,013 cycles), and
   // one that must overrun the ring.

@@ -72,7 +72,7 @@ clock-gate-copies, c93f3f3), judged at global routing but not yet routed in deta
 | throughput per member | at least 179.7 bytes per kcycle | 180.6 (11,556 at 64 members) | bench `+test=workload`, ef39c49 and 4d47ef8 (sign-off bench figure); sign-off figures of fourth-full-pass, ad87616 |
 | loopback latency | at most 6 rx_clk cycles, fixed | 6 on every word of every run, every hunt offset | bench, ef39c49 |
 | maximum differential delay | at least 29 µs at 64 members | always aligned and kept up to 541 C-4 bytes (181 pointer units, 28.9 µs); from 542 to 550 bytes the result depends on the byte phases, so 29 µs (about 543 bytes) is not held in every phase; never aligned from 551 bytes; enforced while aligned | bench `+test=dr6` at 181 pointer units, 4d47ef8; the band from the specification's Spread check |
-| `gfp_ready` stall allowance | stated | 66 sys_clk cycles at the maximum delay in every grouping measured (a single stall of 200 passes `dr6`); `gfp_ready` then high for 1,800 cycles before the next stall for one 64-member group, eight groups of eight or a one-port group beside 57 members, 2,350 for seven one-port groups beside 15 members, 1,200 for groups of 18, 14 and 30 members, 9,500 for 60 and 4 members and 300 for a one-port group alone, each with no loss in every phase of the stall period tried; no spacing is given for other groupings | bench `+test=dr6` and `+test=dr2 +groups=split` (one-port groups at 1,800 and 2,350 cycles), c8af102; every row in runs of the bench's sources outside the twelve (run stall-spacing), 4d47ef8 |
+| `gfp_ready` stall allowance | stated | 66 sys_clk cycles at the maximum delay in every grouping measured (a single stall of 200 passes `dr6`); `gfp_ready` then high for 1,800 cycles before the next stall for one 64-member group, eight groups of eight or a one-port group beside 57 members, 3,000 for seven one-port groups beside 15 members (one arrangement lost alignment at 2,380), 1,200 for groups of 18, 14 and 30 members, 9,500 for 60 and 4 members and 300 for a one-port group alone, each with no loss in every phase of the stall period tried; no spacing is given for other groupings | bench `+test=dr6` and `+test=dr2 +groups=split` (one-port groups at 1,800 cycles, c8af102; one group per B port at 3,000 cycles, bench of the commit that set it); every row in runs of the bench's sources outside the twelve (runs stall-spacing, 4d47ef8, and stall-arrangements) |
 | memory BIST | all 13 macros within 50,000 cycles | 20,526 sys_clk cycles, pass on the RTL; passes on the final netlist under gatesim | bench `+test=mbist`, ef39c49; fourth-full-pass, ad87616 |
 | bench coverage | 90% of lines and branches | pass | signoff coverage on the RTL of 42ae95a with the bench of c8af102 (and on 4d47ef8 with the bench of 4d9aba7) |
 | mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 (93%) and 17 of 20 (85%); the five survivors cannot be seen at the ports (see the testbench note) | signoff mutants on the RTL of 42ae95a with the bench of c8af102 (function checks only; the same figures and survivors on 4d47ef8 with the benches of 4d9aba7 and 4d47ef8; 27 and 17 with the bench of 8b3fb50; the whole run at 7487def had 15 of 20) |
@@ -156,13 +156,13 @@ Open (each listed in `signoff/pending` with its figure):
   (2.43 ns against 0.595 ns: its tie cell also served reset pins 3 mm away; from 9595f2d a shared tie cell
   serves pins within 200 µm). The repair's estimate missed the routed block by 2.2 ns on setup and 0.38 ns on
   fast hold.
-- Left from those mends and not changed: the reader's lead schedule ranks groups by blocks behind their limit
-  and not by spread, so with seven one-port groups in phase beside a group of the other 15 members at 181
-  pointer units, repeated 66-cycle stalls needed 2,500 cycles of `gfp_ready` high between them (before the
-  schedule change: lost at that gap), more than the 2,350 that the interface's table gives for that grouping with
-  every group spread over 181 pointer units. The stall figures per grouping come from runs of the bench's sources
-  outside the twelve runs (run stall-spacing gives their method and results); the measurement task that they
-  added to the bench is not in the repository.
+- The stall figures per grouping are measured, not derived, and hold only in the arrangements and phases tried.
+  They come from runs of the bench's sources outside the twelve runs (runs stall-spacing and stall-arrangements
+  give their method and results); the measurement task is not in the repository. The seven one-port groups
+  beside 15 members lose alignment in a band of high times whose end is not known: one arrangement lost at
+  2,367, 2,369 and 2,380 cycles in some phases, so the interface gives 3,000, which was not tried in every phase
+  within 25 cycles above it. The reader's lead schedule ranks groups by blocks behind their limit and not by
+  spread.
 - The reference model resets its `inv_point` count on every in-range pointer with a disabled NDF, where the
   specification (Pointer group, Pointer events) and the RTL count a `new_point` as an `inv_point`: after three equal
   new pointers bring a head to NORM, the RTL reaches LOP on the fifth invalid pointer that follows and the model
