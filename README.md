@@ -72,7 +72,7 @@ clock-gate-copies, c93f3f3), judged at global routing but not yet routed in deta
 | throughput per member | at least 179.7 bytes per kcycle | 180.6 (11,556 at 64 members) | bench `+test=workload`, ef39c49 and 4d47ef8 (sign-off bench figure); sign-off figures of fourth-full-pass, ad87616 |
 | loopback latency | at most 6 rx_clk cycles, fixed | 6 on every word of every run, every hunt offset | bench, ef39c49 |
 | maximum differential delay | at least 29 µs at 64 members | always aligned and kept up to 541 C-4 bytes (181 pointer units, 28.9 µs); from 542 to 550 bytes the result depends on the byte phases, so 29 µs (about 543 bytes) is not held in every phase; never aligned from 551 bytes; enforced while aligned | bench `+test=dr6` at 181 pointer units, 4d47ef8; the band from the specification's Spread check |
-| `gfp_ready` stall allowance | stated | 66 sys_clk cycles at the maximum delay in every grouping measured (a single stall of 200 passes `dr6`); `gfp_ready` then high for 1,800 cycles before the next stall for one 64-member group, eight groups of eight or a one-port group beside 57 members, 3,000 for seven one-port groups beside 15 members (one arrangement lost alignment at 2,380), 1,200 for groups of 18, 14 and 30 members, 9,500 for 60 and 4 members and 300 for a one-port group alone, each with no loss in every phase of the stall period tried; no spacing is given for other groupings | bench `+test=dr6` and `+test=dr2 +groups=split` (one-port groups at 1,800 cycles, c8af102; one group per B port at 3,000 cycles, bench of the commit that set it); every row in runs of the bench's sources outside the twelve (runs stall-spacing, 4d47ef8, and stall-arrangements) |
+| `gfp_ready` stall allowance | stated | 66 sys_clk cycles at the maximum delay in every grouping measured (a single stall of 200 passes `dr6`); `gfp_ready` then high for 1,800 cycles before the next stall for one 64-member group, eight groups of eight or a one-port group beside 57 members, 3,000 for seven one-port groups beside 15 members (one arrangement lost alignment at 2,380), 1,200 for groups of 18, 14 and 30 members, 9,500 for 60 and 4 members and 300 for a one-port group alone, each with no loss in every phase of the stall period tried; no spacing is given for other groupings | bench `+test=dr6` and `+test=dr2 +groups=split` (one-port groups at 1,800 cycles, c8af102; one group per B port at 3,000 cycles, 57478eb); every row in runs of the bench's sources outside the twelve (runs stall-spacing, 4d47ef8, and stall-arrangements) |
 | memory BIST | all 13 macros within 50,000 cycles | 20,526 sys_clk cycles, pass on the RTL; passes on the final netlist under gatesim | bench `+test=mbist`, ef39c49; fourth-full-pass, ad87616 |
 | bench coverage | 90% of lines and branches | pass | signoff coverage on the RTL of 42ae95a with the bench of c8af102 (and on 4d47ef8 with the bench of 4d9aba7) |
 | mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 (93%) and 17 of 20 (85%); the five survivors cannot be seen at the ports (see the testbench note) | signoff mutants on the RTL of 42ae95a with the bench of c8af102 (function checks only; the same figures and survivors on 4d47ef8 with the benches of 4d9aba7 and 4d47ef8; 27 and 17 with the bench of 8b3fb50; the whole run at 7487def had 15 of 20) |
