@@ -19,13 +19,14 @@ backend_sum = mkdir -p $(BACKEND_DIR)/reports && sha256sum $(1) > $@.new && \
 backend_run = /usr/bin/time -a -o $(BACKEND_DIR)/reports/times.txt -f "$(1) %e s %M kB $(BACKEND_THREADS) threads" \
   $(BACKEND_OPENROAD) flow/$(1).tcl > $(BACKEND_DIR)/$(1).log 2>&1 || { tail -20 $(BACKEND_DIR)/$(1).log; exit 1; }
 
-.PHONY: scan cts grt route eco finish gds fill backend-check clock-sinks clock-depth layer-capacitance
+.PHONY: scan cts grt route eco postroute finish gds fill backend-check clock-sinks clock-depth layer-capacitance
 
 scan: $(BACKEND_DIR)/scan.done
 cts: $(BACKEND_DIR)/cts.done
 grt: $(BACKEND_DIR)/grt.done
 route: $(BACKEND_DIR)/route.done
 eco: $(BACKEND_DIR)/eco.done
+postroute: $(BACKEND_DIR)/postroute.done
 finish: $(BACKEND_DIR)/finish.done
 gds: $(BACKEND_DIR)/gds.done
 fill: $(BACKEND_DIR)/fill.done
@@ -83,9 +84,18 @@ $(BACKEND_DIR)/eco.done: $(BACKEND_DIR)/eco.sum
 	$(call backend_run,eco)
 	touch $@
 
+# REPAIR ON THE ECO'S ROUTE
+# Repair on the ECO route's extraction, in a session of its own, and a route of the changed nets alone.
+$(BACKEND_DIR)/postroute.sum: $(BACKEND_DIR)/eco.done flow-always
+	@$(call backend_sum,flow/settings.tcl flow/repair.tcl flow/postroute.tcl $(BACKEND_SDC) $(BACKEND_DIR)/eco.odb)
+
+$(BACKEND_DIR)/postroute.done: $(BACKEND_DIR)/postroute.sum
+	$(call backend_run,postroute)
+	touch $@
+
 # FINAL DATABASE, DEF, NETLIST AND PARASITICS
-$(BACKEND_DIR)/finish.sum: $(BACKEND_DIR)/eco.done flow-always
-	@$(call backend_sum,flow/settings.tcl flow/finish.tcl flow/supply_pins.tcl $(BACKEND_SDC) $(BACKEND_DIR)/eco.odb)
+$(BACKEND_DIR)/finish.sum: $(BACKEND_DIR)/postroute.done flow-always
+	@$(call backend_sum,flow/settings.tcl flow/finish.tcl flow/supply_pins.tcl $(BACKEND_SDC) $(BACKEND_DIR)/postroute.odb)
 
 $(BACKEND_DIR)/finish.done: $(BACKEND_DIR)/finish.sum
 	$(call backend_run,finish)

@@ -3,7 +3,7 @@ set_thread_count $::env(BACKEND_THREADS)
 set stage_dir $::env(BACKEND_OUT)
 set reports $stage_dir/reports
 
-read_db $stage_dir/eco.odb
+read_db $stage_dir/postroute.odb
 set block [ord::get_db_block]
 
 # METAL FILL
