@@ -93,7 +93,8 @@ took 7,293 s to that point and wrote no summary; its figures above are read from
 From 24b3d80 that second repair is a stage of its own (``postroute``), in a new session on the ECO's database,
 and the finish stage reads its result. The ECO script without the second repair is the one that wrote
 ``eco.odb`` up to its last extraction, so the ECO stage's sum was written for the new script by hand and the
-stage marked done, rather than run again for 2 hours.
+stage marked done, rather than run again for 2 hours. The stage as it stands at 7af54a9 ran on this ECO's database as run
+b2-postroute.
 
 Finish
 ------

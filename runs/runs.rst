@@ -335,3 +335,13 @@ setup uncertainty; a dash means that the stage did not produce the figure.
      - 0 (global route and the ECO's new global route)
      - 0 by the router after route and ECO; DRC and antenna checks not run
      - 10.30
+   * - b2-postroute
+     - 7af54a9 (post-route stage) on the ECO database of b2-readout, RTL of 42ae95a
+     - post-route repair, finish, GDS and fill; layout sign-off subset
+     - 119,573 synthesized (119,422 in the final netlist's sign-off count)
+     - -1.538 on the ECO's extraction, -0.231 on the stage's estimate; -0.449 after its route (the stage's and the finish stage's extraction)
+     - -85.3 on the ECO's extraction; -13.5 after the stage's route; -5.3 at finish
+     - -0.215 slow and -0.463 fast on the ECO's extraction; +0.095 slow and +0.027 fast after the stage's route
+     - 0 (the stage's global route of 5,732 nets)
+     - 0 by the router; 10 antenna nets by the router's check
+     - 10.30

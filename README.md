@@ -7,9 +7,10 @@ eight VC-4-Xv groups in nine two-port SRAMs. Each group's payload leaves east on
 cycle under valid/ready, and the aligned line word goes back to the transmit framer with a fixed six-cycle latency.
 The block is one flat level in IHP SG13G2 at 103.68 MHz with 13 SRAM macros.
 
-![Final database of run b2-readout: pointer pairs west, four deskew macros against the north edge and five against the south edge, standard cells in blue](doc/layout.png)
+![Final database of run b2-postroute: pointer pairs west, four deskew macros against the north edge and five against the south edge, standard cells in blue](doc/layout.png)
 
-Final database of run b2-readout (the ECO of 5dd24a7 on the route of the flow of 9595f2d, RTL of 42ae95a): the
+Final database of run b2-postroute (the post-route stage of 7af54a9 after the ECO of 5dd24a7 on the route of the
+flow of 9595f2d, RTL of 42ae95a): the
 pointer pairs at the west end of both macro rows, each pair's macros facing each other across a channel with the
 cells that serve their pins in it, deskew macros 0 to 3 against the north edge and 4 to 8 against the south edge,
 and the standard cells in the central band of a core of 4,533.12 x 2,271.78 µm.
@@ -33,9 +34,9 @@ it does not pass on timing. The worst path of that run ran from the framer's col
 compare multiplexer, so the compare was then restructured (42ae95a): the snapshot banks shift down one bank a
 cycle in row 4 and the compare reads bank 0, with its selects from flops decoded a word ahead. The bench,
 coverage and mutants pass on it, and a side-by-side simulation of the old and new B2 unit over 100 million
-cycles found no difference. The RTL of 42ae95a has been routed and repaired to the filled GDS (run b2-readout):
-no B2 path is among its worst, and it misses setup by 1.538 ns at the deskew reader's output; it has not been
-through sign-off.
+cycles found no difference. The RTL of 42ae95a has been routed and repaired to the filled GDS (runs b2-readout
+and b2-postroute): no B2 path is among its worst, and after the post-route stage it misses setup by 0.449 ns at
+the deskew fetch's port grant, with hold met.
 
 ## Targets and results
 
@@ -64,7 +65,7 @@ clock-gate-copies, c93f3f3), judged at global routing but not yet routed in deta
 | timing after the clock tree | 9.645 ns, 5% OCV | setup +0.080 ns (rx_clk), +0.032 ns (sys_clk); hold +0.032 ns (slow), +0.020 ns (fast), with 7,455 hold buffers (16,800 on the fourth pass) | sixth-full-pass, d98648c |
 | timing on global routes | within 0.3 ns before detailed routing | on the design's own layer capacitances, with the pointer pair cells in their channels and the split clock gates: setup -1.47 ns (TNS -42.4 ns) and hold -0.53 ns before repair, 0.00 ns and -0.26 ns after, no overflow, 26.64 m (run layer-capacitance, with the earlier tree: -1.40 ns and -0.61 ns before, -0.12 ns and -0.21 ns after) | clock-gate-copies, c93f3f3 |
 | routed timing, pointer pair cells | every mode and corner | after the ECO, sign-off's extraction (a sign-off subset): func setup -0.601 ns (75 endpoints, TNS -11.94 ns; worst u_frm_sync.line_col[0] to u_frm_b2.difference[66]), hold met (slow) and -0.023 ns (fast, 15 scan endpoints); shift recovery -0.255 ns from rx_rst_n (20 endpoints); 54 of 60 items pass. The flow's extraction at finish reads -0.601 ns, TNS -12.4 ns, and the ECO's three setup rounds reached -0.451 ns on its estimate | layer-capacitance-eco, 31ccbd5 and 3653c25 |
-| routed timing, RTL of 42ae95a | every mode and corner | after the ECO, the flow's extraction at finish (no sign-off run): func setup -1.538 ns (TNS -79.3 ns; the deskew reader's output into `gfp_data`), hold -0.215 ns slow and -0.463 ns fast (scan paths into SCD pins); 166 slew and capacitance misses at the slow corner | b2-readout, e5bd714 (ECO of 5dd24a7) |
+| routed timing, RTL of 42ae95a | every mode and corner | after the post-route stage, the flow's extraction at finish: func setup -0.449 ns (TNS -5.3 ns; the deskew fetch's port grant, then `gfp_data` at -0.331 ns), hold +0.095 ns slow and +0.027 ns fast; 44 slew and 2 capacitance misses at the slow corner (after the ECO alone: -1.538 ns, hold -0.463 ns fast, 166 misses, run b2-readout) | b2-postroute, 7af54a9 (on the ECO of 5dd24a7) |
 | routed timing | every mode and corner | after the ECO, sign-off's extraction: func setup -0.892 ns (122 endpoints, TNS -27.8 ns; the deskew reader's fetch and output paths), hold met (slow) and -0.017 ns (fast, 85 scan endpoints); shift recovery -0.138 ns from sys_rst_n (8 endpoints); 54 of 60 items pass. The flow's extraction reads the same. Run corner-rc-eco: -1.152 ns, 51 of 60 | pointer-channels-eco, a02b757 and 75f194d |
 | size | planned 120,000 cells; sign-off allows 1.5 x 240,000 | 118,890 cells synthesized, 29,338 scan flops | register-names, ea075ff |
 | RTL against the final netlist | proved | the rtl check passes 6 of 6 items on the final netlist of a routed database (8,206 registers and 26 inputs differed on the fourth pass) | sixth-full-pass, d98648c |
@@ -74,8 +75,8 @@ clock-gate-copies, c93f3f3), judged at global routing but not yet routed in deta
 | maximum differential delay | at least 29 µs at 64 members | always aligned and kept up to 541 C-4 bytes (181 pointer units, 28.9 µs); from 542 to 550 bytes the result depends on the byte phases, so 29 µs (about 543 bytes) is not held in every phase; never aligned from 551 bytes; enforced while aligned | bench `+test=dr6` at 181 pointer units, 4d47ef8; the band from the specification's Spread check |
 | `gfp_ready` stall allowance | stated | 66 sys_clk cycles at the maximum delay in every grouping measured (a single stall of 200 passes `dr6`); `gfp_ready` then high for 1,800 cycles before the next stall for one 64-member group, eight groups of eight or a one-port group beside 57 members, 3,000 for seven one-port groups beside 15 members (one arrangement lost alignment at 2,380), 1,200 for groups of 18, 14 and 30 members, 9,500 for 60 and 4 members and 300 for a one-port group alone, each with no loss in every phase of the stall period tried; no spacing is given for other groupings | bench `+test=dr6` and `+test=dr2 +groups=split` (one-port groups at 1,800 cycles, c8af102; one group per B port at 3,000 cycles, 57478eb); every row in runs of the bench's sources outside the twelve (runs stall-spacing, 4d47ef8, and stall-arrangements) |
 | memory BIST | all 13 macros within 50,000 cycles | 20,526 sys_clk cycles, pass on the RTL; passes on the final netlist under gatesim | bench `+test=mbist`, ef39c49; fourth-full-pass, ad87616 |
-| bench coverage | 90% of lines and branches | pass | signoff coverage on the RTL of 42ae95a with the bench of c8af102 (and on 4d47ef8 with the bench of 4d9aba7) |
-| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 (93%) and 17 of 20 (85%); the five survivors cannot be seen at the ports (see the testbench note) | signoff mutants on the RTL of 42ae95a with the bench of c8af102 (function checks only; the same figures and survivors on 4d47ef8 with the benches of 4d9aba7 and 4d47ef8; 27 and 17 with the bench of 8b3fb50; the whole run at 7487def had 15 of 20) |
+| bench coverage | 90% of lines and branches | pass | signoff coverage on the RTL of 42ae95a with the bench of 57478eb (and c8af102; on 4d47ef8 with the bench of 4d9aba7) |
+| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 (93%) and 17 of 20 (85%); the five survivors cannot be seen at the ports (see the testbench note) | signoff mutants on the RTL of 42ae95a with the benches of 57478eb and c8af102 (function checks only; the same figures and survivors on 4d47ef8 with the benches of 4d9aba7 and 4d47ef8; 27 and 17 with the bench of 8b3fb50; the whole run at 7487def had 15 of 20) |
 | utilization, die area | 54%, about 2:1; die at most 10,560,000 µm² | 54.1% synthesized, 57.9% placed, 62.6% on global routes, 63.0% after the ECO (the floorplan check allows 60%), 63.6% after the ECO of run layer-capacitance-eco; die 4,568.64 x 2,309.58 µm = 10,551,640 µm² | pointer-channels and pointer-channels-eco, a02b757 and 75f194d; layer-capacitance-eco |
 | macro area | at least 2,579,000 µm² | 2,579,462 µm² | placement-freeze, ef39c49 |
 | clock-domain crossings | every crossing listed with its scheme | 16 of 16 items pass on the final netlist, the reader's table copy listed as the scheme other | sixth-full-pass netlist, list of a41be79 |
@@ -126,19 +127,22 @@ Closed:
 Open (each listed in `signoff/pending` with its figure):
 
 - The RTL of 42ae95a (the four mends and the B2 restructure) has been routed and repaired to the filled GDS
-  with the flow of e5bd714 (run b2-readout, ECO of 5dd24a7), and misses timing; sign-off has not been run on
-  it. Placement: 58.0%, rx_clk -0.831 ns (the APB rx bank's read multiplexer) and sys_clk -0.446 ns (the deskew
-  reader's output into `gfp_data`); no B2 path among the worst. The global routes read -4.349 ns from one
-  net of the pointer macros' BIST compare (a nand4_1 driving 0.54 pF), so the global route stage, which repairs
-  only within 2 ns of closure, did not repair. Route: no violation, 229 antenna nets. ECO: routed -2.525 ns,
-  repaired to +0.101 ns on its estimate, new route without a violation (477 diodes in its antenna round), and
-  then setup -1.538 ns (TNS -79.3 ns at finish), hold -0.215 ns slow and -0.463 ns fast, the worst endpoint
-  `u_dsk_read.u_output.gfp_data[54]`. The ECO's estimate missed its new route by 1.64 ns (2.2 ns on run
-  rtl-mends). A second repair on the new route's extraction reached -0.231 ns on its estimate, but could not be
-  routed: in the ECO's session OpenROAD stopped on signal 11 before the incremental global route, and in a new
-  session the detailed router refused the kept wires (DRT-1010); `flow/postroute.tcl` stays in the tree outside
-  the make rules as it ran at 8a5f434. Next: the deskew reader's output network, the ECO's estimate gap, and
-  a repair after the new route that can be routed.
+  (run b2-readout with the flow of e5bd714, then the post-route stage of 7af54a9 on its ECO database, run
+  b2-postroute), and misses setup. Placement: 58.0%, rx_clk -0.831 ns (the APB rx bank's read multiplexer) and
+  sys_clk -0.446 ns (the deskew reader's output into `gfp_data`); no B2 path among the worst. The global routes
+  read -4.349 ns from one net of the pointer macros' BIST compare (a nand4_1 driving 0.54 pF), so the global
+  route stage, which repairs only within 2 ns of closure, did not repair. Route: no violation, 229 antenna nets.
+  ECO: routed -2.525 ns, repaired to +0.101 ns on its estimate, new route without a violation, then -1.538 ns
+  and hold -0.463 ns fast: its estimate missed its new route by 1.64 ns. The post-route stage repairs on the
+  ECO route's extraction and routes again only the changed nets, the nets whose pins repair changed, and the
+  nets whose wires the detailed router misreads in a new session (DRT-1010 on a path that ends on an extended
+  point, 1,560 nets): it estimated -0.231 ns and routed to no violation with 10 antenna nets left, and finish
+  reads setup -0.449 ns (TNS -5.3 ns; the deskew fetch's port grant from `grant_count` of member 56, then
+  `gfp_data[54]` at -0.331 ns, whose nand4_1 still drives its net at 3.20 ns, the B2 slot gate enables from
+  `line_row` at -0.296 ns and the APB rx bank's `dec_count` at -0.226 ns), hold +0.095 ns slow and +0.027 ns
+  fast, and 44 slew and 2 capacitance misses at the slow corner (scan enable pins at up to 3.55 ns against
+  2.51 ns). Next: another round of the post-route stage on its own result, and a repair gate at global routing
+  that one electrical net cannot trip.
 - The RTL of 4d47ef8 (the four mends above) has been routed, repaired and taken through sign-off's layout checks
   (run rtl-mends), and misses timing. Synthesis has 119,224 cells (118,890 before); placement gives rx_clk
   +0.047 ns and sys_clk -0.267 ns at 57.9%; global routes -0.80 ns and hold -0.33 ns with no overflow. The route
@@ -221,6 +225,7 @@ Open (each listed in `signoff/pending` with its figure):
   scan and the tree stage 24 minutes and global routing with its repair 53 minutes (at 4 and 8 threads), the
   route 72 minutes and the ECO 142 minutes at 11 threads (14.9 and 20.3 GB; its three setup rounds and two
   router runs over the whole block), finish, GDS and fill 16 minutes: about 5 h 30 min to the filled GDS. The
+  post-route stage, which came later, adds 66 minutes at 14 threads (20.7 GB, run b2-postroute). The
   sign-off command took 2 h 19 min at 8 jobs on run sixth-pass-eco (2 h 25 min at 6 jobs without the function
   group in run corner-rc-eco, when available memory still fell under 1 GB; memory reached 47.8 GB with 7.6 GB
   of swap in use at 8 jobs, so 8 jobs do not fit this machine without swap). A whole run from a clean checkout
@@ -287,7 +292,7 @@ needs Debian's `rumur`.
 | `make bench` | `signoff run signoff/rxfp.toml --only lock,design,bench` |
 | `make model` | the Murphi models (outside CI, about seven minutes) |
 | `make synth floorplan pdn gpl place` | the flow stages, each rerun when its inputs' content changes |
-| `make scan cts grt route eco finish gds fill` | the back-end stages (scan, spares and trees, global routing, detailed routing, ECO on extracted parasitics, final views, GDS, metal fill), on 8 threads pinned to CPUs 0 to 7 by default |
+| `make scan cts grt route eco postroute finish gds fill` | the back-end stages (scan, spares and trees, global routing, detailed routing, ECO on extracted parasitics, repair on the ECO route's extraction with a route of the changed nets, final views, GDS, metal fill), on 8 threads pinned to CPUs 0 to 7 by default |
 | `make handoff handoff-check handoff-check-bad` | the hand-off views under `build/handoff/`, the trial assembly, and the trial on bad inputs that must fail |
 | `make signoff` | every stage to the filled GDS, then the whole sign-off (8 jobs, 2 h 19 min on run sixth-pass-eco; it reached 47.8 GB and 7.6 GB of swap on this machine of 47 GB) and the own checks (`make own-checks`, each also run once on an input that must fail by `make own-checks-bad`); every check runs whatever the others give, and the target fails if any failed |
 | `make clock-sinks clock-depth` | on the tree stage's database: each register's clock latency, place and gate with the early and late tails (`flow/clock_sinks.py`), and the cells and delay buffers between each clock pin and its sinks with the gates that set each clock's latency (`scripts/clock_depth.py`) |
