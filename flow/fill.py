@@ -21,7 +21,8 @@ def um(value):
 
 # RULES
 # The kit's metal fill rules: filler at least 1.0 um wide and at most 5.0 um, 0.42 um from other metal and from
-# other filler. Squares of 2 um go first and leave a third of a free area open, so that an empty window stays under
+# other filler. The spaces are the rule's plus the 5 nm grid: with 0.45 and 0.43 um, Metal2 on the final database
+# of run b2-postroute came to 34.95% against the global minimum of 35% (M2.j), and with 0.425 um to 35.26%. Squares of 2 um go first and leave a third of a free area open, so that an empty window stays under
 # the 75% coverage limit. Strips of 1 by 4.8 um along the routing direction then take the channels between
 # routes, and squares of 1 um what is left.
 layers = {"Metal2": (10, "vertical"), "Metal3": (30, "horizontal"), "Metal4": (50, "vertical"),
@@ -36,8 +37,8 @@ if only is not None:
     fill_top = fill_layout.create_cell(top)
 drawing, pin, filler, no_fill = 0, 2, 22, 23
 box_sizes = [(um(2.0), um(2.0)), (um(1.0), um(4.8)), (um(1.0), um(1.0))]
-box_space = um(0.45)
-metal_space = um(0.43)
+box_space = um(0.425)
+metal_space = um(0.425)
 macro_space = um(1.0)
 edge_space = um(2.0)
 tile_size = um(100.0)
