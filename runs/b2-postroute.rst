@@ -68,7 +68,29 @@ Read again on the final database with its SPEF in both corners (an OpenROAD sess
 - 44 pins over the slew limit and 2 over the capacitance limit at the slow corner (166 before the stage): the
   worst are scan enable pins (SCE) of deskew reader registers at 3.55 ns against 2.51 ns.
 
+Sign-off
+--------
+
+The layout checks of sign-off (every check but bench, coverage and mutants, 8 jobs, --record) ran on the final
+database and filled GDS in 2 h 58 min: SIGNOFF FAIL with 20 checks passing (lock, design, size, structure,
+equiv, rtl, lvs, gatesim, grid, crossings, power, placement, parasitics, corners, macros, exceptions,
+constrained, sdc, ir, routing).
+
+- slack: setup -0.449 ns in func and bist at the slow corner (33 of 61,952 endpoints, 5.281 ns in all), the
+  fetch's port grant as above; shift recovery -0.252 ns from ``rx_rst_n`` to
+  ``u_mbist_ctrl.u_ptr.u_march.bist_men_reg/RESET_B`` (65 endpoints); hold met; 57 of 60 items.
+- clocks: rx_clk port skew 0.528 ns against 0.5 at ``u_lb_transport.lb_data[4]_reg/CLK`` (34 of 215 port
+  registers); clock slew passes; 31 of 33 items.
+- electrical: 44 slew misses at the slow corner (scan enable pins at 3.547 ns against 2.507 ns), 2 capacitance
+  misses in func and 5 in shift, 9 slew misses at the typical corner; 17 of 28 items.
+- antenna: 10 nets, all on Metal3, the worst at a ratio of 299.14 against 200.
+- drc: Metal2 global density 34.95% against 35% (M2.j); the other items pass. The fill of 9b38266 gives 35.26%
+  on the same database by a KLayout count of Metal2 and its fill, with no filler under 0.42 µm from metal or
+  filler; fill and DRC were not run again with it.
+- goals: no bench figure in a run without the bench.
+
 Not run
 -------
 
-A second round of the stage on its own result, and any change ahead of the ECO.
+A second round of the stage on its own result, any change ahead of the ECO, and fill and DRC with the fill of
+9b38266.

@@ -343,5 +343,5 @@ setup uncertainty; a dash means that the stage did not produce the figure.
      - -85.3 on the ECO's extraction; -13.5 after the stage's route; -5.3 at finish
      - -0.215 slow and -0.463 fast on the ECO's extraction; +0.095 slow and +0.027 fast after the stage's route
      - 0 (the stage's global route of 5,732 nets)
-     - 0 by the router; 10 antenna nets by the router's check
+     - 0 by the router; sign-off: 10 antenna nets, Metal2 density 34.95% against 35% (M2.j), the other DRC items, LVS and routing pass
      - 10.30

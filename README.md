@@ -41,8 +41,11 @@ the deskew fetch's port grant, with hold met.
 ## Targets and results
 
 Figures name the run (see `runs/`) and the commit that made them. Nothing is signed off. The latest sign-off
-run, of every check but bench, coverage and mutants, is that of run rtl-mends on the RTL of 4d47ef8 (SIGNOFF
-FAIL, 21 checks passing; see Open below), whose figures are in `runs/signoff.csv`. The last whole
+run, of every check but bench, coverage and mutants, is that of run b2-postroute on the RTL of 42ae95a (SIGNOFF
+FAIL, 20 checks passing, among them LVS, IR drop, the routing check, rtl, equiv, gatesim and crossings; drc
+failed on Metal2 density, goals only for want of a bench figure, and slack, clocks, electrical and antenna are
+open; see Open below), whose figures are in `runs/signoff.csv`. Bench, coverage and mutants passed on that RTL
+with the bench of 57478eb in a run of their own. The last whole
 sign-off run (`make signoff` at 7487def on the ECO of the sixth pass's route, run sixth-pass-eco) gave SIGNOFF
 FAIL: 23 checks pass, among them DRC, LVS, IR drop, the routing check, rtl, crossings, gatesim and mutants;
 slack, clocks, electrical and antenna are open with their figures in `signoff/pending`; routing and lvs failed
@@ -141,7 +144,13 @@ Open (each listed in `signoff/pending` with its figure):
   `gfp_data[54]` at -0.331 ns, whose nand4_1 still drives its net at 3.20 ns, the B2 slot gate enables from
   `line_row` at -0.296 ns and the APB rx bank's `dec_count` at -0.226 ns), hold +0.095 ns slow and +0.027 ns
   fast, and 44 slew and 2 capacitance misses at the slow corner (scan enable pins at up to 3.55 ns against
-  2.51 ns). Next: another round of the post-route stage on its own result, and a repair gate at global routing
+  2.51 ns). Sign-off's layout checks on its final database (--record, bench left out): SIGNOFF FAIL with 20
+  checks passing. Setup -0.449 ns in func and bist (33 endpoints, 5.3 ns in all), shift recovery -0.252 ns from
+  `rx_rst_n` (65 endpoints), hold met everywhere; rx_clk port skew 0.528 ns against 0.5 (clock slew now
+  passes); 44 slew and 2 capacitance misses; 10 antenna nets on Metal3 (worst ratio 299); and the kit's density
+  deck read Metal2 at 34.95% against 35% (M2.j), which the fill of 9b38266 raises to 35.26% on the same
+  database by KLayout's count, with fill and DRC not yet run again. Next: fill and DRC again, another round of
+  the post-route stage on its own result, the rx_clk port registers' skew, and a repair gate at global routing
   that one electrical net cannot trip.
 - The RTL of 4d47ef8 (the four mends above) has been routed, repaired and taken through sign-off's layout checks
   (run rtl-mends), and misses timing. Synthesis has 119,224 cells (118,890 before); placement gives rx_clk
@@ -219,8 +228,8 @@ Open (each listed in `signoff/pending` with its figure):
   floorplan check's 60%. The split clock gates' tree has 63,000 µm² less of hold buffers on the same placement,
   not yet carried to a routed database. Clock buffers are all sg13g2_buf_16; a tree of sg13g2_buf_8 saved 0.85
   points but added 0.35 ns of insertion on an earlier tree.
-- Sign-off's record check: `runs/signoff.csv` holds the fourth pass's figures until a whole run writes them
-  again with `--record`.
+- Sign-off's record check: `runs/signoff.csv` holds the layout figures of run b2-postroute's sign-off run and
+  bench figures kept from an earlier run, until a whole run writes them all with `--record`.
 - `make signoff` time and memory: in run layer-capacitance-eco synthesis to placement took about 22 minutes,
   scan and the tree stage 24 minutes and global routing with its repair 53 minutes (at 4 and 8 threads), the
   route 72 minutes and the ECO 142 minutes at 11 threads (14.9 and 20.3 GB; its three setup rounds and two
