@@ -85,12 +85,24 @@ $(BACKEND_DIR)/eco.done: $(BACKEND_DIR)/eco.sum
 	touch $@
 
 # REPAIR ON THE ECO'S ROUTE
-# Repair on the ECO route's extraction, in a session of its own, and a route of the changed nets alone.
+# Repair on the ECO route's extraction and a route of the changed nets alone, in three rounds, each in a
+# session of its own on the database and extraction of the one before.
 $(BACKEND_DIR)/postroute.sum: $(BACKEND_DIR)/eco.done flow-always
-	@$(call backend_sum,flow/settings.tcl flow/repair.tcl flow/postroute.tcl $(BACKEND_SDC) $(BACKEND_DIR)/eco.odb)
+	@$(call backend_sum,flow/settings.tcl flow/repair.tcl flow/postroute.tcl flow/postroute_antenna.tcl \
+	  $(BACKEND_SDC) $(BACKEND_DIR)/eco.odb)
+
+# A round is two sessions: repair and the route of the changed nets, then the antenna step and extraction.
+postroute_round = /usr/bin/time -a -o $(BACKEND_DIR)/reports/times.txt -f "postroute $(2) %e s %M kB $(BACKEND_THREADS) threads" \
+  env POSTROUTE_INPUT=$(1) POSTROUTE_OUTPUT=$(2) $(BACKEND_OPENROAD) flow/postroute.tcl > $(BACKEND_DIR)/$(2).log 2>&1 || \
+  { tail -20 $(BACKEND_DIR)/$(2).log; exit 1; }; \
+  /usr/bin/time -a -o $(BACKEND_DIR)/reports/times.txt -f "postroute $(2) antenna step %e s %M kB $(BACKEND_THREADS) threads" \
+  env POSTROUTE_OUTPUT=$(2) $(BACKEND_OPENROAD) flow/postroute_antenna.tcl > $(BACKEND_DIR)/$(2)_antenna.log 2>&1 || \
+  { tail -20 $(BACKEND_DIR)/$(2)_antenna.log; exit 1; }
 
 $(BACKEND_DIR)/postroute.done: $(BACKEND_DIR)/postroute.sum
-	$(call backend_run,postroute)
+	$(call postroute_round,eco,postroute_1)
+	$(call postroute_round,postroute_1,postroute_2)
+	$(call postroute_round,postroute_2,postroute)
 	touch $@
 
 # FINAL DATABASE, DEF, NETLIST AND PARASITICS
