@@ -85,7 +85,7 @@ $(BACKEND_DIR)/eco.done: $(BACKEND_DIR)/eco.sum
 	touch $@
 
 # REPAIR ON THE ECO'S ROUTE
-# Repair on the ECO route's extraction and a route of the changed nets alone, in three rounds, each in a
+# Repair on the ECO route's extraction and a route of the changed nets alone, in four rounds, each in a
 # session of its own on the database and extraction of the one before.
 $(BACKEND_DIR)/postroute.sum: $(BACKEND_DIR)/eco.done flow-always
 	@$(call backend_sum,flow/settings.tcl flow/repair.tcl flow/postroute.tcl flow/postroute_antenna.tcl \
@@ -102,7 +102,8 @@ postroute_round = /usr/bin/time -a -o $(BACKEND_DIR)/reports/times.txt -f "postr
 $(BACKEND_DIR)/postroute.done: $(BACKEND_DIR)/postroute.sum
 	$(call postroute_round,eco,postroute_1)
 	$(call postroute_round,postroute_1,postroute_2)
-	$(call postroute_round,postroute_2,postroute)
+	$(call postroute_round,postroute_2,postroute_3)
+	$(call postroute_round,postroute_3,postroute)
 	touch $@
 
 # FINAL DATABASE, DEF, NETLIST AND PARASITICS

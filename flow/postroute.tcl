@@ -97,7 +97,7 @@ proc repeat_far_trunk_loads {block pattern reach master} {
 
 # DETOURED NETS
 # Nets that the detailed router laid far longer than their pins' spread, in this stage's route of the changed
-# nets among kept wires or earlier: on run b2-postroute2's second round 281 signal nets ran over twice the
+# nets among kept wires or earlier: on run b2-rounds' second round 281 signal nets ran over twice the
 # half-perimeter of their pins (times half the square root of the pin count when that is over 1) plus 100 um,
 # among them an o21ai_1's net of 105 um laid in 828 um and a nand2b_2's of 769 um in 2,864 um, which then drove
 # 0.18 pF at slews of 2.9 to 3.7 ns (setup -1.092 ns). Repair times such a net on its extraction until it changes
@@ -152,9 +152,9 @@ proc detoured_nets {block} {
 
 # DRIVERS OVER THE LIMITS ON THE EXTRACTION
 # For the same reason, a driver whose net misses the slew or capacitance limit on the extraction is given the
-# next stronger cell of its family here, before repair: on run b2-postroute2's second round repair_design found
-# 92 slew misses after hold repair and changed none of them. Clock nets, ports and macros are left out. Returns
-# one line for each cell changed.
+# next stronger cell of its family here, before repair: on run b2-rounds' second round repair_design found 92
+# slew misses after hold repair and changed none of them. Clock nets, ports and macros are left out. Returns one
+# line for each cell changed.
 proc upsize_limit_drivers {block report} {
   report_check_types -max_slew -max_capacitance -violators > $report
   set handle [open $report r]
@@ -186,14 +186,37 @@ proc upsize_limit_drivers {block report} {
     if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} [$master getName] -> family drive]} continue
     if {[string match sg13g2_sdf* $family] && $family ni {sg13g2_sdfrbp sg13g2_sdfrbpq}} continue
     if {[string match sg13g2_dl* $family] || [string match sg13g2_*lgcp* $family] || $family eq "sg13g2_dfrbp"} continue
+    set swapped 0
     foreach stronger {2 4 8 16} {
       if {$stronger <= $drive} continue
       set candidate [[ord::get_db] findMaster ${family}_$stronger]
       if {$candidate eq "NULL"} continue
       $inst swapMaster $candidate
       lappend lines "[$inst getName] [$master getName] to [$candidate getName]"
+      set swapped 1
       break
     }
+    if {$swapped} continue
+    # No stronger cell in the family (the kit has nand4, o21ai and others in one drive only): a buffer beside
+    # the driver takes its loads. On run b2-rounds' third round a nand4_1 and an o21ai_1 in pointer lane 4
+    # drove 0.225 and 0.174 pF at slews of 3.98 and 3.08 ns (setup -1.605 ns).
+    set output_iterm ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output_iterm $iterm }
+    }
+    if {$output_iterm eq "" || [llength [[$output_iterm getNet] getBTerms]]} continue
+    set loads {}
+    foreach iterm [[$output_iterm getNet] getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    }
+    if {![llength $loads]} continue
+    lassign [$output_iterm getAvgXY] located x y
+    if {!$located} continue
+    set micron [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $loads] \
+      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+      -buffer_name limit_buffer -net_name limit_buffered
+    lappend lines "[$inst getName] [$master getName] given an sg13g2_buf_8 for its [llength $loads] loads"
   }
   return $lines
 }
@@ -288,7 +311,7 @@ if {$route_message ne ""} {
   error "the detailed route of the changed nets stopped: $route_message"
 }
 # The routed block is written for the round's antenna step (flow/postroute_antenna.tcl), which takes it in a
-# session of its own: in this session, on run b2-postroute2's second round, the antenna round's route stopped
+# session of its own: in this session, on run b2-rounds' second round, the antenna round's route stopped
 # while reading its guides (DRT-0352, input route guides are congested, after 140 diodes on 44 nets), and the
 # same round from the written database in a new session routed.
 write_db $stage_dir/${output}_routed.odb
