@@ -345,3 +345,13 @@ setup uncertainty; a dash means that the stage did not produce the figure.
      - 0 (the stage's global route of 5,732 nets)
      - 0 by the router; sign-off: 10 antenna nets, Metal2 density 34.95% against 35% (M2.j), the other DRC items, LVS and routing pass
      - 10.30
+   * - b2-rounds
+     - acfd250 (post-route rounds 2 and 3, run by hand) on the first round of b2-postroute, RTL of 42ae95a
+     - two post-route rounds, finish, GDS and fill; sign-off's drc, antenna, lvs, slack, clocks and electrical checks
+     - 119,573 synthesized
+     - -0.449 on the first round's extraction; -0.137 and -0.197 on the rounds' estimates; -1.092 and -1.605 after their routes (-1.605 at finish)
+     - -13.5 on the first round's extraction; -8.1 and -4.6 after the rounds' routes; -3.7 at finish
+     - +0.093 slow and -0.005 fast after round 2; +0.095 slow and -0.069 fast after round 3
+     - round 2: overflow 11 on Metal5 (2,435 nets); round 3: 0 (2,022 nets)
+     - 0 by the router after each round and antenna step; 4 and 3 antenna nets by the router's count
+     - 10.30

@@ -7,10 +7,10 @@ eight VC-4-Xv groups in nine two-port SRAMs. Each group's payload leaves east on
 cycle under valid/ready, and the aligned line word goes back to the transmit framer with a fixed six-cycle latency.
 The block is one flat level in IHP SG13G2 at 103.68 MHz with 13 SRAM macros.
 
-![Final database of run b2-postroute: pointer pairs west, four deskew macros against the north edge and five against the south edge, standard cells in blue](doc/layout.png)
+![Final database of run b2-rounds: pointer pairs west, four deskew macros against the north edge and five against the south edge, standard cells in blue](doc/layout.png)
 
-Final database of run b2-postroute (the post-route stage of 7af54a9 after the ECO of 5dd24a7 on the route of the
-flow of 9595f2d, RTL of 42ae95a): the
+Final database of run b2-rounds (the third round of the post-route stage of acfd250, after the first round of
+7af54a9 and the ECO of 5dd24a7 on the route of the flow of 9595f2d, RTL of 42ae95a): the
 pointer pairs at the west end of both macro rows, each pair's macros facing each other across a channel with the
 cells that serve their pins in it, deskew macros 0 to 3 against the north edge and 4 to 8 against the south edge,
 and the standard cells in the central band of a core of 4,533.12 x 2,271.78 µm.
@@ -35,16 +35,20 @@ compare multiplexer, so the compare was then restructured (42ae95a): the snapsho
 cycle in row 4 and the compare reads bank 0, with its selects from flops decoded a word ahead. The bench,
 coverage and mutants pass on it, and a side-by-side simulation of the old and new B2 unit over 100 million
 cycles found no difference. The RTL of 42ae95a has been routed and repaired to the filled GDS (runs b2-readout
-and b2-postroute): no B2 path is among its worst, and after the post-route stage it misses setup by 0.449 ns at
-the deskew fetch's port grant, with hold met.
+b2-postroute and b2-rounds): no B2 path is among its worst. After one post-route round it missed setup by 0.449
+ns at the deskew fetch's port grant, with hold met; after three rounds it misses by 1.605 ns at one compare of
+pointer lane 4, whose two nets the router laid far longer than their pins' spread (run b2-rounds).
 
 ## Targets and results
 
 Figures name the run (see `runs/`) and the commit that made them. Nothing is signed off. The latest sign-off
-run, of every check but bench, coverage and mutants, is that of run b2-postroute on the RTL of 42ae95a (SIGNOFF
+run is one of the drc, antenna, lvs, slack, clocks and electrical checks on run b2-rounds (RTL of 42ae95a after
+three post-route rounds; SIGNOFF PARTIAL: lvs passes, slack, electrical and antenna are open, see Open below).
+The latest with --record, of every check but bench, coverage and mutants, is that of run b2-postroute on the
+same RTL after one round (SIGNOFF
 FAIL, 20 checks passing, among them LVS, IR drop, the routing check, rtl, equiv, gatesim and crossings; drc
-failed on Metal2 density, goals only for want of a bench figure, and slack, clocks, electrical and antenna are
-open; see Open below), whose figures are in `runs/signoff.csv`. Bench, coverage and mutants passed on that RTL
+failed on Metal2 density, which the fill of 9b38266 now passes, goals only for want of a bench figure, and
+slack, clocks, electrical and antenna were open), whose figures are in `runs/signoff.csv`. Bench, coverage and mutants passed on that RTL
 with the bench of 57478eb in a run of their own. The last whole
 sign-off run (`make signoff` at 7487def on the ECO of the sixth pass's route, run sixth-pass-eco) gave SIGNOFF
 FAIL: 23 checks pass, among them DRC, LVS, IR drop, the routing check, rtl, crossings, gatesim and mutants;
@@ -68,7 +72,7 @@ clock-gate-copies, c93f3f3), judged at global routing but not yet routed in deta
 | timing after the clock tree | 9.645 ns, 5% OCV | setup +0.080 ns (rx_clk), +0.032 ns (sys_clk); hold +0.032 ns (slow), +0.020 ns (fast), with 7,455 hold buffers (16,800 on the fourth pass) | sixth-full-pass, d98648c |
 | timing on global routes | within 0.3 ns before detailed routing | on the design's own layer capacitances, with the pointer pair cells in their channels and the split clock gates: setup -1.47 ns (TNS -42.4 ns) and hold -0.53 ns before repair, 0.00 ns and -0.26 ns after, no overflow, 26.64 m (run layer-capacitance, with the earlier tree: -1.40 ns and -0.61 ns before, -0.12 ns and -0.21 ns after) | clock-gate-copies, c93f3f3 |
 | routed timing, pointer pair cells | every mode and corner | after the ECO, sign-off's extraction (a sign-off subset): func setup -0.601 ns (75 endpoints, TNS -11.94 ns; worst u_frm_sync.line_col[0] to u_frm_b2.difference[66]), hold met (slow) and -0.023 ns (fast, 15 scan endpoints); shift recovery -0.255 ns from rx_rst_n (20 endpoints); 54 of 60 items pass. The flow's extraction at finish reads -0.601 ns, TNS -12.4 ns, and the ECO's three setup rounds reached -0.451 ns on its estimate | layer-capacitance-eco, 31ccbd5 and 3653c25 |
-| routed timing, RTL of 42ae95a | every mode and corner | after the post-route stage, the flow's extraction at finish: func setup -0.449 ns (TNS -5.3 ns; the deskew fetch's port grant, then `gfp_data` at -0.331 ns), hold +0.095 ns slow and +0.027 ns fast; 44 slew and 2 capacitance misses at the slow corner (after the ECO alone: -1.538 ns, hold -0.463 ns fast, 166 misses, run b2-readout) | b2-postroute, 7af54a9 (on the ECO of 5dd24a7) |
+| routed timing, RTL of 42ae95a | every mode and corner | after three post-route rounds, the flow's extraction at finish: func setup -1.605 ns (TNS -3.7 ns; pointer lane 4's `compared_settled` through a nand4_1 at 0.225 pF and 3.98 ns, then `gfp_data[17]` at -0.393 ns), hold +0.095 ns slow and -0.069 ns fast; 13 slew and 2 capacitance misses at the slow corner, 3 antenna nets. After the first round alone: -0.449 ns (TNS -5.3 ns), hold met, 46 electrical misses, 10 antenna nets (run b2-postroute); after the ECO alone: -1.538 ns (run b2-readout) | b2-rounds, acfd250 (rounds 2 and 3) on 7af54a9 (round 1) |
 | routed timing | every mode and corner | after the ECO, sign-off's extraction: func setup -0.892 ns (122 endpoints, TNS -27.8 ns; the deskew reader's fetch and output paths), hold met (slow) and -0.017 ns (fast, 85 scan endpoints); shift recovery -0.138 ns from sys_rst_n (8 endpoints); 54 of 60 items pass. The flow's extraction reads the same. Run corner-rc-eco: -1.152 ns, 51 of 60 | pointer-channels-eco, a02b757 and 75f194d |
 | size | planned 120,000 cells; sign-off allows 1.5 x 240,000 | 118,890 cells synthesized, 29,338 scan flops | register-names, ea075ff |
 | RTL against the final netlist | proved | the rtl check passes 6 of 6 items on the final netlist of a routed database (8,206 registers and 26 inputs differed on the fourth pass) | sixth-full-pass, d98648c |
@@ -145,13 +149,21 @@ Open (each listed in `signoff/pending` with its figure):
   `line_row` at -0.296 ns and the APB rx bank's `dec_count` at -0.226 ns), hold +0.095 ns slow and +0.027 ns
   fast, and 44 slew and 2 capacitance misses at the slow corner (scan enable pins at up to 3.55 ns against
   2.51 ns). Sign-off's layout checks on its final database (--record, bench left out): SIGNOFF FAIL with 20
-  checks passing. Setup -0.449 ns in func and bist (33 endpoints, 5.3 ns in all), shift recovery -0.252 ns from
-  `rx_rst_n` (65 endpoints), hold met everywhere; rx_clk port skew 0.528 ns against 0.5 (clock slew now
-  passes); 44 slew and 2 capacitance misses; 10 antenna nets on Metal3 (worst ratio 299); and the kit's density
-  deck read Metal2 at 34.95% against 35% (M2.j), which the fill of 9b38266 raises to 35.26% on the same
-  database by KLayout's count, with fill and DRC not yet run again. Next: fill and DRC again, another round of
-  the post-route stage on its own result, the rx_clk port registers' skew, and a repair gate at global routing
-  that one electrical net cannot trip.
+  checks passing; the density deck then read Metal2 at 34.95% against 35% (M2.j), and the fill of 9b38266
+  passes it on the same database (sign-off's drc check alone). Two more rounds of the stage on its own result
+  (run b2-rounds, acfd250: scan_en freed for repair, a repeater on each loopback trunk branch over 1,200 µm,
+  drivers over a limit on the extraction given a stronger cell, detoured nets routed again, the antenna round
+  in a session of its own after DRT-0352 in the repair session) brought TNS from -13.5 to -4.6 ns, electrical
+  misses from 46 to 15, antenna nets from 10 to 3 and the loopback output registers to 2.83 to 3.24 ns about
+  rx_clk's 3.17 ns mean, but the worst path grew from -0.449 to -1.605 ns: pointer lane 4's compare, where an
+  o21ai_1's net of 105 µm between its pins was laid in 828 µm and a nand4_1 drives 0.225 pF at 3.98 ns; the
+  kit has no stronger cell of either, and repair, which re-estimates a net once it changes one of its cells,
+  finds nothing to mend on such nets. Sign-off's drc, antenna, lvs, slack, clocks and electrical checks on the
+  third round's final database: lvs passes; setup -1.605 ns (13 endpoints), hold -0.069 ns fast (2 endpoints,
+  `line_lof` into the APB rx bank's `alarm_level`), shift recovery -0.313 ns from `rx_rst_n` (9 endpoints);
+  13 slew misses (all on pointer lane compares) and 2 capacitance misses; 3 antenna nets on Metal3. Next: a
+  buffer beside each driver over a limit that has no stronger cell (the stage's fourth round, not yet run to
+  its end), and a route that does not detour those nets.
 - The RTL of 4d47ef8 (the four mends above) has been routed, repaired and taken through sign-off's layout checks
   (run rtl-mends), and misses timing. Synthesis has 119,224 cells (118,890 before); placement gives rx_clk
   +0.047 ns and sys_clk -0.267 ns at 57.9%; global routes -0.80 ns and hold -0.33 ns with no overflow. The route
@@ -234,7 +246,8 @@ Open (each listed in `signoff/pending` with its figure):
   scan and the tree stage 24 minutes and global routing with its repair 53 minutes (at 4 and 8 threads), the
   route 72 minutes and the ECO 142 minutes at 11 threads (14.9 and 20.3 GB; its three setup rounds and two
   router runs over the whole block), finish, GDS and fill 16 minutes: about 5 h 30 min to the filled GDS. The
-  post-route stage, which came later, adds 66 minutes at 14 threads (20.7 GB, run b2-postroute). The
+  post-route stage, which came later, adds 66 minutes a round at 14 threads (20.7 GB, run b2-postroute; the
+  third round of run b2-rounds took 38 minutes and its antenna step 36). The
   sign-off command took 2 h 19 min at 8 jobs on run sixth-pass-eco (2 h 25 min at 6 jobs without the function
   group in run corner-rc-eco, when available memory still fell under 1 GB; memory reached 47.8 GB with 7.6 GB
   of swap in use at 8 jobs, so 8 jobs do not fit this machine without swap). A whole run from a clean checkout
@@ -301,7 +314,7 @@ needs Debian's `rumur`.
 | `make bench` | `signoff run signoff/rxfp.toml --only lock,design,bench` |
 | `make model` | the Murphi models (outside CI, about seven minutes) |
 | `make synth floorplan pdn gpl place` | the flow stages, each rerun when its inputs' content changes |
-| `make scan cts grt route eco postroute finish gds fill` | the back-end stages (scan, spares and trees, global routing, detailed routing, ECO on extracted parasitics, repair on the ECO route's extraction with a route of the changed nets, final views, GDS, metal fill), on 8 threads pinned to CPUs 0 to 7 by default |
+| `make scan cts grt route eco postroute finish gds fill` | the back-end stages (scan, spares and trees, global routing, detailed routing, ECO on extracted parasitics, repair on the ECO route's extraction with a route of the changed nets in four rounds, each with an antenna step, final views, GDS, metal fill), on 8 threads pinned to CPUs 0 to 7 by default |
 | `make handoff handoff-check handoff-check-bad` | the hand-off views under `build/handoff/`, the trial assembly, and the trial on bad inputs that must fail |
 | `make signoff` | every stage to the filled GDS, then the whole sign-off (8 jobs, 2 h 19 min on run sixth-pass-eco; it reached 47.8 GB and 7.6 GB of swap on this machine of 47 GB) and the own checks (`make own-checks`, each also run once on an input that must fail by `make own-checks-bad`); every check runs whatever the others give, and the target fails if any failed |
 | `make clock-sinks clock-depth` | on the tree stage's database: each register's clock latency, place and gate with the early and late tails (`flow/clock_sinks.py`), and the cells and delay buffers between each clock pin and its sinks with the gates that set each clock's latency (`scripts/clock_depth.py`) |
