@@ -78,9 +78,42 @@ those pointer lane compares, and 2 capacitance misses (0.32 against 0.30 pF). Ho
 The rounds do not converge: TNS falls (-13.5, -8.1, -4.6 ns) while the worst path grows, since each round routes
 the same congested nets again and the route lays some of them longer than before.
 
+Sign-off on the third round
+---------------------------
+
+Sign-off's lock, design, drc, antenna, lvs, slack, clocks and electrical checks (8 jobs on CPUs 0 to 7, beside
+the fourth round) on the third round's final database and filled GDS gave SIGNOFF PARTIAL: lock, design, drc
+and lvs pass; slack, clocks, electrical and antenna are open.
+
+- drc: 3 of 3 items pass (5,178 s), Metal2 density included.
+- lvs: 11 of 11 items pass (3,192 s).
+- slack: setup -1.605 ns in func and bist at the slow corner (13 of 61,952 endpoints, 3.654 ns in all), the
+  pointer lane 4 compare; hold -0.069 ns at the fast corner (2 endpoints, ``u_frm_sync.line_lof`` to
+  ``u_apb_regs.u_bank_rx.alarm_level[1]``) in every mode; shift recovery -0.313 ns from ``rx_rst_n`` to
+  ``u_apb_regs.u_bank_rx.alive_reg/RESET_B`` (9 endpoints); 54 of 60 items.
+- electrical: 13 slew misses at the slow corner in each mode, all on pointer lane compares (worst 3.983 ns
+  against 2.507 ns), and 2 capacitance misses (324.8 fF against 300 fF); 22 of 28 items.
+- antenna: 3 nets on Metal3, the worst at a ratio of 388.67 against 200.
+- clocks: rx_clk port skew 0.5025 ns against 0.5 at ``u_frm_b2.g_slot[0].sum[6]_reg/CLK`` (1 of 215 port
+  registers; the loopback output registers are within the limit); clock slew passes; 31 of 33 items.
+
+Own checks on that database (``make own-checks own-checks-bad``): the floorplan check fails on utilization
+(63.9% against 60%); scan chains, spares, decap, scan shift, four-state and loopback pass, and each bad input
+fails.
+
+Fourth round (stage of 446a60d)
+-------------------------------
+
+New in the round: a driver over a limit with no stronger cell in its family gets an sg13g2_buf_8 beside it for
+its loads. Run by hand on the third round's database, 6 threads on CPUs 8 to 13.
+
+- Five drivers buffered (the nand4_1, nand3_1 and o21ai_1 of the pointer lane compares, two nand4_1 and a
+  nor2_2), one resized; 165 detoured nets routed again, 1,922 nets in all.
+- Setup on the estimate: -0.681 to +0.052 ns in one repair round.
+- Detailed route 7,387, 656, 458, 7 and 0 violations, 27 antenna nets.
+
 Not run
 -------
 
-A fourth round with a buffer beside each driver over a limit that has no stronger cell, sign-off's other
-checks on the third round's database, and bench, coverage and mutants, whose inputs have not changed since the
-function run of 57478eb.
+Finish, GDS, fill and sign-off on the fourth round; bench, coverage and mutants, whose inputs have not changed
+since the function run of 57478eb.

@@ -43,7 +43,8 @@ pointer lane 4, whose two nets the router laid far longer than their pins' sprea
 
 Figures name the run (see `runs/`) and the commit that made them. Nothing is signed off. The latest sign-off
 run is one of the drc, antenna, lvs, slack, clocks and electrical checks on run b2-rounds (RTL of 42ae95a after
-three post-route rounds; SIGNOFF PARTIAL: lvs passes, slack, electrical and antenna are open, see Open below).
+three post-route rounds, SIGNOFF PARTIAL: drc and lvs pass; slack, clocks, electrical and antenna are open, see
+Open below).
 The latest with --record, of every check but bench, coverage and mutants, is that of run b2-postroute on the
 same RTL after one round (SIGNOFF
 FAIL, 20 checks passing, among them LVS, IR drop, the routing check, rtl, equiv, gatesim and crossings; drc
@@ -159,9 +160,10 @@ Open (each listed in `signoff/pending` with its figure):
   o21ai_1's net of 105 µm between its pins was laid in 828 µm and a nand4_1 drives 0.225 pF at 3.98 ns; the
   kit has no stronger cell of either, and repair, which re-estimates a net once it changes one of its cells,
   finds nothing to mend on such nets. Sign-off's drc, antenna, lvs, slack, clocks and electrical checks on the
-  third round's final database: lvs passes; setup -1.605 ns (13 endpoints), hold -0.069 ns fast (2 endpoints,
+  third round's final database: drc (Metal2 density included) and lvs pass; setup -1.605 ns (13 endpoints), hold -0.069 ns fast (2 endpoints,
   `line_lof` into the APB rx bank's `alarm_level`), shift recovery -0.313 ns from `rx_rst_n` (9 endpoints);
-  13 slew misses (all on pointer lane compares) and 2 capacitance misses; 3 antenna nets on Metal3. Next: a
+  13 slew misses (all on pointer lane compares) and 2 capacitance misses; 3 antenna nets on Metal3; rx_clk port
+  skew 0.5025 ns against 0.5 at one B2 sum register (the loopback registers now within it). Next: a
   buffer beside each driver over a limit that has no stronger cell (the stage's fourth round, not yet run to
   its end), and a route that does not detour those nets.
 - The RTL of 4d47ef8 (the four mends above) has been routed, repaired and taken through sign-off's layout checks
