@@ -110,7 +110,15 @@ its loads. Run by hand on the third round's database, 6 threads on CPUs 8 to 13.
 - Five drivers buffered (the nand4_1, nand3_1 and o21ai_1 of the pointer lane compares, two nand4_1 and a
   nor2_2), one resized; 165 detoured nets routed again, 1,922 nets in all.
 - Setup on the estimate: -0.681 to +0.052 ns in one repair round.
-- Detailed route 7,387, 656, 458, 7 and 0 violations, 27 antenna nets.
+- Detailed route 7,387, 656, 458, 7 and 0 violations, 27 antenna nets; the antenna step routed to 0
+  violations and 0 antenna nets by the router's count (2,934 s at 6 threads).
+
+Extraction of the result::
+
+    after repair   slow  setup worst -0.559 ns, total -6.282 ns, hold worst 0.096 ns
+    after repair   fast  setup worst 3.073 ns, total 0.000 ns, hold worst 0.002 ns
+
+Its paths were not read.
 
 Not run
 -------

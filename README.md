@@ -164,8 +164,10 @@ Open (each listed in `signoff/pending` with its figure):
   `line_lof` into the APB rx bank's `alarm_level`), shift recovery -0.313 ns from `rx_rst_n` (9 endpoints);
   13 slew misses (all on pointer lane compares) and 2 capacitance misses; 3 antenna nets on Metal3; rx_clk port
   skew 0.5025 ns against 0.5 at one B2 sum register (the loopback registers now within it). Next: a
-  buffer beside each driver over a limit that has no stronger cell (the stage's fourth round, not yet run to
-  its end), and a route that does not detour those nets.
+  buffer beside each driver over a limit that has no stronger cell (446a60d): the fourth round, run on the
+  third's database, buffered the five compare drivers and reads setup -0.559 ns (TNS -6.3 ns), hold +0.096 /
+  +0.002 ns and no antenna net by the router's count on its own extraction; finish, fill and sign-off have not
+  run on it. Then a route that does not detour such nets.
 - The RTL of 4d47ef8 (the four mends above) has been routed, repaired and taken through sign-off's layout checks
   (run rtl-mends), and misses timing. Synthesis has 119,224 cells (118,890 before); placement gives rx_clk
   +0.047 ns and sys_clk -0.267 ns at 57.9%; global routes -0.80 ns and hold -0.33 ns with no overflow. The route
