@@ -61,7 +61,8 @@ clock-depth: $(BACKEND_DIR)/cts.done
 
 # GLOBAL ROUTING, REPAIR AND DECAP
 $(BACKEND_DIR)/grt.sum: $(BACKEND_DIR)/cts.done flow-always
-	@$(call backend_sum,flow/settings.tcl flow/global_route.tcl $(BACKEND_SDC) $(BACKEND_DIR)/cts.odb)
+	@$(call backend_sum,flow/settings.tcl flow/repair.tcl flow/global_route.tcl $(BACKEND_SDC) \
+	  $(BACKEND_DIR)/cts.odb)
 
 $(BACKEND_DIR)/grt.done: $(BACKEND_DIR)/grt.sum
 	$(call backend_run,global_route)

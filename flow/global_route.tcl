@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/repair.tcl
 set_thread_count $::env(BACKEND_THREADS)
 set stage_dir $::env(BACKEND_OUT)
 set reports $stage_dir/reports
@@ -29,26 +30,56 @@ report_worst_slack -min >> $reports/route_global_timing.txt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3 \
   > $reports/route_global_paths.txt
 # Slew and capacitance were repaired at placement and after the tree. repair_design on global-route
-# parasitics ran for over 45 minutes at 72,000 nets without a result, so only timing is repaired here, and only
-# within two nanoseconds of closure: at -3.51 ns on the macro rows repair_timing spent 20 minutes in its first
-# iteration, and at -17.7 ns on the first full pass it made no progress in 25. With the design's own layer
+# parasitics ran for over 45 minutes at 72,000 nets without a result, so only timing is repaired here (and the
+# drivers over a limit below), and only above a floor. With the design's own layer
 # capacitances the same placement reads about 0.5 ns worse here than on the kit's (-1.40 against -0.93 ns,
 # runs layer-capacitance and pointer-cells). The ECO stage repairs the rest on extracted parasitics.
+# Worst setup slack on global routes below which the stage does not repair timing. At -3.51 ns on the macro
+# rows repair_timing spent 20 minutes in its first iteration, and at -17.7 ns on the first full pass it made
+# no progress in 25. At -2.0 the stage would have left run b2-readout unrepaired at -2.449 ns even without its one
+# slew-bound net, and the ECO then repaired 2,047 hold endpoints and setup in rounds on the routed block.
+set global_repair_floor -3.0
+
+# Legalisation of the cells that repair changed, a new global route and its timing, appended to the report.
+proc route_changed {name} {
+  detailed_placement -max_displacement $::legalise_reach
+  global_route -congestion_iterations $::global_route_iterations -allow_congestion \
+    -congestion_report_file $::reports/route_congestion_$name.rpt -verbose
+  estimate_parasitics -global_routing
+  report_tns >> $::reports/route_global_timing.txt
+  report_wns >> $::reports/route_global_timing.txt
+  report_worst_slack -min >> $::reports/route_global_timing.txt
+}
+
+# DRIVERS OVER THE LIMITS ON GLOBAL ROUTES
+# A net that its global route lays longer than placement estimated can leave its driver far over the slew limit,
+# and one such path decided whether the stage repaired: on run b2-readout a nand4_1 of the pointer macros' BIST
+# compare drove 0.54 pF at a 9.65 ns slew, setup read -4.349 ns from that path alone, and the route was laid on
+# unrepaired global routes (the next path, -2.449 ns, was the deskew reader's output). Such drivers get the next
+# stronger cell of their family, or a buffer beside them, and the block is legalised and routed globally again
+# before the slack is judged.
+# The detailed placer is set up first: insert_buffer legalises each buffer through it, and after a global route
+# in the same session with the placer not yet run it stopped on signal 8 (Opendp::pointOffMacro). The placement
+# is legal since the tree stage, so nothing moves; the estimates are read again after it (EST-0104 otherwise).
+# Between the swaps and the buffers the estimates are read on placement, since the global-route estimates
+# left insert_buffer inconsistent there (EST-0104); the new global route below times the result.
+detailed_placement -max_displacement $legalise_reach
+estimate_parasitics -global_routing
+set limit_lines [upsize_limit_drivers $block $reports/route_global_limits.txt {estimate_parasitics -placement}]
+puts "drivers over a limit on global routes given a stronger cell or a buffer: [llength $limit_lines]"
+foreach line $limit_lines { puts "  $line" }
+if {[llength $limit_lines]} {
+  route_changed limits
+}
 set global_wns [sta::worst_slack -max]
 puts "worst setup slack on global routes $global_wns ns"
 # The router's incremental mode is not used: on run rtl-mends it stopped in repair's first iteration with
 # GRT-0229 (a vertical edge's usage of 65,533, an underflow), as it had with GRT-0228 when the tree stage freed
 # test_mode. Repair works on the first global routes' parasitics, and the block is routed again after it.
-if {$global_route_repair && $global_wns > -2.0} {
+if {$global_route_repair && $global_wns > $global_repair_floor} {
   repair_timing -setup -setup_margin 0.05 -repair_tns $setup_repair_tns -max_iterations $setup_repair_iterations
   repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20
-  detailed_placement -max_displacement $legalise_reach
-  global_route -congestion_iterations $global_route_iterations -allow_congestion \
-    -congestion_report_file $reports/route_congestion_repair.rpt -verbose
-  estimate_parasitics -global_routing
-  report_tns >> $reports/route_global_timing.txt
-  report_wns >> $reports/route_global_timing.txt
-  report_worst_slack -min >> $reports/route_global_timing.txt
+  route_changed repair
 }
 
 # Slew and capacitance on global-route parasitics, at the macro pins above all, where a net that goes round a

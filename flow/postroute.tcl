@@ -67,13 +67,9 @@ proc repeat_far_trunk_loads {block pattern reach master} {
   set far {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || ![string match $pattern [$net getName]]} continue
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$driver eq ""} continue
-    lassign [$driver getAvgXY] found driver_x driver_y
-    if {!$found} continue
+    set driver [net_driver $net]
+    if {![llength $driver]} continue
+    lassign $driver - driver_x driver_y
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       lassign [$iterm getAvgXY] found x y
@@ -150,77 +146,6 @@ proc detoured_nets {block} {
   return $found
 }
 
-# DRIVERS OVER THE LIMITS ON THE EXTRACTION
-# For the same reason, a driver whose net misses the slew or capacitance limit on the extraction is given the
-# next stronger cell of its family here, before repair: on run b2-rounds' second round repair_design found 92
-# slew misses after hold repair and changed none of them. Clock nets, ports and macros are left out. Returns one
-# line for each cell changed.
-proc upsize_limit_drivers {block report} {
-  report_check_types -max_slew -max_capacitance -violators > $report
-  set handle [open $report r]
-  set text [read $handle]
-  close $handle
-  set drivers {}
-  foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+ \(VIOLATED\)} $line -> pin_name]} continue
-    set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} continue
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-      dict set drivers [$inst getName] $inst
-    }
-  }
-  set lines {}
-  dict for {name inst} $drivers {
-    set master [$inst getMaster]
-    if {[$master getType] ne "CORE"} continue
-    set clocked 0
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-        set clocked 1
-      }
-    }
-    if {$clocked} continue
-    if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} [$master getName] -> family drive]} continue
-    if {[string match sg13g2_sdf* $family] && $family ni {sg13g2_sdfrbp sg13g2_sdfrbpq}} continue
-    if {[string match sg13g2_dl* $family] || [string match sg13g2_*lgcp* $family] || $family eq "sg13g2_dfrbp"} continue
-    set swapped 0
-    foreach stronger {2 4 8 16} {
-      if {$stronger <= $drive} continue
-      set candidate [[ord::get_db] findMaster ${family}_$stronger]
-      if {$candidate eq "NULL"} continue
-      $inst swapMaster $candidate
-      lappend lines "[$inst getName] [$master getName] to [$candidate getName]"
-      set swapped 1
-      break
-    }
-    if {$swapped} continue
-    # No stronger cell in the family (the kit has nand4, o21ai and others in one drive only): a buffer beside
-    # the driver takes its loads. On run b2-rounds' third round a nand4_1 and an o21ai_1 in pointer lane 4
-    # drove 0.225 and 0.174 pF at slews of 3.98 and 3.08 ns (setup -1.605 ns).
-    set output_iterm ""
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output_iterm $iterm }
-    }
-    if {$output_iterm eq "" || [llength [[$output_iterm getNet] getBTerms]]} continue
-    set loads {}
-    foreach iterm [[$output_iterm getNet] getITerms] {
-      if {[$iterm isInputSignal]} { lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
-    }
-    if {![llength $loads]} continue
-    lassign [$output_iterm getAvgXY] located x y
-    if {!$located} continue
-    set micron [$block getDbUnitsPerMicron]
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $loads] \
-      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-      -buffer_name limit_buffer -net_name limit_buffered
-    lappend lines "[$inst getName] [$master getName] given an sg13g2_buf_8 for its [llength $loads] loads"
-  }
-  return $lines
-}
-
 # REPAIR ON THE ECO'S ROUTE, IN ROUNDS
 # The ECO's repair is timed on the route stage's wires, and its new route lays every net again. On run
 # b2-readout that left setup at -1.538 ns against +0.101 ns on the repair's estimate: a nand4_1 whose net the new
@@ -268,7 +193,7 @@ set connected [net_connections $block]
 set repeater_lines [repeat_far_trunk_loads $block loopback_* 1200.0 sg13g2_buf_16]
 # Estimates and extraction are read again over the repeaters' nets (EST-0104 otherwise).
 read_extracted $spef
-set upsized [upsize_limit_drivers $block $reports/${output}_limits_before.txt]
+set upsized [upsize_limit_drivers $block $reports/${output}_limits_before.txt [list read_extracted $spef]]
 set detoured [detoured_nets $block]
 read_extracted $spef
 # Setup keeps 0.05 ns and hold 0.04 ns, since the other nets keep their wires.

@@ -1,5 +1,6 @@
-# Procedures that the two ECO stages share: the views and limits of repair on a routed block, timing on its
-# extraction, the repair itself, and legalisation of the cells that repair changed.
+# Procedures that the ECO and post-route stages share, and the global route stage in part: the views and limits
+# of repair on a routed block, timing on its extraction, the repair itself, legalisation of the cells that repair
+# changed, and drivers over the slew or capacitance limit.
 
 # The routed views with the test bypass timed, the stronger scan flops allowed, and the routing layers of the
 # global route stage.
@@ -132,6 +133,19 @@ proc changed_nets {block placed} {
   return $touched
 }
 
+# The output pin of a net's driving cell with its location, or an empty list for a net driven from a port or
+# from a pin with no shape.
+proc net_driver {net} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq ""} { return {} }
+  lassign [$driver getAvgXY] found x y
+  if {!$found} { return {} }
+  return [list $driver $x $y]
+}
+
 # CLOCK SINKS FAR FROM THEIR DRIVER
 # The tree builder hangs a few registers straight on an upper-level net, up to 1.2 mm from its buffer (35 sinks
 # over 400 um on the tree of run b2-readout). At the end of such a wire the edge is slow: on run rtl-mends
@@ -144,13 +158,9 @@ proc buffer_far_clock_sinks {block reach master} {
   set far {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$driver eq ""} continue
-    lassign [$driver getAvgXY] found driver_x driver_y
-    if {!$found} continue
+    set driver [net_driver $net]
+    if {![llength $driver]} continue
+    lassign $driver - driver_x driver_y
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
       set master_name [[[$iterm getInst] getMaster] getName]
@@ -186,4 +196,87 @@ proc route_round {drc_report antenna_report} {
   set ::drc_count [detailed_route_num_drvs]
   set ::antenna_count [check_antennas -report_file $antenna_report]
   return ""
+}
+
+# DRIVERS OVER THE LIMITS
+# A driver whose net misses the slew or capacitance limit on the parasitics read is given the next stronger cell
+# of its family, or a buffer beside it where the family has none. repair_design leaves such nets as they are
+# once they are routed, since it times a net that it changes on a placement estimate (on run b2-rounds' second
+# round it found 92 slew misses after hold repair and changed none of them), and on global routes it was not run
+# at all. Clock nets, ports and macros are left out. refresh is the command that reads the stage's parasitics
+# again. Returns one line for each cell changed.
+proc upsize_limit_drivers {block report refresh} {
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set handle [open $report r]
+  set text [read $handle]
+  close $handle
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+ \(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      set cell [get_cells -of_objects $driver]
+      set inst [sta::sta_to_db_inst $cell]
+      dict set drivers [$inst getName] [list $inst $net $cell]
+    }
+  }
+  set lines {}
+  set unswapped {}
+  dict for {name found} $drivers {
+    lassign $found inst net cell
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} continue
+    set clocked 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clocked 1
+      }
+    }
+    if {$clocked} continue
+    if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} [$master getName] -> family drive]} continue
+    if {[string match sg13g2_sdf* $family] && $family ni {sg13g2_sdfrbp sg13g2_sdfrbpq}} continue
+    if {[string match sg13g2_dl* $family] || [string match sg13g2_*lgcp* $family] || $family eq "sg13g2_dfrbp"} continue
+    set swapped 0
+    foreach stronger {2 4 8 16} {
+      if {$stronger <= $drive} continue
+      set candidate [[ord::get_db] findMaster ${family}_$stronger]
+      if {$candidate eq "NULL"} continue
+      # Through the timer, so that the timing read next sees the new cell.
+      replace_cell $cell [$candidate getName]
+      lappend lines "[$inst getName] [$master getName] to [$candidate getName]"
+      set swapped 1
+      break
+    }
+    if {!$swapped} { lappend unswapped [list $inst $net $master] }
+  }
+  # A swap leaves the wire estimates inconsistent for insert_buffer (EST-0104), so the caller's command reads
+  # them again before the buffers.
+  if {[llength $lines] && [llength $unswapped]} { {*}$refresh }
+  foreach found $unswapped {
+    lassign $found inst net master
+    # No stronger cell in the family (the kit has nand4, o21ai and others in one drive only): a buffer beside
+    # the driver takes its loads. On run b2-rounds' third round a nand4_1 and an o21ai_1 in pointer lane 4
+    # drove 0.225 and 0.174 pF at slews of 3.98 and 3.08 ns (setup -1.605 ns).
+    set output_iterm ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output_iterm $iterm }
+    }
+    if {$output_iterm eq "" || [llength [[$output_iterm getNet] getBTerms]]} continue
+    # The loads are taken from the timer as pins, not by name: a name such as
+    # u_ptr.g_lane[5].u_lane.head_active[7]_reg/D, read back as a pattern, found no pin, and insert_buffer with
+    # no loads stopped the global route stage on signal 8 (RSZ-3015).
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    if {![llength $loads]} continue
+    lassign [$output_iterm getAvgXY] located x y
+    if {!$located} continue
+    set micron [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+      -buffer_name limit_buffer -net_name limit_buffered
+    lappend lines "[$inst getName] [$master getName] given an sg13g2_buf_8 for its [llength $loads] loads"
+  }
+  return $lines
 }
