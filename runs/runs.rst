@@ -355,3 +355,13 @@ setup uncertainty; a dash means that the stage did not produce the figure.
      - round 2: overflow 11 on Metal5 (2,435 nets); round 3: 0 (2,022 nets)
      - 0 by the router after each round and antenna step; 4 and 3 antenna nets by the router's count
      - 10.30
+   * - rebuild-grt-limits
+     - 8da8b13 (global route stage), the rest as committed at a18c2fb, RTL of 42ae95a, on a new machine
+     - global route stage (not ended at the time of this row)
+     - 119,573 synthesized
+     - -0.459 / -0.420 (placement); -0.157 / +0.021 after the tree; -1.85 on global routes, -1.286 after 78 drivers over a limit were given stronger cells or buffers, +0.045 on the repair's estimate
+     - -2.2 (placement); -225.3 on global routes, -66.7 after them
+     - +0.041 slow, +0.029 fast after the tree; -0.46 and -0.60 on global routes
+     - 196, then 187 (over pointer macro 2 and at the north pointer channel's east mouth)
+     - -
+     - 10.30

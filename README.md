@@ -26,7 +26,9 @@ electrical and antenna miss, as listed under Open and in `signoff/pending`.
 The committed flow (446a60d on) runs the post-route stage in four rounds. On the third round's database a
 fourth round of that flow read setup -0.559 ns (TNS -6.282 ns), hold +0.096 / +0.002 ns (slow / fast) and no
 antenna net by the router's count on its own extraction; finish, fill and sign-off were not run on it, and that
-database is lost. A whole build from the committed files has not yet reached the post-route stage (see Open).
+database is lost. A build from the committed files on this machine (run rebuild-grt-limits, global route stage
+of 8da8b13) does not give run b2-readout's placement, and its global route overflows at pointer macro 2 (see
+Open); it has not reached detailed routing.
 
 ## RTL
 
@@ -71,7 +73,7 @@ b2-readout, b2-postroute and b2-rounds; a row from an earlier RTL says so.
 | macro area | at least 2,579,000 µm² | 2,579,462 µm² | placement-freeze, ef39c49 |
 | clock-domain crossings | every crossing listed with its scheme | the crossings check passes on the final netlist, the reader's table copy listed as the scheme other | b2-postroute, 7af54a9 |
 | clock trees | ports near their mean arrival | tree stage: rx_clk 3.282 ns mean insertion and 1.120 ns skew, sys_clk 2.841 ns and 0.727 ns; sign-off: rx_clk port skew 0.5025 ns against 0.5 at `u_frm_b2.g_slot[0].sum[6]_reg` (1 of 215 port registers), clock slew passes; 31 of 33 items | b2-readout; b2-rounds |
-| global routing | no overflow | 0 at the global route stage (51.4% usage, 28.03 m) | b2-readout, 5dd24a7 |
+| global routing | no overflow | 0 at the global route stage (51.4% usage, 28.03 m); a build of the same files on this machine overflows by 196 gcells (run rebuild-grt-limits) | b2-readout, 5dd24a7 |
 | detailed routing | no violation | no violation by the router's count in every round; sign-off's routing check passes | b2-rounds; routing check on b2-postroute |
 | antenna | as in the specification | 3 nets on Metal3, the worst at a ratio of 388.67 against 200 | b2-rounds |
 | electrical | slew and capacitance limits | 13 slew misses at the slow corner, all on pointer lane compares (worst 3.983 ns against 2.507 ns), 2 capacitance misses (324.8 fF against 300 fF); 22 of 28 items | b2-rounds |
@@ -116,7 +118,14 @@ Open (each layout item is listed in `signoff/pending` with its figure):
   stage therefore gives drivers over a limit on the extraction the next stronger cell or a buffer beside them
   and routes detoured nets again (446a60d); its fourth round is the one described above, not finished.
 - A whole build from the committed files (synthesis to the filled GDS, the four post-route rounds included) and
-  the whole `make signoff` on it have not run; `runs/signoff.csv` holds run b2-postroute's recorded figures.
+  the whole `make signoff` on it have not run; `runs/signoff.csv` holds run b2-postroute's recorded figures. On
+  this machine (run rebuild-grt-limits) synthesis gives run b2-readout's 119,573 cells but placement does not
+  give its result (rx_clk -0.459 ns and sys_clk -0.420 ns after repair, against -0.831 and -0.446 ns), and the
+  global route overflows by 196 gcells over pointer macro 2 and at the east mouth of the north pointer channel
+  (no overflow in run b2-readout), so each global route call runs all its extra iterations (15 to 28 minutes).
+  The global route stage of 8da8b13 gave 78 drivers over a limit a stronger cell or a buffer and repaired setup from -1.286
+  to +0.045 ns on its estimate; its hold repair (692 endpoints) had not ended after an hour. What changed the
+  placement is not known.
 - The hand-off views have not been built on a database of the RTL of 42ae95a (`own-handoff` in
   `signoff/pending`).
 - The stall figures per grouping are measured, not derived, and hold only in the arrangements and phases tried.
