@@ -76,8 +76,19 @@ puts "worst setup slack on global routes $global_wns ns"
 # The router's incremental mode is not used: on run rtl-mends it stopped in repair's first iteration with
 # GRT-0229 (a vertical edge's usage of 65,533, an underflow), as it had with GRT-0228 when the tree stage freed
 # test_mode. Repair works on the first global routes' parasitics, and the block is routed again after it.
+# Hold is repaired on the global routes' parasitics written out and read back, so that a net that repair
+# changes is timed on its placement estimate. On the global-route estimates repair updated them after each
+# hold buffer by an incremental global route of the whole grid (RSZ makeHoldDelay into
+# GlobalRouter::updateDirtyRoutes): 518 endpoints had not ended after 25 minutes on run rebuild-grt-limits'
+# rerun, and 692 after 80 minutes before; the same repair on the written parasitics of one global route of the
+# tree database took 20 s for 325 buffers. The new global route below times the result.
 if {$global_route_repair && $global_wns > $global_repair_floor} {
   repair_timing -setup -setup_margin 0.05 -repair_tns $setup_repair_tns -max_iterations $setup_repair_iterations
+  estimate_parasitics -global_routing -spef_file $stage_dir/route_global.spef
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $stage_dir/route_global_$corner.spef
+  }
   repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20
   route_changed repair
 }
