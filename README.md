@@ -26,9 +26,9 @@ electrical and antenna miss, as listed under Open and in `signoff/pending`.
 The committed flow (446a60d on) runs the post-route stage in four rounds. On the third round's database a
 fourth round of that flow read setup -0.559 ns (TNS -6.282 ns), hold +0.096 / +0.002 ns (slow / fast) and no
 antenna net by the router's count on its own extraction; finish, fill and sign-off were not run on it, and that
-database is lost. A build from the committed files on this machine (run rebuild-grt-limits, global route stage
-of 8da8b13) does not give run b2-readout's placement, and its global route overflows at pointer macro 2 (see
-Open); it has not reached detailed routing.
+database is lost. A build from the committed files on a new machine (run rebuild-hold-spef, global route stage
+of 5f1990a) has reached the ECO: no global route overflow, setup -0.50 ns on the last global route and -0.942 ns
+on the route's extraction; the ECO, the post-route rounds, finish, fill and sign-off have not ended on it.
 
 ## RTL
 
@@ -50,14 +50,14 @@ simulation, not a proof). An RTL change needs a reason from a report, a review i
 ## Targets and results
 
 Figures name the run (see `runs/`) and the commit that made them. Rows on the RTL of 42ae95a come from runs
-b2-readout, b2-postroute and b2-rounds; a row from an earlier RTL says so.
+b2-readout, b2-postroute, b2-rounds and rebuild-hold-spef; a row from an earlier RTL says so.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock, rx_clk and sys_clk | 9.645 ns at slow_1p08V_125C, 5% OCV; at placement within -0.48 ns | after placement repair rx_clk -0.831 ns (the APB rx bank's read address into `path_word`), sys_clk -0.446 ns (the deskew reader's output into `gfp_data`): rx_clk is outside the placement allowance | b2-readout, 5dd24a7 |
+| clock, rx_clk and sys_clk | 9.645 ns at slow_1p08V_125C, 5% OCV; at placement within -0.48 ns | after placement repair rx_clk -0.161 ns, sys_clk -0.410 ns, within the placement allowance (run b2-readout's placement of the same files read -0.831 ns) | rebuild-hold-spef, 1a3bb74 |
 | clock, pclk | 20 ns | +6.28 ns at placement (earlier RTL) | sixth-full-pass, d98648c |
-| timing after the clock tree | 9.645 ns, 5% OCV | setup -0.005 ns (rx_clk), -0.090 ns (sys_clk); hold +0.030 ns (slow), +0.026 ns (fast), with 5,315 hold buffers | b2-readout, 5dd24a7 |
-| timing on global routes | within 0.3 ns before detailed routing | -4.349 ns from one net of the pointer macros' BIST compare (a nand4_1 driving 0.54 pF), no repair since the stage repairs only within 2 ns of closure; no overflow, 28.03 m | b2-readout, 5dd24a7 |
+| timing after the clock tree | 9.645 ns, 5% OCV | setup +0.056 ns (rx_clk), +0.054 ns (sys_clk); hold +0.032 ns (slow), +0.020 ns (fast), with 5,145 hold buffers | rebuild-hold-spef, 1a3bb74 |
+| timing on global routes | within 0.3 ns before detailed routing | -1.11 ns on the first global route; after 45 drivers over a limit, setup and hold repair, -0.50 ns (TNS -2.73 ns) and hold +0.01 ns on the last, so 0.2 ns outside the target; routed, the route's extraction reads -0.942 ns | rebuild-hold-spef, 5f1990a |
 | routed timing | every mode and corner | sign-off's slack check: setup -1.605 ns in func and bist at the slow corner (13 endpoints, 3.654 ns in all; pointer lane 4's `compared_settled` through a nand4_1 at 0.225 pF and 3.98 ns), hold -0.069 ns at the fast corner (2 endpoints, `u_frm_sync.line_lof` to `u_apb_regs.u_bank_rx.alarm_level[1]`), shift recovery -0.313 ns from `rx_rst_n` (9 endpoints); 54 of 60 items pass | b2-rounds |
 | size | planned 120,000 cells; sign-off allows 1.5 x 240,000 | 119,573 cells synthesized, 29,294 scan flops in 16 chains | b2-readout, 9595f2d |
 | RTL against the final netlist | proved | the rtl and equiv checks pass on the final netlist | b2-postroute, 7af54a9 |
@@ -73,7 +73,7 @@ b2-readout, b2-postroute and b2-rounds; a row from an earlier RTL says so.
 | macro area | at least 2,579,000 µm² | 2,579,462 µm² | placement-freeze, ef39c49 |
 | clock-domain crossings | every crossing listed with its scheme | the crossings check passes on the final netlist, the reader's table copy listed as the scheme other | b2-postroute, 7af54a9 |
 | clock trees | ports near their mean arrival | tree stage: rx_clk 3.282 ns mean insertion and 1.120 ns skew, sys_clk 2.841 ns and 0.727 ns; sign-off: rx_clk port skew 0.5025 ns against 0.5 at `u_frm_b2.g_slot[0].sum[6]_reg` (1 of 215 port registers), clock slew passes; 31 of 33 items | b2-readout; b2-rounds |
-| global routing | no overflow | 0 at the global route stage (51.4% usage, 28.03 m); a build of the same files on this machine overflows by 196 gcells (run rebuild-grt-limits) | b2-readout, 5dd24a7 |
+| global routing | no overflow | 0 at every global route of the global route stage and of the ECO (49.4% usage, 26.95 m); a build of the same files on an earlier machine overflowed by 196 gcells over pointer macro 2 (run rebuild-grt-limits) | rebuild-hold-spef, 5f1990a |
 | detailed routing | no violation | no violation by the router's count in every round; sign-off's routing check passes | b2-rounds; routing check on b2-postroute |
 | antenna | as in the specification | 3 nets on Metal3, the worst at a ratio of 388.67 against 200 | b2-rounds |
 | electrical | slew and capacitance limits | 13 slew misses at the slow corner, all on pointer lane compares (worst 3.983 ns against 2.507 ns), 2 capacitance misses (324.8 fF against 300 fF); 22 of 28 items | b2-rounds |
@@ -118,14 +118,11 @@ Open (each layout item is listed in `signoff/pending` with its figure):
   stage therefore gives drivers over a limit on the extraction the next stronger cell or a buffer beside them
   and routes detoured nets again (446a60d); its fourth round is the one described above, not finished.
 - A whole build from the committed files (synthesis to the filled GDS, the four post-route rounds included) and
-  the whole `make signoff` on it have not run; `runs/signoff.csv` holds run b2-postroute's recorded figures. On
-  this machine (run rebuild-grt-limits) synthesis gives run b2-readout's 119,573 cells but placement does not
-  give its result (rx_clk -0.459 ns and sys_clk -0.420 ns after repair, against -0.831 and -0.446 ns), and the
-  global route overflows by 196 gcells over pointer macro 2 and at the east mouth of the north pointer channel
-  (no overflow in run b2-readout), so each global route call runs all its extra iterations (15 to 28 minutes).
-  The global route stage of 8da8b13 gave 78 drivers over a limit a stronger cell or a buffer and repaired setup from -1.286
-  to +0.045 ns on its estimate; its hold repair (692 endpoints) had not ended after an hour. What changed the
-  placement is not known.
+  the whole `make signoff` on it have not run; `runs/signoff.csv` holds run b2-postroute's recorded figures. The
+  same files place differently on each machine (after placement repair rx_clk -0.831, -0.459 and -0.161 ns in
+  runs b2-readout, rebuild-grt-limits and rebuild-hold-spef), and why is not known; one of those placements
+  overflowed at global routing by 196 gcells over pointer macro 2, where the north pointer channel's cells meet
+  the passage east of it (run rebuild-grt-limits). Run rebuild-hold-spef has reached the ECO with no overflow.
 - The hand-off views have not been built on a database of the RTL of 42ae95a (`own-handoff` in
   `signoff/pending`).
 - The stall figures per grouping are measured, not derived, and hold only in the arrangements and phases tried.
@@ -144,13 +141,13 @@ Open (each layout item is listed in `signoff/pending` with its figure):
   or a lost cycle is not given one.
 - The accepted maximum differential delay is always held up to 541 C-4 bytes (28.9 µs); 29 µs, about 543 bytes,
   lies in the band in which the spread check's result depends on the byte phases (interface, East transfers).
-- Time: a whole build from a clean checkout, four post-route rounds included, takes about 11 hours before
-  sign-off by the stage times measured so far (run layer-capacitance-eco: synthesis to placement about 22
-  minutes, scan and the tree stage 24 minutes, global routing with its repair 53 minutes, the route 72 minutes,
-  the ECO 142 minutes at 11 threads; runs b2-postroute and b2-rounds: a post-route round 38 to 66 minutes and
-  its antenna step about 36 minutes at 14 threads; finish, GDS and fill 16 minutes). The sign-off command took
-  2 h 58 min at 8 jobs without the function checks (run b2-postroute); at 8 jobs it has reached 47.8 GB with swap
-  in use on this machine of 47 GB.
+- Time: a whole build from a clean checkout, four post-route rounds included, takes about ten hours before
+  sign-off by these stage times. On the machine of run rebuild-hold-spef at 12 threads: synthesis to placement 15 minutes,
+  scan and the tree stage 8, the global route stage 23, the route 61; earlier machines: the ECO 142 minutes at
+  11 threads (run layer-capacitance-eco), a post-route round 38 to 66 minutes and its antenna step about 36
+  minutes at 14 threads (runs b2-postroute and b2-rounds), finish, GDS and fill 16 minutes. The sign-off command
+  took 2 h 58 min at 8 jobs without the function checks (run b2-postroute) and reached 47.8 GB with swap in use
+  on a machine of 47 GB.
 - CI: a clean clone of 2959189 passed `.ci/run` in 1,744 s, against the 20 minutes aimed at; the function checks
   (1,726 s at 13 jobs, the mutants check the longest) run beside the flow part. About two thirds of the bench's
   simulation time goes to the sign-off command's own latch model of the 725 clock gates (a profile at 914cc92),
