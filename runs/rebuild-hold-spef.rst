@@ -2,7 +2,7 @@ Run rebuild-hold-spef
 =====================
 
 A build of the RTL of 42ae95a from the committed files on a new machine, with an empty build folder, to the
-ECO; the flow as at 1a3bb74 with one change to the global route stage (see below). Every stage ran by `make` at
+post-route stage; the flow as at 1a3bb74 with one change to the global route stage (see below). Every stage ran by `make` at
 12 threads pinned to twelve CPUs (3 to 14 to the tree stage, 0 to 11 after it). The questions were whether
 the global route overflow of run rebuild-grt-limits comes back, and why that run's hold repair on global
 routes did not end.
@@ -70,14 +70,37 @@ repaired.
 ECO
 ---
 
-The ECO stage started on that route. Its repair, from its log: setup in two rounds on the estimate, -0.809 to
-+0.002 ns and then +0.102 ns (26 and 3 buffers, 68 and 9 cells sized up); hold 1,348 endpoints and 626 buffers;
-6,642 nets on changed cells; all 168,368 signal wires destroyed and routed again; the new global route has no
-overflow, with 517, 39 and 2 diodes in its antenna rounds. Its detailed route had not ended when this record
-was written.
+The ECO of 1a3bb74 ran on that route in 7,449 s (20.8 GB):
+
+- 15 clock sinks over 400 µm from their driver, each given a buffer.
+- Setup in two rounds on the estimate, -0.809 to +0.002 ns and then +0.102 ns (26 and 3 buffers, 68 and 9
+  cells sized up); hold 1,348 endpoints and 626 buffers; 6,642 nets on changed cells.
+- All 168,368 signal wires destroyed and routed again. The new global route has no overflow (27.14 m), with
+  517, 39 and 2 diodes in its antenna rounds. The detailed route ended with no violation after six passes
+  (78,493, 16,765, 15,107, 330, 5, 0) and 210 antenna nets; its antenna round routed to no violation (10,220,
+  1,125, 893, 20, 0), with 13 antenna nets left and no guide marked congested.
+- Its extraction::
+
+    after the eco  slow  setup worst -0.852 ns, total -8.515 ns, hold worst 0.079 ns
+    after the eco  fast  setup worst 3.104 ns, total 0.000 ns, hold worst -0.061 ns
+
+  against -1.538 ns (TNS -85.3 ns) on run b2-readout's ECO. The post-route stage's first round started on it.
+
+Global routing over kept wires
+------------------------------
+
+The post-route rounds route only the nets whose wires they destroyed, and earlier records asked whether the
+global router in such a session sees the wires that the other nets keep (runs b2-rounds' detoured nets). A
+session outside the flow on this run's route database (3 threads) destroyed the wires of every twentieth
+signal net (8,418 nets) and ran `global_route` with no extra iteration. It routed those 8,418 nets only, and
+it counts the kept wires: the resources it starts from are lower than in the global route stage (Metal2
+1,108,401 against 2,150,674, Metal3 1,177,987 against 2,592,650), and the layer adjustments are taken from
+what is left. Overflow came out at 526 gcells (at most 3 horizontal and 5 vertical in a gcell) with the stage's
+adjustments, 502 with 0.15 on every layer and 436 with none, so the adjustments are not what crowds those
+nets: they have pins in gcells that the kept wires fill. The flow was not changed for this.
 
 Not run
 -------
 
-The end of the ECO, the post-route rounds, finish, GDS, fill, sign-off and the hand-off views. None of this
+The end of the post-route rounds, finish, GDS, fill, sign-off and the hand-off views. None of this
 run's databases is finished, so the README's last finished layout stays that of run b2-rounds.

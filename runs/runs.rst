@@ -367,11 +367,11 @@ setup uncertainty; a dash means that the stage did not produce the figure.
      - 10.30
    * - rebuild-hold-spef
      - global route stage of the commit that adds its record (hold repaired on the global routes' parasitics read back from SPEF), the rest as at 1a3bb74, RTL of 42ae95a, on a new machine
-     - ECO (not ended at the time of this row)
+     - ECO; post-route round 1 (not ended at the time of this row)
      - 119,573 synthesized
-     - -0.161 / -0.410 (placement); +0.056 / +0.054 after the tree; -1.11 on global routes, -1.03 after 45 drivers over a limit were given stronger cells or buffers, +0.053 on the repair's estimate, -0.50 on the last global route; -0.942 routed (ECO's extraction); +0.102 on the ECO's estimate
-     - -1.0 (placement); -44.7 on global routes, -2.73 on the last; -21.457 routed
-     - +0.032 slow, +0.020 fast after the tree; -0.33 on global routes, +0.01 on the last; -0.015 slow and -0.098 fast routed
+     - -0.161 / -0.410 (placement); +0.056 / +0.054 after the tree; -1.11 on global routes, -1.03 after 45 drivers over a limit were given stronger cells or buffers, +0.053 on the repair's estimate, -0.50 on the last global route; -0.942 routed (ECO's extraction); +0.102 on the ECO's estimate, -0.852 after its route
+     - -1.0 (placement); -44.7 on global routes, -2.73 on the last; -21.457 routed, -8.515 after the ECO
+     - +0.032 slow, +0.020 fast after the tree; -0.33 on global routes, +0.01 on the last; -0.015 slow and -0.098 fast routed; +0.079 slow and -0.061 fast after the ECO
      - 0 at every global route of the stage and of the ECO
-     - 0 by the router after the route stage (221 antenna nets)
+     - 0 by the router after the route stage (221 antenna nets) and after the ECO (13 antenna nets)
      - 10.30

@@ -27,8 +27,9 @@ The committed flow (446a60d on) runs the post-route stage in four rounds. On the
 fourth round of that flow read setup -0.559 ns (TNS -6.282 ns), hold +0.096 / +0.002 ns (slow / fast) and no
 antenna net by the router's count on its own extraction; finish, fill and sign-off were not run on it, and that
 database is lost. A build from the committed files on a new machine (run rebuild-hold-spef, global route stage
-of 5f1990a) has reached the ECO: no global route overflow, setup -0.50 ns on the last global route and -0.942 ns
-on the route's extraction; the ECO, the post-route rounds, finish, fill and sign-off have not ended on it.
+of 5f1990a) has ended its ECO: no global route overflow, setup -0.50 ns on the last global route, -0.942 ns on the
+route's extraction and -0.852 ns (TNS -8.515 ns), hold +0.079 / -0.061 ns and 13 antenna nets after the ECO;
+the post-route rounds, finish, fill and sign-off have not ended on it.
 
 ## RTL
 
@@ -122,7 +123,7 @@ Open (each layout item is listed in `signoff/pending` with its figure):
   same files place differently on each machine (after placement repair rx_clk -0.831, -0.459 and -0.161 ns in
   runs b2-readout, rebuild-grt-limits and rebuild-hold-spef), and why is not known; one of those placements
   overflowed at global routing by 196 gcells over pointer macro 2, where the north pointer channel's cells meet
-  the passage east of it (run rebuild-grt-limits). Run rebuild-hold-spef has reached the ECO with no overflow.
+  the passage east of it (run rebuild-grt-limits). Run rebuild-hold-spef has ended its ECO with no overflow.
 - The hand-off views have not been built on a database of the RTL of 42ae95a (`own-handoff` in
   `signoff/pending`).
 - The stall figures per grouping are measured, not derived, and hold only in the arrangements and phases tried.
@@ -141,13 +142,13 @@ Open (each layout item is listed in `signoff/pending` with its figure):
   or a lost cycle is not given one.
 - The accepted maximum differential delay is always held up to 541 C-4 bytes (28.9 µs); 29 µs, about 543 bytes,
   lies in the band in which the spread check's result depends on the byte phases (interface, East transfers).
-- Time: a whole build from a clean checkout, four post-route rounds included, takes about ten hours before
-  sign-off by these stage times. On the machine of run rebuild-hold-spef at 12 threads: synthesis to placement 15 minutes,
-  scan and the tree stage 8, the global route stage 23, the route 61; earlier machines: the ECO 142 minutes at
-  11 threads (run layer-capacitance-eco), a post-route round 38 to 66 minutes and its antenna step about 36
-  minutes at 14 threads (runs b2-postroute and b2-rounds), finish, GDS and fill 16 minutes. The sign-off command
-  took 2 h 58 min at 8 jobs without the function checks (run b2-postroute) and reached 47.8 GB with swap in use
-  on a machine of 47 GB.
+- Time: a whole build from a clean checkout, four post-route rounds included, takes about eight to ten hours
+  before sign-off by these stage times. On the machine of run rebuild-hold-spef at 12 threads: synthesis to
+  placement 15 minutes, scan and the tree stage 8, the global route stage 23, the route 61, the ECO 124; on
+  earlier machines a post-route round took 38 to 66 minutes and its antenna step about 36 at 14 threads (runs
+  b2-postroute and b2-rounds), and finish, GDS and fill 16 minutes. The sign-off command took 2 h 58 min at 8
+  jobs without the function checks (run b2-postroute) and reached 47.8 GB with swap in use on a machine of
+  47 GB.
 - CI: a clean clone of 2959189 passed `.ci/run` in 1,744 s, against the 20 minutes aimed at; the function checks
   (1,726 s at 13 jobs, the mutants check the longest) run beside the flow part. About two thirds of the bench's
   simulation time goes to the sign-off command's own latch model of the 725 clock gates (a profile at 914cc92),
