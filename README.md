@@ -142,7 +142,7 @@ Open (each layout item is listed in `signoff/pending` with its figure):
   or a lost cycle is not given one.
 - The accepted maximum differential delay is always held up to 541 C-4 bytes (28.9 µs); 29 µs, about 543 bytes,
   lies in the band in which the spread check's result depends on the byte phases (interface, East transfers).
-- Time: a whole build from a clean checkout, four post-route rounds included, takes about eight to ten hours
+- Time: a whole build from a clean checkout, four post-route rounds included, takes about nine to eleven hours
   before sign-off by these stage times. On the machine of run rebuild-hold-spef at 12 threads: synthesis to
   placement 15 minutes, scan and the tree stage 8, the global route stage 23, the route 61, the ECO 124; on
   earlier machines a post-route round took 38 to 66 minutes and its antenna step about 36 at 14 threads (runs
